@@ -1,4 +1,3 @@
-set design $::env(DESIGN)
 set platform $::env(PLATFORM_DIR)
 set out $::env(OUT_DIR)
 source $::env(CONFIG)
@@ -27,8 +26,8 @@ read_db $out/4_place.odb
 read_sdc $::env(SDC_FILE)
 source $::env(FLOW_DIR)/parasitics.tcl
 set_dont_use [get_lib_cells $dont_use_cells]
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
+set layout [ord::get_db_block]
+set dbu [$layout getDbUnitsPerMicron]
 set log [open $out/reports/5_cts_clocks.txt w]
 
 proc location {pin} {
@@ -38,7 +37,7 @@ proc location {pin} {
 
 # CLOCK ENTRY
 foreach clock [get_clocks *] {
-  set box [[$block findBTerm [get_full_name [get_property $clock sources]]] getBBox]
+  set box [[$layout findBTerm [get_full_name [get_property $clock sources]]] getBBox]
   puts $log [format "%s enters at (%.2f, %.2f) um" [get_name $clock] \
     [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
 }
@@ -48,7 +47,8 @@ foreach clock [get_clocks *] {
 # ahead of the flops. Their clock pins leave the net here and join the register tree below.
 set memory_pins {}
 foreach macro $memory_macros {
-  foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == $macro"] -filter "is_clock"] {
+  set memories [get_cells -quiet -filter "ref_name == $macro"]
+  foreach pin [get_pins -quiet -of_objects $memories -filter "is_clock"] {
     set root [get_nets -of_objects $pin]
     lappend memory_pins $pin [get_full_name $root]
     disconnect_pin $root $pin
@@ -67,7 +67,7 @@ clock_tree_synthesis \
 
 # SRAMS ON THE REGISTER TREE
 # Each SRAM gets a buffer of its own beside its clock pin, fed from the input net of the nearest
-# leaf buffer of its own clock that leads to flops without a clock gate. It is then clocked one
+# leaf buffer of its own clock that drives flops with no clock gate between. It is then clocked one
 # buffer down like the flops, and no leaf takes its 25 fF pin.
 set leaves {}
 foreach root [lsort -unique [dict values $memory_pins]] {
@@ -87,7 +87,7 @@ foreach root [lsort -unique [dict values $memory_pins]] {
       foreach load [get_pins -quiet -of_objects $output -filter "direction == input"] {
         set sink [get_cells -of_objects $load]
         if {[get_property $load is_register_clock] && ![get_property $sink is_clock_gate]
-            && ![get_property $sink is_macro]} {
+            && [get_property $sink ref_name] ni $hard_blocks} {
           dict lappend leaves $root $pin
           break
         }
@@ -127,6 +127,48 @@ detailed_placement
 # The SDC names a reference register for each port budget once the clocks are propagated.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+
+# HARDENED BLOCKS AGAINST THEIR INSERTION DELAY
+# The tree builder balances each slice's clock pin against the max_clock_tree_path of its Liberty
+# view only coarsely: on the top the inner slices' flops came out 150 ps ahead of the top's and the
+# outer ones 44 ps. Buffers go in ahead of each pin until its arrival plus that delay is within
+# 15 ps of the mean arrival at the top's flops of the same clock (SS, late).
+foreach block $hard_blocks {
+  set file [open $::env(BUILD_DIR)/$block/views/${block}_SS.lib]
+  regexp {max_clock_tree_path;.*?values\("([-\d.]+)"\).*?values\("([-\d.]+)"\)} [read $file] -> rise fall
+  close $file
+  set insertion [expr {($rise + $fall) / 2.0}]
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $block"] -filter "is_clock"] {
+    set clock [get_property $pin clocks]
+    set flops {}
+    foreach flop [all_registers -clock $clock -edge_triggered -clock_pins] {
+      if {[get_property [get_cells -of_objects $flop] ref_name] ni [concat $hard_blocks $memory_macros]} {
+        lappend flops [get_property $flop arrival_max_rise]
+      }
+    }
+    set target [expr {[tcl::mathop::+ {*}$flops] / [llength $flops]}]
+    set start [get_property $pin arrival_max_rise]
+    set instance [get_full_name [get_cells -of_objects $pin]]
+    set count 0
+    while {$target - [get_property $pin arrival_max_rise] - $insertion > 15} {
+      set name [string map {/ _} $instance]_clock_delay_$count
+      set feed [get_nets -of_objects $pin]
+      set buffer [make_instance $name BUFx4_ASAP7_75t_L]
+      set net [make_net ${name}_out]
+      disconnect_pin $feed $pin
+      connect_pin $feed [get_pins -of_objects $buffer -filter "direction == input"]
+      connect_pin $net [get_pins -of_objects $buffer -filter "direction == output"]
+      connect_pin $net $pin
+      place_inst -name $name -location [location $pin] -status PLACED
+      estimate_parasitics -placement
+      incr count
+    }
+    puts $log [format "%s: %.1f ps insertion, pin at %.1f ps, %.1f ps after %d buffers, flops at %.1f ps" \
+      [get_full_name $pin] $insertion $start [get_property $pin arrival_max_rise] $count $target]
+  }
+}
+detailed_placement
 estimate_parasitics -placement
 close $log
 

@@ -1,4 +1,3 @@
-set design $::env(DESIGN)
 set platform $::env(PLATFORM_DIR)
 set out $::env(OUT_DIR)
 source $::env(CONFIG)

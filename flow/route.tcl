@@ -1,4 +1,3 @@
-set design $::env(DESIGN)
 set platform $::env(PLATFORM_DIR)
 set out $::env(OUT_DIR)
 source $::env(CONFIG)
@@ -28,7 +27,11 @@ source $::env(FLOW_DIR)/parasitics.tcl
 set_dont_use [get_lib_cells $dont_use_cells]
 
 # LAYER ADJUSTMENTS
-set adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+# At the platform's 0.25 on every layer the slice routed globally without overflow, but detailed
+# routing kept most of its violations on M2 and M3 (end-of-line keep-out, spacing, shorts) while
+# M6 carried 2% of the wire. M2 and M3 keep more room free here, and M5 to M7 take the rest; at
+# global route that moved 98,000 um off M2 and M3 for 2% more wire.
+set adjustments {M2 0.5 M3 0.4 M4 0.25 M5 0.15 M6 0.1 M7 0.1}
 set tech [ord::get_db_tech]
 set lowest [[$tech findLayer $min_routing_layer] getRoutingLevel]
 set highest [[$tech findLayer $max_routing_layer] getRoutingLevel]

@@ -49,7 +49,8 @@ $(BUILD)/%/stamps/clock_slew: FORCE $(BUILD)/%/final.gds
 $(BUILD)/%/reports/clock_slew.txt: $(BUILD)/%/stamps/clock_slew
 	$(call run,$*/logs/7_clock_slew,$(call backend_env,$*) $(PYTHON) scripts/clock_slew.py \
 		$(BUILD)/$*/final.odb $(BUILD)/$*/final.spef --design $* --config flow/$*.cfg.tcl --sdc $(SDC_$*) \
-		--corners $(SLEW_CORNERS) --modes $(SLEW_MODES) --threads $(BACKEND_THREADS) --report $@)
+		--corners $(SLEW_CORNERS) --modes $(SLEW_MODES) --openroad $(OPENROAD) --threads $(BACKEND_THREADS) \
+		--report $@)
 	cat $(BUILD)/$*/logs/7_clock_slew.log
 
 # TARGETS
