@@ -11,7 +11,6 @@ import odb
 # buffers, so it is held to a window around that.
 ROUTED_UTILIZATION = 53.0
 PLACED_UTILIZATION = (40.0, 60.0)
-SOUTH_PORTS = re.compile(r"ch_\w+")
 DATA_MACRO = "fakeram_256x64"
 DATA_COLUMN = 4
 CHAINS = {"clk": 8}
@@ -24,6 +23,24 @@ PLAIN_STORAGE = re.compile(r"(DFF|DHL|DLL)\w*_ASAP7_75t_\w+")
 REPEATERS = re.compile(r"(BUF|HB|INV|CKINV)\w*_ASAP7_75t_\w+")
 CLOCK_GATE = re.compile(r"ICG\w*_ASAP7_75t_\w+")
 UNCOUNTED = re.compile(r"(FILLER|DECAP)\w*")
+
+# PIN RULES
+# Each edge lists its groups from the low end (west or south) on, and a port belongs to the first
+# group with a pattern that matches its bus name.
+SLICE_PINS = {
+    "south": [[r"ch_req_\w+"], [r"ch_rsp_\w+"]],
+    "north": [[r"xo_req_\w+", r"xo_rsp_\w+", r"xi_req_\w+", r"xi_rsp_\w+", r"ord_\w+", r"rst_n", r"slice_id"],
+              [r"clk"],
+              [r"pad_\w+", r"cfg_\w+", r"alarm_\w+", r"ready_state", r"scan_\w+"]],
+}
+TOP_PINS = {
+    "south": [[r"ch0_\w+"], [r"ch1_\w+"], [r"ch2_\w+"], [r"ch3_\w+"]],
+    "north": [[r"pad_req_\w+", r"pad_alarm\w*", r"pmu_\w+"],
+              [r"clk", r"rst_n", r"mesh_clk", r"mesh_rst_n"],
+              [r"pad_rsp_\w+", r"scan_\w+"]],
+    "west": [[r"mesh_in_\w+"]],
+    "east": [[r"mesh_out_\w+"]],
+}
 
 
 def read_settings(path):
@@ -44,7 +61,8 @@ def bus_of(name):
 
 
 class Checks:
-    def __init__(self):
+    def __init__(self, title="floorplan"):
+        self.title = title
         self.results = []
 
     def record(self, name, problems, detail):
@@ -55,12 +73,12 @@ class Checks:
 
     def finish(self):
         failed = self.results.count(False)
-        print(f"FLOORPLAN {'FAIL' if failed else 'PASS'}")
-        print(f"floorplan: {self.results.count(True)} passed, {failed} failed")
+        print(f"{self.title.upper()} {'FAIL' if failed else 'PASS'}")
+        print(f"{self.title}: {self.results.count(True)} passed, {failed} failed")
         return 1 if failed else 0
 
 
-class Slice:
+class Database:
     def __init__(self, path):
         # OpenDB aborts on a missing file, so the file is looked for first.
         if not os.path.isfile(path):
@@ -85,7 +103,8 @@ class Slice:
 
 
 # UTILIZATION
-def check_utilization(checks, design):
+def utilization(design):
+    """Cells and taps (no fill or decap) plus macros over the core, in percent."""
     core = design.block.getCoreArea()
     core_area = design.um(core.dx()) * design.um(core.dy())
     cells = macros = 0.0
@@ -96,14 +115,17 @@ def check_utilization(checks, design):
             macros += area
         elif master.isCore() and not master.isFiller() and not UNCOUNTED.match(master.getName()):
             cells += area
-    if core_area <= 0:
+    percent = 100 * (cells + macros) / core_area if core_area > 0 else None
+    return percent, f"{cells:.0f} um2 of cells and taps, {macros:.0f} um2 of macros, core {core_area:.0f} um2"
+
+
+def check_utilization(checks, design):
+    percent, detail = utilization(design)
+    if percent is None:
         return checks.record("utilization", ["the core has no area"], "")
-    percent = 100 * (cells + macros) / core_area
     low, high = PLACED_UTILIZATION
     problems = [] if low <= percent <= high else [f"{percent:.1f}% is outside {low:g} to {high:g}% (routed target {ROUTED_UTILIZATION:g}%)"]
-    checks.record("utilization", problems,
-                  f"{percent:.1f}% ({cells:.0f} um2 of cells and taps, {macros:.0f} um2 of macros, core {core_area:.0f} um2; "
-                  f"routed target {ROUTED_UTILIZATION:g}%)")
+    checks.record("utilization", problems, f"{percent:.1f}% ({detail}; routed target {ROUTED_UTILIZATION:g}%)")
 
 
 # KEEP-OUTS
@@ -127,36 +149,60 @@ def check_keepouts(checks, design, halo):
     checks.record("keepouts", problems, f"no standard cell within {halo:g} um of the {len(zones)} macros")
 
 
-# PIN SIDES
-def check_pins(checks, design):
+# PIN SIDES AND ORDER
+def pin_places(design):
+    """Each signal port's edges and its centre along them."""
     die = design.block.getDieArea()
-    tolerance = design.dbu
-    sides, problems, buses = Counter(), [], defaultdict(list)
+    places, problems = {}, []
     for bterm in design.block.getBTerms():
         if bterm.getSigType() in ("POWER", "GROUND"):
             continue
         name = bterm.getName()
-        box = bterm.getBBox()
         if not bterm.getBPins():
             problems.append(f"{name} has no pin shape")
             continue
-        touching = [side for side, gap in (("south", box.yMin() - die.yMin()), ("north", die.yMax() - box.yMax()),
-                                           ("west", box.xMin() - die.xMin()), ("east", die.xMax() - box.xMax())) if gap <= tolerance]
-        wanted = "south" if SOUTH_PORTS.fullmatch(bus_of(name)[0]) else "north"
-        if touching != [wanted]:
-            problems.append(f"{name} is on the {' and '.join(touching) or 'inside'} edge, not the {wanted}")
-            continue
-        sides[wanted] += 1
+        box = bterm.getBBox()
+        gaps = (("south", box.yMin() - die.yMin()), ("north", die.yMax() - box.yMax()),
+                ("west", box.xMin() - die.xMin()), ("east", die.xMax() - box.xMax()))
+        touching = [side for side, gap in gaps if gap <= design.dbu]
+        along = (box.xMin() + box.xMax()) / 2 if touching in (["south"], ["north"]) else (box.yMin() + box.yMax()) / 2
+        places[name] = (touching, along)
+    return places, problems
+
+
+def check_pins(checks, design, rules):
+    places, problems = pin_places(design)
+    groups = {}
+    for name, (touching, along) in places.items():
         base, bit = bus_of(name)
-        if bit is not None:
-            buses[base].append((bit, (box.xMin() + box.xMax()) / 2))
+        found = next(((edge, index) for edge, edge_groups in rules.items() for index, patterns in enumerate(edge_groups)
+                      if any(re.fullmatch(pattern, base) for pattern in patterns)), None)
+        if found is None:
+            problems.append(f"{name} belongs to no edge")
+            continue
+        if touching != [found[0]]:
+            problems.append(f"{name} is on the {' and '.join(touching) or 'inside'} edge, not the {found[0]}")
+            continue
+        groups.setdefault(found, []).append((base, bit, along))
+
+    # Groups follow one another from the low end of each edge, and each bus runs from bit 0 upwards.
+    sides, buses = Counter(), defaultdict(list)
+    for (edge, index), members in sorted(groups.items()):
+        sides[edge] += len(members)
+        following = groups.get((edge, index + 1))
+        if following and max(place for _, _, place in members) >= min(place for _, _, place in following):
+            lower = "west" if edge in ("south", "north") else "south"
+            problems.append(f"on the {edge} edge, {members[0][0]} and its group do not lie wholly {lower} of "
+                            f"{following[0][0]} and its group")
+        for base, bit, place in members:
+            if bit is not None:
+                buses[base].append((bit, place))
     for base, bits in sorted(buses.items()):
-        places = [place for _, place in sorted(bits)]
-        steps = {(b > a) - (b < a) for a, b in zip(places, places[1:])}
-        if len(steps) > 1 or 0 in steps:
-            problems.append(f"{base} is not in bit order along its edge")
-    checks.record("pins", problems, f"{sides['south']} channel pins on the south edge and {sides['north']} on the north, "
-                                    f"{len(buses)} buses in bit order")
+        places_in_order = [place for _, place in sorted(bits)]
+        if any(b <= a for a, b in zip(places_in_order, places_in_order[1:])):
+            problems.append(f"{base} does not run from bit 0 upwards along its edge")
+    counts = ", ".join(f"{sides[edge]} {edge}" for edge in rules)
+    checks.record("pins", problems, f"{counts}; groups in order along each edge, {len(buses)} buses from bit 0 upwards")
 
 
 # MACRO ORIENTATION
@@ -330,7 +376,7 @@ def main():
     if halo is None or not re.fullmatch(r"[\d.]+", halo):
         sys.exit(f"check_floorplan: {args.slice_settings} gives no macro_halo")
 
-    design = Slice(args.database)
+    design = Database(args.database)
     if design.block.getName() != "ite_slice":
         sys.exit(f"check_floorplan: {args.database} holds {design.block.getName()}, not ite_slice")
     print(f"check_floorplan: {args.database}")
@@ -338,7 +384,7 @@ def main():
     checks = Checks()
     check_utilization(checks, design)
     check_keepouts(checks, design, float(halo))
-    check_pins(checks, design)
+    check_pins(checks, design, SLICE_PINS)
     check_macros(checks, design)
     check_scan(checks, design)
     check_layers(checks, design, slice_settings, top_settings)

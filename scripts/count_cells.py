@@ -25,24 +25,34 @@ def synthesis_counts(stat_json):
     return counts, {}
 
 
+def instance_counts(block):
+    return Counter(inst.getMaster().getName() for inst in block.getInsts())
+
+
+def threshold_counts(counts):
+    """Instances without taps, fill and decap, and how many of them each threshold voltage has."""
+    total = sum(number for master, number in counts.items() if not PHYSICAL_ONLY.match(master))
+    by_threshold = Counter()
+    for master, number in counts.items():
+        if threshold_of(master) and not PHYSICAL_ONLY.match(master):
+            by_threshold[threshold_of(master)] += number
+    return total, by_threshold
+
+
 def placement_counts(odb_file):
     import odb
 
     database = odb.dbDatabase.create()
     odb.read_db(database, odb_file)
     block = database.getChip().getBlock()
-    counts = Counter()
+    counts = instance_counts(block)
     area = Counter()
     for inst in block.getInsts():
         master = inst.getMaster()
-        name = master.getName()
-        if PHYSICAL_ONLY.match(name):
+        if PHYSICAL_ONLY.match(master.getName()):
             area["physical"] += master.getWidth() * master.getHeight()
-            counts[name] += 1
-            continue
-        counts[name] += 1
-        kind = "macro" if master.isBlock() else "cell"
-        area[kind] += master.getWidth() * master.getHeight()
+        else:
+            area["macro" if master.isBlock() else "cell"] += master.getWidth() * master.getHeight()
     core = block.getCoreArea()
     dbu = block.getDbUnitsPerMicron() ** 2
     figures = {
@@ -68,10 +78,7 @@ def summarize(counts, figures, title):
     cells = {m: n for m, n in counts.items() if threshold_of(m) and not PHYSICAL_ONLY.match(m)}
     other = {m: n for m, n in counts.items() if not threshold_of(m) and not PHYSICAL_ONLY.match(m)}
     physical = {m: n for m, n in counts.items() if PHYSICAL_ONLY.match(m)}
-    total = sum(cells.values()) + sum(other.values())
-    by_threshold = Counter()
-    for master, number in cells.items():
-        by_threshold[threshold_of(master)] += number
+    total, by_threshold = threshold_counts(counts)
     flops = sum(n for m, n in cells.items() if m.startswith(("DFF", "SDF")))
     buffers = sum(n for m, n in cells.items() if m.startswith(("BUF", "HB")))
     lines = [title, ""]
