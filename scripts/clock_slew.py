@@ -130,19 +130,24 @@ def summarize(title, rows):
     return lines, len(over) + len(unlimited) + (0 if rows else 1)
 
 
-def main():
-    parser = argparse.ArgumentParser()
+def session_arguments(parser):
+    """The arguments of the OpenROAD session that measures the clock network."""
     parser.add_argument("layout", help="the final database")
     parser.add_argument("parasitics", help="its extracted SPEF")
     parser.add_argument("--design", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--sdc", required=True)
     parser.add_argument("--corners", nargs="+", default=["SS", "FF", "TT"])
-    parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--report", required=True)
     parser.add_argument("--openroad", default="openroad")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--tcl", default=str(Path(__file__).with_suffix(".tcl")))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    session_arguments(parser)
+    parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     args = parser.parse_args()
 
     lines = []

@@ -29,6 +29,7 @@ read_spef $::env(PARASITICS)
 # that end it.
 set visited {}
 set pins {}
+set sinks {}
 foreach clock [get_clocks *] {
   set port [[ord::get_db_block] findBTerm [get_full_name [get_property $clock sources]]]
   set nets [list [get_nets [[$port getNet] getName]]]
@@ -52,6 +53,8 @@ foreach clock [get_clocks *] {
             lappend nets $next
           }
         }
+      } else {
+        lappend sinks $pin [get_name $clock]
       }
     }
   }
@@ -70,5 +73,30 @@ foreach {pin clock} $pins {
   puts $file [format "pin %s %s %s %s %.2f %.2f" [get_full_name $pin] $clock \
     [get_property $cell ref_name] [get_property $pin lib_pin_name] \
     [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]]
+}
+
+# ARRIVALS
+# The rising edge at each pin that ends the network, and at each clock's source port. The source
+# is driven ideally here, since the SDC's port driver stands in for a tree that the level above
+# builds, and a hardened block's arrivals are added to the arrival at its pin there.
+foreach clock [get_clocks *] {
+  set port [get_property $clock sources]
+  set_drive 0 [get_ports [get_full_name $port]]
+  puts $file [format "source %s %s %.1f %.2f" [get_name $clock] [get_full_name $port] [get_property $clock period] \
+    [get_property $port arrival_max_rise]]
+}
+foreach {pin clock} $sinks {
+  set reference [get_property [get_cells -of_objects $pin] ref_name]
+  if {$reference in $memory_macros} {
+    set kind memory
+  } elseif {$reference in $hard_blocks} {
+    set kind block
+  } elseif {[get_property $pin is_register_clock]} {
+    set kind register
+  } else {
+    set kind other
+  }
+  puts $file [format "sink %s %s %s %s %.2f" [get_full_name $pin] $clock $reference $kind \
+    [get_property $pin arrival_max_rise]]
 }
 close $file

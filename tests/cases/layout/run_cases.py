@@ -1,0 +1,83 @@
+import argparse
+import subprocess
+import sys
+from pathlib import Path
+
+CASES = Path(__file__).parent
+LAYOUT_CHECKS = {
+    "ite_slice": ["utilization", "pins", "slvt", "withdrawn"],
+    "ite_top": ["outline", "channels", "pins", "channel_pins", "slvt", "withdrawn"],
+}
+LEVEL_FILES = {"ite_slice": "slice", "ite_top": "top"}
+
+
+def run(command):
+    result = subprocess.run(command, capture_output=True, text=True)
+    return result.returncode, result.stdout + result.stderr
+
+
+def expect(name, command, passes, text):
+    status, output = run(command)
+    seen = status == 0 if passes else status != 0 and text in output
+    if seen:
+        print(f"ok   {name}: {'passes' if passes else 'fails'}")
+    else:
+        print(f"BAD  {name}: exit {status}, expected {'a pass' if passes else repr(text)}\n{output[-1500:]}")
+    return seen
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--built", required=True, help="the folder that make_cases.py wrote")
+    parser.add_argument("--openroad-python", required=True, help="the command that runs OpenDB scripts")
+    parser.add_argument("--scripts", default="scripts")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    built, scripts, out = Path(args.built), Path(args.scripts), Path(args.out)
+    openroad = args.openroad_python.split()
+    results = []
+
+    # LAYOUT CHECKS
+    for level, checks in LAYOUT_CHECKS.items():
+        for quality in ("good", "bad"):
+            base = built / f"{quality}_{LEVEL_FILES[level]}"
+            command = openroad + [str(scripts / "check_layout.py"), f"{base}.odb", "--netlist", f"{base}.v"]
+            if quality == "good":
+                results.append(expect(f"{level} layout on its good case", command, True, ""))
+                continue
+            for check in checks:
+                results.append(expect(f"{level} {check} on its bad case", command + ["--only", check], False, f"FAIL {check}:"))
+    missing = openroad + [str(scripts / "check_layout.py"), str(built / "missing.odb"), "--netlist", "missing.v"]
+    results.append(expect("layout on a missing database", missing, False, "there is no database"))
+    unread = openroad + [str(scripts / "check_layout.py"), str(built / "good_slice.odb"), "--netlist", str(built / "missing.v")]
+    results.append(expect("withdrawn on a missing netlist", unread, False, "FAIL withdrawn: cannot read"))
+
+    # COMBINED STATIC DROP
+    ir = [sys.executable, str(scripts / "check_ir.py"), str(CASES / "ir_slice.json")]
+    results.append(expect("ir_combined on its good case", ir + [str(CASES / "ir_top.json")], True, ""))
+    results.append(expect("ir_combined over the limit", ir + [str(CASES / "ir_top_over.json")], False, "FAIL ir_combined: VSS drops"))
+    results.append(expect("ir_combined on an unparsed item", ir + [str(CASES / "ir_top_unparsed.json")], False,
+                          "FAIL ir_combined: no drop in percent"))
+    results.append(expect("ir_combined on a missing report", ir + [str(built / "missing.json")], False, "FAIL ir_combined: cannot read"))
+
+    # CLOCK TREE
+    def clock(table, block_report=CASES / "clock_slice.txt"):
+        return [sys.executable, str(scripts / "clock_tree.py"), "-", "-", "--design", "ite_top", "--config", "-",
+                "--sdc", "-", "--corners", "SS", "--table", f"SS={table}", "--block-report", str(block_report),
+                "--report", str(out / "clock_tree.txt")]
+    results.append(expect("clock_tree on its good case", clock(CASES / "clock_top.txt"), True, ""))
+    results.append(expect("clock_tree on a late slice pin", clock(CASES / "clock_top_skewed.txt"), False,
+                          "FAIL clock_tree: SS clk: u_slice2/clk"))
+    results.append(expect("clock_tree without the slice's report", clock(CASES / "clock_top.txt", built / "missing.txt"), False,
+                          "cannot read the block's clock report"))
+    results.append(expect("clock_tree on a table without clocks", clock(CASES / "clock_top_headless.txt"), False,
+                          "names no clock"))
+
+    failed = results.count(False)
+    print(f"signoff cases: {results.count(True)} passed, {failed} failed")
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()
