@@ -2,11 +2,12 @@ import argparse
 import json
 import re
 import sys
+from decimal import Decimal
 
 # The slice's drop and the top's drop at the slice's pins add up, so the rail's limit is held to
 # their sum.
 LIMIT_PCT = 2.5
-PERCENT = re.compile(r"(\d+(?:\.(\d+))?)\s*%")
+PERCENT = re.compile(r"(\d+(?:\.\d+)?(?:e[-+]?\d+)?)\s*%")
 
 
 def fail(message):
@@ -28,7 +29,7 @@ def level_drops(path):
     if check.get("status") not in ("pass", "fail"):
         fail(f"the ir check in {path} is {check.get('status')}, so it gave no drop")
 
-    drops, shown = {}, {}
+    drops, resolution = {}, {}
     for item in check.get("items", []):
         match = PERCENT.search(item.get("text", ""))
         if match is None:
@@ -37,7 +38,7 @@ def level_drops(path):
         value = float(match[1])
         if value >= drops.get(net, -1.0):
             drops[net] = value
-            shown[net] = len(match[2] or "")
+            resolution[net] = 10.0 ** Decimal(match[1]).as_tuple().exponent
     if not drops:
         fail(f"the ir check in {path} lists no supply net")
 
@@ -47,7 +48,7 @@ def level_drops(path):
     if not isinstance(figure, (int, float)):
         fail(f"the ir check in {path} has no figure ir_drop_pct")
     worst = max(drops, key=drops.get)
-    if abs(drops[worst] - figure) > 0.5 * 10 ** -shown[worst] + 1e-9:
+    if abs(drops[worst] - figure) > 0.5 * resolution[worst] + 1e-12:
         fail(f"the items of {path} give {drops[worst]}% on {worst}, but the check's figure is {figure}%")
     return drops
 

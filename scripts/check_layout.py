@@ -11,6 +11,7 @@ from count_cells import SLVT_LIMIT_PCT, instance_counts, threshold_counts
 # growth for the clock tree, repair and hold buffers. The plan allows 20% of the cell area for it,
 # about 4.5 points of utilization, and we hold the routed slice to less than half of that.
 UTILIZATION_TOLERANCE = 2.0
+# The outline is about twice as wide as tall, so 2:1 within 10%.
 ASPECT = (1.8, 2.2)
 CHANNEL_MAX_UM = 12.0
 SLICES = 4

@@ -59,6 +59,8 @@ def main():
     results.append(expect("ir_combined over the limit", ir + [str(CASES / "ir_top_over.json")], False, "FAIL ir_combined: VSS drops"))
     results.append(expect("ir_combined on an unparsed item", ir + [str(CASES / "ir_top_unparsed.json")], False,
                           "FAIL ir_combined: no drop in percent"))
+    results.append(expect("ir_combined on items that disagree with the figure", ir + [str(CASES / "ir_top_mismatch.json")], False,
+                          "but the check's figure is"))
     results.append(expect("ir_combined on a missing report", ir + [str(built / "missing.json")], False, "FAIL ir_combined: cannot read"))
 
     # CLOCK TREE
