@@ -80,14 +80,15 @@ class Checks:
 
 class Database:
     def __init__(self, path):
+        program = os.path.splitext(os.path.basename(sys.argv[0]))[0]
         # OpenDB aborts on a missing file, so the file is looked for first.
         if not os.path.isfile(path):
-            sys.exit(f"check_floorplan: there is no database {path}")
+            sys.exit(f"{program}: there is no database {path}")
         self.database = odb.dbDatabase.create()
         odb.read_db(self.database, path)
         chip = self.database.getChip()
         if chip is None or chip.getBlock() is None:
-            sys.exit(f"check_floorplan: {path} holds no design")
+            sys.exit(f"{program}: {path} holds no design")
         self.block = chip.getBlock()
         self.dbu = self.block.getDbUnitsPerMicron()
         self.tech = self.database.getTech()
