@@ -8,8 +8,9 @@ from count_cells import SLVT_LIMIT_PCT, instance_counts, threshold_counts
 
 # TARGETS
 # The outline was sized once from the first placed cell area, and what it could not foresee is the
-# growth for the clock tree, repair and hold buffers. The plan allows 20% of the cell area for it,
-# about 4.5 points of utilization, and we hold the routed slice to less than half of that.
+# growth for the clock tree, repair and hold buffers. The plan adds 20% to the synthesized cell
+# area for it, about 4 points of utilization (750 of 19,750 um2), and we hold the routed slice to
+# half of that either way.
 UTILIZATION_TOLERANCE = 2.0
 # The outline is about twice as wide as tall, so 2:1 within 10%.
 ASPECT = (1.8, 2.2)
