@@ -919,7 +919,10 @@ Clocks and timing
 The clocks are asynchronous. The reset synchronizers are the only crossings. Setup is checked at SS
 0.63 V 100 C, hold at SS and FF, with 30 ps setup and 8 ps hold uncertainty in both modes, 5% OCV
 on cells and nets and 10% on the SRAMs. The top's tree balances each slice's clock pin against the
-slice's own insertion delay. SRAM clock pins hang on the register tree.
+slice's own insertion delay. SRAM clock pins hang on the register tree. Every register and SRAM clock pin
+of a level, and every slice register seen through its slice's clock pin at the top, must lie within
+5% of the period (56 ps on ``clk``, 50 ps on ``mesh_clk``) of the level's mean register arrival,
+the window that the port budgets already assume.
 
 .. list-table:: Port budgets at the top (from the mean clock arrival, both modes)
    :header-rows: 1
