@@ -1585,6 +1585,97 @@ module ite_top_tb;
     if (!done) fail($sformatf("could not evict leaf %h", leaf));
   endtask
 
+  // A node image as an earlier history would have left it in memory, with its MAC under the counter
+  // that its parent's image gives it. Only nodes and parents that are not cached may be written.
+  function automatic void forge_node(int level, bit [23:0] index, node_t counters);
+    bit [29:0] address = pad_address_of(cfg_base, level, index);
+    bit [29:0] parent_address = pad_address_of(cfg_base, level + 1, index >> 6);
+    node_t parent_image = memory_read(int'(parent_address[29:28]), parent_address[27:0]);
+    word_t counter = counter_of(parent_image, int'(index[5:0]));
+    node_t image = counters;
+    image[511:448] = horner(image, counter, current_hash_key()) ^ pad_value(cfg_key, address, counter, epoch);
+    memory[address] = image;
+  endfunction
+
+  // Push a dirty node out of its home by reads in its set, without waiting for the links to go quiet
+  task automatic push_out(int level, bit [23:0] index, int limit, output bit done);
+    bit [29:0] address = pad_address_of(cfg_base, level, index);
+    int home = home_of(level, index);
+    int writebacks_before = writeback_count.exists(address) ? writeback_count[address] : 0;
+    longint start = cycle;
+    done = 1'b0;
+    while (cycle - start < limit) begin
+      for (int k = 0; k < 4; k++)
+        issue(home, 1'b0, data_line(conflict_page(home, address[27:0]), 6'(below(64))));
+      wait_answers();
+      for (int t = 0; t < 400; t++) begin
+        if (writeback_count.exists(address) && writeback_count[address] > writebacks_before) begin
+          done = 1'b1;
+          return;
+        end
+        tick();
+      end
+    end
+  endtask
+
+  // Two level-1 parents of slice 3 whose images hold minor 63 for one child each. The first child's
+  // writeback starts a walk, and the second child's writeback during that walk must wait for it.
+  task automatic rebase_walk();
+    bit [17:0] parent = {2'd1, 16'h2C47};
+    bit [17:0] second_parent = {2'd1, 16'h2C8B};
+    bit [23:0] leaf = {parent, 6'd13};
+    bit [23:0] second_leaf = {second_parent, 6'd40};
+    bit [29:0] address;
+    bit [29:0] second_address;
+    node_t counters;
+    bit done;
+    restart(28'h0800000, 8'hB3, 8'd16);
+    address = pad_address_of(cfg_base, 0, leaf);
+    second_address = pad_address_of(cfg_base, 0, second_leaf);
+    counters = '0;
+    counters[64 + 6 * 13 +: 6] = 6'd63;
+    forge_node(1, 24'(parent), counters);
+    counters = '0;
+    counters[64 + 6 * 40 +: 6] = 6'd63;
+    forge_node(1, 24'(second_parent), counters);
+    forge_node(0, leaf, '0);
+    forge_node(0, second_leaf, '0);
+
+    // Both leaves dirty, and one more child of the first parent cached and dirty
+    touch(leaf, 1'b1, 6'd3);
+    touch(second_leaf, 1'b1, 6'd4);
+    touch({parent, 6'd30}, 1'b1, 6'd5);
+    wait_drained(8);
+
+    // The first writeback overflows its parent
+    push_out(0, leaf, 3000, done);
+    if (!done) fail("rebase case could not evict the leaf whose writeback overflows its parent");
+    else if (last_writeback_counter[address] != 64'h40)
+      fail($sformatf("leaf %h written back under counter %h when its parent overflowed, expected 40", address,
+                     last_writeback_counter[address]));
+
+    // Children read and written during the walk, and the second parent's overflow
+    for (int s = 20; s < 24; s++) touch({parent, 6'(s)}, s % 2 == 1, 6'(s));
+    touch({parent, 6'd30}, 1'b1, 6'd5);
+    push_out(0, second_leaf, 30000, done);
+    if (!done) fail("rebase case could not evict the second leaf during the walk");
+    else if (last_writeback_counter[second_address] != 64'h40)
+      fail($sformatf("leaf %h written back under counter %h when its parent overflowed, expected 40",
+                     second_address, last_writeback_counter[second_address]));
+    wait_drained(24, 30000);
+
+    // Every child verifies under its parent's new counter
+    for (int s = 0; s < 64; s += 3) begin
+      touch({parent, 6'(s)}, 1'b0, 6'(s));
+      touch({second_parent, 6'(s + 1)}, s % 2 == 0, 6'(s));
+    end
+    wait_drained();
+    write_back_leaf(leaf, 6'd3);
+    if (last_writeback_counter[address] != 64'h41)
+      fail($sformatf("leaf %h written back under counter %h after the walk, expected 41", address,
+                     last_writeback_counter[address]));
+  endtask
+
   // Fills held until every PVT entry that leaves may take is busy and READs wait behind them
   task automatic fill_pressure();
     int fills_before;
@@ -2009,6 +2100,9 @@ module ite_top_tb;
     crowded_set(0, 6'd34);
     section("fill pressure");
     fill_pressure();
+
+    section("rebase walk");
+    rebase_walk();
   endtask
 
   task automatic run_overflow();
@@ -2366,6 +2460,21 @@ module ite_top_tb;
     restart(28'h0800000 + 28'(64 * below(4)), 8'(random32()), 8'(1 + below(8)));
     traffic(3000, 1'b1);
     wait_drained();
+
+    // Each channel's last line written past its minor's overflow, under the run's stalls
+    begin
+      int overflows_before = overflow_responses;
+      for (int k = 0; k < 66; k++) begin
+        for (int c = 0; c < channel_count; c++) begin
+          issue(c, 1'b1, last_line[c]);
+          if (k % 8 == 0) issue(c, 1'b0, {last_line[c][27:6], 6'(k)});
+        end
+      end
+      wait_drained();
+      if (overflow_responses - overflows_before < channel_count)
+        fail($sformatf("%0d OVERFLOW responses after 66 writes to one line per channel",
+                       overflow_responses - overflows_before));
+    end
     force_ready = 1'b1;
     for (int c = 0; c < channel_count; c++) begin
       issue(c, 1'b0, last_line[c]);
