@@ -1597,16 +1597,24 @@ module ite_top_tb;
     memory[address] = image;
   endfunction
 
-  // Push a dirty node out of its home by reads in its set, without waiting for the links to go quiet
+  // Push a dirty node out of its home by misses in its set, without waiting for the links to go quiet.
+  // An inner node is pushed by fetching other nodes of its level into its set.
   task automatic push_out(int level, bit [23:0] index, int limit, output bit done);
     bit [29:0] address = pad_address_of(cfg_base, level, index);
     int home = home_of(level, index);
     int writebacks_before = writeback_count.exists(address) ? writeback_count[address] : 0;
     longint start = cycle;
     done = 1'b0;
-    while (cycle - start < limit) begin
-      for (int k = 0; k < 4; k++)
-        issue(home, 1'b0, data_line(conflict_page(home, address[27:0]), 6'(below(64))));
+    for (int round = 0; cycle - start < limit; round++) begin
+      for (int k = 0; k < 4; k++) begin
+        if (level == 0) begin
+          issue(home, 1'b0, data_line(conflict_page(home, address[27:0]), 6'(below(64))));
+        end else begin
+          bit [23:0] other = index ^ (24'(4 * (round % 4) + k + 1) << 8);
+          bit [23:0] leaf = other << (6 * level);
+          issue(int'(leaf[23:22]), 1'b0, data_line(leaf[21:0], 6'(k)));
+        end
+      end
       wait_answers();
       for (int t = 0; t < 400; t++) begin
         if (writeback_count.exists(address) && writeback_count[address] > writebacks_before) begin
@@ -1653,6 +1661,10 @@ module ite_top_tb;
     else if (last_writeback_counter[address] != 64'h40)
       fail($sformatf("leaf %h written back under counter %h when its parent overflowed, expected 40", address,
                      last_writeback_counter[address]));
+
+    // The walk's parent written back and fetched again during its walk
+    push_out(1, 24'(parent), 4000, done);
+    if (!done) fail("rebase case could not write back the walk's parent during the walk");
 
     // Children read and written during the walk, and the second parent's overflow
     for (int s = 20; s < 24; s++) touch({parent, 6'(s)}, s % 2 == 1, 6'(s));
@@ -2296,10 +2308,64 @@ module ite_top_tb;
     wait_drained();
     alarm_allowed = 1'b0;
 
+    section("corrupted child during a walk");
+    restart(28'h0800000, 8'h1E, 8'd16);
+    begin
+      bit [17:0] parent = {2'd2, 16'h3A5D};
+      bit [23:0] leaf = {parent, 6'd7};
+      bit [29:0] address = pad_address_of(cfg_base, 0, leaf);
+      node_t counters = '0;
+      bit done;
+      counters[64 + 6 * 7 +: 6] = 6'd63;
+      forge_node(1, 24'(parent), counters);
+      forge_node(0, leaf, '0);
+      touch(leaf, 1'b1, 6'd2);
+      wait_drained(8);
+      alarm_allowed = 1'b1;
+      alarm_expect_src = {3'd2, 2'd0};
+      corrupt_address = pad_address_of(cfg_base, 0, {parent, 6'd50});
+      corrupt_armed = 1'b1;
+      push_out(0, leaf, 3000, done);
+      if (!done) fail("walk alarm case could not evict the leaf whose writeback overflows its parent");
+      else if (last_writeback_counter[address] != 64'h40)
+        fail($sformatf("leaf %h written back under counter %h when its parent overflowed, expected 40",
+                       address, last_writeback_counter[address]));
+      expect_alarm({3'd2, 2'd0}, 20000);
+      wait_drained(24, 30000);
+      for (int s = 40; s < 60; s += 3) touch({parent, 6'(s)}, 1'b0, 6'(s));
+      wait_drained();
+      alarm_allowed = 1'b0;
+    end
+
     // Normal traffic after the last alarm
     restart(28'h0800000, 8'h1D, 8'd16);
     traffic(600);
     wait_drained();
+  endtask
+
+  // Two level-2 siblings under one pinned node, each written back through its level-1 child
+  task automatic level2_siblings(int round);
+    bit [23:0] first = {2'd1, 6'h2B, 4'(6 + round), 6'd44, 6'd9};
+    bit [23:0] second = {2'd1, 6'h2B, 4'(10 + round), 6'd45, 6'd9};
+    bit done_first;
+    bit done_second;
+    touch(first, 1'b1, 6'(round));
+    touch(second, 1'b1, 6'(round));
+    wait_drained(8);
+    fork
+      evict(0, first, 1'b1, 4, done_first);
+      evict(0, second, 1'b1, 4, done_second);
+    join
+    fork
+      evict_inner(1, first >> 6, done_first);
+      evict_inner(1, second >> 6, done_second);
+    join
+    if (!done_first || !done_second) fail("config run could not evict the level-1 parents");
+    fork
+      evict_inner(2, first >> 12, done_first);
+      evict_inner(2, second >> 12, done_second);
+    join
+    if (!done_first || !done_second) fail("config run could not evict the level-2 siblings");
   endtask
 
   task automatic run_config();
@@ -2345,30 +2411,20 @@ module ite_top_tb;
     section("refresh at batch size 1 with level-2 writebacks");
     send_cfg(28'd2, 64'h1);
     wait_drained(8);
-    for (int round = 0; round < 3; round++) begin
-      bit [23:0] first = {2'd1, 6'h2B, 4'(6 + round), 6'd44, 6'd9};
-      bit [23:0] second = {2'd1, 6'h2B, 4'(10 + round), 6'd45, 6'd9};
-      bit done_first;
-      bit done_second;
-      touch(first, 1'b1, 6'(round));
-      touch(second, 1'b1, 6'(round));
-      wait_drained(8);
-      fork
-        evict(0, first, 1'b1, 4, done_first);
-        evict(0, second, 1'b1, 4, done_second);
-      join
-      fork
-        evict_inner(1, first >> 6, done_first);
-        evict_inner(1, second >> 6, done_second);
-      join
-      if (!done_first || !done_second) fail("config run could not evict the level-1 parents");
-      fork
-        evict_inner(2, first >> 12, done_first);
-        evict_inner(2, second >> 12, done_second);
-      join
-      if (!done_first || !done_second) fail("config run could not evict the level-2 siblings");
+    for (int round = 0; round < 3; round++) level2_siblings(round);
+
+    // Two log entries drained as one batch
+    send_cfg(28'd2, 64'h2);
+    wait_drained(8);
+    begin
+      int refreshes_before = refresh_requests;
+      level2_siblings(3);
+      wait_drained(64);
+      if (refresh_requests - refreshes_before < 2)
+        fail($sformatf("%0d root refresh requests after two pinned node changes at batch size 2",
+                       refresh_requests - refreshes_before));
     end
-    for (int round = 0; round < 3; round++) begin
+    for (int round = 0; round < 4; round++) begin
       touch({2'd1, 6'h2B, 4'(6 + round), 6'd44, 6'd9}, 1'b0, 6'(round));
       touch({2'd1, 6'h2B, 4'(10 + round), 6'd45, 6'd9}, 1'b0, 6'(round));
     end
