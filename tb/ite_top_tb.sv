@@ -336,6 +336,11 @@ module ite_top_tb;
   bit      touched_level2 [bit [23:0]];
   bit      touched_level3 [bit [23:0]];
   int      pinned_changes;
+  int      root_minor_model [64];
+  word_t   root_major_model;
+  bit      sweep_done [64];
+  int      sweep_left;
+  int      root_sweeps;
 
   // PAD ENGINE
   pad_t    pad_pending [$];
@@ -473,6 +478,12 @@ module ite_top_tb;
     touched_level2.delete();
     touched_level3.delete();
     pinned_changes = 0;
+    for (int k = 0; k < 64; k++) begin
+      root_minor_model[k] = 0;
+      sweep_done[k] = 1'b0;
+    end
+    root_major_model = '0;
+    sweep_left = 0;
     pad_pending.delete();
     for (int i = 0; i < 256; i++) pad_busy[i] = 1'b0;
     pad_held = 1'b0;
@@ -909,6 +920,37 @@ module ite_top_tb;
   endfunction
 
   // PAD LINK
+  // Each log entry of pinned node n moves the root's minor for n. The 64th overflows it, so the root
+  // major moves and every pinned node is refreshed once under {major, 0}, starting at any node.
+  function automatic void check_refresh(bit [23:0] node, bit [29:0] address, word_t counter);
+    word_t expected;
+    int n = int'(node[5:0]);
+    if (sweep_left == 0 && counter[63:6] == root_major_model[57:0] + 58'd1) begin
+      bit at_limit = 1'b0;
+      for (int k = 0; k < 64; k++) at_limit |= (root_minor_model[k] == 63);
+      if (!at_limit) fail($sformatf("root major moved (refresh of %h) while no root minor was at 63", address));
+      root_major_model++;
+      for (int k = 0; k < 64; k++) begin
+        root_minor_model[k] = 0;
+        sweep_done[k] = 1'b0;
+      end
+      sweep_left = 64;
+      root_sweeps++;
+    end
+    if (sweep_left > 0) begin
+      if (sweep_done[n]) fail($sformatf("root refresh pad for %h twice after a root overflow", address));
+      sweep_done[n] = 1'b1;
+      sweep_left--;
+      expected = {root_major_model[57:0], 6'd0};
+    end else begin
+      if (!relevant(3, node)) fail($sformatf("root refresh pad for %h, which is no pinned node in use", address));
+      root_minor_model[n]++;
+      expected = {root_major_model[57:0], 6'(root_minor_model[n])};
+    end
+    if (counter != expected)
+      fail($sformatf("root refresh pad for %h under counter %h, expected %h", address, counter, expected));
+  endfunction
+
   function automatic void take_pad_request();
     bit [7:0] id = pad_req_id;
     bit [2:0] source = id[7:5];
@@ -937,8 +979,8 @@ module ite_top_tb;
         pad_address_seen[address] = 1'b1;
       end
       3'd4: begin
-        if (level != 3 || !relevant(3, index_of_line(cfg_base, address[29:28], address[27:0])))
-          fail($sformatf("root refresh pad for %h, which is no pinned node in use", address));
+        if (level != 3) fail($sformatf("root refresh pad for %h, which is no pinned node", address));
+        else check_refresh(index_of_line(cfg_base, address[29:28], address[27:0]), address, counter);
         refresh_requests++;
       end
       3'd5: begin
@@ -2368,6 +2410,33 @@ module ite_top_tb;
     if (!done_first || !done_second) fail("config run could not evict the level-2 siblings");
   endtask
 
+  // One level-2 node written back again and again under its pinned parent, each time through a new
+  // level-1 child and leaf, so that only the pinned parent's minor for it runs up to the overflow.
+  task automatic pinned_rebase(int rounds);
+    bit [11:0] node = {6'h15, 6'd22};
+    bit [29:0] address;
+    bit done;
+    restart(28'h0800000, 8'h6E, 8'd1);
+    address = pad_address_of(cfg_base, 2, 24'(node));
+    for (int k = 1; k <= rounds; k++) begin
+      bit [17:0] child = {node, 6'(k)};
+      bit [23:0] leaf = {child, 6'(k + 7)};
+      touch(leaf, 1'b1, 6'(k));
+      wait_drained(8);
+      evict(0, leaf, 1'b1, 4, done);
+      if (done) evict_inner(1, 24'(child), done);
+      if (done) evict_inner(2, 24'(node), done);
+      if (!done) begin
+        fail($sformatf("pinned rebase case could not write back level-2 node %h in round %0d", address, k));
+        break;
+      end
+      if (last_writeback_counter[address] != 64'(k))
+        fail($sformatf("writeback %0d of level-2 node %h under counter %h, expected %h", k, address,
+                       last_writeback_counter[address], 64'(k)));
+    end
+    wait_drained();
+  endtask
+
   task automatic run_config();
     bit done;
     bit [23:0] leaf = {2'd0, 22'h1357 << 6 | 22'd44};
@@ -2434,6 +2503,14 @@ module ite_top_tb;
     restart(28'h0000000, 8'h00, 8'd1);
     traffic(400);
     wait_drained();
+
+    section("pinned walk and root overflow");
+    begin
+      int rounds = 66;
+      void'($value$plusargs("pinned_rounds=%d", rounds));
+      pinned_rebase(rounds);
+      if (rounds >= 64 && root_sweeps == 0) fail("no root overflow after 64 changes of one pinned node");
+    end
   endtask
 
   task automatic run_reset();
@@ -2557,7 +2634,7 @@ module ite_top_tb;
     answers_pending = 1'b0;
     report_wanted = 1'b0;
     cycle = 0;
-    watchdog_cycles = 60000;
+    watchdog_cycles = 200000;
     last_activity = 0;
     judging = 1'b0;
     epoch = 0;
@@ -2575,6 +2652,7 @@ module ite_top_tb;
     node_hash_measured = 1'b0;
     rebase_seen = 1'b0;
     refresh_requests = 0;
+    root_sweeps = 0;
     key_requests = 0;
     stray_responses = 0;
     counter_responses = 0;
