@@ -20,7 +20,9 @@ Memory controllers
    answered with one FILL of the line as it stood when the FETCH left the block, after a random or
    zero delay, with optional gaps between beats. Random runs also place READ and WRITE beats
    between the beats of one FILL, which the specification allows. WRITEBACKs are stored when their
-   last beat transfers.
+   last beat transfers. A directed case may also store a node image that an earlier history would
+   have left, such as a level-1 node whose minor for one child is 63, with its MAC under the counter
+   that its parent's stored image gives it. This stands in for 63 writebacks of that child.
 
 Encryption engine
    The pad for (key index, pad address, parent counter) is a keyed 64-bit mix that also takes the
@@ -65,8 +67,11 @@ start state is never judged.
   counter for each child is at least the counter of that child's last writeback.
 * Pad link. Every request carries the configured key index and a free id. A slice only asks for
   pads of nodes homed in its own channel, under a counter no older than the node's last writeback.
-  The root refresh (source 4) names only pinned nodes in use, and the hash key request (source 5)
-  has the all-ones address and counter 0. A held request keeps its valid and fields.
+  The root refresh (source 4) names only pinned nodes in use, under the root's counter for the node:
+  the k-th refresh of pinned node n since the core reset uses {root major, k}. When a root minor
+  at 63 is moved, the root major is incremented and every one of the 64 pinned nodes is refreshed
+  once under {new major, 0}, in any order. The hash key request (source 5) has the all-ones
+  address and counter 0. A held request keeps its valid and fields.
 * Hash key. Every key index write after a core reset is followed by exactly one hash key request,
   so a key held from before the reset is never used again.
 * Alarm. ``pad_alarm`` stays low in normal runs. In the alarm run it rises with the expected
@@ -117,7 +122,8 @@ Runs
    * - ``test=evict``
      - Two evictions to one parent, a parent and its child evicted together, crossed victims whose
        parents are being verified, and requests to a node in the eviction buffer at several delays.
-       Then the directed cases below, each marked in the log by a ``section`` line.
+       Then the directed cases below, each marked in the log by a ``section`` line, and a rebase
+       walk of a level-1 node.
    * - ``test=overflow``
      - One line written 70 times (OVERFLOW and the old counters). Then two leaves, under two
        level-1 nodes of slice 3, are each written back 63 times, and the first leaf's 64th
@@ -130,17 +136,23 @@ Runs
      - A corrupted leaf FILL (source {slice, 0}, ERROR for the waiting READs, a clean refetch
        after), a corrupted level-1 FILL, a replayed node image after a core reset, node register
        parity, hash unit parity and pinned store parity through the error injection register,
-       each after its own core reset, then normal traffic.
+       and a child whose FILL is corrupted while a walk fetches it into the walk buffer (source
+       {child's home, 0}, the walk still ends), each after its own core reset, then normal traffic.
    * - ``test=config``
      - An unaligned tree base, tree base and key index sent after INIT (ignored, no key fetch), an
        unknown register, a pinned node change below a batch size of 255 (no refresh), batch size
        0 (refresh starts at once), batch size changes in traffic, batch size 1 while pairs of
        level-2 siblings under one pinned node are written back together (slots 54 to 60, whose
-       minors sit in words 4 to 6) and fetched again, and a zero base and key index.
+       minors sit in words 4 to 6) and fetched again, one more pair at batch size 2 (two log
+       entries in one batch), and a zero base and key index. Then one level-2 node is written back
+       66 times at batch size 1, each time through a new level-1 child and leaf. Its k-th writeback
+       must use counter k, the 64th starts the walk of its pinned parent, and the 64th refresh of
+       that pinned node overflows the root.
    * - ``test=random,seed=N``
      - Mixed READ and WRITE traffic on all channels with back-to-back writes to one line and to one
        page, hits and fills in one set, many misses in few sets (more leaf misses than PVT
-       entries), reserved ops, random delays and stalls on every link, and hit probes at the end.
+       entries), reserved ops, random delays and stalls on every link, then 66 WRITEs to one line
+       per channel (at least one OVERFLOW each) under the same stalls, and hit probes at the end.
        The seed selects the address pool and the stall profile.
 
 Directed cases in the evict run
@@ -193,6 +205,15 @@ meant to keep, and then the case runs as an ordinary miss; the bench cannot tell
        release.
      - ``req_ready`` stays high throughout, at least 176 FILLs enter after the release and
        every READ is answered within 5,000 cycles.
+   * - rebase walk
+     - Two level-1 nodes of slice 3 stored with minor 63 for one child each, both children written
+       and a third child of the first made dirty. The first child's writeback overflows its parent.
+       During the walk the parent is pushed out of its set and fetched again, four children are
+       read or written, and the second child is written back, which would overflow the second
+       parent.
+     - The overflowing writeback uses counter 0x40 (new major, minor 0), the second child's
+       writeback waits for the first walk and then uses 0x40 too, every child of both parents
+       verifies afterwards, and the first child's next writeback uses 0x41.
 
 Figures
 -------
@@ -264,4 +285,7 @@ What the bench does not check
 * Whether the inner-node eviction cases reach their intended way: the bench evicts a level-1 or
   level-2 node by fetching other nodes of its level into its set.
 * The rebase walk's order and the walk's writebacks beyond the MAC and counter rules.
+* How long a walk takes. The rebase walk case waits up to 30,000 cycles for the second parent's
+  overflow, while ``test=overflow`` expects the blocked writeback within its eviction helper's
+  twelve rounds.
 * That a hit is answered in 5 cycles while other traffic is on the link.

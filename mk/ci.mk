@@ -3,7 +3,7 @@ CI_JOBS ?= 4
 CI_PLACED ?= $(BUILD)/ite_slice/4_place.odb
 SIGNOFF ?= signoff
 
-.PHONY: ci ci-function ci-early ci-floorplan
+.PHONY: ci ci-function ci-early ci-floorplan ci-mutants
 
 # Each step runs only after the one before it has passed.
 ci:
@@ -12,10 +12,17 @@ ci:
 	$(MAKE) ci-early
 	$(MAKE) ci-floorplan
 
-# DESIGN AND BENCH
+# DESIGN, BENCH AND COVERAGE
 ci-function:
-	$(SIGNOFF) run signoff/ite_slice.toml --only lock,design,bench -j $(CI_JOBS) --out $(CI_OUT)/ite_slice
-	$(SIGNOFF) run signoff/ite_top.toml --only lock,design,bench -j $(CI_JOBS) --out $(CI_OUT)/ite_top
+	$(SIGNOFF) run signoff/ite_slice.toml --only lock,design,bench,coverage -j $(CI_JOBS) --out $(CI_OUT)/ite_slice
+	$(SIGNOFF) run signoff/ite_top.toml --only lock,design,bench,coverage -j $(CI_JOBS) --out $(CI_OUT)/ite_top
+
+# MUTANTS
+# Kept out of ci for now. A mutant only counts when every run passes without it, and
+# test=overflow still fails.
+ci-mutants:
+	$(SIGNOFF) run signoff/ite_slice.toml --only mutants -j $(CI_JOBS) --out $(CI_OUT)/ite_slice_mutants
+	$(SIGNOFF) run signoff/ite_top.toml --only mutants -j $(CI_JOBS) --out $(CI_OUT)/ite_top_mutants
 
 # EARLY SIGN-OFF
 # The slice is judged on its legalized placement and the top on its netlist, since CI places only

@@ -57,6 +57,22 @@ model = ["sim/fakeram_256x64.sv"]
 name = "fakeram7_64x28"
 model = ["sim/fakeram7_64x28.sv"]
 
+# COVERAGE
+[[coverage.exclude]]
+module = "ite_top_refresh"
+text = ["default: begin"]
+reason = "the state register is reset to R_IDLE and only ever loaded with listed states, so no input reaches an unused code"
+
+[[coverage.exclude]]
+module = "ite_top_refresh"
+text = ["if (pop_valid) begin"]
+reason = "R_LOG is entered only on pop_taken, and the log registers pop_valid from pop_taken, so pop_valid is always high in R_LOG"
+
+[[coverage.exclude]]
+module = "ite_top_pinned_store"
+text = ["default: begin"]
+reason = "the state register is reset to S_CLEAR and only ever loaded with listed states, so no input reaches an unused code"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }

@@ -2379,6 +2379,26 @@ module ite_top_tb;
       alarm_allowed = 1'b0;
     end
 
+    section("dirty child of a failed parent");
+    restart(28'h0800000, 8'h1F, 8'd16);
+    begin
+      bit [17:0] parent = {2'd3, 16'h1B66};
+      bit [23:0] leaf = {parent, 6'd12};
+      bit done;
+      touch(leaf, 1'b1, 6'd8);
+      wait_drained(8);
+      push_out(1, 24'(parent), 1500, done);
+      wait_drained(8);
+      alarm_allowed = 1'b1;
+      alarm_expect_src = {3'd2, 2'd0};
+      corrupt_address = pad_address_of(cfg_base, 1, 24'(parent));
+      corrupt_armed = 1'b1;
+      push_out(0, leaf, 2000, done);
+      expect_alarm({3'd2, 2'd0});
+      wait_drained();
+      alarm_allowed = 1'b0;
+    end
+
     // Normal traffic after the last alarm
     restart(28'h0800000, 8'h1D, 8'd16);
     traffic(600);
