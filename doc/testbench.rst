@@ -136,8 +136,10 @@ Runs
      - A corrupted leaf FILL (source {slice, 0}, ERROR for the waiting READs, a clean refetch
        after), a corrupted level-1 FILL, a replayed node image after a core reset, node register
        parity, hash unit parity and pinned store parity through the error injection register,
-       and a child whose FILL is corrupted while a walk fetches it into the walk buffer (source
-       {child's home, 0}, the walk still ends), each after its own core reset, then normal traffic.
+       a child whose FILL is corrupted while a walk fetches it into the walk buffer (source
+       {child's home, 0}, the walk still ends), and a dirty leaf evicted after its level-1 parent
+       was pushed out, whose parent update meets a corrupted refetch of the parent (source
+       {parent's home, 0}), each after its own core reset, then normal traffic.
    * - ``test=config``
      - An unaligned tree base, tree base and key index sent after INIT (ignored, no key fetch), an
        unknown register, a pinned node change below a batch size of 255 (no refresh), batch size
