@@ -336,6 +336,11 @@ module ite_top_tb;
   bit      touched_level2 [bit [23:0]];
   bit      touched_level3 [bit [23:0]];
   int      pinned_changes;
+  int      root_minor_model [64];
+  word_t   root_major_model;
+  bit      sweep_done [64];
+  int      sweep_left;
+  int      root_sweeps;
 
   // PAD ENGINE
   pad_t    pad_pending [$];
@@ -473,6 +478,12 @@ module ite_top_tb;
     touched_level2.delete();
     touched_level3.delete();
     pinned_changes = 0;
+    for (int k = 0; k < 64; k++) begin
+      root_minor_model[k] = 0;
+      sweep_done[k] = 1'b0;
+    end
+    root_major_model = '0;
+    sweep_left = 0;
     pad_pending.delete();
     for (int i = 0; i < 256; i++) pad_busy[i] = 1'b0;
     pad_held = 1'b0;
@@ -909,6 +920,37 @@ module ite_top_tb;
   endfunction
 
   // PAD LINK
+  // Each log entry of pinned node n moves the root's minor for n. The 64th overflows it, so the root
+  // major moves and every pinned node is refreshed once under {major, 0}, starting at any node.
+  function automatic void check_refresh(bit [23:0] node, bit [29:0] address, word_t counter);
+    word_t expected;
+    int n = int'(node[5:0]);
+    if (sweep_left == 0 && counter[63:6] == root_major_model[57:0] + 58'd1) begin
+      bit at_limit = 1'b0;
+      for (int k = 0; k < 64; k++) at_limit |= (root_minor_model[k] == 63);
+      if (!at_limit) fail($sformatf("root major moved (refresh of %h) while no root minor was at 63", address));
+      root_major_model++;
+      for (int k = 0; k < 64; k++) begin
+        root_minor_model[k] = 0;
+        sweep_done[k] = 1'b0;
+      end
+      sweep_left = 64;
+      root_sweeps++;
+    end
+    if (sweep_left > 0) begin
+      if (sweep_done[n]) fail($sformatf("root refresh pad for %h twice after a root overflow", address));
+      sweep_done[n] = 1'b1;
+      sweep_left--;
+      expected = {root_major_model[57:0], 6'd0};
+    end else begin
+      if (!relevant(3, node)) fail($sformatf("root refresh pad for %h, which is no pinned node in use", address));
+      root_minor_model[n]++;
+      expected = {root_major_model[57:0], 6'(root_minor_model[n])};
+    end
+    if (counter != expected)
+      fail($sformatf("root refresh pad for %h under counter %h, expected %h", address, counter, expected));
+  endfunction
+
   function automatic void take_pad_request();
     bit [7:0] id = pad_req_id;
     bit [2:0] source = id[7:5];
@@ -937,8 +979,8 @@ module ite_top_tb;
         pad_address_seen[address] = 1'b1;
       end
       3'd4: begin
-        if (level != 3 || !relevant(3, index_of_line(cfg_base, address[29:28], address[27:0])))
-          fail($sformatf("root refresh pad for %h, which is no pinned node in use", address));
+        if (level != 3) fail($sformatf("root refresh pad for %h, which is no pinned node", address));
+        else check_refresh(index_of_line(cfg_base, address[29:28], address[27:0]), address, counter);
         refresh_requests++;
       end
       3'd5: begin
@@ -1585,6 +1627,109 @@ module ite_top_tb;
     if (!done) fail($sformatf("could not evict leaf %h", leaf));
   endtask
 
+  // A node image as an earlier history would have left it in memory, with its MAC under the counter
+  // that its parent's image gives it. Only nodes and parents that are not cached may be written.
+  function automatic void forge_node(int level, bit [23:0] index, node_t counters);
+    bit [29:0] address = pad_address_of(cfg_base, level, index);
+    bit [29:0] parent_address = pad_address_of(cfg_base, level + 1, index >> 6);
+    node_t parent_image = memory_read(int'(parent_address[29:28]), parent_address[27:0]);
+    word_t counter = counter_of(parent_image, int'(index[5:0]));
+    node_t image = counters;
+    image[511:448] = horner(image, counter, current_hash_key()) ^ pad_value(cfg_key, address, counter, epoch);
+    memory[address] = image;
+  endfunction
+
+  // Push a dirty node out of its home by misses in its set, without waiting for the links to go quiet.
+  // An inner node is pushed by fetching other nodes of its level into its set.
+  task automatic push_out(int level, bit [23:0] index, int limit, output bit done);
+    bit [29:0] address = pad_address_of(cfg_base, level, index);
+    int home = home_of(level, index);
+    int writebacks_before = writeback_count.exists(address) ? writeback_count[address] : 0;
+    longint start = cycle;
+    done = 1'b0;
+    for (int round = 0; cycle - start < limit; round++) begin
+      for (int k = 0; k < 4; k++) begin
+        if (level == 0) begin
+          issue(home, 1'b0, data_line(conflict_page(home, address[27:0]), 6'(below(64))));
+        end else begin
+          bit [23:0] other = index ^ (24'(4 * (round % 4) + k + 1) << 8);
+          bit [23:0] leaf = other << (6 * level);
+          issue(int'(leaf[23:22]), 1'b0, data_line(leaf[21:0], 6'(k)));
+        end
+      end
+      wait_answers();
+      for (int t = 0; t < 400; t++) begin
+        if (writeback_count.exists(address) && writeback_count[address] > writebacks_before) begin
+          done = 1'b1;
+          return;
+        end
+        tick();
+      end
+    end
+  endtask
+
+  // Two level-1 parents of slice 3 whose images hold minor 63 for one child each. The first child's
+  // writeback starts a walk, and the second child's writeback during that walk must wait for it.
+  task automatic rebase_walk();
+    bit [17:0] parent = {2'd1, 16'h2C47};
+    bit [17:0] second_parent = {2'd1, 16'h2C8B};
+    bit [23:0] leaf = {parent, 6'd13};
+    bit [23:0] second_leaf = {second_parent, 6'd40};
+    bit [29:0] address;
+    bit [29:0] second_address;
+    node_t counters;
+    bit done;
+    restart(28'h0800000, 8'hB3, 8'd16);
+    address = pad_address_of(cfg_base, 0, leaf);
+    second_address = pad_address_of(cfg_base, 0, second_leaf);
+    counters = '0;
+    counters[64 + 6 * 13 +: 6] = 6'd63;
+    forge_node(1, 24'(parent), counters);
+    counters = '0;
+    counters[64 + 6 * 40 +: 6] = 6'd63;
+    forge_node(1, 24'(second_parent), counters);
+    forge_node(0, leaf, '0);
+    forge_node(0, second_leaf, '0);
+
+    // Both leaves dirty, and one more child of the first parent cached and dirty
+    touch(leaf, 1'b1, 6'd3);
+    touch(second_leaf, 1'b1, 6'd4);
+    touch({parent, 6'd30}, 1'b1, 6'd5);
+    wait_drained(8);
+
+    // The first writeback overflows its parent
+    push_out(0, leaf, 3000, done);
+    if (!done) fail("rebase case could not evict the leaf whose writeback overflows its parent");
+    else if (last_writeback_counter[address] != 64'h40)
+      fail($sformatf("leaf %h written back under counter %h when its parent overflowed, expected 40", address,
+                     last_writeback_counter[address]));
+
+    // The walk's parent written back and fetched again during its walk
+    push_out(1, 24'(parent), 4000, done);
+    if (!done) fail("rebase case could not write back the walk's parent during the walk");
+
+    // Children read and written during the walk, and the second parent's overflow
+    for (int s = 20; s < 24; s++) touch({parent, 6'(s)}, s % 2 == 1, 6'(s));
+    touch({parent, 6'd30}, 1'b1, 6'd5);
+    push_out(0, second_leaf, 30000, done);
+    if (!done) fail("rebase case could not evict the second leaf during the walk");
+    else if (last_writeback_counter[second_address] != 64'h40)
+      fail($sformatf("leaf %h written back under counter %h when its parent overflowed, expected 40",
+                     second_address, last_writeback_counter[second_address]));
+    wait_drained(24, 30000);
+
+    // Every child verifies under its parent's new counter
+    for (int s = 0; s < 64; s += 3) begin
+      touch({parent, 6'(s)}, 1'b0, 6'(s));
+      touch({second_parent, 6'(s + 1)}, s % 2 == 0, 6'(s));
+    end
+    wait_drained();
+    write_back_leaf(leaf, 6'd3);
+    if (last_writeback_counter[address] != 64'h41)
+      fail($sformatf("leaf %h written back under counter %h after the walk, expected 41", address,
+                     last_writeback_counter[address]));
+  endtask
+
   // Fills held until every PVT entry that leaves may take is busy and READs wait behind them
   task automatic fill_pressure();
     int fills_before;
@@ -2009,6 +2154,9 @@ module ite_top_tb;
     crowded_set(0, 6'd34);
     section("fill pressure");
     fill_pressure();
+
+    section("rebase walk");
+    rebase_walk();
   endtask
 
   task automatic run_overflow();
@@ -2202,9 +2350,110 @@ module ite_top_tb;
     wait_drained();
     alarm_allowed = 1'b0;
 
+    section("corrupted child during a walk");
+    restart(28'h0800000, 8'h1E, 8'd16);
+    begin
+      bit [17:0] parent = {2'd2, 16'h3A5D};
+      bit [23:0] leaf = {parent, 6'd7};
+      bit [29:0] address = pad_address_of(cfg_base, 0, leaf);
+      node_t counters = '0;
+      bit done;
+      counters[64 + 6 * 7 +: 6] = 6'd63;
+      forge_node(1, 24'(parent), counters);
+      forge_node(0, leaf, '0);
+      touch(leaf, 1'b1, 6'd2);
+      wait_drained(8);
+      alarm_allowed = 1'b1;
+      alarm_expect_src = {3'd2, 2'd0};
+      corrupt_address = pad_address_of(cfg_base, 0, {parent, 6'd50});
+      corrupt_armed = 1'b1;
+      push_out(0, leaf, 3000, done);
+      if (!done) fail("walk alarm case could not evict the leaf whose writeback overflows its parent");
+      else if (last_writeback_counter[address] != 64'h40)
+        fail($sformatf("leaf %h written back under counter %h when its parent overflowed, expected 40",
+                       address, last_writeback_counter[address]));
+      expect_alarm({3'd2, 2'd0}, 20000);
+      wait_drained(24, 30000);
+      for (int s = 40; s < 60; s += 3) touch({parent, 6'(s)}, 1'b0, 6'(s));
+      wait_drained();
+      alarm_allowed = 1'b0;
+    end
+
+    section("dirty child of a failed parent");
+    restart(28'h0800000, 8'h1F, 8'd16);
+    begin
+      bit [17:0] parent = {2'd3, 16'h1B66};
+      bit [23:0] leaf = {parent, 6'd12};
+      bit done;
+      touch(leaf, 1'b1, 6'd8);
+      wait_drained(8);
+      push_out(1, 24'(parent), 1500, done);
+      wait_drained(8);
+      alarm_allowed = 1'b1;
+      alarm_expect_src = {3'd2, 2'd0};
+      corrupt_address = pad_address_of(cfg_base, 1, 24'(parent));
+      corrupt_armed = 1'b1;
+      push_out(0, leaf, 2000, done);
+      expect_alarm({3'd2, 2'd0});
+      wait_drained();
+      alarm_allowed = 1'b0;
+    end
+
     // Normal traffic after the last alarm
     restart(28'h0800000, 8'h1D, 8'd16);
     traffic(600);
+    wait_drained();
+  endtask
+
+  // Two level-2 siblings under one pinned node, each written back through its level-1 child
+  task automatic level2_siblings(int round);
+    bit [23:0] first = {2'd1, 6'h2B, 4'(6 + round), 6'd44, 6'd9};
+    bit [23:0] second = {2'd1, 6'h2B, 4'(10 + round), 6'd45, 6'd9};
+    bit done_first;
+    bit done_second;
+    touch(first, 1'b1, 6'(round));
+    touch(second, 1'b1, 6'(round));
+    wait_drained(8);
+    fork
+      evict(0, first, 1'b1, 4, done_first);
+      evict(0, second, 1'b1, 4, done_second);
+    join
+    fork
+      evict_inner(1, first >> 6, done_first);
+      evict_inner(1, second >> 6, done_second);
+    join
+    if (!done_first || !done_second) fail("config run could not evict the level-1 parents");
+    fork
+      evict_inner(2, first >> 12, done_first);
+      evict_inner(2, second >> 12, done_second);
+    join
+    if (!done_first || !done_second) fail("config run could not evict the level-2 siblings");
+  endtask
+
+  // One level-2 node written back again and again under its pinned parent, each time through a new
+  // level-1 child and leaf, so that only the pinned parent's minor for it runs up to the overflow.
+  task automatic pinned_rebase(int rounds);
+    bit [11:0] node = {6'h15, 6'd22};
+    bit [29:0] address;
+    bit done;
+    restart(28'h0800000, 8'h6E, 8'd1);
+    address = pad_address_of(cfg_base, 2, 24'(node));
+    for (int k = 1; k <= rounds; k++) begin
+      bit [17:0] child = {node, 6'(k)};
+      bit [23:0] leaf = {child, 6'(k + 7)};
+      touch(leaf, 1'b1, 6'(k));
+      wait_drained(8);
+      evict(0, leaf, 1'b1, 4, done);
+      if (done) evict_inner(1, 24'(child), done);
+      if (done) evict_inner(2, 24'(node), done);
+      if (!done) begin
+        fail($sformatf("pinned rebase case could not write back level-2 node %h in round %0d", address, k));
+        break;
+      end
+      if (last_writeback_counter[address] != 64'(k))
+        fail($sformatf("writeback %0d of level-2 node %h under counter %h, expected %h", k, address,
+                       last_writeback_counter[address], 64'(k)));
+    end
     wait_drained();
   endtask
 
@@ -2251,30 +2500,20 @@ module ite_top_tb;
     section("refresh at batch size 1 with level-2 writebacks");
     send_cfg(28'd2, 64'h1);
     wait_drained(8);
-    for (int round = 0; round < 3; round++) begin
-      bit [23:0] first = {2'd1, 6'h2B, 4'(6 + round), 6'd44, 6'd9};
-      bit [23:0] second = {2'd1, 6'h2B, 4'(10 + round), 6'd45, 6'd9};
-      bit done_first;
-      bit done_second;
-      touch(first, 1'b1, 6'(round));
-      touch(second, 1'b1, 6'(round));
-      wait_drained(8);
-      fork
-        evict(0, first, 1'b1, 4, done_first);
-        evict(0, second, 1'b1, 4, done_second);
-      join
-      fork
-        evict_inner(1, first >> 6, done_first);
-        evict_inner(1, second >> 6, done_second);
-      join
-      if (!done_first || !done_second) fail("config run could not evict the level-1 parents");
-      fork
-        evict_inner(2, first >> 12, done_first);
-        evict_inner(2, second >> 12, done_second);
-      join
-      if (!done_first || !done_second) fail("config run could not evict the level-2 siblings");
+    for (int round = 0; round < 3; round++) level2_siblings(round);
+
+    // Two log entries drained as one batch
+    send_cfg(28'd2, 64'h2);
+    wait_drained(8);
+    begin
+      int refreshes_before = refresh_requests;
+      level2_siblings(3);
+      wait_drained(64);
+      if (refresh_requests - refreshes_before < 2)
+        fail($sformatf("%0d root refresh requests after two pinned node changes at batch size 2",
+                       refresh_requests - refreshes_before));
     end
-    for (int round = 0; round < 3; round++) begin
+    for (int round = 0; round < 4; round++) begin
       touch({2'd1, 6'h2B, 4'(6 + round), 6'd44, 6'd9}, 1'b0, 6'(round));
       touch({2'd1, 6'h2B, 4'(10 + round), 6'd45, 6'd9}, 1'b0, 6'(round));
     end
@@ -2284,6 +2523,14 @@ module ite_top_tb;
     restart(28'h0000000, 8'h00, 8'd1);
     traffic(400);
     wait_drained();
+
+    section("pinned walk and root overflow");
+    begin
+      int rounds = 66;
+      void'($value$plusargs("pinned_rounds=%d", rounds));
+      pinned_rebase(rounds);
+      if (rounds >= 64 && root_sweeps == 0) fail("no root overflow after 64 changes of one pinned node");
+    end
   endtask
 
   task automatic run_reset();
@@ -2366,6 +2613,21 @@ module ite_top_tb;
     restart(28'h0800000 + 28'(64 * below(4)), 8'(random32()), 8'(1 + below(8)));
     traffic(3000, 1'b1);
     wait_drained();
+
+    // Each channel's last line written past its minor's overflow, under the run's stalls
+    begin
+      int overflows_before = overflow_responses;
+      for (int k = 0; k < 66; k++) begin
+        for (int c = 0; c < channel_count; c++) begin
+          issue(c, 1'b1, last_line[c]);
+          if (k % 8 == 0) issue(c, 1'b0, {last_line[c][27:6], 6'(k)});
+        end
+      end
+      wait_drained();
+      if (overflow_responses - overflows_before < channel_count)
+        fail($sformatf("%0d OVERFLOW responses after 66 writes to one line per channel",
+                       overflow_responses - overflows_before));
+    end
     force_ready = 1'b1;
     for (int c = 0; c < channel_count; c++) begin
       issue(c, 1'b0, last_line[c]);
@@ -2392,7 +2654,7 @@ module ite_top_tb;
     answers_pending = 1'b0;
     report_wanted = 1'b0;
     cycle = 0;
-    watchdog_cycles = 60000;
+    watchdog_cycles = 200000;
     last_activity = 0;
     judging = 1'b0;
     epoch = 0;
@@ -2410,6 +2672,7 @@ module ite_top_tb;
     node_hash_measured = 1'b0;
     rebase_seen = 1'b0;
     refresh_requests = 0;
+    root_sweeps = 0;
     key_requests = 0;
     stray_responses = 0;
     counter_responses = 0;
