@@ -1,0 +1,95 @@
+CHECKS := $(BUILD)/checks
+CHECK_OPENROAD := $(OPENROAD) -no_init -no_splash -threads 4 -exit
+KIT := $(FLOW_HOME)/platforms/asap7
+
+.PHONY: own-sim-checks own-sim-checks-bad flat-timing flat-timing-bad scan-shift scan-shift-slice scan-shift-top \
+	scan-shift-bad xprop xprop-bad
+
+own-sim-checks: flat-timing scan-shift xprop
+
+# Each bad input must fail its check, so these targets pass only when the check fails.
+own-sim-checks-bad: flat-timing-bad scan-shift-bad xprop-bad
+
+# FLAT TIMING
+# Both levels at once, one session for each corner and mode. A session can take 20 GB, so it runs
+# with a raised OOM score, and the sessions run one after another.
+FLAT_TOP ?= $(BUILD)/ite_top/final.odb
+FLAT_SLICE ?= $(BUILD)/ite_slice/final.odb
+FLAT_TOP_SPEF ?= $(BUILD)/ite_top/final.spef
+FLAT_SLICE_SPEF ?= $(BUILD)/ite_slice/final.spef
+FLAT_CORNERS ?= SS FF
+FLAT_MODES ?= func shift
+FLAT_SECONDS ?= 3600
+FLAT_STA := choom -n 900 -- sta -threads 4 -no_init -no_splash -exit
+flat_timing = $(PYTHON) scripts/flat_timing.py --top $(FLAT_TOP) --slice $(FLAT_SLICE) \
+	$(if $(FLAT_TOP_SPEF),--top-spef $(FLAT_TOP_SPEF)) --slice-spef $(FLAT_SLICE_SPEF) \
+	--platform $(PLATFORM) --sta '$(FLAT_STA)' --openroad '$(CHECK_OPENROAD)' --seconds $(FLAT_SECONDS) $(1)
+
+flat-timing: $(PLATFORM)/done
+	$(call flat_timing,--sdc $(SDC_ite_top) --corners $(FLAT_CORNERS) --modes $(FLAT_MODES) --out $(CHECKS)/flat_timing)
+
+# The top's SDC with 1.5 ns more setup uncertainty on clk, at the slow corner in func mode
+flat-timing-bad: $(PLATFORM)/done
+	if $(call flat_timing,--sdc tests/cases/flat_timing_uncertain.sdc --corners SS --modes func \
+		--out $(CHECKS)/flat_timing_bad); then \
+		echo "flat-timing-bad: the check passed a bad input"; exit 1; \
+	else \
+		echo "flat-timing-bad: the check failed, as it must"; \
+	fi
+
+# SCAN SHIFT
+# The slice alone, and the top with the slice's netlist in each of its four instances
+SCAN_SLICE ?= $(BUILD)/ite_slice/final.odb
+SCAN_TOP ?= $(BUILD)/ite_top/final.odb
+SCAN_TOP_BLOCK ?= $(SCAN_SLICE)
+SCAN_SECONDS ?= 3600
+SLICE_MACRO_MODELS := sim/fakeram_256x64.sv sim/fakeram7_64x28.sv
+TOP_MACRO_MODELS := $(SLICE_MACRO_MODELS) sim/fakeram7_64x256.sv sim/fakeram7_256x32.sv
+scan_shift = $(PYTHON) scripts/scan_shift.py --kit $(KIT) --openroad '$(CHECK_OPENROAD)' --seconds $(SCAN_SECONDS) $(1)
+scan_slice = $(call scan_shift,--design $(1) --top ite_slice --chains 8 --clocks clk \
+	--macros $(SLICE_MACRO_MODELS) --out $(2))
+
+scan-shift: scan-shift-slice scan-shift-top
+
+scan-shift-slice:
+	$(call scan_slice,$(SCAN_SLICE),$(CHECKS)/scan/ite_slice)
+
+scan-shift-top:
+	$(call scan_shift,--design $(SCAN_TOP) --block $(SCAN_TOP_BLOCK) --top ite_top --chains 38 \
+		--clocks clk mesh_clk --macros $(TOP_MACRO_MODELS) --out $(CHECKS)/scan/ite_top)
+
+# The slice with one scan flop's enable tied low
+scan-shift-bad:
+	mkdir -p $(CHECKS)/scan_bad
+	$(CHECK_OPENROAD) scripts/write_netlist.tcl
+	$(PYTHON) tests/cases/scan_cut_enable.py $(CHECKS)/scan_bad/ite_slice.v $(CHECKS)/scan_bad/ite_slice_cut.v
+	if $(call scan_slice,$(CHECKS)/scan_bad/ite_slice_cut.v,$(CHECKS)/scan_bad); then \
+		echo "scan-shift-bad: the check passed a bad input"; exit 1; \
+	else \
+		echo "scan-shift-bad: the check failed, as it must"; \
+	fi
+scan-shift-bad: export ODB = $(SCAN_SLICE)
+scan-shift-bad: export NETLIST = $(CHECKS)/scan_bad/ite_slice.v
+
+# X PROPAGATION
+# Every flop and SRAM word starts unknown. The RTL is compiled as it stands.
+XPROP_RTL ?= rtl
+XPROP_SECONDS ?= 600
+xprop_run = mkdir -p $(1) && \
+	timeout $(XPROP_SECONDS) iverilog -g2012 -o $(1)/xprop.vvp -s ite_xprop_tb $(2)/*.sv sim/*.sv \
+		tb/ite_xprop_tb.sv > $(1)/compile.log 2>&1 || { tail -20 $(1)/compile.log; exit 1; }; \
+	timeout $(XPROP_SECONDS) vvp -n $(1)/xprop.vvp > $(1)/simulation.log 2>&1; status=$$?; \
+	grep -v '^VCD' $(1)/simulation.log | tail -25; \
+	[ $$status -eq 0 ] && [ "$$(grep -E '^XPROP (PASS|FAIL)' $(1)/simulation.log | tail -1)" = "XPROP PASS" ]
+
+xprop:
+	$(call xprop_run,$(CHECKS)/xprop,$(XPROP_RTL))
+
+# The RTL with the reset of the alarm register taken out
+xprop-bad:
+	$(PYTHON) tests/cases/xprop_unreset.py $(XPROP_RTL) $(CHECKS)/xprop_bad/rtl
+	if ( $(call xprop_run,$(CHECKS)/xprop_bad,$(CHECKS)/xprop_bad/rtl) ); then \
+		echo "xprop-bad: the check passed a bad input"; exit 1; \
+	else \
+		echo "xprop-bad: the check failed, as it must"; \
+	fi

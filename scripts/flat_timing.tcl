@@ -1,0 +1,59 @@
+set platform $::env(PLATFORM_DIR)
+set corner $::env(CORNER)
+set mode $::env(SIGNOFF_MODE)
+set slices {u_slice0 u_slice1 u_slice2 u_slice3}
+
+# LIBERTY OF BOTH LEVELS
+set libraries {}
+foreach config {flow/ite_slice.cfg.tcl flow/ite_top.cfg.tcl} {
+  source $config
+  foreach vt $threshold_voltages {
+    lappend libraries {*}[lsort [glob $platform/lib/asap7sc7p5t_*_${vt}_${corner}_*.lib]]
+  }
+  foreach macro $memory_macros {
+    lappend libraries $platform/lib/$macro.lib
+  }
+}
+foreach library [lsort -unique $libraries] {
+  read_liberty $library
+}
+
+# NETLISTS
+read_verilog $::env(SLICE_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+link_design ite_top
+foreach slice $slices {
+  if {[get_cells -quiet $slice] eq ""} {
+    error "flat timing: no instance $slice in the top netlist"
+  }
+}
+
+# PARASITICS
+# The top's parasitics are left out only when the run names no top SPEF, which is the case for a
+# stand-in top that has not been placed.
+if {$::env(TOP_SPEF) ne ""} {
+  read_spef $::env(TOP_SPEF)
+}
+foreach slice $slices {
+  read_spef -path $slice $::env(SLICE_SPEF)
+}
+puts "ANNOTATION"
+report_parasitic_annotation -report_unannotated
+puts "END ANNOTATION"
+
+# CONSTRAINTS
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+
+# SLACK
+puts "CHECK_SETUP"
+check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+puts "END CHECK_SETUP"
+set setup_wns [worst_slack -max]
+set setup_tns [total_negative_slack -max]
+set hold_wns [worst_slack -min]
+set hold_tns [total_negative_slack -min]
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1
+puts [format "FLAT_SLACK corner=%s mode=%s setup_wns=%.1f setup_tns=%.1f hold_wns=%.1f hold_tns=%.1f" \
+  $corner $mode $setup_wns $setup_tns $hold_wns $hold_tns]
