@@ -43,11 +43,11 @@ SCAN_SLICE ?= $(BUILD)/ite_slice/final.odb
 SCAN_TOP ?= $(BUILD)/ite_top/final.odb
 SCAN_TOP_BLOCK ?= $(SCAN_SLICE)
 SCAN_SECONDS ?= 3600
-SLICE_MACRO_MODELS := sim/fakeram_256x64.sv sim/fakeram7_64x28.sv
-TOP_MACRO_MODELS := $(SLICE_MACRO_MODELS) sim/fakeram7_64x256.sv sim/fakeram7_256x32.sv
+SLICE_SIM_MODELS := sim/ICGx1_ASAP7_75t_R.sv sim/fakeram_256x64.sv sim/fakeram7_64x28.sv
+TOP_SIM_MODELS := $(SLICE_SIM_MODELS) sim/fakeram7_64x256.sv sim/fakeram7_256x32.sv
 scan_shift = $(PYTHON) scripts/scan_shift.py --kit $(KIT) --openroad '$(CHECK_OPENROAD)' --seconds $(SCAN_SECONDS) $(1)
 scan_slice = $(call scan_shift,--design $(1) --top ite_slice --chains 8 --clocks clk \
-	--macros $(SLICE_MACRO_MODELS) --out $(2))
+	--models $(SLICE_SIM_MODELS) --out $(2))
 
 scan-shift: scan-shift-slice scan-shift-top
 
@@ -56,7 +56,7 @@ scan-shift-slice:
 
 scan-shift-top:
 	$(call scan_shift,--design $(SCAN_TOP) --block $(SCAN_TOP_BLOCK) --top ite_top --chains 38 \
-		--clocks clk mesh_clk --macros $(TOP_MACRO_MODELS) --out $(CHECKS)/scan/ite_top)
+		--clocks clk mesh_clk --models $(TOP_SIM_MODELS) --out $(CHECKS)/scan/ite_top)
 
 # The slice with one scan flop's enable tied low
 scan-shift-bad:
@@ -77,7 +77,7 @@ XPROP_RTL ?= rtl
 XPROP_SECONDS ?= 600
 xprop_run = mkdir -p $(1) && \
 	timeout $(XPROP_SECONDS) iverilog -g2012 -o $(1)/xprop.vvp -s ite_xprop_tb $(2)/*.sv sim/*.sv \
-		tb/ite_xprop_tb.sv > $(1)/compile.log 2>&1 || { tail -20 $(1)/compile.log; exit 1; }; \
+		tb/ite_xprop_tb.sv > $(1)/compile.log 2>&1 || { grep -m 10 -E 'error|syntax' $(1)/compile.log; tail -1 $(1)/compile.log; exit 1; }; \
 	timeout $(XPROP_SECONDS) vvp -n $(1)/xprop.vvp > $(1)/simulation.log 2>&1; status=$$?; \
 	grep -v '^VCD' $(1)/simulation.log | tail -25; \
 	[ $$status -eq 0 ] && [ "$$(grep -E '^XPROP (PASS|FAIL)' $(1)/simulation.log | tail -1)" = "XPROP PASS" ]

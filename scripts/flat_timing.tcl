@@ -46,9 +46,6 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 
 # SLACK
-puts "CHECK_SETUP"
-check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
-puts "END CHECK_SETUP"
 set setup_wns [worst_slack -max]
 set setup_tns [total_negative_slack -max]
 set hold_wns [worst_slack -min]

@@ -48,6 +48,8 @@ endmodule
 """,
 }
 SEQUENTIAL_SIZES = {"DFFHQNx{size}": "123", "SDFHx{size}": "1234", "ICGx{size}": "12345"}
+# The project's own model under sim/ is used for the clock gate that the RTL instantiates
+OWN_MODELS = {"ICGx1_ASAP7_75t_R"}
 
 
 def write_models(kit, out):
@@ -67,7 +69,8 @@ def write_models(kit, out):
         for size in SEQUENTIAL_SIZES[pattern]:
             for flavour in FLAVOURS:
                 name = pattern.format(size=size) + f"_ASAP7_75t_{flavour}"
-                text.append(body.format(name=name))
+                if name not in OWN_MODELS:
+                    text.append(body.format(name=name))
     out.write_text("\n".join(text))
 
 
@@ -440,7 +443,7 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--chains", type=int, required=True)
     parser.add_argument("--clocks", nargs="+", required=True)
-    parser.add_argument("--macros", nargs="*", default=[], help="simulation models of the macros")
+    parser.add_argument("--models", nargs="*", default=[], help="simulation models of the macros and the clock gate")
     parser.add_argument("--kit", required=True)
     parser.add_argument("--openroad", default="openroad -no_init -no_splash -exit")
     parser.add_argument("--seconds", type=int, default=3600)
@@ -467,7 +470,7 @@ def main():
         write_bench(args.top, chains, args.clocks, out / "scan_shift_tb.sv")
 
         # SIMULATION
-        sources = [str(out / "cells.v"), *args.macros, *map(str, netlists), str(out / "scan_shift_tb.sv")]
+        sources = [str(out / "cells.v"), *args.models, *map(str, netlists), str(out / "scan_shift_tb.sv")]
         status = run(["iverilog", "-g2012", "-o", str(out / "scan_shift.vvp"), "-s", "scan_shift_tb", *sources],
                      out / "compile.log", args.seconds)
         if status != 0:
