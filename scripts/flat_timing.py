@@ -36,18 +36,10 @@ def netlist_of(design, out, openroad):
 
 
 def unannotated(lines, slices_only):
-    # Drivers left without parasitics, by name, from report_parasitic_annotation -report_unannotated
-    names = []
-    inside = False
-    for line in lines:
-        if line == "ANNOTATION":
-            inside = True
-        elif line == "END ANNOTATION":
-            inside = False
-        elif inside and line.strip() and not UNANNOTATED.match(line):
-            name = line.split()[0]
-            if not slices_only or re.match(r"u_slice\d/", name):
-                names.append(name)
+    # Drivers with loads but without parasitics
+    names = [line.split()[1] for line in lines if line.startswith("UNANNOTATED ")]
+    if slices_only:
+        names = [name for name in names if re.match(r"u_slice\d/", name)]
     return names
 
 

@@ -37,8 +37,32 @@ if {$::env(TOP_SPEF) ne ""} {
 foreach slice $slices {
   read_spef -path $slice $::env(SLICE_SPEF)
 }
+
+# A driver whose output reaches no other pin (a clock tree's dummy load, an unused macro bit) has
+# no parasitics to read, so only drivers with loads count.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 puts "ANNOTATION"
-report_parasitic_annotation -report_unannotated
+foreach line [split $annotation \n] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Found *" $name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {$pin ne ""} {
+    set net [get_nets -quiet -of_objects $pin]
+  } elseif {[get_ports -quiet $name] ne ""} {
+    set net [get_nets -quiet $name]
+  } else {
+    error "flat timing: unannotated driver $name not found"
+  }
+  if {$net eq "" || $net eq "NULL"} {
+    continue
+  }
+  set others [concat [get_pins -quiet -of_objects $net] [get_ports -quiet -of_objects $net]]
+  if {[llength $others] > 1} {
+    puts "UNANNOTATED $name"
+  }
+}
 puts "END ANNOTATION"
 
 # CONSTRAINTS
