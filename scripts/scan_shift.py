@@ -305,6 +305,7 @@ def trace(modules, top, chain_count):
     graph, loads, drivers = flatten(modules, top)
     outputs = {graph.find(f"scan_out[{index}]"): index for index in range(chain_count)}
     chains = []
+    stitched = set()
     for index in range(chain_count):
         net = graph.find(f"scan_in[{index}]")
         flops = []
@@ -329,6 +330,13 @@ def trace(modules, top, chain_count):
             net = drivers[(name, "QN")]
         chains.append({"chain": index, "length": len(flops), "inverted": inversions % 2,
                        "first": flops[0] if flops else "", "last": flops[-1] if flops else ""})
+        stitched.update(flops)
+
+    # Every scan flop must lie on a chain
+    scan_flops = {path for path, cell, _, _ in graph.pins if SCAN_FLOP.fullmatch(cell)}
+    if scan_flops - stitched:
+        left = sorted(scan_flops - stitched)
+        raise NetlistError(f"{len(left)} scan flops lie on no chain, first {left[0]}")
     return chains
 
 
