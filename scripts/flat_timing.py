@@ -8,7 +8,7 @@ import time
 from pathlib import Path
 
 SLACK = re.compile(r"^FLAT_SLACK corner=(\S+) mode=(\S+) setup_wns=(\S+) setup_tns=(\S+) hold_wns=(\S+) hold_tns=(\S+)$")
-UNANNOTATED = re.compile(r"^Found (\d+) (partially )?unannotated drivers\.$")
+LEVEL = re.compile(r"^FLAT_LEVEL check=(\S+) level=(\S+) failing=(\d+) wns=(\S+)$")
 ERROR = re.compile(r"^(Error|\[ERROR)")
 # Slack must not be negative anywhere (ps)
 SLACK_LIMIT = 0.0
@@ -67,7 +67,11 @@ def session(args, corner, mode, top, slice_, out):
         raise CheckError(f"{corner} {mode}: no annotation report, see {log}")
     missing = unannotated(lines, slices_only=not args.top_spef)
     values = [float(value) for value in results[0].groups()[2:]]
-    return values, missing, seconds
+    levels = [LEVEL.match(line) for line in lines if line.startswith("FLAT_LEVEL")]
+    if len(levels) != 6 or None in levels:
+        raise CheckError(f"{corner} {mode}: no failing endpoints by level, see {log}")
+    levels = [(corner, mode, *match.groups()) for match in levels]
+    return values, missing, seconds, levels
 
 
 def main():
@@ -89,6 +93,7 @@ def main():
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     rows = []
+    levels = []
     failures = []
     try:
         for path in [args.slice_spef, args.sdc, *([args.top_spef] if args.top_spef else [])]:
@@ -98,8 +103,9 @@ def main():
         slice_ = netlist_of(args.slice, out, args.openroad)
         for corner in args.corners:
             for mode in args.modes:
-                values, missing, seconds = session(args, corner, mode, top, slice_, out)
+                values, missing, seconds, by_level = session(args, corner, mode, top, slice_, out)
                 rows.append((corner, mode, *values, len(missing), seconds))
+                levels.extend(by_level)
                 print("{:6s} {:6s} {:10.1f} {:12.1f} {:10.1f} {:12.1f} {:12d} {:8.0f}".format(*rows[-1]), flush=True)
                 if min(values[0], values[2]) < SLACK_LIMIT:
                     failures.append(f"{corner} {mode}: negative slack")
@@ -115,6 +121,10 @@ def main():
              f"{'unannotated':>12s} {'seconds':>8s}"]
     for row in rows:
         lines.append("{:6s} {:6s} {:10.1f} {:12.1f} {:10.1f} {:12.1f} {:12d} {:8.0f}".format(*row))
+    lines.extend(["", "Failing endpoints by level (slice: inside one slice, crossing: between a slice and the top)", "",
+                  f"{'corner':6s} {'mode':6s} {'check':6s} {'level':9s} {'failing':>8s} {'WNS':>10s}"])
+    for corner, mode, check, level, failing, worst in levels:
+        lines.append(f"{corner:6s} {mode:6s} {check:6s} {level:9s} {int(failing):8d} {float(worst):10.1f}")
     lines.append("")
     lines.extend(failures)
     lines.append("FLAT TIMING " + ("FAIL" if failures or not rows else "PASS"))

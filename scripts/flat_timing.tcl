@@ -78,3 +78,32 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -f
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1
 puts [format "FLAT_SLACK corner=%s mode=%s setup_wns=%.1f setup_tns=%.1f hold_wns=%.1f hold_tns=%.1f" \
   $corner $mode $setup_wns $setup_tns $hold_wns $hold_tns]
+
+# FAILING ENDPOINTS BY LEVEL
+# A path lies in one slice, in the top, or crosses between them, which only flat timing sees.
+proc level {pin} {
+  if {[regexp {^(u_slice\d)/} [get_full_name $pin] -> slice]} {
+    return $slice
+  }
+  return top
+}
+foreach {check delay} {setup max hold min} {
+  set failing [dict create slice 0 top 0 crossing 0]
+  set worst [dict create slice 0.0 top 0.0 crossing 0.0]
+  foreach path [find_timing_paths -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1 \
+                  -unique_paths_to_endpoint -slack_max -0.0001] {
+    set from [level [get_property $path startpoint]]
+    set to [level [get_property $path endpoint]]
+    if {$from eq $to} {
+      set class [expr {$from eq "top" ? "top" : "slice"}]
+    } else {
+      set class crossing
+    }
+    dict incr failing $class
+    dict set worst $class [expr {min([dict get $worst $class], [get_property $path slack])}]
+  }
+  foreach class {slice top crossing} {
+    puts [format "FLAT_LEVEL check=%s level=%s failing=%d wns=%.1f" $check $class \
+      [dict get $failing $class] [dict get $worst $class]]
+  }
+}
