@@ -1,4 +1,7 @@
 CHECKS := $(BUILD)/checks
+# The checks run with a raised OOM score, so that they, and not the flow beside them, are ended if
+# memory runs out.
+CHECK_RUN := choom -n 900 --
 CHECK_OPENROAD := $(OPENROAD) -no_init -no_splash -threads 4 -exit
 KIT := $(FLOW_HOME)/platforms/asap7
 
@@ -11,8 +14,8 @@ own-sim-checks: flat-timing scan-shift xprop
 own-sim-checks-bad: flat-timing-bad scan-shift-bad xprop-bad
 
 # FLAT TIMING
-# Both levels at once, one session for each corner and mode. A session can take 20 GB, so it runs
-# with a raised OOM score, and the sessions run one after another.
+# Both levels at once, one session for each corner and mode, one after another. A session took
+# 6.4 GB on the routed slice, and 22 GB with an unbuffered top clock net.
 FLAT_TOP ?= $(BUILD)/ite_top/final.odb
 FLAT_SLICE ?= $(BUILD)/ite_slice/final.odb
 FLAT_TOP_SPEF ?= $(BUILD)/ite_top/final.spef
@@ -20,18 +23,21 @@ FLAT_SLICE_SPEF ?= $(BUILD)/ite_slice/final.spef
 FLAT_CORNERS ?= SS FF
 FLAT_MODES ?= func shift
 FLAT_SECONDS ?= 3600
-FLAT_STA := choom -n 900 -- sta -threads 4 -no_init -no_splash -exit
-flat_timing = $(PYTHON) scripts/flat_timing.py --top $(FLAT_TOP) --slice $(FLAT_SLICE) \
-	$(if $(FLAT_TOP_SPEF),--top-spef $(FLAT_TOP_SPEF)) --slice-spef $(FLAT_SLICE_SPEF) \
-	--platform $(PLATFORM) --sta '$(FLAT_STA)' --openroad '$(CHECK_OPENROAD)' --seconds $(FLAT_SECONDS) $(1)
+FLAT_STA := $(CHECK_RUN) sta -threads 4 -no_init -no_splash -exit
 
 flat-timing: $(PLATFORM)/done
-	$(call flat_timing,--sdc $(SDC_ite_top) --corners $(FLAT_CORNERS) --modes $(FLAT_MODES) --out $(CHECKS)/flat_timing)
+	$(PYTHON) scripts/flat_timing.py --top $(FLAT_TOP) --slice $(FLAT_SLICE) \
+		$(if $(FLAT_TOP_SPEF),--top-spef $(FLAT_TOP_SPEF)) --slice-spef $(FLAT_SLICE_SPEF) --sdc $(SDC_ite_top) \
+		--corners $(FLAT_CORNERS) --modes $(FLAT_MODES) --platform $(PLATFORM) --sta '$(FLAT_STA)' \
+		--openroad '$(CHECK_OPENROAD)' --seconds $(FLAT_SECONDS) --out $(CHECKS)/flat_timing
 
-# The top's SDC with 1.5 ns more setup uncertainty on clk, at the slow corner in func mode
+# A small ite_top whose paths fail setup at every level, made by a script
+FLAT_SMALL := $(CHECKS)/flat_timing_bad
 flat-timing-bad: $(PLATFORM)/done
-	if $(call flat_timing,--sdc tests/cases/flat_timing_uncertain.sdc --corners SS --modes func \
-		--out $(CHECKS)/flat_timing_bad); then \
+	$(PYTHON) tests/cases/flat_timing_small.py $(FLAT_SMALL)
+	if $(MAKE) --no-print-directory flat-timing CHECKS=$(FLAT_SMALL) FLAT_TOP=$(FLAT_SMALL)/ite_top.v \
+		FLAT_SLICE=$(FLAT_SMALL)/ite_slice.v FLAT_TOP_SPEF=$(FLAT_SMALL)/ite_top.spef \
+		FLAT_SLICE_SPEF=$(FLAT_SMALL)/ite_slice.spef SDC_ite_top=tests/cases/flat_timing_small.sdc; then \
 		echo "flat-timing-bad: the check passed a bad input"; exit 1; \
 	else \
 		echo "flat-timing-bad: the check failed, as it must"; \
@@ -45,7 +51,7 @@ SCAN_TOP_BLOCK ?= $(SCAN_SLICE)
 SCAN_SECONDS ?= 3600
 SLICE_SIM_MODELS := sim/ICGx1_ASAP7_75t_R.sv sim/fakeram_256x64.sv sim/fakeram7_64x28.sv
 TOP_SIM_MODELS := $(SLICE_SIM_MODELS) sim/fakeram7_64x256.sv sim/fakeram7_256x32.sv
-scan_shift = $(PYTHON) scripts/scan_shift.py --kit $(KIT) --openroad '$(CHECK_OPENROAD)' --seconds $(SCAN_SECONDS) $(1)
+scan_shift = $(CHECK_RUN) $(PYTHON) scripts/scan_shift.py --kit $(KIT) --openroad '$(CHECK_OPENROAD)' --seconds $(SCAN_SECONDS) $(1)
 scan_slice = $(call scan_shift,--design $(1) --top ite_slice --chains 8 --clocks clk \
 	--models $(SLICE_SIM_MODELS) --out $(2))
 
@@ -76,9 +82,9 @@ scan-shift-bad: export NETLIST = $(CHECKS)/scan_bad/ite_slice.v
 XPROP_RTL ?= rtl
 XPROP_SECONDS ?= 600
 xprop_run = mkdir -p $(1) && \
-	timeout $(XPROP_SECONDS) iverilog -g2012 -o $(1)/xprop.vvp -s ite_xprop_tb $(2)/*.sv sim/*.sv \
+	$(CHECK_RUN) timeout $(XPROP_SECONDS) iverilog -g2012 -o $(1)/xprop.vvp -s ite_xprop_tb $(2)/*.sv sim/*.sv \
 		tb/ite_xprop_tb.sv > $(1)/compile.log 2>&1 || { grep -m 10 -E 'error|syntax' $(1)/compile.log; tail -1 $(1)/compile.log; exit 1; }; \
-	timeout $(XPROP_SECONDS) vvp -n $(1)/xprop.vvp > $(1)/simulation.log 2>&1; status=$$?; \
+	$(CHECK_RUN) timeout $(XPROP_SECONDS) vvp -n $(1)/xprop.vvp > $(1)/simulation.log 2>&1; status=$$?; \
 	grep -v '^VCD' $(1)/simulation.log | tail -25; \
 	[ $$status -eq 0 ] && [ "$$(grep -E '^XPROP (PASS|FAIL)' $(1)/simulation.log | tail -1)" = "XPROP PASS" ]
 

@@ -102,7 +102,7 @@ module ite_xprop_tb;
   task automatic judge(input string name, input logic [63:0] value, input int cycle);
     if ($isunknown(value)) begin
       if (unknown_samples < 20) begin
-        $display("unknown: %s = %b at cycle %0d", name, value, cycle);
+        $display("unknown: %s at cycle %0d", name, cycle);
       end
       unknown_samples++;
     end

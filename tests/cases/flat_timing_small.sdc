@@ -1,0 +1,3 @@
+create_clock -name clk -period 100 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
