@@ -1,0 +1,109 @@
+set platform $::env(PLATFORM_DIR)
+set corner $::env(CORNER)
+set mode $::env(SIGNOFF_MODE)
+set slices {u_slice0 u_slice1 u_slice2 u_slice3}
+
+# LIBERTY OF BOTH LEVELS
+set libraries {}
+foreach config {flow/ite_slice.cfg.tcl flow/ite_top.cfg.tcl} {
+  source $config
+  foreach vt $threshold_voltages {
+    lappend libraries {*}[lsort [glob $platform/lib/asap7sc7p5t_*_${vt}_${corner}_*.lib]]
+  }
+  foreach macro $memory_macros {
+    lappend libraries $platform/lib/$macro.lib
+  }
+}
+foreach library [lsort -unique $libraries] {
+  read_liberty $library
+}
+
+# NETLISTS
+read_verilog $::env(SLICE_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+link_design ite_top
+foreach slice $slices {
+  if {[get_cells -quiet $slice] eq ""} {
+    error "flat timing: no instance $slice in the top netlist"
+  }
+}
+
+# PARASITICS
+# The top's parasitics are left out only when the run names no top SPEF, which is the case for a
+# stand-in top that has not been placed.
+if {$::env(TOP_SPEF) ne ""} {
+  read_spef $::env(TOP_SPEF)
+}
+foreach slice $slices {
+  read_spef -path $slice $::env(SLICE_SPEF)
+}
+
+# A driver whose output reaches no other pin (a clock tree's dummy load, an unused macro bit) has
+# no parasitics to read, so only drivers with loads count.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+puts "ANNOTATION"
+foreach line [split $annotation \n] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Found *" $name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {$pin ne ""} {
+    set net [get_nets -quiet -of_objects $pin]
+  } elseif {[get_ports -quiet $name] ne ""} {
+    set net [get_nets -quiet $name]
+  } else {
+    error "flat timing: unannotated driver $name not found"
+  }
+  if {$net eq "" || $net eq "NULL"} {
+    continue
+  }
+  set others [concat [get_pins -quiet -of_objects $net] [get_ports -quiet -of_objects $net]]
+  if {[llength $others] > 1} {
+    puts "UNANNOTATED $name"
+  }
+}
+puts "END ANNOTATION"
+
+# CONSTRAINTS
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+
+# SLACK
+set setup_wns [worst_slack -max]
+set setup_tns [total_negative_slack -max]
+set hold_wns [worst_slack -min]
+set hold_tns [total_negative_slack -min]
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1
+puts [format "FLAT_SLACK corner=%s mode=%s setup_wns=%.1f setup_tns=%.1f hold_wns=%.1f hold_tns=%.1f" \
+  $corner $mode $setup_wns $setup_tns $hold_wns $hold_tns]
+
+# FAILING ENDPOINTS BY LEVEL
+# A path lies in one slice, in the top, or crosses between them, which only flat timing sees.
+proc level {pin} {
+  if {[regexp {^(u_slice\d)/} [get_full_name $pin] -> slice]} {
+    return $slice
+  }
+  return top
+}
+foreach {check delay} {setup max hold min} {
+  set failing [dict create slice 0 top 0 crossing 0]
+  set worst [dict create slice 0.0 top 0.0 crossing 0.0]
+  foreach path [find_timing_paths -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1 \
+                  -unique_paths_to_endpoint -slack_max -0.0001] {
+    set from [level [get_property $path startpoint]]
+    set to [level [get_property $path endpoint]]
+    if {$from eq $to} {
+      set class [expr {$from eq "top" ? "top" : "slice"}]
+    } else {
+      set class crossing
+    }
+    dict incr failing $class
+    dict set worst $class [expr {min([dict get $worst $class], [get_property $path slack])}]
+  }
+  foreach class {slice top crossing} {
+    puts [format "FLAT_LEVEL check=%s level=%s failing=%d wns=%.1f" $check $class \
+      [dict get $failing $class] [dict get $worst $class]]
+  }
+}
