@@ -12,6 +12,7 @@ signoff: final-slice final-top
 	$(SIGNOFF) run signoff/ite_slice.toml --out $(SIGNOFF_OUT)/ite_slice || status=1; \
 	$(SIGNOFF) run signoff/ite_top.toml --out $(SIGNOFF_OUT)/ite_top || status=1; \
 	$(MAKE) signoff-own || status=1; \
+	$(MAKE) own-sim-checks || status=1; \
 	exit $$status
 
 # OWN CHECKS

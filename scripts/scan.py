@@ -202,8 +202,12 @@ def stitch(block, domains, first_stage):
         old = scan_out.getNet()
         scan_out.disconnect()
         scan_out.connect(source)
+        # A port tied off in the RTL may share its constant net with other loads. That net keeps them
+        # and loses the port's name, or a netlist written later joins it to the chain's end.
         if old is not None and not old.getITerms() and not old.getBTerms():
             odb.dbNet_destroy(old)
+        elif old is not None:
+            old.rename(f"scan_out_{index}_tie")
     return chains
 
 
