@@ -30,18 +30,20 @@ module ite_slice_rebase (
   input  logic              rebase_sent,
   input  logic              xi_answer_valid,
   input  logic [4:0]        xi_answer_tag,
-  input  logic [1:0]        xi_answer_status
+  input  logic [1:0]        xi_answer_status,
+  input  logic [63:0]       xi_answer_ctr
 );
 
   localparam logic [4:0] TAG_REBASE = 5'd27;
+  localparam logic [2:0] IN_FLIGHT  = 3'd4;
 
   logic [383:0] minors;
   logic [63:0]  done;
-  logic [5:0]   pointer;
-  logic [5:0]   current;
-  logic         outstanding;
+  logic [63:0]  asked;        // slots sent in this pass
+  logic [2:0]   outstanding;
   logic [2:0]   backoff;
-  logic         settled;  // next_slot has been computed from this walk's mask
+  logic         settled;      // next_slot has been computed from this walk's masks
+  logic         sent_last;
 
   // OLD COUNTERS
   always_comb begin
@@ -54,8 +56,9 @@ module ite_slice_rebase (
   assign slot_done = done[query_slot];
 
   // NEXT SLOT
-  // The first open slot at or after the pointer, else the first open slot, found by a tree of pairs
-  // and registered. A slot that completes in the meantime only gets a harmless extra REBASE.
+  // The lowest open slot not yet asked in this pass, found by a tree of pairs and registered. A
+  // send blocks the next cycle, whose pick does not see it yet. A slot that completes in the
+  // meantime only gets a harmless extra REBASE.
   function automatic logic [6:0] lowest64(input logic [63:0] bits);
     logic [63:0]      any_now;
     logic [63:0][5:0] idx_now;
@@ -76,71 +79,76 @@ module ite_slice_rebase (
     lowest64 = {any_now[0], idx_now[0]};
   endfunction
 
-  logic [63:0]  open_slots;
-  logic [63:0]  ahead;
-  logic [6:0]   first_ahead;
-  logic [6:0]   first_any;
-  logic         any_left;
+  logic [6:0]   first_open;
+  logic         next_found;
   logic [5:0]   next_slot;
+  logic         any_left;
+  logic         pass_over;
   logic [23:0]  child_index;
 
-  assign open_slots  = ~done;
-  assign ahead       = open_slots & ~((64'd1 << pointer) - 64'd1);
-  assign first_ahead = lowest64(ahead);
-  assign first_any   = lowest64(open_slots);
-
-  assign any_left = first_any[6];
+  assign first_open = lowest64(~done & ~asked);
+  assign any_left   = ~&done;
 
   always_ff @(posedge clk) begin
-    next_slot <= first_ahead[6] ? first_ahead[5:0] : first_any[5:0];
+    next_found <= first_open[6];
+    next_slot  <= first_open[5:0];
   end
 
   assign child_index  = {parent_node[17:0], next_slot};
-  assign rebase_valid = active & settled & any_left & ~outstanding & (backoff == 3'd0);
+  assign rebase_valid = active & settled & next_found & ~sent_last & (outstanding != IN_FLIGHT)
+                      & (backoff == 3'd0);
   assign rebase_node  = {parent_node[25:24] - 2'd1, child_index};
   assign rebase_dst   = (parent_node[25:24] == 2'd1) ? {1'b0, child_index[23:22]} : {1'b0, child_index[1:0]};
 
-  // WALK STATE
-  logic reply;
+  // Every open slot has been asked once and answered, so the next pass starts after the retry
+  // spacing.
+  assign pass_over = active & settled & ~next_found & ~sent_last & (outstanding == 3'd0) & any_left;
 
-  assign reply = xi_answer_valid & (xi_answer_tag == TAG_REBASE) & outstanding;
+  // WALK STATE
+  // Up to IN_FLIGHT requests share tag 27. The child's home names the child in the answer's
+  // counter field, so an answer marks its own slot.
+  logic reply;
+  logic reply_done;
+
+  assign reply      = xi_answer_valid & (xi_answer_tag == TAG_REBASE) & (outstanding != 3'd0);
+  assign reply_done = reply & (xi_answer_status != 2'd1);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       active      <= 1'b0;
-      outstanding <= 1'b0;
+      outstanding <= 3'd0;
       backoff     <= 3'd0;
       settled     <= 1'b0;
+      sent_last   <= 1'b0;
     end else begin
-      settled <= active;
+      settled   <= active;
+      sent_last <= rebase_sent;
+      outstanding <= outstanding + {2'd0, rebase_sent} - {2'd0, reply};
       if (backoff != 3'd0) begin
         backoff <= backoff - 3'd1;
       end
       if (rebase_sent) begin
-        outstanding <= 1'b1;
-        current     <= next_slot;
-        pointer     <= next_slot + 6'd1;
+        asked[next_slot] <= 1'b1;
       end
-      if (reply) begin
-        outstanding <= 1'b0;
-        if (xi_answer_status == 2'd1) begin
-          backoff <= 3'd4;
-        end else begin
-          done[current] <= 1'b1;
-        end
+      if (reply_done) begin
+        done[xi_answer_ctr[5:0]] <= 1'b1;
       end
       if (mark_valid && active) begin
         done[mark_slot] <= 1'b1;
       end
+      if (pass_over) begin
+        asked   <= '0;
+        backoff <= 3'd4;
+      end
       // The walk ends when every slot is done. The parent is an ordinary victim meanwhile, and the
       // old counters are found by its id.
-      if (active && settled && !any_left && !outstanding) begin
+      if (active && settled && !any_left && outstanding == 3'd0) begin
         active <= 1'b0;
       end
       if (start_valid) begin
-        active    <= 1'b1;
-        settled   <= 1'b0;
-        pointer   <= 6'd0;
+        active  <= 1'b1;
+        settled <= 1'b0;
+        asked   <= '0;
       end
       if (capture) begin
         done             <= '0;
