@@ -797,7 +797,8 @@ module ite_slice #(
     .rebase_sent      (rebase_sent),
     .xi_answer_valid  (xi_answer_valid),
     .xi_answer_tag    (xi_answer_tag),
-    .xi_answer_status (xi_answer_status)
+    .xi_answer_status (xi_answer_status),
+    .xi_answer_ctr    (xi_answer_ctr)
   );
 
   ite_slice_hash_sched u_hash_sched (
