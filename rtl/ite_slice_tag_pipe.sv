@@ -702,8 +702,16 @@ module ite_slice_tag_pipe (
       decide_act  = A_WEVICT;
       decide_wait = {3'd0, decide_ev_idx};
     end else if (p3_kind == K_XI && p3_xtype == X_REBASE) begin
-      // A child that is not cached is fetched into the walk buffer, without a way or a table entry.
-      decide_act = decide_failed ? A_FAIL : (decide_walk_free ? A_WALK : A_WANY);
+      // A child that is not cached is fetched as a miss when its victim is clean and an entry is
+      // free, and otherwise into the walk buffer, which needs neither a way nor a table entry.
+      if (decide_failed) begin
+        decide_act = A_FAIL;
+      end else if (p3_vic_valid && !decide_vic_lost && !decide_vic_dirty && free_ok) begin
+        decide_act  = A_ALLOC;
+        decide_wait = free_idx;
+      end else begin
+        decide_act = decide_walk_free ? A_WALK : A_WANY;
+      end
     end else if (!p3_vic_valid) begin
       decide_act = A_WANY;
     end else if (decide_vic_lost) begin
@@ -922,9 +930,14 @@ module ite_slice_tag_pipe (
   // crossbar request outcome
   logic       xi_pupd_retry;
   logic       xi_pupd_ok;
+  logic       xi_old_ok;
 
   assign xi_pupd_retry = update_overflow & rebase_active;
   assign xi_pupd_ok    = update_xi & update_hit & (p4_xtype == X_PUPD) & ~update_par_err & ~xi_pupd_retry;
+
+  // The old counter of a slot not yet done comes from the rebase unit, so the walk parent need
+  // not be cached for it.
+  assign xi_old_ok = update_xi & update_use_old & (p4_act != A_FAIL);
 
   assign xo_answer_push = update_xi;
   assign xo_answer_dst  = p4_xsrc;
@@ -942,8 +955,14 @@ module ite_slice_tag_pipe (
         xo_answer_status = S_RETRY;
       end else begin
         xo_answer_status = S_OK;
-        xo_answer_ctr    = (p4_xtype == X_REBASE) ? 64'd0 : update_child_ctr;
+        xo_answer_ctr    = update_child_ctr;
       end
+    end else if (xi_old_ok) begin
+      xo_answer_status = S_OK;
+      xo_answer_ctr    = update_child_ctr;
+    end
+    if (p4_xtype == X_REBASE) begin
+      xo_answer_ctr = {38'd0, p4_node};
     end
   end
 
