@@ -188,7 +188,7 @@ module ite_slice_channel_port (
   logic [2:0]       fill_fifo_count;
   logic             fill_fifo_push;
 
-  assign fill_fifo_push  = in_fill & fill_lookup_ok & ~in_tag[5] & (fill_fifo_count != 3'd4);
+  assign fill_fifo_push  = in_fill & fill_lookup_ok & ~in_tag[5] & ((fill_fifo_count != 3'd4) | fill_head_pop);
   assign walk_fill_valid = in_fill & (in_tag == WALK_FETCH);
   assign walk_fill_beat  = fill_beat;
   assign walk_fill_data  = in_data;
