@@ -476,6 +476,7 @@ module ite_slice #(
     .xi_head_node       (xi_head_node),
     .xi_head_pop        (xi_head_pop),
     .xo_answer_used     (xo_answer_used),
+    .hash_read_req      (hash_read_req),
     .direct_valid       (direct_valid),
     .direct_idx         (direct_idx),
     .direct_write       (direct_write),

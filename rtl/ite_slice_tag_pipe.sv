@@ -22,6 +22,7 @@ module ite_slice_tag_pipe (
   input  logic [25:0]       xi_head_node,
   output logic              xi_head_pop,
   input  logic [2:0]        xo_answer_used,
+  input  logic              hash_read_req,     // a verification waits for a node macro word
 
   // channel requests
   input  logic              direct_valid,
@@ -325,6 +326,10 @@ module ite_slice_tag_pipe (
   assign int_valid = resolved_valid & ~clearing;
   assign int_aged  = (int_wait == 4'd8);
 
+  // A replayed request stays out of the head while a verification waits for a node macro word,
+  // so that the hash read stream gets the macros ahead of the pipeline read. Crossbar requests are
+  // not held, since a held one turns into a RETRY for another slice, and a new channel request
+  // keeps its fixed hit latency.
   always_comb begin
     sel_fill = 1'b0;
     sel_int  = 1'b0;
@@ -335,7 +340,7 @@ module ite_slice_tag_pipe (
       sel_fill = 1'b1;
     end else if (int_valid && int_aged) begin
       sel_int = 1'b1;
-    end else if (replay_valid && replay_aged && rsp_room && can_lookup) begin
+    end else if (replay_valid && replay_aged && rsp_room && can_lookup && !hash_read_req) begin
       sel_rep = 1'b1;
     end else if (xi_head_valid && xi_ok && can_lookup) begin
       sel_xi = 1'b1;
@@ -343,7 +348,7 @@ module ite_slice_tag_pipe (
       sel_dir = 1'b1;
     end else if (int_valid) begin
       sel_int = 1'b1;
-    end else if (replay_valid && rsp_room && can_lookup) begin
+    end else if (replay_valid && rsp_room && can_lookup && !hash_read_req) begin
       sel_rep = 1'b1;
     end
   end
