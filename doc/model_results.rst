@@ -18,6 +18,10 @@ requests collide:
   (entry 1 for level 1 only), one eviction buffer per level and the walk buffer.
 * one-bit minors in level-1 nodes, so the second writeback of a child overflows and starts a
   walk. Leaves 3 and 5 start one writeback away from an overflow.
+* a REBASE for a child that is not cached either fetches it as a miss into a way whose node is
+  clean or empty (``REBASE_FETCH``) or takes the walk buffer, and the parent read of a child whose
+  slot is not done in a walk is served from the walk's old counters while the parent is not
+  cached (``OLD_PREAD``).
 * three WRITE requests in a run, one READ or WRITE outstanding at a time, READ only for leaves
   that are not cached.
 
@@ -42,8 +46,8 @@ victim.
      - time
    * - as specified
      - no error
-     - 2,309,305
-     - 189 s (liveness included)
+     - 2,636,697
+     - 281 s (liveness included)
    * - walk buffer left out (``WALK_BUFFER`` false)
      - deadlock
      - 26,577

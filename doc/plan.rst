@@ -443,7 +443,10 @@ level 1 and 2: index[1:0]). The child's home answers:
    * - pending, or in a buffer
      - none
      - RETRY
-   * - not cached, walk buffer free
+   * - not cached, a clean or empty way of its level and a free PVT entry
+     - fetch the child as a miss with no waiting request
+     - RETRY
+   * - not cached, otherwise, walk buffer free
      - fetch the child into the walk buffer
      - RETRY
    * - not cached, walk buffer busy
@@ -451,9 +454,17 @@ level 1 and 2: index[1:0]). The child's home answers:
      - RETRY
 
 OK marks the slot done. While a slot is not done, PREAD for that child answers the old counter,
-because the child in memory is still hashed under it. A PUPD from a child marks its slot done and
-is served as usual. A PUPD that would overflow the parent again during its walk, or another parent
-of the same slice during a walk, is answered RETRY.
+because the child in memory is still hashed under it. The home takes that counter from its rebase
+unit, so it answers it also while the parent itself is not cached. A PUPD from a child marks its
+slot done and is served as usual. A PUPD that would overflow the parent again during its walk, or
+another parent of the same slice during a walk, is answered RETRY.
+
+A child fetched as a miss is verified under the old counter like any other fill, and the next
+REBASE for it finds it cached and sets it dirty. The fetch takes a way only when the way's node
+can leave without an eviction buffer, so it adds no wait on another slice's buffers. All 63
+children of a level-1 node live in one slice, and one child at a time through the walk buffer
+took about 6,000 cycles per walk. As misses, the children's fills, hashes and parent reads
+overlap, and a walk of 63 uncached leaves takes about 1,100 cycles.
 
 The walk buffer takes a child that is not cached without using a way, a PVT entry or an eviction
 buffer. It fetches the child under its own fetch id (32) and pad tag (27), reads the old counter
@@ -462,6 +473,12 @@ the slot done and cannot overflow) and WRITEBACK under the new counter. A walk t
 waits for a way in another slice. Without it, a child whose set is full of dirty lines waits for an
 eviction buffer that waits for a second overflow in the walk's own slice, and the message model
 deadlocks (DR23).
+
+A slice's walk keeps up to four REBASE requests in flight under tag 27. Every answer to a REBASE
+carries the child id in ``ctr``, so it marks its own slot. The walk asks each open slot once per
+pass, lowest slot first, and sends at most one request every other cycle. The next pass starts
+when every answer of the pass is back, and at least 4 cycles after the last one, so a slot
+answered RETRY is never asked again sooner.
 
 The walk ends when all 64 slots are done (DR6).
 
@@ -797,7 +814,8 @@ parameter. ``slice_id`` is a strap, because the four hardened copies are identic
    * - 0
      - PREAD
      - parent's home, or 4 for a pinned parent
-     - parent cached and valid (old counter for a slot not done in a walk)
+     - parent cached and valid, or the child's slot not done in a walk of that parent (old
+       counter from the rebase unit)
      - counter that the parent gives the child
    * - 1
      - PUPD
@@ -807,9 +825,9 @@ parameter. ``slice_id`` is a strap, because the four hardened copies are identic
    * - 2
      - REBASE
      - child's home
-     - child cached and valid (set dirty). A child that is not cached is taken into the walk buffer
-       and answered RETRY, and its PUPD marks the slot done
-     - done
+     - child cached and valid (set dirty). A child that is not cached is fetched as a miss or into
+       the walk buffer and answered RETRY
+     - done, ``ctr`` holds the child id (also with RETRY and ERROR from the child's home)
 
 .. list-table:: Crossbar status
    :header-rows: 1
@@ -1130,8 +1148,8 @@ in :doc:`model_results`.
    * - message
      - two slices and the top, pinned node, two level-1 nodes, four leaves, two ways, two PVT
        entries, buffers per level and walk buffer, one-bit minors
-     - 2,309,305
-     - 189 s
+     - 2,636,697
+     - 281 s
    * - pipeline
      - one slice cycle by cycle, two ways, three leaves, tag and data macros, write-back and
        written registers, tag write register, PVT entry, buffer, request queue
@@ -1142,7 +1160,8 @@ What the models changed in this specification:
 
 * The message model deadlocked when the walk parent was kept cached (DR22) and when a walk had to
   fetch a child through a full set of another slice (DR23). The walk parent is now an ordinary
-  victim and the walk buffer was added.
+  victim and the walk buffer was added. The model also lets a REBASE fetch a child as a miss into
+  a clean way, and serves a walk's old counter while the parent is not cached.
 * The pipeline model loses an update with the write-back register alone (DR19) and without tag
   write forwarding (DR17).
 * Writing the pipeline model fixed the place of the buffer and order compares (L2, DR24), the

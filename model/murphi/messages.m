@@ -17,6 +17,8 @@ const
   OUTSTANDING: 1;      -- READ and WRITE requests in flight at once
   WALK_BUFFER: true;   -- false gives the rule set without the walk buffer
   PIN_REBASE_PARENT: false; -- true keeps a parent cached for its whole walk
+  REBASE_FETCH: true;  -- a REBASE may fetch an absent child into a clean way
+  OLD_PREAD: true;     -- the old counter of a slot not done is served without the walk parent
 
 type
   slice_t: 0..SLICES-1;
@@ -183,10 +185,17 @@ begin
   return memory_counter[n] = c;
 end;
 
+-- A child of a running walk whose slot is not done yet
+function walk_child(n: node_t): boolean;
+begin
+  if n = 0 | level(n) = 2 then return false; endif;
+  return rebase_parent(home(parent(n)), parent(n)) & !walks[home(parent(n))].done[slot(n)];
+end;
+
 -- SERVICE CONDITIONS AT A HOME
 function parent_ready(n: node_t): boolean;
 begin
-  return parent(n) = 0 | in_way(parent(n), WAY_VALID);
+  return parent(n) = 0 | in_way(parent(n), WAY_VALID) | (OLD_PREAD & walk_child(n));
 end;
 
 function pupd_served(n: node_t): boolean;
@@ -240,6 +249,18 @@ begin
   if PIN_REBASE_PARENT & rebase_parent(h, v.node) then return false; endif;
   if !v.dirty then return true; endif;
   return level(v.node) >= k & buffers[h][level(v.node)].state = BUF_FREE;
+end;
+
+-- A REBASE takes a way only when its victim needs no eviction buffer.
+function clean_victim(h: slice_t; w: way_t; k: level_t): boolean;
+var v: way_rec_t;
+begin
+  v := ways[h][w];
+  if !way_allowed(w, k) then return false; endif;
+  if v.state = WAY_EMPTY then return true; endif;
+  if v.state = WAY_PENDING then return false; endif;
+  if PIN_REBASE_PARENT & rebase_parent(h, v.node) then return false; endif;
+  return !v.dirty;
 end;
 
 -- The lowest free entry that the level may use is taken.
@@ -409,8 +430,9 @@ end;
 -- MISS: VICTIM, BUFFER, ENTRY
 ruleset n: node_t; w: way_t; e: entry_t do
   rule "fetch"
-    n != 0 & entry_ok(home(n), e, level(n)) & victim_ok(home(n), w, level(n)) &
-    absent(n) & wanted(n)
+    n != 0 & entry_ok(home(n), e, level(n)) & absent(n) &
+    ((victim_ok(home(n), w, level(n)) & wanted(n)) |
+     (REBASE_FETCH & walk_child(n) & clean_victim(home(n), w, level(n))))
   ==>
   var h: slice_t; v: node_t;
   begin
