@@ -464,7 +464,7 @@ REBASE for it finds it cached and sets it dirty. The fetch takes a way only when
 can leave without an eviction buffer, so it adds no wait on another slice's buffers. All 63
 children of a level-1 node live in one slice, and one child at a time through the walk buffer
 took about 6,000 cycles per walk. As misses, the children's fills, hashes and parent reads
-overlap, and a walk of 63 uncached leaves takes about 1,100 cycles.
+overlap, and a walk of 63 uncached leaves takes about 900 cycles.
 
 The walk buffer takes a child that is not cached without using a way, a PVT entry or an eviction
 buffer. It fetches the child under its own fetch id (32) and pad tag (27), reads the old counter
