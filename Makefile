@@ -23,7 +23,8 @@ CHAINS_ite_top := clk=4,mesh_clk=2
 FIRST_STAGE := .*sync_meta.*
 
 stage_env = DESIGN=$(1) PLATFORM_DIR=$(PLATFORM) OUT_DIR=$(BUILD)/$(1) BUILD_DIR=$(BUILD) \
-	CONFIG=flow/$(1).cfg.tcl FLOW_DIR=flow SDC_FILE=$(SDC_$(1)) RTL_FILES="$(RTL_FILES)"
+	CONFIG=flow/$(1).cfg.tcl FLOW_DIR=flow SDC_FILE=$(SDC_$(1)) RTL_FILES="$(RTL_FILES)" \
+	BLOCK_VIEWS=$(BLOCK_VIEWS_$(1))
 
 # A step's log is kept in the level's logs folder, and its tail is shown when the step fails.
 run = $(2) > $(BUILD)/$(1).log 2>&1 || { tail -40 $(BUILD)/$(1).log; exit 1; }
@@ -118,23 +119,51 @@ $(BUILD)/%/4_place.png: $(BUILD)/%/stamps/place_reports
 
 # SLICE VIEWS
 # Each corner's timing model is written in a session of its own, since with several corners
-# loaded every model takes the slow corner's clock-to-output.
-SLICE_VIEWS := $(BUILD)/ite_slice/views
+# loaded every model takes the slow corner's clock-to-output. The placement views come from the
+# legalized slice with an ideal clock and serve an early top only. The routed views come from the
+# final slice with its tree propagated and its extracted parasitics, and the top is built and
+# signed off with them. SLICE_VIEW_STAGE = place builds the top on the placement views.
+SLICE_VIEW_STAGE ?= final
+SLICE_VIEWS_place := $(BUILD)/ite_slice/views
+SLICE_VIEWS_final := $(BUILD)/ite_slice/views_final
+SLICE_VIEWS := $(SLICE_VIEWS_$(SLICE_VIEW_STAGE))
+ifeq ($(SLICE_VIEWS),)
+$(error SLICE_VIEW_STAGE must be place or final)
+endif
+BLOCK_VIEWS_ite_top := $(notdir $(SLICE_VIEWS))
 BLOCK_LEFS_ite_top := $(SLICE_VIEWS)/ite_slice.lef
 BLOCK_LIBS_ite_top := $(SLICE_VIEWS)/ite_slice_SS.lib $(SLICE_VIEWS)/ite_slice_FF.lib $(SLICE_VIEWS)/ite_slice_TT.lib
+VIEW_CORNERS := SS FF TT
 
 $(BUILD)/ite_slice/stamps/views: FORCE $(BUILD)/ite_slice/4_place.odb
 	$(call stamp,flow/load.tcl flow/parasitics.tcl flow/views.tcl flow/ite_slice.cfg.tcl $(SDC_ite_slice) \
 		$(BUILD)/ite_slice/4_place.odb)
 
-$(SLICE_VIEWS)/ite_slice.lef: $(BUILD)/ite_slice/stamps/views
-	mkdir -p $(SLICE_VIEWS)
-	for corner in SS FF TT; do \
+$(SLICE_VIEWS_place)/ite_slice.lef: $(BUILD)/ite_slice/stamps/views
+	mkdir -p $(@D)
+	for corner in $(VIEW_CORNERS); do \
 		$(call run,ite_slice/logs/5_views_$$corner,$(call stage_env,ite_slice) STAGE=4_place CORNER=$$corner \
-			$(OPENROAD_TCL) flow/views.tcl); \
+			VIEWS_DIR=$(@D) $(OPENROAD_TCL) flow/views.tcl); \
 	done
 
-$(BLOCK_LIBS_ite_top): $(SLICE_VIEWS)/ite_slice.lef
+$(SLICE_VIEWS_place)/ite_slice_%.lib: $(SLICE_VIEWS_place)/ite_slice.lef
+	test -f $@
+
+# The routed views depend on the final database, extraction and GDS through final.gds, which
+# finish.tcl and the stream step make together.
+$(BUILD)/ite_slice/stamps/views_final: FORCE $(BUILD)/ite_slice/final.gds
+	$(call stamp,flow/load.tcl flow/parasitics.tcl flow/views.tcl flow/ite_slice.cfg.tcl $(SDC_ite_slice) \
+		$(BUILD)/ite_slice/final.odb $(BUILD)/ite_slice/final.spef)
+
+$(SLICE_VIEWS_final)/ite_slice.lef: $(BUILD)/ite_slice/stamps/views_final
+	mkdir -p $(@D)
+	for corner in $(VIEW_CORNERS); do \
+		$(call run,ite_slice/logs/8_views_$$corner,$(call stage_env,ite_slice) STAGE=final CORNER=$$corner \
+			VIEWS_DIR=$(@D) $(OPENROAD_TCL) flow/views.tcl); \
+	done
+
+$(SLICE_VIEWS_final)/ite_slice_%.lib: $(SLICE_VIEWS_final)/ite_slice.lef
+	test -f $@
 
 # PLACEMENT CHECKS FOR CI
 # The slice through global placement. A check that finds an unconstrained endpoint, a supply pin on
@@ -153,7 +182,7 @@ ci-place: $(BUILD)/ite_slice/4_2_stitched.odb
 	done
 
 # TARGETS
-.PHONY: setup place views-slice ci-place
+.PHONY: setup place views-slice views-slice-final ci-place
 setup: $(PLATFORM)/done
 
 define level_targets
@@ -166,7 +195,8 @@ endef
 $(eval $(call level_targets,slice,ite_slice))
 $(eval $(call level_targets,top,ite_top))
 
-views-slice: $(SLICE_VIEWS)/ite_slice.lef
+views-slice: $(SLICE_VIEWS_place)/ite_slice.lef
+views-slice-final: $(SLICE_VIEWS_final)/ite_slice.lef
 place: place-slice place-top
 
 $(BUILD)/ite_top/stamps/floorplan: $(BLOCK_LEFS_ite_top)

@@ -18,7 +18,7 @@ foreach corner {SS FF} {
     read_liberty -corner $corner $platform/lib/$macro.lib
   }
   foreach block $hard_blocks {
-    read_liberty -corner $corner $::env(BUILD_DIR)/$block/views/${block}_$corner.lib
+    read_liberty -corner $corner $::env(BUILD_DIR)/$block/$::env(BLOCK_VIEWS)/${block}_$corner.lib
   }
 }
 
@@ -138,7 +138,7 @@ estimate_parasitics -placement
 # outer ones 44 ps. Buffers go in ahead of each pin until its arrival plus that delay is within
 # 15 ps of the mean arrival at the top's flops of the same clock (SS, late).
 foreach block $hard_blocks {
-  set file [open $::env(BUILD_DIR)/$block/views/${block}_SS.lib]
+  set file [open $::env(BUILD_DIR)/$block/$::env(BLOCK_VIEWS)/${block}_SS.lib]
   regexp {max_clock_tree_path;.*?values\("([-\d.]+)"\).*?values\("([-\d.]+)"\)} [read $file] -> rise fall
   close $file
   set insertion [expr {($rise + $fall) / 2.0}]

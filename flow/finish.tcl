@@ -16,7 +16,7 @@ foreach corner {SS FF} {
     read_liberty -corner $corner $platform/lib/$macro.lib
   }
   foreach block $hard_blocks {
-    read_liberty -corner $corner $::env(BUILD_DIR)/$block/views/${block}_$corner.lib
+    read_liberty -corner $corner $::env(BUILD_DIR)/$block/$::env(BLOCK_VIEWS)/${block}_$corner.lib
   }
 }
 
@@ -46,6 +46,11 @@ global_connect
 write_db $out/final.odb
 write_def $out/final.def
 
+# HAND-OFF NETLIST AND CONSTRAINTS
+# The SDC is written with the built tree's propagated clocks and reference pins.
+write_verilog -remove_cells [get_lib_cells {FILLER*}] $out/final.v
+write_sdc -digits 3 $out/final.sdc
+
 # TIMING ON EXTRACTED PARASITICS
 # The extraction drops the router's patches from the database in memory, so it comes after the
 # final database is written.
@@ -68,3 +73,4 @@ report_clock_skew -scenes SS -setup -digits 1
 report_clock_skew -scenes FF -hold -digits 1
 report_design_area
 report_wire_length -summary -detailed_route
+

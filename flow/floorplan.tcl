@@ -9,7 +9,7 @@ foreach macro $memory_macros {
   read_lef $platform/lef/$macro.lef
 }
 foreach block $hard_blocks {
-  read_lef $::env(BUILD_DIR)/$block/views/$block.lef
+  read_lef $::env(BUILD_DIR)/$block/$::env(BLOCK_VIEWS)/$block.lef
 }
 read_verilog $out/1_synth.v
 link_design $design

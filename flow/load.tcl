@@ -23,5 +23,5 @@ foreach macro $memory_macros {
   read_liberty $platform/lib/$macro.lib
 }
 foreach block $hard_blocks {
-  read_liberty $::env(BUILD_DIR)/$block/views/${block}_$corner.lib
+  read_liberty $::env(BUILD_DIR)/$block/$::env(BLOCK_VIEWS)/${block}_$corner.lib
 }

@@ -16,7 +16,7 @@ foreach corner {SS FF} {
     read_liberty -corner $corner $platform/lib/$macro.lib
   }
   foreach block $hard_blocks {
-    read_liberty -corner $corner $::env(BUILD_DIR)/$block/views/${block}_$corner.lib
+    read_liberty -corner $corner $::env(BUILD_DIR)/$block/$::env(BLOCK_VIEWS)/${block}_$corner.lib
   }
 }
 

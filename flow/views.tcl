@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/load.tcl
 read_db $out/$::env(STAGE).odb
-set views $out/views
+set views $::env(VIEWS_DIR)
+file mkdir $views
 
 # CONSTRAINTS WITHOUT DRIVERS
 # write_timing_model would count the port driver into every arc, so the model is written from a copy
@@ -14,9 +15,19 @@ foreach line [split [read $source] \n] {
 }
 close $source
 close $copy
-read_sdc $views/${design}_views.sdc
-source $::env(FLOW_DIR)/parasitics.tcl
-estimate_parasitics -placement
+
+# PARASITICS
+# On the routed slice the clocks are propagated through the built tree, so the model carries the
+# slice's own insertion delay, and every net takes its extracted parasitics.
+if {$::env(STAGE) eq "final"} {
+  set ::clock_tree_built 1
+  read_sdc $views/${design}_views.sdc
+  read_spef $out/final.spef
+} else {
+  read_sdc $views/${design}_views.sdc
+  source $::env(FLOW_DIR)/parasitics.tcl
+  estimate_parasitics -placement
+}
 
 # ABSTRACT AND TIMING MODEL
 if {$corner eq "SS"} {

@@ -65,3 +65,23 @@ $(eval $(call backend_targets,top,ite_top))
 
 $(BUILD)/ite_top/stamps/cts: $(BLOCK_LIBS_ite_top)
 $(BUILD)/ite_top/stamps/final: $(BLOCK_GDS_ite_top)
+
+# SIGN-OFF
+# A run empties its folder, so each level has its own. The top is judged on the routed slice
+# views, whatever SLICE_VIEW_STAGE says, and after the slice's own run, which its levels check reads.
+SIGNOFF ?= signoff
+ifneq ($(filter signoff signoff-top,$(MAKECMDGOALS)),)
+ifneq ($(SLICE_VIEW_STAGE),final)
+$(error the top is signed off on the routed slice views only, so SLICE_VIEW_STAGE must be final)
+endif
+endif
+
+.PHONY: signoff signoff-slice signoff-top
+signoff-slice: $(BUILD)/ite_slice/final.gds $(BUILD)/ite_slice/reports/clock_slew.txt
+	$(SIGNOFF) run signoff/ite_slice.toml --out $(BUILD)/signoff/ite_slice
+
+signoff-top: $(BUILD)/ite_top/final.gds $(BUILD)/ite_top/reports/clock_slew.txt $(SLICE_VIEWS_final)/ite_slice.lef
+	$(SIGNOFF) run signoff/ite_top.toml --out $(BUILD)/signoff/ite_top
+
+signoff: signoff-slice
+	$(MAKE) signoff-top

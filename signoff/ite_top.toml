@@ -37,9 +37,9 @@ reason = "reserved operation and status codes; the slices produce codes 0 to 2 o
 # MACROS
 [[macro]]
 name = "ite_slice"
-lef = "build/ite_slice/views/ite_slice.lef"
+lef = "build/ite_slice/views_final/ite_slice.lef"
 gds = "build/ite_slice/final.gds"
-lib = { slow = "build/ite_slice/views/ite_slice_SS.lib", typical = "build/ite_slice/views/ite_slice_TT.lib", fast = "build/ite_slice/views/ite_slice_FF.lib" }
+lib = { slow = "build/ite_slice/views_final/ite_slice_SS.lib", typical = "build/ite_slice/views_final/ite_slice_TT.lib", fast = "build/ite_slice/views_final/ite_slice_FF.lib" }
 
 [[macro]]
 name = "fakeram7_64x256"
