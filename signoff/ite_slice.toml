@@ -6,6 +6,9 @@ synth = "build/ite_slice/1_synth.v"
 odb = "build/ite_slice/final.odb"
 gds = "build/ite_slice/final.gds"
 
+# POWER
+# The slice names no sources. It is fed over its M6 supply pins, which the top's M7 straps reach.
+
 # MODES
 [[mode]]
 name = "func"
