@@ -74,3 +74,16 @@ report_clock_skew -scenes FF -hold -digits 1
 report_design_area
 report_wire_length -summary -detailed_route
 
+# SUPPLY DROP
+# The platform gives M8 and M9 no resistance, which stops the drop analysis (PSM-0021), so they
+# take the extraction rules' values. The bumps stand on every M9 strap of a rail, 40 um apart
+# along it, close to the sign-off configuration's feed points.
+if {[llength $upper_straps]} {
+  source $platform/setRC.tcl
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+  set_pdnsim_source_settings -bump_dx 21.6 -bump_dy 40 -bump_size 10
+  foreach net {VDD VSS} {
+    analyze_power_grid -net $net -corner SS -source_type BUMPS -voltage_file $out/reports/7_drop_$net.csv
+  }
+}
