@@ -16,7 +16,7 @@ foreach corner {SS FF} {
     read_liberty -corner $corner $platform/lib/$macro.lib
   }
   foreach block $hard_blocks {
-    read_liberty -corner $corner $::env(BUILD_DIR)/$block/views/${block}_$corner.lib
+    read_liberty -corner $corner $::env(BUILD_DIR)/$block/$::env(BLOCK_VIEWS)/${block}_$corner.lib
   }
 }
 
@@ -46,6 +46,11 @@ global_connect
 write_db $out/final.odb
 write_def $out/final.def
 
+# HAND-OFF NETLIST AND CONSTRAINTS
+# The SDC is written with the built tree's propagated clocks and reference pins.
+write_verilog -remove_cells [get_lib_cells {FILLER*}] $out/final.v
+write_sdc -digits 3 $out/final.sdc
+
 # TIMING ON EXTRACTED PARASITICS
 # The extraction drops the router's patches from the database in memory, so it comes after the
 # final database is written.
@@ -68,3 +73,17 @@ report_clock_skew -scenes SS -setup -digits 1
 report_clock_skew -scenes FF -hold -digits 1
 report_design_area
 report_wire_length -summary -detailed_route
+
+# SUPPLY DROP
+# The platform gives M8 and M9 no resistance, which stops the drop analysis (PSM-0021), so they
+# take the extraction rules' values. The bumps stand on every M9 strap of a rail, 40 um apart
+# along it, close to the sign-off configuration's feed points.
+if {[llength $upper_straps]} {
+  source $platform/setRC.tcl
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+  set_pdnsim_source_settings -bump_dx 21.6 -bump_dy 40 -bump_size 10
+  foreach net {VDD VSS} {
+    analyze_power_grid -net $net -corner SS -source_type BUMPS -voltage_file $out/reports/7_drop_$net.csv
+  }
+}
