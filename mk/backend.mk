@@ -76,12 +76,10 @@ $(error the top is signed off on the routed slice views only, so SLICE_VIEW_STAG
 endif
 endif
 
-.PHONY: signoff signoff-slice signoff-top
+.PHONY: signoff-slice signoff-top
 signoff-slice: $(BUILD)/ite_slice/final.gds $(BUILD)/ite_slice/reports/clock_slew.txt
 	$(SIGNOFF) run signoff/ite_slice.toml --out $(BUILD)/signoff/ite_slice
 
 signoff-top: $(BUILD)/ite_top/final.gds $(BUILD)/ite_top/reports/clock_slew.txt $(SLICE_VIEWS_final)/ite_slice.lef
 	$(SIGNOFF) run signoff/ite_top.toml --out $(BUILD)/signoff/ite_top
 
-signoff: signoff-slice
-	$(MAKE) signoff-top

@@ -7,10 +7,10 @@ CLOCK_TREE_CORNERS := SS FF
 # SIGN-OFF
 # Both levels are built to GDS first. Every run and check goes ahead when one before it fails, so
 # that a single pass shows everything, and the target fails at the end.
-signoff: final-slice final-top
+signoff:
 	status=0; \
-	$(SIGNOFF) run signoff/ite_slice.toml --out $(SIGNOFF_OUT)/ite_slice || status=1; \
-	$(SIGNOFF) run signoff/ite_top.toml --out $(SIGNOFF_OUT)/ite_top || status=1; \
+	$(MAKE) signoff-slice || status=1; \
+	$(MAKE) signoff-top || status=1; \
 	$(MAKE) signoff-own || status=1; \
 	$(MAKE) own-sim-checks || status=1; \
 	exit $$status
