@@ -1074,6 +1074,12 @@ Block
   (est.) against about 2,100 tracks of M4 and M6 in 58 um. We check this at the first global route
   and grow the strip before anything else if it overflows.
 
+The built block is larger than this estimate, because the slice is (record r03). Its die is
+695.52 um wide, with slices of 167.292 x 264.24 um and channels of 6.372 um. The first global
+route of the top (record r09) overflowed by 7,751, of which 6,875 lay on the horizontal layers
+at the east end, where the macros left 10 um of the 58 um strip for the mesh bus and slice 3's
+traffic to the hub. The strip is therefore 82.62 um tall, and the die 695.52 x 357.75 um (1.94 : 1).
+
 .. list-table:: Block pins
    :header-rows: 1
 

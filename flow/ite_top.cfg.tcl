@@ -23,10 +23,12 @@ set pass_buffer_cell {BUFx2_ASAP7_75t_L A Y}
 
 # FLOORPLAN
 # Four slices of 167.292 x 264.24 um at a pitch of 173.664 um, which leaves channels of 6.372 um,
-# a strip of port buffer rows below them and a 58.32 um strip above.
+# a strip of port buffer rows below them and an 82.62 um strip above. At 58.32 um the pinned store
+# and root log (47 um tall, at the east end) left 10 um below them for the mesh bus and slice 3's
+# traffic to the hub, and global route overflowed there by 6,875 on the horizontal layers.
 set core_margin 2.16
 set core_width 691.2
-set core_height 329.13
+set core_height 353.43
 set macro_halo 2.16
 set row_min_width 4.0
 

@@ -42,3 +42,9 @@ signoff-cases: $(PLATFORM)/done
 	$(OPENROAD_PYTHON) tests/cases/layout/make_cases.py --platform $(PLATFORM) --out $(BUILD)/check_cases
 	$(PYTHON) tests/cases/layout/run_cases.py --built $(BUILD)/check_cases --openroad-python "$(OPENROAD_PYTHON)" \
 		--out $(BUILD)/check_cases
+
+# POWER SOURCES
+# Rewrites the top's bump list in its sign-off configuration from the power grid as built.
+.PHONY: power-sources
+power-sources: $(BUILD)/ite_top/3_pdn.odb
+	$(OPENROAD_PYTHON) scripts/power_sources.py $< signoff/ite_top.toml
