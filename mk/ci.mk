@@ -3,7 +3,7 @@ CI_JOBS ?= 4
 CI_PLACED ?= $(BUILD)/ite_slice/4_place.odb
 SIGNOFF ?= signoff
 
-.PHONY: ci ci-function ci-early ci-floorplan ci-mutants
+.PHONY: ci ci-function ci-early ci-floorplan
 
 # Each step runs only after the one before it has passed.
 ci:
@@ -12,17 +12,17 @@ ci:
 	$(MAKE) ci-early
 	$(MAKE) ci-floorplan
 
-# DESIGN, BENCH AND COVERAGE
+# DESIGN, BENCH, COVERAGE AND MUTANTS
+# The two levels run side by side, and the step fails if either does.
 ci-function:
-	$(SIGNOFF) run signoff/ite_slice.toml --only lock,design,bench,coverage -j $(CI_JOBS) --out $(CI_OUT)/ite_slice
-	$(SIGNOFF) run signoff/ite_top.toml --only lock,design,bench,coverage -j $(CI_JOBS) --out $(CI_OUT)/ite_top
-
-# MUTANTS
-# Kept out of ci for now. A mutant only counts when every run passes without it, and
-# test=overflow still fails.
-ci-mutants:
-	$(SIGNOFF) run signoff/ite_slice.toml --only mutants -j $(CI_JOBS) --out $(CI_OUT)/ite_slice_mutants
-	$(SIGNOFF) run signoff/ite_top.toml --only mutants -j $(CI_JOBS) --out $(CI_OUT)/ite_top_mutants
+	mkdir -p $(CI_OUT)
+	$(SIGNOFF) run signoff/ite_slice.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) \
+		--out $(CI_OUT)/ite_slice > $(CI_OUT)/ite_slice.log 2>&1 & slice=$$!; \
+	$(SIGNOFF) run signoff/ite_top.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) \
+		--out $(CI_OUT)/ite_top > $(CI_OUT)/ite_top.log 2>&1 & top=$$!; \
+	wait $$slice; slice_status=$$?; wait $$top; top_status=$$?; \
+	cat $(CI_OUT)/ite_slice.log $(CI_OUT)/ite_top.log; \
+	test $$slice_status -eq 0 -a $$top_status -eq 0
 
 # EARLY SIGN-OFF
 # The slice is judged on its legalized placement and the top on its netlist, since CI places only

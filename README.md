@@ -74,8 +74,7 @@ KLayout's Python module and the ASAP7 platform of OpenROAD-flow-scripts in `$FLO
 
 ## Use
 
-    make ci        # the test command: lock, design, bench and coverage checks, slice placement, early sign-off, floorplan check
-    make ci-mutants  # the mutant checks of both levels (outside ci while test=overflow fails)
+    make ci        # the test command: lock, design, bench, coverage and mutant checks, slice placement, early sign-off, floorplan check
     make place     # both levels through placement
     make model     # the Murphi models (outside CI)
     make bench     # the twelve bench runs
