@@ -117,8 +117,9 @@ module ite_top (
   logic [3:0]      slice_ready_state;
   logic [3:0][2:0] slice_rsp_op;
   logic [3:0][2:0] slice_rsp_status;
-  logic            links_opening;    // every slice and the pinned store are out of their clear
-  logic            gate0_valid;
+  logic            links_open;       // every slice and the pinned store are out of their clear
+  logic [3:0]      link_open;        // each gate's open register
+  logic            port0_reset_n;    // channel 0's copy of the core reset
   logic [3:0]      init_beat;
   logic            config_taken;
   logic            config_stop;
@@ -247,61 +248,76 @@ module ite_top (
   // All four readys rise together once the last slice and the pinned store have finished their
   // clear. Channel 0 also stops while a configuration packet is applied, and its CFG beats are
   // kept from slice 0.
-  assign links_opening = store_ready & (slice_ready_state == 4'hf);
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      links_open <= 1'b0;
+    end else begin
+      links_open <= links_open | (store_ready & (slice_ready_state == 4'hf));
+    end
+  end
 
   ite_top_channel_gate u_gate0 (
-    .clk         (clk),
-    .reset_n     (core_reset_n),
-    .opening     (links_opening),
-    .stop        (config_stop),
-    .req_valid   (ch0_req_valid),
-    .req_op      (ch0_req_op),
-    .slice_ready (slice_ch_ready[0]),
-    .req_ready   (ch0_req_ready),
-    .slice_valid (gate0_valid),
-    .init_beat   (init_beat[0])
+    .clk          (clk),
+    .reset_sync_n (core_sync_n),
+    .links_open   (links_open),
+    .stop         (config_stop),
+    .req_valid    (ch0_req_valid),
+    .req_op       (ch0_req_op),
+    .slice_ready  (slice_ch_ready[0]),
+    .req_ready    (ch0_req_ready),
+    .open         (link_open[0]),
+    .init_beat    (init_beat[0]),
+    .port_reset_n (port0_reset_n)
   );
 
   ite_top_channel_gate u_gate1 (
-    .clk         (clk),
-    .reset_n     (core_reset_n),
-    .opening     (links_opening),
-    .stop        (1'b0),
-    .req_valid   (ch1_req_valid),
-    .req_op      (ch1_req_op),
-    .slice_ready (slice_ch_ready[1]),
-    .req_ready   (ch1_req_ready),
-    .slice_valid (slice_ch_valid[1]),
-    .init_beat   (init_beat[1])
+    .clk          (clk),
+    .reset_sync_n (core_sync_n),
+    .links_open   (links_open),
+    .stop         (1'b0),
+    .req_valid    (ch1_req_valid),
+    .req_op       (ch1_req_op),
+    .slice_ready  (slice_ch_ready[1]),
+    .req_ready    (ch1_req_ready),
+    .open         (link_open[1]),
+    .init_beat    (init_beat[1]),
+    .port_reset_n ()
   );
 
   ite_top_channel_gate u_gate2 (
-    .clk         (clk),
-    .reset_n     (core_reset_n),
-    .opening     (links_opening),
-    .stop        (1'b0),
-    .req_valid   (ch2_req_valid),
-    .req_op      (ch2_req_op),
-    .slice_ready (slice_ch_ready[2]),
-    .req_ready   (ch2_req_ready),
-    .slice_valid (slice_ch_valid[2]),
-    .init_beat   (init_beat[2])
+    .clk          (clk),
+    .reset_sync_n (core_sync_n),
+    .links_open   (links_open),
+    .stop         (1'b0),
+    .req_valid    (ch2_req_valid),
+    .req_op       (ch2_req_op),
+    .slice_ready  (slice_ch_ready[2]),
+    .req_ready    (ch2_req_ready),
+    .open         (link_open[2]),
+    .init_beat    (init_beat[2]),
+    .port_reset_n ()
   );
 
   ite_top_channel_gate u_gate3 (
-    .clk         (clk),
-    .reset_n     (core_reset_n),
-    .opening     (links_opening),
-    .stop        (1'b0),
-    .req_valid   (ch3_req_valid),
-    .req_op      (ch3_req_op),
-    .slice_ready (slice_ch_ready[3]),
-    .req_ready   (ch3_req_ready),
-    .slice_valid (slice_ch_valid[3]),
-    .init_beat   (init_beat[3])
+    .clk          (clk),
+    .reset_sync_n (core_sync_n),
+    .links_open   (links_open),
+    .stop         (1'b0),
+    .req_valid    (ch3_req_valid),
+    .req_op       (ch3_req_op),
+    .slice_ready  (slice_ch_ready[3]),
+    .req_ready    (ch3_req_ready),
+    .open         (link_open[3]),
+    .init_beat    (init_beat[3]),
+    .port_reset_n ()
   );
 
-  assign slice_ch_valid[0] = gate0_valid & (ch0_req_op != 3'd4);
+  // Reserved operations are dropped by the slice itself, so slice 0 is kept from every operation
+  // from 4 up, with one gate between the valid port and the slice pin.
+  assign slice_ch_valid[0] = ch0_req_valid & link_open[0] & ~ch0_req_op[2];
+  assign slice_ch_valid[1] = ch1_req_valid & link_open[1];
+  assign slice_ch_valid[2] = ch2_req_valid & link_open[2];
+  assign slice_ch_valid[3] = ch3_req_valid & link_open[3];
 
   // CONFIGURATION BEAT
   // A CFG beat is registered at channel 0's port and reaches the configuration one cycle later.
@@ -310,7 +326,7 @@ module ite_top (
   assign config_stop = config_taken | config_beat | key_pending;
 
   always_ff @(posedge clk) begin
-    if (!core_reset_n) begin
+    if (!port0_reset_n) begin
       config_beat <= 1'b0;
     end else begin
       config_beat <= config_taken;
