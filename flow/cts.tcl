@@ -28,6 +28,9 @@ source $::env(FLOW_DIR)/parasitics.tcl
 set_dont_use [get_lib_cells $dont_use_cells]
 set layout [ord::get_db_block]
 set dbu [$layout getDbUnitsPerMicron]
+if {[llength [$layout getRegions]]} {
+  error "cts: the placed database still holds regions, which stop check_placement on the top"
+}
 set log [open $out/reports/5_cts_clocks.txt w]
 
 proc location {pin} {

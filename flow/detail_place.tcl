@@ -14,10 +14,27 @@ repair_design
 detailed_placement
 optimize_mirroring
 
-# The port registers now stand in their strips, so the regions are dropped. With the top's edge
-# regions in place check_placement stops on a vector range error, and later legalization needs
-# no regions either.
+# PORT REGISTER STRIPS
+# check_placement cannot judge the regions on the top. Its region test indexes its table of rows by
+# the absolute row number, and the top has rows only in the port strip and above the slices (226 of
+# 1,219), so any region cell above the 226th row stops it with a vector range error. The strips are
+# checked here instead, and then dropped, since later legalization needs no regions.
 set block [ord::get_db_block]
+set outside 0
+foreach group [$block getGroups] {
+  set strip [lindex [[$group getRegion] getBoundaries] 0]
+  foreach inst [$group getInsts] {
+    set box [$inst getBBox]
+    if {[$box xMin] < [$strip xMin] || [$box yMin] < [$strip yMin]
+        || [$box xMax] > [$strip xMax] || [$box yMax] > [$strip yMax]} {
+      puts "[$inst getName] lies outside [$group getName]"
+      incr outside
+    }
+  }
+}
+if {$outside} {
+  error "detail_place: $outside port registers outside their strips"
+}
 foreach group [$block getGroups] {
   odb::dbGroup_destroy $group
 }
