@@ -238,6 +238,83 @@ def arrange_top(pins, block):
     pins.centred(west, middle, east, "north", "M5", centre - 100.0, centre + 100.0)
 
 
+def channel_registers(block, channel):
+    # The top's registers that take a channel's request ports through logic, and those that drive its
+    # ready port so. The same port nets feed the slice's pins, so port_registers finds none of them.
+    def cell_outputs(inst):
+        return [it.getNet() for it in inst.getITerms() if it.isOutputSignal() and it.getNet() is not None]
+
+    flops = set()
+    inputs = [block.findBTerm(name) for name in pins_of(block, rf"ch{channel}_req_.*", "INPUT")]
+    front = [(bterm.getNet(), 0) for bterm in inputs if bterm.getNet() is not None]
+    seen = set()
+    while front:
+        net, depth = front.pop()
+        if net.getId() in seen or depth > 12:
+            continue
+        seen.add(net.getId())
+        for iterm in net.getITerms():
+            inst = iterm.getInst()
+            if not iterm.isInputSignal() or inst.getMaster().isBlock():
+                continue
+            if FLOP.match(inst.getMaster().getName()):
+                flops.add(inst)
+            else:
+                front.extend((out, depth + 1) for out in cell_outputs(inst))
+
+    outputs = [block.findBTerm(name) for name in pins_of(block, rf"ch{channel}_req_ready", "OUTPUT")]
+    back = [(bterm.getNet(), 0) for bterm in outputs if bterm.getNet() is not None]
+    seen = set()
+    while back:
+        net, depth = back.pop()
+        if net.getId() in seen or depth > 12:
+            continue
+        seen.add(net.getId())
+        driver = next((it for it in net.getITerms() if it.isOutputSignal()), None)
+        if driver is None or driver.getInst().getMaster().isBlock():
+            continue
+        inst = driver.getInst()
+        if FLOP.match(inst.getMaster().getName()):
+            flops.add(inst)
+        else:
+            back.extend((it.getNet(), depth + 1) for it in inst.getITerms()
+                        if it.isInputSignal() and it.getNet() is not None)
+    return flops
+
+
+def pins_of(block, pattern, direction):
+    return [bterm.getName() for bterm in block.getBTerms()
+            if re.fullmatch(pattern, bus_key(bterm.getName())[0]) and bterm.getIoType() == direction]
+
+
+def guide_channel_registers(pins, block):
+    # Each channel's registers are held in a few rows of the port strip under that channel's request
+    # pins. The rows nearest the pins and the slice are left to the port buffers and the gates, since
+    # detailed placement keeps every other cell out of a region and a region over the whole strip
+    # stalled it.
+    dbu = pins.dbu
+    core_low = block.getCoreArea().yMin() / dbu
+    summary = []
+    for channel in range(4):
+        flops = channel_registers(block, channel)
+        if not flops or len(flops) > 100:
+            sys.exit(f"place_pins: {len(flops)} registers found at channel {channel}'s port")
+        spans = [pins.placed[name][2][0] for name in pins_of(block, rf"ch{channel}_req_.*", "INPUT")]
+        low, high = min(spans) - 2.0, max(spans) + 2.0
+        area = sum(inst.getMaster().getWidth() for inst in flops) / dbu
+        rows = max(2, math.ceil(3.0 * area / (high - low)))
+        bottom = core_low + 3 * ROW_HEIGHT
+        box = (low, bottom, high, bottom + rows * ROW_HEIGHT)
+        region = odb.dbRegion_create(block, f"channel_registers_{channel}")
+        region.setRegionType("INCLUSIVE")
+        odb.dbBox_create(region, *(int(round(v * dbu)) for v in box))
+        group = odb.dbGroup_create(region, f"channel_registers_{channel}")
+        for inst in sorted(flops, key=lambda inst: inst.getName()):
+            group.addInst(inst)
+        summary.append(f"guide  ch{channel}    {len(flops):5d} channel registers in {box[2] - box[0]:.1f} x {box[3] - box[1]:.2f} um")
+    return summary
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("input")
@@ -262,6 +339,8 @@ def main():
         sys.exit(f"place_pins: {len(left)} ports have no edge, first {left[:5]}")
     pins.commit()
     guides = guide_port_registers(pins, block, 6.0)
+    if block.getName() == "ite_top":
+        guides += guide_channel_registers(pins, block)
     with open(args.report, "w") as file:
         file.write(pins.report())
         file.write("\n".join(guides) + "\n")
