@@ -471,17 +471,21 @@ INIT and configuration
 After a core reset the memory controller sends INIT for every node line of the tree region. Each
 INIT takes an INIT queue entry and is written back with zero counters and the pad as MAC.
 
-CFG packets on channel 0 are taken by the top, which removes them from slice 0's request (the
-valid is gated) and holds ``ch0_req_ready`` low from the cycle after the CFG beat until the packet
-is applied. Tree base and key index are ignored after the first INIT since the core reset, on any
-channel. The hub is about 300 um from the channel ports, so each port has its own register for
-the ready and valid gate and one for its INIT beats, and channel 0's port registers the CFG beat.
+CFG packets on channel 0 are taken by the top, which holds ``ch0_req_ready`` low from the cycle
+after the CFG beat until the packet is applied. Slice 0 also sees the CFG beat and drops it, as it
+drops the reserved operations, because the slice's setup on its valid pin leaves room for one gate
+in the top after the port buffer. Tree base and key index are ignored after the first INIT since
+the core reset, on any channel. The hub is about 300 um from the channel ports, so each port has
+its own register for the ready and valid gate and one for its INIT beats, and channel 0's port
+registers the CFG beat. Each port also keeps its own copy of the core reset, and what its gate
+takes from the hub (the end of the clear and the hash key wait) comes from hub registers, so only
+the port's own signals arrive late in the cycle.
 The configuration takes the beat one cycle later and applies it three cycles after its transfer,
 when ``ch0_req_ready`` rises again unless H is awaited. The INIT beats reach the configuration with
 the same delay, so tree base and key index are ignored exactly when an INIT transferred in an
 earlier cycle than the CFG beat.
-A key index write requests H on the pad link (source 5) and holds ``ready`` until it
-arrives. ``cfg_hkey_valid`` falls with the request and rises with the new H, and each slice loads
+A key index write requests H on the pad link (source 5) and holds ``ready`` low until the cycle
+after it arrives, because channel 0's gate takes the wait from a register. ``cfg_hkey_valid`` falls with the request and rises with the new H, and each slice loads
 its hash unit on the rise and starts no hash until its prediction rows are ready. The batch size can
 change at any time and the refresh starts whenever the log holds at least the batch size (DR9).
 
@@ -495,7 +499,8 @@ Top
      - contents
    * - crossbar
      - 4 slice ports and the pinned-store port, one request register and an 8-entry response FIFO per
-       destination, round-robin per destination
+       destination, round-robin per destination, take register and head copies per requesting
+       slice
    * - ordering logic
      - one ordering register per slice, answer OR per slice
    * - pinned store
@@ -517,7 +522,8 @@ Top
      - two flop stages on ``mesh_clk`` (289 bits each), stage one at the west end, stage two at the
        east end
    * - reset
-     - ``ite_sync`` for ``rst_n`` and ``mesh_rst_n``, reset distribution register
+     - ``ite_sync`` for ``rst_n`` and ``mesh_rst_n``, reset distribution register, one reset
+       register at each channel port
 
 Crossbar
 ~~~~~~~~
@@ -526,7 +532,13 @@ A request goes from the source slice's ``xo_req`` register to the destination's 
 the top and on to the destination's ``xi_req`` register, 2 cycles without contention. A request that
 loses the round-robin is answered RETRY by the top. A source keeps at most 8 requests outstanding,
 and each destination has an 8-entry response FIFO in the top, so no response is ever refused.
-The protocol tables are under Internal interfaces.
+An answer goes from the destination's ``xo_rsp`` register into its FIFO in the top and on to the
+requester's ``xi_rsp`` register one cycle after the requester's round-robin takes it, 3 cycles
+without contention. The round-robin among the FIFO heads, which are spread along the strip, ends at
+a take register, and the answer is sent from copies of the heads made in the cycle of the take, so
+that the wire to the requester's pins has a cycle of its own. A FIFO applies a pop one edge late,
+so that the round-robin drives one register in each FIFO and not every entry. The protocol tables
+are under Internal interfaces.
 
 Ordering
 ~~~~~~~~
@@ -704,7 +716,7 @@ parameter. ``slice_id`` is a strap, because the four hardened copies are identic
      - in (``ready`` out)
      - 104
      - south
-     - as ``chN_req_*``, CFG beats removed on slice 0
+     - as ``chN_req_*``, slice 0 drops CFG beats like reserved operations
    * - ``ch_rsp_*``
      - out (``ready`` in)
      - 113

@@ -211,7 +211,7 @@ module ite_top (
   logic             hash_error;
 
   // CONFIGURATION AND PAD LINK
-  logic             key_pending;
+  logic             key_hold;
   logic [27:0]      tree_base;
   logic [7:0]       key_index;
   logic [7:0]       batch_size;
@@ -246,8 +246,7 @@ module ite_top (
 
   // CHANNEL READY AND VALID
   // All four readys rise together once the last slice and the pinned store have finished their
-  // clear. Channel 0 also stops while a configuration packet is applied, and its CFG beats are
-  // kept from slice 0.
+  // clear. Channel 0 also stops while a configuration packet is applied.
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
       links_open <= 1'b0;
@@ -312,9 +311,9 @@ module ite_top (
     .port_reset_n ()
   );
 
-  // Reserved operations are dropped by the slice itself, so slice 0 is kept from every operation
-  // from 4 up, with one gate between the valid port and the slice pin.
-  assign slice_ch_valid[0] = ch0_req_valid & link_open[0] & ~ch0_req_op[2];
+  // The slice's own setup on its valid pin leaves the top one gate after the port buffer. Slice 0
+  // therefore sees the CFG beats too and drops them, as it drops the reserved operations.
+  assign slice_ch_valid[0] = ch0_req_valid & link_open[0];
   assign slice_ch_valid[1] = ch1_req_valid & link_open[1];
   assign slice_ch_valid[2] = ch2_req_valid & link_open[2];
   assign slice_ch_valid[3] = ch3_req_valid & link_open[3];
@@ -323,7 +322,7 @@ module ite_top (
   // A CFG beat is registered at channel 0's port and reaches the configuration one cycle later.
   // The port keeps ready low for the beat on its way, then for as long as the hash key is awaited.
   assign config_taken = ch0_req_valid & ch0_req_ready & (ch0_req_op == 3'd4);
-  assign config_stop = config_taken | config_beat | key_pending;
+  assign config_stop = config_taken | config_beat | key_hold;
 
   always_ff @(posedge clk) begin
     if (!port0_reset_n) begin
@@ -806,7 +805,7 @@ module ite_top (
     .beat_register     (config_register),
     .beat_data         (config_data),
     .init_taken        (init_beat != 4'd0),
-    .key_pending       (key_pending),
+    .key_hold          (key_hold),
     .key_request       (key_request),
     .key_request_taken (key_request_taken),
     .key_response      (key_response),

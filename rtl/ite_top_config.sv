@@ -8,7 +8,7 @@ module ite_top_config (
   input  logic [3:0]  beat_register,  // one-hot tree base, key index, batch size, error injection
   input  logic [27:0] beat_data,
   input  logic        init_taken,     // an INIT beat was registered at any channel's port
-  output logic        key_pending,    // the hash key is still awaited in the next cycle
+  output logic        key_hold,       // keep channel 0 closed: a key fetch starts or is awaited
 
   // hash key fetch on the pad link
   output logic        key_request,
@@ -33,6 +33,7 @@ module ite_top_config (
   logic [3:0]  packet_register;  // one-hot tree base, key index, batch size, error injection
   logic [27:0] packet_data;
   logic        key_wait;
+  logic        key_pending;      // the hash key is still awaited in the next cycle
   logic        key_start;
   logic        reset_load;
 
@@ -104,6 +105,18 @@ module ite_top_config (
         key_request <= 1'b0;
       end
       key_wait <= key_pending;
+    end
+  end
+
+  // CHANNEL 0 HOLD
+  // Channel 0's gate is at the far end of the die, so it takes the key wait from a register. The
+  // register sees the start of a key fetch one cycle ahead, from the beat, and the key's arrival one
+  // cycle late, which keeps ready low for one more cycle after H arrives.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      key_hold <= 1'b0;
+    end else begin
+      key_hold <= (beat_valid & beat_register[1] & ~init_seen) | key_pending;
     end
   end
 
