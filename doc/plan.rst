@@ -499,8 +499,7 @@ Top
      - contents
    * - crossbar
      - 4 slice ports and the pinned-store port, one request register and an 8-entry response FIFO per
-       destination, round-robin per destination, take register and head copies per requesting
-       slice
+       destination, round-robin per destination, take register per requesting slice
    * - ordering logic
      - one ordering register per slice, answer OR per slice
    * - pinned store
@@ -534,11 +533,11 @@ loses the round-robin is answered RETRY by the top. A source keeps at most 8 req
 and each destination has an 8-entry response FIFO in the top, so no response is ever refused.
 An answer goes from the destination's ``xo_rsp`` register into its FIFO in the top and on to the
 requester's ``xi_rsp`` register one cycle after the requester's round-robin takes it, 3 cycles
-without contention. The round-robin among the FIFO heads, which are spread along the strip, ends at
-a take register, and the answer is sent from copies of the heads made in the cycle of the take, so
-that the wire to the requester's pins has a cycle of its own. A FIFO applies a pop one edge late,
-so that the round-robin drives one register in each FIFO and not every entry. The protocol tables
-are under Internal interfaces.
+without contention. A FIFO applies a pop one edge late, so the round-robin among the FIFO heads,
+which are spread along the strip, drives only a take register per requester and one register in
+each FIFO. In the next cycle the taken answer is still in entry 0 of its FIFO and is sent from
+there, so the wire to the requester's pins has a cycle of its own. The protocol tables are under
+Internal interfaces.
 
 Ordering
 ~~~~~~~~

@@ -59,13 +59,13 @@ module ite_top_crossbar (
   logic [4:0]       open;           // the destination can take a request
 
   logic [3:0]       queue_valid;    // answer queue of each responding slice
-  logic [3:0][4:0]  requester;      // one-hot requester of each slice answer, 4 the walk
-  logic [3:0][75:0] queue_head;     // requester, tag, status, counter
+  logic [3:0][73:0] queue_head;     // requester, tag, status, counter
+  logic [3:0][73:0] queue_taken;    // the head taken in the last cycle
   logic [3:0]       queue_pop;
   logic [3:0][70:0] queue_answer;   // tag, status, counter
-  logic [3:0][70:0] queue_copy;     // each queue head of the last cycle
   logic [4:0]       retry_valid;    // RETRY queue of each requester
   logic [4:0][4:0]  retry_tag;
+  logic [4:0][4:0]  retry_taken;
   logic [4:0]       retry_pop;
   logic [4:0][3:0]  offer;          // requester r, queue d
   logic [4:0][4:0]  take;           // requester r, queue d or its RETRY queue
@@ -152,59 +152,50 @@ module ite_top_crossbar (
   end
 
   // ANSWER QUEUES
-  // The requester is decoded as the answer enters its queue, so that each requester's round-robin
-  // sees its request bit one gate after the queue head.
   for (genvar d = 0; d < 4; d++) begin : g_answer
-    for (genvar r = 0; r < 4; r++) begin : g_slice
-      assign requester[d][r] = ~slice_rsp_dst[d][2] & (slice_rsp_dst[d][1:0] == 2'(r));
-    end
-
-    assign requester[d][4] = slice_rsp_dst[d][2];
-
-    ite_top_response_fifo #(.WIDTH(76)) u_queue (
-      .clk       (clk),
-      .reset_n   (reset_n),
-      .push      (slice_rsp_valid[d]),
-      .push_data ({requester[d], slice_rsp_tag[d], slice_rsp_status[d], slice_rsp_ctr[d]}),
-      .pop       (queue_pop[d]),
-      .out_valid (queue_valid[d]),
-      .out_data  (queue_head[d])
+    ite_top_response_fifo #(.WIDTH(74)) u_queue (
+      .clk        (clk),
+      .reset_n    (reset_n),
+      .push       (slice_rsp_valid[d]),
+      .push_data  ({slice_rsp_dst[d], slice_rsp_tag[d], slice_rsp_status[d], slice_rsp_ctr[d]}),
+      .pop        (queue_pop[d]),
+      .out_valid  (queue_valid[d]),
+      .out_data   (queue_head[d]),
+      .taken_data (queue_taken[d])
     );
   end
 
   // RETRY QUEUES
   for (genvar r = 0; r < 5; r++) begin : g_retry
     ite_top_response_fifo #(.WIDTH(5)) u_queue (
-      .clk       (clk),
-      .reset_n   (reset_n),
-      .push      (lost[r]),
-      .push_data (source_tag[r]),
-      .pop       (retry_pop[r]),
-      .out_valid (retry_valid[r]),
-      .out_data  (retry_tag[r])
+      .clk        (clk),
+      .reset_n    (reset_n),
+      .push       (lost[r]),
+      .push_data  (source_tag[r]),
+      .pop        (retry_pop[r]),
+      .out_valid  (retry_valid[r]),
+      .out_data   (retry_tag[r]),
+      .taken_data (retry_taken[r])
     );
   end
 
   // REQUESTER PORTS
   // A pinned store answer goes first, since the store answers at most every third cycle.
   for (genvar d = 0; d < 4; d++) begin : g_offer
-    for (genvar r = 0; r < 5; r++) begin : g_target
-      assign offer[r][d] = queue_valid[d] & queue_head[d][71 + r];
+    for (genvar r = 0; r < 4; r++) begin : g_slice
+      assign offer[r][d] = queue_valid[d] & ~queue_head[d][73] & (queue_head[d][72:71] == 2'(r));
     end
 
+    assign offer[4][d] = queue_valid[d] & queue_head[d][73];
     assign queue_answer[d] = queue_head[d][70:0];
     assign queue_pop[d] = take[0][d] | take[1][d] | take[2][d] | take[3][d] | take[4][d];
     assign pinned_offer[d] = pinned_rsp_valid & ~pinned_rsp_dst[2] & (pinned_rsp_dst[1:0] == 2'(d));
   end
 
-  // HEAD COPIES
-  // An answer leaves one cycle after its take, from copies of the queue heads, or from the pinned
-  // store's answer, which it holds. The round-robin then drives only the take registers, and the
-  // wire from a queue head to the requester's pins has a cycle of its own.
-  always_ff @(posedge clk) begin
-    queue_copy <= queue_answer;
-  end
-
+  // An answer leaves one cycle after its take, from entry 0 of its queue, which the late pop keeps
+  // for that cycle, or from the pinned store's answer registers, which hold it. The round-robin then
+  // drives only the take registers, and the wire from a queue to the requester's pins has a cycle of
+  // its own.
   for (genvar r = 0; r < 5; r++) begin : g_requester
     logic       busy;
     logic [4:0] candidate;
@@ -232,7 +223,6 @@ module ite_top_crossbar (
     if (r < 4) begin : g_slice_port
       logic [4:0]  taken_last;    // queue d or the RETRY queue, taken in the last cycle
       logic        pinned_last;   // the pinned store's answer of the last cycle is for this slice
-      logic [4:0]  retry_last;
       logic [70:0] answer;        // tag, status, counter
 
       always_ff @(posedge clk) begin
@@ -245,14 +235,10 @@ module ite_top_crossbar (
         end
       end
 
-      always_ff @(posedge clk) begin
-        retry_last <= retry_tag[r];
-      end
-
       always_comb begin
-        answer = {retry_last, STATUS_RETRY, 64'd0} & {71{taken_last[4]}};
+        answer = {retry_taken[r], STATUS_RETRY, 64'd0} & {71{taken_last[4]}};
         for (int d = 0; d < 4; d++) begin
-          answer = answer | ({71{taken_last[d]}} & queue_copy[d]);
+          answer = answer | ({71{taken_last[d]}} & queue_taken[d][70:0]);
         end
       end
 

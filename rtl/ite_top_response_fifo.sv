@@ -8,7 +8,8 @@ module ite_top_response_fifo #(
   input  logic [WIDTH-1:0] push_data,
   input  logic             pop,
   output logic             out_valid,
-  output logic [WIDTH-1:0] out_data
+  output logic [WIDTH-1:0] out_data,
+  output logic [WIDTH-1:0] taken_data   // the head popped in the last cycle
 );
 
   logic [7:0][WIDTH-1:0] entry;
@@ -67,5 +68,8 @@ module ite_top_response_fifo #(
 
   assign out_valid = pop_late ? filled[1] : filled[0];
   assign out_data = pop_late ? entry[1] : entry[0];
+
+  // A popped head is in entry 0 in the next cycle, since the queue shifts only at the end of it.
+  assign taken_data = entry[0];
 
 endmodule
