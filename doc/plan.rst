@@ -536,7 +536,9 @@ requester's ``xi_rsp`` register one cycle after the requester's round-robin take
 without contention. A FIFO applies a pop one edge late, so the round-robin among the FIFO heads,
 which are spread along the strip, drives only a take register per requester and one register in
 each FIFO. In the next cycle the taken answer is still in entry 0 of its FIFO and is sent from
-there, so the wire to the requester's pins has a cycle of its own. The protocol tables are under
+there, so the wire to the requester's pins has a cycle of its own. A pinned-store answer is sent
+in the cycle after the store registers it, as before, and the store signals it one cycle ahead so
+that the requester's round-robin takes nothing in that cycle. The protocol tables are under
 Internal interfaces.
 
 Ordering

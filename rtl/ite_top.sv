@@ -153,6 +153,7 @@ module ite_top (
   logic [25:0]      pinned_req_node;
   logic [4:0]       pinned_req_tag;
   logic             pinned_req_taken;
+  logic             pinned_rsp_next;
   logic             pinned_rsp_valid;
   logic [2:0]       pinned_rsp_dst;
   logic [4:0]       pinned_rsp_tag;
@@ -649,6 +650,7 @@ module ite_top (
     .slice_rsp_tag        (answer_tag),
     .slice_rsp_status     (answer_status),
     .slice_rsp_ctr        (answer_ctr),
+    .pinned_rsp_next      (pinned_rsp_next),
     .pinned_rsp_valid     (pinned_rsp_valid),
     .pinned_rsp_dst       (pinned_rsp_dst),
     .pinned_rsp_tag       (pinned_rsp_tag),
@@ -691,6 +693,7 @@ module ite_top (
     .req_node             (pinned_req_node),
     .req_tag              (pinned_req_tag),
     .req_taken            (pinned_req_taken),
+    .rsp_next             (pinned_rsp_next),
     .rsp_valid            (pinned_rsp_valid),
     .rsp_dst              (pinned_rsp_dst),
     .rsp_tag              (pinned_rsp_tag),

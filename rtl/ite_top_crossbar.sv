@@ -31,6 +31,7 @@ module ite_top_crossbar (
   input  logic [3:0][4:0]  slice_rsp_tag,
   input  logic [3:0][1:0]  slice_rsp_status,
   input  logic [3:0][63:0] slice_rsp_ctr,
+  input  logic             pinned_rsp_next,    // the pinned store answers in the next cycle
   input  logic             pinned_rsp_valid,
   input  logic [2:0]       pinned_rsp_dst,
   input  logic [4:0]       pinned_rsp_tag,
@@ -70,6 +71,7 @@ module ite_top_crossbar (
   logic [4:0][3:0]  offer;          // requester r, queue d
   logic [4:0][4:0]  take;           // requester r, queue d or its RETRY queue
   logic [3:0]       pinned_offer;
+  logic [3:0]       pinned_due;     // the pinned store answers this slice in the next cycle
 
   // DESTINATION DECODE
   // Destinations 4 to 7 all select the pinned store, which answers ERROR to what it does not serve.
@@ -190,19 +192,20 @@ module ite_top_crossbar (
     assign queue_answer[d] = queue_head[d][70:0];
     assign queue_pop[d] = take[0][d] | take[1][d] | take[2][d] | take[3][d] | take[4][d];
     assign pinned_offer[d] = pinned_rsp_valid & ~pinned_rsp_dst[2] & (pinned_rsp_dst[1:0] == 2'(d));
+    assign pinned_due[d] = pinned_rsp_next & ~pinned_rsp_dst[2] & (pinned_rsp_dst[1:0] == 2'(d));
   end
 
   // An answer leaves one cycle after its take, from entry 0 of its queue, which the late pop keeps
-  // for that cycle, or from the pinned store's answer registers, which hold it. The round-robin then
-  // drives only the take registers, and the wire from a queue to the requester's pins has a cycle of
-  // its own.
+  // for that cycle. The round-robin then drives only the take registers, and the wire from a queue to
+  // the requester's pins has a cycle of its own. A pinned store answer leaves at once, and the cycle
+  // before it no queue answer is taken for that slice.
   for (genvar r = 0; r < 5; r++) begin : g_requester
     logic       busy;
     logic [4:0] candidate;
     logic [4:0] winner;
 
     if (r < 4) begin : g_pinned
-      assign busy = pinned_offer[r];
+      assign busy = pinned_due[r];
     end else begin : g_none
       assign busy = 1'b0;
     end
@@ -222,16 +225,13 @@ module ite_top_crossbar (
 
     if (r < 4) begin : g_slice_port
       logic [4:0]  taken_last;    // queue d or the RETRY queue, taken in the last cycle
-      logic        pinned_last;   // the pinned store's answer of the last cycle is for this slice
       logic [70:0] answer;        // tag, status, counter
 
       always_ff @(posedge clk) begin
         if (!reset_n) begin
           taken_last <= '0;
-          pinned_last <= 1'b0;
         end else begin
           taken_last <= take[r];
-          pinned_last <= busy;
         end
       end
 
@@ -242,9 +242,9 @@ module ite_top_crossbar (
         end
       end
 
-      assign requester_rsp_valid[r] = pinned_last | (taken_last != '0);
+      assign requester_rsp_valid[r] = pinned_offer[r] | (taken_last != '0);
       assign {requester_rsp_tag[r], requester_rsp_status[r], requester_rsp_ctr[r]} =
-        pinned_last ? {pinned_rsp_tag, pinned_rsp_status, pinned_rsp_ctr} : answer;
+        pinned_offer[r] ? {pinned_rsp_tag, pinned_rsp_status, pinned_rsp_ctr} : answer;
     end else begin : g_walk_port
       logic [70:0] answer;        // tag, status, counter
 

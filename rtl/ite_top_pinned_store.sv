@@ -14,6 +14,7 @@ module ite_top_pinned_store (
   output logic         req_taken,
 
   // crossbar response
+  output logic         rsp_next,       // an answer is registered at this edge
   output logic         rsp_valid,
   output logic [2:0]   rsp_dst,
   output logic [4:0]   rsp_tag,
@@ -120,7 +121,6 @@ module ite_top_pinned_store (
   logic         update_hold;      // RETRY for a parent update, try again for a cleanup
   logic         update_error;
   logic         commit;
-  logic         answer;           // a crossbar answer is registered at this edge
 
   // OPERATION CHOICE
   // Crossbar requests and the store's own work (refresh reads, MAC writes, rebase cleanup)
@@ -366,31 +366,29 @@ module ite_top_pinned_store (
   assign mac_done = (state == S_EXEC) & (kind == K_MAC);
 
   // RESPONSE REGISTER
-  // The answer is held until the next one, at least three cycles later, since the crossbar sends
-  // it on from these registers one cycle after rsp_valid.
-  assign answer = ((state == S_EXEC) & (kind == K_READ || kind == K_REJECT))
-                | ((state == S_UPDATE) & (kind == K_UPDATE));
+  // The crossbar sees an answer one cycle ahead, so that it can keep the requester's port free.
+  assign rsp_next = ((state == S_EXEC) & (kind == K_READ || kind == K_REJECT))
+                  | ((state == S_UPDATE) & (kind == K_UPDATE));
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       rsp_valid <= 1'b0;
     end else begin
-      rsp_valid <= answer;
+      rsp_valid <= rsp_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (answer) begin
-      rsp_dst <= op_src;
-      rsp_tag <= op_tag;
-      if (state == S_EXEC) begin
-        rsp_status <= (mismatch || kind == K_REJECT) ? STATUS_ERROR : STATUS_OK;
-        rsp_ctr <= walk_old_slot ? {walk_old_major, minor} : {major[57:0], current_minor};
-      end else begin
-        rsp_status <= update_error ? STATUS_ERROR : (update_hold ? STATUS_RETRY : STATUS_OK);
-        rsp_ctr <= update_overflow ? {major_next[57:0], 6'd0} : {major[57:0], update_minor};
-      end
+    if (state == S_EXEC) begin
+      rsp_status <= (mismatch || kind == K_REJECT) ? STATUS_ERROR : STATUS_OK;
+      rsp_ctr <= walk_old_slot ? {walk_old_major, minor} : {major[57:0], current_minor};
+    end else begin
+      rsp_status <= update_error ? STATUS_ERROR : (update_hold ? STATUS_RETRY : STATUS_OK);
+      rsp_ctr <= update_overflow ? {major_next[57:0], 6'd0} : {major[57:0], update_minor};
     end
   end
+
+  assign rsp_dst = op_src;
+  assign rsp_tag = op_tag;
 
 endmodule
