@@ -485,9 +485,10 @@ when ``ch0_req_ready`` rises again unless H is awaited. The INIT beats reach the
 the same delay, so tree base and key index are ignored exactly when an INIT transferred in an
 earlier cycle than the CFG beat.
 A key index write requests H on the pad link (source 5) and holds ``ready`` low until the cycle
-after it arrives, because channel 0's gate takes the wait from a register. ``cfg_hkey_valid`` falls with the request and rises with the new H, and each slice loads
-its hash unit on the rise and starts no hash until its prediction rows are ready. The batch size can
-change at any time and the refresh starts whenever the log holds at least the batch size (DR9).
+after it arrives, because channel 0's gate takes the wait from a register. ``cfg_hkey_valid`` falls
+with the request and rises with the new H, and each slice loads its hash unit on the rise and starts
+no hash until its prediction rows are ready. The batch size can change at any time and the refresh
+starts whenever the log holds at least the batch size (DR9).
 
 Top
 ---
@@ -537,7 +538,7 @@ without contention. A FIFO applies a pop one edge late, so the round-robin among
 which are spread along the strip, drives only a take register per requester and one register in
 each FIFO. In the next cycle the taken answer is still in entry 0 of its FIFO and is sent from
 there, so the wire to the requester's pins has a cycle of its own. A pinned-store answer is sent
-in the cycle after the store registers it, as before, and the store signals it one cycle ahead so
+in the cycle after the store registers it, and the store signals it one cycle ahead so
 that the requester's round-robin takes nothing in that cycle. The protocol tables are under
 Internal interfaces.
 
