@@ -117,8 +117,9 @@ module ite_top (
   logic [3:0]      slice_ready_state;
   logic [3:0][2:0] slice_rsp_op;
   logic [3:0][2:0] slice_rsp_status;
-  logic            links_opening;    // every slice and the pinned store are out of their clear
-  logic            gate0_valid;
+  logic            links_open;       // every slice and the pinned store are out of their clear
+  logic [3:0]      link_open;        // each gate's open register
+  logic            port0_reset_n;    // channel 0's copy of the core reset
   logic [3:0]      init_beat;
   logic            config_taken;
   logic            config_stop;
@@ -152,6 +153,7 @@ module ite_top (
   logic [25:0]      pinned_req_node;
   logic [4:0]       pinned_req_tag;
   logic             pinned_req_taken;
+  logic             pinned_rsp_next;
   logic             pinned_rsp_valid;
   logic [2:0]       pinned_rsp_dst;
   logic [4:0]       pinned_rsp_tag;
@@ -210,7 +212,7 @@ module ite_top (
   logic             hash_error;
 
   // CONFIGURATION AND PAD LINK
-  logic             key_pending;
+  logic             key_hold;
   logic [27:0]      tree_base;
   logic [7:0]       key_index;
   logic [7:0]       batch_size;
@@ -245,72 +247,86 @@ module ite_top (
 
   // CHANNEL READY AND VALID
   // All four readys rise together once the last slice and the pinned store have finished their
-  // clear. Channel 0 also stops while a configuration packet is applied, and its CFG beats are
-  // kept from slice 0.
-  assign links_opening = store_ready & (slice_ready_state == 4'hf);
+  // clear. Channel 0 also stops while a configuration packet is applied.
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      links_open <= 1'b0;
+    end else begin
+      links_open <= links_open | (store_ready & (slice_ready_state == 4'hf));
+    end
+  end
 
   ite_top_channel_gate u_gate0 (
-    .clk         (clk),
-    .reset_n     (core_reset_n),
-    .opening     (links_opening),
-    .stop        (config_stop),
-    .req_valid   (ch0_req_valid),
-    .req_op      (ch0_req_op),
-    .slice_ready (slice_ch_ready[0]),
-    .req_ready   (ch0_req_ready),
-    .slice_valid (gate0_valid),
-    .init_beat   (init_beat[0])
+    .clk          (clk),
+    .reset_sync_n (core_sync_n),
+    .links_open   (links_open),
+    .stop         (config_stop),
+    .req_valid    (ch0_req_valid),
+    .req_op       (ch0_req_op),
+    .slice_ready  (slice_ch_ready[0]),
+    .req_ready    (ch0_req_ready),
+    .open         (link_open[0]),
+    .init_beat    (init_beat[0]),
+    .port_reset_n (port0_reset_n)
   );
 
   ite_top_channel_gate u_gate1 (
-    .clk         (clk),
-    .reset_n     (core_reset_n),
-    .opening     (links_opening),
-    .stop        (1'b0),
-    .req_valid   (ch1_req_valid),
-    .req_op      (ch1_req_op),
-    .slice_ready (slice_ch_ready[1]),
-    .req_ready   (ch1_req_ready),
-    .slice_valid (slice_ch_valid[1]),
-    .init_beat   (init_beat[1])
+    .clk          (clk),
+    .reset_sync_n (core_sync_n),
+    .links_open   (links_open),
+    .stop         (1'b0),
+    .req_valid    (ch1_req_valid),
+    .req_op       (ch1_req_op),
+    .slice_ready  (slice_ch_ready[1]),
+    .req_ready    (ch1_req_ready),
+    .open         (link_open[1]),
+    .init_beat    (init_beat[1]),
+    .port_reset_n ()
   );
 
   ite_top_channel_gate u_gate2 (
-    .clk         (clk),
-    .reset_n     (core_reset_n),
-    .opening     (links_opening),
-    .stop        (1'b0),
-    .req_valid   (ch2_req_valid),
-    .req_op      (ch2_req_op),
-    .slice_ready (slice_ch_ready[2]),
-    .req_ready   (ch2_req_ready),
-    .slice_valid (slice_ch_valid[2]),
-    .init_beat   (init_beat[2])
+    .clk          (clk),
+    .reset_sync_n (core_sync_n),
+    .links_open   (links_open),
+    .stop         (1'b0),
+    .req_valid    (ch2_req_valid),
+    .req_op       (ch2_req_op),
+    .slice_ready  (slice_ch_ready[2]),
+    .req_ready    (ch2_req_ready),
+    .open         (link_open[2]),
+    .init_beat    (init_beat[2]),
+    .port_reset_n ()
   );
 
   ite_top_channel_gate u_gate3 (
-    .clk         (clk),
-    .reset_n     (core_reset_n),
-    .opening     (links_opening),
-    .stop        (1'b0),
-    .req_valid   (ch3_req_valid),
-    .req_op      (ch3_req_op),
-    .slice_ready (slice_ch_ready[3]),
-    .req_ready   (ch3_req_ready),
-    .slice_valid (slice_ch_valid[3]),
-    .init_beat   (init_beat[3])
+    .clk          (clk),
+    .reset_sync_n (core_sync_n),
+    .links_open   (links_open),
+    .stop         (1'b0),
+    .req_valid    (ch3_req_valid),
+    .req_op       (ch3_req_op),
+    .slice_ready  (slice_ch_ready[3]),
+    .req_ready    (ch3_req_ready),
+    .open         (link_open[3]),
+    .init_beat    (init_beat[3]),
+    .port_reset_n ()
   );
 
-  assign slice_ch_valid[0] = gate0_valid & (ch0_req_op != 3'd4);
+  // The slice's own setup on its valid pin leaves the top one gate after the port buffer. Slice 0
+  // therefore sees the CFG beats too and drops them, as it drops the reserved operations.
+  assign slice_ch_valid[0] = ch0_req_valid & link_open[0];
+  assign slice_ch_valid[1] = ch1_req_valid & link_open[1];
+  assign slice_ch_valid[2] = ch2_req_valid & link_open[2];
+  assign slice_ch_valid[3] = ch3_req_valid & link_open[3];
 
   // CONFIGURATION BEAT
   // A CFG beat is registered at channel 0's port and reaches the configuration one cycle later.
   // The port keeps ready low for the beat on its way, then for as long as the hash key is awaited.
   assign config_taken = ch0_req_valid & ch0_req_ready & (ch0_req_op == 3'd4);
-  assign config_stop = config_taken | config_beat | key_pending;
+  assign config_stop = config_taken | config_beat | key_hold;
 
   always_ff @(posedge clk) begin
-    if (!core_reset_n) begin
+    if (!port0_reset_n) begin
       config_beat <= 1'b0;
     end else begin
       config_beat <= config_taken;
@@ -634,6 +650,7 @@ module ite_top (
     .slice_rsp_tag        (answer_tag),
     .slice_rsp_status     (answer_status),
     .slice_rsp_ctr        (answer_ctr),
+    .pinned_rsp_next      (pinned_rsp_next),
     .pinned_rsp_valid     (pinned_rsp_valid),
     .pinned_rsp_dst       (pinned_rsp_dst),
     .pinned_rsp_tag       (pinned_rsp_tag),
@@ -676,6 +693,7 @@ module ite_top (
     .req_node             (pinned_req_node),
     .req_tag              (pinned_req_tag),
     .req_taken            (pinned_req_taken),
+    .rsp_next             (pinned_rsp_next),
     .rsp_valid            (pinned_rsp_valid),
     .rsp_dst              (pinned_rsp_dst),
     .rsp_tag              (pinned_rsp_tag),
@@ -790,7 +808,7 @@ module ite_top (
     .beat_register     (config_register),
     .beat_data         (config_data),
     .init_taken        (init_beat != 4'd0),
-    .key_pending       (key_pending),
+    .key_hold          (key_hold),
     .key_request       (key_request),
     .key_request_taken (key_request_taken),
     .key_response      (key_response),

@@ -31,6 +31,7 @@ module ite_top_crossbar (
   input  logic [3:0][4:0]  slice_rsp_tag,
   input  logic [3:0][1:0]  slice_rsp_status,
   input  logic [3:0][63:0] slice_rsp_ctr,
+  input  logic             pinned_rsp_next,    // the pinned store answers in the next cycle
   input  logic             pinned_rsp_valid,
   input  logic [2:0]       pinned_rsp_dst,
   input  logic [4:0]       pinned_rsp_tag,
@@ -60,14 +61,17 @@ module ite_top_crossbar (
 
   logic [3:0]       queue_valid;    // answer queue of each responding slice
   logic [3:0][73:0] queue_head;     // requester, tag, status, counter
+  logic [3:0][73:0] queue_taken;    // the head taken in the last cycle
   logic [3:0]       queue_pop;
   logic [3:0][70:0] queue_answer;   // tag, status, counter
   logic [4:0]       retry_valid;    // RETRY queue of each requester
   logic [4:0][4:0]  retry_tag;
+  logic [4:0][4:0]  retry_taken;
   logic [4:0]       retry_pop;
   logic [4:0][3:0]  offer;          // requester r, queue d
   logic [4:0][4:0]  take;           // requester r, queue d or its RETRY queue
   logic [3:0]       pinned_offer;
+  logic [3:0]       pinned_due;     // the pinned store answers this slice in the next cycle
 
   // DESTINATION DECODE
   // Destinations 4 to 7 all select the pinned store, which answers ERROR to what it does not serve.
@@ -152,26 +156,28 @@ module ite_top_crossbar (
   // ANSWER QUEUES
   for (genvar d = 0; d < 4; d++) begin : g_answer
     ite_top_response_fifo #(.WIDTH(74)) u_queue (
-      .clk       (clk),
-      .reset_n   (reset_n),
-      .push      (slice_rsp_valid[d]),
-      .push_data ({slice_rsp_dst[d], slice_rsp_tag[d], slice_rsp_status[d], slice_rsp_ctr[d]}),
-      .pop       (queue_pop[d]),
-      .out_valid (queue_valid[d]),
-      .out_data  (queue_head[d])
+      .clk        (clk),
+      .reset_n    (reset_n),
+      .push       (slice_rsp_valid[d]),
+      .push_data  ({slice_rsp_dst[d], slice_rsp_tag[d], slice_rsp_status[d], slice_rsp_ctr[d]}),
+      .pop        (queue_pop[d]),
+      .out_valid  (queue_valid[d]),
+      .out_data   (queue_head[d]),
+      .taken_data (queue_taken[d])
     );
   end
 
   // RETRY QUEUES
   for (genvar r = 0; r < 5; r++) begin : g_retry
     ite_top_response_fifo #(.WIDTH(5)) u_queue (
-      .clk       (clk),
-      .reset_n   (reset_n),
-      .push      (lost[r]),
-      .push_data (source_tag[r]),
-      .pop       (retry_pop[r]),
-      .out_valid (retry_valid[r]),
-      .out_data  (retry_tag[r])
+      .clk        (clk),
+      .reset_n    (reset_n),
+      .push       (lost[r]),
+      .push_data  (source_tag[r]),
+      .pop        (retry_pop[r]),
+      .out_valid  (retry_valid[r]),
+      .out_data   (retry_tag[r]),
+      .taken_data (retry_taken[r])
     );
   end
 
@@ -186,16 +192,20 @@ module ite_top_crossbar (
     assign queue_answer[d] = queue_head[d][70:0];
     assign queue_pop[d] = take[0][d] | take[1][d] | take[2][d] | take[3][d] | take[4][d];
     assign pinned_offer[d] = pinned_rsp_valid & ~pinned_rsp_dst[2] & (pinned_rsp_dst[1:0] == 2'(d));
+    assign pinned_due[d] = pinned_rsp_next & ~pinned_rsp_dst[2] & (pinned_rsp_dst[1:0] == 2'(d));
   end
 
+  // An answer leaves one cycle after its take, from entry 0 of its queue, which the late pop keeps
+  // for that cycle. The round-robin then drives only the take registers, and the wire from a queue to
+  // the requester's pins has a cycle of its own. A pinned store answer leaves at once, and the cycle
+  // before it no queue answer is taken for that slice.
   for (genvar r = 0; r < 5; r++) begin : g_requester
-    logic        busy;
-    logic [4:0]  candidate;
-    logic [4:0]  winner;
-    logic [70:0] answer;     // tag, status, counter
+    logic       busy;
+    logic [4:0] candidate;
+    logic [4:0] winner;
 
     if (r < 4) begin : g_pinned
-      assign busy = pinned_offer[r];
+      assign busy = pinned_due[r];
     end else begin : g_none
       assign busy = 1'b0;
     end
@@ -213,18 +223,38 @@ module ite_top_crossbar (
     assign take[r] = winner & {5{~busy}};
     assign retry_pop[r] = take[r][4];
 
-    always_comb begin
-      answer = {retry_tag[r], STATUS_RETRY, 64'd0} & {71{winner[4]}};
-      for (int d = 0; d < 4; d++) begin
-        answer = answer | ({71{winner[d]}} & queue_answer[d]);
-      end
-    end
-
     if (r < 4) begin : g_slice_port
-      assign requester_rsp_valid[r] = busy | (candidate != '0);
+      logic [4:0]  taken_last;    // queue d or the RETRY queue, taken in the last cycle
+      logic [70:0] answer;        // tag, status, counter
+
+      always_ff @(posedge clk) begin
+        if (!reset_n) begin
+          taken_last <= '0;
+        end else begin
+          taken_last <= take[r];
+        end
+      end
+
+      always_comb begin
+        answer = {retry_taken[r], STATUS_RETRY, 64'd0} & {71{taken_last[4]}};
+        for (int d = 0; d < 4; d++) begin
+          answer = answer | ({71{taken_last[d]}} & queue_taken[d][70:0]);
+        end
+      end
+
+      assign requester_rsp_valid[r] = pinned_offer[r] | (taken_last != '0);
       assign {requester_rsp_tag[r], requester_rsp_status[r], requester_rsp_ctr[r]} =
-        busy ? {pinned_rsp_tag, pinned_rsp_status, pinned_rsp_ctr} : answer;
+        pinned_offer[r] ? {pinned_rsp_tag, pinned_rsp_status, pinned_rsp_ctr} : answer;
     end else begin : g_walk_port
+      logic [70:0] answer;        // tag, status, counter
+
+      always_comb begin
+        answer = {retry_tag[r], STATUS_RETRY, 64'd0} & {71{winner[4]}};
+        for (int d = 0; d < 4; d++) begin
+          answer = answer | ({71{winner[d]}} & queue_answer[d]);
+        end
+      end
+
       assign walk_rsp_valid = candidate != '0;
       assign walk_rsp_tag = answer[68:66];
       assign walk_rsp_status = answer[65:64];

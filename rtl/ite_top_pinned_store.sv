@@ -14,6 +14,7 @@ module ite_top_pinned_store (
   output logic         req_taken,
 
   // crossbar response
+  output logic         rsp_next,       // an answer is registered at this edge
   output logic         rsp_valid,
   output logic [2:0]   rsp_dst,
   output logic [4:0]   rsp_tag,
@@ -365,12 +366,15 @@ module ite_top_pinned_store (
   assign mac_done = (state == S_EXEC) & (kind == K_MAC);
 
   // RESPONSE REGISTER
+  // The crossbar sees an answer one cycle ahead, so that it can keep the requester's port free.
+  assign rsp_next = ((state == S_EXEC) & (kind == K_READ || kind == K_REJECT))
+                  | ((state == S_UPDATE) & (kind == K_UPDATE));
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       rsp_valid <= 1'b0;
     end else begin
-      rsp_valid <= ((state == S_EXEC) & (kind == K_READ || kind == K_REJECT))
-                 | ((state == S_UPDATE) & (kind == K_UPDATE));
+      rsp_valid <= rsp_next;
     end
   end
 
