@@ -83,3 +83,12 @@ signoff-slice: $(BUILD)/ite_slice/final.gds $(BUILD)/ite_slice/reports/clock_sle
 signoff-top: $(BUILD)/ite_top/final.gds $(BUILD)/ite_top/reports/clock_slew.txt $(SLICE_VIEWS_final)/ite_slice.lef
 	$(SIGNOFF) run signoff/ite_top.toml --out $(BUILD)/signoff/ite_top
 
+
+# HELD SLICE
+# With HOLD_SLICE=1 the routed slice is taken as it stands, so that work on the top does not
+# rebuild the slice after a change to a script that both levels read. A slice result named in a
+# run record says which commit built it.
+ifeq ($(HOLD_SLICE),1)
+$(BUILD)/ite_slice/final.gds:
+	test -f $@
+endif
