@@ -335,7 +335,8 @@ again after INIT has cleared the counters.
      - byte parity mismatch in a hash unit (prediction against result)
 
 A MAC mismatch also answers every request waiting for that node with status ERROR, and the node
-stays invalid. A parity alarm answers the request that read the node with status ERROR.
+stays invalid. A parity alarm answers the request that read the node with status ERROR. The
+``data`` and ``minor`` fields of an ERROR response are not defined.
 
 Configuration
 -------------

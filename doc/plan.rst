@@ -358,7 +358,8 @@ goes back to the pipeline when that clears, oldest first.
 Requests to one leaf are answered in the order they were taken. In L2 an operation is sent back
 to its entry if an older entry for the same leaf is waiting or is in L1. The compare is made in L2
 because an older request that L2 sends back to the queue is not in the queue until the end of
-that cycle.
+that cycle. A new request is compared with the entries for its leaf from the request port, in the
+cycle of its transfer, so that the choice of the pipeline head in L1 starts from a register.
 
 The INIT queue has 4 entries. ``chN_req_ready`` falls only when it is full. Each INIT takes a pad
 (zero parent counter) and sends an 8-beat WRITEBACK of zero words 0 to 6 and the pad as word 7.
@@ -594,7 +595,7 @@ Integrity alarm
      - way cleared, waiters answered ERROR, node kept in the failed-node register
    * - 1, node data parity
      - slice node register, eviction buffer, top pinned-store read
-     - operation answered ERROR (crossbar status 2), nothing written
+     - operation answered ERROR (crossbar status 2) with undefined data, nothing written
    * - 2, hash parity
      - slice or top hash unit
      - node treated as failed (slice) or refresh entry dropped (top)

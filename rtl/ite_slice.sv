@@ -427,6 +427,7 @@ module ite_slice #(
   ite_slice_request_queue u_request_queue (
     .clk           (clk),
     .rst_n         (rst_q),
+    .port_addr     (ch_req_addr),
     .arrival_valid (arrival_valid),
     .arrival_write (arrival_write),
     .arrival_tag   (arrival_tag),

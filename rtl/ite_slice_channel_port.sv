@@ -303,16 +303,18 @@ module ite_slice_channel_port (
 
   // REQUEST READY
   // An INIT transferring at this edge is counted from the port, so ready falls exactly when the
-  // queue, together with the input register, holds four.
-  logic init_arriving;
+  // queue, together with the input register, holds four. The port bits enter at the last gate.
+  logic init_room;
+  logic init_last_room;
 
-  assign init_arriving = ch_req_valid & ch_req_ready & (ch_req_op == OP_INIT);
+  assign init_room      = ready_state & (init_count_next <= 3'd3);
+  assign init_last_room = ch_req_ready & (init_count_next == 3'd3);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ch_req_ready <= 1'b0;
     end else begin
-      ch_req_ready <= ready_state & (init_count_next + {2'd0, init_arriving} <= 3'd3);
+      ch_req_ready <= init_room & ~(init_last_room & ch_req_valid & (ch_req_op == OP_INIT));
     end
   end
 

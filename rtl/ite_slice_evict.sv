@@ -362,6 +362,11 @@ module ite_slice_evict (
   assign query_out_valid = query_any & ~query_busy;
   assign query_out_node  = parent_of(node[query_pick]);
 
+  logic       wb_next_valid;
+  logic [2:0] wb_next_idx;
+  logic       wb_pick_valid;
+  logic [2:0] wb_pick_idx;
+
   always_comb begin
     pupd_valid       = 1'b0;
     pupd_idx         = 3'd0;
@@ -369,8 +374,8 @@ module ite_slice_evict (
     buffer_pad_idx   = 2'd0;
     evict_job_valid  = 1'b0;
     evict_job_idx    = 3'd0;
-    writeback_valid  = 1'b0;
-    writeback_idx    = 3'd0;
+    wb_next_valid    = 1'b0;
+    wb_next_idx      = 3'd0;
     for (int b = BUFFERS - 1; b >= 0; b--) begin
       if (valid[b] && pupd_need[b] && backoff[b] == 3'd0) begin
         pupd_valid = 1'b1;
@@ -385,12 +390,30 @@ module ite_slice_evict (
         evict_job_valid = 1'b1;
         evict_job_idx   = 3'(b);
       end
-      if (valid[b] && mac_valid[b] && !wb_busy[b]) begin
-        writeback_valid = 1'b1;
-        writeback_idx   = 3'(b);
+      if (valid[b] && mac_valid[b] && !wb_busy[b] && !(writeback_start && writeback_idx == 3'(b))) begin
+        wb_next_valid = 1'b1;
+        wb_next_idx   = 3'(b);
       end
     end
   end
+
+  // WRITEBACK PICK
+  // The buffer to write back is picked one cycle ahead, so that the response data select starts
+  // from a register. The registered pick is checked against the buffer's state in its own cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wb_pick_valid <= 1'b0;
+    end else begin
+      wb_pick_valid <= wb_next_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    wb_pick_idx <= wb_next_idx;
+  end
+
+  assign writeback_valid = wb_pick_valid & valid[wb_pick_idx] & mac_valid[wb_pick_idx] & ~wb_busy[wb_pick_idx];
+  assign writeback_idx   = wb_pick_idx;
 
   // The leaf buffers share pad tag 24, so only one of them has a pad request out at a time.
   logic [2:0] pad_pick;

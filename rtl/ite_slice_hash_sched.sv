@@ -175,13 +175,15 @@ module ite_slice_hash_sched (
   assign word_par   = rd_evict ? buffer_read_par : parity8(hash_read_data);
   assign parent_ctr = rd_evict ? buffer_read_ctr : ctr_read_value;
 
+  // A buffer word is checked in the operand register, a cycle after its read, so that the wide
+  // buffer read mux ends at a register.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       op_valid  <= 1'b0;
       alarm_buf <= 1'b0;
     end else begin
       op_valid  <= rd_valid;
-      alarm_buf <= rd_valid & rd_evict & (rd_k != 3'd7) & (parity8(buffer_read_data) != buffer_read_par);
+      alarm_buf <= op_valid & op_evict & ~op_last & (parity8(op_data) != op_parity);
     end
   end
 

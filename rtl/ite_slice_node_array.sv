@@ -204,19 +204,22 @@ module ite_slice_node_array (
   end
 
   // PARITY CHECK
-  // Each byte is checked with its parity bit as one nine-input XOR, and the 64 byte checks are
-  // reduced as one tree.
-  logic [7:0][7:0] node_byte_err;
+  // Each byte is checked with its parity bit as one nine-input XOR, each word ORs its eight byte
+  // checks beside its macro, and the eight word checks are ORed last. keep holds these levels,
+  // because synthesis sees no wire and would otherwise chain the 64-input OR.
+  (* keep *) logic [7:0][7:0] node_byte_err;
+  (* keep *) logic [7:0]      node_word_err;
 
   always_comb begin
     for (int k = 0; k < 8; k++) begin
       for (int b = 0; b < 8; b++) begin
         node_byte_err[k][b] = ^{node_data[k][8*b +: 8], node_par[k][b]};
       end
+      node_word_err[k] = |node_byte_err[k];
     end
   end
 
-  assign node_par_err = |node_byte_err;
+  assign node_par_err = |node_word_err;
 
   // UPDATE STAGE FORWARDING
   // The select is kept in one register per word and one for the minor, so that each copy drives

@@ -3,6 +3,9 @@ module ite_slice_request_queue (
   input  logic         clk,
   input  logic         rst_n,
 
+  // address on the channel request port, one cycle ahead of its arrival
+  input  logic [27:0]  port_addr,
+
   // arrival from the channel input register
   input  logic         arrival_valid,
   input  logic         arrival_write,
@@ -114,9 +117,30 @@ module ite_slice_request_queue (
 
   assign {free_any, free_idx} = lowest16(~in_use);
 
+  // LEAF COMPARE
+  // The leaf on the request port is compared with every entry one cycle ahead, so that the
+  // arrival's compare comes from a register. The entry written at this edge holds the arrival in
+  // the input register, so that one is compared instead.
+  logic [15:0] port_match;
+  logic [15:0] arrival_leaf_hit;
+
   always_comb begin
     for (int i = 0; i < 16; i++) begin
-      leaf_match[i] = in_use[i] && (addr[i] >> 6) == (arrival_addr >> 6);
+      if (arrival_valid && free_any && free_idx == i[3:0]) begin
+        port_match[i] = (arrival_addr[27:6] == port_addr[27:6]);
+      end else begin
+        port_match[i] = (addr[i][27:6] == port_addr[27:6]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    arrival_leaf_hit <= port_match;
+  end
+
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      leaf_match[i] = in_use[i] & arrival_leaf_hit[i];
     end
   end
 

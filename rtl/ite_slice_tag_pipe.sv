@@ -905,8 +905,10 @@ module ite_slice_tag_pipe (
   assign answer_valid  = ch_ok;
   assign answer_tag    = p4_rtag;
   assign answer_addr   = p4_addr;
-  assign answer_major  = update_error ? 64'd0 : update_major;
-  assign answer_minor  = update_error ? 6'd0 : update_minor;
+  // A parity error sets only the status. The data and minor of an ERROR answer carry no meaning,
+  // so the parity tree stays off the 70 data bits and reaches two status bits.
+  assign answer_major  = update_fail ? 64'd0 : update_major;
+  assign answer_minor  = update_fail ? 6'd0 : update_minor;
   assign answer_status = update_error ? S_ERROR : (update_overflow ? S_OVF : S_OK);
 
   // Wide registers behind the update stage load on these early conditions, and only their valid
@@ -930,9 +932,11 @@ module ite_slice_tag_pipe (
   assign xo_answer_dst  = p4_xsrc;
   assign xo_answer_tag  = p4_xtag;
 
+  // The counter is read only with status OK, so it does not wait for the parity check.
+  assign xo_answer_ctr = (update_hit && p4_xtype != X_REBASE) ? update_child_ctr : 64'd0;
+
   always_comb begin
     xo_answer_status = S_RETRY;
-    xo_answer_ctr    = 64'd0;
     if (update_fail) begin
       xo_answer_status = S_ERROR;
     end else if (update_hit) begin
@@ -942,7 +946,6 @@ module ite_slice_tag_pipe (
         xo_answer_status = S_RETRY;
       end else begin
         xo_answer_status = S_OK;
-        xo_answer_ctr    = (p4_xtype == X_REBASE) ? 64'd0 : update_child_ctr;
       end
     end
   end
