@@ -159,6 +159,7 @@ module ite_slice #(
   logic              writeback_done;
   logic [2:0]        writeback_done_idx;
 
+  logic              direct_offer;
   logic              direct_valid;
   logic [3:0]        direct_idx;
   logic              direct_write;
@@ -432,6 +433,7 @@ module ite_slice #(
     .arrival_write (arrival_write),
     .arrival_tag   (arrival_tag),
     .arrival_addr  (arrival_addr),
+    .direct_offer  (direct_offer),
     .direct_valid  (direct_valid),
     .direct_idx    (direct_idx),
     .direct_write  (direct_write),
@@ -477,6 +479,7 @@ module ite_slice #(
     .xi_head_node       (xi_head_node),
     .xi_head_pop        (xi_head_pop),
     .xo_answer_used     (xo_answer_used),
+    .direct_offer       (direct_offer),
     .direct_valid       (direct_valid),
     .direct_idx         (direct_idx),
     .direct_write       (direct_write),

@@ -390,7 +390,7 @@ module ite_slice_evict (
         evict_job_valid = 1'b1;
         evict_job_idx   = 3'(b);
       end
-      if (valid[b] && mac_valid[b] && !wb_busy[b] && !(writeback_start && writeback_idx == 3'(b))) begin
+      if (valid[b] && (mac_valid[b] || mac_enable[b]) && !wb_busy[b] && !(writeback_start && writeback_idx == 3'(b))) begin
         wb_next_valid = 1'b1;
         wb_next_idx   = 3'(b);
       end
@@ -399,7 +399,8 @@ module ite_slice_evict (
 
   // WRITEBACK PICK
   // The buffer to write back is picked one cycle ahead, so that the response data select starts
-  // from a register. The registered pick is checked against the buffer's state in its own cycle.
+  // from a register. A MAC written at this edge counts already, and the registered pick is checked
+  // against the buffer's state in its own cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wb_pick_valid <= 1'b0;

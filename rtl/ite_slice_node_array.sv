@@ -226,8 +226,15 @@ module ite_slice_node_array (
   // only its own word and parity muxes. keep stops synthesis from merging the copies back into one.
   logic [7:0] fwd_update;
   logic       fwd_update_next;
+  logic       update_row_match;
 
-  assign fwd_update_next = wb_load & (p3_row == p4_row);
+  // The row of the decide stage becomes that of the update stage at the next edge, so their
+  // compare is made one cycle ahead from the rows that load them, and wb_load meets it at one gate.
+  always_ff @(posedge clk) begin
+    update_row_match <= (lookup_row == p3_row);
+  end
+
+  assign fwd_update_next = wb_load & update_row_match;
 
   for (genvar c = 0; c < 8; c++) begin : g_fwd_copy
     (* keep *) always_ff @(posedge clk) begin

@@ -13,6 +13,7 @@ module ite_slice_request_queue (
   input  logic [27:0]  arrival_addr,
 
   // arriving request, offered straight to the pipeline head
+  output logic         direct_offer,        // it has an entry, before the leaf compare
   output logic         direct_valid,
   output logic [3:0]   direct_idx,
   output logic         direct_write,
@@ -147,7 +148,8 @@ module ite_slice_request_queue (
   // STRAIGHT TO THE HEAD
   // A request goes from the input register straight to the tag read when no older request to its
   // leaf is still waiting. Its entry is written in the same edge, already marked as in the pipeline.
-  assign direct_valid = arrival_valid & free_any & ~(|(leaf_match & not_passed));
+  assign direct_offer = arrival_valid & free_any;
+  assign direct_valid = direct_offer & ~(|(leaf_match & not_passed));
   assign direct_idx   = free_idx;
   assign direct_write = arrival_write;
   assign direct_tag   = arrival_tag;

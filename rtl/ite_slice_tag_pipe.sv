@@ -24,6 +24,7 @@ module ite_slice_tag_pipe (
   input  logic [2:0]        xo_answer_used,
 
   // channel requests
+  input  logic              direct_offer,   // an arrival holds an entry, before its leaf compare
   input  logic              direct_valid,
   input  logic [3:0]        direct_idx,
   input  logic              direct_write,
@@ -304,7 +305,6 @@ module ite_slice_tag_pipe (
   logic        sel_xi;
   logic        sel_dir;
   logic        sel_rep;
-  logic        sel_lookup;
   logic [2:0]  head_kind;
   logic [25:0] head_node;
   logic [5:0]  head_set;
@@ -348,7 +348,6 @@ module ite_slice_tag_pipe (
     end
   end
 
-  assign sel_lookup    = sel_xi | sel_dir | sel_rep;
   assign fill_head_pop = sel_fill;
   assign xi_head_pop   = sel_xi;
   assign direct_take   = sel_dir;
@@ -366,6 +365,24 @@ module ite_slice_tag_pipe (
   end
 
   assign head_addr = sel_dir ? direct_addr : replay_addr;
+
+  // TAG READ SELECT
+  // The arrival's leaf compare is the latest input of the head, so it picks only between the
+  // arrival's set and the replay's at the last mux. The read enable does not wait for it, and the
+  // tags are read whenever some lookup may take the slot.
+  logic       arrival_turn;
+  logic [5:0] xi_set;
+  logic [5:0] read_set;
+  logic       tag_read;
+
+  assign arrival_turn = ~(fill_head_valid && can_fill) & ~(int_valid && int_aged)
+                      & ~(replay_valid && replay_aged && rsp_room && can_lookup)
+                      & ~(xi_head_valid && xi_ok && can_lookup) & can_lookup;
+  assign xi_set       = set_of((xi_head_type == X_REBASE) ? xi_head_node : parent_of(xi_head_node));
+  assign read_set     = sel_xi ? xi_set : ((arrival_turn && direct_valid) ? direct_addr[11:6] : replay_addr[11:6]);
+  assign tag_read     = sel_xi | (arrival_turn & (direct_offer | (replay_valid & rsp_room)))
+                      | (~(fill_head_valid && can_fill) & ~(int_valid && int_aged)
+                         & replay_valid & replay_aged & rsp_room & can_lookup);
 
   always_comb begin
     head_kind = K_NONE;
@@ -429,7 +446,7 @@ module ite_slice_tag_pipe (
     for (int w = 0; w < 4; w++) begin
       tag_ce[w]    = 1'b0;
       tag_we[w]    = 1'b0;
-      tag_addr[w]  = head_set;
+      tag_addr[w]  = read_set;
       tag_wdata[w] = 28'd0;
       if (clearing) begin
         tag_ce[w]   = 1'b1;
@@ -440,7 +457,7 @@ module ite_slice_tag_pipe (
         tag_we[w]          = 1'b1;
         tag_addr[w]        = p4_tw_set;
         tag_wdata[w]       = p4_tw_entry;
-      end else if (sel_lookup) begin
+      end else if (tag_read) begin
         tag_ce[w] = 1'b1;
       end
     end
@@ -499,7 +516,11 @@ module ite_slice_tag_pipe (
   // Tag writes that are not yet in the macros are forwarded. The update stage writes in this cycle
   // and an internal write in the decide stage in the next one. A lookup write in the decide stage is
   // caught there instead. The set comparisons were made at the head.
-  assign p3_direct_entry = (p3_ok || p3_node[25:24] != 2'd0) ? entry_of(p3_node, 1'b1, 1'b0, ~p3_ok, 5'd0) : 28'd0;
+  // The entry of a verification completion is formed a stage early, so the forwarding mux in front
+  // of the compare starts from a register.
+  always_ff @(posedge clk) begin
+    p3_direct_entry <= (p2_ok || p2_node[25:24] != 2'd0) ? entry_of(p2_node, 1'b1, 1'b0, ~p2_ok, 5'd0) : 28'd0;
+  end
 
   always_comb begin
     for (int w = 0; w < 4; w++) begin
