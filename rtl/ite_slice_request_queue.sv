@@ -96,16 +96,13 @@ module ite_slice_request_queue (
   // STATE CLASSES
   logic [15:0] in_use;
   logic [15:0] is_ready;
-  logic [15:0] is_waiting;
-  logic [15:0] not_passed;
+  logic [15:0] not_passed;  // ready or waiting, kept in its own flops
 
   always_comb begin
     for (int i = 0; i < 16; i++) begin
-      in_use[i]     = (state[i] != Q_FREE);
-      is_ready[i]   = (state[i] == Q_READY);
-      is_waiting[i] = (state[i] == Q_WPVT) || (state[i] == Q_WEVICT) || (state[i] == Q_WANY);
+      in_use[i]   = (state[i] != Q_FREE);
+      is_ready[i] = (state[i] == Q_READY);
     end
-    not_passed = is_ready | is_waiting;
     for (int i = 0; i < 16; i++) begin
       blocked[i] = |(same_leaf[i] & not_passed);
     end
@@ -149,7 +146,7 @@ module ite_slice_request_queue (
   // A request goes from the input register straight to the tag read when no older request to its
   // leaf is still waiting. Its entry is written in the same edge, already marked as in the pipeline.
   assign direct_offer = arrival_valid & free_any;
-  assign direct_valid = direct_offer & ~(|(leaf_match & not_passed));
+  assign direct_valid = direct_offer & ~(|(arrival_leaf_hit & not_passed));
   assign direct_idx   = free_idx;
   assign direct_write = arrival_write;
   assign direct_tag   = arrival_tag;
@@ -226,6 +223,24 @@ module ite_slice_request_queue (
       end
       if (arrival_valid && free_any) begin
         state[free_idx] <= direct_take ? Q_IN_PIPE : Q_READY;
+      end
+    end
+  end
+
+  // An entry that has not passed its leaf is also marked in a flop of its own, so that the
+  // arrival's leaf compare and the replay's block start from registers and not from a decode.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      not_passed <= 16'd0;
+    end else begin
+      if (replay_take) begin
+        not_passed[replay_idx] <= 1'b0;
+      end
+      if (update_valid) begin
+        not_passed[update_idx] <= (update_state != Q_FREE) && (update_state != Q_IN_PIPE);
+      end
+      if (arrival_valid && free_any) begin
+        not_passed[free_idx] <= ~direct_take;
       end
     end
   end
