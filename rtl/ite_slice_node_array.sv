@@ -204,27 +204,37 @@ module ite_slice_node_array (
   end
 
   // PARITY CHECK
-  // Each byte is checked with its parity bit as one nine-input XOR, and the 64 byte checks are
-  // reduced as one tree.
-  logic [7:0][7:0] node_byte_err;
+  // Each byte is checked with its parity bit as one nine-input XOR, each word ORs its eight byte
+  // checks beside its macro, and the eight word checks are ORed last. keep holds these levels,
+  // because synthesis sees no wire and would otherwise chain the 64-input OR.
+  (* keep *) logic [7:0][7:0] node_byte_err;
+  (* keep *) logic [7:0]      node_word_err;
 
   always_comb begin
     for (int k = 0; k < 8; k++) begin
       for (int b = 0; b < 8; b++) begin
         node_byte_err[k][b] = ^{node_data[k][8*b +: 8], node_par[k][b]};
       end
+      node_word_err[k] = |node_byte_err[k];
     end
   end
 
-  assign node_par_err = |node_byte_err;
+  assign node_par_err = |node_word_err;
 
   // UPDATE STAGE FORWARDING
   // The select is kept in one register per word and one for the minor, so that each copy drives
   // only its own word and parity muxes. keep stops synthesis from merging the copies back into one.
   logic [7:0] fwd_update;
   logic       fwd_update_next;
+  logic       update_row_match;
 
-  assign fwd_update_next = wb_load & (p3_row == p4_row);
+  // The row of the decide stage becomes that of the update stage at the next edge, so their
+  // compare is made one cycle ahead from the rows that load them, and wb_load meets it at one gate.
+  always_ff @(posedge clk) begin
+    update_row_match <= (lookup_row == p3_row);
+  end
+
+  assign fwd_update_next = wb_load & update_row_match;
 
   for (genvar c = 0; c < 8; c++) begin : g_fwd_copy
     (* keep *) always_ff @(posedge clk) begin

@@ -3,6 +3,9 @@ module ite_slice_request_queue (
   input  logic         clk,
   input  logic         rst_n,
 
+  // address on the channel request port, one cycle ahead of its arrival
+  input  logic [27:0]  port_addr,
+
   // arrival from the channel input register
   input  logic         arrival_valid,
   input  logic         arrival_write,
@@ -10,6 +13,7 @@ module ite_slice_request_queue (
   input  logic [27:0]  arrival_addr,
 
   // arriving request, offered straight to the pipeline head
+  output logic         direct_offer,        // it has an entry, before the leaf compare
   output logic         direct_valid,
   output logic [3:0]   direct_idx,
   output logic         direct_write,
@@ -92,16 +96,13 @@ module ite_slice_request_queue (
   // STATE CLASSES
   logic [15:0] in_use;
   logic [15:0] is_ready;
-  logic [15:0] is_waiting;
-  logic [15:0] not_passed;
+  logic [15:0] not_passed;  // ready or waiting, kept in its own flops
 
   always_comb begin
     for (int i = 0; i < 16; i++) begin
-      in_use[i]     = (state[i] != Q_FREE);
-      is_ready[i]   = (state[i] == Q_READY);
-      is_waiting[i] = (state[i] == Q_WPVT) || (state[i] == Q_WEVICT) || (state[i] == Q_WANY);
+      in_use[i]   = (state[i] != Q_FREE);
+      is_ready[i] = (state[i] == Q_READY);
     end
-    not_passed = is_ready | is_waiting;
     for (int i = 0; i < 16; i++) begin
       blocked[i] = |(same_leaf[i] & not_passed);
     end
@@ -114,16 +115,38 @@ module ite_slice_request_queue (
 
   assign {free_any, free_idx} = lowest16(~in_use);
 
+  // LEAF COMPARE
+  // The leaf on the request port is compared with every entry one cycle ahead, so that the
+  // arrival's compare comes from a register. The entry written at this edge holds the arrival in
+  // the input register, so that one is compared instead.
+  logic [15:0] port_match;
+  logic [15:0] arrival_leaf_hit;
+
   always_comb begin
     for (int i = 0; i < 16; i++) begin
-      leaf_match[i] = in_use[i] && (addr[i] >> 6) == (arrival_addr >> 6);
+      if (arrival_valid && free_any && free_idx == i[3:0]) begin
+        port_match[i] = (arrival_addr[27:6] == port_addr[27:6]);
+      end else begin
+        port_match[i] = (addr[i][27:6] == port_addr[27:6]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    arrival_leaf_hit <= port_match;
+  end
+
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      leaf_match[i] = in_use[i] & arrival_leaf_hit[i];
     end
   end
 
   // STRAIGHT TO THE HEAD
   // A request goes from the input register straight to the tag read when no older request to its
   // leaf is still waiting. Its entry is written in the same edge, already marked as in the pipeline.
-  assign direct_valid = arrival_valid & free_any & ~(|(leaf_match & not_passed));
+  assign direct_offer = arrival_valid & free_any;
+  assign direct_valid = direct_offer & ~(|(arrival_leaf_hit & not_passed));
   assign direct_idx   = free_idx;
   assign direct_write = arrival_write;
   assign direct_tag   = arrival_tag;
@@ -200,6 +223,24 @@ module ite_slice_request_queue (
       end
       if (arrival_valid && free_any) begin
         state[free_idx] <= direct_take ? Q_IN_PIPE : Q_READY;
+      end
+    end
+  end
+
+  // An entry that has not passed its leaf is also marked in a flop of its own, so that the
+  // arrival's leaf compare and the replay's block start from registers and not from a decode.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      not_passed <= 16'd0;
+    end else begin
+      if (replay_take) begin
+        not_passed[replay_idx] <= 1'b0;
+      end
+      if (update_valid) begin
+        not_passed[update_idx] <= (update_state != Q_FREE) && (update_state != Q_IN_PIPE);
+      end
+      if (arrival_valid && free_any) begin
+        not_passed[free_idx] <= ~direct_take;
       end
     end
   end
