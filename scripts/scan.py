@@ -10,6 +10,7 @@ PLAIN_FLOP = re.compile(r"DFFHQNx(\d)_ASAP7_75t_(L|R|SL)")
 SCAN_FLOP = re.compile(r"SDFHx\d_ASAP7_75t_(L|R|SL)")
 UNSWAPPABLE = re.compile(r"(DFF|ASYNC|DHL|DLL).*")
 CLOCK_THROUGH = {"CLK": "GCLK", "A": "Y"}
+CHAIN_END_BUFFER = "BUFx2_ASAP7_75t_R"
 
 
 def natural_key(name):
@@ -198,6 +199,16 @@ def stitch(block, domains, first_stage):
             if source is None:
                 source = odb.dbNet_create(block, f"{inst.getName()}_scan")
                 inst.findITerm("QN").connect(source)
+        # The chain's end reaches its pin through a buffer beside the last flop. Without it that
+        # flop's QN drove up to 110 um of wire to the pin, and where it was also an output port's
+        # register, the port lost 50 to 100 ps.
+        buffer = odb.dbInst_create(block, block.getDataBase().findMaster(CHAIN_END_BUFFER), f"scan_out_{index}_buffer")
+        buffer.findITerm("A").connect(source)
+        source = odb.dbNet_create(block, f"scan_out_{index}_buffered")
+        buffer.findITerm("Y").connect(source)
+        x, y = chain[-1].getLocation()
+        buffer.setLocation(x, y)
+        buffer.setPlacementStatus("PLACED")
         scan_out = block.findBTerm(f"scan_out[{index}]")
         old = scan_out.getNet()
         scan_out.disconnect()
