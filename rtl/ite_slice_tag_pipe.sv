@@ -381,13 +381,13 @@ module ite_slice_tag_pipe (
   logic       tag_read;
 
   assign arrival_turn = ~(fill_head_valid && can_fill) & ~(int_valid && int_aged)
-                      & ~(replay_valid && replay_aged && rsp_room && can_lookup)
+                      & ~(replay_valid && replay_aged && rsp_room && can_lookup && !hash_read_req)
                       & ~(xi_head_valid && xi_ok && can_lookup) & can_lookup;
   assign xi_set       = set_of((xi_head_type == X_REBASE) ? xi_head_node : parent_of(xi_head_node));
   assign read_set     = sel_xi ? xi_set : ((arrival_turn && direct_valid) ? direct_addr[11:6] : replay_addr[11:6]);
   assign tag_read     = sel_xi | (arrival_turn & (direct_offer | (replay_valid & rsp_room)))
                       | (~(fill_head_valid && can_fill) & ~(int_valid && int_aged)
-                         & replay_valid & replay_aged & rsp_room & can_lookup);
+                         & replay_valid & replay_aged & rsp_room & can_lookup & ~hash_read_req);
 
   always_comb begin
     head_kind = K_NONE;
