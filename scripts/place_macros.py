@@ -144,18 +144,6 @@ def arrange_top(placer, block):
         placer.place(inst, x, y, "R0")
         right = x - pin_gap
 
-    # ROUTING ROOM BELOW THE MEMORIES
-    # The rows between the slices and the memories are there for the horizontal routes to the east
-    # edge, not for cells. Left open, global placement pulled 2,197 pinned-store cells towards the
-    # macros' pins and onto the west macro, and detailed placement did not end.
-    dbu = placer.dbu
-    memories = [inst.getBBox() for inst in store + log]
-    west = min(box.xMin() for box in memories) - int(round(pin_gap * dbu))
-    east = max(box.xMax() for box in memories)
-    bottom = max(inst.getBBox().yMax() for inst in slices)
-    top = min(box.yMin() for box in memories)
-    odb.dbBlockage_create(block, west, bottom, east, top)
-
 
 def main():
     parser = argparse.ArgumentParser()
