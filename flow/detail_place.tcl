@@ -10,6 +10,44 @@ repair_tie_fanout -separation 5 [get_lib_pins */[join $tie_high_cell /]]
 estimate_parasitics -placement
 repair_design
 
+# CELLS OVER BLOCKS
+# Global placement leaves some cells over the slices and memories, on the top up to 81 um inside
+# a slice's edge, beyond detailed placement's 27 um search, and legalization then did not end.
+# Each such cell first moves just past the nearer of the block's south and north edges, where
+# rows are: the channels between slices are too narrow for rows.
+set layout [ord::get_db_block]
+set obstacles {}
+foreach inst [$layout getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend obstacles [$inst getBBox]
+  }
+}
+set moved 0
+foreach inst [$layout getInsts] {
+  if {![[$inst getMaster] isCore] || [$inst getPlacementStatus] ni {PLACED SUGGESTED}} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach obstacle $obstacles {
+    if {$x <= [$obstacle xMin] || $x >= [$obstacle xMax] || $y <= [$obstacle yMin] || $y >= [$obstacle yMax]} {
+      continue
+    }
+    set down [expr {[$obstacle yMin] - [$box yMax]}]
+    set up [expr {[$obstacle yMax] - [$box yMin]}]
+    lassign [$inst getLocation] origin_x origin_y
+    if {-$down < $up} {
+      $inst setLocation $origin_x [expr {$origin_y + $down}]
+    } else {
+      $inst setLocation $origin_x [expr {$origin_y + $up}]
+    }
+    incr moved
+    break
+  }
+}
+puts "detail_place: $moved cells moved off blocks"
+
 # DETAILED PLACEMENT
 detailed_placement
 optimize_mirroring

@@ -228,7 +228,13 @@ module ite_top_pinned_store (
     if (kind == K_CLEANUP) begin
       minors_next = minors & ~stale_mask;
     end else begin
-      minors_next[6*op_slot +: 6] = update_overflow ? 6'd0 : update_minor;
+      // A constant part-select per slot, since Verilator mis-simulates the variable one as
+      // Yosys writes it out and loses every update above slot 0.
+      for (int s = 0; s < 64; s++) begin
+        if (op_slot == 6'(s)) begin
+          minors_next[6*s +: 6] = update_overflow ? 6'd0 : update_minor;
+        end
+      end
     end
   end
 
