@@ -22,7 +22,8 @@ Memory controllers
    between the beats of one FILL, which the specification allows. WRITEBACKs are stored when their
    last beat transfers. A directed case may also store a node image that an earlier history would
    have left, such as a level-1 node whose minor for one child is 63, with its MAC under the counter
-   that its parent's stored image gives it. This stands in for 63 writebacks of that child.
+   that its parent's stored image gives it. This stands in for 63 writebacks of that child. A leaf
+   with a major above 2^24 stands in for a long history of overflows in the same way.
 
 Encryption engine
    The pad for (key index, pad address, parent counter) is a keyed 64-bit mix that also takes the
@@ -111,8 +112,8 @@ Runs
    * - ``test=latency``
      - READ and WRITE hits on each channel on a quiet link, a dirty eviction without contention,
        evictions from all slices at once, then on each channel two WRITEs to one cached line in
-       consecutive cycles and a READ of it 0 to 3 idle cycles later. Gives
-       ``hit_latency_cycles`` and ``conflict_latency_cycles``.
+       consecutive cycles and a READ of it 0 to 3 idle cycles later. Then the victim order and
+       large major cases below. Gives ``hit_latency_cycles`` and ``conflict_latency_cycles``.
    * - ``test=reset,seed=3``
      - Core reset in mid-traffic at a random length, in the middle of a FILL and during the hash
        key fetch, a CFG in the first cycle after ``ready`` rises, a mesh reset in mid-traffic and
@@ -122,8 +123,8 @@ Runs
    * - ``test=evict``
      - Two evictions to one parent, a parent and its child evicted together, crossed victims whose
        parents are being verified, and requests to a node in the eviction buffer at several delays.
-       Then the directed cases below, each marked in the log by a ``section`` line, and a rebase
-       walk of a level-1 node.
+       Then the directed cases below, each marked in the log by a ``section`` line, and rebase
+       walks of a level-1 and a level-2 node.
    * - ``test=overflow``
      - One line written 70 times (OVERFLOW and the old counters). Then two leaves, under two
        level-1 nodes of slice 3, are each written back 63 times, and the first leaf's 64th
@@ -216,6 +217,31 @@ meant to keep, and then the case runs as an ordinary miss; the bench cannot tell
      - The overflowing writeback uses counter 0x40 (new major, minor 0), the second child's
        writeback waits for the first walk and then uses 0x40 too, every child of both parents
        verifies afterwards, and the first child's next writeback uses 0x41.
+   * - level-2 walk
+     - A level-2 node of slice 1 stored with minor 63 for one level-1 child. A leaf under that
+       child is written back, then the child is pushed out, which overflows the level-2 node.
+     - The child's writeback uses counter 0x40. After the walk, leaves under every fourth child
+       and under children homed in all four slices are read or written. A child that the walk
+       did not rebase in its own home fails verification under the new counter.
+
+Two more directed cases run at the end of the latency run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - section
+     - stimulus
+     - checked
+   * - victim order
+     - Two leaves fill both leaf ways of set 10, the first is read again, a leaf of set 12 may be
+       hit in between, and a third leaf misses in set 10. Three rounds each on channels 0 and 1.
+     - A hit probe finds the leaf that was read last still cached, as pseudo-LRU requires.
+   * - large major
+     - A leaf stored with major 0x0123_4567_89AB_CDEF (tag mixed in) and minor 63 in slot 9, read
+       and probed, then an overflowing WRITE followed by a READ of another slot 0, 1 or 2 idle
+       cycles later and one more WRITE. Channels 0 and 2.
+     - The COUNTER answers carry the full major, and the request behind the overflow sees the
+       new major with minor 0.
 
 Figures
 -------
@@ -274,7 +300,8 @@ Decisions where the specification is silent
 What the bench does not check
 -----------------------------
 
-* Which requests hit and which miss, apart from the hit probes, and the cache replacement order.
+* Which requests hit and which miss, apart from the hit probes, and the cache replacement order
+  outside the victim order case.
 * The root MAC and the pinned store contents, which never leave the block. Only the root refresh
   pad requests are seen.
 * The exact INIT queue depth. A low ``ready`` is accepted whenever three or more INITs are

@@ -1730,6 +1730,98 @@ module ite_top_tb;
                      last_writeback_counter[address]));
   endtask
 
+  // A leaf image with a major above 2^24 and minor 63 in slot 9, as a long history would leave it.
+  // Its overflowing WRITE is followed by requests to the leaf 0 to 2 cycles later, which must see
+  // the new major.
+  task automatic large_major(int c, bit [15:0] tag, bit [5:0] set);
+    bit [23:0] leaf = leaf_at(c, tag, set);
+    node_t counters = '0;
+    counters[63:0] = 64'h0123_4567_89AB_CDEF ^ (64'(tag) << 32);
+    counters[64 + 6 * 9 +: 6] = 6'd63;
+    counters[64 + 6 * 20 +: 6] = 6'd17;
+    forge_node(0, leaf, counters);
+    leaf_state[leaf] = counters;
+    leaf_writes[leaf] = 0;
+    leaf_answered[leaf] = 0;
+    leaf_ring[{leaf, 5'd0}] = counters;
+    touch(leaf, 1'b0, 6'd20);
+    probe_hit(c, 1'b0, data_line(leaf[21:0], 6'd20));
+    force_ready = 1'b1;
+    tick(2);
+    for (int gap = 0; gap < 3; gap++) begin
+      if (gap > 0) begin
+        for (int k = 0; k < 62; k++) touch(leaf, 1'b1, 6'd9);
+        wait_drained(16);
+      end
+      touch(leaf, 1'b1, 6'd9);
+      touch(leaf, 1'b0, 6'd20, gap);
+      touch(leaf, 1'b1, 6'd9);
+      wait_drained(16);
+    end
+    force_ready = 1'b0;
+    write_back_leaf(leaf, 6'd3);
+  endtask
+
+  // A READ hit makes the other leaf way of its set the next victim, whatever was hit in other sets
+  // in between, so the leaf read last is still cached after the next miss.
+  task automatic victim_order(int c, bit [5:0] set, bit [5:0] other_set);
+    bit [23:0] near [2];
+    near[0] = leaf_at(c, 16'h5180, other_set);
+    near[1] = leaf_at(c, 16'h5181, other_set);
+    touch(near[0], 1'b0);
+    wait_drained(8);
+    touch(near[1], 1'b0);
+    wait_drained(8);
+    for (int k = 0; k < 3; k++) begin
+      bit [23:0] kept = leaf_at(c, 16'(16'h5100 + 4 * k), set);
+      bit [23:0] dropped = leaf_at(c, 16'(16'h5101 + 4 * k), set);
+      bit [23:0] newcomer = leaf_at(c, 16'(16'h5102 + 4 * k), set);
+      touch(kept, 1'b0);
+      wait_drained(8);
+      touch(dropped, 1'b0);
+      wait_drained(8);
+      touch(kept, 1'b0, 6'd1);
+      wait_drained(8);
+      if (k < 2) begin
+        touch(near[k], 1'b0, 6'd2);
+        wait_drained(8);
+      end
+      touch(newcomer, 1'b0);
+      wait_drained(8);
+      probe_hit(c, 1'b0, data_line(kept[21:0], 6'd3));
+    end
+  endtask
+
+  // A level-2 node of slice 1 stored with minor 63 for one level-1 child. The child's writeback
+  // overflows it, and the walk must rebase every child in its own home, so that each child verifies
+  // under the new counter afterwards.
+  task automatic level2_walk();
+    bit [11:0] parent = 12'h2C5;
+    bit [23:0] child = 24'({parent, 6'd22});
+    bit [23:0] leaf = {child[17:0], 6'd5};
+    bit [29:0] address;
+    node_t counters;
+    bit done;
+    restart(28'h0800000, 8'h5D, 8'd16);
+    address = pad_address_of(cfg_base, 1, child);
+    counters = '0;
+    counters[64 + 6 * 22 +: 6] = 6'd63;
+    forge_node(2, 24'(parent), counters);
+    forge_node(1, child, '0);
+
+    write_back_leaf(leaf, 6'd3);
+    push_out(1, child, 4000, done);
+    if (!done) fail("level-2 walk case could not write back the child that overflows its parent");
+    else if (last_writeback_counter[address] != 64'h40)
+      fail($sformatf("level-1 node %h written back under counter %h when its parent overflowed, expected 40",
+                     address, last_writeback_counter[address]));
+    wait_drained(24, 30000);
+
+    for (int s = 0; s < 64; s += 5) touch({parent, 6'(s), 6'(s + 1)}, s % 2 == 0, 6'(s));
+    for (int s = 2; s < 64; s += 4) touch({parent, 6'(s), 6'd9}, 1'b0, 6'd1);
+    wait_drained();
+  endtask
+
   // Fills held until every PVT entry that leaves may take is busy and READs wait behind them
   task automatic fill_pressure();
     int fills_before;
@@ -2049,6 +2141,14 @@ module ite_top_tb;
 
     section("write, write, gap, read");
     for (int c = 0; c < channel_count; c++) write_write_read(c, leaf_at(c, 16'(16'h0610 + c), 6'(30 + c)));
+
+    section("victim order");
+    victim_order(0, 6'd10, 6'd12);
+    victim_order(1, 6'd10, 6'd12);
+
+    section("large major");
+    large_major(0, 16'h0720, 6'd44);
+    large_major(2, 16'h0721, 6'd45);
   endtask
 
   task automatic run_evict();
@@ -2157,6 +2257,9 @@ module ite_top_tb;
 
     section("rebase walk");
     rebase_walk();
+
+    section("level-2 walk");
+    level2_walk();
   endtask
 
   task automatic run_overflow();
