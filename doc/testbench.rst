@@ -220,9 +220,10 @@ meant to keep, and then the case runs as an ordinary miss; the bench cannot tell
    * - level-2 walk
      - A level-2 node of slice 1 stored with minor 63 for one level-1 child. A leaf under that
        child is written back, then the child is pushed out, which overflows the level-2 node.
-     - The child's writeback uses counter 0x40. After the walk, leaves under every fourth child
-       and under children homed in all four slices are read or written. A child that the walk
-       did not rebase in its own home fails verification under the new counter.
+     - The child's writeback uses counter 0x40. After the walk, leaves under every fifth child
+       (homed in all four slices) and under every fourth child from child 2 are read or written.
+       A child that the walk did not rebase in its own home fails verification under the new
+       counter.
 
 Two more directed cases run at the end of the latency run.
 
