@@ -338,9 +338,13 @@ def main():
     if left:
         sys.exit(f"place_pins: {len(left)} ports have no edge, first {left[:5]}")
     pins.commit()
-    guides = guide_port_registers(pins, block, 6.0)
+    # On the top the edge strips and the channel regions together made global placement diverge
+    # on the 82.62 um strip (it kept a snapshot at an overflow of 0.19, and detailed placement did
+    # not end). With the channel regions alone it converged, so the top keeps only those.
     if block.getName() == "ite_top":
-        guides += guide_channel_registers(pins, block)
+        guides = guide_channel_registers(pins, block)
+    else:
+        guides = guide_port_registers(pins, block, 6.0)
     with open(args.report, "w") as file:
         file.write(pins.report())
         file.write("\n".join(guides) + "\n")
