@@ -97,3 +97,36 @@ the stage was reached. Records of the runs that decided something are beside thi
      -
      - 56,033
      - 8,166
+   * - r08
+     - ite_slice
+     - e24092d
+     - GDS (extracted, SS setup, FF hold)
+     - -49.2
+     - -2,786
+     - -19.2 (FF)
+     - 0
+     - 0
+     - 22,150 um2 design area, 52%
+     -
+   * - r09
+     - ite_top
+     - f6fb223
+     - global route (trial, routed trial slice views)
+     - -309.7 (after the tree)
+     - -1,276
+     - +6.5 (FF)
+     - 7,751
+     -
+     -
+     -
+   * - r10
+     - ite_top
+     - 58aad13
+     - detailed placement
+     - -31.5
+     - -117
+     -
+     -
+     -
+     - 55,530
+     - 8,156
