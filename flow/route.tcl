@@ -52,9 +52,12 @@ report_tns -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
 
-# REPAIR ON GLOBAL ROUTES
+# REPAIR AFTER GLOBAL ROUTE
 # The second repair_design takes the slew misses that gate cloning leaves; on the slice it found
-# scan-enable clones driven at 666 ps.
+# scan-enable clones driven at 666 ps. The repairs use placement estimates: on global-route
+# parasitics every repeater rerouted its net incrementally, and on the top the first repair_design
+# had not ended after 15 minutes on one thread. The global routes are brought up to date after them.
+estimate_parasitics -placement
 repair_design
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 10

@@ -210,13 +210,11 @@ module ite_slice_node_array (
   (* keep *) logic [7:0][7:0] node_byte_err;
   (* keep *) logic [7:0]      node_word_err;
 
-  always_comb begin
-    for (int k = 0; k < 8; k++) begin
-      for (int b = 0; b < 8; b++) begin
-        node_byte_err[k][b] = ^{node_data[k][8*b +: 8], node_par[k][b]};
-      end
-      node_word_err[k] = |node_byte_err[k];
+  for (genvar k = 0; k < 8; k++) begin : g_word_check
+    for (genvar b = 0; b < 8; b++) begin : g_byte_check
+      assign node_byte_err[k][b] = ^{node_data[k][8*b +: 8], node_par[k][b]};
     end
+    assign node_word_err[k] = |node_byte_err[k];
   end
 
   assign node_par_err = |node_word_err;

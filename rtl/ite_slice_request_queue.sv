@@ -122,14 +122,10 @@ module ite_slice_request_queue (
   logic [15:0] port_match;
   logic [15:0] arrival_leaf_hit;
 
-  always_comb begin
-    for (int i = 0; i < 16; i++) begin
-      if (arrival_valid && free_any && free_idx == i[3:0]) begin
-        port_match[i] = (arrival_addr[27:6] == port_addr[27:6]);
-      end else begin
-        port_match[i] = (addr[i][27:6] == port_addr[27:6]);
-      end
-    end
+  for (genvar i = 0; i < 16; i++) begin : g_port_match
+    assign port_match[i] = (arrival_valid && free_any && free_idx == 4'(i))
+                         ? (arrival_addr[27:6] == port_addr[27:6])
+                         : (addr[i][27:6] == port_addr[27:6]);
   end
 
   always_ff @(posedge clk) begin

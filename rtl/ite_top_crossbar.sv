@@ -235,12 +235,11 @@ module ite_top_crossbar (
         end
       end
 
-      always_comb begin
-        answer = {retry_taken[r], STATUS_RETRY, 64'd0} & {71{taken_last[4]}};
-        for (int d = 0; d < 4; d++) begin
-          answer = answer | ({71{taken_last[d]}} & queue_taken[d][70:0]);
-        end
-      end
+      assign answer = ({retry_taken[r], STATUS_RETRY, 64'd0} & {71{taken_last[4]}})
+                    | ({71{taken_last[0]}} & queue_taken[0][70:0])
+                    | ({71{taken_last[1]}} & queue_taken[1][70:0])
+                    | ({71{taken_last[2]}} & queue_taken[2][70:0])
+                    | ({71{taken_last[3]}} & queue_taken[3][70:0]);
 
       assign requester_rsp_valid[r] = pinned_offer[r] | (taken_last != '0);
       assign {requester_rsp_tag[r], requester_rsp_status[r], requester_rsp_ctr[r]} =
