@@ -56,13 +56,15 @@ report_tns -min -digits 1
 # The second repair_design takes the slew misses that gate cloning leaves; on the slice it found
 # scan-enable clones driven at 666 ps. The repairs use placement estimates: on global-route
 # parasitics every repeater rerouted its net incrementally, and on the top the first repair_design
-# had not ended after 15 minutes on one thread. The global routes are brought up to date after them.
+# had not ended after 15 minutes on one thread. The incremental route starts ahead of them, so
+# that it knows every net they make: started after them, legalization on the top crashed in the
+# router's callback for a new net (signal 11 in addDirtyNet).
+global_route -start_incremental
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 10
 repair_design
-global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/reports/6_congestion_repair.rpt
 estimate_parasitics -global_routing

@@ -203,6 +203,9 @@ def stitch(block, domains, first_stage):
         # flop's QN drove up to 110 um of wire to the pin, and where it was also an output port's
         # register, the port lost 50 to 100 ps.
         buffer = odb.dbInst_create(block, block.getDataBase().findMaster(CHAIN_END_BUFFER), f"scan_out_{index}_buffer")
+        for iterm in buffer.getITerms():
+            if iterm.getSigType() in ("POWER", "GROUND"):
+                iterm.connect(block.findNet("VDD" if iterm.getSigType() == "POWER" else "VSS"))
         buffer.findITerm("A").connect(source)
         source = odb.dbNet_create(block, f"scan_out_{index}_buffered")
         buffer.findITerm("Y").connect(source)
