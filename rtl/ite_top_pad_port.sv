@@ -65,14 +65,17 @@ module ite_top_pad_port (
 
   // SLICE QUEUES
   // Two entries per slice match the two credits that a slice starts with. The head entry is the
-  // one offered to the link, and the second entry moves into it on a pop.
+  // one offered to the link, and the second entry moves into it on a pop. The second entry takes
+  // every request that arrives while the queue is not empty, whatever the grant, so the
+  // round-robin does not drive its 396 enables. With one entry and a pop, the copy it takes is
+  // never read, and a full queue gets no request because its slice has no credit left.
   always_comb begin
     for (int s = 0; s < 4; s++) begin
       incoming[s] = {slice_tag[s], slice_addr[s], slice_ctr[s]};
       head_write[s] = slice_valid[s] & ((queue_count[s] == 2'd0) | ((queue_count[s] == 2'd1) & pop[s]));
       head_shift[s] = pop[s] & ~head_write[s];
       head_hold[s] = ~pop[s] & ~head_write[s];
-      next_write[s] = slice_valid[s] & (((queue_count[s] == 2'd1) & ~pop[s]) | ((queue_count[s] == 2'd2) & pop[s]));
+      next_write[s] = slice_valid[s] & (queue_count[s] != 2'd0);
     end
   end
 
