@@ -230,6 +230,15 @@ def arrange_top(pins, block):
     pins.spread(pins.select([r"mesh_in_valid", r"mesh_in_data"]), "west", "M4", mesh_low, mesh_high)
     pins.spread(pins.select([r"mesh_out_valid", r"mesh_out_data"]), "east", "M4", mesh_low, mesh_high)
 
+    # MESH SCAN PORTS
+    # The mesh chains run along the west and east ends, where their registers stand, and both ends
+    # of each chain come back to its north corner. Their ports stand there, since from the centre
+    # the chain's end drove 444 um of wire and missed its output budget by 50 ps.
+    pins.add("scan_in[36]", "north", "M5", x0 + 4.0)
+    pins.add("scan_out[36]", "north", "M5", x0 + 5.0)
+    pins.add("scan_in[37]", "north", "M5", x1 - 5.0)
+    pins.add("scan_out[37]", "north", "M5", x1 - 4.0)
+
     # PAD LINK, CLOCKS AND SCAN
     centre = (x0 + x1) / 2
     west = pins.select([r"pad_req_.*", r"pad_alarm.*", r"pmu_.*"])
