@@ -8,7 +8,12 @@ set_dont_use [get_lib_cells $dont_use_cells]
 repair_tie_fanout -separation 5 [get_lib_pins */[join $tie_low_cell /]]
 repair_tie_fanout -separation 5 [get_lib_pins */[join $tie_high_cell /]]
 estimate_parasitics -placement
-repair_design
+# On the top, wires over 100 um are split by buffers.
+if {$design eq "ite_top"} {
+  repair_design -max_wire_length 100
+} else {
+  repair_design
+}
 
 # CELLS OVER BLOCKS
 # Global placement leaves some cells over the slices and memories, on the top up to 81 um inside
