@@ -39,3 +39,6 @@ set place_density 0.62
 set place_routability 0
 set min_routing_layer M2
 set max_routing_layer M6
+
+# ROUTING
+set route_repair 1

@@ -51,3 +51,6 @@ set place_density 0.70
 set place_routability 0
 set min_routing_layer M2
 set max_routing_layer M7
+
+# ROUTING
+set route_repair 0

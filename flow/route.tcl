@@ -52,21 +52,21 @@ report_tns -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
 
-# REPAIR AFTER GLOBAL ROUTE
+# REPAIR ON GLOBAL ROUTES
 # The second repair_design takes the slew misses that gate cloning leaves; on the slice it found
-# scan-enable clones driven at 666 ps. The repairs use placement estimates: on global-route
-# parasitics every repeater rerouted its net incrementally, and on the top the first repair_design
-# had not ended after 15 minutes on one thread. The incremental route starts ahead of them, so
-# that it knows every net they make: started after them, legalization on the top crashed in the
-# router's callback for a new net (signal 11 in addDirtyNet).
-global_route -start_incremental
-estimate_parasitics -placement
-repair_design
-repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 10
-repair_design
-detailed_placement
-global_route -end_incremental -congestion_report_file $out/reports/6_congestion_repair.rpt
+# scan-enable clones driven at 666 ps. The top skips this step (route_repair 0): there the first
+# repair_design rerouted a net for every repeater and had not ended after 15 minutes, and with
+# placement estimates instead, the router's callbacks crashed twice (signal 11 in addDirtyNet and in
+# removeNet) on nets that the repairs made or removed.
+if {$route_repair} {
+  repair_design
+  repair_timing -setup -repair_tns 100
+  repair_timing -hold -hold_margin 10
+  repair_design
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $out/reports/6_congestion_repair.rpt
+}
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
