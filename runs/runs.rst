@@ -130,3 +130,36 @@ the stage was reached. Records of the runs that decided something are beside thi
      -
      - 55,530
      - 8,156
+   * - r12
+     - ite_slice
+     - 430a6ff
+     - detailed placement
+     - -59.9
+     - -1,337
+     -
+     -
+     -
+     - 100,300
+     -
+   * - r13
+     - ite_slice
+     - e24092d
+     - whole sign-off run on r08
+     - -49.2
+     -
+     - -14.8 (FF)
+     -
+     - 0 (drc passes)
+     - 91,672 cells
+     - 16,044
+   * - r14
+     - ite_top
+     - 86e375c
+     - detailed placement
+     - +8.1
+     - 0
+     -
+     -
+     -
+     - 56,163
+     -
