@@ -11,76 +11,118 @@ upper tree levels, the root refresh and a 288-bit mesh pass-through. It is imple
 
 ![ite_top after placement](runs/images/ite_top_place.png)
 
-The placed top (run r07): four slices along the south edge, the top strip with the hub, the pinned
-store and the root log along the north edge.
+The placed top (run r11): four slices along the south edge, the top strip with the hub, and the
+pinned store and root log at the east end of the north edge, with free rows below them for the
+routes to the east edge.
+
+![ite_slice after routing](runs/images/ite_slice_route.png)
+
+The routed slice (run r08).
 
 ## Targets and results
 
 Nothing is signed off. Layout figures come from the runs named in the last column (records and
-the table in `runs/`). Bench figures come from `signoff run signoff/ite_top.toml --only bench` on
-the RTL of commit e24092d, which is the RTL of this commit; the workload figure moves between 16
-and 22 with small RTL changes. SRAM-path figures rest on typical-only fakeram views and are
-estimates.
+the table in `runs/`). Bench figures come from `signoff run ... --only bench` on the RTL of this
+commit. SRAM-path figures rest on typical-only fakeram views and are estimates.
+
+The routed slice (r08) is of the RTL of commit e24092d. The top (r11, top RTL of commit 15c6e0e)
+was placed and routed globally around that slice, but its detailed route had not finished. The RTL
+has changed since (the rebase walk, the slice's placed timing, the pad queue's enables, forms that
+Icarus elaborates), so the routed layouts are not of this commit's RTL. RTL freeze is not
+declared. CI on commit fff19a3 (a clean clone, empty HOME) passed in 44 minutes.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | hit latency | exactly 5 cycles | 5 | bench, test=latency |
-| hashed node rate | at most 8 cycles per node per slice | 16 to 22 (missed) | bench, test=workload |
+| hashed node rate | at most 8 cycles per node per slice | 16.3 (missed) | bench, test=workload |
 | conflict answer | at most 5 cycles | 4 | bench, test=latency |
 | mesh latency | exactly 2 cycles | 2 | bench, every run |
-| bench runs | all pass | 11 of 12 (test=overflow fails) | bench |
-| core clock, placed slice | 1.111 ns, WNS no worse than -0.056 ns at placement | WNS -202.7 ps, TNS -22.3 ns (missed) | r06 |
-| core clock, placed top | 1.111 ns, WNS no worse than -0.056 ns at placement | WNS -339.8 ps, TNS -1.2 ns (missed) | r07 |
-| mesh clock, placed top | 1.0 ns | met at placement | r07 |
-| slice size | about 28,000 instances | 100,801 placed (15,846 flops) | r06 |
-| top size | about 17,000 instances | 56,033 placed (7,635 flops) | r07 |
-| SLVT share | at most 35% per level | slice 18.5%, top 0% at placement | r06, r07 |
-| slice utilization | 53% on the routed slice | 49.3% at placement | r06 |
-| channels between slices | at most 12 um | 6.372 um | r03 |
-| outline | about twice as wide as tall | 695.52 x 333.45 um (2.09 : 1) | r03 |
-| 256x128 macro | in no netlist | absent from the run-time platform copy | every run |
+| bench runs | all pass | 12 of 12 at both levels | bench |
+| coverage | 90% of lines and branches | passes at both levels | CI |
+| mutants | 85% over all modules, 70% in control | slice 25 of 30, top 24 of 30 (missed); control passes | CI |
+| core clock, placed slice | WNS no worse than -0.056 ns at placement | WNS -59.9 ps, TNS -1.3 ns, 84 endpoints (missed by 3.9 ps) | r12 |
+| core clock, placed top | WNS no worse than -0.056 ns at placement | WNS +8.1 ps on clk, +82.7 ps on mesh_clk (placement-stage slice views) | r14 |
+| core clock, routed slice | 1.111 ns | setup -49.2 ps, hold -14.8 ps (FF) | r08, r13 |
+| core clock, routed top | 1.111 ns | not reached: detailed route unfinished (-590 ps setup on the global routes, no repair) | r11 |
+| detailed route | no violations | slice 0; top 21,105 after iteration 0, unfinished | r08, r11 |
+| slice size | about 28,000 instances | 91,672 cells at sign-off (at most 84,000) | r13 |
+| SLVT share | at most 35% per level | slice 17.6%, top 0% at placement | r13, r11 |
+| slice utilization | 53% on the routed slice | 52.3% | r13 |
+| static drop | 0.5% in the slice | 1.02% on each rail (missed) | r13 |
+| channels between slices | at most 12 um | 6.372 um | r11 |
+| outline | about twice as wide as tall | 695.52 x 357.75 um (1.94 : 1) | r11 |
+| slice outline | | 167.292 x 264.24 um, 44,205 um2 | r08 |
+| 256x128 macro | in no netlist | absent (check_layout.py) | r13 |
 
 ## Status
 
+Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review table
+(`doc/design_review.rst`), the reference model and the Murphi models (`make model`), the whole RTL
+at full size, the bench (all twelve runs pass at both levels) with line and branch coverage in CI,
+the constraints by mode, the flow from synthesis to GDS at both levels, the slice routed to GDS
+with no detailed-route violation (r08) and its first whole sign-off run (r13), and the own checks
+(`make signoff-own`, `make own-sim-checks`, each seen to fail on its bad input with
+`make signoff-cases` and `make own-sim-checks-bad`).
+
 Open, in order of weight:
 
-- Placed timing of both levels is not yet within 5% of the period. The slice misses by 203 ps
-  (node register through the parity tree to the response data, and the arrival address through
-  the request queue's compare to the tag macro address, record r06). The top misses by 340 ps on
-  one path (``ch0_req_op`` to the channel gate register, which the placer put in the top strip,
-  record r07).
-- The slice is about 3.5 times its planned size. The stored state alone (four leaf eviction
-  buffers, three level buffers, the walk buffer, the node and write-back registers, the PVT and the
-  request queue) is about 12,000 flops. PVT_DEPTH is 12, the low end of the accepted range.
-- The workload reaches 16 to 22 cycles per hashed node, not 8. About half of all ordering queries
-  are refused by the rule that an eviction waits for every verification that reads its parent, and
-  level-1 parents compete for three ways per set in the workload.
-- test=overflow fails: the rebase walk takes about 5,000 cycles, because uncached children go one
-  at a time through the single walk buffer.
-- Clock tree, routing, GDS, hand-off views and a whole sign-off run exist only as trials on older
-  databases (r05). Every open item stands in `signoff/pending` with its reason.
+- The routed layouts are not of this commit's RTL. The slice was routed once (r08, RTL of
+  e24092d, 1.5 hours of detailed route); the later RTL (rebase walk, placed-timing fixes, the pad
+  queue's enables) has been placed (r12, r14) but not routed. RTL freeze is not declared.
+- The top has no final database, GDS or whole sign-off run. Its first route (r11) had global
+  routes without overflow and was in its second detailed-route iteration (6,830 violations at 80%)
+  at this commit; the repairs after global route are skipped for it, since the router crashed on
+  them.
+- The routed slice misses setup by 49.2 ps (71 endpoints) and hold by 14.8 ps at FF (243
+  endpoints, scan_in and input-port registers), and 216 scan-enable pins exceed the 320 ps slew
+  limit; no ECO stage has been run yet (r13).
+- Placed WNS of the slice on this commit's RTL is -59.9 ps against -56 ps (r12). A further RTL
+  pass moved the failing paths but read -74.9 ps, within the run-to-run spread of tens of
+  picoseconds, and was not taken.
+- The slice's static drop is 1.02% on each rail against 0.5%, at the tag macros on the south edge
+  (r13).
+- The slice has 91,672 cells at sign-off against at most 84,000 (r13). The stored state (eviction
+  buffers, walk buffer, node and write-back registers, PVT, request queue) is about 12,000 flops.
+  PVT_DEPTH is 12, the low end of the accepted range.
+- The workload reaches 16.3 cycles per hashed node, not 8. With every grant forced (a
+  measurement only) the figure did not move, and with level 1 allowed all four ways it fell to
+  12.3: four level-1 nodes share three ways per set in the workload, with one level-1 eviction
+  buffer.
+- Mutants: the slice catches 25 of 30 and the top 24 of 30 over all modules (85% wanted); control
+  passes at both levels.
+- The random comparison of the routed slice's netlist against its RTL (sign-off's rtl check)
+  differed on 15 outputs and 3,173 registers, although the gate-level bench passed every run but
+  the one that failed on that RTL. The cause is not known yet.
+- CI takes about 40 minutes on this machine, against an aim of 20, mostly the top's mutants
+  (30 minutes beside the other runs).
+- Weaknesses seen: make has no lock against two runs in one build folder; a change to a script
+  that both levels read reruns the slice unless HOLD_SLICE=1 is given; the top's repairs after
+  global route are skipped (the router crashed on them); routability-driven placement is off; the
+  flow's cts, route and finish stages repeat a 26-line preamble.
 
-Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review table
-(`doc/design_review.rst`), the reference model (`model/`), the two Murphi models (`make model`,
-2.3 and 0.7 million states, no error), the whole RTL at full size, the bench with twelve runs, the
-constraints by mode, the flow through placement at both levels, and CI.
+Every open sign-off item stands in `signoff/pending` with its figure and cause.
 
 ## Tools
 
 The project needs the machine's `signoff` command, which is the sign-off: only its `SIGNOFF PASS`
-counts as signed off. It also needs Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog,
-KLayout's Python module and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
-`make model` needs Rumur (Debian package `rumur`).
+counts as signed off. It also needs Yosys with read_slang, OpenROAD with OpenSTA, Verilator,
+Icarus Verilog, KLayout's Python module and the ASAP7 platform of OpenROAD-flow-scripts in
+`$FLOW_HOME`. `make model` needs Rumur (Debian package `rumur`).
 
 ## Use
 
-    make ci        # the test command: lock, design, bench, coverage and mutant checks, slice placement, early sign-off, floorplan check
-    make place     # both levels through placement
-    make model     # the Murphi models (outside CI)
-    make bench     # the twelve bench runs
+    make ci          # the test command: lock, design, bench, coverage and mutant checks, slice placement, early sign-off, floorplan check
+    make place       # both levels through placement (the top on the routed slice's views; SLICE_VIEW_STAGE=place for the placement views)
+    make final-slice # the slice to GDS
+    make final-top   # the top to GDS around the routed slice (HOLD_SLICE=1 keeps the slice as built)
+    make signoff     # both levels to GDS, both whole sign-off runs, then the own checks (outside CI)
+    make model       # the Murphi models (outside CI)
+    make bench       # the twelve bench runs
 
 `build/` may be a link to a folder outside the checkout. Every result is rebuilt from committed
-files, and a stage reruns when the content of its inputs changes.
+files, and a stage reruns when the content of its inputs changes. Routing the slice takes about
+1.5 hours at 8 threads and about 41 GB of memory at its peak, so only one detailed route runs at a
+time on a 47 GB machine.
 
 ## Layout of the repository
 
@@ -88,11 +130,11 @@ files, and a stage reruns when the content of its inputs changes.
 |---|---|
 | rtl/ | SystemVerilog, one module per file |
 | sim/ | simulation models of the SRAMs and the clock gate cell |
-| tb/ | the top-level testbench |
+| tb/ | the top-level testbench and the four-state reset check |
 | model/ | the Python reference model and the Murphi models |
 | constraints/ | SDC of both levels, by mode |
-| flow/, scripts/ | the Tcl stages and the OpenDB scripts |
+| flow/, scripts/ | the Tcl stages, the OpenDB scripts and the own checks |
 | signoff/ | sign-off configurations, the locked limits, the pending list |
 | doc/ | specification, interface, constraints, testbench, review table, rebanking note |
 | runs/ | the table of runs, their records and pictures |
-| tests/ | unit test of the hash and the generated vectors |
+| tests/ | unit test of the hash, generated vectors and the own checks' bad inputs |
