@@ -163,3 +163,14 @@ the stage was reached. Records of the runs that decided something are beside thi
      -
      - 56,163
      -
+   * - r11
+     - ite_top
+     - 15c6e0e
+     - detailed route, iteration 1 (unfinished)
+     - -590.0 (global routes, no repair)
+     - -190,713
+     - -129.3 (FF)
+     - 0
+     - 21,105 after iteration 0
+     - 54,432
+     -
