@@ -98,7 +98,8 @@ Open, in order of weight:
 - Weaknesses seen: make has no lock against two runs in one build folder; a change to a script
   that both levels read reruns the slice unless HOLD_SLICE=1 is given; the top's repairs after
   global route are skipped (the router crashed on them); routability-driven placement is off; the
-  flow's cts, route and finish stages repeat a 26-line preamble.
+  flow's cts, route and finish stages repeat a 26-line preamble; scripts/flat_timing.py and
+  scripts/scan_shift.py repeat their OpenROAD runner.
 
 Every open sign-off item stands in `signoff/pending` with its figure and cause.
 
