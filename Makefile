@@ -125,15 +125,18 @@ $(BUILD)/%/4_place.png: $(BUILD)/%/stamps/place_reports
 # signed off with them. SLICE_VIEW_STAGE = place builds the top on the placement views.
 SLICE_VIEW_STAGE ?= final
 SLICE_VIEWS_place := $(BUILD)/ite_slice/views
+SLICE_VIEWS_cts := $(BUILD)/ite_slice/views_cts
 SLICE_VIEWS_final := $(BUILD)/ite_slice/views_final
 SLICE_VIEWS := $(SLICE_VIEWS_$(SLICE_VIEW_STAGE))
 ifeq ($(SLICE_VIEWS),)
-$(error SLICE_VIEW_STAGE must be place or final)
+$(error SLICE_VIEW_STAGE must be place, cts or final)
 endif
 BLOCK_VIEWS_ite_top := $(notdir $(SLICE_VIEWS))
 BLOCK_LEFS_ite_top := $(SLICE_VIEWS)/ite_slice.lef
 BLOCK_LIBS_ite_top := $(SLICE_VIEWS)/ite_slice_SS.lib $(SLICE_VIEWS)/ite_slice_FF.lib $(SLICE_VIEWS)/ite_slice_TT.lib
 VIEW_CORNERS := SS FF TT
+# The slice routes on M1 to M6, so its abstract must close them all to the top.
+SLICE_LAYERS := M1 M2 M3 M4 M5 M6
 
 $(BUILD)/ite_slice/stamps/views: FORCE $(BUILD)/ite_slice/4_place.odb
 	$(call stamp,flow/load.tcl flow/parasitics.tcl flow/views.tcl flow/ite_slice.cfg.tcl $(SDC_ite_slice) \
@@ -149,11 +152,29 @@ $(SLICE_VIEWS_place)/ite_slice.lef: $(BUILD)/ite_slice/stamps/views
 $(SLICE_VIEWS_place)/ite_slice_%.lib: $(SLICE_VIEWS_place)/ite_slice.lef
 	test -f $@
 
+# The views after the clock tree carry the slice's insertion delay on placement estimates, so that a
+# top can be built while the slice routes (SLICE_VIEW_STAGE = cts); their abstract must cover the
+# same layers as the routed one (scripts/check_lef_cover.py).
+$(BUILD)/ite_slice/stamps/views_cts: FORCE $(BUILD)/ite_slice/5_cts.odb
+	$(call stamp,flow/load.tcl flow/parasitics.tcl flow/views.tcl flow/ite_slice.cfg.tcl $(SDC_ite_slice) \
+		scripts/check_lef_cover.py $(BUILD)/ite_slice/5_cts.odb)
+
+$(SLICE_VIEWS_cts)/ite_slice.lef: $(BUILD)/ite_slice/stamps/views_cts
+	mkdir -p $(@D)
+	for corner in $(VIEW_CORNERS); do \
+		$(call run,ite_slice/logs/5_views_cts_$$corner,$(call stage_env,ite_slice) STAGE=5_cts CORNER=$$corner \
+			VIEWS_DIR=$(@D) $(OPENROAD_TCL) flow/views.tcl); \
+	done
+	$(PYTHON) scripts/check_lef_cover.py $@ --macro ite_slice --layers $(SLICE_LAYERS)
+
+$(SLICE_VIEWS_cts)/ite_slice_%.lib: $(SLICE_VIEWS_cts)/ite_slice.lef
+	test -f $@
+
 # The routed views depend on the final database, extraction and GDS through final.gds, which
 # finish.tcl and the stream step make together.
 $(BUILD)/ite_slice/stamps/views_final: FORCE $(BUILD)/ite_slice/final.gds
 	$(call stamp,flow/load.tcl flow/parasitics.tcl flow/views.tcl flow/ite_slice.cfg.tcl $(SDC_ite_slice) \
-		$(BUILD)/ite_slice/final.odb $(BUILD)/ite_slice/final.spef)
+		scripts/check_lef_cover.py $(BUILD)/ite_slice/final.odb $(BUILD)/ite_slice/final.spef)
 
 $(SLICE_VIEWS_final)/ite_slice.lef: $(BUILD)/ite_slice/stamps/views_final
 	mkdir -p $(@D)
@@ -161,6 +182,7 @@ $(SLICE_VIEWS_final)/ite_slice.lef: $(BUILD)/ite_slice/stamps/views_final
 		$(call run,ite_slice/logs/8_views_$$corner,$(call stage_env,ite_slice) STAGE=final CORNER=$$corner \
 			VIEWS_DIR=$(@D) $(OPENROAD_TCL) flow/views.tcl); \
 	done
+	$(PYTHON) scripts/check_lef_cover.py $@ --macro ite_slice --layers $(SLICE_LAYERS)
 
 $(SLICE_VIEWS_final)/ite_slice_%.lib: $(SLICE_VIEWS_final)/ite_slice.lef
 	test -f $@
@@ -182,7 +204,7 @@ ci-place: $(BUILD)/ite_slice/4_2_stitched.odb
 	done
 
 # TARGETS
-.PHONY: setup place views-slice views-slice-final ci-place
+.PHONY: setup place views-slice views-slice-cts views-slice-final ci-place
 setup: $(PLATFORM)/done
 
 define level_targets
@@ -197,6 +219,7 @@ $(eval $(call level_targets,top,ite_top))
 
 views-slice: $(SLICE_VIEWS_place)/ite_slice.lef
 views-slice-final: $(SLICE_VIEWS_final)/ite_slice.lef
+views-slice-cts: $(SLICE_VIEWS_cts)/ite_slice.lef
 place: place-slice place-top
 
 $(BUILD)/ite_top/stamps/floorplan: $(BLOCK_LEFS_ite_top)

@@ -187,8 +187,10 @@ report_tns -min -digits 1
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 10
 
-# Gate cloning during setup repair can leave slew misses behind.
-repair_design
+# Gate cloning during setup repair can leave slew misses behind. The margins leave room for the
+# routed wires: on the routed slice of record r13, sign-off read scan-enable pins at 387 ps where the
+# flow's own extraction read at most 320 ps.
+repair_design -slew_margin 20 -cap_margin 10
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -59,10 +59,10 @@ report_tns -min -digits 1
 # placement estimates instead, the router's callbacks crashed twice (signal 11 in addDirtyNet and in
 # removeNet) on nets that the repairs made or removed.
 if {$route_repair} {
-  repair_design
+  repair_design -slew_margin 20 -cap_margin 10
   repair_timing -setup -repair_tns 100
   repair_timing -hold -hold_margin 10
-  repair_design
+  repair_design -slew_margin 20 -cap_margin 10
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $out/reports/6_congestion_repair.rpt

@@ -23,6 +23,13 @@ if {$::env(STAGE) eq "final"} {
   set ::clock_tree_built 1
   read_sdc $views/${design}_views.sdc
   read_spef $out/final.spef
+} elseif {$::env(STAGE) eq "5_cts"} {
+  # After the tree the clocks are propagated through it, so the model carries the slice's insertion
+  # delay, and the nets take placement estimates.
+  set ::clock_tree_built 1
+  read_sdc $views/${design}_views.sdc
+  source $::env(FLOW_DIR)/parasitics.tcl
+  estimate_parasitics -placement
 } else {
   read_sdc $views/${design}_views.sdc
   source $::env(FLOW_DIR)/parasitics.tcl
@@ -30,6 +37,20 @@ if {$::env(STAGE) eq "final"} {
 }
 
 # ABSTRACT AND TIMING MODEL
+# Before routing, a layer that holds no shape yet would stay open in the abstract, and the top
+# would route across the slice on it. A small obstruction on every layer up to the top routing
+# layer, made in this session only, has each of them covered as in the routed abstract.
+if {$::env(STAGE) ne "final"} {
+  set tech [ord::get_db_tech]
+  set block [ord::get_db_block]
+  set highest [[$tech findLayer $max_routing_layer] getRoutingLevel]
+  foreach layer [$tech getLayers] {
+    set level [$layer getRoutingLevel]
+    if {$level >= 1 && $level <= $highest} {
+      odb::dbObstruction_create $block $layer 0 0 1 1
+    }
+  }
+}
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
 }

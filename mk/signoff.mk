@@ -42,6 +42,8 @@ signoff-cases: $(PLATFORM)/done
 	$(OPENROAD_PYTHON) tests/cases/layout/make_cases.py --platform $(PLATFORM) --out $(BUILD)/check_cases
 	$(PYTHON) tests/cases/layout/run_cases.py --built $(BUILD)/check_cases --openroad-python "$(OPENROAD_PYTHON)" \
 		--out $(BUILD)/check_cases
+	! $(PYTHON) scripts/check_lef_cover.py tests/cases/lef/open_m3.lef --macro ite_slice --layers $(SLICE_LAYERS)
+	$(PYTHON) scripts/check_lef_cover.py tests/cases/lef/covered.lef --macro ite_slice --layers $(SLICE_LAYERS)
 
 # POWER SOURCES
 # Rewrites the top's bump list in its sign-off configuration from the power grid as built.

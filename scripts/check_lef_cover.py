@@ -1,0 +1,81 @@
+#!/usr/bin/env python3
+"""Check that a block abstract covers each of its routing layers with one obstruction over the
+whole block.
+
+The top routes over a slice only on the layers above the slice's own. A routed slice's abstract,
+written with write_abstract_lef -bloat_occupied_layers, covers every layer that the slice routes
+on; an abstract written before routing covers only the layers that already hold shapes. A top
+routed on such an abstract would put wires on a layer that the routed slice uses, so an abstract
+that leaves one of the layers open fails here.
+
+Usage: check_lef_cover.py LEF --macro NAME --layers M1 M2 ...
+Exit status 0 when every layer is covered, 1 when one is not, 2 when the file cannot be read.
+"""
+
+import argparse
+import re
+import sys
+
+
+def parse(path, macro):
+    """Return (width, height, {layer: [rects]}) of the macro's SIZE and OBS section."""
+    with open(path) as handle:
+        text = handle.read()
+    match = re.search(r"^\s*MACRO\s+%s\s*$(.*?)^\s*END\s+%s\s*$" % (re.escape(macro), re.escape(macro)),
+                      text, re.S | re.M)
+    if not match:
+        raise ValueError("no MACRO %s in %s" % (macro, path))
+    body = match.group(1)
+    size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", body, re.M)
+    if not size:
+        raise ValueError("MACRO %s has no SIZE" % macro)
+    width, height = float(size.group(1)), float(size.group(2))
+    obs = re.search(r"^\s*OBS\s*$(.*?)^\s*END\s*$", body, re.S | re.M)
+    rects = {}
+    if obs:
+        layer = None
+        for line in obs.group(1).splitlines():
+            line = line.strip()
+            if not line:
+                continue
+            found = re.match(r"LAYER\s+(\S+)\s*;", line)
+            if found:
+                layer = found.group(1)
+                continue
+            found = re.match(r"RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s*;", line)
+            if found and layer is not None:
+                rects.setdefault(layer, []).append(tuple(float(v) for v in found.groups()))
+                continue
+            raise ValueError("unparsed OBS line in %s: %s" % (path, line))
+    return width, height, rects
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.split("\n\n")[0])
+    parser.add_argument("lef")
+    parser.add_argument("--macro", required=True)
+    parser.add_argument("--layers", nargs="+", required=True)
+    args = parser.parse_args()
+    try:
+        width, height, rects = parse(args.lef, args.macro)
+    except (OSError, ValueError) as error:
+        print("FAIL lef cover: %s" % error)
+        return 2
+    tolerance = 0.001
+    open_layers = []
+    for layer in args.layers:
+        covered = any(x0 <= tolerance and y0 <= tolerance and x1 >= width - tolerance and y1 >= height - tolerance
+                      for x0, y0, x1, y1 in rects.get(layer, []))
+        if not covered:
+            open_layers.append(layer)
+    if open_layers:
+        print("FAIL lef cover: %s leaves %s open over the %.3f x %.3f um block"
+              % (args.lef, " ".join(open_layers), width, height))
+        return 1
+    print("PASS lef cover: %s covers %s over the %.3f x %.3f um block"
+          % (args.lef, " ".join(args.layers), width, height))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
