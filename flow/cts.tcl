@@ -1,3 +1,4 @@
+set design $::env(DESIGN)
 set platform $::env(PLATFORM_DIR)
 set out $::env(OUT_DIR)
 source $::env(CONFIG)
@@ -184,13 +185,17 @@ report_tns -min -digits 1
 # TIMING REPAIR
 # Hold is repaired to 10 ps past zero, since the slice's hold reads 4 to 6 ps worse inside the top
 # than alone.
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -setup_margin $cts_setup_margin
 repair_timing -hold -hold_margin 10
 
 # Gate cloning during setup repair can leave slew misses behind. The margins leave room for the
 # routed wires: on the routed slice of record r13, sign-off read scan-enable pins at 387 ps where the
 # flow's own extraction read at most 320 ps.
-repair_design -slew_margin 20 -cap_margin 10
+if {$design eq "ite_top"} {
+  repair_design -slew_margin 20 -cap_margin 10 -max_wire_length 100
+} else {
+  repair_design -slew_margin 20 -cap_margin 10
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -40,5 +40,8 @@ set place_routability 0
 set min_routing_layer M2
 set max_routing_layer M6
 
+# CLOCK TREE
+set cts_setup_margin 0
+
 # ROUTING
 set route_repair 1

@@ -52,5 +52,10 @@ set place_routability 0
 set min_routing_layer M2
 set max_routing_layer M7
 
+# CLOCK TREE
+# On the global routes of record r11 setup read 300 ps worse than after the tree, so the tree
+# stage repairs with a margin.
+set cts_setup_margin 50
+
 # ROUTING
-set route_repair 0
+set route_repair 1

@@ -54,10 +54,11 @@ report_tns -min -digits 1
 
 # REPAIR ON GLOBAL ROUTES
 # The second repair_design takes the slew misses that gate cloning leaves; on the slice it found
-# scan-enable clones driven at 666 ps. The top skips this step (route_repair 0): there the first
-# repair_design rerouted a net for every repeater and had not ended after 15 minutes, and with
-# placement estimates instead, the router's callbacks crashed twice (signal 11 in addDirtyNet and in
-# removeNet) on nets that the repairs made or removed.
+# scan-enable clones driven at 666 ps. On the top of record r11 the first repair_design rerouted a
+# net for every repeater and had not ended after 15 minutes on one thread, and with placement
+# estimates instead the router's callbacks crashed (signal 11), so the repairs stay on global-route
+# parasitics and the routes before them are saved.
+write_db $out/6_0_global.odb
 if {$route_repair} {
   repair_design -slew_margin 20 -cap_margin 10
   repair_timing -setup -repair_tns 100
