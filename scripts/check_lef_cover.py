@@ -1,12 +1,13 @@
 #!/usr/bin/env python3
-"""Check that a block abstract covers each of its routing layers with one obstruction over the
-whole block.
+"""Check that a block abstract covers each of its routing layers alike.
 
 The top routes over a slice only on the layers above the slice's own. A routed slice's abstract,
 written with write_abstract_lef -bloat_occupied_layers, covers every layer that the slice routes
-on; an abstract written before routing covers only the layers that already hold shapes. A top
-routed on such an abstract would put wires on a layer that the routed slice uses, so an abstract
-that leaves one of the layers open fails here.
+on with one obstruction over the extent of its shapes (the block less its empty east margin); an
+abstract written before routing covers only the layers that already hold shapes. A top routed on
+such an abstract would put wires on a layer that the routed slice uses, so an abstract in which
+one of the layers is not covered like the others, or whose cover leaves over a tenth of the block
+open, fails here.
 
 Usage: check_lef_cover.py LEF --macro NAME --layers M1 M2 ...
 Exit status 0 when every layer is covered, 1 when one is not, 2 when the file cannot be read.
@@ -62,18 +63,31 @@ def main():
         print("FAIL lef cover: %s" % error)
         return 2
     tolerance = 0.001
+    listed = [rect for layer in args.layers for rect in rects.get(layer, [])]
+    if not listed:
+        print("FAIL lef cover: %s has no obstruction on %s" % (args.lef, " ".join(args.layers)))
+        return 1
+    x0 = min(rect[0] for rect in listed)
+    y0 = min(rect[1] for rect in listed)
+    x1 = max(rect[2] for rect in listed)
+    y1 = max(rect[3] for rect in listed)
     open_layers = []
     for layer in args.layers:
-        covered = any(x0 <= tolerance and y0 <= tolerance and x1 >= width - tolerance and y1 >= height - tolerance
-                      for x0, y0, x1, y1 in rects.get(layer, []))
+        covered = any(a <= x0 + tolerance and b <= y0 + tolerance and c >= x1 - tolerance and d >= y1 - tolerance
+                      for a, b, c, d in rects.get(layer, []))
         if not covered:
             open_layers.append(layer)
+    share = (x1 - x0) * (y1 - y0) / (width * height)
     if open_layers:
-        print("FAIL lef cover: %s leaves %s open over the %.3f x %.3f um block"
-              % (args.lef, " ".join(open_layers), width, height))
+        print("FAIL lef cover: %s leaves %s open inside (%.3f %.3f) (%.3f %.3f)"
+              % (args.lef, " ".join(open_layers), x0, y0, x1, y1))
         return 1
-    print("PASS lef cover: %s covers %s over the %.3f x %.3f um block"
-          % (args.lef, " ".join(args.layers), width, height))
+    if share < 0.9:
+        print("FAIL lef cover: %s covers only %.1f%% of the %.3f x %.3f um block"
+              % (args.lef, 100 * share, width, height))
+        return 1
+    print("PASS lef cover: %s covers %s over (%.3f %.3f) (%.3f %.3f), %.1f%% of the block"
+          % (args.lef, " ".join(args.layers), x0, y0, x1, y1, 100 * share))
     return 0
 
 
