@@ -16,14 +16,22 @@ $(BUILD)/%/5_cts.odb: $(BUILD)/%/stamps/cts
 	$(call run,$*/logs/5_cts,$(call backend_env,$*) $(OPENROAD_BACKEND) flow/cts.tcl)
 	sed -n -e '/^worst slack /p' -e '/^tns /p' $(BUILD)/$*/logs/5_cts.log | tail -4
 
-# ROUTING
-$(BUILD)/%/stamps/route: FORCE $(BUILD)/%/5_cts.odb
-	$(call stamp,flow/route.tcl flow/parasitics.tcl flow/$*.cfg.tcl $(SDC_$*) $(BUILD)/$*/5_cts.odb \
+# GLOBAL ROUTE AND REPAIR
+$(BUILD)/%/stamps/global_route: FORCE $(BUILD)/%/5_cts.odb
+	$(call stamp,flow/global_route.tcl flow/parasitics.tcl flow/$*.cfg.tcl $(SDC_$*) $(BUILD)/$*/5_cts.odb \
 		$(BLOCK_LIBS_$*))
+
+$(BUILD)/%/6_1_global.odb: $(BUILD)/%/stamps/global_route
+	$(call run,$*/logs/6_1_global,$(call backend_env,$*) $(OPENROAD_BACKEND) flow/global_route.tcl)
+	sed -n -e '/^worst slack /p' -e '/^tns /p' $(BUILD)/$*/logs/6_1_global.log | tail -4
+
+# DETAILED ROUTE
+$(BUILD)/%/stamps/route: FORCE $(BUILD)/%/6_1_global.odb
+	$(call stamp,flow/route.tcl $(BUILD)/$*/6_1_global.odb)
 
 $(BUILD)/%/6_route.odb: $(BUILD)/%/stamps/route
 	$(call run,$*/logs/6_route,$(call backend_env,$*) $(OPENROAD_BACKEND) flow/route.tcl)
-	sed -n -e '/^worst slack /p' -e '/^tns /p' -e '/DRT-0199/p' $(BUILD)/$*/logs/6_route.log | tail -5
+	sed -n -e '/DRT-0199/p' -e '/DRT-0267/p' $(BUILD)/$*/logs/6_route.log | tail -5
 
 # FILL, FINAL DATABASE AND GDS
 $(BUILD)/%/stamps/final: FORCE $(BUILD)/%/6_route.odb
@@ -55,8 +63,9 @@ $(BUILD)/%/reports/clock_slew.txt: $(BUILD)/%/stamps/clock_slew
 
 # TARGETS
 define backend_targets
-.PHONY: cts-$(1) route-$(1) final-$(1)
+.PHONY: cts-$(1) global-route-$(1) route-$(1) final-$(1)
 cts-$(1): $(BUILD)/$(2)/5_cts.odb
+global-route-$(1): $(BUILD)/$(2)/6_1_global.odb
 route-$(1): $(BUILD)/$(2)/6_route.odb
 final-$(1): $(BUILD)/$(2)/final.gds $(BUILD)/$(2)/reports/clock_slew.txt
 endef

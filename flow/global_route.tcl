@@ -1,0 +1,83 @@
+set platform $::env(PLATFORM_DIR)
+set out $::env(OUT_DIR)
+source $::env(CONFIG)
+set_thread_count $::env(THREADS)
+suppress_message STA 1212
+
+# LIBERTY AT SS AND FF
+define_corners SS FF
+foreach corner {SS FF} {
+  foreach vt $threshold_voltages {
+    foreach lib [lsort [glob $platform/lib/asap7sc7p5t_*_${vt}_${corner}_*.lib]] {
+      read_liberty -corner $corner $lib
+    }
+  }
+  foreach macro $memory_macros {
+    read_liberty -corner $corner $platform/lib/$macro.lib
+  }
+  foreach block $hard_blocks {
+    read_liberty -corner $corner $::env(BUILD_DIR)/$block/$::env(BLOCK_VIEWS)/${block}_$corner.lib
+  }
+}
+
+read_db $out/5_cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source $::env(FLOW_DIR)/parasitics.tcl
+set_dont_use [get_lib_cells $dont_use_cells]
+
+# LAYER ADJUSTMENTS
+# At the platform's 0.25 on every layer the slice routed globally without overflow, but detailed
+# routing kept most of its violations on M2 and M3 (end-of-line keep-out, spacing, shorts) while
+# M6 carried 2% of the wire. M2 and M3 keep more room free here, and M5 to M7 take the rest; at
+# global route that moved 98,000 um off M2 and M3 for 2% more wire.
+set adjustments {M2 0.5 M3 0.4 M4 0.25 M5 0.15 M6 0.1 M7 0.1}
+set tech [ord::get_db_tech]
+set lowest [[$tech findLayer $min_routing_layer] getRoutingLevel]
+set highest [[$tech findLayer $max_routing_layer] getRoutingLevel]
+foreach {layer adjustment} $adjustments {
+  set level [[$tech findLayer $layer] getRoutingLevel]
+  if {$level >= $lowest && $level <= $highest} {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
+
+# GLOBAL ROUTE
+# Without -allow_congestion the router stops on any overflow left, so detailed routing starts only
+# from a clean global route.
+global_route -congestion_report_file $out/reports/6_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+
+# REPAIR ON GLOBAL ROUTES
+# The second repair_design takes the slew misses that gate cloning leaves; on the slice it found
+# scan-enable clones driven at 666 ps. On the top of record r11 the first repair_design rerouted a
+# net for every repeater and had not ended after 15 minutes on one thread, and with placement
+# estimates instead the router's callbacks crashed (signal 11), so the repairs stay on global-route
+# parasitics and the routes before them are saved.
+write_db $out/6_0_global.odb
+if {$route_repair} {
+  repair_design -slew_margin 20 -cap_margin 10
+  repair_timing -setup -repair_tns 100
+  repair_timing -hold -hold_margin 10
+  repair_design -slew_margin 20 -cap_margin 10
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $out/reports/6_congestion_repair.rpt
+}
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# ANTENNAS
+# ASAP7 has no antenna rules, so this finds nothing unless the technology LEF gains some.
+if {[check_antennas -report_file $out/reports/6_antennas.txt]} {
+  error "global_route: antenna violations, see $out/reports/6_antennas.txt"
+}
+write_db $out/6_1_global.odb
