@@ -120,4 +120,11 @@ if {$mode eq "flow"} {
   set_input_delay {*}$mesh_arrival -max 0 -add_delay [get_ports scan_en]
   set_input_delay {*}$mesh_arrival -min 0 -add_delay [get_ports scan_en]
   set_clock_groups -asynchronous -group [get_clocks clk] -group [get_clocks mesh_clk]
+
+  # Changes of the scan enable are timed at nine functional cycles. Both sign-off modes hold it
+  # constant, so no sign-off mode times it, and it changes only between shift and capture at the
+  # 10 ns shift clock. At one functional cycle the slices' 686 ps scan_en setup and the 300 ps to
+  # reach them made it the worst path of the top (record r15), and repair worked on it in vain.
+  set_multicycle_path -setup 9 -from [get_ports scan_en]
+  set_multicycle_path -hold 8 -from [get_ports scan_en]
 }
