@@ -133,6 +133,107 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 
+# WIRES ACROSS THE SLICES
+# Registers in the port strip below the slices hang on leaves that the tree reaches through one
+# wire of over 260 um across a slice, where no buffer can stand, and their clock came up to 230 ps
+# after the mean arrival of the top's registers (record r15). The driver of each such wire moves up
+# the tree a level at a time until the registers below it are within 15 ps of that mean.
+proc clock_sinks {net} {
+  set sinks {}
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $pin is_register_clock]} {
+      lappend sinks $pin
+    } elseif {[get_property $cell is_buffer]} {
+      set output [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+      if {$output ne "NULL" && $output ne ""} {
+        lappend sinks {*}[clock_sinks $output]
+      }
+    }
+  }
+  return $sinks
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / max(1, [llength $pins])}]
+}
+
+proc buffer_driver {net} {
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {$driver eq "" || $driver eq "NULL"} {
+    return ""
+  }
+  set cell [get_cells -of_objects $driver]
+  if {![get_property $cell is_buffer]} {
+    return ""
+  }
+  return $cell
+}
+
+proc input_of {cell} {
+  return [get_pins -of_objects $cell -filter "direction == input"]
+}
+
+foreach clock [get_clocks *] {
+  set registers {}
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] ni [concat $hard_blocks $memory_macros]} {
+      lappend registers $pin
+    }
+  }
+  set mean [mean_arrival $registers]
+
+  set long_drivers {}
+  foreach pin $registers {
+    if {[get_property $pin arrival_max_rise] - $mean < 30} {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    while {[set cell [buffer_driver $net]] ne ""} {
+      set y [lindex [location [get_pins -of_objects $cell -filter "direction == output"]] 1]
+      set span 0
+      foreach load [get_pins -of_objects $net -filter "direction == input"] {
+        set span [expr {max($span, abs([lindex [location $load] 1] - $y))}]
+      }
+      if {$span > 100} {
+        lappend long_drivers [get_full_name $cell]
+        break
+      }
+      set net [get_nets -of_objects [input_of $cell]]
+    }
+  }
+
+  foreach name [lsort -unique $long_drivers] {
+    set cell [get_cells $name]
+    set sinks [clock_sinks [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]]
+    set start [mean_arrival $sinks]
+    set moves 0
+    while {[mean_arrival $sinks] - $mean > 15} {
+      set feed [get_nets -of_objects [input_of $cell]]
+      set upper [buffer_driver $feed]
+      if {$upper eq ""} {
+        break
+      }
+      set upper_feed [get_nets -of_objects [input_of $upper]]
+      disconnect_pin $feed [input_of $cell]
+      connect_pin $upper_feed [input_of $cell]
+      if {[llength [get_pins -quiet -of_objects $feed -filter "direction == input"]] == 0} {
+        disconnect_pin $upper_feed [input_of $upper]
+        delete_instance $upper
+        delete_net $feed
+      }
+      estimate_parasitics -placement
+      incr moves
+    }
+    puts $log [format "%s: %d registers at %.1f ps, %.1f ps after %d levels up, mean %.1f ps" \
+      $name [llength $sinks] $start [mean_arrival $sinks] $moves $mean]
+  }
+}
+
 # HARDENED BLOCKS AGAINST THEIR INSERTION DELAY
 # The tree builder balances each slice's clock pin against the max_clock_tree_path of its Liberty
 # view only coarsely: on the top the inner slices' flops came out 150 ps ahead of the top's and the
