@@ -94,10 +94,10 @@ signoff-top: $(BUILD)/ite_top/final.gds $(BUILD)/ite_top/reports/clock_slew.txt 
 
 
 # HELD SLICE
-# With HOLD_SLICE=1 the routed slice is taken as it stands, so that work on the top does not
+# With HOLD_SLICE=1 the slice's tree and routed databases are taken as they stand, so that work on the top does not
 # rebuild the slice after a change to a script that both levels read. A slice result named in a
 # run record says which commit built it.
 ifeq ($(HOLD_SLICE),1)
-$(BUILD)/ite_slice/final.gds:
+$(BUILD)/ite_slice/final.gds $(BUILD)/ite_slice/5_cts.odb:
 	test -f $@
 endif
