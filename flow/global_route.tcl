@@ -26,6 +26,31 @@ read_sdc $::env(SDC_FILE)
 source $::env(FLOW_DIR)/parasitics.tcl
 set_dont_use [get_lib_cells $dont_use_cells]
 
+# CHANNELS BETWEEN SLICES
+# Global routing took the nets from the port strip to the hub through the 6.4 um channels on M3
+# (36 ohm/um), and one configuration bit then took 778 ps on a single wire (record r15). The
+# channels are closed below M6, so that such nets cross on M7 as over the slices.
+set layout [ord::get_db_block]
+set slices {}
+foreach inst [$layout getInsts] {
+  if {[[$inst getMaster] getName] in $hard_blocks} {
+    lappend slices [$inst getBBox]
+  }
+}
+set slices [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $slices]
+set tech [ord::get_db_tech]
+for {set index 1} {$index < [llength $slices]} {incr index} {
+  set west [lindex $slices [expr {$index - 1}]]
+  set east [lindex $slices $index]
+  if {[$east xMin] <= [$west xMax]} {
+    continue
+  }
+  foreach layer {M2 M3 M4 M5} {
+    odb::dbObstruction_create $layout [$tech findLayer $layer] [$west xMax] \
+      [expr {max([$west yMin], [$east yMin])}] [$east xMin] [expr {min([$west yMax], [$east yMax])}]
+  }
+}
+
 # LAYER ADJUSTMENTS
 # At the platform's 0.25 on every layer the slice routed globally without overflow, but detailed
 # routing kept most of its violations on M2 and M3 (end-of-line keep-out, spacing, shorts) while

@@ -1,0 +1,74 @@
+Top on the slice's tree-stage views, scan enable and the wires across the slices
+================================================================================
+
+``ite_top`` on the RTL of commit fd82004 (unchanged since), with the slices from the views of
+record r16's slice after its clock tree (``SLICE_VIEW_STAGE=cts``: tree propagated, 323 ps of
+insertion at SS, placement estimates, one corner a session), so that the top could be built while
+the slice routed. Their abstract closes M1 to M6 like the routed one (``check_lef_cover.py``:
+98.7% of the block, the empty east margin open on every layer). 4 threads, ``HOLD_SLICE=1``.
+
+Placement
+---------
+
+::
+
+    clock          WNS (ps)   TNS (ps)    failing
+    clk              -107.4    -7457.3        167
+    mesh_clk            0.0        0.0          0
+
+    instances (no tap, fill, decap)             59168
+    flops                                        7666
+    SLVT instances                                  3    0.0%
+
+The misses are slice outputs into the crossbar (166 endpoints). The tree-stage views carry the
+slice's insertion in every output arc, while the top's clock is still ideal, so these figures are
+not comparable with record r14's on the placement views, where the same RTL met timing.
+
+Clock tree, first try
+---------------------
+
+With flow commit 23ff7c8 the tree stage ended at -287.4 ps setup (TNS -167,414 ps) after repair.
+Two causes stood out in the report:
+
+* The free scan enable of the flow variant reached each slice's ``scan_en`` with 23 ps to spare
+  before the slice view's 686 ps setup arc, and the 288 mesh stage registers in the same way
+  (-277.8 ps at ``u_slice0``, -287.4 ps at ``u_mesh/stage1_data``). No sign-off mode times these
+  paths, since func and shift hold the enable constant. The flow variant now times them at nine
+  functional cycles, as the 10 ns shift clock allows.
+* The registers in the port strip below the slices were clocked up to 230 ps after the mean of the
+  top's registers (``u_gate3/init_beat`` at 871.7 ps against 641.9 ps), through one wire across a
+  slice that no tree buffer can split::
+
+      clkbuf_leaf_378_clk_regs    (599.0, 3.8)
+      wire32227                   (572.7, 6.2)
+      wire32228                   (552.1, 275.1)
+      max_length32229             (517.0, 313.7)
+      clkbuf_5_27_0_clk_regs      (424.5, 310.8)
+
+  The tree stage now lifts the driver of each such wire up the tree, a level at a time, until the
+  registers below it are within 15 ps of the mean. On the saved tree database this took the worst
+  path (``u_gate3/init_beat`` to ``u_config/init_seen``) from -262.3 ps to -217.3 ps before any new
+  repair.
+
+Clock tree, second try
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - point
+     - setup WNS / TNS (ps)
+     - hold WNS / TNS (ps)
+   * - first try, after repair
+     - -287.4 / -167,414
+     - +4.9 / 0
+   * - second try, before repair
+     - -171.1 / -20,448
+     - -103.9 / -31,706
+   * - second try, after repair
+     - +3.1 / 0
+     - -4.6 / -4.6
+
+The four wire drivers went up five to nine levels and their 45 registers now arrive within 10 ps
+of the mean (619.7 ps). The registers' clock still spreads from 518.9 ps to 811.6 ps, and repair
+added 5,410 hold buffers.
