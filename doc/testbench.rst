@@ -86,7 +86,9 @@ start state is never judged.
   it transfers, and no FETCH is sent for it. Cycles are counted between clock edges: a request
   that transfers on edge 0 must find ``chN_rsp_valid`` high when it is sampled on edge 5, which is
   what the five register stages of the hit path give. A late answer is still waited for, so that
-  the failure gives the latency seen.
+  the failure gives the latency seen. A request that transfers in the cycle after a WRITE to the
+  same clean cached leaf is held to the same 5 cycles, because it takes the WRITE's tag write by
+  forwarding (specification, Tag write forwarding), and no stall of the pipeline applies to it.
 * Mesh. ``mesh_out_data`` equals ``mesh_in_data`` of two cycles earlier in every cycle.
   ``mesh_out_valid`` does the same outside mesh resets. It is low from the fourth cycle of a mesh
   reset until three cycles after its release, and a word presented from the third cycle after the
@@ -112,8 +114,9 @@ Runs
    * - ``test=latency``
      - READ and WRITE hits on each channel on a quiet link, a dirty eviction without contention,
        evictions from all slices at once, then on each channel two WRITEs to one cached line in
-       consecutive cycles and a READ of it 0 to 3 idle cycles later. Then the victim order and
-       large major cases below. Gives ``hit_latency_cycles`` and ``conflict_latency_cycles``.
+       consecutive cycles and a READ of it 0 to 3 idle cycles later. Then the four directed cases
+       below, from requests behind a clean write to the level-2 victim order. Gives
+       ``hit_latency_cycles`` and ``conflict_latency_cycles``.
    * - ``test=reset,seed=3``
      - Core reset in mid-traffic at a random length, in the middle of a FILL and during the hash
        key fetch, a CFG in the first cycle after ``ready`` rises, a mesh reset in mid-traffic and
@@ -225,7 +228,7 @@ meant to keep, and then the case runs as an ordinary miss; the bench cannot tell
        A child that the walk did not rebase in its own home fails verification under the new
        counter.
 
-Two more directed cases run at the end of the latency run.
+Four more directed cases run at the end of the latency run.
 
 .. list-table::
    :header-rows: 1
@@ -233,6 +236,11 @@ Two more directed cases run at the end of the latency run.
    * - section
      - stimulus
      - checked
+   * - requests behind a clean write
+     - On each channel a leaf is read, so that it is cached clean, then written, with a WRITE of
+       the same line or a READ of another line in the next cycle, on a quiet link.
+     - Both answers come 5 cycles after their requests transfer. A second request that is sent
+       back to the queue instead comes later.
    * - victim order
      - Two leaves fill both leaf ways of set 10, the first is read again, a leaf of set 12 may be
        hit in between, and a third leaf misses in set 10. Three rounds each on channels 0 and 1.
@@ -243,6 +251,11 @@ Two more directed cases run at the end of the latency run.
        cycles later and one more WRITE. Channels 0 and 2.
      - The COUNTER answers carry the full major, and the request behind the overflow sees the
        new major with minor 0.
+   * - level-2 victim order
+     - Two dirty leaves of channel 1 take both leaf ways of set 21 in slice 1, which level-2
+       fetches may not use. Level-2 nodes A and B of that set are fetched into ways 2 and 3, A is
+       read again through a new level-1 child, and a third level-2 node misses in the set.
+     - A later read through A sends no second FETCH of A, since pseudo-LRU must replace B.
 
 Figures
 -------
@@ -302,7 +315,7 @@ What the bench does not check
 -----------------------------
 
 * Which requests hit and which miss, apart from the hit probes, and the cache replacement order
-  outside the victim order case.
+  outside the two victim order cases.
 * The root MAC and the pinned store contents, which never leave the block. Only the root refresh
   pad requests are seen.
 * The exact INIT queue depth. A low ``ready`` is accepted whenever three or more INITs are

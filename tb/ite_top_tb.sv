@@ -10,6 +10,7 @@ module ite_top_tb;
     bit [63:0] data;
     bit        last;
     bit        probe;
+    bit        timed;
     bit        expect_error;
     bit [3:0]  gap;
   } beat_t;
@@ -30,6 +31,7 @@ module ite_top_tb;
     node_t     old;
     bit        expect_error;
     bit        probe;
+    bit        timed;
     longint    accepted;
     bit [23:0] leaf;
     int        write_index;
@@ -517,6 +519,7 @@ module ite_top_tb;
     entry.old = state;
     entry.expect_error = beat.expect_error;
     entry.probe = beat.probe;
+    entry.timed = beat.timed;
     entry.accepted = cycle;
     entry.leaf = leaf;
     entry.status = STATUS_OK;
@@ -704,6 +707,9 @@ module ite_top_tb;
     if (status != entry.status || data != entry.major || minor != entry.minor)
       fail($sformatf("ch%0d COUNTER tag %0d line %h: status %0d major %h minor %0d, expected %0d %h %0d",
                      c, tag, entry.addr, status, data, minor, entry.status, entry.major, entry.minor));
+    if (entry.timed && cycle - entry.accepted != 5)
+      fail($sformatf("ch%0d COUNTER tag %0d line %h answered %0d cycles after the request, expected 5", c, tag,
+                     entry.addr, cycle - entry.accepted));
     if (entry.status == STATUS_OVERFLOW) begin
       overflow_responses++;
       if (last) fail($sformatf("ch%0d OVERFLOW response tag %0d with last on beat 0", c, tag));
@@ -1352,8 +1358,9 @@ module ite_top_tb;
   endfunction
 
   function automatic beat_t order(bit [2:0] op, bit [27:0] addr, word_t data, bit probe, bit expect_error,
-                                  int gap = 0);
+                                  int gap = 0, bit timed = 1'b0);
     beat_t beat = '0;
+    beat.timed = timed;
     beat.gap = 4'(gap);
     beat.op = op;
     beat.addr = addr;
@@ -1792,6 +1799,40 @@ module ite_top_tb;
     end
   endtask
 
+  // A leaf under level-2 node n, reached through a level-1 child that no earlier case used. The
+  // level-1 child is homed in slice 0 and the leaf is on channel n[11:10].
+  function automatic bit [23:0] leaf_below(bit [11:0] node, int child);
+    return {node, 4'(child), 2'd0, 6'(50 + child)};
+  endfunction
+
+  // Level-2 nodes of slice 1 in one set whose leaf ways hold dirty leaves, so that a level-2 miss
+  // chooses between ways 2 and 3 alone. The node read last must stay cached, so a later read
+  // through it fetches no copy.
+  task automatic inner_victim_order(bit [5:0] set);
+    bit [11:0] node [3];
+    bit [29:0] kept;
+    int fetches;
+    for (int k = 0; k < 3; k++) node[k] = {4'(4'h8 + k), set, 2'd1};
+    touch(leaf_at(1, 16'h7000, set), 1'b1);
+    wait_drained(8);
+    touch(leaf_at(1, 16'h7004, set), 1'b1);
+    wait_drained(8);
+    touch(leaf_below(node[0], 0), 1'b0);
+    wait_drained(8);
+    touch(leaf_below(node[1], 0), 1'b0);
+    wait_drained(8);
+    touch(leaf_below(node[0], 1), 1'b0);
+    wait_drained(8);
+    touch(leaf_below(node[2], 0), 1'b0);
+    wait_drained(8);
+    kept = pad_address_of(cfg_base, 2, 24'(node[0]));
+    fetches = fetch_count.exists(kept) ? fetch_count[kept] : 0;
+    touch(leaf_below(node[0], 2), 1'b0);
+    wait_drained(8);
+    if (fetches != 1 || fetch_count[kept] != fetches)
+      fail($sformatf("level-2 node %h read last was fetched %0d times, expected once", kept, fetch_count[kept]));
+  endtask
+
   // A level-2 node of slice 1 stored with minor 63 for one level-1 child. The child's writeback
   // overflows it, and the walk must rebase every child in its own home, so that each child verifies
   // under the new counter afterwards.
@@ -1988,6 +2029,21 @@ module ite_top_tb;
     force_ready = 1'b0;
   endtask
 
+  // A WRITE to a clean cached leaf and a second request to the leaf in the next cycle, on a quiet
+  // link. The second takes the WRITE's tag write by forwarding, so both are answered in 5 cycles.
+  task automatic clean_leaf_pair(int c, bit [23:0] leaf, bit second_write);
+    bit [27:0] line = data_line(leaf[21:0], 6'd12);
+    touch(leaf, 1'b0, 6'd12);
+    wait_drained(16);
+    force_ready = 1'b1;
+    tick(2);
+    orders[c].push_back(order(OP_WRITE, line, 64'h0, 1'b0, 1'b0, 0, 1'b1));
+    orders[c].push_back(order(second_write ? OP_WRITE : OP_READ, second_write ? line : {line[27:6], 6'd13},
+                              64'h0, 1'b0, 1'b0, 0, 1'b1));
+    wait_drained(16);
+    force_ready = 1'b0;
+  endtask
+
   // SELF TEST OF THE BENCH FUNCTIONS
   word_t vectors [0:2047];
 
@@ -2142,6 +2198,12 @@ module ite_top_tb;
     section("write, write, gap, read");
     for (int c = 0; c < channel_count; c++) write_write_read(c, leaf_at(c, 16'(16'h0610 + c), 6'(30 + c)));
 
+    section("requests behind a clean write");
+    for (int c = 0; c < channel_count; c++) begin
+      clean_leaf_pair(c, leaf_at(c, 16'(16'h0630 + c), 6'(36 + c)), 1'b1);
+      clean_leaf_pair(c, leaf_at(c, 16'(16'h0640 + c), 6'(48 + c)), 1'b0);
+    end
+
     section("victim order");
     victim_order(0, 6'd10, 6'd12);
     victim_order(1, 6'd10, 6'd12);
@@ -2149,6 +2211,9 @@ module ite_top_tb;
     section("large major");
     large_major(0, 16'h0720, 6'd44);
     large_major(2, 16'h0721, 6'd45);
+
+    section("level-2 victim order");
+    inner_victim_order(6'd21);
   endtask
 
   task automatic run_evict();
