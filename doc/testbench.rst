@@ -150,10 +150,12 @@ Runs
        0 (refresh starts at once), batch size changes in traffic, batch size 1 while pairs of
        level-2 siblings under one pinned node are written back together (slots 54 to 60, whose
        minors sit in words 4 to 6) and fetched again, one more pair at batch size 2 (two log
-       entries in one batch), and a zero base and key index. Then one level-2 node is written back
-       66 times at batch size 1, each time through a new level-1 child and leaf. Its k-th writeback
-       must use counter k, the 64th starts the walk of its pinned parent, and the 64th refresh of
-       that pinned node overflows the root.
+       entries in one batch), and a zero base and key index. Then two level-2 nodes under two
+       pinned nodes are written back together 66 times at batch size 1, each time through a new
+       level-1 child and leaf. The k-th writeback of each must use counter k. The first 64th
+       writeback starts the walk of its pinned parent, and the other, which would overflow the
+       second pinned node during that walk, waits for the walk to end, because the top runs one
+       walk at a time. The 64th refresh of a pinned node overflows the root.
    * - ``test=random,seed=N``
      - Mixed READ and WRITE traffic on all channels with back-to-back writes to one line and to one
        page, hits and fills in one set, many misses in few sets (more leaf misses than PVT

@@ -2598,29 +2598,41 @@ module ite_top_tb;
     if (!done_first || !done_second) fail("config run could not evict the level-2 siblings");
   endtask
 
-  // One level-2 node written back again and again under its pinned parent, each time through a new
-  // level-1 child and leaf, so that only the pinned parent's minor for it runs up to the overflow.
+  // One round of a pinned rebase chain: the k-th leaf under level-2 node n is written back, then its
+  // level-1 parent, then n.
+  task automatic pinned_round(bit [11:0] node, int k, output bit done);
+    bit [17:0] child = {node, 6'(k)};
+    evict(0, {child, 6'(k + 7)}, 1'b1, 4, done);
+    if (done) evict_inner(1, 24'(child), done);
+    if (done) evict_inner(2, 24'(node), done);
+  endtask
+
+  // Two level-2 nodes under two pinned parents written back again and again, each time through a
+  // new level-1 child and leaf, so that only the pinned parents' minors for them run up to the
+  // overflow. The two overflows come close together, and the top runs one walk at a time.
   task automatic pinned_rebase(int rounds);
-    bit [11:0] node = {6'h15, 6'd22};
-    bit [29:0] address;
-    bit done;
+    bit [11:0] node [2];
+    bit [29:0] address [2];
+    bit done [2];
+    node[0] = {6'h15, 6'd22};
+    node[1] = {6'h2A, 6'd37};
     restart(28'h0800000, 8'h6E, 8'd1);
-    address = pad_address_of(cfg_base, 2, 24'(node));
+    for (int n = 0; n < 2; n++) address[n] = pad_address_of(cfg_base, 2, 24'(node[n]));
     for (int k = 1; k <= rounds; k++) begin
-      bit [17:0] child = {node, 6'(k)};
-      bit [23:0] leaf = {child, 6'(k + 7)};
-      touch(leaf, 1'b1, 6'(k));
+      for (int n = 0; n < 2; n++) touch({node[n], 6'(k), 6'(k + 7)}, 1'b1, 6'(k));
       wait_drained(8);
-      evict(0, leaf, 1'b1, 4, done);
-      if (done) evict_inner(1, 24'(child), done);
-      if (done) evict_inner(2, 24'(node), done);
-      if (!done) begin
-        fail($sformatf("pinned rebase case could not write back level-2 node %h in round %0d", address, k));
-        break;
+      fork
+        pinned_round(node[0], k, done[0]);
+        pinned_round(node[1], k, done[1]);
+      join
+      for (int n = 0; n < 2; n++) begin
+        if (!done[n])
+          fail($sformatf("pinned rebase case could not write back level-2 node %h in round %0d", address[n], k));
+        else if (last_writeback_counter[address[n]] != 64'(k))
+          fail($sformatf("writeback %0d of level-2 node %h under counter %h, expected %h", k, address[n],
+                         last_writeback_counter[address[n]], 64'(k)));
       end
-      if (last_writeback_counter[address] != 64'(k))
-        fail($sformatf("writeback %0d of level-2 node %h under counter %h, expected %h", k, address,
-                       last_writeback_counter[address], 64'(k)));
+      if (!done[0] || !done[1]) break;
     end
     wait_drained();
   endtask
