@@ -332,5 +332,6 @@ What the bench does not check
 * The rebase walk's order and the walk's writebacks beyond the MAC and counter rules.
 * How long a walk takes. The rebase walk case waits up to 30,000 cycles for the second parent's
   overflow, while ``test=overflow`` expects the blocked writeback within its eviction helper's
-  twelve rounds.
+  twelve rounds, and ``test=config`` expects the first pinned walk to end within the 20,000 cycles
+  that the helper waits for the second pinned node's writeback.
 * That a hit is answered in 5 cycles while other traffic is on the link.
