@@ -26,15 +26,37 @@ read_sdc $::env(SDC_FILE)
 source $::env(FLOW_DIR)/parasitics.tcl
 set_dont_use [get_lib_cells $dont_use_cells]
 
-# CHANNELS BETWEEN SLICES
-# Global routing took the nets from the port strip to the hub through the 6.4 um channels on M3
-# (36 ohm/um), and one configuration bit then took 778 ps on a single wire (record r15). The
-# channels are closed below M6, so that such nets cross on M7 as over the slices.
+# BLOCKS AND CHANNELS
+# The global router took no account of the blocks' own obstructions: its resource on M2 to M6
+# came out as if the slices were not there, and a configuration wire crossed slice 0 on M3, where
+# the detailed router cannot follow (record r15). Each routing layer that a block obstructs is
+# therefore also closed in the design over the block, 1.5 um in from its edges so that its pins
+# stay reachable. The channels between slices are closed below M6 as well, since one wire took
+# 778 ps on M3 there.
 set layout [ord::get_db_block]
+set dbu [$layout getDbUnitsPerMicron]
+set inset [expr {round(1.5 * $dbu)}]
+set routing_top [[[ord::get_db_tech] findLayer $max_routing_layer] getRoutingLevel]
 set slices {}
 foreach inst [$layout getInsts] {
-  if {[[$inst getMaster] getName] in $hard_blocks} {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  if {[$master getName] in $hard_blocks} {
     lappend slices [$inst getBBox]
+  }
+  set layers {}
+  foreach obstruction [$master getObstructions] {
+    set layer [$obstruction getTechLayer]
+    if {$layer ne "NULL" && [$layer getRoutingLevel] >= 1 && [$layer getRoutingLevel] <= $routing_top} {
+      lappend layers [$layer getName]
+    }
+  }
+  set outline [$inst getBBox]
+  foreach name [lsort -unique $layers] {
+    odb::dbObstruction_create $layout [[ord::get_db_tech] findLayer $name] [expr {[$outline xMin] + $inset}] \
+      [expr {[$outline yMin] + $inset}] [expr {[$outline xMax] - $inset}] [expr {[$outline yMax] - $inset}]
   }
 }
 set slices [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $slices]
@@ -50,6 +72,7 @@ for {set index 1} {$index < [llength $slices]} {incr index} {
       [expr {max([$west yMin], [$east yMin])}] [$east xMin] [expr {min([$west yMax], [$east yMax])}]
   }
 }
+puts "global_route: [llength [$layout getObstructions]] routing obstructions over blocks and channels"
 
 # LAYER ADJUSTMENTS
 # At the platform's 0.25 on every layer the slice routed globally without overflow, but detailed
