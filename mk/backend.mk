@@ -101,3 +101,9 @@ ifeq ($(HOLD_SLICE),1)
 $(BUILD)/ite_slice/final.gds $(BUILD)/ite_slice/5_cts.odb:
 	test -f $@
 endif
+# HOLD_SLICE=tree holds only the tree, so that the slice can be routed and finished after a change
+# to the tree stage made for the top.
+ifeq ($(HOLD_SLICE),tree)
+$(BUILD)/ite_slice/5_cts.odb:
+	test -f $@
+endif
