@@ -30,12 +30,13 @@ set_dont_use [get_lib_cells $dont_use_cells]
 # The global router took no account of the blocks' own obstructions: its resource on M2 to M6
 # came out as if the slices were not there, and a configuration wire crossed slice 0 on M3, where
 # the detailed router cannot follow (record r15). Each routing layer that a block obstructs is
-# therefore also closed in the design over the block, 1.5 um in from its edges so that its pins
-# stay reachable. The channels between slices are closed below M6 as well, since one wire took
-# 778 ps on M3 there.
+# therefore also closed in the design over the block, 0.5 um in from its edges so that its pins
+# (0.24 um deep) stay reachable. Beside the slices, the channels, the die's edges and each slice's
+# empty east margin are closed below M6 as well: wires from the port strip to the hub took M3
+# there, and one of them 778 ps. Vertical wires then cross on M7.
 set layout [ord::get_db_block]
 set dbu [$layout getDbUnitsPerMicron]
-set inset [expr {round(1.5 * $dbu)}]
+set inset [expr {round(0.5 * $dbu)}]
 set routing_top [[[ord::get_db_tech] findLayer $max_routing_layer] getRoutingLevel]
 set slices {}
 foreach inst [$layout getInsts] {
@@ -61,15 +62,20 @@ foreach inst [$layout getInsts] {
 }
 set slices [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $slices]
 set tech [ord::get_db_tech]
-for {set index 1} {$index < [llength $slices]} {incr index} {
-  set west [lindex $slices [expr {$index - 1}]]
-  set east [lindex $slices $index]
-  if {[$east xMin] <= [$west xMax]} {
-    continue
+if {[llength $slices]} {
+  set die [$layout getDieArea]
+  set margin [expr {round(3.0 * $dbu)}]
+  set edges [list [$die xMin]]
+  foreach slice $slices {
+    lappend edges [expr {[$slice xMin] + $inset}] [expr {[$slice xMax] - $margin}]
   }
-  foreach layer {M2 M3 M4 M5} {
-    odb::dbObstruction_create $layout [$tech findLayer $layer] [$west xMax] \
-      [expr {max([$west yMin], [$east yMin])}] [$east xMin] [expr {min([$west yMax], [$east yMax])}]
+  lappend edges [$die xMax]
+  set bottom [tcl::mathfunc::max {*}[lmap slice $slices {$slice yMin}]]
+  set top [tcl::mathfunc::min {*}[lmap slice $slices {$slice yMax}]]
+  foreach {west east} $edges {
+    foreach layer {M2 M3 M4 M5} {
+      odb::dbObstruction_create $layout [$tech findLayer $layer] $west $bottom $east $top
+    }
   }
 }
 puts "global_route: [llength [$layout getObstructions]] routing obstructions over blocks and channels"
