@@ -187,6 +187,20 @@ $(SLICE_VIEWS_final)/ite_slice.lef: $(BUILD)/ite_slice/stamps/views_final
 $(SLICE_VIEWS_final)/ite_slice_%.lib: $(SLICE_VIEWS_final)/ite_slice.lef
 	test -f $@
 
+# TOP VIEWS
+# The hand-off views of the routed top, written like the slice's, one corner a session.
+TOP_VIEWS := $(BUILD)/ite_top/views_final
+$(BUILD)/ite_top/stamps/views_final: FORCE $(BUILD)/ite_top/final.gds
+	$(call stamp,flow/load.tcl flow/parasitics.tcl flow/views.tcl flow/ite_top.cfg.tcl $(SDC_ite_top) \
+		$(BLOCK_LIBS_ite_top) $(BUILD)/ite_top/final.odb $(BUILD)/ite_top/final.spef)
+
+$(TOP_VIEWS)/ite_top.lef: $(BUILD)/ite_top/stamps/views_final
+	mkdir -p $(@D)
+	for corner in $(VIEW_CORNERS); do \
+		$(call run,ite_top/logs/8_views_$$corner,$(call stage_env,ite_top) STAGE=final CORNER=$$corner \
+			VIEWS_DIR=$(@D) $(OPENROAD_TCL) flow/views.tcl); \
+	done
+
 # PLACEMENT CHECKS FOR CI
 # The slice through global placement. A check that finds an unconstrained endpoint, a supply pin on
 # no net or an illegal macro fails, and so does any constraint that matches nothing. Shift mode is
@@ -204,7 +218,7 @@ ci-place: $(BUILD)/ite_slice/4_2_stitched.odb
 	done
 
 # TARGETS
-.PHONY: setup place views-slice views-slice-cts views-slice-final ci-place
+.PHONY: setup place views-slice views-slice-cts views-slice-final views-top-final ci-place
 setup: $(PLATFORM)/done
 
 define level_targets
@@ -219,6 +233,7 @@ $(eval $(call level_targets,top,ite_top))
 
 views-slice: $(SLICE_VIEWS_place)/ite_slice.lef
 views-slice-final: $(SLICE_VIEWS_final)/ite_slice.lef
+views-top-final: $(TOP_VIEWS)/ite_top.lef
 views-slice-cts: $(SLICE_VIEWS_cts)/ite_slice.lef
 place: place-slice place-top
 
