@@ -72,3 +72,42 @@ Clock tree, second try
 The four wire drivers went up five to nine levels and their 45 registers now arrive within 10 ps
 of the mean (619.7 ps). The registers' clock still spreads from 518.9 ps to 811.6 ps, and repair
 added 5,410 hold buffers.
+
+Global route
+------------
+
+The first global route on the second tree (flow commit cb575a5) had no overflow but read -313.9 ps
+(TNS -15,081 ps) before repair, and its repair_design had not ended after 15 minutes, as in record
+r11. The worst paths were configuration wires from the port strip to the hub with one wire of
+778.7 ps. Its guides went up a slice on M3::
+
+    u_config/wire37588 at (93.6, 5.4) net u_config/net37595
+       load u_config/wire37587 (95.1, 275.1)
+       guides by layer (um): {'M1': 2, 'M2': 104, 'M3': 314, 'M4': 54}
+
+The router's resource table gave M2 to M6 as if the slices were not there (M3 1,880,301 against
+1,578,367 on M7, the ratio of their pitches and adjustments alone), so the slices' obstructions
+in their abstract did not reach it, and the detailed route of record r11 had to undo such guides.
+Three runs followed, each read at global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - setup before repair (ps)
+     - the configuration wire
+   * - none
+     - -313.9
+     - M3 through slice 0
+   * - channels closed below M6
+     - -356.9
+     - M3 in the 2.2 um empty east margin of slice 0
+   * - blocks' layers closed in the design, 0.5 um in, and channels, die edges and east margins
+       closed below M6
+     - -237.0
+     - M7 in the channel between slices 0 and 1
+
+The last is in flow commit e82f12a (global_route.tcl). Global route then had no overflow
+(1,409,284 um; M7 carries 8.0%), and on its routes repair_design took 25 minutes on one thread
+(643 buffers in 375 nets for 407 slew misses), setup repair went from -155.5 ps to +0.012 ps
+(28 buffers, 81 cells resized), and hold repair started from -59.1 ps at 1,695 endpoints.

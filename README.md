@@ -112,18 +112,27 @@ Icarus Verilog, KLayout's Python module and the ASAP7 platform of OpenROAD-flow-
 
 ## Use
 
-    make ci          # the test command: lock, design, bench, coverage and mutant checks, slice placement, early sign-off, floorplan check
-    make place       # both levels through placement (the top on the routed slice's views; SLICE_VIEW_STAGE=place for the placement views)
-    make final-slice # the slice to GDS
-    make final-top   # the top to GDS around the routed slice (HOLD_SLICE=1 keeps the slice as built)
-    make signoff     # both levels to GDS, both whole sign-off runs, then the own checks (outside CI)
-    make model       # the Murphi models (outside CI)
-    make bench       # the twelve bench runs
+    make ci                 # the test command: lock, design, bench, coverage and mutant checks, slice placement, early sign-off, floorplan check
+    make place              # both levels through placement
+    make final-slice        # the slice to GDS
+    make views-slice-final  # the routed slice's abstract and timing models, one corner a session
+    make global-route-top   # the top through global route and the repairs on it
+    make final-top          # the top to GDS around the routed slice
+    make views-top-final    # the routed top's abstract and timing models
+    make signoff            # both levels to GDS, both whole sign-off runs, then the own checks (outside CI)
+    make model              # the Murphi models (outside CI)
+    make bench              # the twelve bench runs
+
+The top is built on the routed slice's views by default. `SLICE_VIEW_STAGE=cts` builds it on the
+views of the slice after its clock tree, so that the top can be placed and routed while the slice
+routes, and `SLICE_VIEW_STAGE=place` on the placement views. `HOLD_SLICE=1` takes the slice's tree
+and final databases as they stand, and `HOLD_SLICE=tree` only its tree, so that a change to a
+script that both levels read does not rebuild the slice.
 
 `build/` may be a link to a folder outside the checkout. Every result is rebuilt from committed
-files, and a stage reruns when the content of its inputs changes. Routing the slice takes about
-1.5 hours at 8 threads and about 41 GB of memory at its peak, so only one detailed route runs at a
-time on a 47 GB machine.
+files, and a stage reruns when the content of its inputs changes. The slice's detailed route takes
+about 1.5 hours at 8 threads and up to 38 GB of memory, and the top's about 19 GB, so on a 47 GB
+machine the two detailed routes run one after the other.
 
 ## Layout of the repository
 
