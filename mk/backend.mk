@@ -102,8 +102,12 @@ $(BUILD)/ite_slice/final.gds $(BUILD)/ite_slice/5_cts.odb:
 	test -f $@
 endif
 # HOLD_SLICE=tree holds only the tree, so that the slice can be routed and finished after a change
-# to the tree stage made for the top.
+# to the tree stage made for the top, and HOLD_SLICE=route the routed database as well.
 ifeq ($(HOLD_SLICE),tree)
 $(BUILD)/ite_slice/5_cts.odb:
+	test -f $@
+endif
+ifeq ($(HOLD_SLICE),route)
+$(BUILD)/ite_slice/5_cts.odb $(BUILD)/ite_slice/6_1_global.odb $(BUILD)/ite_slice/6_route.odb:
 	test -f $@
 endif
