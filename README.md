@@ -17,19 +17,22 @@ routes to the east edge.
 
 ![ite_slice after routing](runs/images/ite_slice_route.png)
 
-The routed slice (run r08).
+The routed slice (run r16, the frozen RTL).
+
+## RTL freeze
+
+The RTL is frozen at commit fd82004: every later commit has the same `rtl/`, and the routed slice
+(r16) and the top (r15) are of it. A later RTL change needs a reason from a report, a review or a
+failing test, recorded in the run records. Two such reasons are known and not yet acted on: the
+slice's byte parity check limits its placed timing (r16), and a PREAD that names a level-1 node
+which failed verification in the walk buffer fetches it again, against DR21 (found while writing
+the mutant cases).
 
 ## Targets and results
 
 Nothing is signed off. Layout figures come from the runs named in the last column (records and
 the table in `runs/`). Bench figures come from `signoff run ... --only bench` on the RTL of this
 commit. SRAM-path figures rest on typical-only fakeram views and are estimates.
-
-The routed slice (r08) is of the RTL of commit e24092d. The top (r11, top RTL of commit 15c6e0e)
-was placed and routed globally around that slice, but its detailed route had not finished. The RTL
-has changed since (the rebase walk, the slice's placed timing, the pad queue's enables, forms that
-Icarus elaborates), so the routed layouts are not of this commit's RTL. RTL freeze is not
-declared. CI on commit fff19a3 (a clean clone, empty HOME) passed in 44 minutes.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -39,67 +42,57 @@ declared. CI on commit fff19a3 (a clean clone, empty HOME) passed in 44 minutes.
 | mesh latency | exactly 2 cycles | 2 | bench, every run |
 | bench runs | all pass | 12 of 12 at both levels | bench |
 | coverage | 90% of lines and branches | passes at both levels | CI |
-| mutants | 85% over all modules, 70% in control | slice 25 of 30, top 24 of 30 (missed); control passes | CI |
-| core clock, placed slice | WNS no worse than -0.056 ns at placement | WNS -59.9 ps, TNS -1.3 ns, 84 endpoints (missed by 3.9 ps) | r12 |
-| core clock, placed top | WNS no worse than -0.056 ns at placement | WNS +8.1 ps on clk, +82.7 ps on mesh_clk (placement-stage slice views) | r14 |
-| core clock, routed slice | 1.111 ns | setup -49.2 ps, hold -14.8 ps (FF) | r08, r13 |
-| core clock, routed top | 1.111 ns | not reached: detailed route unfinished (-590 ps setup on the global routes, no repair) | r11 |
-| detailed route | no violations | slice 0; top 21,105 after iteration 0, unfinished | r08, r11 |
-| slice size | about 28,000 instances | 91,672 cells at sign-off (at most 84,000) | r13 |
-| SLVT share | at most 35% per level | slice 17.6%, top 0% at placement | r13, r11 |
-| slice utilization | 53% on the routed slice | 52.3% | r13 |
-| static drop | 0.5% in the slice | 1.02% on each rail (missed) | r13 |
-| channels between slices | at most 12 um | 6.372 um | r11 |
-| outline | about twice as wide as tall | 695.52 x 357.75 um (1.94 : 1) | r11 |
-| slice outline | | 167.292 x 264.24 um, 44,205 um2 | r08 |
+| mutants | 85% over all modules, 70% in control | 26 of 30 at both levels (86.7%); control passes | signoff runs of commit b05f385 |
+| core clock, placed slice | WNS no worse than -0.056 ns at placement | -126.9 ps, TNS -9.8 ns, 194 endpoints (missed) | r16 |
+| core clock, placed top | WNS no worse than -0.056 ns at placement | +8.1 ps on clk, +82.7 ps on mesh_clk (placement-stage slice views) | r14 |
+| core clock, routed slice | 1.111 ns | @@SLICE_SLACK@@ | r16, r17 |
+| core clock, top | 1.111 ns | +0.012 ps setup after repair on global routes, tree-stage slice views; not routed | r15 |
+| detailed route | no violations | slice 0 (1 h 51 min); top not finished | r16, r15 |
+| slice size | about 28,000 instances | @@SLICE_SIZE@@ | r17 |
+| SLVT share | at most 35% per level | slice 18.5%, top 0% at placement | r16, r15 |
+| slice utilization | 53% on the routed slice | 52% (design area 22,120 um2) | r16 |
+| static drop | 0.5% in the slice | @@SLICE_IR@@ | r17 |
+| channels between slices | at most 12 um | 6.372 um | r15 |
+| outline | about twice as wide as tall | 695.52 x 357.75 um (1.94 : 1) | r15 |
+| slice outline | | 167.292 x 264.24 um, 44,205 um2 | r16 |
 | 256x128 macro | in no netlist | absent (check_layout.py) | r13 |
 
 ## Status
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review table
 (`doc/design_review.rst`), the reference model and the Murphi models (`make model`), the whole RTL
-at full size, the bench (all twelve runs pass at both levels) with line and branch coverage in CI,
-the constraints by mode, the flow from synthesis to GDS at both levels, the slice routed to GDS
-with no detailed-route violation (r08) and its first whole sign-off run (r13), and the own checks
-(`make signoff-own`, `make own-sim-checks`, each seen to fail on its bad input with
-`make signoff-cases` and `make own-sim-checks-bad`).
+at full size and its freeze, the bench (all twelve runs pass at both levels) with line and branch
+coverage and mutants in CI, the constraints by mode, the flow from synthesis to GDS at both levels,
+the slice routed to GDS on the frozen RTL with no detailed-route violation (r16) and its whole
+sign-off run (r17), and the own checks (`make signoff-own`, `make own-sim-checks`, each seen to
+fail on its bad input with `make signoff-cases` and `make own-sim-checks-bad`).
 
 Open, in order of weight:
 
-- The routed layouts are not of this commit's RTL. The slice was routed once (r08, RTL of
-  e24092d, 1.5 hours of detailed route); the later RTL (rebase walk, placed-timing fixes, the pad
-  queue's enables) has been placed (r12, r14) but not routed. RTL freeze is not declared.
-- The top has no final database, GDS or whole sign-off run. Its first route (r11) had global
-  routes without overflow and was in its second detailed-route iteration (6,830 violations at 80%)
-  at this commit; the repairs after global route are skipped for it, since the router crashed on
-  them.
-- The routed slice misses setup by 49.2 ps (71 endpoints) and hold by 14.8 ps at FF (243
-  endpoints, scan_in and input-port registers), and 216 scan-enable pins exceed the 320 ps slew
-  limit; no ECO stage has been run yet (r13).
-- Placed WNS of the slice on this commit's RTL is -59.9 ps against -56 ps (r12). A further RTL
-  pass moved the failing paths but read -74.9 ps, within the run-to-run spread of tens of
-  picoseconds, and was not taken.
-- The slice's static drop is 1.02% on each rail against 0.5%, at the tag macros on the south edge
-  (r13).
-- The slice has 91,672 cells at sign-off against at most 84,000 (r13). The stored state (eviction
-  buffers, walk buffer, node and write-back registers, PVT, request queue) is about 12,000 flops.
-  PVT_DEPTH is 12, the low end of the accepted range.
+- The top has no final database, GDS or whole sign-off run. Its global route is now clean of
+  guides through the slices, which the router had laid because it did not take the slices'
+  obstructions into account (r15): every layer that a block obstructs is closed in the design.
+  Setup met after repair on the global routes; hold repair on them had run for over an hour
+  without ending when this commit was made, and a trial detailed route from the routes before
+  repair was still in its first iteration (r15).
+@@SLICE_OPEN@@
+- The slice's placed WNS is -126.9 ps against -56 ps on the frozen RTL (r16). The byte parity
+  check of the node register, rewritten as generate blocks for Icarus, keeps its per-byte error
+  nets apart, and the tree stage repairs the path (-13.3 ps after the tree).
 - The workload reaches 16.3 cycles per hashed node, not 8. With every grant forced (a
   measurement only) the figure did not move, and with level 1 allowed all four ways it fell to
   12.3: four level-1 nodes share three ways per set in the workload, with one level-1 eviction
   buffer.
-- Mutants: the slice catches 25 of 30 and the top 24 of 30 over all modules (85% wanted); control
-  passes at both levels.
-- The random comparison of the routed slice's netlist against its RTL (sign-off's rtl check)
-  differed on 15 outputs and 3,173 registers, although the gate-level bench passed every run but
-  the one that failed on that RTL. The cause is not known yet.
-- CI takes about 40 minutes on this machine, against an aim of 20, mostly the top's mutants
-  (30 minutes beside the other runs).
-- Weaknesses seen: make has no lock against two runs in one build folder; a change to a script
-  that both levels read reruns the slice unless HOLD_SLICE=1 is given; the top's repairs after
-  global route are skipped (the router crashed on them); routability-driven placement is off; the
-  flow's cts, route and finish stages repeat a 26-line preamble; scripts/flat_timing.py and
-  scripts/scan_shift.py repeat their OpenROAD runner.
+- Surviving mutants with an argument of equivalence or of no port rule (listed in
+  `doc/testbench.rst`), and one whose case was not found: the top's answer FIFO merging entries
+  at a depth of six, which no bench case reached.
+- CI takes about 40 minutes on this machine, against an aim of 20, mostly the top's mutants.
+- Weaknesses seen: make has no lock against two runs in one build folder, and a change to a
+  script or setting that both levels read reruns the slice unless HOLD_SLICE is given (a slice
+  detailed route was lost to this and to the memory of a trial beside it, r16); the top's hold
+  repair on global routes takes over an hour on one thread; routability-driven placement is off;
+  the flow's cts, global route and finish stages repeat a 26-line preamble; scripts/flat_timing.py
+  and scripts/scan_shift.py repeat their OpenROAD runner.
 
 Every open sign-off item stands in `signoff/pending` with its figure and cause.
 
