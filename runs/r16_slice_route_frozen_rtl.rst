@@ -58,3 +58,56 @@ iteration 0 (17,852 violations, 36.5 GB), while a clock-tree trial of the top an
 function runs shared the machine. It was started again from the saved global routes
 (6_1_global.odb) alone, with the detailed route split from the global route into a stage of its own
 (flow commit cb575a5).
+
+From the saved global routes, 8 threads::
+
+    [INFO DRT-0199]   Number of violations = 32988.     iteration 0, 29 min
+    [INFO DRT-0199]   Number of violations = 5079.      iteration 1, 39 min
+    [INFO DRT-0199]   Number of violations = 3722.      iteration 2, 27 min
+    [INFO DRT-0199]   Number of violations = 78.        iteration 3, 13 min
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 11:43:11, elapsed time = 01:50:42, memory = 33741.54 (MB), peak = 37496.65 (MB)
+
+Wire: 915,166 um (M2 131,839, M3 331,196, M4 186,422, M5 219,124, M6 46,583), 1,270,268 vias.
+After the route, a make of the finish stage began to route the slice globally again, since the
+global route script had since changed for the top; it was stopped within a minute, and the
+finish and views were made with the routed database held (``HOLD_SLICE=route``).
+
+Finish
+------
+
+Timing on the extracted parasitics, SS setup and FF hold in one session::
+
+    worst slack max -57.6      tns max -628.4
+    worst slack min -18.8      tns min -1931.6
+    Design area 22120 um^2 52% utilization.
+
+GDS: 235 cells. Own layout check on the final database::
+
+    PASS utilization: 52.3%, within 51 to 55% (16151 um2 of cells and taps, 5969 um2 of macros, core 42330 um2)
+    PASS pins: 217 south, 653 north; groups in order along each edge, 40 buses from bit 0 upwards
+    PASS slvt: 19439 of 112543 instances are SLVT, 17.3% (at most 35%)
+    PASS withdrawn: no 256x128 macro in the database or in build/ite_slice/1_synth.v
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r08 (RTL of e24092d)
+     - r16 (frozen RTL)
+   * - setup WNS / TNS after the tree
+     - -35.7 / -4,450 ps
+     - -13.3 / -402 ps
+   * - setup WNS on global routes after repair
+     - -41.3 ps
+     - -22.7 ps
+   * - setup WNS / TNS extracted
+     - -49.2 / -2,786 ps
+     - -57.6 / -628 ps
+   * - hold WNS / TNS extracted (FF)
+     - -19.2 / -2,769 ps
+     - -18.8 / -1,932 ps
+   * - detailed route
+     - 1 h 26 min, peak 41.4 GB
+     - 1 h 51 min, peak 37.5 GB
+
