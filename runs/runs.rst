@@ -174,3 +174,25 @@ the stage was reached. Records of the runs that decided something are beside thi
      - 21,105 after iteration 0
      - 54,432
      -
+   * - r15
+     - ite_top
+     - fd82004
+     - global route and repair (hold repair unfinished); detailed route trial unfinished
+     - +0.012 after setup repair on global routes (-237.0 before)
+     - 0 after setup repair
+     - -59.1 before hold repair
+     - 0
+     - not finished
+     - 59,168 at placement
+     - 8,815 at placement
+   * - r16
+     - ite_slice
+     - fd82004
+     - GDS
+     - -57.6 (extracted)
+     - -628
+     - -18.8 (FF)
+     - 0
+     - 0
+     - 100,506 at placement
+     - 14,776 at placement
