@@ -110,4 +110,18 @@ Three runs followed, each read at global route:
 The last is in flow commit e82f12a (global_route.tcl). Global route then had no overflow
 (1,409,284 um; M7 carries 8.0%), and on its routes repair_design took 25 minutes on one thread
 (643 buffers in 375 nets for 407 slew misses), setup repair went from -155.5 ps to +0.012 ps
-(28 buffers, 81 cells resized), and hold repair started from -59.1 ps at 1,695 endpoints.
+(28 buffers, 81 cells resized), and hold repair took hold from -59.1 ps at 1,695 endpoints to
+-9.0 ps (TNS -9.2 ps, 44 buffers, RSZ-0064 at ``u_gate0/port_reset_n``) in about 80 minutes. These
+repairs run on one thread, with the router's incremental updates after each change. The second
+repair_design was still running at landing, so the stage had not written its database.
+
+Detailed route trial
+--------------------
+
+To see how the detailed router takes the new guides, the routes saved before repair
+(6_0_global.odb) were routed by hand in a folder of their own, 8 threads, beside the sign-off and
+CI runs (record r11 had 21,105 violations after iteration 0 on the old guides)::
+
+    Completing 90% with 13559 violations.
+
+The trial was still in iteration 0 at landing and is not a result of the flow.
