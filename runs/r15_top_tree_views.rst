@@ -113,7 +113,20 @@ The last is in flow commit e82f12a (global_route.tcl). Global route then had no 
 (28 buffers, 81 cells resized), and hold repair took hold from -59.1 ps at 1,695 endpoints to
 -9.0 ps (TNS -9.2 ps, 44 buffers, RSZ-0064 at ``u_gate0/port_reset_n``) in about 80 minutes. These
 repairs run on one thread, with the router's incremental updates after each change. The second
-repair_design was still running at landing, so the stage had not written its database.
+repair_design added 40 buffers for 43 slew misses, and after legalization and the incremental
+route the stage wrote 6_1_global.odb at 13:49 (2 h 4 min in all)::
+
+    worst slack max -37.2      tns max -321.6
+    worst slack min -47.6      tns min -883.0
+
+    wire31896/A                           320.00  567.51 -247.51 (VIOLATED)
+    wire37525/A                           320.00  506.15 -186.15 (VIOLATED)
+    wire31901/A                           320.00  470.84 -150.84 (VIOLATED)
+
+The worst slews are on the clock wires across the slices, whose drivers the tree stage lifted;
+repair_design leaves clock nets alone, so the tree stage has to buffer those wires at their ends
+itself. The detailed route of this database was not started, since it could not end before
+landing.
 
 Detailed route trial
 --------------------
@@ -124,4 +137,5 @@ CI runs (record r11 had 21,105 violations after iteration 0 on the old guides)::
 
     Completing 90% with 13559 violations.
 
-The trial was still in iteration 0 at landing and is not a result of the flow.
+At 13:39 the kernel's out-of-memory handler ended the trial (it had the highest out-of-memory
+score on purpose), in iteration 0 beside the sign-off run and CI. It is not a result of the flow.
