@@ -46,7 +46,7 @@ commit. SRAM-path figures rest on typical-only fakeram views and are estimates.
 | core clock, placed slice | WNS no worse than -0.056 ns at placement | -126.9 ps, TNS -9.8 ns, 194 endpoints (missed) | r16 |
 | core clock, placed top | WNS no worse than -0.056 ns at placement | +8.1 ps on clk, +82.7 ps on mesh_clk (placement-stage slice views) | r14 |
 | core clock, routed slice | 1.111 ns | @@SLICE_SLACK@@ | r16, r17 |
-| core clock, top | 1.111 ns | +0.012 ps setup after repair on global routes, tree-stage slice views; not routed | r15 |
+| core clock, top | 1.111 ns | -37.2 ps setup, -47.6 ps hold on global routes after repair (tree-stage slice views); not routed in detail | r15 |
 | detailed route | no violations | slice 0 (1 h 51 min); top not finished | r16, r15 |
 | slice size | about 28,000 instances | @@SLICE_SIZE@@ | r17 |
 | SLVT share | at most 35% per level | slice 18.5%, top 0% at placement | r16, r15 |
@@ -69,12 +69,13 @@ fail on its bad input with `make signoff-cases` and `make own-sim-checks-bad`).
 
 Open, in order of weight:
 
-- The top has no final database, GDS or whole sign-off run. Its global route is now clean of
-  guides through the slices, which the router had laid because it did not take the slices'
-  obstructions into account (r15): every layer that a block obstructs is closed in the design.
-  Setup met after repair on the global routes; hold repair on them had run for over an hour
-  without ending when this commit was made, and a trial detailed route from the routes before
-  repair was still in its first iteration (r15).
+- The top has no detailed route, final database, GDS or whole sign-off run, so flat timing has
+  not run either. Its global route is now clean of guides through the slices, which the router
+  had laid because it did not take the slices' obstructions into account (r15): every layer that
+  a block obstructs is closed in the design. After the repairs on the global routes (2 hours on
+  one thread, 80 minutes of it hold repair) setup reads -37.2 ps and hold -47.6 ps, and the clock
+  wires across the slices exceed the slew limit (up to 568 ps). The two detailed routes cannot
+  share this machine's memory, so the top's could not start before landing.
 @@SLICE_OPEN@@
 - The slice's placed WNS is -126.9 ps against -56 ps on the frozen RTL (r16). The byte parity
   check of the node register, rewritten as generate blocks for Icarus, keeps its per-byte error
