@@ -196,3 +196,14 @@ the stage was reached. Records of the runs that decided something are beside thi
      - 0
      - 100,506 at placement
      - 14,776 at placement
+   * - r17
+     - ite_slice
+     - fd82004
+     - whole sign-off run (not ended at landing)
+     - -57.6
+     -
+     - -17.2 (FF)
+     -
+     -
+     - 92,074 cells
+     -

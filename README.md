@@ -45,13 +45,13 @@ commit. SRAM-path figures rest on typical-only fakeram views and are estimates.
 | mutants | 85% over all modules, 70% in control | 26 of 30 at both levels (86.7%); control passes | signoff runs of commit b05f385 |
 | core clock, placed slice | WNS no worse than -0.056 ns at placement | -126.9 ps, TNS -9.8 ns, 194 endpoints (missed) | r16 |
 | core clock, placed top | WNS no worse than -0.056 ns at placement | +8.1 ps on clk, +82.7 ps on mesh_clk (placement-stage slice views) | r14 |
-| core clock, routed slice | 1.111 ns | @@SLICE_SLACK@@ | r16, r17 |
+| core clock, routed slice | 1.111 ns | setup -57.6 ps (59 endpoints), hold -17.2 ps at FF (200 endpoints) | r16, r17 |
 | core clock, top | 1.111 ns | -37.2 ps setup, -47.6 ps hold on global routes after repair (tree-stage slice views); not routed in detail | r15 |
 | detailed route | no violations | slice 0 (1 h 51 min); top not finished | r16, r15 |
-| slice size | about 28,000 instances | @@SLICE_SIZE@@ | r17 |
+| slice size | about 28,000 instances | 92,074 cells at sign-off (at most 84,000) | r17 |
 | SLVT share | at most 35% per level | slice 18.5%, top 0% at placement | r16, r15 |
 | slice utilization | 53% on the routed slice | 52% (design area 22,120 um2) | r16 |
-| static drop | 0.5% in the slice | @@SLICE_IR@@ | r17 |
+| static drop | 0.5% in the slice | 1.02% on each rail (missed; grid unchanged since) | r13 |
 | channels between slices | at most 12 um | 6.372 um | r15 |
 | outline | about twice as wide as tall | 695.52 x 357.75 um (1.94 : 1) | r15 |
 | slice outline | | 167.292 x 264.24 um, 44,205 um2 | r16 |
@@ -63,8 +63,7 @@ Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review tabl
 (`doc/design_review.rst`), the reference model and the Murphi models (`make model`), the whole RTL
 at full size and its freeze, the bench (all twelve runs pass at both levels) with line and branch
 coverage and mutants in CI, the constraints by mode, the flow from synthesis to GDS at both levels,
-the slice routed to GDS on the frozen RTL with no detailed-route violation (r16) and its whole
-sign-off run (r17), and the own checks (`make signoff-own`, `make own-sim-checks`, each seen to
+the slice routed to GDS on the frozen RTL with no detailed-route violation (r16), and the own checks (`make signoff-own`, `make own-sim-checks`, each seen to
 fail on its bad input with `make signoff-cases` and `make own-sim-checks-bad`).
 
 Open, in order of weight:
@@ -76,7 +75,14 @@ Open, in order of weight:
   one thread, 80 minutes of it hold repair) setup reads -37.2 ps and hold -47.6 ps, and the clock
   wires across the slices exceed the slew limit (up to 568 ps). The two detailed routes cannot
   share this machine's memory, so the top's could not start before landing.
-@@SLICE_OPEN@@
+- The slice's whole sign-off run on the frozen RTL (r17) had not ended at landing, so it has no
+  verdict and runs/signoff.csv is not written. Of the checks that ended, lvs, equiv, crossings,
+  grid, electrical and coverage pass; setup misses by 57.6 ps (59 endpoints) and hold by 17.2 ps
+  at FF (200 endpoints), and no ECO stage has run yet. Routing, drc, rtl, gatesim, power and ir
+  had not ended; the static drop (1.02% on each rail against 0.5%, r13) and the rtl check's
+  random differences (r13) stay open.
+- The slice has 92,074 cells at sign-off against at most 84,000 (r17). The stored state is about
+  16,000 flops. PVT_DEPTH is 12, the low end of the accepted range.
 - The slice's placed WNS is -126.9 ps against -56 ps on the frozen RTL (r16). The byte parity
   check of the node register, rewritten as generate blocks for Icarus, keeps its per-byte error
   nets apart, and the tree stage repairs the path (-13.3 ps after the tree).
@@ -87,7 +93,8 @@ Open, in order of weight:
 - Surviving mutants with an argument of equivalence or of no port rule (listed in
   `doc/testbench.rst`), and one whose case was not found: the top's answer FIFO merging entries
   at a depth of six, which no bench case reached.
-- CI takes about 40 minutes on this machine, against an aim of 20, mostly the top's mutants.
+- CI took 73 minutes on a clean clone of 716b1c9 beside the layout runs (44 minutes alone before),
+  against an aim of 20, mostly the top's mutants (45 minutes).
 - Weaknesses seen: make has no lock against two runs in one build folder, and a change to a
   script or setting that both levels read reruns the slice unless HOLD_SLICE is given (a slice
   detailed route was lost to this and to the memory of a trial beside it, r16); the top's hold
