@@ -96,8 +96,9 @@ Open, in order of weight:
 - CI took 73 minutes on a clean clone of 716b1c9 beside the layout runs (44 minutes alone before),
   against an aim of 20, mostly the top's mutants (45 minutes).
 - Weaknesses seen: make has no lock against two runs in one build folder, and a change to a
-  script or setting that both levels read reruns the slice unless HOLD_SLICE is given (a slice
-  detailed route was lost to this and to the memory of a trial beside it, r16); the top's hold
+  script or setting that both levels read reruns the slice unless HOLD_SLICE is given (one such
+  rerun was stopped within a minute, r16); a slice detailed route was lost to the memory of a
+  trial beside it (r16); the top's hold
   repair on global routes takes over an hour on one thread; routability-driven placement is off;
   the flow's cts, global route and finish stages repeat a 26-line preamble; scripts/flat_timing.py
   and scripts/scan_shift.py repeat their OpenROAD runner.
