@@ -87,7 +87,8 @@ r11. The worst paths were configuration wires from the port strip to the hub wit
 
 The router's resource table gave M2 to M6 as if the slices were not there (M3 1,880,301 against
 1,578,367 on M7, the ratio of their pitches and adjustments alone), so the slices' obstructions
-in their abstract did not reach it, and the detailed route of record r11 had to undo such guides.
+in their abstract did not reach it. The detailed route of record r11 likely had to undo such
+guides, which was not checked.
 Three runs followed, each read at global route:
 
 .. list-table::
