@@ -25,19 +25,23 @@ CLOCK_GATE = re.compile(r"ICG\w*_ASAP7_75t_\w+")
 UNCOUNTED = re.compile(r"(FILLER|DECAP)\w*")
 
 # PIN RULES
-# Each edge lists its groups from the low end (west or south) on, and a port belongs to the first
-# group with a pattern that matches its bus name.
+# Each edge lists its groups from the low end (west or south) on. A port belongs to the group with
+# a pattern that matches its own name, or else to the first group with one that matches its bus name.
 SLICE_PINS = {
     "south": [[r"ch_req_\w+"], [r"ch_rsp_\w+"]],
     "north": [[r"xo_req_\w+", r"xo_rsp_\w+", r"xi_req_\w+", r"xi_rsp_\w+", r"ord_\w+", r"rst_n", r"slice_id"],
               [r"clk"],
               [r"pad_\w+", r"cfg_\w+", r"alarm_\w+", r"ready_state", r"scan_\w+"]],
 }
+# The mesh chains' scan ports stand at the two north corners beside their registers, apart from
+# the core chains' ports east of the clocks.
 TOP_PINS = {
     "south": [[r"ch0_\w+"], [r"ch1_\w+"], [r"ch2_\w+"], [r"ch3_\w+"]],
-    "north": [[r"pad_req_\w+", r"pad_alarm\w*", r"pmu_\w+"],
+    "north": [[r"scan_in\[36\]", r"scan_out\[36\]"],
+              [r"pad_req_\w+", r"pad_alarm\w*", r"pmu_\w+"],
               [r"clk", r"rst_n", r"mesh_clk", r"mesh_rst_n"],
-              [r"pad_rsp_\w+", r"scan_\w+"]],
+              [r"pad_rsp_\w+", r"scan_\w+"],
+              [r"scan_in\[37\]", r"scan_out\[37\]"]],
     "west": [[r"mesh_in_\w+"]],
     "east": [[r"mesh_out_\w+"]],
 }
@@ -171,39 +175,52 @@ def pin_places(design):
     return places, problems
 
 
+def pin_group(rules, name):
+    for key in (name, bus_of(name)[0]):
+        for edge, edge_groups in rules.items():
+            for index, patterns in enumerate(edge_groups):
+                if any(re.fullmatch(pattern, key) for pattern in patterns):
+                    return edge, index
+    return None
+
+
 def check_pins(checks, design, rules):
     places, problems = pin_places(design)
     groups = {}
     for name, (touching, along) in places.items():
-        base, bit = bus_of(name)
-        found = next(((edge, index) for edge, edge_groups in rules.items() for index, patterns in enumerate(edge_groups)
-                      if any(re.fullmatch(pattern, base) for pattern in patterns)), None)
+        found = pin_group(rules, name)
         if found is None:
             problems.append(f"{name} belongs to no edge")
             continue
         if touching != [found[0]]:
             problems.append(f"{name} is on the {' and '.join(touching) or 'inside'} edge, not the {found[0]}")
             continue
-        groups.setdefault(found, []).append((base, bit, along))
+        groups.setdefault(found, []).append((name, along))
 
-    # Groups follow one another from the low end of each edge, and each bus runs from bit 0 upwards.
+    # Groups follow one another from the low end of each edge, and the bits of a bus that share a
+    # group run from the lowest upwards.
     sides, buses = Counter(), defaultdict(list)
     for (edge, index), members in sorted(groups.items()):
         sides[edge] += len(members)
-        following = groups.get((edge, index + 1))
-        if following and max(place for _, _, place in members) >= min(place for _, _, place in following):
-            lower = "west" if edge in ("south", "north") else "south"
-            problems.append(f"on the {edge} edge, {members[0][0]} and its group do not lie wholly {lower} of "
-                            f"{following[0][0]} and its group")
-        for base, bit, place in members:
+        following = next((groups[(edge, later)] for later in range(index + 1, len(rules[edge])) if (edge, later) in groups), None)
+        if following:
+            last = max(members, key=lambda member: member[1])
+            first = min(following, key=lambda member: member[1])
+            if last[1] >= first[1]:
+                lower = "west" if edge in ("south", "north") else "south"
+                problems.append(f"on the {edge} edge, {last[0]} and its group do not lie wholly {lower} of "
+                                f"{first[0]} and its group")
+        for name, place in members:
+            base, bit = bus_of(name)
             if bit is not None:
-                buses[base].append((bit, place))
-    for base, bits in sorted(buses.items()):
+                buses[(edge, index, base)].append((bit, place))
+    for (edge, _, base), bits in sorted(buses.items()):
         places_in_order = [place for _, place in sorted(bits)]
         if any(b <= a for a, b in zip(places_in_order, places_in_order[1:])):
-            problems.append(f"{base} does not run from bit 0 upwards along its edge")
+            problems.append(f"{base} does not run from bit {min(bits)[0]} upwards in its group on the {edge} edge")
     counts = ", ".join(f"{sides[edge]} {edge}" for edge in rules)
-    checks.record("pins", problems, f"{counts}; groups in order along each edge, {len(buses)} buses from bit 0 upwards")
+    names = {base for _, _, base in buses}
+    checks.record("pins", problems, f"{counts}; groups in order along each edge, {len(names)} buses in bit order within each group")
 
 
 # MACRO ORIENTATION

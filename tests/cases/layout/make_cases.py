@@ -115,7 +115,7 @@ def make_slice(platform, folder, bad):
 # The good top is 2:1 with 6 um channels and every channel pin under its slice's pin. The bad one
 # is 1.3:1, has a 20 um channel, one channel pin 1 um off its slice's pin, the mesh input on the
 # east edge, five SLVT cells of eleven instances and a withdrawn macro.
-def make_top(platform, folder, bad):
+def make_top(platform, folder, bad, scan_fault=None):
     case = Case(platform, "ite_top")
     case.block_master("ite_slice", SLICE_WIDTH, SLICE_HEIGHT, SLICE_PINS)
     channels = [6.0, 20.0, 6.0] if bad else [6.0, 6.0, 6.0]
@@ -140,11 +140,35 @@ def make_top(platform, folder, bad):
     case.pin("scan_en", "north", middle + 10.0)
     case.pin("mesh_in_valid", "east" if bad else "west", case.height - 5.0)
     case.pin("mesh_out_valid", "east", case.height - 4.0, "OUTPUT")
-    case.write(folder, "bad_top" if bad else "good_top")
+    scan_pins(case, middle, scan_fault)
+    name = f"bad_top_{scan_fault}" if scan_fault else "bad_top" if bad else "good_top"
+    case.write(folder, name)
 
     macro_line = f"  {WITHDRAWN_MACRO} u_old_store ();\n" if bad else ""
-    with open(os.path.join(folder, "bad_top.v" if bad else "good_top.v"), "w") as file:
+    with open(os.path.join(folder, f"{name}.v"), "w") as file:
         file.write(f"module ite_top (clk);\n  input clk;\n  ite_slice u_slice0 ();\n{macro_line}endmodule\n")
+
+
+# SCAN PORTS OF THE TOP
+# Every top has the mesh chains' ports (bits 36 and 37) at the two north corners and the ports of
+# two core chains east of the clock. Each scan fault moves one port, or swaps two bits.
+SCAN_FAULTS = ("core_at_corner", "mesh_in_core_group", "bits_swapped")
+
+
+def scan_pins(case, middle, fault):
+    places = {"scan_in[36]": 4.0, "scan_out[36]": 5.0,
+              "scan_in[37]": case.width - 5.0, "scan_out[37]": case.width - 4.0}
+    for bit in range(2):
+        places[f"scan_in[{bit}]"] = middle + 12.0 + bit
+        places[f"scan_out[{bit}]"] = middle + 14.0 + bit
+    if fault == "core_at_corner":
+        places["scan_in[1]"] = 6.0
+    elif fault == "mesh_in_core_group":
+        places["scan_in[37]"] = middle + 13.5
+    elif fault == "bits_swapped":
+        places["scan_in[0]"], places["scan_in[1]"] = places["scan_in[1]"], places["scan_in[0]"]
+    for name, position in places.items():
+        case.pin(name, "north", position, "OUTPUT" if name.startswith("scan_out") else "INPUT")
 
 
 def main():
@@ -157,7 +181,9 @@ def main():
     for bad in (False, True):
         make_slice(args.platform, args.out, bad)
         make_top(args.platform, args.out, bad)
-    print(f"make_cases: good and bad databases of both levels in {args.out}")
+    for fault in SCAN_FAULTS:
+        make_top(args.platform, args.out, False, fault)
+    print(f"make_cases: good and bad databases of both levels and {len(SCAN_FAULTS)} tops with a scan fault in {args.out}")
 
 
 if __name__ == "__main__":

@@ -9,6 +9,11 @@ LAYOUT_CHECKS = {
     "ite_top": ["outline", "channels", "pins", "channel_pins", "slvt", "withdrawn"],
 }
 LEVEL_FILES = {"ite_slice": "slice", "ite_top": "top"}
+SCAN_FAULTS = {
+    "core_at_corner": "FAIL pins: on the north edge, clk and its group do not lie wholly west of scan_in[1] and its group",
+    "mesh_in_core_group": "FAIL pins: on the north edge, scan_out[1] and its group do not lie wholly west of scan_in[37] and its group",
+    "bits_swapped": "FAIL pins: scan_in does not run from bit 0 upwards in its group on the north edge",
+}
 
 
 def run(command):
@@ -48,6 +53,10 @@ def main():
                 continue
             for check in checks:
                 results.append(expect(f"{level} {check} on its bad case", command + ["--only", check], False, f"FAIL {check}:"))
+    for fault, text in SCAN_FAULTS.items():
+        base = built / f"bad_top_{fault}"
+        command = openroad + [str(scripts / "check_layout.py"), f"{base}.odb", "--netlist", f"{base}.v", "--only", "pins"]
+        results.append(expect(f"ite_top pins on a scan port fault, {fault.replace('_', ' ')}", command, False, text))
     missing = openroad + [str(scripts / "check_layout.py"), str(built / "missing.odb"), "--netlist", "missing.v"]
     results.append(expect("layout on a missing database", missing, False, "there is no database"))
     unread = openroad + [str(scripts / "check_layout.py"), str(built / "good_slice.odb"), "--netlist", str(built / "missing.v")]
