@@ -30,6 +30,9 @@ set row_min_width 4.0
 # POWER GRID
 set grid_pin_layer M6
 set upper_straps {}
+# The tag macros (1 mW each on 14.6 x 6 um) drew 1.02% of drop through their M4 bars to the core
+# grid's M5 straps 5.4 um apart (record r18); M5 straps 1.08 um apart over them shorten that path.
+set dense_grid_macros {fakeram7_64x28}
 
 # PLACEMENT
 set place_density 0.62

@@ -32,9 +32,26 @@ if {[llength $upper_straps]} {
 
 # MEMORY MACROS
 # The fakeram supply pins are M4 bars across the whole macro, reached from the M5 straps above.
-define_pdn_grid -name memories -macro -cells $memory_macros -voltage_domains CORE \
-  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_connect -grid memories -layers {M4 M5}
+set sparse_macros {}
+foreach master $memory_macros {
+  if {[lsearch -exact $dense_grid_macros $master] < 0} {
+    lappend sparse_macros $master
+  }
+}
+if {[llength $sparse_macros]} {
+  define_pdn_grid -name memories -macro -cells $sparse_macros -voltage_domains CORE \
+    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+  add_pdn_connect -grid memories -layers {M4 M5}
+}
+# Macros whose current crosses too long a stretch of their M4 bars to the core grid's straps get
+# their own M5 straps 1.08 um apart, joined to the bars below and to the core grid's M6 straps.
+if {[llength $dense_grid_macros]} {
+  define_pdn_grid -name dense_memories -macro -cells $dense_grid_macros -voltage_domains CORE \
+    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+  add_pdn_stripe -grid dense_memories -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 1.2
+  add_pdn_connect -grid dense_memories -layers {M4 M5}
+  add_pdn_connect -grid dense_memories -layers {M5 M6}
+}
 
 # HARDENED SLICES
 if {[llength $hard_blocks]} {
