@@ -46,8 +46,8 @@ repair_timing -hold -hold_margin 10
 repair_timing -setup -repair_tns 100
 
 # A resized cell may no longer fit where it stood, so it is legalized with the new ones. Each cell
-# that moves keeps a site free on either side: a hold buffer that abutted a routed flop left the
-# flop's scan input without an access point (DRT-1231 on the top, in the second iteration).
+# that moves keeps a site free on either side, for the router's access to its neighbours' pins
+# (this alone did not cure DRT-1231 in record r21).
 set moving {}
 foreach inst [$layout getInsts] {
   set name [$inst getName]
@@ -71,71 +71,33 @@ report_worst_slack -min -digits 1
 report_tns -min -digits 1
 
 # NETS TO ROUTE AGAIN
-# A net is routed again when one of its cells is new, moved or of another size, and so is every
-# net on a cell that abuts such a cell. A first slice ECO stopped in detailed route with DRT-1231
-# (no access point) on the scan enable of a flop that the repair had not touched.
-set changed {}
-set cells {}
+# Every signal and clock net loses its wires and is routed again from new guides. Routing only the
+# nets of changed cells and of the cells beside them stopped three times with DRT-1231 (a pin
+# without access point) on flops that the repair had not touched, once their untouched nets were
+# ripped up in a later iteration (record r21); a route of the whole layout found access to every pin.
+set changed 0
 foreach inst [$layout getInsts] {
-  if {[[$inst getMaster] getType] ne "CORE"} {
-    continue
-  }
-  set box [$inst getBBox]
-  set row [$box yMin]
-  set column [expr {[$box xMin] / $dbu}]
-  dict lappend cells $row,$column $inst
-  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
   set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
   if {![dict exists $routed $name] || [dict get $routed $name] ne $now} {
-    lappend changed $inst
-  }
-}
-
-set reach [expr {round(0.5 * $dbu)}]
-set nearby {}
-foreach inst $changed {
-  set box [$inst getBBox]
-  set height [expr {[$box yMax] - [$box yMin]}]
-  set first [expr {([$box xMin] - $reach) / $dbu - 12}]
-  set last [expr {([$box xMax] + $reach) / $dbu}]
-  foreach row [list [expr {[$box yMin] - $height}] [$box yMin] [$box yMax]] {
-    for {set column $first} {$column <= $last} {incr column} {
-      if {![dict exists $cells $row,$column]} {
-        continue
-      }
-      foreach other [dict get $cells $row,$column] {
-        set near [$other getBBox]
-        if {[$near xMax] >= [$box xMin] - $reach && [$near xMin] <= [$box xMax] + $reach} {
-          dict set nearby [$other getName] $other
-        }
-      }
-    }
-  }
-}
-
-set touched {}
-foreach inst [concat $changed [dict values $nearby]] {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
+    incr changed
   }
 }
 set destroyed 0
-dict for {name net} $touched {
+foreach net [$layout getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+    continue
+  }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
     incr destroyed
   }
 }
-puts "eco: [llength $changed] cells new or changed, [dict size $nearby] cells beside them,\
-  [dict size $touched] nets touched, $destroyed routed nets to route again"
+puts "eco: $changed cells new or changed, $destroyed routed nets to route again"
 
 # ROUTE
-# The guides are made again for every net with the adjustments of the global route stage, and the
-# detailed router keeps the wires that stand.
+# The guides are made again for every net with the adjustments of the global route stage.
 set tech [ord::get_db_tech]
 set lowest [[$tech findLayer $min_routing_layer] getRoutingLevel]
 set highest [[$tech findLayer $max_routing_layer] getRoutingLevel]
