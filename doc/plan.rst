@@ -1007,7 +1007,8 @@ Floorplan
 The block is a rectangle about twice as wide as tall. The four slices stand in a row along the
 south edge, slice 0 at the west, so that each channel's pins are directly below its slice. The top
 strip runs the whole width along the north edge. Slice-to-top traffic leaves the slices only through
-their north edges, so the 6 um channels between slices carry only the top's straps and clock.
+their north edges, so the channels between slices carry the top's straps, its clock and the
+repeaters of the few wires between the port strip and the hub.
 
 Slice
 ~~~~~
@@ -1093,7 +1094,12 @@ The built block is larger than this estimate, because the slice is (record r03).
 695.52 um wide, with slices of 167.292 x 264.24 um and channels of 6.372 um. The first global
 route of the top (record r09) overflowed by 7,751, of which 6,875 lay on the horizontal layers
 at the east end, where the macros left 10 um of the 58 um strip for the mesh bus and slice 3's
-traffic to the hub. The strip is therefore 82.62 um tall, and the die 695.52 x 357.75 um (1.94 : 1).
+traffic to the hub. The strip is therefore 82.62 um tall, and the die was 695.52 x 357.75 um
+(1.94 : 1). The wires between the port strip and the hub then crossed a slice on M7 for 265 um with
+no place for a buffer and reached 749 ps of slew (record r20), so the channels are now 11.988 um
+wide, the most that the 0.432 um placement grid allows within 12 um. Rows stand between the
+slices' keep-outs, and each such wire is buffered in the nearest channel. The die is
+711.072 x 357.75 um (1.99 : 1).
 
 .. list-table:: Block pins
    :header-rows: 1

@@ -18,9 +18,9 @@ set_dont_use [get_lib_cells $dont_use_cells]
 # came out as if the slices were not there, and a configuration wire crossed slice 0 on M3, where
 # the detailed router cannot follow (record r15). Each routing layer that a block obstructs is
 # therefore also closed in the design over the block, 0.5 um in from its edges so that its pins
-# (0.24 um deep) stay reachable. Beside the slices, the channels, the die's edges and each slice's
-# empty east margin are closed below M6 as well: wires from the port strip to the hub took M3
-# there, and one of them 778 ps. Vertical wires then cross on M7.
+# (0.24 um deep) stay reachable. Beside the slice row, the die's edges and each slice's empty east
+# margin are closed below M6 as well: wires from the port strip to the hub took M3 there, and one
+# of them 778 ps. The channels between the slices hold rows for repeaters and stay open.
 set layout [ord::get_db_block]
 set dbu [$layout getDbUnitsPerMicron]
 set inset [expr {round(0.5 * $dbu)}]
@@ -52,11 +52,11 @@ set tech [ord::get_db_tech]
 if {[llength $slices]} {
   set die [$layout getDieArea]
   set margin [expr {round(3.0 * $dbu)}]
-  set edges [list [$die xMin]]
-  foreach slice $slices {
-    lappend edges [expr {[$slice xMin] + $inset}] [expr {[$slice xMax] - $margin}]
+  set edges [list [$die xMin] [expr {[[lindex $slices 0] xMin] + $inset}]]
+  foreach slice [lrange $slices 0 end-1] {
+    lappend edges [expr {[$slice xMax] - $margin}] [$slice xMax]
   }
-  lappend edges [$die xMax]
+  lappend edges [expr {[[lindex $slices end] xMax] - $margin}] [$die xMax]
   set bottom [tcl::mathfunc::max {*}[lmap slice $slices {$slice yMin}]]
   set top [tcl::mathfunc::min {*}[lmap slice $slices {$slice yMax}]]
   foreach {west east} $edges {

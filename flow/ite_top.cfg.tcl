@@ -22,12 +22,13 @@ set tie_low_cell {TIELOx1_ASAP7_75t_L L}
 set pass_buffer_cell {BUFx2_ASAP7_75t_L A Y}
 
 # FLOORPLAN
-# Four slices of 167.292 x 264.24 um at a pitch of 173.664 um, which leaves channels of 6.372 um,
-# a strip of port buffer rows below them and an 82.62 um strip above. At 58.32 um the pinned store
-# and root log (47 um tall, at the east end) left 10 um below them for the mesh bus and slice 3's
-# traffic to the hub, and global route overflowed there by 6,875 on the horizontal layers.
+# Four slices of 167.292 x 264.24 um at a pitch of 179.28 um, which leaves channels of 11.988 um
+# with rows for repeaters, a strip of port buffer rows below them and an 82.62 um strip above. At
+# 58.32 um the pinned store and root log (47 um tall, at the east end) left 10 um below them for
+# the mesh bus and slice 3's traffic to the hub, and global route overflowed there by 6,875 on the
+# horizontal layers.
 set core_margin 2.16
-set core_width 691.2
+set core_width 706.752
 set core_height 353.43
 set macro_halo 2.16
 set row_min_width 4.0
@@ -40,6 +41,10 @@ set upper_straps {
   M8 1.6 0.4 21.6 4.0
   M9 1.6 0.4 21.6 4.0
 }
+set dense_grid_macros {}
+
+# CHANNEL REPEATERS
+set repeater_cell BUFx6f_ASAP7_75t_L
 
 # PLACEMENT
 # The top's cells fill 3.5% of its core, so the density only sets how tightly the hub's clusters

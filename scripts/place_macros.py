@@ -112,19 +112,20 @@ def arrange_slice(placer, block):
 
 def arrange_top(placer, block):
     cx0, cy0, cx1, cy1 = placer.core
-    channel = 6.0
+    channel = 12.0
     port_strip = 6.48
     mesh_column = 16.0
 
     # SLICE ROW
-    # Channel 0 at the west, on plain channels, above the strip for the port buffers.
+    # Slice 0 at the west, above the strip for the port buffers. The channels are as wide as the
+    # specification allows, less the grid, so that rows for repeaters stand between the halos.
     slices = find_macros(block, r"ite_slice")
     if len(slices) != 4:
         sys.exit(f"place_macros: expected 4 ite_slice, found {len(slices)}")
     width, height = placer.size(slices[0])
     row_width = 4 * width + 3 * channel
     start = placer.snap_up(cx0 + (cx1 - cx0 - row_width) / 2, X_GRID)
-    pitch = placer.snap_up(width + channel, X_GRID)
+    pitch = placer.snap_down(width + channel, X_GRID)
     bottom = placer.snap_up(cy0 + port_strip, Y_GRID)
     for index, inst in enumerate(slices):
         placer.place(inst, start + index * pitch, bottom, "R0")
