@@ -98,11 +98,12 @@ report_tns -min -digits 1
 # scan-enable clones driven at 666 ps. On the top of record r11 the first repair_design rerouted a
 # net for every repeater and had not ended after 15 minutes on one thread, and with placement
 # estimates instead the router's callbacks crashed (signal 11), so the repairs stay on global-route
-# parasitics and the routes before them are saved.
+# parasitics and the routes before them are saved. Setup is repaired to 30 ps past zero, since the
+# extracted routes of the slice read 35 ps worse than its global routes (record r16).
 write_db $out/6_0_global.odb
 if {$route_repair} {
   repair_design -slew_margin 20 -cap_margin 10
-  repair_timing -setup -repair_tns 100
+  repair_timing -setup -repair_tns 100 -setup_margin 30
   repair_timing -hold -hold_margin 10
   repair_design -slew_margin 20 -cap_margin 10
   global_route -start_incremental
