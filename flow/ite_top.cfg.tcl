@@ -33,11 +33,19 @@ set macro_halo 2.16
 set row_min_width 4.0
 
 # POWER GRID
-# M7 straps over everything, then M8 and M9 straps of 1.6 um.
+# The drop analysis feeds a slice's current into the middle of each of its M6 supply pins, so the
+# slices take M7 straps of their own at the core pitch, set from each slice's west edge to put a
+# VDD strap 0.384 um west and a VSS strap 0.384 um east of its centre wherever the slice stands.
+set slice_straps {M7 0.544 0.224 10.8 7.662}
+# M7 straps over the rest of the core, then M8 and M9 straps of 1.6 um. M8 carries no signals in
+# the top, so it takes four strap pairs to each pair on M9. In a drop probe on the floorplanned
+# top, with 0.0985 W in each slice and nothing else and the sources at the bump points, the slice
+# straps and the denser M8 took the worst slice drop from 3.38% to 1.08% on VDD and from 3.03% to
+# 0.90% on VSS.
 set grid_pin_layer M9
 set upper_straps {
   M7 0.544 0.224 10.8 2.0
-  M8 1.6 0.4 21.6 4.0
+  M8 1.6 0.4 5.4 4.0
   M9 1.6 0.4 21.6 4.0
 }
 

@@ -38,8 +38,15 @@ add_pdn_connect -grid memories -layers {M4 M5}
 
 # HARDENED SLICES
 if {[llength $hard_blocks]} {
-  define_pdn_grid -name slices -macro -cells $hard_blocks -voltage_domains CORE -grid_over_boundary
+  define_pdn_grid -name slices -macro -cells $hard_blocks -voltage_domains CORE -grid_over_boundary \
+    -starts_with POWER
+  foreach {layer width spacing pitch offset} $slice_straps {
+    add_pdn_stripe -grid slices -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+  }
   add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
+  if {[llength $slice_straps]} {
+    add_pdn_connect -grid slices -layers {M7 M8}
+  }
 }
 
 pdngen
