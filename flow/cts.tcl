@@ -216,8 +216,24 @@ foreach clock [get_clocks *] {
       estimate_parasitics -placement
       incr moves
     }
-    puts $log [format "%s: %d registers at %.1f ps, %.1f ps after %d levels up, mean %.1f ps" \
-      $name [llength $sinks] $start [mean_arrival $sinks] $moves $mean]
+    # A level up gains about 40 ps, so the registers may now come early, and delay buffers ahead
+    # of the driver bring them back to within 15 ps of the mean.
+    set trims 0
+    while {$mean - [mean_arrival $sinks] > 15} {
+      set trim [string map {/ _} $name]_clock_trim_$trims
+      set feed [get_nets -of_objects [input_of $cell]]
+      set buffer [make_instance $trim BUFx4_ASAP7_75t_L]
+      set net [make_net ${trim}_out]
+      disconnect_pin $feed [input_of $cell]
+      connect_pin $feed [input_of $buffer]
+      connect_pin $net [get_pins -of_objects $buffer -filter "direction == output"]
+      connect_pin $net [input_of $cell]
+      place_inst -name $trim -location [location [input_of $cell]] -status PLACED
+      estimate_parasitics -placement
+      incr trims
+    }
+    puts $log [format "%s: %d registers at %.1f ps, %.1f ps after %d levels up and %d delay buffers, mean %.1f ps" \
+      $name [llength $sinks] $start [mean_arrival $sinks] $moves $trims $mean]
   }
 }
 
@@ -242,6 +258,26 @@ foreach block $hard_blocks {
     set target [expr {[tcl::mathop::+ {*}$flops] / [llength $flops]}]
     set start [get_property $pin arrival_max_rise]
     set instance [get_full_name [get_cells -of_objects $pin]]
+
+    # A pin that comes late moves up the tree a level at a time, as the port-strip drivers do.
+    set levels 0
+    while {[get_property $pin arrival_max_rise] + $insertion - $target > 15} {
+      set feed [get_nets -of_objects $pin]
+      set upper [buffer_driver $feed]
+      if {$upper eq ""} {
+        break
+      }
+      set upper_feed [get_nets -of_objects [input_of $upper]]
+      disconnect_pin $feed $pin
+      connect_pin $upper_feed $pin
+      if {[llength [get_pins -quiet -of_objects $feed -filter "direction == input"]] == 0} {
+        disconnect_pin $upper_feed [input_of $upper]
+        delete_instance $upper
+        delete_net $feed
+      }
+      estimate_parasitics -placement
+      incr levels
+    }
     set count 0
     while {$target - [get_property $pin arrival_max_rise] - $insertion > 15} {
       set name [string map {/ _} $instance]_clock_delay_$count
@@ -256,8 +292,8 @@ foreach block $hard_blocks {
       estimate_parasitics -placement
       incr count
     }
-    puts $log [format "%s: %.1f ps insertion, pin at %.1f ps, %.1f ps after %d buffers, flops at %.1f ps" \
-      [get_full_name $pin] $insertion $start [get_property $pin arrival_max_rise] $count $target]
+    puts $log [format "%s: %.1f ps insertion, pin at %.1f ps, %.1f ps after %d levels up and %d buffers, flops at %.1f ps" \
+      [get_full_name $pin] $insertion $start [get_property $pin arrival_max_rise] $levels $count $target]
   }
 }
 detailed_placement
