@@ -97,7 +97,7 @@ $(BUILD)/%/4_2_stitched.odb: $(BUILD)/%/stamps/global_place
 		--report $(BUILD)/$*/reports/scan_chains.txt)
 
 $(BUILD)/%/stamps/place: FORCE $(BUILD)/%/4_2_stitched.odb
-	$(call stamp,flow/load.tcl flow/parasitics.tcl flow/detail_place.tcl flow/$*.cfg.tcl $(SDC_$*) \
+	$(call stamp,flow/load.tcl flow/parasitics.tcl flow/detail_place.tcl flow/channels.tcl flow/$*.cfg.tcl $(SDC_$*) \
 		$(BUILD)/$*/4_2_stitched.odb $(BLOCK_LIBS_$*),$(SDC_$*))
 
 $(BUILD)/%/4_place.odb: $(BUILD)/%/stamps/place

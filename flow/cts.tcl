@@ -112,6 +112,12 @@ foreach {pin root} $memory_pins {
   incr index
 }
 
+# CLOCK ACROSS THE BLOCK ROW
+source $::env(FLOW_DIR)/channels.tcl
+set row [block_row]
+puts "cts: [move_off_blocks $row blocks] tree cells moved off the slices"
+set clock_repeaters [add_channel_repeaters $row CLOCK BUFx12f_ASAP7_75t_L clock_repeater]
+puts "cts: [llength $clock_repeaters] clock nets across the block row take channel repeaters"
 detailed_placement
 
 # PORT BUDGETS ON THE BUILT TREE
@@ -121,10 +127,11 @@ read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 
 # WIRES ACROSS THE SLICES
-# Registers in the port strip below the slices hang on leaves that the tree reaches through one
-# wire of over 260 um across a slice, where no buffer can stand, and their clock came up to 230 ps
-# after the mean arrival of the top's registers (record r15). The driver of each such wire moves up
-# the tree a level at a time until the registers below it are within 15 ps of that mean.
+# Registers in the port strip below the slices hang on leaves that the tree reaches through the
+# channel repeaters, or through one wire of over 100 um, and their clock came up to 230 ps after the
+# mean arrival of the top's registers (record r15). The first channel repeater, or the driver of
+# each such wire, moves up the tree a level at a time until the registers below it are within
+# 15 ps of that mean.
 proc clock_sinks {net} {
   set sinks {}
   foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
@@ -175,6 +182,12 @@ foreach clock [get_clocks *] {
   set mean [mean_arrival $registers]
 
   set long_drivers {}
+  foreach name $clock_repeaters {
+    set output [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+    if {[get_property $output clocks] eq $clock} {
+      lappend long_drivers $name
+    }
+  }
   foreach pin $registers {
     if {[get_property $pin arrival_max_rise] - $mean < 30} {
       continue

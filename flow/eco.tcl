@@ -60,6 +60,13 @@ foreach inst [$layout getInsts] {
 }
 set patterns [lmap name $moving {string map {[ \\[ ] \\] * \\* ? \\?} $name}]
 set_placement_padding -instances [get_cells $patterns] -left 1 -right 1
+source $::env(FLOW_DIR)/channels.tcl
+set row [block_row]
+puts "eco: [move_off_blocks $row blocks] repair cells moved off the slices"
+if {[llength [dict get $row channels]]} {
+  set repeated [add_channel_repeaters $row SIGNAL $repeater_cell eco_repeater]
+  puts "eco: [llength $repeated] nets across the block row take channel repeaters"
+}
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED

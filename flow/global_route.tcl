@@ -107,6 +107,13 @@ if {$route_repair} {
   repair_timing -hold -hold_margin 10
   repair_design -slew_margin 20 -cap_margin 10
   global_route -start_incremental
+  source $::env(FLOW_DIR)/channels.tcl
+  set row [block_row]
+  puts "global_route: [move_off_blocks $row blocks] repair cells moved off the slices"
+  if {[llength [dict get $row channels]]} {
+    set repeated [add_channel_repeaters $row SIGNAL $repeater_cell route_repeater]
+    puts "global_route: [llength $repeated] nets across the block row take channel repeaters"
+  }
   detailed_placement
   global_route -end_incremental -congestion_report_file $out/reports/6_congestion_repair.rpt
 }

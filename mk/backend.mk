@@ -9,7 +9,7 @@ SLEW_CORNERS := SS FF TT
 
 # CLOCK TREE
 $(BUILD)/%/stamps/cts: FORCE $(BUILD)/%/4_place.odb
-	$(call stamp,flow/cts.tcl flow/corners.tcl flow/parasitics.tcl flow/$*.cfg.tcl $(SDC_$*) $(BUILD)/$*/4_place.odb \
+	$(call stamp,flow/cts.tcl flow/channels.tcl flow/corners.tcl flow/parasitics.tcl flow/$*.cfg.tcl $(SDC_$*) $(BUILD)/$*/4_place.odb \
 		$(BLOCK_LIBS_$*))
 
 $(BUILD)/%/5_cts.odb: $(BUILD)/%/stamps/cts
@@ -18,7 +18,7 @@ $(BUILD)/%/5_cts.odb: $(BUILD)/%/stamps/cts
 
 # GLOBAL ROUTE AND REPAIR
 $(BUILD)/%/stamps/global_route: FORCE $(BUILD)/%/5_cts.odb
-	$(call stamp,flow/global_route.tcl flow/corners.tcl flow/parasitics.tcl flow/$*.cfg.tcl $(SDC_$*) $(BUILD)/$*/5_cts.odb \
+	$(call stamp,flow/global_route.tcl flow/channels.tcl flow/corners.tcl flow/parasitics.tcl flow/$*.cfg.tcl $(SDC_$*) $(BUILD)/$*/5_cts.odb \
 		$(BLOCK_LIBS_$*))
 
 $(BUILD)/%/6_1_global.odb: $(BUILD)/%/stamps/global_route
@@ -39,7 +39,7 @@ $(BUILD)/%/6_route.odb: $(BUILD)/%/stamps/route
 # step reads the detailed route as it stands unless ROUTED_STAGE = 6_2_eco.
 ROUTED_STAGE ?= 6_route
 $(BUILD)/%/stamps/eco: FORCE $(BUILD)/%/6_route.odb
-	$(call stamp,flow/extract.tcl flow/eco.tcl flow/corners.tcl flow/parasitics.tcl flow/$*.cfg.tcl $(SDC_$*) \
+	$(call stamp,flow/extract.tcl flow/eco.tcl flow/channels.tcl flow/corners.tcl flow/parasitics.tcl flow/$*.cfg.tcl $(SDC_$*) \
 		$(BUILD)/$*/6_route.odb $(BLOCK_LIBS_$*))
 
 $(BUILD)/%/6_2_eco.odb: $(BUILD)/%/stamps/eco
