@@ -251,3 +251,25 @@ the stage was reached. Records of the runs that decided something are beside thi
      - not finished
      -
      -
+   * - r22
+     - ite_top
+     - fd82004
+     - trial: channels of 11.988 um with rows and channel repeaters, through the clock tree
+     - +9.9 after the tree (second tree)
+     - 0.0
+     - -20.7 (FF)
+     - 0 (global route without repair)
+     -
+     - 59,075 at placement
+     -
+   * - r23
+     - ite_top
+     - fd82004
+     - ECO stage with the whole layout routed again, on the top of r19
+     - -113.2 (extracted)
+     - -13,467
+     - -38.3 (FF)
+     -
+     - 0
+     -
+     -

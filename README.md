@@ -159,7 +159,8 @@ and final databases as they stand, and `HOLD_SLICE=tree` only its tree, so that 
 script that both levels read does not rebuild the slice. `HOLD_TOP=route` takes the top's detailed
 route as it stands, so that its ECO and finish can read other slice views than it was routed on.
 The finish step reads the detailed route as it stands; `ROUTED_STAGE=6_2_eco` makes it read the
-ECO's database once the ECO's route ends (it stopped with DRT-1231 on both levels, r21).
+ECO's database. The ECO now routes the whole layout again and ends clean (r23), but its new guides
+undid most of its repairs on the top, so it is not yet the default.
 
 `build/` may be a link to a folder outside the checkout. Every result is rebuilt from committed
 files, and a stage reruns when the content of its inputs changes. The slice's detailed route takes
