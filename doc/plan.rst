@@ -1126,7 +1126,9 @@ Power
 * Slice grid: M1 and M2 rails, M5 straps, M6 straps that are also the slice's power pins. Routing
   of signals stops at M6.
 * Top grid: the slices' M6 pins are strapped by M7 over the whole die, then M8 and M9 straps at
-  least 1.6 um wide. M8 and M9 carry only power.
+  least 1.6 um wide. M8 and M9 carry only power. Over each slice the M7 straps are placed from
+  the slice's own edge, so that a VDD and a VSS strap stand beside its centre, and M8 has four strap
+  pairs to each pair on M9 (record r22).
 * Bumps at 40 um pitch or less per rail, given to sign-off as pad areas on the M9 straps, about
   12 x 6 per rail over the die.
 

@@ -64,6 +64,37 @@ a port-strip register and its neighbour, 108 ps apart::
      - -20.7
      - SRAM write data of the pinned store (55 ps hold)
 
+On the last placement (cells only north or south, repeaters before and after repair) the tree
+builder's cells over a slice move north or south too, and three clock nets across the row take
+channel repeaters (BUFx12f). Each group then moves up the tree from its first repeater::
+
+    clock_repeater_0: 3 registers at 940.9 ps, 733.1 ps after 8 levels up and 0 delay buffers, mean 747.5 ps
+    wire32137: 64 registers at 939.3 ps, 761.6 ps after 8 levels up and 0 delay buffers, mean 747.5 ps
+
+The groups end within 15 ps of the mean, but the moved inputs hang their long wires on nets high
+in the tree, and the other leaves on those nets slowed: hold after the tree stage read -104.6 ps
+at FF, a scan path in the pinned store whose two flops' clocks came 449.3 and 656.6 ps, the later
+one behind a leaf buffer with 210 ps on its input wire. A buffer beside the upper driver to take
+each moved wire (a fifth tree) made the groups 33 to 94 ps late and hold -125.5 ps, and was taken
+out again. The tree of the committed flow is the fourth one below; the port-strip clock needs a
+branch of its own from the top of the tree, which was not built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree stage
+     - setup after repair (ps)
+     - hold at FF after repair (ps)
+   * - third, channel repeaters for the clock, single repeater pass in placement
+     - -108.6 (core reset crossing the row twice)
+     - -23.1
+   * - fourth, repeaters before and after repair (committed)
+     - -32.0
+     - -104.6
+   * - fifth, with a buffer on each moved wire (taken out)
+     - -13.9
+     - -125.5
+
 Power grid probe
 ----------------
 

@@ -273,3 +273,14 @@ the stage was reached. Records of the runs that decided something are beside thi
      - 0
      -
      -
+   * - r24
+     - ite_slice
+     - fd82004
+     - rebuilt with register names kept, to GDS; whole sign-off run, recorded
+     - -38.9 (sign-off)
+     -
+     - -14.3 (FF)
+     - 0
+     - 0
+     - 99,860 at placement
+     - 14,715

@@ -42,12 +42,6 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
-# STRUCTURE
-[[allow]]
-what = "constant_output"
-names = ["ch_rsp_op[2]", "ch_rsp_status[2]"]
-reason = "reserved operation and status codes; the slice produces codes 0 to 2 only"
-
 # MACROS
 [[macro]]
 name = "fakeram_256x64"

@@ -16,8 +16,8 @@ strip with the hub above them, and the pinned store and root log at the east end
 
 ![ite_slice after routing](runs/images/ite_slice_route.png)
 
-The routed slice (run r16, the frozen RTL). The placed top of run r11 and the placed slice are in
-runs/images as well.
+The routed slice (run r24, the frozen RTL). The placed top of run r11, the trial top with the
+wider channels (r22) and the placed slice are in runs/images as well.
 
 ## RTL freeze
 
@@ -43,21 +43,21 @@ commit. SRAM-path figures rest on typical-only fakeram views and are estimates.
 | bench runs | all pass | 12 of 12 at both levels | bench |
 | coverage | 90% of lines and branches | passes at both levels | CI |
 | mutants | 85% over all modules, 70% in control | 26 of 30 at both levels (86.7%); control passes | signoff runs of commit b05f385 |
-| core clock, placed slice | WNS no worse than -0.056 ns at placement | -126.9 ps, TNS -9.8 ns, 194 endpoints (missed) | r16 |
+| core clock, placed slice | WNS no worse than -0.056 ns at placement | -100.4 ps, TNS -11.8 ns, 351 endpoints (missed) | r24 |
 | core clock, placed top | WNS no worse than -0.056 ns at placement | +8.1 ps on clk, +82.7 ps on mesh_clk (placement-stage slice views) | r14 |
-| core clock, routed slice | 1.111 ns | setup -57.6 ps (59 endpoints), hold -17.2 ps at FF (200 endpoints) | r16, r18 |
+| core clock, routed slice | 1.111 ns | setup -38.9 ps (69 endpoints), hold -14.3 ps at FF (255 endpoints), before any ECO | r24 |
 | core clock, routed top | 1.111 ns | setup -135.1 ps (354 endpoints), hold -33.9 ps at FF (176 endpoints), before any ECO | r19, r20 |
-| detailed route | no violations | slice 0 (1 h 51 min); top 1, an M6 spacing at the edge of slice 1 (1 h 23 min) | r16, r19 |
-| whole sign-off runs | SIGNOFF PASS | slice FAIL on two stale pending rows, otherwise open; top FAIL (clocks, ir, macros, routing; structure on a stale row) | r18, r20 |
+| detailed route | no violations | slice 0 (58 min); top 1, an M6 spacing at the edge of slice 1 (1 h 23 min); top after the ECO 0 (1 h 24 min) | r24, r19, r23 |
+| whole sign-off runs | SIGNOFF PASS | slice FAIL on ir (0.56%), open on size, slack and goals; top FAIL (clocks, ir, macros, routing; structure on a stale row) | r24, r20 |
 | flat timing, both levels | no miss | SS func setup -146.7 ps (217 endpoints across the levels), FF hold -54.5 ps in the top, -43.9 ps across the levels | r20 |
 | scan shift | every chain shifts | slice 8 of 8, top 38 of 38 (with the slices' netlists) | r17, r20 |
 | clock tree across both levels | within 5% of the period of the mean | slice passes; top fails (port-strip and root-log registers up to 119 ps late at FF) | r20 |
-| slice size | about 28,000 instances | 92,074 cells at sign-off (at most 84,000) | r18 |
-| SLVT share | at most 35% per level | slice 17.3%, top 0.7% of routed instances | r17, r20 |
-| slice utilization | 53% on the routed slice | 52% (design area 22,120 um2) | r16 |
-| static drop | 0.5% in the slice, 2% at the top | slice 1.02% on each rail; top 3.32% on VDD, 3.19% on VSS (missed) | r18, r20 |
-| channels between slices | at most 12 um | 6.372 um | r15 |
-| outline | about twice as wide as tall | 695.52 x 357.75 um (1.94 : 1) | r15 |
+| slice size | about 28,000 instances | 91,690 cells at sign-off (at most 84,000) | r24 |
+| SLVT share | at most 35% per level | slice 18.5%, top 0.7% of routed instances | r24, r20 |
+| slice utilization | 53% on the routed slice | 52.2% (16,148 um2 of cells and taps, 5,969 um2 of macros) | r24 |
+| static drop | 0.5% in the slice, 2% at the top | slice 0.56% on each rail; top 3.32% on VDD, 3.19% on VSS (missed); the next top's grid 1.08% and 0.90% in a probe, not sign-off | r24, r20, r22 |
+| channels between slices | at most 12 um | 6.372 um on the routed top; 11.988 um in the flow now (trial) | r15, r22 |
+| outline | about twice as wide as tall | 695.52 x 357.75 um (1.94 : 1) on the routed top; 711.072 x 357.75 um (1.99 : 1) in the flow now (trial) | r15, r22 |
 | slice outline | | 167.292 x 264.24 um, 44,205 um2 | r16 |
 | 256x128 macro | in no netlist | absent (check_layout.py) | r13 |
 
@@ -67,51 +67,44 @@ Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review tabl
 (`doc/design_review.rst`), the reference model and the Murphi models (`make model`), the whole RTL
 at full size and its freeze, the bench (all twelve runs pass at both levels) with line and branch
 coverage and mutants in CI, the constraints by mode, the flow from synthesis to GDS at both levels,
-both levels routed to GDS (r16, r19), one whole sign-off
-run of each level recorded in runs/signoff.csv (r18, r20), flat timing and the own checks run on
-both routed levels (r20; `make signoff-own`, `make own-sim-checks`, each seen to fail on its bad
-input with `make signoff-cases` and `make own-sim-checks-bad`), whose misses are listed below.
+both levels routed to GDS (slice r24, top r19), a whole sign-off run of each level recorded in
+runs/signoff.csv (slice r24, top r20), flat timing and the own checks run on both routed levels
+(r20; `make signoff-own`, `make own-sim-checks`, each seen to fail on its bad input with `make
+signoff-cases` and `make own-sim-checks-bad`), and an ECO stage whose route ends (r23). The
+misses are listed below.
 
 Open, in order of weight:
 
-- Nothing is signed off. The slice's whole run (r18) ended FAIL only on two pending rows that had
-  nothing left under them (gatesim, record; both removed), and is otherwise open on size, rtl,
-  structure, ir, slack and goals. The top's (r20) has lvs, equiv, crossings, gatesim, bench,
-  coverage, power, drc and sdc passing, and misses slack, electrical, clocks, ir, macros, routing
-  and rtl (the synthesis naming below).
-- The top's wires across the slices. Signals and clocks between the port strip below the slices and
-  the hub above them cross a slice on M7 with no place for a buffer on about 265 um, and reach 749 ps
-  of slew against 320 ps (149 pins at SS, r20). The clock to the port-strip registers crosses the same
-  way, so those registers sit up to 166 ps away from their neighbours at FF, which sets the top's
-  hold misses. The floorplan needs rows in the channels between the slices (the specification
-  allows 12 um; they are 6.372 um), so that each crossing can be buffered halfway.
-- The top's timing before ECO (r20): setup -135.1 ps over 354 endpoints, mostly in the pad port,
-  where routed nets load weak drivers more than their estimates; hold -33.9 ps at FF over 176.
-  Port skew on clk reads 123 ps against 55.6 ps and the mesh reset synchronizer's clock slew 156 ps
-  against 60 ps. An ECO stage on the routed database is written (`make eco-top`, `make
-  eco-slice`): its repairs took the slice to setup +0.2 ps and hold -12.0 ps, and the top to
-  setup 0.0 ps and hold -5.9 ps, on the extracted routes before the ECO's route; but that route
-  stopped with DRT-1231 (a pin without access point, on an unchanged net) on the slice and,
-  twice, on the top (r21), so neither level has an ECO'd database yet.
-- The top was placed and routed on the slice's views after its clock tree, so its database holds
-  that abstract, which differs from the routed slice's in 12 obstruction layers (macros check), and
-  its tree was balanced against the slice's latency at that stage.
-- The own layout check fails the top's pins (r20): on the north edge the group of clk does not
-  lie wholly west of the group of pad_rsp_data, and scan_in and scan_out do not run from bit 0
-  upwards. The pin script puts the mesh chains' ports (scan_in and scan_out 36 and 37) at the
-  north-west and north-east corners on purpose, beside their registers, and the check's pin groups
-  (scripts/check_floorplan.py) do not allow for them yet.
-- Static drop: the top reads 3.32% on VDD and 3.19% on VSS at the middle of slice 0 against 2%, and
-  the slice alone 1.02% against 0.5% at its tag macros (r18, r20).
-- The rtl check's differences on the slice come from synthesis: three state machines were recoded
-  one-hot under their RTL names and flops took the names of aliases, so the check paired registers
-  wrongly. Synthesis now keeps register names and encodings (commit e5e8e49), which cleared the check
-  on an unplaced slice netlist; no routed layout has been rebuilt with it yet.
-- The slice has 92,074 cells at sign-off against at most 84,000 (r18). The stored state is about
-  16,000 flops. PVT_DEPTH is 12, the low end of the accepted range.
-- The slice's placed WNS is -126.9 ps against -56 ps on the frozen RTL (r16). The byte parity
-  check of the node register, rewritten as generate blocks for Icarus, keeps its per-byte error
-  nets apart, and the tree stage repairs the path (-13.3 ps after the tree).
+- Nothing is signed off. The slice's whole run (r24) ends FAIL on ir alone (0.56% against
+  0.5%; its row had been taken out on the expectation that the new tag macro grid would clear it,
+  and stands again), is open on size, slack and goals, and passes the other 24 checks, rtl and
+  structure among them. The top's run (r20) has lvs, equiv, crossings, gatesim,
+  bench, coverage, power, drc and sdc passing, and misses slack, electrical, clocks, ir, macros,
+  routing and rtl; the top has not been rebuilt since.
+- The routed top (r19) is of the old floorplan, whose wires between the port strip and the hub
+  cross a slice on M7 for 265 um with no place for a buffer (749 ps of slew, 149 pins over the
+  limit, r20), and whose port-strip clock comes the same way. The flow now widens the channels to
+  11.988 um with rows, repeats each such wire in a channel, keeps cells over a slice from moving
+  into a channel, and gives the clock nets across the row repeaters too. On a trial top to its
+  clock tree (r22) no net but the clocks spans the row, but the tree's moves of the port-strip
+  groups slow other leaves (hold -104.6 ps after the tree stage, against -20.7 ps on an earlier
+  tree); the port strip needs a clock branch of its own. The next top is built with this flow.
+- The ECO stage now takes the wires off every net and routes the whole layout again: on the top
+  of r19 it ended with no violation in 1 h 24 min (r23), but its new guides took the unbufferable
+  wires across the slices by other ways and the top read -113.2 ps and -38.3 ps after extraction,
+  against 0.0 ps and -5.9 ps on the routes its repairs were sized on. Keeping the guides of
+  unchanged nets is the next step. It is not the default (`ROUTED_STAGE=6_route`).
+- The top's static drop (3.32% and 3.19% against 2%, r20) comes from each slice's current
+  entering along its centre. M7 straps in the slices' own grid beside each centre and M8 straps at
+  5.4 um read 1.08% and 0.90% in a drop probe of the floorplanned top (r22, not sign-off); the
+  flow now builds that grid, and no top has been built with it.
+- The top still holds the slice abstract of the slice's tree stage (macros check) and misses
+  port skew on both clocks and clock slew at the mesh reset synchronizer (r20).
+- The slice's timing on its extracted routes (r24): setup -38.9 ps and hold -10.4 ps at FF, before
+  any ECO. Its placed WNS is -100.4 ps against -56 ps (r24); the worst placed path runs from the
+  node register through the byte parity check into the rebase unit, and the tree stage repairs it.
+- The slice has 91,690 cells at sign-off against at most 84,000 (r24). The stored state is about 16,000 flops. PVT_DEPTH is 12, the low end of the
+  accepted range.
 - The workload reaches 16.3 cycles per hashed node, not 8. With every grant forced (a
   measurement only) the figure did not move, and with level 1 allowed all four ways it fell to
   12.3: four level-1 nodes share three ways per set in the workload, with one level-1 eviction
@@ -119,14 +112,17 @@ Open, in order of weight:
 - Surviving mutants with an argument of equivalence or of no port rule (listed in
   `doc/testbench.rst`), and one whose case was not found: the top's answer FIFO merging entries
   at a depth of six, which no bench case reached.
-- CI took 34 minutes (2,056 s) on a clean clone of ebba771 beside the top's own checks, against an
-  aim of 20, mostly the top's mutants.
+- CI took 34 minutes (2,058 s) on a clean clone of 65d07f5, against an aim of 20, mostly the
+  top's mutants.
 - Weaknesses seen: make has no lock against two runs in one build folder, and a change to a
   script or setting that both levels read reruns the slice unless HOLD_SLICE is given; detailed
-  routes of the slice take up to 37.5 GB, so an ECO's route of the slice cannot share the machine
+  routes of the slice take up to 37.8 GB, so an ECO's route of the slice cannot share the machine
   with another route (one was ended by the out-of-memory handler, r21); the top's hold repair on
   global routes takes over an hour on one thread; a whole sign-off run of the top takes about two
-  hours, most of it drc; routability-driven placement is off; scripts/flat_timing.py and
+  hours, most of it drc; routability-driven placement is off; the finish step's own drop analysis
+  takes the M9 pins as its sources and ignores its bump settings, so its figures are optimistic
+  (r22); the slice of r24 was placed by a flow whose cells over a macro could also move sideways
+  (22 cells), so a rebuild from the present flow may differ there; scripts/flat_timing.py and
   scripts/scan_shift.py repeat their OpenROAD runner.
 
 Every open sign-off item stands in `signoff/pending` with its figure and cause.
