@@ -284,3 +284,14 @@ the stage was reached. Records of the runs that decided something are beside thi
      - 0
      - 99,860 at placement
      - 14,715
+   * - r25
+     - ite_top
+     - fd82004
+     - rebuilt on the slice of r24 with channels, to the clock tree
+     - -54.8 after the tree
+     - -61.4
+     - -12.4 (FF)
+     -
+     -
+     - 58,692 at placement
+     -
