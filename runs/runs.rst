@@ -287,11 +287,11 @@ the stage was reached. Records of the runs that decided something are beside thi
    * - r25
      - ite_top
      - fd82004
-     - rebuilt on the slice of r24 with channels, to the clock tree
+     - rebuilt on the slice of r24 with channels; global route overflowed
      - -54.8 after the tree
      - -61.4
      - -12.4 (FF)
-     -
+     - 610
      -
      - 58,692 at placement
      -

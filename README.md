@@ -90,7 +90,8 @@ Open, in order of weight:
   groups slow other leaves (hold -104.6 ps after the tree stage, against -20.7 ps on an earlier
   tree); the port strip needs a clock branch of its own. The top of the build folder has been
   rebuilt with this flow on the slice of r24 to its clock tree (r25: setup -54.8 ps and hold -12.4 ps
-  after the tree stage, four clock nets repeated), and its global route had not ended at this commit.
+  after the tree stage, four clock nets repeated), but its global route overflowed by 610 on the
+  horizontal layers beside the pinned store's macros (r25), which is the next thing to fix.
 - The ECO stage now takes the wires off every net and routes the whole layout again: on the top
   of r19 it ended with no violation in 1 h 24 min (r23), but its new guides took the unbufferable
   wires across the slices by other ways and the top read -113.2 ps and -38.3 ps after extraction,
