@@ -115,7 +115,7 @@ Open, in order of weight:
 - Surviving mutants with an argument of equivalence or of no port rule (listed in
   `doc/testbench.rst`), and one whose case was not found: the top's answer FIFO merging entries
   at a depth of six, which no bench case reached.
-- CI took 34 minutes (2,058 s) on a clean clone of 65d07f5, against an aim of 20, mostly the
+- CI took 33 minutes (1,962 s) on a clean clone of fb4b7ec, against an aim of 20, mostly the
   top's mutants.
 - Weaknesses seen: make has no lock against two runs in one build folder, and a change to a
   script or setting that both levels read reruns the slice unless HOLD_SLICE is given; detailed
