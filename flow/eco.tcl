@@ -108,7 +108,10 @@ puts "eco: $changed cells new or changed, $destroyed routed nets to route again"
 set tech [ord::get_db_tech]
 set lowest [[$tech findLayer $min_routing_layer] getRoutingLevel]
 set highest [[$tech findLayer $max_routing_layer] getRoutingLevel]
-foreach {layer adjustment} {M2 0.5 M3 0.4 M4 0.25 M5 0.15 M6 0.1 M7 0.1} {
+if {![info exists route_adjustments]} {
+  set route_adjustments {M2 0.5 M3 0.4 M4 0.25 M5 0.15 M6 0.1 M7 0.1}
+}
+foreach {layer adjustment} $route_adjustments {
   set level [[$tech findLayer $layer] getRoutingLevel]
   if {$level >= $lowest && $level <= $highest} {
     set_global_routing_layer_adjustment $layer $adjustment

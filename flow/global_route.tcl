@@ -72,11 +72,13 @@ puts "global_route: [llength [$layout getObstructions]] routing obstructions ove
 # routing kept most of its violations on M2 and M3 (end-of-line keep-out, spacing, shorts) while
 # M6 carried 2% of the wire. M2 and M3 keep more room free here, and M5 to M7 take the rest; at
 # global route that moved 98,000 um off M2 and M3 for 2% more wire.
-set adjustments {M2 0.5 M3 0.4 M4 0.25 M5 0.15 M6 0.1 M7 0.1}
+if {![info exists route_adjustments]} {
+  set route_adjustments {M2 0.5 M3 0.4 M4 0.25 M5 0.15 M6 0.1 M7 0.1}
+}
 set tech [ord::get_db_tech]
 set lowest [[$tech findLayer $min_routing_layer] getRoutingLevel]
 set highest [[$tech findLayer $max_routing_layer] getRoutingLevel]
-foreach {layer adjustment} $adjustments {
+foreach {layer adjustment} $route_adjustments {
   set level [[$tech findLayer $layer] getRoutingLevel]
   if {$level >= $lowest && $level <= $highest} {
     set_global_routing_layer_adjustment $layer $adjustment

@@ -23,13 +23,13 @@ set pass_buffer_cell {BUFx2_ASAP7_75t_L A Y}
 
 # FLOORPLAN
 # Four slices of 167.292 x 264.24 um at a pitch of 179.28 um, which leaves channels of 11.988 um
-# with rows for repeaters, a strip of port buffer rows below them and an 82.62 um strip above. At
-# 58.32 um the pinned store and root log (47 um tall, at the east end) left 10 um below them for
-# the mesh bus and slice 3's traffic to the hub, and global route overflowed there by 6,875 on the
-# horizontal layers.
+# with rows for repeaters, a strip of port buffer rows below them and a 104.22 um strip above. At
+# 82.62 um the pinned store's macros (47 um tall, against the north edge at the east end) left
+# 34 um below them for slice 3's traffic to the hub, the mesh bus and the wires of the macros
+# further east, and global route overflowed there by 610 on the horizontal layers (record r25).
 set core_margin 2.16
 set core_width 706.752
-set core_height 353.43
+set core_height 375.03
 set macro_halo 2.16
 set row_min_width 4.0
 
