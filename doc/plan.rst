@@ -1098,8 +1098,11 @@ traffic to the hub. The strip is therefore 82.62 um tall, and the die was 695.52
 (1.94 : 1). The wires between the port strip and the hub then crossed a slice on M7 for 265 um with
 no place for a buffer and reached 749 ps of slew (record r20), so the channels are now 11.988 um
 wide, the most that the 0.432 um placement grid allows within 12 um. Rows stand between the
-slices' keep-outs, and each such wire is buffered in the nearest channel. The die is
-711.072 x 357.75 um (1.99 : 1).
+slices' keep-outs, and each such wire is buffered in the nearest channel. On that die,
+711.072 x 357.75 um, the global route overflowed by 610 on the horizontal layers beside the
+pinned store (record r25). About 1,850 nets cross the strip at the macros' west edge, and below
+them 34 um of M2, M4 and M6 plus M6 over them gave about 2,300 tracks. The strip is now 104.22 um
+tall, which leaves 55 um below the macros, and the die is 711.072 x 379.35 um (1.87 : 1).
 
 .. list-table:: Block pins
    :header-rows: 1

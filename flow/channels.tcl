@@ -70,8 +70,10 @@ proc move_off_blocks {row {which obstacles}} {
 # CHANNEL REPEATERS
 # A net whose driver stands on one side of the block row and some loads on the other would cross
 # a slice on M7 for 265 um, where no buffer can stand. Those loads move behind two repeaters in the
-# channel nearest the route, a third and two thirds of the way up the row. Nets of the kind given
-# (SIGNAL or CLOCK) are taken, except those listed in skip; the first repeater of each net is
+# channel nearest them, a third and two thirds of the way up the row, one pair for each channel
+# that the loads need. With one channel for a whole net, a net to the port gates of three slices
+# ran 345 um along the port strip on M2 and reached 1,247 ps of slew (record r26). Nets of the kind
+# given (SIGNAL or CLOCK) are taken, except those listed in skip; the first repeater of each pair is
 # returned.
 set repeater_counts {}
 proc add_channel_repeaters {row kind master_name prefix {skip {}}} {
@@ -121,46 +123,43 @@ proc add_channel_repeaters {row kind master_name prefix {skip {}}} {
       continue
     }
     set south [expr {$driver_y < $low}]
-    set far {}
-    set far_x 0
+    set groups {}
     foreach load $loads {
       lassign $load iterm x y
-      if {($south && $y > $high) || (!$south && $y < $low)} {
-        lappend far $iterm
-        set far_x [expr {$far_x + $x}]
+      if {!(($south && $y > $high) || (!$south && $y < $low))} {
+        continue
       }
-    }
-    if {![llength $far]} {
-      continue
-    }
-    set far_x [expr {$far_x / [llength $far]}]
-    set best {}
-    foreach channel $channels {
-      set detour [expr {abs($channel - $driver_x) + abs($channel - $far_x)}]
-      if {$best eq {} || $detour < [lindex $best 1]} {
-        set best [list $channel $detour]
+      set best {}
+      foreach channel $channels {
+        set cost [list [expr {abs($channel - $x)}] [expr {abs($channel - $driver_x)}]]
+        if {$best eq {} || [lindex $cost 0] < [lindex $best 1] - 1
+            || (abs([lindex $cost 0] - [lindex $best 1]) <= 1 && [lindex $cost 1] < [lindex $best 2])} {
+          set best [list $channel {*}$cost]
+        }
       }
+      dict lappend groups [lindex $best 0] $iterm
     }
-    set x [lindex $best 0]
-    set source $net
-    foreach y [expr {$south ? [list $lower $upper] : [list $upper $lower]}] {
-      set name ${prefix}_$count
-      set buffer [odb::dbInst_create $layout $master $name]
-      set output [odb::dbNet_create $layout ${name}_out]
-      $output setSigType $kind
-      [$buffer findITerm A] connect $source
-      [$buffer findITerm Y] connect $output
-      $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {round($y)}]
-      $buffer setPlacementStatus PLACED
-      if {$source eq $net} {
-        lappend first_repeaters $name
+    dict for {x far} $groups {
+      set source $net
+      foreach y [expr {$south ? [list $lower $upper] : [list $upper $lower]}] {
+        set name ${prefix}_$count
+        set buffer [odb::dbInst_create $layout $master $name]
+        set output [odb::dbNet_create $layout ${name}_out]
+        $output setSigType $kind
+        [$buffer findITerm A] connect $source
+        [$buffer findITerm Y] connect $output
+        $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {round($y)}]
+        $buffer setPlacementStatus PLACED
+        if {$source eq $net} {
+          lappend first_repeaters $name
+        }
+        set source $output
+        incr count
       }
-      set source $output
-      incr count
-    }
-    foreach iterm $far {
-      $iterm disconnect
-      $iterm connect $source
+      foreach iterm $far {
+        $iterm disconnect
+        $iterm connect $source
+      }
     }
   }
   dict set ::repeater_counts $prefix $count

@@ -309,6 +309,141 @@ foreach block $hard_blocks {
       [get_full_name $pin] $insertion $start [get_property $pin arrival_max_rise] $levels $count $target]
   }
 }
+# PORT REGISTERS
+# Port budgets count from the mean arrival at every corner. After the steps above, the root log's
+# head register came 95 ps late at SS, and the port strip's configuration registers 47 ps late at
+# FF, where their long clock wires do not speed up as the tree's buffers do (record r26). Each
+# register on a port path takes its clock from a level further up while it is over 25 ps late at
+# SS or at FF.
+proc port_net {port} {
+  set name [[[[ord::get_db_block] findBTerm [get_full_name $port]] getNet] getName]
+  return [get_nets -quiet [list $name]]
+}
+
+proc port_registers {} {
+  set found {}
+  set seen {}
+  set front {}
+  foreach port [get_ports -filter "direction == input"] {
+    if {![regexp {^(clk|mesh_clk|rst_n|mesh_rst_n|scan_)} [get_full_name $port]]} {
+      lappend front [list [port_net $port] in]
+    }
+  }
+  foreach port [get_ports -filter "direction == output"] {
+    lappend front [list [port_net $port] out]
+  }
+  while {[llength $front]} {
+    set next {}
+    foreach item $front {
+      lassign $item net way
+      if {$net eq ""} {
+        continue
+      }
+      set direction [expr {$way eq "in" ? "input" : "output"}]
+      foreach pin [get_pins -quiet -of_objects $net -filter "direction == $direction"] {
+        set cell [get_cells -of_objects $pin]
+        set name [get_full_name $cell]
+        if {[dict exists $seen $name,$way]} {
+          continue
+        }
+        dict set seen $name,$way 1
+        set clocks [get_pins -quiet -of_objects $cell -filter "is_register_clock"]
+        if {[llength $clocks]} {
+          if {[get_property $cell ref_name] ni [concat $::hard_blocks $::memory_macros]} {
+            dict set found $name [lindex $clocks 0]
+          }
+          continue
+        }
+        set other [expr {$way eq "in" ? "output" : "input"}]
+        foreach onward [get_pins -quiet -of_objects $cell -filter "direction == $other"] {
+          set onward_net [get_nets -quiet -of_objects $onward]
+          if {$onward_net ne ""} {
+            lappend next [list $onward_net $way]
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return [dict values $found]
+}
+
+proc corner_errors {pin late early} {
+  return [list [expr {[get_property $pin arrival_max_rise] - $late}] \
+    [expr {[get_property $pin arrival_min_rise] - $early}]]
+}
+
+# The slice's port registers were within 5% of the mean at every corner in its sign-off run
+# (record r24), so only the top's move.
+if {$design eq "ite_top"} {
+  # Each level is judged by the arrivals at the input of the buffer above it, and all moves are made
+  # before the parasitics are estimated again.
+  set ports [port_registers]
+  set moves {}
+  foreach clock [get_clocks *] {
+    set late 0.0
+    set early 0.0
+    set count 0
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+      if {[get_property [get_cells -of_objects $pin] ref_name] ni [concat $hard_blocks $memory_macros]} {
+        set late [expr {$late + [get_property $pin arrival_max_rise]}]
+        set early [expr {$early + [get_property $pin arrival_min_rise]}]
+        incr count
+      }
+    }
+    set late [expr {$late / $count}]
+    set early [expr {$early / $count}]
+    foreach pin $ports {
+      if {[get_property $pin clocks] ne $clock} {
+        continue
+      }
+      set start [corner_errors $pin $late $early]
+      set errors $start
+      set feed [get_nets -of_objects $pin]
+      set levels 0
+      while {[tcl::mathfunc::max {*}$errors] > 25} {
+        set upper [buffer_driver $feed]
+        if {$upper eq ""} {
+          break
+        }
+        set errors [corner_errors [input_of $upper] $late $early]
+        set feed [get_nets -of_objects [input_of $upper]]
+        incr levels
+      }
+      if {$levels} {
+        lappend moves $pin $feed
+        puts $log [format "%s: %.1f / %.1f ps from the mean at SS / FF, about %.1f / %.1f after %d levels up" \
+          [get_full_name $pin] {*}$start {*}$errors $levels]
+      }
+    }
+  }
+  set emptied {}
+  foreach {pin feed} $moves {
+    set old [get_nets -of_objects $pin]
+    disconnect_pin $old $pin
+    connect_pin $feed $pin
+    lappend emptied [get_full_name $old]
+  }
+  foreach name [lsort -unique $emptied] {
+    set old [get_nets -quiet $name]
+    if {$old eq ""} {
+      continue
+    }
+    while {[llength [get_pins -quiet -of_objects $old -filter "direction == input"]] == 0} {
+      set leaf [buffer_driver $old]
+      if {$leaf eq ""} {
+        break
+      }
+      set upper_feed [get_nets -of_objects [input_of $leaf]]
+      disconnect_pin $upper_feed [input_of $leaf]
+      delete_instance $leaf
+      delete_net $old
+      set old $upper_feed
+    }
+  }
+  estimate_parasitics -placement
+}
+
 detailed_placement
 estimate_parasitics -placement
 close $log
