@@ -72,9 +72,10 @@ proc move_off_blocks {row {which obstacles}} {
 # a slice on M7 for 265 um, where no buffer can stand. Those loads move behind two repeaters in the
 # channel nearest them, a third and two thirds of the way up the row, one pair for each channel
 # that the loads need. With one channel for a whole net, a net to the port gates of three slices
-# ran 345 um along the port strip on M2 and reached 1,247 ps of slew (record r26). Nets of the kind
-# given (SIGNAL or CLOCK) are taken, except those listed in skip; the first repeater of each pair is
-# returned.
+# ran 345 um along the port strip on M2 and reached 1,247 ps of slew (record r26). A clock net
+# keeps one channel for all its loads, the one of the shortest route to their mean, since the tree
+# stage balances each clock repeater's registers as one group. Nets of the kind given (SIGNAL or CLOCK) are taken,
+# except those listed in skip; the first repeater of each pair is returned.
 set repeater_counts {}
 proc add_channel_repeaters {row kind master_name prefix {skip {}}} {
   set layout [ord::get_db_block]
@@ -123,15 +124,29 @@ proc add_channel_repeaters {row kind master_name prefix {skip {}}} {
       continue
     }
     set south [expr {$driver_y < $low}]
-    set groups {}
+    set far {}
+    set far_x 0
     foreach load $loads {
       lassign $load iterm x y
-      if {!(($south && $y > $high) || (!$south && $y < $low))} {
-        continue
+      if {($south && $y > $high) || (!$south && $y < $low)} {
+        lappend far [list $iterm $x]
+        set far_x [expr {$far_x + $x}]
       }
+    }
+    if {![llength $far]} {
+      continue
+    }
+    set far_x [expr {$far_x / [llength $far]}]
+    set groups {}
+    foreach load $far {
+      lassign $load iterm x
       set best {}
       foreach channel $channels {
-        set cost [list [expr {abs($channel - $x)}] [expr {abs($channel - $driver_x)}]]
+        if {$kind eq "SIGNAL"} {
+          set cost [list [expr {abs($channel - $x)}] [expr {abs($channel - $driver_x)}]]
+        } else {
+          set cost [list [expr {abs($channel - $driver_x) + abs($channel - $far_x)}] 0]
+        }
         if {$best eq {} || [lindex $cost 0] < [lindex $best 1] - 1
             || (abs([lindex $cost 0] - [lindex $best 1]) <= 1 && [lindex $cost 1] < [lindex $best 2])} {
           set best [list $channel {*}$cost]
