@@ -120,3 +120,106 @@ place of a new global route. The repairs reached 0.0 and -5.9 ps as before. Afte
 one thread, ``global_route -end_incremental`` was still in ``FastRouteCore::mazeRouteMSMD``
 (the process's stack), under ``GlobalRouter::updateDirtyRoutes``, and the run was stopped. An
 earlier attempt stopped at the same point. That version is not in the repository.
+
+Detailed route, finish and sign-off
+-----------------------------------
+
+Detailed route (8 threads) took 1 h 12 min at a peak of 20.5 GB, from 23,726 violations after
+the first pass to one after the 64th, an M2 spacing at the pin ``high_rdata[142]`` on the west
+edge of ``u_pinned_store/u_high``. The finish step's extraction read setup -174.2 ps
+(TNS -9,651.6 ps) and hold -22.5 ps (TNS -775.4 ps). Cells at the end: 66,561 without taps and
+fill, 9,977 um2.
+
+``signoff run signoff/ite_top.toml --only layout,timing,logic -j 4`` (commit 900889e, 29 min)::
+
+    SIGNOFF FAIL ite_top (not signed off): 13 passed; failed: rtl; open: routing, ir, slack,
+    clocks, electrical
+
+    setup/func/SS       -174.2 ps, 344 of 17,842 endpoints, u_rebase_walk/pointer[0] to req_tag[1]
+    hold/func/FF        -22.5 ps, 87 endpoints, u_pinned_store/node[153] to u_low wd_in[153]
+    slew/func/SS        261 pins over 320 ps, worst u_gate3/_14_/A 606 ps
+    port_skew/SS/clk    128.8 ps (at most 55.6), u_root_log/head[7]; 7 of 367 port registers over
+    port_skew/SS/mesh   131.5 ps (at most 50), u_mesh/stage1_valid
+    clock slew/TT       69.0 ps (at most 60) on 3 pins of the mesh reset synchronizer
+    drop/VSS            2.33% (at most 2), at wire33395 (645.4, 326.2) beside the pinned store
+    drop/VDD            passes
+    rtl                 12 of 11,503 registers and 8 of 2,589 macro inputs differ, all through
+                        two RTL registers with no partner: source_node[129] and
+                        u_pinned_store.major_carry[0]
+
+``macros`` now passes, since the top was built on the routed slice's abstract. The two registers
+behind the rtl miss only ever load a constant: byte 0's carry of the major counter is always
+set, and bit 25 of the rebase walk's request node is the top bit of its fixed level code. Synthesis
+replaced each by its constant, while the RTL's copy starts from a random state in the comparison.
+The finish step's own drop analysis, fed at the M9 pins, had read 4.22% and 4.46%; sign-off, fed
+at the bumps, reads less.
+
+Flat timing across both levels (``make own-sim-checks``)::
+
+    corner mode    setup WNS    setup TNS   hold WNS     hold TNS
+    SS     func       -174.2     -12824.4      -22.8       -486.8
+    SS     shift       888.1          0.0      -23.3       -520.2
+    FF     func        146.5          0.0      -37.0      -3794.1
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/ite_top.toml --record -j 8`` from a checkout of commit 900889e and its
+pending list, with the routed slice of record r24 (views_final, final.gds). It took 68 min, and
+drc ended last::
+
+    SIGNOFF FAIL ite_top (not signed off): 21 passed; failed: rtl; open: routing, ir, slack,
+    clocks, electrical, levels, goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+The figures of the partial run above stand unchanged. drc passes (3 of 3), lvs 7 of 7, gatesim
+24 of 24, bench 16 of 16, and mutants, coverage, equiv, crossings, macros and power pass. rtl
+failed without a pending row, since the row had been taken out on the expectation that synthesis
+with kept names would clear it, as on the slice. The row now stands with the cause above. A run
+of the rtl check alone after that is below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - r20 (old floorplan)
+     - r26
+   * - setup at SS
+     - -135.1 ps, 354 endpoints
+     - -174.2 ps, 344 endpoints
+   * - hold at FF
+     - -33.9 ps, 176 endpoints
+     - -22.5 ps, 87 endpoints
+   * - slew at SS
+     - 149 pins, worst 749 ps
+     - 261 pins, worst 606 ps
+   * - port skew clk / mesh_clk
+     - 123 / 56 ps
+     - 128.8 / 131.5 ps
+   * - static drop VDD / VSS
+     - 3.32% / 3.19%
+     - passes / 2.33%
+   * - macros
+     - failed (tree-stage abstract)
+     - passes
+   * - routing
+     - one M6 spacing
+     - one M2 spacing
+
+The rtl check alone (``--only rtl``, after the rtl row was added) reads ``open: rtl`` with the
+same 12 registers and 8 macro inputs.
+
+Own checks
+----------
+
+``make signoff-own`` and ``make scan-shift xprop`` on this top and the slice of record r24:
+
+* layout: slice 4 of 4 and top 6 of 6 pass (outline 711.07 x 379.35 um, 1.87; channels 11.988 um;
+  pins in order; 868 channel pins under their slices' pins; SLVT 2.1% of 66,568 instances; no
+  256x128 macro).
+* clock tree: the slice passes. The top fails: at SS the root log's registers and its macro's
+  clock pin are up to 147.2 ps after the mean of 733.1 ps (581 pins outside the 55.5 ps window),
+  and the mesh stage-one valid flop 139.7 ps after the mesh_clk mean. At FF they are up to 128.1
+  and 112.5 ps late.
+* combined drop: fails, since the ir check of both levels is open and gives no figure.
+* scan shift: slice 8 of 8 chains, top 38 of 38 with the slices' netlists (1,318 s).
+* four-state reset check: passes (chN_req_ready high on all four channels 69 cycles after rst_n).

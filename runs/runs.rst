@@ -295,3 +295,14 @@ the stage was reached. Records of the runs that decided something are beside thi
      -
      - 58,692 at placement
      -
+   * - r26
+     - ite_top
+     - fd82004
+     - strip 21.6 um taller; routed and finished on the slice of r24 (extracted, flow's own report)
+     - -174.2
+     - -9,651.6
+     - -22.5 (FF)
+     - 0
+     - 1
+     - 66,561
+     - 9,977

@@ -19,16 +19,16 @@ ite_top,bench_conflict_latency_cycles,4
 ite_top,bench_hit_latency_cycles,5
 ite_top,bench_mesh_latency_cycles,2
 ite_top,bench_node_hash_cycles,16.3
-ite_top,cell_area_um2,9863.82
-ite_top,core_area_um2,244291
-ite_top,die_area_um2,248822
+ite_top,cell_area_um2,9976.54
+ite_top,core_area_um2,265053
+ite_top,die_area_um2,269745
 ite_top,excepted_endpoints,8
 ite_top,exceptions,6
-ite_top,hold_slack_ns,-0.033949
+ite_top,hold_slack_ns,-0.022501
 ite_top,max_delays_ns,2.111
 ite_top,period_ns,1.111
-ite_top,power_mw,447.948
-ite_top,setup_slack_ns,-0.135129
-ite_top,synth_cells,46108
-ite_top,timed_endpoints,37530
-ite_top,wire_length_um,1.26958e+06
+ite_top,power_mw,450.058
+ite_top,setup_slack_ns,-0.17422
+ite_top,synth_cells,47356
+ite_top,timed_endpoints,37478
+ite_top,wire_length_um,1.87627e+06

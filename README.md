@@ -11,7 +11,7 @@ upper tree levels, the root refresh and a 288-bit mesh pass-through. It is imple
 
 ![ite_top after routing](runs/images/ite_top_route.png)
 
-The routed top (run r19): four slices along the south edge under the M8 and M9 straps, the top
+The routed top (run r26): four slices along the south edge under the M8 and M9 straps, the top
 strip with the hub above them, and the pinned store and root log at the east end of the north edge.
 
 ![ite_slice after routing](runs/images/ite_slice_route.png)
@@ -46,18 +46,18 @@ commit. SRAM-path figures rest on typical-only fakeram views and are estimates.
 | core clock, placed slice | WNS no worse than -0.056 ns at placement | -100.4 ps, TNS -11.8 ns, 351 endpoints (missed) | r24 |
 | core clock, placed top | WNS no worse than -0.056 ns at placement | +8.1 ps on clk, +82.7 ps on mesh_clk (placement-stage slice views) | r14 |
 | core clock, routed slice | 1.111 ns | setup -38.9 ps (69 endpoints), hold -14.3 ps at FF (255 endpoints), before any ECO | r24 |
-| core clock, routed top | 1.111 ns | setup -135.1 ps (354 endpoints), hold -33.9 ps at FF (176 endpoints), before any ECO | r19, r20 |
-| detailed route | no violations | slice 0 (58 min); top 1, an M6 spacing at the edge of slice 1 (1 h 23 min); top after the ECO 0 (1 h 24 min) | r24, r19, r23 |
-| whole sign-off runs | SIGNOFF PASS | slice FAIL on ir (0.56%), open on size, slack and goals; top FAIL (clocks, ir, macros, routing; structure on a stale row) | r24, r20 |
-| flat timing, both levels | no miss | SS func setup -146.7 ps (217 endpoints across the levels), FF hold -54.5 ps in the top, -43.9 ps across the levels | r20 |
-| scan shift | every chain shifts | slice 8 of 8, top 38 of 38 (with the slices' netlists) | r17, r20 |
-| clock tree across both levels | within 5% of the period of the mean | slice passes; top fails (port-strip and root-log registers up to 119 ps late at FF) | r20 |
+| core clock, routed top | 1.111 ns | setup -174.2 ps (344 endpoints), hold -22.5 ps at FF (87 endpoints), before any ECO | r26 |
+| detailed route | no violations | slice 0 (58 min); top 1, an M2 spacing at a pin of the pinned store's high macro (1 h 12 min at 8 threads) | r24, r26 |
+| whole sign-off runs | SIGNOFF PASS | slice FAIL on ir (0.56%), open on size, slack and goals; top FAIL on rtl (its row had been taken out before the run; open with its row in a run of rtl alone), open on routing, ir, slack, clocks, electrical, levels and goals | r24, r26 |
+| flat timing, both levels | no miss | SS func setup -174.2 ps (114 endpoints in the top, 246 across the levels, 276 inside the slices), FF hold -37.0 ps across the levels, -22.5 ps in the top, -10.4 ps inside the slices | r26 |
+| scan shift | every chain shifts | slice 8 of 8, top 38 of 38 (with the slices' netlists) | r26 |
+| clock tree across both levels | within 5% of the period of the mean | slice passes; top fails (the root log's registers and macro up to 147 ps late at SS, 581 pins outside the window; the mesh stage-one valid flop 140 ps late) | r26 |
 | slice size | about 28,000 instances | 91,690 cells at sign-off (at most 84,000) | r24 |
-| SLVT share | at most 35% per level | slice 18.5%, top 0.7% of routed instances | r24, r20 |
+| SLVT share | at most 35% per level | slice 18.5%, top 2.1% of routed instances | r24, r26 |
 | slice utilization | 53% on the routed slice | 52.2% (16,148 um2 of cells and taps, 5,969 um2 of macros) | r24 |
-| static drop | 0.5% in the slice, 2% at the top | slice 0.56% on each rail; top 3.32% on VDD, 3.19% on VSS (missed); the next top's grid 1.08% and 0.90% in a probe, not sign-off | r24, r20, r22 |
-| channels between slices | at most 12 um | 6.372 um on the routed top; 11.988 um in the flow now (trial) | r15, r22 |
-| outline | about twice as wide as tall | 695.52 x 357.75 um (1.94 : 1) on the routed top; 711.072 x 357.75 um (1.99 : 1) in the flow now (trial) | r15, r22 |
+| static drop | 0.5% in the slice, 2% at the top | slice 0.56% on each rail; top VDD passes, VSS 2.33% (missed) | r24, r26 |
+| channels between slices | at most 12 um | 11.988 um on the routed top | r26 |
+| outline | about twice as wide as tall | 711.072 x 379.35 um (1.87 : 1) on the routed top | r26 |
 | slice outline | | 167.292 x 264.24 um, 44,205 um2 | r16 |
 | 256x128 macro | in no netlist | absent (check_layout.py) | r13 |
 
@@ -67,43 +67,39 @@ Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review tabl
 (`doc/design_review.rst`), the reference model and the Murphi models (`make model`), the whole RTL
 at full size and its freeze, the bench (all twelve runs pass at both levels) with line and branch
 coverage and mutants in CI, the constraints by mode, the flow from synthesis to GDS at both levels,
-both levels routed to GDS (slice r24, top r19), a whole sign-off run of each level recorded in
-runs/signoff.csv (slice r24, top r20), flat timing and the own checks run on both routed levels
-(r20; `make signoff-own`, `make own-sim-checks`, each seen to fail on its bad input with `make
-signoff-cases` and `make own-sim-checks-bad`), and an ECO stage whose route ends (r23). The
-misses are listed below.
+both levels routed to GDS on the designed floorplan, the top on the routed slice's views (slice
+r24, top r26), a whole sign-off run of each level recorded in runs/signoff.csv (slice r24, top
+r26), and flat timing and the own checks run on the routed levels (r26; `make signoff-own`,
+`make own-sim-checks`, each seen to fail on its bad input with `make signoff-cases` and
+`make own-sim-checks-bad`). The misses are listed below.
 
 Open, in order of weight:
 
 - Nothing is signed off. The slice's whole run (r24) ends FAIL on ir alone (0.56% against
-  0.5%; its row had been taken out on the expectation that the new tag macro grid would clear it,
-  and stands again), is open on size, slack and goals, and passes the other 24 checks, rtl and
-  structure among them. The top's run (r20) has lvs, equiv, crossings, gatesim,
-  bench, coverage, power, drc and sdc passing, and misses slack, electrical, clocks, ir, macros,
-  routing and rtl; the top has not been rebuilt since.
-- The routed top (r19) is of the old floorplan, whose wires between the port strip and the hub
-  cross a slice on M7 for 265 um with no place for a buffer (749 ps of slew, 149 pins over the
-  limit, r20), and whose port-strip clock comes the same way. The flow now widens the channels to
-  11.988 um with rows, repeats each such wire in a channel, keeps cells over a slice from moving
-  into a channel, and gives the clock nets across the row repeaters too. On a trial top to its
-  clock tree (r22) no net but the clocks spans the row, but the tree's moves of the port-strip
-  groups slow other leaves (hold -104.6 ps after the tree stage, against -20.7 ps on an earlier
-  tree); the port strip needs a clock branch of its own. The top of the build folder has been
-  rebuilt with this flow on the slice of r24 to its clock tree (r25: setup -54.8 ps and hold -12.4 ps
-  after the tree stage, four clock nets repeated), but its global route overflowed by 610 on the
-  horizontal layers beside the pinned store's macros (r25), which is the next thing to fix.
-- The ECO stage now takes the wires off every net and routes the whole layout again: on the top
-  of r19 it ended with no violation in 1 h 24 min (r23), but its new guides took the unbufferable
-  wires across the slices by other ways and the top read -113.2 ps and -38.3 ps after extraction,
-  against 0.0 ps and -5.9 ps on the routes its repairs were sized on. Keeping the guides of
-  unchanged nets is the next step. It is not the default (`ROUTED_STAGE=6_route`).
-- The top's static drop (3.32% and 3.19% against 2%, r20) comes from each slice's current
-  entering along its centre. M7 straps in the slices' own grid beside each centre and M8 straps at
-  5.4 um read 1.08% and 0.90% in a drop probe of the floorplanned top (r22, not sign-off); the
-  flow now builds that grid, and no top has been built with it.
-- The top still holds the slice abstract of the slice's tree stage (macros check) and misses
-  port skew on both clocks and clock slew at the mesh reset synchronizer (r20).
-- The slice's timing on its extracted routes (r24): setup -38.9 ps and hold -10.4 ps at FF, before
+  0.5%), is open on size, slack and goals, and passes the other 24 checks. The top's whole run
+  (r26) ends FAIL on rtl, whose row had been taken out before the run; with the row it is open
+  (a run of rtl alone). It is open on routing, ir, slack, clocks, electrical, levels and goals, and
+  passes the other 21 checks, drc, lvs, macros, gatesim and mutants among them.
+- The top's timing on its extracted routes (r26, before any ECO): setup -174.2 ps over 344
+  endpoints at SS, behind clock leaves whose routed wires came out long (159 ps on one leaf
+  buffer), and hold -22.5 ps over 87 endpoints at FF into the pinned store's macros; 261 pins
+  over the slew limit at SS. The worst slew is on a net that one channel repeater carried 345 um
+  along the port strip to three slices' port gates, and the flow now gives each signal load the
+  channel nearest it (not yet routed). The rest are scan flops' QN outputs and small gates with
+  30 to 35 loads, which the repair fixed on global routes but which the last incremental route
+  lengthened.
+- Port skew at the top (r26): the root log's head register is 129 ps after the mean at SS and the
+  mesh stage-one valid flop 131 ps, against 55.6 and 50 ps; three clock pins of the mesh reset
+  synchronizer reach 69 ps of slew at TT against 60 ps. A tree stage that moved late port
+  registers up one by one overloaded the nets above, and is not in the flow.
+- The top's static drop on VSS is 2.33% against 2% (r26), at the pinned store's side of the strip;
+  VDD passes. The rtl check of the top finds 12 registers and 8 macro inputs whose next state
+  differs, all through two RTL registers that synthesis replaced by the constant they load
+  (`u_pinned_store.major_carry[0]`, bit 25 of the rebase walk's request node).
+- The ECO stage takes the wires off every net and routes the whole layout again (r23), and its
+  new guides undid most of its repairs on the old top. A version that keeps the guides of unchanged
+  nets did not end its incremental global route in 80 minutes (r26). The ECO is not the default.
+- The slice's timing on its extracted routes (r24): setup -38.9 ps and hold -14.3 ps at FF, before
   any ECO. Its placed WNS is -100.4 ps against -56 ps (r24); the worst placed path runs from the
   node register through the byte parity check into the rebase unit, and the tree stage repairs it.
 - The slice has 91,690 cells at sign-off against at most 84,000 (r24). The stored state is about 16,000 flops. PVT_DEPTH is 12, the low end of the
@@ -115,7 +111,7 @@ Open, in order of weight:
 - Surviving mutants with an argument of equivalence or of no port rule (listed in
   `doc/testbench.rst`), and one whose case was not found: the top's answer FIFO merging entries
   at a depth of six, which no bench case reached.
-- CI took 33 minutes (1,962 s) on a clean clone of fb4b7ec, against an aim of 20, mostly the
+- CI took 36 minutes (2,142 s) on a clean clone of 629e301, against an aim of 20, mostly the
   top's mutants.
 - Weaknesses seen: make has no lock against two runs in one build folder, and a change to a
   script or setting that both levels read reruns the slice unless HOLD_SLICE is given; detailed
@@ -126,7 +122,9 @@ Open, in order of weight:
   takes the M9 pins as its sources and ignores its bump settings, so its figures are optimistic
   (r22); the slice of r24 was placed by a flow whose cells over a macro could also move sideways
   (22 cells), so a rebuild from the present flow may differ there; scripts/flat_timing.py and
-  scripts/scan_shift.py repeat their OpenROAD runner.
+  scripts/scan_shift.py repeat their OpenROAD runner; the ECO stage's placement padding names
+  cells by patterns that double the escapes of bracketed names, so such cells go without padding
+  (STA-0349 warnings in its log).
 
 Every open sign-off item stands in `signoff/pending` with its figure and cause.
 
@@ -163,8 +161,8 @@ undid most of its repairs on the top, so it is not yet the default.
 
 `build/` may be a link to a folder outside the checkout. Every result is rebuilt from committed
 files, and a stage reruns when the content of its inputs changes. The slice's detailed route takes
-about 1.5 hours at 8 threads and up to 38 GB of memory, and the top's about 19 GB, so on a 47 GB
-machine the two detailed routes run one after the other.
+about 1.5 hours at 8 threads and up to 38 GB of memory, and the top's 1 h 12 min at 8 threads and
+20.5 GB (r26), so on a 47 GB machine the two detailed routes run one after the other.
 
 ## Layout of the repository
 
