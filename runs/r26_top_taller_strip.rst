@@ -124,6 +124,10 @@ earlier attempt stopped at the same point. That version is not in the repository
 Detailed route, finish and sign-off
 -----------------------------------
 
+The top's databases up to the detailed route are of the flow of commit b7a9aa2. The finish,
+views and sign-off ran with ``HOLD_TOP=route`` after commit 4c47056 had changed the channel
+repeaters, so a build of a later commit from a clean checkout gives a different top.
+
 Detailed route (8 threads) took 1 h 12 min at a peak of 20.5 GB, from 23,726 violations after
 the first pass to one after the 64th, an M2 spacing at the pin ``high_rdata[142]`` on the west
 edge of ``u_pinned_store/u_high``. The finish step's extraction read setup -174.2 ps
@@ -223,3 +227,20 @@ Own checks
 * combined drop: fails, since the ir check of both levels is open and gives no figure.
 * scan shift: slice 8 of 8 chains, top 38 of 38 with the slices' netlists (1,318 s).
 * four-state reset check: passes (chN_req_ready high on all four channels 69 cycles after rst_n).
+
+Global route of the next top (probe)
+------------------------------------
+
+The flow of commit 4c47056 (channel repeaters by load), run from the floorplan to the end of the
+global route stage in a scratch folder, 4 threads, same synthesis::
+
+    stage                                   r26               probe
+    repeater pairs at placement             35                39
+    global route, before repair             -106.1 / -57.7    -186.3 / -60.4 ps (setup / hold)
+    after repair and the last route         -88.0 / -27.6     -46.8 / -13.4 ps
+    setup TNS after repair                  -381.9            -177.8 ps
+    slew misses after the last route        101               44
+    worst slew                              1,247 ps          451 ps (u_crossbar/_4842_/C)
+
+The port strip's long net is gone. The 35-load crossbar select and the scan flops' QN outputs
+remain. The probe was not routed in detail.

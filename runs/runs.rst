@@ -306,3 +306,14 @@ the stage was reached. Records of the runs that decided something are beside thi
      - 1
      - 66,561
      - 9,977
+   * - r27
+     - ite_top
+     - fd82004
+     - channel repeaters by load (flow of 4c47056), probe to the end of global route; in record r26
+     - -46.8
+     - -177.8
+     - -13.4 (FF)
+     - 0
+     -
+     -
+     -

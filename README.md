@@ -73,6 +73,10 @@ r26), and flat timing and the own checks run on the routed levels (r26; `make si
 `make own-sim-checks`, each seen to fail on its bad input with `make signoff-cases` and
 `make own-sim-checks-bad`). The misses are listed below.
 
+The routed top of r26 was placed and routed by the flow of commit b7a9aa2. Its finish and
+sign-off ran with `HOLD_TOP=route` after commit 4c47056 changed the channel repeaters, so a build
+of this commit from a clean checkout gives a different top.
+
 Open, in order of weight:
 
 - Nothing is signed off. The slice's whole run (r24) ends FAIL on ir alone (0.56% against
@@ -84,8 +88,10 @@ Open, in order of weight:
   endpoints at SS, behind clock leaves whose routed wires came out long (159 ps on one leaf
   buffer), and hold -22.5 ps over 87 endpoints at FF into the pinned store's macros; 261 pins
   over the slew limit at SS. The worst slew is on a net that one channel repeater carried 345 um
-  along the port strip to three slices' port gates, and the flow now gives each signal load the
-  channel nearest it (not yet routed). The rest are scan flops' QN outputs and small gates with
+  along the port strip to three slices' port gates. The flow now gives each signal load the
+  channel nearest it. A probe of this flow to the end of global route (r27) read 44 slew misses
+  (worst 451 ps) and setup -46.8 ps, against 101 misses and -88.0 ps for r26 at the same stage. It
+  was not routed in detail. The rest are scan flops' QN outputs and small gates with
   30 to 35 loads, which the repair fixed on global routes but which the last incremental route
   lengthened.
 - Port skew at the top (r26): the root log's head register is 129 ps after the mean at SS and the
@@ -111,7 +117,7 @@ Open, in order of weight:
 - Surviving mutants with an argument of equivalence or of no port rule (listed in
   `doc/testbench.rst`), and one whose case was not found: the top's answer FIFO merging entries
   at a depth of six, which no bench case reached.
-- CI took 36 minutes (2,142 s) on a clean clone of 629e301, against an aim of 20, mostly the
+- CI took 39 minutes (2,329 s) on a clean clone of dc56a9b, against an aim of 20, mostly the
   top's mutants.
 - Weaknesses seen: make has no lock against two runs in one build folder, and a change to a
   script or setting that both levels read reruns the slice unless HOLD_SLICE is given; detailed
