@@ -113,7 +113,8 @@ module ite_top_pinned_store (
   logic [5:0]   current_minor;
   logic [383:0] stale_mask;
   logic [63:0]  major_next;
-  logic [7:0]   major_carry;      // the bytes below byte g of the major are all ones
+  logic [7:1]   major_carry;      // the bytes below byte g of the major are all ones
+  logic [7:0]   carry_in;         // the same for every byte, byte 0 (nothing below) included
   logic [383:0] minors_next;
 
   logic [5:0]   update_minor;
@@ -346,17 +347,19 @@ module ite_top_pinned_store (
       update_overflow <= (kind == K_UPDATE) & (current_minor == 6'd63);
       update_hold <= log_full | ((kind == K_UPDATE) & (current_minor == 6'd63) & walk_active);
       update_error <= mismatch;
-      for (int g = 0; g < 8; g++) begin
+      for (int g = 1; g < 8; g++) begin
         major_carry[g] <= (major | ~((64'd1 << (8 * g)) - 64'd1)) == '1;
       end
     end
   end
 
   // The carries into the bytes of the major are registered in S_EXEC, so the increment that is
-  // written in S_UPDATE has no 64-bit carry chain. The node register holds in between.
+  // written in S_UPDATE has no 64-bit carry chain. The node register holds in between. Byte 0
+  // has no bytes below it, so its carry is a constant and not a register.
+  assign carry_in = {major_carry, 1'b1};
   always_comb begin
     for (int g = 0; g < 8; g++) begin
-      major_next[8*g +: 8] = major[8*g +: 8] + 8'(update_overflow & major_carry[g]);
+      major_next[8*g +: 8] = major[8*g +: 8] + 8'(update_overflow & carry_in[g]);
     end
   end
 

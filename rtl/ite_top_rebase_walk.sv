@@ -35,6 +35,7 @@ module ite_top_rebase_walk (
   logic [7:0][5:0] entry_slot;        // slot of each outstanding request, by tag
   logic [7:0]      entry_used;
   logic [5:0]      pointer;
+  logic [11:0]     req_index;      // the registered index bits of req_node
   logic            send;
   logic [2:0]      free_entry;
   logic [5:0]      answered_slot;
@@ -111,11 +112,14 @@ module ite_top_rebase_walk (
     end
   end
 
-  // The child's home is its index modulo 4, which is the slot modulo 4.
+  // The child's home is its index modulo 4, which is the slot modulo 4. The level code and the
+  // zero bits of the request node are constants, so only its index is registered.
+  assign req_node = {2'd2, 12'd0, req_index};
+
   always_ff @(posedge clk) begin
     if (send) begin
       req_dst <= {1'b0, pointer[1:0]};
-      req_node <= {2'd2, 12'd0, node_index, pointer};
+      req_index <= {node_index, pointer};
       req_tag <= {2'd0, free_entry};
       entry_slot[free_entry] <= pointer;
     end
