@@ -13,7 +13,7 @@ source $::env(FLOW_DIR)/corners.tcl
 read_db $out/4_place.odb
 read_sdc $::env(SDC_FILE)
 source $::env(FLOW_DIR)/parasitics.tcl
-set_dont_use [get_lib_cells $dont_use_cells]
+source $::env(FLOW_DIR)/dont_use.tcl
 set layout [ord::get_db_block]
 set dbu [$layout getDbUnitsPerMicron]
 if {[llength [$layout getRegions]]} {
@@ -172,6 +172,91 @@ proc input_of {cell} {
   return [get_pins -of_objects $cell -filter "direction == input"]
 }
 
+# REGISTERS ON FAR LEAVES
+# The sink clustering put the mesh's stage-one valid flop, at x = 320 um, on a leaf beside the
+# east edge, 360 um away through two wire buffers, and it came 179 ps after the mean arrival
+# (record r26). A register more than 60 um from the driver of its clock net, and over 30 ps after
+# the mean of its clock, moves to the nearest leaf net of its clock with no clock gate between,
+# and wire buffers left without loads are taken out.
+proc is_leaf_net {net clock} {
+  set driver [buffer_driver $net]
+  if {$driver eq ""} {
+    return 0
+  }
+  foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set sink [get_cells -of_objects $load]
+    if {[get_property $load is_register_clock] && ![get_property $sink is_clock_gate]
+        && [get_property $sink ref_name] ni [concat $::hard_blocks $::memory_macros]
+        && [get_property $load clocks] eq $clock} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc remove_empty_buffers {net} {
+  while {[set cell [buffer_driver $net]] ne ""} {
+    if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+      return
+    }
+    set feed [get_nets -of_objects [input_of $cell]]
+    disconnect_pin $feed [input_of $cell]
+    delete_instance $cell
+    delete_net $net
+    set net $feed
+  }
+}
+
+foreach clock [get_clocks *] {
+  set registers {}
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] ni [concat $hard_blocks $memory_macros]} {
+      lappend registers $pin
+    }
+  }
+  set mean [mean_arrival $registers]
+  set leaves {}
+  foreach pin $registers {
+    set net [get_nets -of_objects $pin]
+    if {[is_leaf_net $net $clock]} {
+      dict set leaves [get_full_name $net] [location [get_pins -of_objects [buffer_driver $net] -filter "direction == output"]]
+    }
+  }
+  foreach pin $registers {
+    set net [get_nets -of_objects $pin]
+    set driver [buffer_driver $net]
+    if {$driver eq "" || [get_property $pin arrival_max_rise] - $mean < 30} {
+      continue
+    }
+    lassign [location $pin] x y
+    lassign [location [get_pins -of_objects $driver -filter "direction == output"]] driver_x driver_y
+    if {abs($driver_x - $x) + abs($driver_y - $y) <= 60} {
+      continue
+    }
+    set nearest {}
+    set best 1e30
+    dict for {leaf place} $leaves {
+      lassign $place leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$distance < $best} {
+        set best $distance
+        set nearest $leaf
+      }
+    }
+    if {$nearest eq "" || $nearest eq [get_full_name $net]} {
+      continue
+    }
+    set start [get_property $pin arrival_max_rise]
+    disconnect_pin $net $pin
+    connect_pin [get_nets $nearest] $pin
+    remove_empty_buffers $net
+    estimate_parasitics -placement
+    puts $log [format "%s: %.1f um from its clock driver, to leaf net %s %.1f um away: %.1f ps, then %.1f ps, mean %.1f ps" \
+      [get_full_name $pin] [expr {abs($driver_x - $x) + abs($driver_y - $y)}] $nearest $best $start \
+      [get_property $pin arrival_max_rise] $mean]
+  }
+}
+
 foreach clock [get_clocks *] {
   set registers {}
   foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
@@ -308,6 +393,147 @@ foreach block $hard_blocks {
     puts $log [format "%s: %.1f ps insertion, pin at %.1f ps, %.1f ps after %d levels up and %d buffers, flops at %.1f ps" \
       [get_full_name $pin] $insertion $start [get_property $pin arrival_max_rise] $levels $count $target]
   }
+}
+# LATE PORT REGISTERS
+# A port register's clock has to lie within 5% of the period of the mean (the specification's
+# clock limits for this kit); the scan ports count, and scan enable, held in functional mode,
+# does not. The root log's head[7], the last flop of a scan chain at the north-east corner,
+# hangs on a branch
+# that reaches the corner through a long wire and came 95 ps after the mean at this stage and
+# 129 ps at sign-off (record r26). A port register still over 30 ps after the mean gets a buffer
+# of its own beside it, fed from the net on its clock path that is about 40 ps earlier than the
+# mean, and moved a level up or given a delay buffer ahead until within 15 ps of the mean.
+set port_registers {}
+set data_inputs {}
+foreach port [get_ports -filter "direction == input"] {
+  if {![regexp {^(clk|mesh_clk|rst_n|mesh_rst_n|scan_en)$} [get_full_name $port]]} {
+    lappend data_inputs $port
+  }
+}
+set data_outputs [get_ports -filter "direction == output"]
+# Registers reached from the data inputs through logic alone, and those reaching the outputs
+proc port_walk {nets direction} {
+  set found {}
+  set seen {}
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {[dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    set side [expr {$direction eq "forward" ? "input" : "output"}]
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == $side"] {
+      set cell [get_cells -of_objects $pin]
+      if {[get_property $cell ref_name] in [concat $::hard_blocks $::memory_macros]} {
+        continue
+      }
+      set clock_pins [get_pins -quiet -of_objects $cell -filter "is_register_clock"]
+      if {[llength $clock_pins]} {
+        foreach clock_pin $clock_pins {
+          dict set found [get_full_name $clock_pin] 1
+        }
+        continue
+      }
+      set other [expr {$direction eq "forward" ? "output" : "input"}]
+      foreach next [get_pins -quiet -of_objects $cell -filter "direction == $other"] {
+        set next_net [get_nets -quiet -of_objects $next]
+        if {$next_net ne "" && $next_net ne "NULL"} {
+          lappend nets $next_net
+        }
+      }
+    }
+  }
+  return $found
+}
+proc port_net {port} {
+  return [get_nets [get_full_name $port]]
+}
+set input_nets {}
+foreach port $data_inputs {
+  lappend input_nets [port_net $port]
+}
+set output_nets {}
+foreach port $data_outputs {
+  lappend output_nets [port_net $port]
+}
+set port_registers [dict merge [port_walk $input_nets forward] [port_walk $output_nets backward]]
+puts $log "[dict size $port_registers] port registers"
+foreach clock [get_clocks *] {
+  set registers {}
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] ni [concat $hard_blocks $memory_macros]} {
+      lappend registers $pin
+    }
+  }
+  set mean [mean_arrival $registers]
+  set late {}
+  foreach pin $registers {
+    if {[dict exists $port_registers [get_full_name $pin]]
+        && [get_property $pin arrival_max_rise] - $mean >= 30} {
+      lappend late $pin
+    }
+  }
+  foreach pin $late {
+    set start [get_property $pin arrival_max_rise]
+    # The clock path, from the net above the register's up to the root
+    set path {}
+    set net [get_nets -of_objects $pin]
+    while {[set cell [buffer_driver $net]] ne ""} {
+      set net [get_nets -of_objects [input_of $cell]]
+      lappend path $net
+    }
+    if {![llength $path]} {
+      continue
+    }
+    set level 0
+    foreach net $path {
+      set load [lindex [get_pins -of_objects $net -filter "direction == input"] 0]
+      if {[get_property $load arrival_max_rise] <= $mean - 40} {
+        break
+      }
+      incr level
+    }
+    set level [expr {min($level, [llength $path] - 1)}]
+    # The buffer stands beside the driver of the net that it taps, so that net gains a pin and no
+    # wire, and the buffer drives the long wire to the register.
+    set name [string map {/ _ [ _ ] _ $ _} [get_full_name [get_cells -of_objects $pin]]]_port_clock
+    set buffer [make_instance $name BUFx12f_ASAP7_75t_L]
+    set output [make_net ${name}_out]
+    set old [get_nets -of_objects $pin]
+    disconnect_pin $old $pin
+    remove_empty_buffers $old
+    connect_pin $output [get_pins -of_objects $buffer -filter "direction == output"]
+    connect_pin $output $pin
+    proc tap {buffer net} {
+      connect_pin $net [input_of $buffer]
+      set driver [get_pins -of_objects $net -filter "direction == output"]
+      place_inst -name [get_full_name $buffer] -location [location $driver] -status PLACED
+      estimate_parasitics -placement
+    }
+    tap $buffer [lindex $path $level]
+    while {[get_property $pin arrival_max_rise] - $mean > 15 && $level + 1 < [llength $path]} {
+      disconnect_pin [lindex $path $level] [input_of $buffer]
+      incr level
+      tap $buffer [lindex $path $level]
+    }
+    set trims 0
+    while {$mean - [get_property $pin arrival_max_rise] > 15 && $trims < 4} {
+      set trim ${name}_trim_$trims
+      set feed [get_nets -of_objects [input_of $buffer]]
+      set delay [make_instance $trim BUFx4_ASAP7_75t_L]
+      set net [make_net ${trim}_out]
+      disconnect_pin $feed [input_of $buffer]
+      connect_pin $feed [input_of $delay]
+      connect_pin $net [get_pins -of_objects $delay -filter "direction == output"]
+      connect_pin $net [input_of $buffer]
+      place_inst -name $trim -location [location [input_of $buffer]] -status PLACED
+      estimate_parasitics -placement
+      incr trims
+    }
+    puts $log [format "%s: port register at %.1f ps, %.1f ps on a buffer of its own %d levels up with %d delay buffers, mean %.1f ps" \
+      [get_full_name $pin] $start [get_property $pin arrival_max_rise] [expr {$level + 1}] $trims $mean]
+  }
+  puts $log [format "%s: mean arrival %.1f ps after the port registers' buffers" [get_name $clock] [mean_arrival $registers]]
 }
 detailed_placement
 estimate_parasitics -placement

@@ -2,7 +2,7 @@ source $::env(FLOW_DIR)/load.tcl
 read_db $out/4_2_stitched.odb
 read_sdc $::env(SDC_FILE)
 source $::env(FLOW_DIR)/parasitics.tcl
-set_dont_use [get_lib_cells $dont_use_cells]
+source $::env(FLOW_DIR)/dont_use.tcl
 
 # CELLS OVER BLOCKS AND CHANNEL REPEATERS
 # The repeaters go in before repair as well as after it, so that repair buffers each side of the

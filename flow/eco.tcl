@@ -13,7 +13,7 @@ read_db $out/6_route.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source $::env(FLOW_DIR)/parasitics.tcl
-set_dont_use [get_lib_cells $dont_use_cells]
+source $::env(FLOW_DIR)/dont_use.tcl
 foreach corner {SS FF} {
   read_spef -corner $corner $out/reports/6_route.spef
 }

@@ -2,7 +2,7 @@ source $::env(FLOW_DIR)/load.tcl
 read_db $out/3_pdn.odb
 read_sdc $::env(SDC_FILE)
 source $::env(FLOW_DIR)/parasitics.tcl
-set_dont_use [get_lib_cells $dont_use_cells]
+source $::env(FLOW_DIR)/dont_use.tcl
 
 # PORT BUFFERS
 # The mapper's buffers are taken out first, and timing-driven placement buffers the nets again

@@ -11,7 +11,7 @@ read_db $out/5_cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source $::env(FLOW_DIR)/parasitics.tcl
-set_dont_use [get_lib_cells $dont_use_cells]
+source $::env(FLOW_DIR)/dont_use.tcl
 
 # BLOCKS AND CHANNELS
 # The global router took no account of the blocks' own obstructions: its resource on M2 to M6

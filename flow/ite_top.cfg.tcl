@@ -4,6 +4,8 @@ set threshold_voltages {LVT RVT SLVT}
 set memory_macros {fakeram7_64x256 fakeram7_256x32}
 set hard_blocks {ite_slice}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASR* DHL* DLL*}
+# Repair may size the scan flops (SDFH, rising edge) that the floorplan stage puts in.
+set repair_dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQ* DFFASR* DHL* DLL*}
 
 # SYNTHESIS
 # Mapped with all three threshold voltages, 39% of the top's instances came out SLVT, so the top is
@@ -31,6 +33,13 @@ set core_margin 2.16
 set core_width 706.752
 set core_height 375.03
 set macro_halo 2.16
+# The static drop of record r26 was worst on VSS, 2.33% against 2%, along the rail at y = 326.16 um,
+# the lower edge of the pinned store macros' halo: the grid makes no M2-M5 vias on a rail that
+# lies on a macro grid's edge, and that rail had none from x = 597 to 677 um but one between the
+# macros, so the cells of the row below the halo drew their current along 40 um of M1 and M2.
+# The rows stop one row further from a macro above or below (2.43 um), so no cell uses a rail
+# on the halo's edge; the supply grid keeps the 2.16 um halo.
+set row_halo_y 2.43
 set row_min_width 4.0
 
 # POWER GRID
