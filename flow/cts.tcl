@@ -333,6 +333,34 @@ foreach clock [get_clocks *] {
     puts $log [format "%s: %d registers at %.1f ps, %.1f ps after %d levels up and %d delay buffers, mean %.1f ps" \
       $name [llength $sinks] $start [mean_arrival $sinks] $moves $trims $mean]
   }
+
+  # The drivers moved up load the nets near the root, and on the placed top of record r28 the
+  # mean came 23 ps later after three moves, which left the moved registers early. Each moved
+  # driver is trimmed again against the new mean.
+  set mean [mean_arrival $registers]
+  foreach name [lsort -unique $long_drivers] {
+    set cell [get_cells $name]
+    set sinks [clock_sinks [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]]
+    set start [mean_arrival $sinks]
+    set trims 0
+    while {$mean - [mean_arrival $sinks] > 15 && $trims < 4} {
+      set trim [string map {/ _} $name]_clock_retrim_$trims
+      set feed [get_nets -of_objects [input_of $cell]]
+      set buffer [make_instance $trim BUFx4_ASAP7_75t_L]
+      set net [make_net ${trim}_out]
+      disconnect_pin $feed [input_of $cell]
+      connect_pin $feed [input_of $buffer]
+      connect_pin $net [get_pins -of_objects $buffer -filter "direction == output"]
+      connect_pin $net [input_of $cell]
+      place_inst -name $trim -location [location [input_of $cell]] -status PLACED
+      estimate_parasitics -placement
+      incr trims
+    }
+    if {$trims} {
+      puts $log [format "%s: %d registers at %.1f ps, %.1f ps after %d more delay buffers, mean %.1f ps" \
+        $name [llength $sinks] $start [mean_arrival $sinks] $trims $mean]
+    }
+  }
 }
 
 # HARDENED BLOCKS AGAINST THEIR INSERTION DELAY
@@ -398,11 +426,10 @@ foreach block $hard_blocks {
 # A port register's clock has to lie within 5% of the period of the mean (the specification's
 # clock limits for this kit); the scan ports count, and scan enable, held in functional mode,
 # does not. The root log's head[7], the last flop of a scan chain at the north-east corner,
-# hangs on a branch
-# that reaches the corner through a long wire and came 95 ps after the mean at this stage and
-# 129 ps at sign-off (record r26). A port register still over 30 ps after the mean gets a buffer
-# of its own beside it, fed from the net on its clock path that is about 40 ps earlier than the
-# mean, and moved a level up or given a delay buffer ahead until within 15 ps of the mean.
+# hangs on a branch that reaches the corner through a long wire, and came 95 ps after the mean
+# at this stage and 129 ps at sign-off (record r26). A port register still over 30 ps after the mean gets a buffer
+# of its own beside the driver of the net on its clock path that is about 40 ps earlier than the
+# mean, and is moved a level up or given a delay buffer ahead until within 15 ps of the mean.
 set port_registers {}
 set data_inputs {}
 foreach port [get_ports -filter "direction == input"] {
@@ -532,6 +559,32 @@ foreach clock [get_clocks *] {
     }
     puts $log [format "%s: port register at %.1f ps, %.1f ps on a buffer of its own %d levels up with %d delay buffers, mean %.1f ps" \
       [get_full_name $pin] $start [get_property $pin arrival_max_rise] [expr {$level + 1}] $trims $mean]
+  }
+  # A port register over 30 ps ahead of the mean takes delay buffers beside it, from its own net,
+  # until within 15 ps (the channel gates' flops read -68 ps at this point on record r28).
+  set mean [mean_arrival $registers]
+  foreach pin $registers {
+    if {![dict exists $port_registers [get_full_name $pin]]
+        || $mean - [get_property $pin arrival_max_rise] < 30} {
+      continue
+    }
+    set start [get_property $pin arrival_max_rise]
+    set name [string map {/ _ [ _ ] _ $ _} [get_full_name [get_cells -of_objects $pin]]]_port_delay
+    set delays 0
+    while {$mean - [get_property $pin arrival_max_rise] > 15 && $delays < 4} {
+      set feed [get_nets -of_objects $pin]
+      set delay [make_instance ${name}_$delays BUFx4_ASAP7_75t_L]
+      set net [make_net ${name}_${delays}_out]
+      disconnect_pin $feed $pin
+      connect_pin $feed [input_of $delay]
+      connect_pin $net [get_pins -of_objects $delay -filter "direction == output"]
+      connect_pin $net $pin
+      place_inst -name ${name}_$delays -location [location $pin] -status PLACED
+      estimate_parasitics -placement
+      incr delays
+    }
+    puts $log [format "%s: port register at %.1f ps, %.1f ps after %d delay buffers, mean %.1f ps" \
+      [get_full_name $pin] $start [get_property $pin arrival_max_rise] $delays $mean]
   }
   puts $log [format "%s: mean arrival %.1f ps after the port registers' buffers" [get_name $clock] [mean_arrival $registers]]
 }
