@@ -2710,6 +2710,14 @@ module ite_top_tb;
       void'($value$plusargs("pinned_rounds=%d", rounds));
       pinned_rebase(rounds);
       if (rounds >= 64 && root_sweeps == 0) fail("no root overflow after 64 changes of one pinned node");
+      // The walk after each pinned overflow rebases all 64 children of that pinned node (6'h15
+      // and 6'h2A) in their homes, so children that were never written back verify under the
+      // new counter afterwards: leaves under five of them are read.
+      if (rounds >= 64) begin
+        for (int n = 0; n < 2; n++)
+          for (int s = 1; s < 64; s += 13) touch({n == 0 ? 6'h15 : 6'h2A, 6'(s), 6'd50, 6'd51}, 1'b0);
+        wait_drained();
+      end
     end
   endtask
 
