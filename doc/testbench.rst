@@ -383,3 +383,27 @@ only timing or order that no port rule bounds, and one was not reached.
        and the walk takes longer.
 
 The control draw passes at both levels.
+
+Commit e2fd387 took two constant registers out of the top's RTL, and the top's draw changed with
+it. The CI run of commit 6781d8d caught 25 of 30 (83.3%, against 85%), and the control draw
+passes. The all-modules item is open. Its survivors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - finding
+   * - 16: bit 8 of the rebase walk's request index forced to 1 in cycles without a send
+     - Equivalent. The crossbar takes the walk's fields only through a grant, a grant needs
+       ``req_valid``, and ``req_valid`` is high only in the cycle after a send, when the index
+       holds the sent value. A case added to ``test=config`` (the children of both walked pinned
+       nodes are read afterwards) fails on a hand-made mutant that sets the bit on the send itself.
+   * - 2: slice 0's ``failed_valid`` never set
+     - As the toggling ``failed_valid`` above: no case fails a child in the walk buffer.
+   * - 13: slice 3's answer FIFO holds each entry during a pop as well as shifting it
+     - Entries merge on a pop, as with the merging FIFO above. No run catches it; which queue
+       depths the runs reach on slice 3's answers was not measured.
+   * - 19: the pad arbiter's mask bit 1 stuck at 0
+     - Only the order of pad requests changes. No port rule fixes it.
+   * - 20: slice 0's REBASE count loses 2
+     - As above: answers are asked again in a later pass, and counters are unchanged.
