@@ -172,6 +172,21 @@ proc input_of {cell} {
   return [get_pins -of_objects $cell -filter "direction == input"]
 }
 
+# A driver in the block row, in another channel than the pin, reaches it only around a block,
+# since the blocks close M2 to M6 over them and M7 runs north-south. On the placed top of record
+# r28 a channel repeater moved up to a branch buffer in the middle channel, 176 um away across
+# slice 1, and the global routes read 258 ps on that wire at FF against about 60 ps estimated.
+proc across_block {driver pin} {
+  if {$driver eq ""} {
+    return 0
+  }
+  lassign [location [get_pins -of_objects $driver -filter "direction == output"]] x y
+  lassign [location $pin] pin_x pin_y
+  set low [expr {[dict get $::row low] / double($::dbu)}]
+  set high [expr {[dict get $::row high] / double($::dbu)}]
+  return [expr {$y > $low && $y < $high && abs($x - $pin_x) > 20}]
+}
+
 # REGISTERS ON FAR LEAVES
 # The sink clustering put the mesh's stage-one valid flop, at x = 320 um, on a leaf beside the
 # east edge, 360 um away through two wire buffers, and it came 179 ps after the mean arrival
@@ -304,6 +319,9 @@ foreach clock [get_clocks *] {
         break
       }
       set upper_feed [get_nets -of_objects [input_of $upper]]
+      if {[across_block [buffer_driver $upper_feed] [input_of $cell]]} {
+        break
+      }
       disconnect_pin $feed [input_of $cell]
       connect_pin $upper_feed [input_of $cell]
       if {[llength [get_pins -quiet -of_objects $feed -filter "direction == input"]] == 0} {
@@ -515,7 +533,8 @@ foreach clock [get_clocks *] {
     set level 0
     foreach net $path {
       set load [lindex [get_pins -of_objects $net -filter "direction == input"] 0]
-      if {[get_property $load arrival_max_rise] <= $mean - 40} {
+      if {[get_property $load arrival_max_rise] <= $mean - 40 || $level + 1 == [llength $path]
+          || [across_block [buffer_driver [lindex $path [expr {$level + 1}]]] $pin]} {
         break
       }
       incr level
@@ -528,7 +547,6 @@ foreach clock [get_clocks *] {
     set output [make_net ${name}_out]
     set old [get_nets -of_objects $pin]
     disconnect_pin $old $pin
-    remove_empty_buffers $old
     connect_pin $output [get_pins -of_objects $buffer -filter "direction == output"]
     connect_pin $output $pin
     proc tap {buffer net} {
@@ -538,7 +556,8 @@ foreach clock [get_clocks *] {
       estimate_parasitics -placement
     }
     tap $buffer [lindex $path $level]
-    while {[get_property $pin arrival_max_rise] - $mean > 15 && $level + 1 < [llength $path]} {
+    while {[get_property $pin arrival_max_rise] - $mean > 15 && $level + 1 < [llength $path]
+           && ![across_block [buffer_driver [lindex $path [expr {$level + 1}]]] $pin]} {
       disconnect_pin [lindex $path $level] [input_of $buffer]
       incr level
       tap $buffer [lindex $path $level]
@@ -557,6 +576,19 @@ foreach clock [get_clocks *] {
       estimate_parasitics -placement
       incr trims
     }
+    # A buffer that gains under 10 ps, where the climb stopped short of a block, is taken out.
+    if {[get_property $pin arrival_max_rise] > $start - 10 && $trims == 0} {
+      disconnect_pin [get_nets -of_objects [input_of $buffer]] [input_of $buffer]
+      disconnect_pin $output $pin
+      connect_pin $old $pin
+      delete_instance $buffer
+      delete_net $output
+      estimate_parasitics -placement
+      puts $log [format "%s: port register at %.1f ps, left on its leaf (a buffer of its own gained under 10 ps), mean %.1f ps" \
+        [get_full_name $pin] $start $mean]
+      continue
+    }
+    remove_empty_buffers $old
     puts $log [format "%s: port register at %.1f ps, %.1f ps on a buffer of its own %d levels up with %d delay buffers, mean %.1f ps" \
       [get_full_name $pin] $start [get_property $pin arrival_max_rise] [expr {$level + 1}] $trims $mean]
   }
