@@ -1,0 +1,177 @@
+Top rebuilt on the RTL without constant registers, with port-register clocks at the tree stage
+==============================================================================================
+
+The top was rebuilt from synthesis on the routed slice of record r24 (``HOLD_SLICE=1``,
+``BACKEND_THREADS=8``) with four changes made for the misses of record r26, and taken to the end of
+global route. The tree stage was run three times on the same placement; the figures below name
+the attempt. Nothing of this record was routed in detail.
+
+Changes
+-------
+
+* RTL (commit e2fd387). The rtl check of r26 failed through two registers that only ever load a
+  constant: ``u_pinned_store.major_carry[0]`` and bit 25 of the rebase walk's request node. Byte
+  0's carry is now a constant, and the walk registers only the index bits of its request node. The
+  bench passes all twelve runs on it (``make bench``).
+* Repair may size the scan flops (commit d3fd27d): the top's ``repair_dont_use_cells`` leaves the
+  SDFH sizes free in placement, tree and route repair. Synthesis still maps no scan flop.
+* Rows (commit d3fd27d). The VSS drop of r26 (2.33%) lay along the rail at y = 326.16 um, the
+  lower edge of the pinned store macros' halo. In the DEF of r26 that rail had M2-M5 vias at
+  x = 634.26 um (between the macros) and from 677.46 um on, and none from 597 to 672 um, while
+  the VSS rails at 325.62 and 325.08 um had them every 5.4 um. The worst drop points of the
+  sign-off drop analysis all lie on that rail (16.29 mV at x = 645.4 um, falling to 13.8 mV at
+  657 um). The rows now stop 2.43 um above and below a macro (``row_halo_y``), one row more than
+  the halo, so no cell is on a rail at the halo's edge; the grid keeps the 2.16 um halo. On the new
+  floorplan row 1199 ends at x = 594.864 um and row 1198 runs the full width.
+* Tree stage (commits d3fd27d, 34bbb8d and the commit of this record), below.
+
+Port registers on the tree of r26
+---------------------------------
+
+Read on the routed database of r26 with its SPEF at SS (own probe script):
+
+* ``u_mesh/stage1_valid`` stands at x = 320.5 um, and the sink clustering had put it on
+  ``clkbuf_leaf_14_mesh_clk`` at x = 680.8 um with 15 flops at the east edge. Two buffers that
+  the tree builder's net repair put on the 360 um wire brought it to 517 ps against a mean of
+  351 ps. It was at the same place in the placed database, so the clustering, not a later move,
+  put it there.
+* ``u_root_log/head[7]`` is the last flop of a scan chain, so ``scan_out`` makes it a port
+  register. Its branch to the north-east corner passes ``clkbuf_6_43_0`` at 725.6 ps (placement
+  estimate) and a net-repair buffer with 17 leaf buffers and both SRAM clock buffers on its net,
+  and its leaf buffer is 119 um from that buffer.
+
+At the tree stage on r26's database (placement estimate, SS) the port registers lay between -24.9
+and +30.1 ps of the mean except these two (+95.1 and +179.1 ps).
+
+Tree-stage sections
+-------------------
+
+* Registers on far leaves: a register over 60 um from its clock driver and 30 ps after the mean
+  moves to the nearest leaf net of its clock.
+* Late port registers: a port register 30 ps or more after the mean gets a BUFx12f of its own
+  beside the driver of an earlier net on its clock path, moved a level up or given a delay buffer
+  until within 15 ps. It is taken out again if it gains under 10 ps.
+* Early port registers: a port register 30 ps or more ahead of the mean takes delay buffers beside
+  it, up to four.
+* The drivers that the port-strip section moves up the tree are trimmed again against the mean
+  after all moves, and a move stops before a driver in the block row in another channel
+  (``across_block``).
+
+The port registers are found from the data and scan ports through logic to the first register;
+944 were found, against 367 + 578 that the sign-off clocks check counted on r26.
+
+Attempt 1 (commit d3fd27d)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The far-leaf section moved one ``key_powers`` flop (121 um from its driver) to a leaf 5.9 um away.
+``head[7]`` went from 855.8 to 798.2 ps and ``pmu_query[3]`` from 860.6 to 800.8 ps against a mean of
+803.1 ps. The drivers moved up the tree (``clock_repeater_0`` 9 levels, ``clock_repeater_2`` 9,
+``wire32474`` 7) loaded the nets near the root, and the mean rose from 779.8 to 803.1 ps, which left
+the channel gates' flops 67.9 ps ahead (port-register probe on the tree database). After repair
+at this stage setup read -14.3 ps and hold -20.0 ps. Stopped before global route for the next
+change.
+
+Attempt 2 (commit 34bbb8d)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The moved drivers were trimmed against the new mean, and 30 early port registers took one or two
+delay buffers. After repair at this stage: setup -13.8 ps (TNS -30.8 ps), hold -20.0 ps. The global
+route had no overflow (1,711,405 um). On global routes before repair, setup read -139.3 ps (TNS
+-15,971.5 ps) and hold -169.2 ps over 2,438 endpoints (TNS -71,757.2 ps), against -60.4 ps over 460
+endpoints at the same point in the probe of record r27. The stage was stopped after 56 minutes, in
+its hold repair, which had printed no progress line.
+
+A global route of the same tree without repair (probe, 4 threads) gave the cause. The 200 worst
+hold endpoints are the port-strip flops of ``config_data``, ``u_pad_port``, ``u_ordering`` and the
+crossbar's answer queue. Their clock passes ``clock_repeater_0``, which the port-strip section had
+moved up 9 levels to ``clkbuf_1_0_2`` at (351.9, 187.9) um, in the middle channel of the slice row.
+Its trim buffer stands at (175.7, 185.5) um, in the channel between slices 0 and 1, and the wire
+between them read 257.6 ps at FF on global routes: the slices close M2 to M6 above them and M7
+runs north-south, so the route goes round slice 1. Capture at ``config_data[24]`` came at 744.6 ps
+against 481.8 ps for the input delays' reference flop.
+
+Attempt 3 (this record's commit)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A move stops before a driver in the block row in another channel. ``clock_repeater_0`` stopped
+after 8 levels at 839.4 ps against a mean of 779.8 ps, and its port registers, 42 to 44 ps after the
+mean of 801.6 ps, could not gain from a buffer of their own (every try was taken out again).
+
+At the tree stage, after repair: setup +3.9 ps, hold -71.5 ps at FF (TNS -1,728.5 ps), with 1,658
+hold buffers inserted. The worst hold endpoints are input paths into the port-strip flops, timed
+against the input delays' reference flop, which this two-corner session reads early at FF (record
+r26). The port-register probe on the tree database (placement estimate) read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - clock
+     - port registers
+     - earliest (ps from the mean)
+     - latest (ps from the mean)
+   * - SS
+     - clk
+     - 362
+     - -29.9 (``u_pad_port/rsp_data[38]``)
+     - +47.0 (``config_register[3]``)
+   * - SS
+     - mesh_clk
+     - 578
+     - -20.4 (``u_mesh/out_valid``)
+     - +5.8 (``u_mesh/stage1_data[20]``)
+   * - FF
+     - clk
+     - 362
+     - -27.7
+     - +63.9 (``config_register[3]``)
+   * - FF
+     - mesh_clk
+     - 578
+     - -21.8
+     - +5.9
+
+On the same probe of r26's tree at SS the latest were +95.1 ps (``head[7]``) and +179.1 ps
+(``stage1_valid``). The window is 55.6 ps on clk and 50 ps on mesh_clk, so at FF the flops behind
+``clock_repeater_0`` are still outside it at this stage.
+
+Global route stage (8 threads, 31 minutes with repair): no overflow after the extra iterations,
+1,697,833 um. Before repair, setup -88.1 ps (TNS -1,092.8 ps) and hold -91.3 ps (TNS -4,877.5 ps).
+The hold repair took 206 buffers for 1,339 endpoints. After repair and the last incremental route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - setup WNS / TNS (ps)
+     - hold WNS (ps)
+     - slew misses
+   * - r26
+     - -88.0 / -381.9
+     - -27.6
+     - 101
+   * - r27 probe
+     - -46.8 / -177.8
+     - -13.4
+     - 44
+   * - r28
+     - -28.1 / -41.2
+     - +5.8
+     - 62
+
+Of the 62 slew misses, 35 are the loads of ``u_crossbar/chosen[177]`` (36 pins, up to 597 ps):
+the destination 4 arbiter's grant, driven by an AND3x1, which selects the pinned store's request
+fields. The repair had left one slew miss before the last incremental route. Seven are clock leaf
+inputs on global-route parasitics, six are in the pinned store.
+
+Open
+----
+
+* The top of r28 has not been routed in detail, finished or signed off; the routed top of record
+  is r26 (the old RTL).
+* Port skew on routed wires, the drop of the new rows and the rtl check of the new RTL are not
+  measured.
+* ``chosen[177]``: the stage's repair left one slew miss before its last incremental route, and
+  the net's driver is still an AND3x1 in the stage's database.
+* The tree stage finds port nets by the port's name; the tree log warns of some ``scan_out`` nets
+  not found (STA-0361), whose last flops are then not port registers to it.

@@ -21,9 +21,13 @@ wider channels (r22) and the placed slice are in runs/images as well.
 
 ## RTL freeze
 
-The RTL is frozen at commit fd82004: every later commit has the same `rtl/`, and the routed slice
-(r16) and the top (r19) are of it. A later RTL change needs a reason from a report, a review or a
-failing test, recorded in the run records. Two such reasons are known and not yet acted on: the
+The RTL is frozen at commit fd82004, and the routed slice (r16, r24) is of it. A later RTL change
+needs a reason from a report, a review or a failing test, recorded in the run records. One has
+been made: commit e2fd387 takes out of the top's RTL two registers that only ever load a constant
+(`u_pinned_store.major_carry[0]` and bit 25 of the rebase walk's request node), on which the rtl
+check of the routed top failed (record r26). Synthesis had replaced each by its constant, while
+the RTL's copy starts from a random state in the comparison. The slice's RTL is unchanged. The
+top of r28 is of the RTL after that commit. Two more reasons are known and not yet acted on: the
 slice's byte parity check limits its placed timing (r16), and a PREAD that names a level-1 node
 which failed verification in the walk buffer fetches it again, against DR21 (found while writing
 the mutant cases).
@@ -42,7 +46,7 @@ commit. SRAM-path figures rest on typical-only fakeram views and are estimates.
 | mesh latency | exactly 2 cycles | 2 | bench, every run |
 | bench runs | all pass | 12 of 12 at both levels | bench |
 | coverage | 90% of lines and branches | passes at both levels | CI |
-| mutants | 85% over all modules, 70% in control | 26 of 30 at both levels (86.7%); control passes | signoff runs of commit b05f385 |
+| mutants | 85% over all modules, 70% in control | slice 26 of 30 (86.7%); top 25 of 30 (83.3%, missed) in the draw over the RTL of e2fd387; control passes at both levels | slice: signoff runs of commit b05f385; top: CI run of commit 6781d8d |
 | core clock, placed slice | WNS no worse than -0.056 ns at placement | -100.4 ps, TNS -11.8 ns, 351 endpoints (missed) | r24 |
 | core clock, placed top | WNS no worse than -0.056 ns at placement | +8.1 ps on clk, +82.7 ps on mesh_clk (placement-stage slice views) | r14 |
 | core clock, routed slice | 1.111 ns | setup -38.9 ps (69 endpoints), hold -14.3 ps at FF (255 endpoints), before any ECO | r24 |
@@ -73,9 +77,12 @@ r26), and flat timing and the own checks run on the routed levels (r26; `make si
 `make own-sim-checks`, each seen to fail on its bad input with `make signoff-cases` and
 `make own-sim-checks-bad`). The misses are listed below.
 
-The routed top of r26 was placed and routed by the flow of commit b7a9aa2. Its finish and
-sign-off ran with `HOLD_TOP=route` after commit 4c47056 changed the channel repeaters, so a build
-of this commit from a clean checkout gives a different top.
+The routed top of r26 was placed and routed by the flow of commit b7a9aa2, on the RTL before
+commit e2fd387. Its finish and sign-off ran with `HOLD_TOP=route` after commit 4c47056 changed the
+channel repeaters. A build of this commit from a clean checkout gives a different top: the top of
+record r28, rebuilt from synthesis on the new RTL with the flow of commit 4f98826 and taken to the
+end of global route (on global routes after repair: setup -28.1 ps, TNS -41.2 ps, hold +5.8 ps,
+62 slew misses, no overflow). It has not been routed in detail, finished or signed off.
 
 Open, in order of weight:
 
@@ -96,12 +103,23 @@ Open, in order of weight:
   lengthened.
 - Port skew at the top (r26): the root log's head register is 129 ps after the mean at SS and the
   mesh stage-one valid flop 131 ps, against 55.6 and 50 ps; three clock pins of the mesh reset
-  synchronizer reach 69 ps of slew at TT against 60 ps. A tree stage that moved late port
-  registers up one by one overloaded the nets above, and is not in the flow.
-- The top's static drop on VSS is 2.33% against 2% (r26), at the pinned store's side of the strip;
-  VDD passes. The rtl check of the top finds 12 registers and 8 macro inputs whose next state
-  differs, all through two RTL registers that synthesis replaced by the constant they load
-  (`u_pinned_store.major_carry[0]`, bit 25 of the rebase walk's request node).
+  synchronizer reach 69 ps of slew at TT against 60 ps. The tree stage now moves registers off far
+  leaves, gives a late port register a buffer of its own beside the driver of an earlier net, and
+  delays early ones (r28). On the tree of r28 (placement estimate) the port registers lie from
+  -29.9 to +47.0 ps of the mean on clk and -20.4 to +5.8 ps on mesh_clk at SS, but up to +63.9 ps
+  at FF (config_register[3]), against +95.1 and +179.1 ps at SS on the tree of r26. The port strip
+  flops behind `clock_repeater_0` stay about 40 ps late: the move that would bring them to the
+  mean would cross slice 1 (r28, attempt 2). Not yet seen on routed wires.
+- The top's static drop on VSS is 2.33% against 2% (r26), along the rail on the lower edge of the
+  pinned store macros' halo, which had no M2-M5 vias under the macros; VDD passes. The rows now
+  stop one row further from the macros (r28); the drop of that floorplan has not been analysed.
+  The rtl check of the routed top (r26) finds 12 registers and 8 macro inputs whose next state
+  differs, all through two RTL registers that synthesis replaced by the constant they load. Commit
+  e2fd387 takes them out of the RTL; no routed top of that RTL has been checked yet.
+- The top's mutant draw over the RTL of e2fd387 catches 25 of 30 (83.3%) against 85% (CI of
+  6781d8d); one survivor is equivalent and four have no case or no port rule (listed in
+  `doc/testbench.rst`). It stands in `signoff/pending`. A case added to `test=config` kills a
+  hand-made mutant of the walk's request node on the send itself, not the drawn one.
 - The ECO stage takes the wires off every net and routes the whole layout again (r23), and its
   new guides undid most of its repairs on the old top. A version that keeps the guides of unchanged
   nets did not end its incremental global route in 80 minutes (r26). The ECO is not the default.
@@ -117,7 +135,7 @@ Open, in order of weight:
 - Surviving mutants with an argument of equivalence or of no port rule (listed in
   `doc/testbench.rst`), and one whose case was not found: the top's answer FIFO merging entries
   at a depth of six, which no bench case reached.
-- CI took 39 minutes (2,329 s) on a clean clone of dc56a9b, against an aim of 20, mostly the
+- CI took 40 minutes (2,378 s) on a clean clone of 9c7c4ca, against an aim of 20, mostly the
   top's mutants.
 - Weaknesses seen: make has no lock against two runs in one build folder, and a change to a
   script or setting that both levels read reruns the slice unless HOLD_SLICE is given; detailed
@@ -128,7 +146,9 @@ Open, in order of weight:
   takes the M9 pins as its sources and ignores its bump settings, so its figures are optimistic
   (r22); the slice of r24 was placed by a flow whose cells over a macro could also move sideways
   (22 cells), so a rebuild from the present flow may differ there; scripts/flat_timing.py and
-  scripts/scan_shift.py repeat their OpenROAD runner; the ECO stage's placement padding names
+  scripts/scan_shift.py repeat their OpenROAD runner; the tree stage finds port nets by the port's
+  name, and outputs whose net is named otherwise (STA-0361 warnings for some scan_out nets in the
+  tree log of r28) are left out of its port registers; the ECO stage's placement padding names
   cells by patterns that double the escapes of bracketed names, so such cells go without padding
   (STA-0349 warnings in its log).
 
