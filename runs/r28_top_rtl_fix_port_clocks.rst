@@ -2,9 +2,8 @@ Top rebuilt on the RTL without constant registers, with port-register clocks at 
 ==============================================================================================
 
 The top was rebuilt from synthesis on the routed slice of record r24 (``HOLD_SLICE=1``,
-``BACKEND_THREADS=8``) with four changes made for the misses of record r26, and taken to the end of
-global route. The tree stage was run three times on the same placement; the figures below name
-the attempt. Nothing of this record was routed in detail.
+``BACKEND_THREADS=8``) with four changes made for the misses of record r26, and routed. The tree stage was run three times on the same placement;
+the figures below name the attempt, and the third was routed.
 
 Changes
 -------
@@ -164,13 +163,32 @@ the destination 4 arbiter's grant, driven by an AND3x1, which selects the pinned
 fields. The repair had left one slew miss before the last incremental route. Seven are clock leaf
 inputs on global-route parasitics, six are in the pinned store.
 
+Detailed route
+--------------
+
+The detailed route (``make HOLD_SLICE=1 BACKEND_THREADS=8 build/ite_top/6_route.odb``) took 1 h 14 min
+52 s at 8 threads, with a peak of 19.3 GB. It went from 19,278 violations after the first pass
+and 4,099 after the second to none, with 1,548,639 um of wire. r26 had ended with one M2 spacing
+after 1 h 12 min.
+
+Finish (``build/ite_top/final.gds``, 11 minutes) on the flow's own extraction, in its two-corner
+session: setup -73.3 ps (TNS -1,415.5 ps) at SS and hold -26.9 ps (TNS -1,814.0 ps) at FF. The
+same report on r26 read -174.2 ps (TNS -9,651.6 ps) and -22.5 ps. The finish step's own drop
+analysis, fed at the M9 pins, read 3.85% on VDD and 4.04% on VSS, against 4.22% and 4.46% on r26;
+it is not the sign-off's analysis (see the README's weaknesses). The picture
+runs/images/ite_top_route.png is of this top.
+
 Open
 ----
 
-* The top of r28 has not been routed in detail, finished or signed off; the routed top of record
-  is r26 (the old RTL).
-* Port skew on routed wires, the drop of the new rows and the rtl check of the new RTL are not
-  measured.
+* The top of r28 has no whole sign-off run; the top of the recorded sign-off run is r26 (the old
+  RTL), and the pending rows of the top describe r26.
+* Port skew on routed wires and the sign-off drop of the new rows are not measured.
+
+The rtl check alone (``signoff run signoff/ite_top.toml --only rtl -j 4``) on the finished top
+passed all its items in 157 s, 17 of 37,883 compare points resting on 20,000 random cycles; it
+failed only on the pending row ite_top:rtl, under which nothing failed any more, and the row was
+removed.
 * ``chosen[177]``: the stage's repair left one slew miss before its last incremental route, and
   the net's driver is still an AND3x1 in the stage's database.
 * The tree stage finds port nets by the port's name; the tree log warns of some ``scan_out`` nets

@@ -320,11 +320,11 @@ the stage was reached. Records of the runs that decided something are beside thi
    * - r28
      - ite_top
      - e2fd387
-     - rebuilt on the slice of r24 with the tree stage's port-register sections (flow of 4f98826), global route after repair
-     - -28.1
-     - -41.2
-     - +5.8 (FF)
+     - rebuilt on the slice of r24 with the tree stage's port-register sections (flow of 4f98826); routed and finished (extracted, flow's own report; -28.1 / -41.2 / +5.8 on global routes)
+     - -73.3
+     - -1,415.5
+     - -26.9 (FF)
      - 0
-     -
+     - 0
      - 68,535
      - 10,051

@@ -11,8 +11,10 @@ upper tree levels, the root refresh and a 288-bit mesh pass-through. It is imple
 
 ![ite_top after routing](runs/images/ite_top_route.png)
 
-The routed top (run r26): four slices along the south edge under the M8 and M9 straps, the top
-strip with the hub above them, and the pinned store and root log at the east end of the north edge.
+The routed top (run r28, finished; its whole sign-off run is not yet made): four slices along the
+south edge under the M8 and M9 straps, the top strip with the hub above them, and the pinned store
+and root log at the east end of the north edge. The picture is the finish step's own
+(scripts/stream_gds.py).
 
 ![ite_slice after routing](runs/images/ite_slice_route.png)
 
@@ -50,8 +52,8 @@ commit. SRAM-path figures rest on typical-only fakeram views and are estimates.
 | core clock, placed slice | WNS no worse than -0.056 ns at placement | -100.4 ps, TNS -11.8 ns, 351 endpoints (missed) | r24 |
 | core clock, placed top | WNS no worse than -0.056 ns at placement | +8.1 ps on clk, +82.7 ps on mesh_clk (placement-stage slice views) | r14 |
 | core clock, routed slice | 1.111 ns | setup -38.9 ps (69 endpoints), hold -14.3 ps at FF (255 endpoints), before any ECO | r24 |
-| core clock, routed top | 1.111 ns | setup -174.2 ps (344 endpoints), hold -22.5 ps at FF (87 endpoints), before any ECO | r26 |
-| detailed route | no violations | slice 0 (58 min); top 1, an M2 spacing at a pin of the pinned store's high macro (1 h 12 min at 8 threads) | r24, r26 |
+| core clock, routed top | 1.111 ns | sign-off: setup -174.2 ps (344 endpoints), hold -22.5 ps at FF (87 endpoints), before any ECO (r26); flow's own extraction: setup -73.3 ps, hold -26.9 ps at FF (r28, no sign-off run) | r26, r28 |
+| detailed route | no violations | slice 0 (58 min); top 0 (1 h 15 min at 8 threads; r26 had 1, an M2 spacing at a pin of the pinned store's high macro) | r24, r28 |
 | whole sign-off runs | SIGNOFF PASS | slice FAIL on ir (0.56%), open on size, slack and goals; top FAIL on rtl (its row had been taken out before the run; open with its row in a run of rtl alone), open on routing, ir, slack, clocks, electrical, levels and goals | r24, r26 |
 | flat timing, both levels | no miss | SS func setup -174.2 ps (114 endpoints in the top, 246 across the levels, 276 inside the slices), FF hold -37.0 ps across the levels, -22.5 ps in the top, -10.4 ps inside the slices | r26 |
 | scan shift | every chain shifts | slice 8 of 8, top 38 of 38 (with the slices' netlists) | r26 |
@@ -80,9 +82,10 @@ r26), and flat timing and the own checks run on the routed levels (r26; `make si
 The routed top of r26 was placed and routed by the flow of commit b7a9aa2, on the RTL before
 commit e2fd387. Its finish and sign-off ran with `HOLD_TOP=route` after commit 4c47056 changed the
 channel repeaters. A build of this commit from a clean checkout gives a different top: the top of
-record r28, rebuilt from synthesis on the new RTL with the flow of commit 4f98826 and taken to the
-end of global route (on global routes after repair: setup -28.1 ps, TNS -41.2 ps, hold +5.8 ps,
-62 slew misses, no overflow). It has not been routed in detail, finished or signed off.
+record r28, rebuilt from synthesis on the new RTL with the flow of commit 4f98826 and routed (on
+global routes after repair: setup -28.1 ps, TNS -41.2 ps, hold +5.8 ps, 62 slew misses, no
+overflow; detailed route with no violations; after finish, on the flow's own extraction in its
+two-corner session: setup -73.3 ps, TNS -1,415.5 ps, hold -26.9 ps at FF). It has no sign-off run.
 
 Open, in order of weight:
 
@@ -113,9 +116,11 @@ Open, in order of weight:
 - The top's static drop on VSS is 2.33% against 2% (r26), along the rail on the lower edge of the
   pinned store macros' halo, which had no M2-M5 vias under the macros; VDD passes. The rows now
   stop one row further from the macros (r28); the drop of that floorplan has not been analysed.
-  The rtl check of the routed top (r26) finds 12 registers and 8 macro inputs whose next state
-  differs, all through two RTL registers that synthesis replaced by the constant they load. Commit
-  e2fd387 takes them out of the RTL; no routed top of that RTL has been checked yet.
+  The rtl check of the routed top of r26 found 12 registers and 8 macro inputs whose next state
+  differed, all through two RTL registers that synthesis replaced by the constant they load. Commit
+  e2fd387 takes them out of the RTL, and `signoff run ... --only rtl` on the finished top of r28
+  passes all its items (17 of 37,883 compare points rest on random cycles); its pending row is
+  removed.
 - The top's mutant draw over the RTL of e2fd387 catches 25 of 30 (83.3%) against 85% (CI of
   6781d8d); one survivor is equivalent and four have no case or no port rule (listed in
   `doc/testbench.rst`). It stands in `signoff/pending`. A case added to `test=config` kills a
@@ -135,7 +140,7 @@ Open, in order of weight:
 - Surviving mutants with an argument of equivalence or of no port rule (listed in
   `doc/testbench.rst`), and one whose case was not found: the top's answer FIFO merging entries
   at a depth of six, which no bench case reached.
-- CI took 40 minutes (2,378 s) on a clean clone of 9c7c4ca, against an aim of 20, mostly the
+- CI took 39 minutes (2,333 s) on a clean clone of 680a1d5, against an aim of 20, mostly the
   top's mutants.
 - Weaknesses seen: make has no lock against two runs in one build folder, and a change to a
   script or setting that both levels read reruns the slice unless HOLD_SLICE is given; detailed
@@ -148,7 +153,8 @@ Open, in order of weight:
   (22 cells), so a rebuild from the present flow may differ there; scripts/flat_timing.py and
   scripts/scan_shift.py repeat their OpenROAD runner; the tree stage finds port nets by the port's
   name, and outputs whose net is named otherwise (STA-0361 warnings for some scan_out nets in the
-  tree log of r28) are left out of its port registers; the ECO stage's placement padding names
+  tree log of r28) are left out of its port registers, and it repeats its delay-buffer insertion in
+  its sections (the duplicates tool pairs the two trim loops); the ECO stage's placement padding names
   cells by patterns that double the escapes of bracketed names, so such cells go without padding
   (STA-0349 warnings in its log).
 
