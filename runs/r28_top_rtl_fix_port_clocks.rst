@@ -178,12 +178,60 @@ analysis, fed at the M9 pins, read 3.85% on VDD and 4.04% on VSS, against 4.22% 
 it is not the sign-off's analysis (see the README's weaknesses). The picture
 runs/images/ite_top_route.png is of this top.
 
+Whole sign-off run
+------------------
+
+``signoff run signoff/ite_top.toml --record -j 8 --out build/signoff/ite_top`` on the finished top
+(HEAD 4ec302e, whose flow files are those of 4f98826), 14:27 to 15:32 on 2026-12-27, drc alone
+58 minutes. Verdict: SIGNOFF FAIL, on routing and ir alone, whose pending rows (of r26) had nothing
+left to fail under them, so both rows are removed; open on mutants, slack, clocks, electrical,
+levels and goals; 21 checks passed, drc, lvs, rtl, equiv, gatesim and power among them. The tool's
+lines:
+
+.. code-block:: text
+
+   FAIL  ir           2 of 3 items passed, 1214 s
+           fail pending/*: nothing fails under the pending row ite_top:ir: remove the row
+   FAIL  routing      6 of 7 items passed, 1712 s
+           fail pending/*: nothing fails under the pending row ite_top:routing: remove the row
+   OPEN  clocks       13 of 16 items passed, 853 s
+           fail port_skew/func/SS/clk: 0.071844 ns (at most 0.05555), u_gate2/open$_SDFF_PN0_/CLK at 0.6091, mean 0.6809; 4 of 367 port registers over
+           fail slew/func/TT: 157.44 ps (at most 60), u_root_log/head[7]$_SDFF_PN0_/CLK; 5 of 7653 pins over
+   OPEN  slack        28 of 36 items passed, 466 s
+           fail setup/func/SS: -0.074743 ns (at least 0), ch0_req_op[0] to config_register[2]$_DFFE_PP_/D; 128 of 17842 endpoints miss
+           fail output_setup/func/SS: -0.004821 ns (at least 0), u_slice3/scan_out[7] to scan_out[31]; 1 of 900 endpoints miss
+           fail hold/func/FF: -0.026099 ns (at least 0), ch3_req_data[50] to u_slice3/ch_req_data[50]; 88 of 17840 endpoints miss
+   OPEN  electrical   7 of 13 items passed, 464 s
+           fail slew/func/SS: 96 pins over; worst u_crossbar/_4139_/B2 0.603 ns (at most 0.32)
+
+What the reports show:
+
+* The static drop passes on both rails: the rows that stop one row further from the macros took
+  away the 2.33% of r26 on the pinned store's halo edge.
+* Port skew: mesh_clk passes. On clk the four misses are the channel gates' flops, 58 to 72 ps
+  ahead of the mean at SS, within 45 ps at FF. The tree stage had brought them within 15 ps on
+  placement estimates.
+* Clock-pin slew at TT: config_data[2], two of u_gate0's flops, u_ordering/pmu_query[3] and
+  u_root_log/head[7] (72 to 157 ps), each a port register on a buffer of its own that the tree
+  stage placed beside the driver of an earlier net, at the end of a long wire.
+* Setup: the configuration registers' inputs run through 11 hold buffers (about 350 ps at SS).
+  Their clock comes through clock_repeater_0 and its long wire, which is slow at FF against the
+  rest of the tree and fast at SS, so hold at FF called for the buffers that setup at SS pays for.
+  On the flow's own extraction the same path has 79 ps of hold slack at FF.
+* Hold: every miss is a channel 3 input wired straight into slice 3. The slice's clock pin reads
+  300 ps at FF against the reference register's 425 ps, and the slice's Liberty hold time there is
+  154.5 ps.
+* Slew: 35 of the 96 pins at SS are the loads of ``u_crossbar/chosen[177]``, which sign-off and
+  the flow both time as a constant 0 (its arrival is -INF): the rebase walk never sends to the
+  pinned store, and the kept hierarchy stopped synthesis from removing the gates. The repair skips
+  constant nets. Next come the inputs of 12 leaf buffers under two fifth-level tree buffers (up to
+  344 ps at SS and 365 ps at FF), and scan flops' QN outputs and pinned store gates.
+
 Open
 ----
 
-* The top of r28 has no whole sign-off run; the top of the recorded sign-off run is r26 (the old
-  RTL), and the pending rows of the top describe r26.
-* Port skew on routed wires and the sign-off drop of the new rows are not measured.
+* Every miss of the whole run above stands in ``signoff/pending``; the ECO stage on this routed
+  top is record r29.
 
 The rtl check alone (``signoff run signoff/ite_top.toml --only rtl -j 4``) on the finished top
 passed all its items in 157 s, 17 of 37,883 compare points resting on 20,000 random cycles; it
