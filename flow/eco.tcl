@@ -4,6 +4,7 @@ set out $::env(OUT_DIR)
 source $::env(CONFIG)
 set_thread_count $::env(THREADS)
 suppress_message STA 1212
+suppress_message RSZ 104
 
 # LIBERTY AT SS AND FF
 source $::env(FLOW_DIR)/corners.tcl
@@ -17,14 +18,23 @@ source $::env(FLOW_DIR)/dont_use.tcl
 foreach corner {SS FF} {
   read_spef -corner $corner $out/reports/6_route.spef
 }
-report_worst_slack -max -digits 1
-report_tns -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -min -digits 1
+# The repair keeps these parasitics for the nets that it leaves alone and estimates the nets that
+# it changes from their placement. With no source named it fell back to wire load models
+# (EST-0027), which this platform does not set, and with the detailed routes as the source it
+# stopped on a net whose global route did not reach its pins (RSZ-0074, record r28).
+est::set_parasitics_src placement
+proc summary {tag} {
+  puts [format "eco %s: setup %s ps (TNS %s), hold %s ps (TNS %s), %d slew and %d capacitance misses" $tag \
+    [sta::format_time [sta::worst_slack_cmd max] 1] [sta::format_time [sta::total_negative_slack_cmd max] 1] \
+    [sta::format_time [sta::worst_slack_cmd min] 1] [sta::format_time [sta::total_negative_slack_cmd min] 1] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+summary "as routed"
 
 # CELLS AS ROUTED
-# Every placed cell is locked through the repair and its legalization, so that only new and resized
-# cells move and the routes of the others stand.
+# Every placed cell is locked, so that only new and resized cells move. The global router starts
+# its incremental mode before the first edit, so that it routes again only the nets that an edit
+# touches (seconds on the top of record r28).
 set layout [ord::get_db_block]
 set dbu [$layout getDbUnitsPerMicron]
 set routed {}
@@ -33,78 +43,9 @@ foreach inst [$layout getInsts] {
   dict set routed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
-    lappend locked $inst
+    lappend locked [$inst getName]
   }
 }
-
-# REPAIR
-# The routed wires load some drivers more than their estimates did, so slew and capacitance are
-# repaired first, with the margins of the earlier stages. Hold is repaired to 10 ps past zero at FF,
-# as at the tree stage, and setup on the paths that miss.
-repair_design -slew_margin 20 -cap_margin 10
-repair_timing -hold -hold_margin 10
-repair_timing -setup -repair_tns 100
-
-# A resized cell may no longer fit where it stood, so it is legalized with the new ones. Each cell
-# that moves keeps a site free on either side, for the router's access to its neighbours' pins
-# (this alone did not cure DRT-1231 in record r21).
-set moving {}
-foreach inst [$layout getInsts] {
-  set name [$inst getName]
-  if {![dict exists $routed $name]} {
-    lappend moving $name
-  } elseif {[[$inst getMaster] getName] ne [lindex [dict get $routed $name] 0]} {
-    $inst setPlacementStatus PLACED
-    lappend moving $name
-  }
-}
-set patterns [lmap name $moving {string map {[ \\[ ] \\] * \\* ? \\?} $name}]
-set_placement_padding -instances [get_cells $patterns] -left 1 -right 1
-source $::env(FLOW_DIR)/channels.tcl
-set row [block_row]
-puts "eco: [move_off_blocks $row blocks] repair cells moved off the slices"
-if {[llength [dict get $row channels]]} {
-  set repeated [add_channel_repeaters $row SIGNAL $repeater_cell eco_repeater]
-  puts "eco: [llength $repeated] nets across the block row take channel repeaters"
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-report_worst_slack -max -digits 1
-report_tns -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -min -digits 1
-
-# NETS TO ROUTE AGAIN
-# Every signal and clock net loses its wires and is routed again from new guides. Routing only the
-# nets of changed cells and of the cells beside them stopped three times with DRT-1231 (a pin
-# without access point) on flops that the repair had not touched, once their untouched nets were
-# ripped up in a later iteration (record r21); a route of the whole layout found access to every pin.
-set changed 0
-foreach inst [$layout getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  if {![dict exists $routed $name] || [dict get $routed $name] ne $now} {
-    incr changed
-  }
-}
-set destroyed 0
-foreach net [$layout getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
-  }
-}
-puts "eco: $changed cells new or changed, $destroyed routed nets to route again"
-
-# ROUTE
-# The guides are made again for every net with the adjustments of the global route stage.
 set tech [ord::get_db_tech]
 set lowest [[$tech findLayer $min_routing_layer] getRoutingLevel]
 set highest [[$tech findLayer $max_routing_layer] getRoutingLevel]
@@ -117,7 +58,292 @@ foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
   }
 }
-global_route -congestion_report_file $out/reports/6_2_eco_congestion.rpt
+global_route -start_incremental
+
+proc location {pin} {
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  return [list [expr {[$box xCenter] / double($::dbu)}] [expr {[$box yCenter] / double($::dbu)}]]
+}
+
+# CONSTANT NETS
+# Where the hierarchy kept a constant from synthesis, a gate can drive a net that never switches:
+# on the top of record r28 an AND3x1 in the crossbar drove 35 loads with a constant 0 (the rebase
+# walk never sends to the pinned store), at 603 ps of slew that the repair never touches, since it
+# skips constant nets. Each such gate gives way to a tie cell beside each of its loads, as
+# repair_tie_fanout places them (which would also split every other tie cell again). The flow's mode
+# leaves the scan enable free, so only constants of the logic itself are found.
+set gates 0
+set tied 0
+foreach cell [get_cells *] {
+  set master [get_property $cell ref_name]
+  if {[get_property $cell is_hierarchical] || $master in [list [lindex $tie_low_cell 0] [lindex $tie_high_cell 0]]
+      || [llength [get_pins -quiet -of_objects $cell -filter "is_register_clock"]]} {
+    continue
+  }
+  set outputs [get_pins -quiet -of_objects $cell -filter "direction == output"]
+  if {[llength $outputs] != 1} {
+    continue
+  }
+  set value [sta::pin_sim_logic_value $outputs]
+  if {$value ni {0 1}} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects $outputs]
+  if {$net eq "" || $net eq "NULL" || [llength [get_ports -quiet -of_objects $net]]
+      || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] < 2} {
+    continue
+  }
+  lassign [expr {$value ? $tie_high_cell : $tie_low_cell}] tie_master tie_pin
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  puts [format "eco: %s (%s) drives %s with a constant %s, now %d tie cells" [get_full_name $cell] $master \
+    [get_full_name $net] $value [llength $loads]]
+  foreach pin [get_pins -of_objects $cell] {
+    set pin_net [get_nets -quiet -of_objects $pin]
+    if {$pin_net ne "" && $pin_net ne "NULL"} {
+      disconnect_pin $pin_net $pin
+    }
+  }
+  delete_instance $cell
+  foreach load $loads {
+    disconnect_pin $net $load
+    set tie [make_instance eco_tie_$tied $tie_master]
+    set tie_net [make_net eco_tie_${tied}_out]
+    connect_pin $tie_net [get_pins -of_objects $tie -filter "direction == output"]
+    connect_pin $tie_net $load
+    place_inst -name eco_tie_$tied -location [location $load] -status PLACED
+    incr tied
+  }
+  delete_net $net
+  incr gates
+}
+puts "eco: $gates constant gates replaced by $tied tie cells"
+
+# CLOCK NETS OVER THE SLEW LIMIT
+# The repair leaves clock nets alone. On the routed top of record r28 one BUFx16f of the tree's
+# fifth level drove 19 leaf buffers over 116 um, and their inputs read 344 ps at SS against 320 ps.
+# A tree buffer whose loads read over 90% of the cells' limit (320 ps, Liberty's default maximum
+# transition) is resized to the root buffer's drive.
+set slew_limit_ps 320.0
+set resized_clock 0
+foreach cell [get_cells -quiet -filter "is_buffer" *] {
+  set driver [get_pins -of_objects $cell -filter "direction == output"]
+  if {[llength [get_property $driver clocks]] == 0} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects $driver]
+  if {$net eq "" || $net eq "NULL"} {
+    continue
+  }
+  set worst 0.0
+  foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set slew [get_property $load slew_max]
+    if {$slew > $worst} {
+      set worst $slew
+    }
+  }
+  if {$worst > 0.9 * $slew_limit_ps && [get_property $cell ref_name] ne "BUFx24_ASAP7_75t_L"} {
+    puts [format "eco: clock buffer %s (%s) loads at %.1f ps, now BUFx24" [get_full_name $cell] \
+      [get_property $cell ref_name] $worst]
+    replace_cell $cell BUFx24_ASAP7_75t_L
+    [sta::sta_to_db_inst $cell] setPlacementStatus PLACED
+    incr resized_clock
+  }
+}
+puts "eco: $resized_clock clock buffers resized"
+
+# Arrivals are measured as the constraints' own at_mean_arrival measures them, in ps by corner.
+proc corner_arrivals {clock} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set arrivals {}
+  dict for {pin corners} $pins {
+    dict set arrivals [sta::get_full_name $pin] [dict map {corner time} $corners {sta::time_sta_ui $time}]
+  }
+  return [list $arrivals [dict map {corner time} $means {sta::time_sta_ui $time}]]
+}
+proc pin_arrivals {pin clock} {
+  sta::worst_slack_cmd max
+  set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  return [dict map {corner time} [dict get $rising $clock] {sta::time_sta_ui $time}]
+}
+
+# CLOCK PIN SLEW
+# Sign-off holds register clock pins to 60 ps of slew at TT. A port register that the tree stage
+# hung on a buffer of its own, beside the driver of an earlier net, ends a long wire: on the
+# routed top of record r28 u_root_log/head[7] read 157 ps at TT, and four more were over. A register
+# clock pin over 50 ps at SS or FF gets a BUFx4 beside it, unless that would take it later than the
+# window less 35 ps after the mean at either corner (the buffer adds about 20 ps at SS).
+proc insert_clock_buffer {pin name} {
+  set feed [get_nets -of_objects $pin]
+  set buffer [make_instance $name BUFx4_ASAP7_75t_L]
+  set net [make_net ${name}_out]
+  disconnect_pin $feed $pin
+  connect_pin $feed [get_pins -of_objects $buffer -filter "direction == input"]
+  connect_pin $net [get_pins -of_objects $buffer -filter "direction == output"]
+  connect_pin $net $pin
+  place_inst -name $name -location [location $pin] -status PLACED
+}
+set sharpened 0
+foreach clock {clk mesh_clk} {
+  set window [expr {0.05 * [get_property [get_clocks $clock] period]}]
+  lassign [corner_arrivals $clock] arrivals means
+  dict for {name corners} $arrivals {
+    set pin [get_pins $name]
+    if {[get_property [get_cells -of_objects $pin] ref_name] in [concat $hard_blocks $memory_macros]
+        || [get_property $pin slew_max] <= 50} {
+      continue
+    }
+    set room 1
+    dict for {corner time} $corners {
+      if {$time - [dict get $means $corner] > $window - 35} {
+        set room 0
+      }
+    }
+    if {!$room} {
+      puts [format "eco: clock pin %s at %.1f ps of slew, too late for a buffer" $name [get_property $pin slew_max]]
+      continue
+    }
+    puts [format "eco: clock pin %s at %.1f ps of slew takes a buffer" $name [get_property $pin slew_max]]
+    insert_clock_buffer $pin eco_clock_pin_$sharpened
+    incr sharpened
+  }
+}
+puts "eco: $sharpened clock pin buffers"
+
+# EARLY PORT REGISTERS
+# Sign-off holds each register on a port path within 5% of the period of the mean clock arrival,
+# at every corner. On the routed top of record r28 the channel gates' flops, which the tree stage
+# had brought within 15 ps on placement estimates, read up to 71.9 ps ahead of the mean at SS. A
+# port register more than the window less 10 ps ahead, at SS or FF, gets a BUFx4 in front of its
+# clock pin, up to three, as long as it stays within the window less 10 ps after the mean at both.
+set skip_ports {clk mesh_clk rst_n mesh_rst_n scan_en}
+set inputs {}
+foreach port [get_ports -filter "direction == input"] {
+  if {[get_full_name $port] ni $skip_ports} {
+    lappend inputs $port
+  }
+}
+set port_cells {}
+foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] \
+    [get_fanin -to [get_ports -filter "direction == output"] -startpoints_only -flat]] {
+  if {![catch {get_cells -of_objects $pin} cell]} {
+    dict set port_cells [get_full_name $cell] 1
+  }
+}
+puts "eco: [dict size $port_cells] cells on port paths"
+set delayed 0
+foreach clock {clk mesh_clk} {
+  set window [expr {0.05 * [get_property [get_clocks $clock] period] - 10}]
+  lassign [corner_arrivals $clock] arrivals means
+  dict for {name corners} $arrivals {
+    set cell_name [file dirname $name]
+    if {![dict exists $port_cells $cell_name]} {
+      continue
+    }
+    set cell [get_cells $cell_name]
+    if {[get_property $cell ref_name] in $hard_blocks || [get_property $cell ref_name] in $memory_macros} {
+      continue
+    }
+    set pin [get_pins $name]
+    set count 0
+    while {$count < 3} {
+      set early 0
+      set late 0
+      dict for {corner time} [pin_arrivals $pin $clock] {
+        set offset [expr {$time - [dict get $means $corner]}]
+        if {$offset < -$window} {
+          set early 1
+        }
+        if {$offset > $window - 20} {
+          set late 1
+        }
+      }
+      if {!$early || $late} {
+        break
+      }
+      insert_clock_buffer $pin eco_port_delay_$delayed
+      incr delayed
+      incr count
+    }
+    if {$count} {
+      set now [pin_arrivals $pin $clock]
+      puts [format "eco: port register %s takes %d delay buffers: %s (means %s)" $name $count \
+        [dict map {corner time} [dict get $arrivals $name] {format %.1f $time}] [dict map {corner time} $means {format %.1f $time}]]
+      puts [format "eco:   now %s" [dict map {corner time} $now {format %.1f $time}]]
+    }
+  }
+}
+puts "eco: $delayed port register delay buffers"
+
+# REPAIR
+# Slew and capacitance first, with smaller margins than before routing since these are the
+# extracted wires; then setup, and hold to 10 ps past zero at FF as at the earlier stages.
+repair_design -slew_margin 10 -cap_margin 10
+summary "after repair_design"
+repair_timing -setup -repair_tns 100
+summary "after setup repair"
+repair_timing -hold -hold_margin 10
+summary "after hold repair"
+
+# LEGALIZATION
+# A resized cell may no longer fit where it stood (ten overlaps on the top of record r28), so it is
+# legalized with the new ones.
+set unlocked 0
+foreach name $locked {
+  set inst [$layout findInst $name]
+  if {$inst ne "NULL" && [[$inst getMaster] getName] ne [lindex [dict get $routed $name] 0]} {
+    $inst setPlacementStatus PLACED
+    incr unlocked
+  }
+}
+puts "eco: $unlocked resized cells free to move"
+# Each new or resized cell keeps a site free on either side, for the router's access to its
+# neighbours' pins.
+foreach inst [$layout getInsts] {
+  set name [$inst getName]
+  if {![dict exists $routed $name] || [[$inst getMaster] getName] ne [lindex [dict get $routed $name] 0]} {
+    dpl::set_padding_inst $inst 1 1
+  }
+}
+source $::env(FLOW_DIR)/channels.tcl
+set row [block_row]
+puts "eco: [move_off_blocks $row blocks] repair cells moved off the slices"
+detailed_placement
+foreach name $locked {
+  set inst [$layout findInst $name]
+  if {$inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+set changed 0
+foreach inst [$layout getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {![dict exists $routed $name] || [dict get $routed $name] ne $now} {
+    incr changed
+  }
+}
+puts "eco: $changed cells new or changed"
+
+# ROUTE
+# The global router routes only the nets that the edits changed and keeps the guides of all the
+# others. The detailed router then routes the whole layout again from those guides. Routing only
+# the changed nets and keeping the other wires stopped in its second iteration on a pin without
+# an access point (DRT-1231 on u_refresh/u_hash/u_mul/_10287_/A, record r29), as in record r21,
+# while a whole route from new guides undid most of the repairs (record r23).
+global_route -end_incremental -congestion_report_file $out/reports/6_2_eco_congestion.rpt
+set destroyed 0
+foreach net [$layout getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "eco: $destroyed routed nets to route again"
 detailed_route -output_drc $out/reports/6_2_eco_drc.rpt -verbose 1
 if {![design_is_routed -verbose]} {
   error "eco: nets left unrouted"

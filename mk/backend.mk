@@ -34,10 +34,11 @@ $(BUILD)/%/6_route.odb: $(BUILD)/%/stamps/route
 	sed -n -e '/DRT-0199/p' -e '/DRT-0267/p' $(BUILD)/$*/logs/6_route.log | tail -5
 
 # ECO ON THE ROUTED DATABASE
-# Setup and hold are repaired on the extracted routes, and only the nets that changed are routed
-# again. The ECO's route has not yet ended on either level (DRT-1231, record r21), so the finish
-# step reads the detailed route as it stands unless ROUTED_STAGE = 6_2_eco.
-ROUTED_STAGE ?= 6_route
+# The top's last violations are repaired on its extracted routes, and only the nets that the ECO
+# changes are routed again (record r29); its finish step reads the ECO's database. The slice's
+# finish reads its detailed route as it stands, since no ECO of the slice has been routed.
+ROUTED_STAGE_ite_top ?= 6_2_eco
+ROUTED_STAGE_ite_slice ?= 6_route
 $(BUILD)/%/stamps/eco: FORCE $(BUILD)/%/6_route.odb
 	$(call stamp,flow/extract.tcl flow/eco.tcl flow/channels.tcl flow/corners.tcl flow/parasitics.tcl flow/$*.cfg.tcl $(SDC_$*) \
 		$(BUILD)/$*/6_route.odb $(BLOCK_LIBS_$*))
@@ -45,15 +46,16 @@ $(BUILD)/%/stamps/eco: FORCE $(BUILD)/%/6_route.odb
 $(BUILD)/%/6_2_eco.odb: $(BUILD)/%/stamps/eco
 	$(call run,$*/logs/6_2_extract,$(call backend_env,$*) $(OPENROAD_BACKEND) flow/extract.tcl)
 	$(call run,$*/logs/6_2_eco,$(call backend_env,$*) $(OPENROAD_BACKEND) flow/eco.tcl)
-	sed -n -e '/^worst slack /p' -e '/^tns /p' -e '/DRT-0199/p' $(BUILD)/$*/logs/6_2_eco.log | tail -9
+	sed -n -e '/^eco /p' -e '/DRT-0199/p' $(BUILD)/$*/logs/6_2_eco.log | tail -9
 
 # FILL, FINAL DATABASE AND GDS
-$(BUILD)/%/stamps/final: FORCE $(BUILD)/%/$(ROUTED_STAGE).odb
-	$(call stamp,flow/finish.tcl flow/corners.tcl flow/$*.cfg.tcl scripts/stream_gds.py $(SDC_$*) $(BUILD)/$*/$(ROUTED_STAGE).odb \
+.SECONDEXPANSION:
+$(BUILD)/%/stamps/final: FORCE $(BUILD)/%/$$(ROUTED_STAGE_$$*).odb
+	$(call stamp,flow/finish.tcl flow/corners.tcl flow/$*.cfg.tcl scripts/stream_gds.py $(SDC_$*) $(BUILD)/$*/$(ROUTED_STAGE_$*).odb \
 		$(BLOCK_LIBS_$*) $(BLOCK_LEFS_$*) $(BLOCK_GDS_$*))
 
 $(BUILD)/%/final.gds: $(BUILD)/%/stamps/final
-	$(call run,$*/logs/7_finish,$(call backend_env,$*) ROUTED_STAGE=$(ROUTED_STAGE) $(OPENROAD_BACKEND) \
+	$(call run,$*/logs/7_finish,$(call backend_env,$*) ROUTED_STAGE=$(ROUTED_STAGE_$*) $(OPENROAD_BACKEND) \
 		flow/finish.tcl)
 	sed -n -e '/^worst slack /p' -e '/^tns /p' $(BUILD)/$*/logs/7_finish.log | tail -4
 	$(call run,$*/logs/7_gds,$(PYTHON) scripts/stream_gds.py $(BUILD)/$*/final.def $@ --design $* \

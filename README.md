@@ -187,9 +187,11 @@ routes, and `SLICE_VIEW_STAGE=place` on the placement views. `HOLD_SLICE=1` take
 and final databases as they stand, and `HOLD_SLICE=tree` only its tree, so that a change to a
 script that both levels read does not rebuild the slice. `HOLD_TOP=route` takes the top's detailed
 route as it stands, so that its ECO and finish can read other slice views than it was routed on.
-The finish step reads the detailed route as it stands; `ROUTED_STAGE=6_2_eco` makes it read the
-ECO's database. The ECO now routes the whole layout again and ends clean (r23), but its new guides
-undid most of its repairs on the top, so it is not yet the default.
+The top's finish step reads the ECO's database, and the slice's reads its detailed route
+(`ROUTED_STAGE_ite_top` and `ROUTED_STAGE_ite_slice` name the stage). The ECO locks every routed
+cell and keeps the global router in its incremental mode through its edits, so that only the
+changed nets get new guides; the detailed router then routes the whole layout from those guides
+(r29).
 
 `build/` may be a link to a folder outside the checkout. Every result is rebuilt from committed
 files, and a stage reruns when the content of its inputs changes. The slice's detailed route takes
