@@ -141,7 +141,8 @@ Runs
        after), a corrupted level-1 FILL, a replayed node image after a core reset, node register
        parity, hash unit parity and pinned store parity through the error injection register,
        a child whose FILL is corrupted while a walk fetches it into the walk buffer (source
-       {child's home, 0}, the walk still ends), and a dirty leaf evicted after its level-1 parent
+       {child's home, 0}, the walk still ends), the walk buffer case below, and a dirty leaf
+       evicted after its level-1 parent
        was pushed out, whose parent update meets a corrupted refetch of the parent (source
        {parent's home, 0}), each after its own core reset, then normal traffic.
    * - ``test=config``
@@ -230,6 +231,30 @@ meant to keep, and then the case runs as an ordinary miss; the bench cannot tell
        A child that the walk did not rebase in its own home fails verification under the new
        counter.
 
+The alarm run has one more directed case, in the section ``failed child in the walk buffer``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - stimulus
+     - checked
+   * - tampered child
+     - A level-1 node of slice 1 stored with minor 63 for child 7, whose children are leaves of
+       slice 0. Child 2's stored image is tampered with, so that every FILL of it fails, and both
+       leaf ways of its set hold dirty leaves, so that the walk fetches it into the walk buffer.
+       Child 7's writeback starts the walk. A second level-1 node of slice 1 is stored with minor 63
+       for one child, whose writeback would overflow it during the walk.
+     - Alarm source {0, 0}. The walk still ends, which the second child's writeback under counter
+       0x40 shows. A READ of child 2 afterwards is answered ERROR, and children read under the new
+       counter verify.
+   * - after the reset
+     - A core reset, then the same walk with child 2 intact. The sets of children 0 to 2 hold dirty
+       leaves, so children 0 and 1 take the walk buffer in turn and child 2 is asked again in each
+       pass meanwhile.
+     - No alarm, and READs of children 0 to 2 are answered with their counters, because the reset
+       cleared the failed-node register and the walk must rebase child 2.
+
 Four more directed cases run at the end of the latency run.
 
 .. list-table::
@@ -299,6 +324,11 @@ Decisions where the specification is silent
 * Node register and hash unit parity alarms answer the READ that caused the node load or the hash
   with ERROR. A pinned store parity error answers the READ whose level-2 verification read the
   pinned node with ERROR.
+* The REBASE table has no row for a child that failed verification. The bench takes the rule from
+  the failed-node register and from the ERROR answer that the crossbar requests table lists for
+  REBASE: the child's next REBASE is answered ERROR and its slot is done, so the walk ends while
+  the child stays bad in memory. A walk that fetched a tampered child again in every pass would
+  never end, as DR21 found for repeated PREADs.
 * ``ch0_req_ready`` is low in the cycle after every CFG beat, also after an ignored one, and must
   be high again within 64 cycles of the beat or of the hash key's arrival.
 * Fetch ids of outstanding FETCHes on one channel are distinct, and pad request ids are not reused
@@ -335,6 +365,8 @@ What the bench does not check
   twelve rounds, and ``test=config`` expects the first pinned walk to end within the 20,000 cycles
   that the helper waits for the second pinned node's writeback.
 * That a hit is answered in 5 cycles while other traffic is on the link.
+* A tampered walk child that the walk fetches as a miss. The walk buffer case fills the child's set
+  with dirty leaves, so that only the walk buffer can take it.
 
 Surviving mutants
 -----------------
@@ -398,8 +430,6 @@ passes. The all-modules item is open. Its survivors:
        ``req_valid``, and ``req_valid`` is high only in the cycle after a send, when the index
        holds the sent value. A case added to ``test=config`` (the children of both walked pinned
        nodes are read afterwards) fails on a hand-made mutant that sets the bit on the send itself.
-   * - 2: slice 0's ``failed_valid`` never set
-     - As the toggling ``failed_valid`` above: no case fails a child in the walk buffer.
    * - 13: slice 3's answer FIFO holds each entry during a pop as well as shifting it
      - Entries merge on a pop, as with the merging FIFO above. No run catches it; which queue
        depths the runs reach on slice 3's answers was not measured.
@@ -407,3 +437,17 @@ passes. The all-modules item is open. Its survivors:
      - Only the order of pad requests changes. No port rule fixes it.
    * - 20: slice 0's REBASE count loses 2
      - As above: answers are asked again in a later pass, and counters are unchanged.
+
+The walk buffer case of the alarm run was added for survivor 2. The mutated register takes the
+inverse of its next value, so it is not merely never set. It toggles in every cycle from the reset
+on and clears when a child fails, and ``failed_node`` keeps its value across a core reset. The case
+catches it in its second part: after the reset, child 2's REBASE finds the register set, is
+answered ERROR, and the READ of child 2 after the walk fails verification (pad alarm and ERROR in
+``test=alarm``). A copy of the RTL with the register toggling in the same way fails the alarm run
+in 8 of the 9 seeds 1 to 9, and the listed run uses seed 1. A copy whose register is never set
+failed the first part before the second was added, since the walk did not end and child 2 was
+fetched 372 times.
+
+The mutant check run on commit c82d18c with this case added caught 26 of 30 in the all-modules draw
+(86.7%, against 85%) and passes the control draw. Survivors 13, 16, 19 and 20 remain, with the
+findings above.

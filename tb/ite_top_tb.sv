@@ -2547,6 +2547,84 @@ module ite_top_tb;
       alarm_allowed = 1'b0;
     end
 
+    section("failed child in the walk buffer");
+    restart(28'h0800000, 8'h20, 8'd16);
+    begin
+      bit [17:0] parent = {2'd0, 16'h3A5D};
+      bit [17:0] second_parent = {2'd3, 16'h1C89};
+      bit [23:0] leaf = {parent, 6'd7};
+      bit [23:0] second_leaf = {second_parent, 6'd40};
+      bit [23:0] failed = {parent, 6'd2};
+      bit [29:0] failed_address = pad_address_of(cfg_base, 0, failed);
+      bit [29:0] second_address = pad_address_of(cfg_base, 0, second_leaf);
+      bit [29:0] leaf_address = pad_address_of(cfg_base, 0, leaf);
+      node_t counters = '0;
+      node_t image;
+      bit done;
+      counters[64 + 6 * 7 +: 6] = 6'd63;
+      forge_node(1, 24'(parent), counters);
+      counters = '0;
+      counters[64 + 6 * 40 +: 6] = 6'd63;
+      forge_node(1, 24'(second_parent), counters);
+      forge_node(0, leaf, '0);
+      forge_node(0, second_leaf, '0);
+      touch(leaf, 1'b1, 6'd2);
+      touch(second_leaf, 1'b1, 6'd3);
+
+      // Both leaf ways of the failed child's set dirty, so the walk takes it into the walk buffer
+      for (int k = 0; k < 2; k++) issue(0, 1'b1, data_line(conflict_page(0, failed_address[27:0]), 6'(k)));
+      wait_drained(8);
+
+      // The stored child is tampered with, so every FILL of it fails
+      image = memory_read(0, failed_address[27:0]);
+      image[64 * 2 + 5] = ~image[64 * 2 + 5];
+      memory[failed_address] = image;
+      alarm_allowed = 1'b1;
+      alarm_expect_src = {3'd0, 2'd0};
+      push_out(0, leaf, 3000, done);
+      if (!done) fail("walk buffer case could not evict the leaf whose writeback overflows its parent");
+      expect_alarm({3'd0, 2'd0}, 20000);
+
+      // Both parents are homed in slice 1, so the second overflow waits for the first walk to end
+      push_out(0, second_leaf, 20000, done);
+      if (!done)
+        fail($sformatf("walk never ended after child %h failed (second leaf not written back, %0d FETCHes)",
+                       failed_address, fetch_count[failed_address]));
+      else if (last_writeback_counter[second_address] != 64'h40)
+        fail($sformatf("leaf %h written back under counter %h after the walk, expected 40", second_address,
+                       last_writeback_counter[second_address]));
+      wait_drained(24, 30000);
+      touch(failed, 1'b0, 6'd4, 0, 1'b1);
+      for (int s = 0; s < 64; s += 9) touch({parent, 6'(s)}, 1'b0, 6'(s));
+      wait_drained();
+      alarm_allowed = 1'b0;
+
+      // Same walk after a core reset, with the child intact. The reset clears the failed-node
+      // register, so this walk must rebase the child that failed before it.
+      restart(28'h0800000, 8'h21, 8'd16);
+      counters = '0;
+      counters[64 + 6 * 7 +: 6] = 6'd63;
+      forge_node(1, 24'(parent), counters);
+      forge_node(0, leaf, '0);
+      touch(leaf, 1'b1, 6'd2);
+
+      // Sets of children 0 to 2 full of dirty leaves. Children 0 and 1 then hold the walk buffer in
+      // turn, and child 2 is asked again in each pass meanwhile.
+      for (int s = 0; s < 3; s++) begin
+        bit [29:0] child_address = pad_address_of(cfg_base, 0, {parent, 6'(s)});
+        for (int k = 0; k < 2; k++) issue(0, 1'b1, data_line(conflict_page(0, child_address[27:0]), 6'(k)));
+      end
+      wait_drained(8);
+      push_out(0, leaf, 3000, done);
+      if (!done) fail("walk buffer case could not overflow the parent again after the reset");
+      else if (last_writeback_counter[leaf_address] != 64'h40)
+        fail($sformatf("leaf %h written back under counter %h after the reset, expected 40", leaf_address,
+                       last_writeback_counter[leaf_address]));
+      wait_drained(24, 30000);
+      for (int s = 0; s < 3; s++) touch({parent, 6'(s)}, 1'b0, 6'(s + 4));
+      wait_drained();
+    end
+
     section("dirty child of a failed parent");
     restart(28'h0800000, 8'h1F, 8'd16);
     begin
