@@ -21,10 +21,7 @@ if {[llength [$layout getRegions]]} {
 }
 set log [open $out/reports/5_cts_clocks.txt w]
 
-proc location {pin} {
-  set box [[sta::sta_to_db_pin $pin] getBBox]
-  return [list [expr {[$box xCenter] / double($::dbu)}] [expr {[$box yCenter] / double($::dbu)}]]
-}
+source $::env(FLOW_DIR)/clock_buffers.tcl
 
 # CLOCK ENTRY
 foreach clock [get_clocks *] {
@@ -337,14 +334,7 @@ foreach clock [get_clocks *] {
     set trims 0
     while {$mean - [mean_arrival $sinks] > 15} {
       set trim [string map {/ _} $name]_clock_trim_$trims
-      set feed [get_nets -of_objects [input_of $cell]]
-      set buffer [make_instance $trim BUFx4_ASAP7_75t_L]
-      set net [make_net ${trim}_out]
-      disconnect_pin $feed [input_of $cell]
-      connect_pin $feed [input_of $buffer]
-      connect_pin $net [get_pins -of_objects $buffer -filter "direction == output"]
-      connect_pin $net [input_of $cell]
-      place_inst -name $trim -location [location [input_of $cell]] -status PLACED
+      insert_clock_buffer [input_of $cell] $trim
       estimate_parasitics -placement
       incr trims
     }
@@ -363,14 +353,7 @@ foreach clock [get_clocks *] {
     set trims 0
     while {$mean - [mean_arrival $sinks] > 15 && $trims < 4} {
       set trim [string map {/ _} $name]_clock_retrim_$trims
-      set feed [get_nets -of_objects [input_of $cell]]
-      set buffer [make_instance $trim BUFx4_ASAP7_75t_L]
-      set net [make_net ${trim}_out]
-      disconnect_pin $feed [input_of $cell]
-      connect_pin $feed [input_of $buffer]
-      connect_pin $net [get_pins -of_objects $buffer -filter "direction == output"]
-      connect_pin $net [input_of $cell]
-      place_inst -name $trim -location [location [input_of $cell]] -status PLACED
+      insert_clock_buffer [input_of $cell] $trim
       estimate_parasitics -placement
       incr trims
     }
@@ -425,14 +408,7 @@ foreach block $hard_blocks {
     set count 0
     while {$target - [get_property $pin arrival_max_rise] - $insertion > 15} {
       set name [string map {/ _} $instance]_clock_delay_$count
-      set feed [get_nets -of_objects $pin]
-      set buffer [make_instance $name BUFx4_ASAP7_75t_L]
-      set net [make_net ${name}_out]
-      disconnect_pin $feed $pin
-      connect_pin $feed [get_pins -of_objects $buffer -filter "direction == input"]
-      connect_pin $net [get_pins -of_objects $buffer -filter "direction == output"]
-      connect_pin $net $pin
-      place_inst -name $name -location [location $pin] -status PLACED
+      insert_clock_buffer $pin $name
       estimate_parasitics -placement
       incr count
     }
@@ -565,14 +541,7 @@ foreach clock [get_clocks *] {
     set trims 0
     while {$mean - [get_property $pin arrival_max_rise] > 15 && $trims < 4} {
       set trim ${name}_trim_$trims
-      set feed [get_nets -of_objects [input_of $buffer]]
-      set delay [make_instance $trim BUFx4_ASAP7_75t_L]
-      set net [make_net ${trim}_out]
-      disconnect_pin $feed [input_of $buffer]
-      connect_pin $feed [input_of $delay]
-      connect_pin $net [get_pins -of_objects $delay -filter "direction == output"]
-      connect_pin $net [input_of $buffer]
-      place_inst -name $trim -location [location [input_of $buffer]] -status PLACED
+      insert_clock_buffer [input_of $buffer] $trim
       estimate_parasitics -placement
       incr trims
     }
@@ -604,14 +573,7 @@ foreach clock [get_clocks *] {
     set name [string map {/ _ [ _ ] _ $ _} [get_full_name [get_cells -of_objects $pin]]]_port_delay
     set delays 0
     while {$mean - [get_property $pin arrival_max_rise] > 15 && $delays < 4} {
-      set feed [get_nets -of_objects $pin]
-      set delay [make_instance ${name}_$delays BUFx4_ASAP7_75t_L]
-      set net [make_net ${name}_${delays}_out]
-      disconnect_pin $feed $pin
-      connect_pin $feed [input_of $delay]
-      connect_pin $net [get_pins -of_objects $delay -filter "direction == output"]
-      connect_pin $net $pin
-      place_inst -name ${name}_$delays -location [location $pin] -status PLACED
+      insert_clock_buffer $pin ${name}_$delays
       estimate_parasitics -placement
       incr delays
     }

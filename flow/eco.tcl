@@ -60,10 +60,7 @@ foreach {layer adjustment} $route_adjustments {
 }
 global_route -start_incremental
 
-proc location {pin} {
-  set box [[sta::sta_to_db_pin $pin] getBBox]
-  return [list [expr {[$box xCenter] / double($::dbu)}] [expr {[$box yCenter] / double($::dbu)}]]
-}
+source $::env(FLOW_DIR)/clock_buffers.tcl
 
 # CONSTANT NETS
 # Where the hierarchy kept a constant from synthesis, a gate can drive a net that never switches:
@@ -172,16 +169,6 @@ proc pin_arrivals {pin clock} {
 # routed top of record r28 u_root_log/head[7] read 157 ps at TT, and four more were over. A register
 # clock pin over 50 ps at SS or FF gets a BUFx4 beside it, unless that would take it later than the
 # window less 35 ps after the mean at either corner (the buffer adds about 20 ps at SS).
-proc insert_clock_buffer {pin name} {
-  set feed [get_nets -of_objects $pin]
-  set buffer [make_instance $name BUFx4_ASAP7_75t_L]
-  set net [make_net ${name}_out]
-  disconnect_pin $feed $pin
-  connect_pin $feed [get_pins -of_objects $buffer -filter "direction == input"]
-  connect_pin $net [get_pins -of_objects $buffer -filter "direction == output"]
-  connect_pin $net $pin
-  place_inst -name $name -location [location $pin] -status PLACED
-}
 set sharpened 0
 foreach clock {clk mesh_clk} {
   set window [expr {0.05 * [get_property [get_clocks $clock] period]}]

@@ -9,7 +9,7 @@ SLEW_CORNERS := SS FF TT
 
 # CLOCK TREE
 $(BUILD)/%/stamps/cts: FORCE $(BUILD)/%/4_place.odb
-	$(call stamp,flow/cts.tcl flow/channels.tcl flow/corners.tcl flow/parasitics.tcl flow/$*.cfg.tcl $(SDC_$*) $(BUILD)/$*/4_place.odb \
+	$(call stamp,flow/cts.tcl flow/clock_buffers.tcl flow/channels.tcl flow/corners.tcl flow/parasitics.tcl flow/$*.cfg.tcl $(SDC_$*) $(BUILD)/$*/4_place.odb \
 		$(BLOCK_LIBS_$*))
 
 $(BUILD)/%/5_cts.odb: $(BUILD)/%/stamps/cts
@@ -40,7 +40,7 @@ $(BUILD)/%/6_route.odb: $(BUILD)/%/stamps/route
 ROUTED_STAGE_ite_top ?= 6_2_eco
 ROUTED_STAGE_ite_slice ?= 6_route
 $(BUILD)/%/stamps/eco: FORCE $(BUILD)/%/6_route.odb
-	$(call stamp,flow/extract.tcl flow/eco.tcl flow/channels.tcl flow/corners.tcl flow/parasitics.tcl flow/$*.cfg.tcl $(SDC_$*) \
+	$(call stamp,flow/extract.tcl flow/eco.tcl flow/clock_buffers.tcl flow/channels.tcl flow/corners.tcl flow/parasitics.tcl flow/$*.cfg.tcl $(SDC_$*) \
 		$(BUILD)/$*/6_route.odb $(BLOCK_LIBS_$*))
 
 $(BUILD)/%/6_2_eco.odb: $(BUILD)/%/stamps/eco

@@ -1646,6 +1646,19 @@ module ite_top_tb;
     memory[address] = image;
   endfunction
 
+  // Two level-1 parents whose images hold minor 63 for one child each, and those two children as
+  // leaves with zero counters.
+  function automatic void forge_overflow_pair(bit [23:0] leaf, bit [23:0] second_leaf);
+    node_t counters = '0;
+    counters[64 + 6 * int'(leaf[5:0]) +: 6] = 6'd63;
+    forge_node(1, 24'(leaf[23:6]), counters);
+    counters = '0;
+    counters[64 + 6 * int'(second_leaf[5:0]) +: 6] = 6'd63;
+    forge_node(1, 24'(second_leaf[23:6]), counters);
+    forge_node(0, leaf, '0);
+    forge_node(0, second_leaf, '0);
+  endfunction
+
   // Push a dirty node out of its home by misses in its set, without waiting for the links to go quiet.
   // An inner node is pushed by fetching other nodes of its level into its set.
   task automatic push_out(int level, bit [23:0] index, int limit, output bit done);
@@ -1684,19 +1697,11 @@ module ite_top_tb;
     bit [23:0] second_leaf = {second_parent, 6'd40};
     bit [29:0] address;
     bit [29:0] second_address;
-    node_t counters;
     bit done;
     restart(28'h0800000, 8'hB3, 8'd16);
     address = pad_address_of(cfg_base, 0, leaf);
     second_address = pad_address_of(cfg_base, 0, second_leaf);
-    counters = '0;
-    counters[64 + 6 * 13 +: 6] = 6'd63;
-    forge_node(1, 24'(parent), counters);
-    counters = '0;
-    counters[64 + 6 * 40 +: 6] = 6'd63;
-    forge_node(1, 24'(second_parent), counters);
-    forge_node(0, leaf, '0);
-    forge_node(0, second_leaf, '0);
+    forge_overflow_pair(leaf, second_leaf);
 
     // Both leaves dirty, and one more child of the first parent cached and dirty
     touch(leaf, 1'b1, 6'd3);
@@ -2561,13 +2566,7 @@ module ite_top_tb;
       node_t counters = '0;
       node_t image;
       bit done;
-      counters[64 + 6 * 7 +: 6] = 6'd63;
-      forge_node(1, 24'(parent), counters);
-      counters = '0;
-      counters[64 + 6 * 40 +: 6] = 6'd63;
-      forge_node(1, 24'(second_parent), counters);
-      forge_node(0, leaf, '0);
-      forge_node(0, second_leaf, '0);
+      forge_overflow_pair(leaf, second_leaf);
       touch(leaf, 1'b1, 6'd2);
       touch(second_leaf, 1'b1, 6'd3);
 
