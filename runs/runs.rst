@@ -328,3 +328,14 @@ the stage was reached. Records of the runs that decided something are beside thi
      - 0
      - 68,535
      - 10,051
+   * - r29
+     - ite_top
+     - e2fd387
+     - ECO on r28's detailed route (flow of f66ddc7): ties for constant nets, clock-pin and port-register delay buffers, repair on the extracted routes, whole detailed route from kept guides; finished (extracted, flow's own report)
+     - -15.5
+     - -398.0
+     - +3.0 (FF)
+     - 0
+     - 0
+     - 69,217
+     - 10,107

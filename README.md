@@ -11,7 +11,7 @@ upper tree levels, the root refresh and a 288-bit mesh pass-through. It is imple
 
 ![ite_top after routing](runs/images/ite_top_route.png)
 
-The routed top (run r28, finished; its whole sign-off run is not yet made): four slices along the
+The routed top (run r29, the ECO on the detailed route of r28, finished): four slices along the
 south edge under the M8 and M9 straps, the top strip with the hub above them, and the pinned store
 and root log at the east end of the north edge. The picture is the finish step's own
 (scripts/stream_gds.py).
@@ -48,22 +48,22 @@ commit. SRAM-path figures rest on typical-only fakeram views and are estimates.
 | mesh latency | exactly 2 cycles | 2 | bench, every run |
 | bench runs | all pass | 12 of 12 at both levels | bench |
 | coverage | 90% of lines and branches | passes at both levels | CI |
-| mutants | 85% over all modules, 70% in control | slice 26 of 30 (86.7%); top 25 of 30 (83.3%, missed) in the draw over the RTL of e2fd387; control passes at both levels | slice: signoff runs of commit b05f385; top: CI run of commit 6781d8d |
+| mutants | 85% over all modules, 70% in control | slice 26 of 30 (86.7%); top 26 of 30 (86.7%) in the draw over the RTL of e2fd387; control passes at both levels | slice: signoff runs of commit b05f385; top: whole sign-off run of r29 |
 | core clock, placed slice | WNS no worse than -0.056 ns at placement | -100.4 ps, TNS -11.8 ns, 351 endpoints (missed) | r24 |
 | core clock, placed top | WNS no worse than -0.056 ns at placement | +8.1 ps on clk, +82.7 ps on mesh_clk (placement-stage slice views) | r14 |
 | core clock, routed slice | 1.111 ns | setup -38.9 ps (69 endpoints), hold -14.3 ps at FF (255 endpoints), before any ECO | r24 |
-| core clock, routed top | 1.111 ns | sign-off: setup -174.2 ps (344 endpoints), hold -22.5 ps at FF (87 endpoints), before any ECO (r26); flow's own extraction: setup -73.3 ps, hold -26.9 ps at FF (r28, no sign-off run) | r26, r28 |
-| detailed route | no violations | slice 0 (58 min); top 0 (1 h 15 min at 8 threads; r26 had 1, an M2 spacing at a pin of the pinned store's high macro) | r24, r28 |
-| whole sign-off runs | SIGNOFF PASS | slice FAIL on ir (0.56%), open on size, slack and goals; top FAIL on rtl (its row had been taken out before the run; open with its row in a run of rtl alone), open on routing, ir, slack, clocks, electrical, levels and goals | r24, r26 |
-| flat timing, both levels | no miss | SS func setup -174.2 ps (114 endpoints in the top, 246 across the levels, 276 inside the slices), FF hold -37.0 ps across the levels, -22.5 ps in the top, -10.4 ps inside the slices | r26 |
+| core clock, routed top | 1.111 ns | sign-off: setup -15.5 ps at SS (77 of 17,842 endpoints), hold met at every corner, after the ECO (r29); -74.7 ps and -26.1 ps at FF (88 endpoints) before it (r28) | r28, r29 |
+| detailed route | no violations | slice 0 (58 min); top 0 (1 h 15 min at 8 threads), and 0 after the ECO's whole route from kept guides (1 h 14 min) | r24, r28, r29 |
+| whole sign-off runs | SIGNOFF PASS | slice FAIL on ir (0.56%), open on size, slack and goals; top FAIL on clocks alone, a pending row of r28 with nothing left under it (removed), open on slack, electrical, levels and goals, 24 checks passed | r24, r29 |
+| flat timing, both levels | no miss | SS func setup -38.9 ps inside the slices (276 endpoints), -17.2 ps across the levels (90), -15.5 ps in the top (9); FF func hold -10.4 ps inside the slices (76), -1.7 ps across the levels (20), none in the top; FF shift hold -2.0 ps across the levels (23) | r29 (`make own-sim-checks`) |
 | scan shift | every chain shifts | slice 8 of 8, top 38 of 38 (with the slices' netlists) | r26 |
-| clock tree across both levels | within 5% of the period of the mean | slice passes; top fails (the root log's registers and macro up to 147 ps late at SS, 581 pins outside the window; the mesh stage-one valid flop 140 ps late) | r26 |
+| clock tree across both levels | within 5% of the period of the mean | slice passes; top fails on clk: 793 of 7,084 pins outside 55.5 ps of the mean at SS (skew 196.4 ps), 880 at FF (up to +97.9 ps, the rebase walk and pinned store registers); mesh_clk passes | r24, r29 |
 | slice size | about 28,000 instances | 91,690 cells at sign-off (at most 84,000) | r24 |
-| SLVT share | at most 35% per level | slice 18.5%, top 2.1% of routed instances | r24, r26 |
+| SLVT share | at most 35% per level | slice 18.5%, top 2.4% of routed instances | r24, r29 |
 | slice utilization | 53% on the routed slice | 52.2% (16,148 um2 of cells and taps, 5,969 um2 of macros) | r24 |
-| static drop | 0.5% in the slice, 2% at the top | slice 0.56% on each rail; top VDD passes, VSS 2.33% (missed) | r24, r26 |
-| channels between slices | at most 12 um | 11.988 um on the routed top | r26 |
-| outline | about twice as wide as tall | 711.072 x 379.35 um (1.87 : 1) on the routed top | r26 |
+| static drop | 0.5% in the slice, 2% at the top, 2.5% for both together | slice 0.56% on each rail (missed); top passes on both rails; both together 1.91% on VDD and 1.63% on VSS | r24, r28, r29 |
+| channels between slices | at most 12 um | 11.988 um on the routed top | r29 |
+| outline | about twice as wide as tall | 711.072 x 379.35 um (1.87 : 1) on the routed top | r29 |
 | slice outline | | 167.292 x 264.24 um, 44,205 um2 | r16 |
 | 256x128 macro | in no netlist | absent (check_layout.py) | r13 |
 
@@ -72,91 +72,80 @@ commit. SRAM-path figures rest on typical-only fakeram views and are estimates.
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review table
 (`doc/design_review.rst`), the reference model and the Murphi models (`make model`), the whole RTL
 at full size and its freeze, the bench (all twelve runs pass at both levels) with line and branch
-coverage and mutants in CI, the constraints by mode, the flow from synthesis to GDS at both levels,
-both levels routed to GDS on the designed floorplan, the top on the routed slice's views (slice
-r24, top r26), a whole sign-off run of each level recorded in runs/signoff.csv (slice r24, top
-r26), and flat timing and the own checks run on the routed levels (r26; `make signoff-own`,
-`make own-sim-checks`, each seen to fail on its bad input with `make signoff-cases` and
-`make own-sim-checks-bad`). The misses are listed below.
+coverage and mutants in CI, the constraints by mode, the flow from synthesis to GDS at both levels
+with an ECO stage on the routed top, both levels routed to GDS on the designed floorplan, the top
+on the routed slice's views (slice r24, top r29), a whole sign-off run of each level recorded in
+runs/signoff.csv (slice r24, top r29), and flat timing and the own checks run on the routed levels
+(`make signoff-own`, `make own-sim-checks`, each seen to fail on its bad input with
+`make signoff-cases` and `make own-sim-checks-bad`; on r29 for flat timing, layout, the clock tree and the combined drop, on r26 for scan shift and the four-state reset check). The misses are listed below.
 
-The routed top of r26 was placed and routed by the flow of commit b7a9aa2, on the RTL before
-commit e2fd387. Its finish and sign-off ran with `HOLD_TOP=route` after commit 4c47056 changed the
-channel repeaters. A build of this commit from a clean checkout gives a different top: the top of
-record r28, rebuilt from synthesis on the new RTL with the flow of commit 4f98826 and routed (on
-global routes after repair: setup -28.1 ps, TNS -41.2 ps, hold +5.8 ps, 62 slew misses, no
-overflow; detailed route with no violations; after finish, on the flow's own extraction in its
-two-corner session: setup -73.3 ps, TNS -1,415.5 ps, hold -26.9 ps at FF). It has no sign-off run.
+The top of r29 is the top of record r28 (rebuilt from synthesis on the RTL of commit e2fd387 by
+the flow of commit 4f98826, on the routed slice of r24) after the ECO stage of commit f66ddc7 on
+its detailed route. Commit b4444a6 moved the ECO's and the tree stage's buffer insertion into one
+shared procedure; the tree stage rerun on r28's placement with it gave r28's tree again, and the
+ECO was not rerun. A build of this commit from a clean checkout runs the same stages.
 
 Open, in order of weight:
 
 - Nothing is signed off. The slice's whole run (r24) ends FAIL on ir alone (0.56% against
-  0.5%), is open on size, slack and goals, and passes the other 24 checks. The top's whole run
-  (r26) ends FAIL on rtl, whose row had been taken out before the run; with the row it is open
-  (a run of rtl alone). It is open on routing, ir, slack, clocks, electrical, levels and goals, and
-  passes the other 21 checks, drc, lvs, macros, gatesim and mutants among them.
-- The top's timing on its extracted routes (r26, before any ECO): setup -174.2 ps over 344
-  endpoints at SS, behind clock leaves whose routed wires came out long (159 ps on one leaf
-  buffer), and hold -22.5 ps over 87 endpoints at FF into the pinned store's macros; 261 pins
-  over the slew limit at SS. The worst slew is on a net that one channel repeater carried 345 um
-  along the port strip to three slices' port gates. The flow now gives each signal load the
-  channel nearest it. A probe of this flow to the end of global route (r27) read 44 slew misses
-  (worst 451 ps) and setup -46.8 ps, against 101 misses and -88.0 ps for r26 at the same stage. It
-  was not routed in detail. The rest are scan flops' QN outputs and small gates with
-  30 to 35 loads, which the repair fixed on global routes but which the last incremental route
-  lengthened.
-- Port skew at the top (r26): the root log's head register is 129 ps after the mean at SS and the
-  mesh stage-one valid flop 131 ps, against 55.6 and 50 ps; three clock pins of the mesh reset
-  synchronizer reach 69 ps of slew at TT against 60 ps. The tree stage now moves registers off far
-  leaves, gives a late port register a buffer of its own beside the driver of an earlier net, and
-  delays early ones (r28). On the tree of r28 (placement estimate) the port registers lie from
-  -29.9 to +47.0 ps of the mean on clk and -20.4 to +5.8 ps on mesh_clk at SS, but up to +63.9 ps
-  at FF (config_register[3]), against +95.1 and +179.1 ps at SS on the tree of r26. The port strip
-  flops behind `clock_repeater_0` stay about 40 ps late: the move that would bring them to the
-  mean would cross slice 1 (r28, attempt 2). Not yet seen on routed wires.
-- The top's static drop on VSS is 2.33% against 2% (r26), along the rail on the lower edge of the
-  pinned store macros' halo, which had no M2-M5 vias under the macros; VDD passes. The rows now
-  stop one row further from the macros (r28); the drop of that floorplan has not been analysed.
-  The rtl check of the routed top of r26 found 12 registers and 8 macro inputs whose next state
-  differed, all through two RTL registers that synthesis replaced by the constant they load. Commit
-  e2fd387 takes them out of the RTL, and `signoff run ... --only rtl` on the finished top of r28
-  passes all its items (17 of 37,883 compare points rest on random cycles); its pending row is
-  removed.
-- The top's mutant draw over the RTL of e2fd387 catches 25 of 30 (83.3%) against 85% (CI of
-  6781d8d); one survivor is equivalent and four have no case or no port rule (listed in
-  `doc/testbench.rst`). It stands in `signoff/pending`. A case added to `test=config` kills a
-  hand-made mutant of the walk's request node on the send itself, not the drawn one.
-- The ECO stage takes the wires off every net and routes the whole layout again (r23), and its
-  new guides undid most of its repairs on the old top. A version that keeps the guides of unchanged
-  nets did not end its incremental global route in 80 minutes (r26). The ECO is not the default.
+  0.5%), is open on size, slack and goals, and passes the other 24 checks. The top's whole run of
+  r29 (on commit b4444a6) ends FAIL on clocks alone: port skew and clock-pin slew now pass, and
+  the pending row of r28 had nothing left under it, so it is removed. The run is open on slack,
+  electrical, levels and goals, and passes the other 24 checks, ir, routing, drc, lvs, rtl,
+  gatesim and mutants among them.
+- The top's setup after the ECO (r29): -15.5 ps at SS over 77 endpoints, inside the pinned store
+  (op_slot[0] to rsp_ctr[1]) and from slice 3's outputs into the crossbar's retry queues. The ECO
+  had read +1.4 ps with placement estimates for the nets it changed; its whole route from the
+  kept guides gave them other wires. Hold passes at every corner, where r28 missed by 26.1 ps at
+  FF on channel 3's inputs into slice 3.
+- The top's slew after the ECO (r29): 7 pins over 320 ps at SS, 11 at TT and 19 at FF, all leaf
+  buffer inputs, most under two fifth-level tree buffers that drive 19 leaf buffers each over
+  116 um. The ECO resized both drivers to BUFx24 and the slew did not move, so each net needs a
+  second driver. The 35 loads of the constant net `u_crossbar/chosen[177]` (603 ps in r28) are
+  now tie cells.
+- The own clock tree check, which holds every register and not only those on port paths to 5%
+  of the period of the mean, fails at the top (r29): 793 of 7,084 clk pins outside 55.5 ps at SS
+  (skew 196.4 ps) and 880 at FF, the latest the rebase walk's and pinned store's registers at
+  +97.9 ps at FF; r26 had 581 outside. mesh_clk and the slice pass.
+- The ECO routes the whole layout again from the kept guides (74 minutes). Routing only the nets
+  that it changed, with the other wires kept, stopped in the router's third iteration on a pin
+  without an access point (DRT-1231, r29), as in r21. Its repair estimates the changed nets on
+  placement parasitics (`est::set_parasitics_src placement`, an internal command of the tool): with
+  no source named it used wire load models, and with the detailed routes as the source it stopped
+  (RSZ-0074). Its clock-pin and port-register arrivals after its own edits are read without
+  parasitics on the new nets, so they run early by the wire to the new buffer.
 - The slice's timing on its extracted routes (r24): setup -38.9 ps and hold -14.3 ps at FF, before
-  any ECO. Its placed WNS is -100.4 ps against -56 ps (r24); the worst placed path runs from the
-  node register through the byte parity check into the rebase unit, and the tree stage repairs it.
-- The slice has 91,690 cells at sign-off against at most 84,000 (r24). The stored state is about 16,000 flops. PVT_DEPTH is 12, the low end of the
-  accepted range.
+  any ECO. No ECO of the slice has been run: its detailed route takes up to 38 GB. Its placed WNS
+  is -100.4 ps against -56 ps (r24); the worst placed path runs from the node register through
+  the byte parity check into the rebase unit, and the tree stage repairs it.
+- The slice has 91,690 cells at sign-off against at most 84,000 (r24). The stored state is about
+  16,000 flops. PVT_DEPTH is 12, the low end of the accepted range.
+- The slice's whole run (r24) is older than the top's RTL change, so the top's levels check reads
+  it as out of date.
 - The workload reaches 16.3 cycles per hashed node, not 8. With every grant forced (a
   measurement only) the figure did not move, and with level 1 allowed all four ways it fell to
   12.3: four level-1 nodes share three ways per set in the workload, with one level-1 eviction
   buffer.
 - Surviving mutants with an argument of equivalence or of no port rule (listed in
-  `doc/testbench.rst`), and one whose case was not found: the top's answer FIFO merging entries
-  at a depth of six, which no bench case reached.
-- CI took 39 minutes (2,333 s) on a clean clone of 680a1d5, against an aim of 20, mostly the
+  `doc/testbench.rst`). For the top's survivor 13 (slice 3's answer FIFO merging entries on a pop)
+  the table says six queued answers are needed; a reading of the FIFO suggests two answers in
+  back-to-back cycles may be enough, and the queue depths that the runs reach were not measured.
+- CI took 39 minutes (2,319 s) on a clean clone of b4444a6, against an aim of 20, mostly the
   top's mutants.
 - Weaknesses seen: make has no lock against two runs in one build folder, and a change to a
   script or setting that both levels read reruns the slice unless HOLD_SLICE is given; detailed
   routes of the slice take up to 37.8 GB, so an ECO's route of the slice cannot share the machine
   with another route (one was ended by the out-of-memory handler, r21); the top's hold repair on
-  global routes takes over an hour on one thread; a whole sign-off run of the top takes about two
-  hours, most of it drc; routability-driven placement is off; the finish step's own drop analysis
+  global routes takes over an hour on one thread; a whole sign-off run of the top takes over an
+  hour, most of it drc; routability-driven placement is off; the finish step's own drop analysis
   takes the M9 pins as its sources and ignores its bump settings, so its figures are optimistic
   (r22); the slice of r24 was placed by a flow whose cells over a macro could also move sideways
   (22 cells), so a rebuild from the present flow may differ there; scripts/flat_timing.py and
   scripts/scan_shift.py repeat their OpenROAD runner; the tree stage finds port nets by the port's
   name, and outputs whose net is named otherwise (STA-0361 warnings for some scan_out nets in the
-  tree log of r28) are left out of its port registers, and it repeats its delay-buffer insertion in
-  its sections (the duplicates tool pairs the two trim loops); the ECO stage's placement padding names
-  cells by patterns that double the escapes of bracketed names, so such cells go without padding
-  (STA-0349 warnings in its log).
+  tree log of r28) are left out of its port registers; the kept hierarchy lets constants cross
+  module boundaries as gates, which the ECO replaces by tie cells only after routing; the hold
+  repair's summary line in the ECO read 109 buffers where the database gained 580.
 
 Every open sign-off item stands in `signoff/pending` with its figure and cause.
 
