@@ -175,4 +175,5 @@ Open
   2.5%), and flat timing fails as sign-off does, adding the slice's own -38.9 ps setup and -10.4 ps
   hold at FF. The clock tree check of every register fails at the top: 793 of 7,084 clk pins
   outside 55.5 ps of the mean at SS (skew 196.4 ps), 880 at FF, against 581 on r26; the port
-  registers, which sign-off bounds, pass.
+  registers, which sign-off bounds, pass. Scan shift passes on all 38 chains of the top (1,240 s)
+  and the four-state reset check passes (XPROP PASS, no unknown sample).

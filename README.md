@@ -56,7 +56,7 @@ commit. SRAM-path figures rest on typical-only fakeram views and are estimates.
 | detailed route | no violations | slice 0 (58 min); top 0 (1 h 15 min at 8 threads), and 0 after the ECO's whole route from kept guides (1 h 14 min) | r24, r28, r29 |
 | whole sign-off runs | SIGNOFF PASS | slice FAIL on ir (0.56%), open on size, slack and goals; top FAIL on clocks alone, a pending row of r28 with nothing left under it (removed), open on slack, electrical, levels and goals, 24 checks passed | r24, r29 |
 | flat timing, both levels | no miss | SS func setup -38.9 ps inside the slices (276 endpoints), -17.2 ps across the levels (90), -15.5 ps in the top (9); FF func hold -10.4 ps inside the slices (76), -1.7 ps across the levels (20), none in the top; FF shift hold -2.0 ps across the levels (23) | r29 (`make own-sim-checks`) |
-| scan shift | every chain shifts | slice 8 of 8, top 38 of 38 (with the slices' netlists) | r26 |
+| scan shift | every chain shifts | slice 8 of 8 (r26); top 38 of 38 with the slices' netlists (r29, 1,240 s) | r26, r29 |
 | clock tree across both levels | within 5% of the period of the mean | slice passes; top fails on clk: 793 of 7,084 pins outside 55.5 ps of the mean at SS (skew 196.4 ps), 880 at FF (up to +97.9 ps, the rebase walk and pinned store registers); mesh_clk passes | r24, r29 |
 | slice size | about 28,000 instances | 91,690 cells at sign-off (at most 84,000) | r24 |
 | SLVT share | at most 35% per level | slice 18.5%, top 2.4% of routed instances | r24, r29 |
@@ -77,7 +77,7 @@ with an ECO stage on the routed top, both levels routed to GDS on the designed f
 on the routed slice's views (slice r24, top r29), a whole sign-off run of each level recorded in
 runs/signoff.csv (slice r24, top r29), and flat timing and the own checks run on the routed levels
 (`make signoff-own`, `make own-sim-checks`, each seen to fail on its bad input with
-`make signoff-cases` and `make own-sim-checks-bad`; on r29 for flat timing, layout, the clock tree and the combined drop, on r26 for scan shift and the four-state reset check). The misses are listed below.
+`make signoff-cases` and `make own-sim-checks-bad`; on r29 for flat timing, layout, the clock tree, the combined drop, the top's scan shift and the four-state reset check, on r26 for the slice's scan shift). The misses are listed below.
 
 The top of r29 is the top of record r28 (rebuilt from synthesis on the RTL of commit e2fd387 by
 the flow of commit 4f98826, on the routed slice of r24) after the ECO stage of commit f66ddc7 on
