@@ -29,7 +29,7 @@ been made: commit e2fd387 takes out of the top's RTL two registers that only eve
 (`u_pinned_store.major_carry[0]` and bit 25 of the rebase walk's request node), on which the rtl
 check of the routed top failed (record r26). Synthesis had replaced each by its constant, while
 the RTL's copy starts from a random state in the comparison. The slice's RTL is unchanged. The
-top of r28 is of the RTL after that commit. Two more reasons are known and not yet acted on: the
+tops of r28 and r29 are of the RTL after that commit. Two more reasons are known and not yet acted on: the
 slice's byte parity check limits its placed timing (r16), and a PREAD that names a level-1 node
 which failed verification in the walk buffer fetches it again, against DR21 (found while writing
 the mutant cases).
