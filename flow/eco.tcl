@@ -10,13 +10,17 @@ suppress_message RSZ 104
 source $::env(FLOW_DIR)/corners.tcl
 
 # ROUTED DATABASE WITH ITS EXTRACTED PARASITICS
-read_db $out/6_route.odb
+# A pass reads the routed stage ECO_INPUT (the detailed route, or the previous pass) and writes
+# ECO_OUTPUT.
+set input $::env(ECO_INPUT)
+set output $::env(ECO_OUTPUT)
+read_db $out/$input.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source $::env(FLOW_DIR)/parasitics.tcl
 source $::env(FLOW_DIR)/dont_use.tcl
 foreach corner {SS FF} {
-  read_spef -corner $corner $out/reports/6_route.spef
+  read_spef -corner $corner $out/reports/$input.spef
 }
 # The repair keeps these parasitics for the nets that it leaves alone and estimates the nets that
 # it changes from their placement. With no source named it fell back to wire load models
@@ -318,7 +322,7 @@ puts "eco: $changed cells new or changed"
 # the changed nets and keeping the other wires stopped in its second iteration on a pin without
 # an access point (DRT-1231 on u_refresh/u_hash/u_mul/_10287_/A, record r29), as in record r21,
 # while a whole route from new guides undid most of the repairs (record r23).
-global_route -end_incremental -congestion_report_file $out/reports/6_2_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $out/reports/${output}_congestion.rpt
 set destroyed 0
 foreach net [$layout getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
@@ -331,8 +335,8 @@ foreach net [$layout getNets] {
   }
 }
 puts "eco: $destroyed routed nets to route again"
-detailed_route -output_drc $out/reports/6_2_eco_drc.rpt -verbose 1
+detailed_route -output_drc $out/reports/${output}_drc.rpt -verbose 1
 if {![design_is_routed -verbose]} {
   error "eco: nets left unrouted"
 }
-write_db $out/6_2_eco.odb
+write_db $out/$output.odb

@@ -34,19 +34,26 @@ $(BUILD)/%/6_route.odb: $(BUILD)/%/stamps/route
 	sed -n -e '/DRT-0199/p' -e '/DRT-0267/p' $(BUILD)/$*/logs/6_route.log | tail -5
 
 # ECO ON THE ROUTED DATABASE
-# The top's last violations are repaired on its extracted routes, and only the nets that the ECO
-# changes are routed again (record r29); its finish step reads the ECO's database. The slice's
-# finish reads its detailed route as it stands, since no ECO of the slice has been routed.
-ROUTED_STAGE_ite_top ?= 6_2_eco
-ROUTED_STAGE_ite_slice ?= 6_route
-$(BUILD)/%/stamps/eco: FORCE $(BUILD)/%/6_route.odb
-	$(call stamp,flow/extract.tcl flow/eco.tcl flow/clock_buffers.tcl flow/channels.tcl flow/corners.tcl flow/parasitics.tcl flow/$*.cfg.tcl $(SDC_$*) \
-		$(BUILD)/$*/6_route.odb $(BLOCK_LIBS_$*))
+# Each pass repairs the last violations of a routed database on its extracted routes and routes
+# the whole layout again from the kept guides (record r29). The top takes two passes, the second
+# on the first one's routes (record r30), and the slice one (record r30); the finish step reads
+# the last pass.
+ROUTED_STAGE_ite_top ?= 6_3_eco
+ROUTED_STAGE_ite_slice ?= 6_2_eco
+ECO_SCRIPTS := flow/extract.tcl flow/eco.tcl flow/clock_buffers.tcl flow/channels.tcl flow/corners.tcl flow/parasitics.tcl
 
-$(BUILD)/%/6_2_eco.odb: $(BUILD)/%/stamps/eco
-	$(call run,$*/logs/6_2_extract,$(call backend_env,$*) $(OPENROAD_BACKEND) flow/extract.tcl)
-	$(call run,$*/logs/6_2_eco,$(call backend_env,$*) $(OPENROAD_BACKEND) flow/eco.tcl)
-	sed -n -e '/^eco /p' -e '/DRT-0199/p' $(BUILD)/$*/logs/6_2_eco.log | tail -9
+# $(1) is the pass's database, $(2) the routed database that it reads.
+define eco_pass
+$(BUILD)/%/stamps/$(1): FORCE $(BUILD)/%/$(2).odb
+	$$(call stamp,$(ECO_SCRIPTS) flow/$$*.cfg.tcl $$(SDC_$$*) $(BUILD)/$$*/$(2).odb $$(BLOCK_LIBS_$$*))
+
+$(BUILD)/%/$(1).odb: $(BUILD)/%/stamps/$(1)
+	$$(call run,$$*/logs/$(1)_extract,$$(call backend_env,$$*) ECO_INPUT=$(2) $(OPENROAD_BACKEND) flow/extract.tcl)
+	$$(call run,$$*/logs/$(1),$$(call backend_env,$$*) ECO_INPUT=$(2) ECO_OUTPUT=$(1) $(OPENROAD_BACKEND) flow/eco.tcl)
+	sed -n -e '/^eco /p' -e '/DRT-0199/p' $(BUILD)/$$*/logs/$(1).log | tail -9
+endef
+$(eval $(call eco_pass,6_2_eco,6_route))
+$(eval $(call eco_pass,6_3_eco,6_2_eco))
 
 # FILL, FINAL DATABASE AND GDS
 .SECONDEXPANSION:
@@ -84,7 +91,7 @@ define backend_targets
 cts-$(1): $(BUILD)/$(2)/5_cts.odb
 global-route-$(1): $(BUILD)/$(2)/6_1_global.odb
 route-$(1): $(BUILD)/$(2)/6_route.odb
-eco-$(1): $(BUILD)/$(2)/6_2_eco.odb
+eco-$(1): $(BUILD)/$(2)/$(ROUTED_STAGE_$(2)).odb
 final-$(1): $(BUILD)/$(2)/final.gds $(BUILD)/$(2)/reports/clock_slew.txt
 endef
 $(eval $(call backend_targets,slice,ite_slice))
@@ -114,8 +121,14 @@ signoff-top: $(BUILD)/ite_top/final.gds $(BUILD)/ite_top/reports/clock_slew.txt 
 # HELD TOP
 # With HOLD_TOP=route the top's routed database is taken as it stands, so that its ECO and finish
 # can read the routed slice views although it was placed and routed on the views after the tree.
-ifeq ($(HOLD_TOP),route)
+# HOLD_TOP=eco holds the first ECO pass as well, so that the second pass runs on it after a change
+# to the ECO scripts; a result named in a run record says which commit built each pass.
+ifneq ($(filter route eco,$(HOLD_TOP)),)
 $(BUILD)/ite_top/6_route.odb:
+	test -f $@
+endif
+ifeq ($(HOLD_TOP),eco)
+$(BUILD)/ite_top/6_2_eco.odb:
 	test -f $@
 endif
 
