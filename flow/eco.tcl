@@ -11,9 +11,10 @@ source $::env(FLOW_DIR)/corners.tcl
 
 # ROUTED DATABASE WITH ITS EXTRACTED PARASITICS
 # A pass reads the routed stage ECO_INPUT (the detailed route, or the previous pass) and writes
-# ECO_OUTPUT.
+# ECO_OUTPUT. Its new cells and nets take the names ECO_PREFIX_..., which differ between passes.
 set input $::env(ECO_INPUT)
 set output $::env(ECO_OUTPUT)
+set prefix $::env(ECO_PREFIX)
 read_db $out/$input.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -107,11 +108,11 @@ foreach cell [get_cells *] {
   delete_instance $cell
   foreach load $loads {
     disconnect_pin $net $load
-    set tie [make_instance eco_tie_$tied $tie_master]
-    set tie_net [make_net eco_tie_${tied}_out]
+    set tie [make_instance ${prefix}_tie_$tied $tie_master]
+    set tie_net [make_net ${prefix}_tie_${tied}_out]
     connect_pin $tie_net [get_pins -of_objects $tie -filter "direction == output"]
     connect_pin $tie_net $load
-    place_inst -name eco_tie_$tied -location [location $load] -status PLACED
+    place_inst -name ${prefix}_tie_$tied -location [location $load] -status PLACED
     incr tied
   }
   delete_net $net
@@ -123,9 +124,12 @@ puts "eco: $gates constant gates replaced by $tied tie cells"
 # The repair leaves clock nets alone. On the routed top of record r28 one BUFx16f of the tree's
 # fifth level drove 19 leaf buffers over 116 um, and their inputs read 344 ps at SS against 320 ps.
 # A tree buffer whose loads read over 90% of the cells' limit (320 ps, Liberty's default maximum
-# transition) is resized to the root buffer's drive.
+# transition) is resized to the root buffer's drive. Where it has that drive already, the wire
+# sets the slew (335 ps at SS and 361 ps at FF behind two BUFx24 after the first pass, record
+# r29), so its loads are split between it and a copy of it.
 set slew_limit_ps 320.0
 set resized_clock 0
+set split_clock 0
 foreach cell [get_cells -quiet -filter "is_buffer" *] {
   set driver [get_pins -of_objects $cell -filter "direction == output"]
   if {[llength [get_property $driver clocks]] == 0} {
@@ -136,22 +140,39 @@ foreach cell [get_cells -quiet -filter "is_buffer" *] {
     continue
   }
   set worst 0.0
-  foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  foreach load $loads {
     set slew [get_property $load slew_max]
     if {$slew > $worst} {
       set worst $slew
     }
   }
-  if {$worst > 0.9 * $slew_limit_ps && [get_property $cell ref_name] ne "BUFx24_ASAP7_75t_L"} {
+  if {$worst <= 0.9 * $slew_limit_ps} {
+    continue
+  }
+  if {[get_property $cell ref_name] ne "BUFx24_ASAP7_75t_L"} {
     puts [format "eco: clock buffer %s (%s) loads at %.1f ps, now BUFx24" [get_full_name $cell] \
       [get_property $cell ref_name] $worst]
     replace_cell $cell BUFx24_ASAP7_75t_L
     [sta::sta_to_db_inst $cell] setPlacementStatus PLACED
     incr resized_clock
+  } elseif {[llength $loads] >= 4} {
+    lassign [split_clock_net $cell ${prefix}_clock_split_$split_clock] near far
+    puts [format "eco: clock buffer %s (BUFx24) loads at %.1f ps, now %d loads and %d on %s_clock_split_%d" \
+      [get_full_name $cell] $worst $near $far $prefix $split_clock]
+    incr split_clock
   }
 }
+puts "eco: $split_clock clock nets split"
 puts "eco: $resized_clock clock buffers resized"
 
+# The slice has no mesh clock.
+set eco_clocks {}
+foreach clock {clk mesh_clk} {
+  if {[llength [get_clocks -quiet $clock]]} {
+    lappend eco_clocks $clock
+  }
+}
 # Arrivals are measured as the constraints' own at_mean_arrival measures them, in ps by corner.
 proc corner_arrivals {clock} {
   lassign [::clock_arrival::measure $clock] name pins means
@@ -174,7 +195,7 @@ proc pin_arrivals {pin clock} {
 # clock pin over 50 ps at SS or FF gets a BUFx4 beside it, unless that would take it later than the
 # window less 35 ps after the mean at either corner (the buffer adds about 20 ps at SS).
 set sharpened 0
-foreach clock {clk mesh_clk} {
+foreach clock $eco_clocks {
   set window [expr {0.05 * [get_property [get_clocks $clock] period]}]
   lassign [corner_arrivals $clock] arrivals means
   dict for {name corners} $arrivals {
@@ -194,7 +215,7 @@ foreach clock {clk mesh_clk} {
       continue
     }
     puts [format "eco: clock pin %s at %.1f ps of slew takes a buffer" $name [get_property $pin slew_max]]
-    insert_clock_buffer $pin eco_clock_pin_$sharpened
+    insert_clock_buffer $pin ${prefix}_clock_pin_$sharpened
     incr sharpened
   }
 }
@@ -222,7 +243,7 @@ foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] \
 }
 puts "eco: [dict size $port_cells] cells on port paths"
 set delayed 0
-foreach clock {clk mesh_clk} {
+foreach clock $eco_clocks {
   set window [expr {0.05 * [get_property [get_clocks $clock] period] - 10}]
   lassign [corner_arrivals $clock] arrivals means
   dict for {name corners} $arrivals {
@@ -251,7 +272,7 @@ foreach clock {clk mesh_clk} {
       if {!$early || $late} {
         break
       }
-      insert_clock_buffer $pin eco_port_delay_$delayed
+      insert_clock_buffer $pin ${prefix}_port_delay_$delayed
       incr delayed
       incr count
     }
@@ -267,10 +288,12 @@ puts "eco: $delayed port register delay buffers"
 
 # REPAIR
 # Slew and capacitance first, with smaller margins than before routing since these are the
-# extracted wires; then setup, and hold to 10 ps past zero at FF as at the earlier stages.
+# extracted wires; then setup, to 15 ps past zero since the first pass's repair read +1.4 ps on
+# the estimates of the nets that it changed and the routed result -15.5 ps (record r29); and hold
+# to 10 ps past zero at FF as at the earlier stages.
 repair_design -slew_margin 10 -cap_margin 10
 summary "after repair_design"
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin 15 -repair_tns 100
 summary "after setup repair"
 repair_timing -hold -hold_margin 10
 summary "after hold repair"

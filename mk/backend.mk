@@ -42,18 +42,19 @@ ROUTED_STAGE_ite_top ?= 6_3_eco
 ROUTED_STAGE_ite_slice ?= 6_2_eco
 ECO_SCRIPTS := flow/extract.tcl flow/eco.tcl flow/clock_buffers.tcl flow/channels.tcl flow/corners.tcl flow/parasitics.tcl
 
-# $(1) is the pass's database, $(2) the routed database that it reads.
+# $(1) is the pass's database, $(2) the routed database that it reads, $(3) the prefix of its new
+# cells' names.
 define eco_pass
 $(BUILD)/%/stamps/$(1): FORCE $(BUILD)/%/$(2).odb
 	$$(call stamp,$(ECO_SCRIPTS) flow/$$*.cfg.tcl $$(SDC_$$*) $(BUILD)/$$*/$(2).odb $$(BLOCK_LIBS_$$*))
 
 $(BUILD)/%/$(1).odb: $(BUILD)/%/stamps/$(1)
 	$$(call run,$$*/logs/$(1)_extract,$$(call backend_env,$$*) ECO_INPUT=$(2) $(OPENROAD_BACKEND) flow/extract.tcl)
-	$$(call run,$$*/logs/$(1),$$(call backend_env,$$*) ECO_INPUT=$(2) ECO_OUTPUT=$(1) $(OPENROAD_BACKEND) flow/eco.tcl)
+	$$(call run,$$*/logs/$(1),$$(call backend_env,$$*) ECO_INPUT=$(2) ECO_OUTPUT=$(1) ECO_PREFIX=$(3) $(OPENROAD_BACKEND) flow/eco.tcl)
 	sed -n -e '/^eco /p' -e '/DRT-0199/p' $(BUILD)/$$*/logs/$(1).log | tail -9
 endef
-$(eval $(call eco_pass,6_2_eco,6_route))
-$(eval $(call eco_pass,6_3_eco,6_2_eco))
+$(eval $(call eco_pass,6_2_eco,6_route,eco))
+$(eval $(call eco_pass,6_3_eco,6_2_eco,eco2))
 
 # FILL, FINAL DATABASE AND GDS
 .SECONDEXPANSION:
