@@ -59,3 +59,21 @@ proc split_clock_net {cell name} {
   place_inst -name [get_full_name $cell] -location [centre $near] -status PLACED
   return [list [llength $near] [llength $far]]
 }
+
+# DELAY AHEAD OF TREE BUFFERS
+# The cells' inputs leave their net for a BUFx4 that stands at their centre and is fed from it.
+proc delay_clock_feed {cells name} {
+  set inputs [lmap cell $cells {get_pins -of_objects $cell -filter "direction == input"}]
+  set feed [get_nets -of_objects [lindex $inputs 0]]
+  set buffer [make_instance $name BUFx4_ASAP7_75t_L]
+  set net [make_net ${name}_out]
+  set points {}
+  foreach pin $inputs {
+    disconnect_pin $feed $pin
+    connect_pin $net $pin
+    lappend points [list $pin {*}[location $pin]]
+  }
+  connect_pin $feed [get_pins -of_objects $buffer -filter "direction == input"]
+  connect_pin $net [get_pins -of_objects $buffer -filter "direction == output"]
+  place_inst -name $name -location [centre $points] -status PLACED
+}

@@ -120,6 +120,41 @@ foreach cell [get_cells *] {
 }
 puts "eco: $gates constant gates replaced by $tied tie cells"
 
+# The slice has no mesh clock.
+set eco_clocks {}
+foreach clock {clk mesh_clk} {
+  if {[llength [get_clocks -quiet $clock]]} {
+    lappend eco_clocks $clock
+  }
+}
+# Arrivals are measured as the constraints' own at_mean_arrival measures them, in ps by corner.
+proc corner_arrivals {clock} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set arrivals {}
+  dict for {pin corners} $pins {
+    dict set arrivals [sta::get_full_name $pin] [dict map {corner time} $corners {sta::time_sta_ui $time}]
+  }
+  return [list $arrivals [dict map {corner time} $means {sta::time_sta_ui $time}]]
+}
+proc pin_arrivals {pin clock} {
+  sta::worst_slack_cmd max
+  set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  return [dict map {corner time} [dict get $rising $clock] {sta::time_sta_ui $time}]
+}
+proc mean_arrivals {pins clock} {
+  set sums {}
+  foreach pin $pins {
+    dict for {corner time} [pin_arrivals $pin $clock] {
+      if {![dict exists $sums $corner]} {
+        dict set sums $corner 0.0
+      }
+      dict set sums $corner [expr {[dict get $sums $corner] + $time}]
+    }
+  }
+  return [dict map {corner sum} $sums {expr {$sum / [llength $pins]}}]
+}
+
+
 # CLOCK NETS OVER THE SLEW LIMIT
 # The repair leaves clock nets alone. On the routed top of record r28 one BUFx16f of the tree's
 # fifth level drove 19 leaf buffers over 116 um, and their inputs read 344 ps at SS against 320 ps.
@@ -127,9 +162,14 @@ puts "eco: $gates constant gates replaced by $tied tie cells"
 # transition) is resized to the root buffer's drive. Where it has that drive already, the wire
 # sets the slew (335 ps at SS and 361 ps at FF behind two BUFx24 after the first pass, record
 # r29), so its loads are split between it and a copy of it.
+# The split takes the slow edge away, and with it about 90 ps of the leaves' delay: alone it left
+# hold at -94.4 ps on the routed top of record r29. So BUFx4 cells go ahead of the pair, one at a
+# time, while the loads' mean output arrival is still over 10 ps ahead of where it was at both SS
+# and FF.
 set slew_limit_ps 320.0
 set resized_clock 0
 set split_clock 0
+set split_delays 0
 foreach cell [get_cells -quiet -filter "is_buffer" *] {
   set driver [get_pins -of_objects $cell -filter "direction == output"]
   if {[llength [get_property $driver clocks]] == 0} {
@@ -156,37 +196,46 @@ foreach cell [get_cells -quiet -filter "is_buffer" *] {
     replace_cell $cell BUFx24_ASAP7_75t_L
     [sta::sta_to_db_inst $cell] setPlacementStatus PLACED
     incr resized_clock
-  } elseif {[llength $loads] >= 4} {
-    lassign [split_clock_net $cell ${prefix}_clock_split_$split_clock] near far
-    puts [format "eco: clock buffer %s (BUFx24) loads at %.1f ps, now %d loads and %d on %s_clock_split_%d" \
-      [get_full_name $cell] $worst $near $far $prefix $split_clock]
-    incr split_clock
+    continue
   }
+  # The arrival of each load is read where it hands the clock on: at a buffer's output, or at a
+  # register's clock pin.
+  set outputs {}
+  foreach load $loads {
+    set load_cell [get_cells -of_objects $load]
+    if {[get_property $load_cell is_buffer]} {
+      lappend outputs [get_pins -of_objects $load_cell -filter "direction == output"]
+    } else {
+      lappend outputs $load
+    }
+  }
+  if {[llength $loads] < 4} {
+    continue
+  }
+  set clock [get_name [lindex [get_property $driver clocks] 0]]
+  set before [mean_arrivals $outputs $clock]
+  set name ${prefix}_clock_split_$split_clock
+  lassign [split_clock_net $cell $name] near far
+  set after [mean_arrivals $outputs $clock]
+  set added 0
+  while {$added < 6} {
+    set ahead [tcl::mathfunc::min {*}[dict values [dict map {corner time} $after {expr {[dict get $before $corner] - $time}}]]]
+    if {$ahead < 10} {
+      break
+    }
+    delay_clock_feed [list $cell [get_cells $name]] ${name}_delay_$added
+    set after [mean_arrivals $outputs $clock]
+    incr added
+  }
+  incr split_delays $added
+  puts [format "eco: clock buffer %s (BUFx24) loads at %.1f ps, now %d loads and %d on %s, %d delay buffers ahead" \
+    [get_full_name $cell] $worst $near $far $name $added]
+  puts [format "eco:   mean load output arrival %s, now %s" [dict map {corner time} $before {format %.1f $time}] \
+    [dict map {corner time} $after {format %.1f $time}]]
+  incr split_clock
 }
-puts "eco: $split_clock clock nets split"
+puts "eco: $split_clock clock nets split, $split_delays delay buffers ahead of them"
 puts "eco: $resized_clock clock buffers resized"
-
-# The slice has no mesh clock.
-set eco_clocks {}
-foreach clock {clk mesh_clk} {
-  if {[llength [get_clocks -quiet $clock]]} {
-    lappend eco_clocks $clock
-  }
-}
-# Arrivals are measured as the constraints' own at_mean_arrival measures them, in ps by corner.
-proc corner_arrivals {clock} {
-  lassign [::clock_arrival::measure $clock] name pins means
-  set arrivals {}
-  dict for {pin corners} $pins {
-    dict set arrivals [sta::get_full_name $pin] [dict map {corner time} $corners {sta::time_sta_ui $time}]
-  }
-  return [list $arrivals [dict map {corner time} $means {sta::time_sta_ui $time}]]
-}
-proc pin_arrivals {pin clock} {
-  sta::worst_slack_cmd max
-  set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-  return [dict map {corner time} [dict get $rising $clock] {sta::time_sta_ui $time}]
-}
 
 # CLOCK PIN SLEW
 # Sign-off holds register clock pins to 60 ps of slew at TT. A port register that the tree stage
