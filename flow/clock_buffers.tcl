@@ -57,7 +57,7 @@ proc split_clock_net {cell name} {
   place_inst -name $name -location [centre $far] -status PLACED
   [sta::sta_to_db_inst $cell] setPlacementStatus PLACED
   place_inst -name [get_full_name $cell] -location [centre $near] -status PLACED
-  return [list [llength $near] [llength $far]]
+  return [list [lmap point $near {lindex $point 0}] [lmap point $far {lindex $point 0}]]
 }
 
 # DELAY AHEAD OF TREE BUFFERS

@@ -141,19 +141,27 @@ proc pin_arrivals {pin clock} {
   set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
   return [dict map {corner time} [dict get $rising $clock] {sta::time_sta_ui $time}]
 }
-proc mean_arrivals {pins clock} {
+proc mean_arrivals {arrivals} {
   set sums {}
-  foreach pin $pins {
-    dict for {corner time} [pin_arrivals $pin $clock] {
+  foreach corners $arrivals {
+    dict for {corner time} $corners {
       if {![dict exists $sums $corner]} {
         dict set sums $corner 0.0
       }
       dict set sums $corner [expr {[dict get $sums $corner] + $time}]
     }
   }
-  return [dict map {corner sum} $sums {expr {$sum / [llength $pins]}}]
+  return [dict map {corner sum} $sums {expr {$sum / [llength $arrivals]}}]
 }
-
+# The arrival of a clock net's load is read where it hands the clock on: at a buffer's output, or
+# at a register's clock pin.
+proc handover {load} {
+  set cell [get_cells -of_objects $load]
+  if {[get_property $cell is_buffer]} {
+    return [get_pins -of_objects $cell -filter "direction == output"]
+  }
+  return $load
+}
 
 # CLOCK NETS OVER THE SLEW LIMIT
 # The repair leaves clock nets alone. On the routed top of record r28 one BUFx16f of the tree's
@@ -162,10 +170,11 @@ proc mean_arrivals {pins clock} {
 # transition) is resized to the root buffer's drive. Where it has that drive already, the wire
 # sets the slew (335 ps at SS and 361 ps at FF behind two BUFx24 after the first pass, record
 # r29), so its loads are split between it and a copy of it.
-# The split takes the slow edge away, and with it about 90 ps of the leaves' delay: alone it left
-# hold at -94.4 ps on the routed top of record r29. So BUFx4 cells go ahead of the pair, one at a
-# time, while the loads' mean output arrival is still over 10 ps ahead of where it was at both SS
-# and FF.
+# The split takes the slow edge away, and with it tens of ps of the loads' delay: alone it left
+# hold at -94.4 ps on the routed top of record r29, and one chain of delays ahead of the pair that
+# brought the loads' mean back at SS left setup at -51.5 ps. So each half gets its own chain:
+# BUFx4 cells go ahead of its driver, one at a time, while the half's mean arrival is still over
+# 10 ps ahead of where it was at both SS and FF.
 set slew_limit_ps 320.0
 set resized_clock 0
 set split_clock 0
@@ -198,40 +207,35 @@ foreach cell [get_cells -quiet -filter "is_buffer" *] {
     incr resized_clock
     continue
   }
-  # The arrival of each load is read where it hands the clock on: at a buffer's output, or at a
-  # register's clock pin.
-  set outputs {}
-  foreach load $loads {
-    set load_cell [get_cells -of_objects $load]
-    if {[get_property $load_cell is_buffer]} {
-      lappend outputs [get_pins -of_objects $load_cell -filter "direction == output"]
-    } else {
-      lappend outputs $load
-    }
-  }
   if {[llength $loads] < 4} {
     continue
   }
   set clock [get_name [lindex [get_property $driver clocks] 0]]
-  set before [mean_arrivals $outputs $clock]
+  set before {}
+  foreach load $loads {
+    dict set before [get_full_name $load] [pin_arrivals [handover $load] $clock]
+  }
   set name ${prefix}_clock_split_$split_clock
   lassign [split_clock_net $cell $name] near far
-  set after [mean_arrivals $outputs $clock]
-  set added 0
-  while {$added < 6} {
-    set ahead [tcl::mathfunc::min {*}[dict values [dict map {corner time} $after {expr {[dict get $before $corner] - $time}}]]]
-    if {$ahead < 10} {
-      break
+  puts [format "eco: clock buffer %s (BUFx24) loads at %.1f ps, now %d loads and %d on %s" \
+    [get_full_name $cell] $worst [llength $near] [llength $far] $name]
+  foreach half_driver [list $cell [get_cells $name]] half [list $near $far] side {near far} {
+    set was [mean_arrivals [lmap load $half {dict get $before [get_full_name $load]}]]
+    set now [mean_arrivals [lmap load $half {pin_arrivals [handover $load] $clock}]]
+    set added 0
+    while {$added < 6} {
+      set ahead [tcl::mathfunc::min {*}[dict values [dict map {corner time} $now {expr {[dict get $was $corner] - $time}}]]]
+      if {$ahead < 10} {
+        break
+      }
+      delay_clock_feed [list $half_driver] ${name}_${side}_delay_$added
+      set now [mean_arrivals [lmap load $half {pin_arrivals [handover $load] $clock}]]
+      incr added
     }
-    delay_clock_feed [list $cell [get_cells $name]] ${name}_delay_$added
-    set after [mean_arrivals $outputs $clock]
-    incr added
+    incr split_delays $added
+    puts [format "eco:   %s half: mean arrival %s, now %s after %d delay buffers" $side \
+      [dict map {corner time} $was {format %.1f $time}] [dict map {corner time} $now {format %.1f $time}] $added]
   }
-  incr split_delays $added
-  puts [format "eco: clock buffer %s (BUFx24) loads at %.1f ps, now %d loads and %d on %s, %d delay buffers ahead" \
-    [get_full_name $cell] $worst $near $far $name $added]
-  puts [format "eco:   mean load output arrival %s, now %s" [dict map {corner time} $before {format %.1f $time}] \
-    [dict map {corner time} $after {format %.1f $time}]]
   incr split_clock
 }
 puts "eco: $split_clock clock nets split, $split_delays delay buffers ahead of them"
