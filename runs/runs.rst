@@ -339,3 +339,36 @@ the stage was reached. Records of the runs that decided something are beside thi
      - 0
      - 69,217
      - 10,107
+   * - r30
+     - ite_slice
+     - fd82004
+     - first ECO pass on r24's detailed route (flow of 5df323f): repair on the extracted routes with 15 ps of setup margin, whole detailed route from kept guides (1 h 10 min, 41.8 GB); finished; whole sign-off run, recorded
+     - -39.8 (sign-off)
+     - -135 (sign-off)
+     - -13.2 (FF, sign-off)
+     - 0
+     - 0
+     - 113,326 with the tree and repairs
+     - 16,062
+   * - r30
+     - ite_top
+     - e2fd387
+     - second ECO pass on r29's (flow of eaa7b1a): two tree nets split with delay chains read without wires, repair, whole detailed route (1 h 49 min); finished (extracted, flow's own report); not used
+     - -51.7
+     - -163.8
+     - -41.6 (FF)
+     - 0
+     - 0
+     - 69,445
+     - 10,126
+   * - r31
+     - ite_top
+     - e2fd387
+     - r29's ECO pass (made by the stage of f66ddc7, held with HOLD_TOP=eco) finished again on the slice views of r30 (flow of 9aa1871, flow's own report); whole sign-off run, recorded
+     - -15.5
+     - -274.3
+     - +3.0 (FF)
+     - 0
+     - 0
+     - 69,217
+     - 10,107

@@ -3,18 +3,18 @@ ite_slice,bench_conflict_latency_cycles,4
 ite_slice,bench_hit_latency_cycles,5
 ite_slice,bench_mesh_latency_cycles,2
 ite_slice,bench_node_hash_cycles,16.3
-ite_slice,cell_area_um2,16011.5
+ite_slice,cell_area_um2,16061.5
 ite_slice,core_area_um2,42330.3
 ite_slice,die_area_um2,44205.2
 ite_slice,excepted_endpoints,0
 ite_slice,exceptions,2
-ite_slice,hold_slack_ns,-0.014318
+ite_slice,hold_slack_ns,-0.01323
 ite_slice,period_ns,1.111
-ite_slice,power_mw,98.3497
-ite_slice,setup_slack_ns,-0.038904
+ite_slice,power_mw,98.3702
+ite_slice,setup_slack_ns,-0.039833
 ite_slice,synth_cells,103616
 ite_slice,timed_endpoints,66034
-ite_slice,wire_length_um,884801
+ite_slice,wire_length_um,885870
 ite_top,bench_conflict_latency_cycles,4
 ite_top,bench_hit_latency_cycles,5
 ite_top,bench_mesh_latency_cycles,2

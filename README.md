@@ -11,14 +11,14 @@ upper tree levels, the root refresh and a 288-bit mesh pass-through. It is imple
 
 ![ite_top after routing](runs/images/ite_top_route.png)
 
-The routed top (run r29, the ECO on the detailed route of r28, finished): four slices along the
-south edge under the M8 and M9 straps, the top strip with the hub above them, and the pinned store
-and root log at the east end of the north edge. The picture is the finish step's own
-(scripts/stream_gds.py).
+The routed top (run r31: the ECO pass of r29 on the detailed route of r28, finished around the
+slice of r30): four slices along the south edge under the M8 and M9 straps, the top strip with the
+hub above them, and the pinned store and root log at the east end of the north edge. The picture
+is the finish step's own (scripts/stream_gds.py).
 
 ![ite_slice after routing](runs/images/ite_slice_route.png)
 
-The routed slice (run r24, the frozen RTL). The placed top of run r11, the trial top with the
+The routed slice (run r30, the frozen RTL after its first ECO pass). The placed top of run r11, the trial top with the
 wider channels (r22) and the placed slice are in runs/images as well.
 
 ## RTL freeze
@@ -51,17 +51,17 @@ commit. SRAM-path figures rest on typical-only fakeram views and are estimates.
 | mutants | 85% over all modules, 70% in control | slice 26 of 30 (86.7%); top 26 of 30 (86.7%) in the draw over the RTL of e2fd387; control passes at both levels | slice: signoff runs of commit b05f385; top: whole sign-off run of r29 |
 | core clock, placed slice | WNS no worse than -0.056 ns at placement | -100.4 ps, TNS -11.8 ns, 351 endpoints (missed) | r24 |
 | core clock, placed top | WNS no worse than -0.056 ns at placement | +8.1 ps on clk, +82.7 ps on mesh_clk (placement-stage slice views) | r14 |
-| core clock, routed slice | 1.111 ns | setup -38.9 ps (69 endpoints), hold -14.3 ps at FF (255 endpoints), before any ECO | r24 |
+| core clock, routed slice | 1.111 ns | sign-off after the first ECO pass: setup -39.8 ps (11 endpoints, TNS -135 ps), hold -13.2 ps at FF (303 endpoints) and -6.4 ps at TT (10); -38.9 ps (69 endpoints) and -14.3 ps at FF (255) before it (r24) | r24, r30 |
 | core clock, routed top | 1.111 ns | sign-off: setup -15.5 ps at SS (77 of 17,842 endpoints), hold met at every corner, after the ECO (r29); -74.7 ps and -26.1 ps at FF (88 endpoints) before it (r28) | r28, r29 |
-| detailed route | no violations | slice 0 (58 min); top 0 (1 h 15 min at 8 threads), and 0 after the ECO's whole route from kept guides (1 h 14 min) | r24, r28, r29 |
+| detailed route | no violations | slice 0 (58 min), and 0 after its ECO's whole route from kept guides (1 h 10 min, 41.8 GB); top 0 (1 h 15 min at 8 threads), and 0 after the ECO's whole route (1 h 14 min; the unused second pass 1 h 49 min) | r24, r30, r28, r29 |
 | whole sign-off runs | SIGNOFF PASS | slice FAIL on ir (0.56%), open on size, slack and goals; top FAIL on clocks alone, a pending row of r28 with nothing left under it (removed), open on slack, electrical, levels and goals, 24 checks passed | r24, r29 |
-| flat timing, both levels | no miss | SS func setup -38.9 ps inside the slices (276 endpoints), -17.2 ps across the levels (90), -15.5 ps in the top (9); FF func hold -10.4 ps inside the slices (76), -1.7 ps across the levels (20), none in the top; FF shift hold -2.0 ps across the levels (23) | r29 (`make own-sim-checks`) |
+| flat timing, both levels | no miss | SS func setup -39.8 ps inside the slices (40 endpoints), -15.2 ps across the levels (75), -15.5 ps in the top (9); FF func hold -0.8 ps across the levels (10), none inside the slices or the top; FF shift hold -1.1 ps across the levels (13) | r31 with the slice of r30 (`make flat-timing`) |
 | scan shift | every chain shifts | slice 8 of 8 (r26); top 38 of 38 with the slices' netlists (r29, 1,240 s) | r26, r29 |
 | clock tree across both levels | within 5% of the period of the mean | slice passes; top fails on clk: 793 of 7,084 pins outside 55.5 ps of the mean at SS (skew 196.4 ps), 880 at FF (up to +97.9 ps, the rebase walk and pinned store registers); mesh_clk passes | r24, r29 |
 | slice size | about 28,000 instances | 91,690 cells at sign-off (at most 84,000) | r24 |
 | SLVT share | at most 35% per level | slice 18.5%, top 2.4% of routed instances | r24, r29 |
 | slice utilization | 53% on the routed slice | 52.2% (16,148 um2 of cells and taps, 5,969 um2 of macros) | r24 |
-| static drop | 0.5% in the slice, 2% at the top, 2.5% for both together | slice 0.56% on each rail (missed); top passes on both rails; both together 1.91% on VDD and 1.63% on VSS | r24, r28, r29 |
+| static drop | 0.5% in the slice, 2% at the top, 2.5% for both together | slice 0.56% on each rail (missed); top passes on both rails; both together 1.91% on VDD and 1.63% on VSS | r30, r28, r29 |
 | channels between slices | at most 12 um | 11.988 um on the routed top | r29 |
 | outline | about twice as wide as tall | 711.072 x 379.35 um (1.87 : 1) on the routed top | r29 |
 | slice outline | | 167.292 x 264.24 um, 44,205 um2 | r16 |
@@ -73,55 +73,62 @@ Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review tabl
 (`doc/design_review.rst`), the reference model and the Murphi models (`make model`), the whole RTL
 at full size and its freeze, the bench (all twelve runs pass at both levels) with line and branch
 coverage and mutants in CI, the constraints by mode, the flow from synthesis to GDS at both levels
-with an ECO stage on the routed top, both levels routed to GDS on the designed floorplan, the top
-on the routed slice's views (slice r24, top r29), a whole sign-off run of each level recorded in
-runs/signoff.csv (slice r24, top r29), and flat timing and the own checks run on the routed levels
-(`make signoff-own`, `make own-sim-checks`, each seen to fail on its bad input with
-`make signoff-cases` and `make own-sim-checks-bad`; on r29 for flat timing, layout, the clock tree, the combined drop, the top's scan shift and the four-state reset check, on r26 for the slice's scan shift). The misses are listed below.
+with an ECO stage on the routed databases of both, both levels routed to GDS on the designed
+floorplan, the top on the routed slice's views (slice r30, top r31), a whole sign-off run of each
+level recorded in runs/signoff.csv (slice r30, top r31), and flat timing and the own checks run on
+the routed levels (`make signoff-own`, `make own-sim-checks`, each seen to fail on its bad input
+with `make signoff-cases` and `make own-sim-checks-bad`; on r31 with the slice of r30 for flat
+timing, on r29 for layout, the clock tree, the combined drop, the top's scan shift and the
+four-state reset check, on r26 for the slice's scan shift). The misses are listed below.
 
-The top of r29 is the top of record r28 (rebuilt from synthesis on the RTL of commit e2fd387 by
-the flow of commit 4f98826, on the routed slice of r24) after the ECO stage of commit f66ddc7 on
-its detailed route. Commit b4444a6 moved the ECO's and the tree stage's buffer insertion into one
-shared procedure; the tree stage rerun on r28's placement with it gave r28's tree again, and the
-ECO was not rerun. A build of this commit from a clean checkout runs the same stages.
+The slice of r30 is the routed slice of r24 after its first ECO pass (the stage of commit
+5df323f). The top of r31 is the top of record r28 (rebuilt from synthesis on the RTL of commit
+e2fd387 by the flow of commit 4f98826, on the routed slice of r24) after the ECO pass of commit
+f66ddc7 on its detailed route (r29), finished again around the slice of r30. Both ECO passes were
+kept with `HOLD_SLICE` and `HOLD_TOP=eco` while the stage changed. A build of this commit from a
+clean checkout runs the same stages, but its ECO passes repair setup to 15 ps past zero and carry
+the clock-net split, which the top's pass of r29 did not, so its top can differ from r31 there.
 
 Open, in order of weight:
 
-- Nothing is signed off. The slice's whole run (r24) ends FAIL on ir alone (0.56% against
-  0.5%), is open on size, slack and goals, and passes the other 24 checks. The top's whole run of
-  r29 (on commit b4444a6) ends FAIL on clocks alone: port skew and clock-pin slew now pass, and
-  the pending row of r28 had nothing left under it, so it is removed. The run is open on slack,
-  electrical, levels and goals, and passes the other 24 checks, ir, routing, drc, lvs, rtl,
-  gatesim and mutants among them.
-- The top's setup after the ECO (r29): -15.5 ps at SS over 77 endpoints, inside the pinned store
-  (op_slot[0] to rsp_ctr[1]) and from slice 3's outputs into the crossbar's retry queues. The ECO
-  had read +1.4 ps with placement estimates for the nets it changed; its whole route from the
-  kept guides gave them other wires. Hold passes at every corner, where r28 missed by 26.1 ps at
-  FF on channel 3's inputs into slice 3.
-- The top's slew after the ECO (r29): 7 pins over 320 ps at SS, 11 at TT and 19 at FF, all leaf
-  buffer inputs, most under two fifth-level tree buffers that drive 19 leaf buffers each over
-  116 um. The ECO resized both drivers to BUFx24 and the slew did not move, so each net needs a
-  second driver. The 35 loads of the constant net `u_crossbar/chosen[177]` (603 ps in r28) are
-  now tie cells.
+- Nothing is signed off. The slice's whole run (r30) ends SIGNOFF OPEN: open on size, ir, slack
+  and goals, 24 checks passed. The top's whole run (r31) is open on slack and electrical (its last
+  lines are in record r31), and passes clocks, ir, routing, lvs, rtl, gatesim and mutants among
+  others.
+- The top's setup (r31): -15.5 ps at SS over 63 endpoints (TNS -268.5 ps), inside the pinned
+  store (op_slot[0] to rsp_ctr[1]) and from slice 3's outputs into the crossbar's retry queues.
+  Hold passes at every corner. A second ECO pass on r29's routes (r30) read +16.3 ps of setup and
+  +10.1 ps of hold on its estimates, and came out at -51.7 ps and -41.6 ps at FF once routed, so
+  the top's finish reads the first pass.
+- The top's slew (r31): 7 pins over 320 ps at SS, 11 at TT and 19 at FF, all leaf buffer inputs
+  under two fifth-level tree buffers that are already BUFx24, where the wire to their 19 and 26
+  loads sets the slew. The second pass split both nets in two and put a BUFx4 chain ahead of each
+  half to keep the half's mean arrival; every leaf input was then under the limit, but the stage
+  read the new nets without wires and the two halves of one net came out 135 ps apart at FF (r30).
+  `est::estimate_parasitic_net`, which would estimate each new net at once, stopped the tool with
+  signal 11 in a probe.
 - The own clock tree check, which holds every register and not only those on port paths to 5%
   of the period of the mean, fails at the top (r29): 793 of 7,084 clk pins outside 55.5 ps at SS
   (skew 196.4 ps) and 880 at FF, the latest the rebase walk's and pinned store's registers at
-  +97.9 ps at FF; r26 had 581 outside. mesh_clk and the slice pass.
-- The ECO routes the whole layout again from the kept guides (74 minutes). Routing only the nets
-  that it changed, with the other wires kept, stopped in the router's third iteration on a pin
-  without an access point (DRT-1231, r29), as in r21. Its repair estimates the changed nets on
-  placement parasitics (`est::set_parasitics_src placement`, an internal command of the tool): with
-  no source named it used wire load models, and with the detailed routes as the source it stopped
-  (RSZ-0074). Its clock-pin and port-register arrivals after its own edits are read without
-  parasitics on the new nets, so they run early by the wire to the new buffer.
-- The slice's timing on its extracted routes (r24): setup -38.9 ps and hold -14.3 ps at FF, before
-  any ECO. No ECO of the slice has been run: its detailed route takes up to 38 GB. Its placed WNS
-  is -100.4 ps against -56 ps (r24); the worst placed path runs from the node register through
-  the byte parity check into the rebase unit, and the tree stage repairs it.
-- The slice has 91,690 cells at sign-off against at most 84,000 (r24). The stored state is about
-  16,000 flops. PVT_DEPTH is 12, the low end of the accepted range.
-- The slice's whole run (r24) is older than the top's RTL change, so the top's levels check reads
-  it as out of date.
+  +97.9 ps at FF; r26 had 581 outside. mesh_clk and the slice pass. It was not rerun on r31.
+- The slice's timing after its first ECO pass (r30): setup -39.8 ps at SS over 11 endpoints
+  (TNS -135 ps, against -754 ps before), through a BUFx16f on 66 loads that the pass's
+  repair_design added on placement estimates; hold -13.2 ps at FF over 303 endpoints on the
+  top-side inputs into u_top_port, where the repair stopped (RSZ-0064) with setup down to 2.2 ps
+  on its estimates. Flat timing of both levels (r31 with the slice of r30) reads the slice's
+  setup at -39.8 ps (40 endpoints) and no hold miss inside the slices at FF, with -0.8 ps across
+  the levels (10 endpoints). The slice's second pass needs the machine to itself: its route
+  peaked at 41.8 GB. Its placed WNS is -100.4 ps against -56 ps (r24).
+- The ECO routes the whole layout again from the kept guides (70 minutes for the slice, 74 and
+  109 for the top's passes). Routing only the nets that it changed, with the other wires kept,
+  stopped in the router's third iteration on a pin without an access point (DRT-1231, r29), as
+  in r21. Its repair estimates the changed nets on placement parasitics
+  (`est::set_parasitics_src placement`, an internal command of the tool): with no source named it
+  used wire load models, and with the detailed routes as the source it stopped (RSZ-0074). Its
+  own clock edits are read without parasitics on the new nets (r30).
+- The slice's static drop is 0.56% on each rail against 0.5% (r30), at the tag macros.
+- The slice has 91,690 cells at sign-off against at most 84,000 (r24, r30). The stored state is
+  about 16,000 flops. PVT_DEPTH is 12, the low end of the accepted range.
 - The workload reaches 16.3 cycles per hashed node, not 8. With every grant forced (a
   measurement only) the figure did not move, and with level 1 allowed all four ways it fell to
   12.3: four level-1 nodes share three ways per set in the workload, with one level-1 eviction
@@ -130,11 +137,11 @@ Open, in order of weight:
   `doc/testbench.rst`). For the top's survivor 13 (slice 3's answer FIFO merging entries on a pop)
   the table says six queued answers are needed; a reading of the FIFO suggests two answers in
   back-to-back cycles may be enough, and the queue depths that the runs reach were not measured.
-- CI took 39 minutes (2,319 s) on a clean clone of b4444a6, against an aim of 20, mostly the
+- CI took 42 minutes (2,525 s) on a clean clone of 9aa1871, against an aim of 20, mostly the
   top's mutants.
 - Weaknesses seen: make has no lock against two runs in one build folder, and a change to a
   script or setting that both levels read reruns the slice unless HOLD_SLICE is given; detailed
-  routes of the slice take up to 37.8 GB, so an ECO's route of the slice cannot share the machine
+  routes of the slice take up to 41.8 GB, so an ECO's route of the slice cannot share the machine
   with another route (one was ended by the out-of-memory handler, r21); the top's hold repair on
   global routes takes over an hour on one thread; a whole sign-off run of the top takes over an
   hour, most of it drc; routability-driven placement is off; the finish step's own drop analysis
@@ -175,16 +182,17 @@ views of the slice after its clock tree, so that the top can be placed and route
 routes, and `SLICE_VIEW_STAGE=place` on the placement views. `HOLD_SLICE=1` takes the slice's tree
 and final databases as they stand, and `HOLD_SLICE=tree` only its tree, so that a change to a
 script that both levels read does not rebuild the slice. `HOLD_TOP=route` takes the top's detailed
-route as it stands, so that its ECO and finish can read other slice views than it was routed on.
-The top's finish step reads the ECO's database, and the slice's reads its detailed route
-(`ROUTED_STAGE_ite_top` and `ROUTED_STAGE_ite_slice` name the stage). The ECO locks every routed
-cell and keeps the global router in its incremental mode through its edits, so that only the
-changed nets get new guides; the detailed router then routes the whole layout from those guides
-(r29).
+route as it stands, so that its ECO and finish can read other slice views than it was routed on,
+and `HOLD_TOP=eco` its first ECO pass as well. Each ECO pass reads a routed database and writes
+another: `6_2_eco` from the detailed route, and `6_3_eco` from `6_2_eco`. Both finish steps read
+the first pass (`ROUTED_STAGE_ite_top` and `ROUTED_STAGE_ite_slice` name the stage); the top's
+second pass (r30) is not read, since its clock split came out 135 ps apart at FF. A pass locks every routed cell and keeps the global
+router in its incremental mode through its edits, so that only the changed nets get new guides;
+the detailed router then routes the whole layout from those guides (r29, r30).
 
 `build/` may be a link to a folder outside the checkout. Every result is rebuilt from committed
 files, and a stage reruns when the content of its inputs changes. The slice's detailed route takes
-about 1.5 hours at 8 threads and up to 38 GB of memory, and the top's 1 h 12 min at 8 threads and
+about 1.2 hours at 8 threads and up to 42 GB of memory (r30), and the top's 1 h 12 min at 8 threads and
 20.5 GB (r26), so on a 47 GB machine the two detailed routes run one after the other.
 
 ## Layout of the repository
