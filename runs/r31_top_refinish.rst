@@ -45,3 +45,37 @@ the slice's run of r30. The tool's lines:
            fail setup/func/SS: -0.015475 ns (at least 0), u_pinned_store/op_slot[0]$_DFFE_PP_/QN to u_pinned_store/rsp_ctr[1]$_DFF_P_/D; 63 of 17842 endpoints miss, by 0.2685 ns in all
    PASS  clocks       16 of 16 items passed, 1391 s
    PASS  ir           2 of 2 items passed, 1702 s
+   PASS  drc          3 of 3 items passed, 4557 s
+   OPEN  levels       0 of 1 items passed, 0 s
+           fail ite_slice: build/signoff/ite_slice/report.json says OPEN
+   OPEN  goals        5 of 6 items passed, 0 s
+           fail bench_node_hash_cycles: 16.3 (at most 8)
+   SIGNOFF OPEN ite_top (not signed off): 25 passed; open: slack, electrical, levels, goals
+
+Against r29, setup is -15.5 ps on the same path and 63 endpoints miss instead of 77 (TNS -268.5
+against -392.3 ps), hold still passes, and the slew pins are the same 7 / 11 / 19. The levels check
+now reads the slice's run of r30 as OPEN, and no longer as out of date. The run took 79 minutes
+at 7 cores, drc 76 of them, beside CI and flat timing.
+
+Own checks
+----------
+
+``make flat-timing`` on this top and the slice of r30 (22 minutes, 4 threads):
+
+.. code-block:: text
+
+   corner mode    setup WNS    setup TNS   hold WNS     hold TNS  unannotated  seconds
+   SS     func        -39.8      -1011.8        3.8          0.0            0      293
+   SS     shift       901.4          0.0        3.8          0.0            0      285
+   FF     func        175.6          0.0       -0.8         -3.8            0      330
+   FF     shift       950.0          0.0       -1.1         -7.6            0      339
+
+SS func setup misses 40 endpoints inside the slices (-39.8 ps), 75 across the levels (-15.2 ps)
+and 9 in the top (-15.5 ps). FF hold misses only across the levels: 10 endpoints in func
+(-0.8 ps) and 13 in shift (-1.1 ps); on r29 the slices' own paths had missed hold by 10.4 ps at
+FF. FLAT TIMING FAIL.
+
+``scripts/check_ir.py`` on the two sign-off reports fails: "the ir check in
+build/signoff/ite_slice/report.json is open, so it gave no drop". The slice's ir item is open
+under its pending row, and the report gives no drop for an open item, so the combined drop of
+this pair was not measured. Layout, the clock tree and scan shift were not run again on r31.

@@ -27,7 +27,7 @@ ite_top,exceptions,6
 ite_top,hold_slack_ns,4.1e-05
 ite_top,max_delays_ns,2.111
 ite_top,period_ns,1.111
-ite_top,power_mw,449.11
+ite_top,power_mw,449.196
 ite_top,setup_slack_ns,-0.015475
 ite_top,synth_cells,47285
 ite_top,timed_endpoints,37478

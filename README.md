@@ -52,16 +52,16 @@ commit. SRAM-path figures rest on typical-only fakeram views and are estimates.
 | core clock, placed slice | WNS no worse than -0.056 ns at placement | -100.4 ps, TNS -11.8 ns, 351 endpoints (missed) | r24 |
 | core clock, placed top | WNS no worse than -0.056 ns at placement | +8.1 ps on clk, +82.7 ps on mesh_clk (placement-stage slice views) | r14 |
 | core clock, routed slice | 1.111 ns | sign-off after the first ECO pass: setup -39.8 ps (11 endpoints, TNS -135 ps), hold -13.2 ps at FF (303 endpoints) and -6.4 ps at TT (10); -38.9 ps (69 endpoints) and -14.3 ps at FF (255) before it (r24) | r24, r30 |
-| core clock, routed top | 1.111 ns | sign-off: setup -15.5 ps at SS (77 of 17,842 endpoints), hold met at every corner, after the ECO (r29); -74.7 ps and -26.1 ps at FF (88 endpoints) before it (r28) | r28, r29 |
+| core clock, routed top | 1.111 ns | sign-off: setup -15.5 ps at SS (63 of 17,842 endpoints, TNS -268.5 ps), hold met at every corner, after the ECO (r29) and around the slice of r30 (r31); -74.7 ps and -26.1 ps at FF (88 endpoints) before the ECO (r28) | r28, r31 |
 | detailed route | no violations | slice 0 (58 min), and 0 after its ECO's whole route from kept guides (1 h 10 min, 41.8 GB); top 0 (1 h 15 min at 8 threads), and 0 after the ECO's whole route (1 h 14 min; the unused second pass 1 h 49 min) | r24, r30, r28, r29 |
-| whole sign-off runs | SIGNOFF PASS | slice FAIL on ir (0.56%), open on size, slack and goals; top FAIL on clocks alone, a pending row of r28 with nothing left under it (removed), open on slack, electrical, levels and goals, 24 checks passed | r24, r29 |
+| whole sign-off runs | SIGNOFF PASS | slice SIGNOFF OPEN on size, ir, slack and goals, 24 checks passed; top SIGNOFF OPEN on slack, electrical, levels and goals, 25 checks passed (drc, lvs, ir, clocks, rtl, gatesim and mutants among them) | r30, r31 |
 | flat timing, both levels | no miss | SS func setup -39.8 ps inside the slices (40 endpoints), -15.2 ps across the levels (75), -15.5 ps in the top (9); FF func hold -0.8 ps across the levels (10), none inside the slices or the top; FF shift hold -1.1 ps across the levels (13) | r31 with the slice of r30 (`make flat-timing`) |
 | scan shift | every chain shifts | slice 8 of 8 (r26); top 38 of 38 with the slices' netlists (r29, 1,240 s) | r26, r29 |
 | clock tree across both levels | within 5% of the period of the mean | slice passes; top fails on clk: 793 of 7,084 pins outside 55.5 ps of the mean at SS (skew 196.4 ps), 880 at FF (up to +97.9 ps, the rebase walk and pinned store registers); mesh_clk passes | r24, r29 |
 | slice size | about 28,000 instances | 91,690 cells at sign-off (at most 84,000) | r24 |
 | SLVT share | at most 35% per level | slice 18.5%, top 2.4% of routed instances | r24, r29 |
 | slice utilization | 53% on the routed slice | 52.2% (16,148 um2 of cells and taps, 5,969 um2 of macros) | r24 |
-| static drop | 0.5% in the slice, 2% at the top, 2.5% for both together | slice 0.56% on each rail (missed); top passes on both rails; both together 1.91% on VDD and 1.63% on VSS | r30, r28, r29 |
+| static drop | 0.5% in the slice, 2% at the top, 2.5% for both together | slice 0.56% on each rail (missed); top passes on both rails; both together 1.91% on VDD and 1.63% on VSS (r29; on r30 with r31 the own check reads no slice drop from the open item and fails) | r30, r31, r29 |
 | channels between slices | at most 12 um | 11.988 um on the routed top | r29 |
 | outline | about twice as wide as tall | 711.072 x 379.35 um (1.87 : 1) on the routed top | r29 |
 | slice outline | | 167.292 x 264.24 um, 44,205 um2 | r16 |
@@ -92,9 +92,11 @@ the clock-net split, which the top's pass of r29 did not, so its top can differ 
 Open, in order of weight:
 
 - Nothing is signed off. The slice's whole run (r30) ends SIGNOFF OPEN: open on size, ir, slack
-  and goals, 24 checks passed. The top's whole run (r31) is open on slack and electrical (its last
-  lines are in record r31), and passes clocks, ir, routing, lvs, rtl, gatesim and mutants among
-  others.
+  and goals, 24 checks passed. The top's whole run (r31) ends SIGNOFF OPEN: open on slack,
+  electrical, levels (the slice's run is OPEN) and goals, 25 checks passed, drc, lvs, ir, clocks,
+  routing, rtl, gatesim and mutants among them. The own combined drop check fails on this pair,
+  since the slice's report holds its ir item open and gives it no drop to add; its last figure is
+  of r29.
 - The top's setup (r31): -15.5 ps at SS over 63 endpoints (TNS -268.5 ps), inside the pinned
   store (op_slot[0] to rsp_ctr[1]) and from slice 3's outputs into the crossbar's retry queues.
   Hold passes at every corner. A second ECO pass on r29's routes (r30) read +16.3 ps of setup and
