@@ -152,3 +152,9 @@ ifeq ($(HOLD_SLICE),route)
 $(BUILD)/ite_slice/5_cts.odb $(BUILD)/ite_slice/6_1_global.odb $(BUILD)/ite_slice/6_route.odb:
 	test -f $@
 endif
+# HOLD_SLICE=eco holds the first ECO pass as well, so that the second runs on it.
+ifeq ($(HOLD_SLICE),eco)
+$(BUILD)/ite_slice/5_cts.odb $(BUILD)/ite_slice/6_1_global.odb $(BUILD)/ite_slice/6_route.odb \
+		$(BUILD)/ite_slice/6_2_eco.odb:
+	test -f $@
+endif
