@@ -20,11 +20,6 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source $::env(FLOW_DIR)/parasitics.tcl
 source $::env(FLOW_DIR)/dont_use.tcl
-# Every net is first estimated from the placement, and the extraction then takes the place of those
-# estimates. The estimator learns the block only when it estimates all nets, and asked for one net
-# before that it stopped the tool (signal 11 in computeAverageCutResistance, record r30); the clock
-# edits below need it for the nets that they make, which the extraction does not hold.
-estimate_parasitics -placement
 foreach corner {SS FF} {
   read_spef -corner $corner $out/reports/$input.spef
 }
@@ -71,27 +66,6 @@ foreach {layer adjustment} $route_adjustments {
 global_route -start_incremental
 
 source $::env(FLOW_DIR)/clock_buffers.tcl
-
-# NETS THAT AN EDIT MAKES OR CHANGES
-# The clock edits are timed before any repair, which alone estimates the nets that it changes, so
-# each edit estimates the nets on its cells' pins from their placement at once. Timed without wires,
-# the halves of a split net came out 135 ps apart at FF once routed (record r30).
-proc estimate_around {cells} {
-  set nets {}
-  foreach cell $cells {
-    foreach pin [get_pins -of_objects $cell] {
-      set net [get_nets -quiet -of_objects $pin]
-      if {$net ne "" && $net ne "NULL"} {
-        dict set nets [get_full_name $net] $net
-      }
-    }
-  }
-  dict for {name net} $nets {
-    est::estimate_parasitic_net $net
-  }
-  # A new estimate does not by itself take the old delays away.
-  sta::delays_invalid
-}
 
 # CONSTANT NETS
 # Where the hierarchy kept a constant from synthesis, a gate can drive a net that never switches:
@@ -204,7 +178,10 @@ proc handover {load} {
 # Timed on estimates of the nets that it makes, the split and its chains left setup at -65.7 ps and
 # hold at -68.0 ps on the top of record r31 before any repair (record r32): the chains' BUFx4 cells
 # restore the slow corner's arrival and leave the fast one 13 to 35 ps early, and a port register on
-# a near half went 70 ps late. So the split runs only where a level's settings ask for it.
+# a near half went 70 ps late. Those estimates need the estimator to know the block, and once it
+# does, it counts every net that the edits change as stale and the repair stops on them (EST-0104,
+# record r32). So the split runs only where a level's settings ask for it, on nets timed without
+# wires as in record r30.
 if {![info exists split_clock_nets]} {
   set split_clock_nets 0
 }
@@ -248,16 +225,12 @@ foreach cell [get_cells -quiet -filter "is_buffer" *] {
     continue
   }
   set clock [get_name [lindex [get_property $driver clocks] 0]]
-  # The loads' arrivals before the split are read on the same estimates as after it, so that the
-  # delay chains make up what the split takes away and not the estimates' error.
-  estimate_around [list $cell]
   set before {}
   foreach load $loads {
     dict set before [get_full_name $load] [pin_arrivals [handover $load] $clock]
   }
   set name ${prefix}_clock_split_$split_clock
   lassign [split_clock_net $cell $name] near far
-  estimate_around [list $cell [get_cells $name]]
   puts [format "eco: clock buffer %s (BUFx24) loads at %.1f ps, now %d loads and %d on %s" \
     [get_full_name $cell] $worst [llength $near] [llength $far] $name]
   foreach half_driver [list $cell [get_cells $name]] half [list $near $far] side {near far} {
@@ -270,7 +243,6 @@ foreach cell [get_cells -quiet -filter "is_buffer" *] {
         break
       }
       delay_clock_feed [list $half_driver] ${name}_${side}_delay_$added
-      estimate_around [get_cells ${name}_${side}_delay_$added]
       set now [mean_arrivals [lmap load $half {pin_arrivals [handover $load] $clock}]]
       incr added
     }
@@ -311,7 +283,6 @@ foreach clock $eco_clocks {
     }
     puts [format "eco: clock pin %s at %.1f ps of slew takes a buffer" $name [get_property $pin slew_max]]
     insert_clock_buffer $pin ${prefix}_clock_pin_$sharpened
-    estimate_around [get_cells ${prefix}_clock_pin_$sharpened]
     incr sharpened
   }
 }
@@ -369,7 +340,6 @@ foreach clock $eco_clocks {
         break
       }
       insert_clock_buffer $pin ${prefix}_port_delay_$delayed
-      estimate_around [get_cells ${prefix}_port_delay_$delayed]
       incr delayed
       incr count
     }
