@@ -19,16 +19,16 @@ ite_top,bench_conflict_latency_cycles,4
 ite_top,bench_hit_latency_cycles,5
 ite_top,bench_mesh_latency_cycles,2
 ite_top,bench_node_hash_cycles,16.3
-ite_top,cell_area_um2,10106.7
+ite_top,cell_area_um2,10113.3
 ite_top,core_area_um2,265053
 ite_top,die_area_um2,269745
 ite_top,excepted_endpoints,8
 ite_top,exceptions,6
-ite_top,hold_slack_ns,4.1e-05
+ite_top,hold_slack_ns,0.007561
 ite_top,max_delays_ns,2.111
 ite_top,period_ns,1.111
-ite_top,power_mw,449.196
-ite_top,setup_slack_ns,-0.015475
+ite_top,power_mw,449.199
+ite_top,setup_slack_ns,0.001233
 ite_top,synth_cells,47285
 ite_top,timed_endpoints,37478
-ite_top,wire_length_um,1.54851e+06
+ite_top,wire_length_um,1.54861e+06
