@@ -158,8 +158,103 @@ session, and the flow's own clock slew check:
    * - r31 (first pass)
      - -15.5 / -274.3
      - +3.0
-     - 7 / 11 / 19
+     - 7 / 11 / 19 (sign-off's count)
    * - r32 (second pass)
      - +1.2 / 0
      - +8.4
-     - 6 / 10 / 15 (worst clkbuf_leaf_394_clk_regs/A, 332.2 / 340.2 / 358.8 ps)
+     - 6 / 10 / 15 (the flow's count; worst clkbuf_leaf_394_clk_regs/A, 332.2 / 340.2 / 358.8 ps)
+
+Whole sign-off runs
+-------------------
+
+``signoff run signoff/ite_top.toml -j 7 --record --out build/signoff/ite_top`` from 05:32 (74
+minutes, drc 61 of them), beside the slice's run of r30. Every timing item passed, and the slack
+check failed only on the pending list, whose setup row no longer matched a miss:
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed, 552 s
+           fail slew/func/SS: 14 pins over; worst u_refresh/u_hash/_7598_/A1 0.3563 ns (at most 0.32), u_refresh/u_hash/u_mul/_15176_/B 0.3543 ns (at most 0.32)
+           fail slew/func/TT: 18 pins over; worst u_refresh/u_hash/_7598_/A1 0.3536 ns (at most 0.32), u_refresh/u_hash/u_mul/_15176_/B 0.3516 ns (at most 0.32)
+           fail slew/func/FF: 23 pins over; worst u_refresh/u_hash/_7598_/A1 0.3604 ns (at most 0.32), clkbuf_leaf_394_clk_regs/A 0.3588 ns (at most 0.32)
+   FAIL  slack        36 of 37 items passed, 555 s
+           fail pending/*: nothing fails under the pending row ite_top:slack: remove the row
+   PASS  drc          3 of 3 items passed, 3661 s
+   OPEN  levels       0 of 1 items passed, 0 s
+           fail ite_slice: build/signoff/ite_slice/report.json says OPEN
+   OPEN  goals        5 of 6 items passed, 0 s
+           fail bench_node_hash_cycles: 16.3 (at most 8)
+   SIGNOFF FAIL ite_top (not signed off): 25 passed; failed: slack; open: electrical, levels, goals
+
+The worst paths of the timing reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner (func)
+     - setup WNS (ps)
+     - hold WNS (ps)
+   * - SS
+     - +1.2 (u_slice3 to u_crossbar/g_retry[3].u_queue/entry[5])
+     - +15.5
+   * - FF
+     - +193.6
+     - +7.6 (u_refresh/node_ctr[20] to u_refresh/op_parity[2])
+   * - TT
+     - +147.3
+     - +16.3
+
+Eight of the slew pins are new: the inputs of ``u_refresh/u_hash/net39996``, which the first
+pass's repair left on its BUFx16f driver (``wire39830``, 30 loads, in place since r29). Its
+extracted wire of the first pass read under the repair's 288 ps margin, and no r31 item named it;
+the second pass's whole route laid it a new way, and it reads 356 ps at SS and 360 ps at FF. The
+other 6 / 10 / 15 pins are the leaf buffer inputs of the two tree nets, one fewer at SS and four
+fewer at FF than in r31. A repair on the routed wire would take a third pass and a third whole
+route, which can lay other nets anew in the same way.
+
+The slack row left the pending list and the electrical and levels rows were brought up to date
+(commit 3f0fd88), and the whole run was made again from 06:47 with ``--record``:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 752 s
+   OPEN  electrical   7 of 13 items passed, 745 s
+   PASS  drc          3 of 3 items passed, 4599 s
+   OPEN  levels       0 of 1 items passed, 0 s
+   OPEN  goals        5 of 6 items passed, 0 s
+   SIGNOFF OPEN ite_top (not signed off): 26 passed; open: electrical, levels, goals
+
+The run took 77 minutes at 7 cores, beside CI on commit 3f0fd88 (EXIT 0 in 2,673 s). The
+electrical items read as in the first run.
+
+Own checks
+----------
+
+On the top of r32 with the slice of r30 (the slice's on r30 alone), run one by one with the
+commands that ``make signoff-own`` and ``make own-sim-checks`` run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - layout, slice (r30)
+     - LAYOUT PASS, 4 of 4: utilization 52.4%, pins, SLVT 21,361 of 113,338 instances (18.8%), no 256x128
+   * - layout, top
+     - LAYOUT PASS, 6 of 6: outline 711.07 x 379.35 um (1.87), channels 11.988 um, pins, channel pins, SLVT 1,706 of 69,293 (2.5%), no 256x128
+   * - clock tree, slice (r30)
+     - PASS: skew 64.9 ps at SS and 56.8 ps at FF over 15,968 pins, none outside 55.5 ps of the mean
+   * - clock tree, top
+     - FAIL on clk: skew 194.4 ps at SS with 786 of 7,084 pins outside 55.5 ps of the mean, 140.8 ps at FF with 865 outside (u_rebase_walk/done[5] at +99.6 ps); u_slice3/clk 75.2 ps after the level's mean at SS; mesh_clk passes (43.9 and 37.0 ps)
+   * - scan shift, slice (r30)
+     - SCAN PASS, 8 chains, 238 s
+   * - scan shift, top
+     - SCAN PASS, 38 chains with the slices' netlists, 1,076 s
+   * - flat timing, both levels
+     - FLAT TIMING FAIL: SS func setup -39.8 ps inside the slices (40 endpoints), -1.5 ps in the top (1) and across the levels (3); FF func hold -0.0 ps across the levels (1); FF shift hold -0.3 ps across the levels (6)
+   * - combined static drop
+     - FAIL: the slice's report holds its ir item open and gives no drop to add (the top's ir item passes)
+
+Still open after this run: the top's slew (both tree nets and the signal net), its clock tree
+against the window of the mean, and the levels and goals items; the slice's items are as in
+record r30.

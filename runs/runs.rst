@@ -372,3 +372,14 @@ the stage was reached. Records of the runs that decided something are beside thi
      - 0
      - 69,217
      - 10,107
+   * - r32
+     - ite_top
+     - e2fd387
+     - second ECO pass on r29's first (flow of 4f72cb4, no clock split): repair on the extracted routes with 15 ps of setup margin, whole detailed route from kept guides (1 h 23 min, 22.7 GB); finished on the slice views of r30; whole sign-off runs, recorded
+     - +1.2 (sign-off)
+     - 0 (sign-off)
+     - +7.6 (FF, sign-off)
+     - 0
+     - 0
+     - 69,286
+     - 10,105

@@ -11,8 +11,8 @@ upper tree levels, the root refresh and a 288-bit mesh pass-through. It is imple
 
 ![ite_top after routing](runs/images/ite_top_route.png)
 
-The routed top (run r31: the ECO pass of r29 on the detailed route of r28, finished around the
-slice of r30): four slices along the south edge under the M8 and M9 straps, the top strip with the
+The routed top (run r32: the second ECO pass, on the first pass of r29 on the detailed route of
+r28, finished around the slice of r30): four slices along the south edge under the M8 and M9 straps, the top strip with the
 hub above them, and the pinned store and root log at the east end of the north edge. The picture
 is the finish step's own (scripts/stream_gds.py).
 
@@ -52,18 +52,18 @@ commit. SRAM-path figures rest on typical-only fakeram views and are estimates.
 | core clock, placed slice | WNS no worse than -0.056 ns at placement | -100.4 ps, TNS -11.8 ns, 351 endpoints (missed) | r24 |
 | core clock, placed top | WNS no worse than -0.056 ns at placement | +8.1 ps on clk, +82.7 ps on mesh_clk (placement-stage slice views) | r14 |
 | core clock, routed slice | 1.111 ns | sign-off after the first ECO pass: setup -39.8 ps (11 endpoints, TNS -135 ps), hold -13.2 ps at FF (303 endpoints) and -6.4 ps at TT (10); -38.9 ps (69 endpoints) and -14.3 ps at FF (255) before it (r24) | r24, r30 |
-| core clock, routed top | 1.111 ns | sign-off: setup -15.5 ps at SS (63 of 17,842 endpoints, TNS -268.5 ps), hold met at every corner, after the ECO (r29) and around the slice of r30 (r31); -74.7 ps and -26.1 ps at FF (88 endpoints) before the ECO (r28) | r28, r31 |
-| detailed route | no violations | slice 0 (58 min), and 0 after its ECO's whole route from kept guides (1 h 10 min, 41.8 GB); top 0 (1 h 15 min at 8 threads), and 0 after the ECO's whole route (1 h 14 min; the unused second pass 1 h 49 min) | r24, r30, r28, r29 |
-| whole sign-off runs | SIGNOFF PASS | slice SIGNOFF OPEN on size, ir, slack and goals, 24 checks passed; top SIGNOFF OPEN on slack, electrical, levels and goals, 25 checks passed (drc, lvs, ir, clocks, rtl, gatesim and mutants among them) | r30, r31 |
-| flat timing, both levels | no miss | SS func setup -39.8 ps inside the slices (40 endpoints), -15.2 ps across the levels (75), -15.5 ps in the top (9); FF func hold -0.8 ps across the levels (10), none inside the slices or the top; FF shift hold -1.1 ps across the levels (13) | r31 with the slice of r30 (`make flat-timing`) |
-| scan shift | every chain shifts | slice 8 of 8 (r26); top 38 of 38 with the slices' netlists (r29, 1,240 s) | r26, r29 |
-| clock tree across both levels | within 5% of the period of the mean | slice passes; top fails on clk: 793 of 7,084 pins outside 55.5 ps of the mean at SS (skew 196.4 ps), 880 at FF (up to +97.9 ps, the rebase walk and pinned store registers); mesh_clk passes | r24, r29 |
+| core clock, routed top | 1.111 ns | sign-off after the second ECO pass: setup +1.2 ps at SS, hold +7.6 ps at FF, met in both modes at every corner (r32); -15.5 ps at SS (63 endpoints) after the first pass (r31); -74.7 ps and -26.1 ps at FF (88 endpoints) before the ECO (r28) | r28, r31, r32 |
+| detailed route | no violations | slice 0 (58 min), and 0 after its ECO's whole route from kept guides (1 h 10 min, 41.8 GB); top 0 (1 h 15 min at 8 threads), 0 after the first ECO pass's whole route (1 h 14 min) and 0 after the second's (1 h 23 min, 22.7 GB) | r24, r30, r28, r29, r32 |
+| whole sign-off runs | SIGNOFF PASS | slice SIGNOFF OPEN on size, ir, slack and goals, 24 checks passed; top SIGNOFF OPEN on electrical, levels and goals, 26 checks passed (slack, drc, lvs, ir, clocks, rtl, gatesim and mutants among them) | r30, r32 |
+| flat timing, both levels | no miss | SS func setup -39.8 ps inside the slices (40 endpoints), -1.5 ps across the levels (3) and in the top (1); FF func hold -0.0 ps across the levels (1), none inside the slices or the top; FF shift hold -0.3 ps across the levels (6) | r32 with the slice of r30 (`make flat-timing`) |
+| scan shift | every chain shifts | slice 8 of 8 (r30, 238 s); top 38 of 38 with the slices' netlists (r32, 1,076 s) | r30, r32 |
+| clock tree across both levels | within 5% of the period of the mean | slice passes (skew 64.9 ps at SS, 56.8 ps at FF); top fails on clk: 786 of 7,084 pins outside 55.5 ps of the mean at SS (skew 194.4 ps), 865 at FF (up to +99.6 ps, the rebase walk and pinned store registers); mesh_clk passes | r30, r32 |
 | slice size | about 28,000 instances | 91,690 cells at sign-off (at most 84,000) | r24 |
-| SLVT share | at most 35% per level | slice 18.5%, top 2.4% of routed instances | r24, r29 |
-| slice utilization | 53% on the routed slice | 52.2% (16,148 um2 of cells and taps, 5,969 um2 of macros) | r24 |
-| static drop | 0.5% in the slice, 2% at the top, 2.5% for both together | slice 0.56% on each rail (missed); top passes on both rails; both together 1.91% on VDD and 1.63% on VSS (r29; on r30 with r31 the own check reads no slice drop from the open item and fails) | r30, r31, r29 |
-| channels between slices | at most 12 um | 11.988 um on the routed top | r29 |
-| outline | about twice as wide as tall | 711.072 x 379.35 um (1.87 : 1) on the routed top | r29 |
+| SLVT share | at most 35% per level | slice 18.8%, top 2.5% of routed instances | r30, r32 |
+| slice utilization | 53% on the routed slice | 52.4% (16,198 um2 of cells and taps, 5,969 um2 of macros) | r30 |
+| static drop | 0.5% in the slice, 2% at the top, 2.5% for both together | slice 0.56% on each rail (missed); top passes on both rails; both together 1.91% on VDD and 1.63% on VSS (r29; on r30 with r32 the own check reads no slice drop from the open item and fails) | r30, r32, r29 |
+| channels between slices | at most 12 um | 11.988 um on the routed top | r32 |
+| outline | about twice as wide as tall | 711.072 x 379.35 um (1.87 : 1) on the routed top | r32 |
 | slice outline | | 167.292 x 264.24 um, 44,205 um2 | r16 |
 | 256x128 macro | in no netlist | absent (check_layout.py) | r13 |
 
@@ -74,60 +74,72 @@ Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review tabl
 at full size and its freeze, the bench (all twelve runs pass at both levels) with line and branch
 coverage and mutants in CI, the constraints by mode, the flow from synthesis to GDS at both levels
 with an ECO stage on the routed databases of both, both levels routed to GDS on the designed
-floorplan, the top on the routed slice's views (slice r30, top r31), a whole sign-off run of each
-level recorded in runs/signoff.csv (slice r30, top r31), and flat timing and the own checks run on
-the routed levels (`make signoff-own`, `make own-sim-checks`, each seen to fail on its bad input
-with `make signoff-cases` and `make own-sim-checks-bad`; on r31 with the slice of r30 for flat
-timing, on r29 for layout, the clock tree, the combined drop, the top's scan shift and the
-four-state reset check, on r26 for the slice's scan shift). The misses are listed below.
+floorplan, the top on the routed slice's views (slice r30, top r32), a whole sign-off run of each
+level recorded in runs/signoff.csv (slice r30, top r32), the top's setup and hold at every corner
+in both modes (r32), and flat timing and the own checks run on the routed levels
+(`make signoff-own`, `make own-sim-checks`, each seen to fail on its bad input with
+`make signoff-cases` and `make own-sim-checks-bad`; on r32 with the slice of r30 for flat timing,
+layout, the clock tree, the combined drop and scan shift, on r29 for the four-state reset check,
+which reads the RTL). The misses are listed below.
 
 The slice of r30 is the routed slice of r24 after its first ECO pass (the stage of commit
-5df323f). The top of r31 is the top of record r28 (rebuilt from synthesis on the RTL of commit
-e2fd387 by the flow of commit 4f98826, on the routed slice of r24) after the ECO pass of commit
-f66ddc7 on its detailed route (r29), finished again around the slice of r30. Both ECO passes were
-kept with `HOLD_SLICE` and `HOLD_TOP=eco` while the stage changed. A build of this commit from a
-clean checkout runs the same stages, but its ECO passes repair setup to 15 ps past zero and carry
-the clock-net split, which the top's pass of r29 did not, so its top can differ from r31 there.
+5df323f). The top of r32 is the top of record r28 (rebuilt from synthesis on the RTL of commit
+e2fd387 by the flow of commit 4f98826, on the routed slice of r24) after the first ECO pass of
+commit f66ddc7 on its detailed route (r29) and the second pass of commit 4f72cb4 on the first's
+routes (r32), finished around the slice of r30. The passes were kept with `HOLD_SLICE` and
+`HOLD_TOP=eco` while the stage changed. A build of this commit from a clean checkout runs the same
+stages, but its first pass repairs setup to 15 ps past zero, which the top's pass of r29 did not,
+so its top can differ from r32 there.
 
 Open, in order of weight:
 
 - Nothing is signed off. The slice's whole run (r30) ends SIGNOFF OPEN: open on size, ir, slack
-  and goals, 24 checks passed. The top's whole run (r31) ends SIGNOFF OPEN: open on slack,
-  electrical, levels (the slice's run is OPEN) and goals, 25 checks passed, drc, lvs, ir, clocks,
-  routing, rtl, gatesim and mutants among them. The own combined drop check fails on this pair,
+  and goals, 24 checks passed. The top's second whole run (r32) ends SIGNOFF OPEN: open on
+  electrical, levels (the slice's run is OPEN) and goals, 26 checks passed, slack, drc, lvs, ir,
+  clocks, routing, rtl, gatesim and mutants among them; its first run failed only on the pending
+  list's setup row, which no longer matched a miss. The own combined drop check fails on this pair,
   since the slice's report holds its ir item open and gives it no drop to add; its last figure is
   of r29.
-- The top's setup (r31): -15.5 ps at SS over 63 endpoints (TNS -268.5 ps), inside the pinned
-  store (op_slot[0] to rsp_ctr[1]) and from slice 3's outputs into the crossbar's retry queues.
-  Hold passes at every corner. A second ECO pass on r29's routes (r30) read +16.3 ps of setup and
-  +10.1 ps of hold on its estimates, and came out at -51.7 ps and -41.6 ps at FF once routed, so
-  the top's finish reads the first pass.
-- The top's slew (r31): 7 pins over 320 ps at SS, 11 at TT and 19 at FF, all leaf buffer inputs
-  under two fifth-level tree buffers that are already BUFx24, where the wire to their 19 and 26
-  loads sets the slew. The second pass split both nets in two and put a BUFx4 chain ahead of each
-  half to keep the half's mean arrival; every leaf input was then under the limit, but the stage
-  read the new nets without wires and the two halves of one net came out 135 ps apart at FF (r30).
-  `est::estimate_parasitic_net`, which would estimate each new net at once, stopped the tool with
-  signal 11 in a probe.
+- The top's slew (r32): 14 pins over 320 ps at SS, 18 at TT and 23 at FF. Of these, 6 / 10 / 15
+  are leaf buffer inputs under two fifth-level tree buffers that are already BUFx24, where the
+  wire to their 19 and 26 loads sets the slew, and 8 are the inputs of one signal net in the
+  refresh's hash unit (u_refresh/u_hash/net39996, a BUFx16f on 30 loads, 356 ps at SS), which the
+  second pass's whole route laid a new way after its repair had read the net under its margin.
+  An ECO split of the tree nets leaves the two halves apart at FF: read without wires, 135 ps
+  after the route (r30); read on estimates of the new wires, a BUFx4 chain that restores the slow
+  corner leaves the fast one 13 to 35 ps early, and setup and hold read -65.7 and -68.0 ps before
+  any repair (r32). The split is therefore off, and the tree nets are for the tree stage.
 - The own clock tree check, which holds every register and not only those on port paths to 5%
-  of the period of the mean, fails at the top (r29): 793 of 7,084 clk pins outside 55.5 ps at SS
-  (skew 196.4 ps) and 880 at FF, the latest the rebase walk's and pinned store's registers at
-  +97.9 ps at FF; r26 had 581 outside. mesh_clk and the slice pass. It was not rerun on r31.
+  of the period of the mean, fails at the top (r32): 786 of 7,084 clk pins outside 55.5 ps at SS
+  (skew 194.4 ps) and 865 at FF, the latest the rebase walk's and pinned store's registers at
+  +99.6 ps at FF, and slice 3's clock pin 75.2 ps after the level's mean at SS. mesh_clk and the
+  slice pass.
 - The slice's timing after its first ECO pass (r30): setup -39.8 ps at SS over 11 endpoints
   (TNS -135 ps, against -754 ps before), through a BUFx16f on 66 loads that the pass's
   repair_design added on placement estimates; hold -13.2 ps at FF over 303 endpoints on the
   top-side inputs into u_top_port, where the repair stopped (RSZ-0064) with setup down to 2.2 ps
-  on its estimates. Flat timing of both levels (r31 with the slice of r30) reads the slice's
-  setup at -39.8 ps (40 endpoints) and no hold miss inside the slices at FF, with -0.8 ps across
-  the levels (10 endpoints). The slice's second pass needs the machine to itself: its route
-  peaked at 41.8 GB. Its placed WNS is -100.4 ps against -56 ps (r24).
+  on its estimates. These hold misses do not fit the port window (r32): the input delay counts
+  from the mean register's clock, and that clock and the capture clock each take 5% of their
+  latency the wrong way with no credit for the tree they share, about 21 ps at FF and 33 ps at SS
+  of the 222 ps that the budget leaves to the slice. On u_top_port/xin_src[2] a hold buffer would
+  add about 13 ps at FF and 30 ps at SS against 29.2 ps of setup; a probe found no leaf buffer
+  within 25 um that clocks the worst registers early enough, and its repair added no hold buffer.
+  A slice tree with less latency, or a new split of the port budget, is the next change. Flat
+  timing of both levels (r32 with the slice of r30) reads the slice's setup at -39.8 ps (40
+  endpoints) and no hold miss inside the slices at FF, with -0.0 ps across the levels (1
+  endpoint). The slice's second pass needs the machine to itself: its route peaked at 41.8 GB.
+  Its placed WNS is -100.4 ps against -56 ps (r24).
 - The ECO routes the whole layout again from the kept guides (70 minutes for the slice, 74 and
   109 for the top's passes). Routing only the nets that it changed, with the other wires kept,
   stopped in the router's third iteration on a pin without an access point (DRT-1231, r29), as
   in r21. Its repair estimates the changed nets on placement parasitics
   (`est::set_parasitics_src placement`, an internal command of the tool): with no source named it
   used wire load models, and with the detailed routes as the source it stopped (RSZ-0074). Its
-  own clock edits are read without parasitics on the new nets (r30).
+  own clock edits are read without parasitics on the new nets (r30): to estimate one net the
+  estimator must first have estimated the whole block (signal 11 otherwise, r30), and once it has,
+  it counts every net that the edits touch as stale and repair_design stops (EST-0104, r32). A
+  whole route from the kept guides can also lay an untouched net anew: u_refresh/u_hash/net39996
+  went over the slew limit in the second pass (r32).
 - The slice's static drop is 0.56% on each rail against 0.5% (r30), at the tag macros.
 - The slice has 91,690 cells at sign-off against at most 84,000 (r24, r30). The stored state is
   about 16,000 flops. PVT_DEPTH is 12, the low end of the accepted range.
@@ -139,7 +151,7 @@ Open, in order of weight:
   `doc/testbench.rst`). For the top's survivor 13 (slice 3's answer FIFO merging entries on a pop)
   the table says six queued answers are needed; a reading of the FIFO suggests two answers in
   back-to-back cycles may be enough, and the queue depths that the runs reach were not measured.
-- CI took 42 minutes (2,525 s) on a clean clone of 9aa1871, against an aim of 20, mostly the
+- CI took 45 minutes (2,673 s) on a clean clone of 3f0fd88, against an aim of 20, mostly the
   top's mutants.
 - Weaknesses seen: make has no lock against two runs in one build folder, and a change to a
   script or setting that both levels read reruns the slice unless HOLD_SLICE is given; detailed
@@ -183,19 +195,22 @@ The top is built on the routed slice's views by default. `SLICE_VIEW_STAGE=cts` 
 views of the slice after its clock tree, so that the top can be placed and routed while the slice
 routes, and `SLICE_VIEW_STAGE=place` on the placement views. `HOLD_SLICE=1` takes the slice's tree
 and final databases as they stand, and `HOLD_SLICE=tree` only its tree, so that a change to a
-script that both levels read does not rebuild the slice. `HOLD_TOP=route` takes the top's detailed
+script that both levels read does not rebuild the slice; `HOLD_SLICE=route` holds its detailed
+route as well, and `HOLD_SLICE=eco` its first ECO pass too. `HOLD_TOP=route` takes the top's detailed
 route as it stands, so that its ECO and finish can read other slice views than it was routed on,
 and `HOLD_TOP=eco` its first ECO pass as well. Each ECO pass reads a routed database and writes
-another: `6_2_eco` from the detailed route, and `6_3_eco` from `6_2_eco`. Both finish steps read
-the first pass (`ROUTED_STAGE_ite_top` and `ROUTED_STAGE_ite_slice` name the stage); the top's
-second pass (r30) is not read, since its clock split came out 135 ps apart at FF. A pass locks every routed cell and keeps the global
+another: `6_2_eco` from the detailed route, and `6_3_eco` from `6_2_eco`. The slice's finish reads
+its first pass and the top's its second (`ROUTED_STAGE_ite_slice` and `ROUTED_STAGE_ite_top` name
+the stage); a pass splits clock nets only where a level sets `split_clock_nets`, and neither does
+(r30, r32). A pass locks every routed cell and keeps the global
 router in its incremental mode through its edits, so that only the changed nets get new guides;
 the detailed router then routes the whole layout from those guides (r29, r30).
 
 `build/` may be a link to a folder outside the checkout. Every result is rebuilt from committed
 files, and a stage reruns when the content of its inputs changes. The slice's detailed route takes
-about 1.2 hours at 8 threads and up to 42 GB of memory (r30), and the top's 1 h 12 min at 8 threads and
-20.5 GB (r26), so on a 47 GB machine the two detailed routes run one after the other.
+about 1.2 hours at 8 threads and up to 42 GB of memory (r30), and the top's 1 h 12 min to 1 h 23 min
+at 8 threads and 20.5 to 22.7 GB (r26, r32), so on a 47 GB machine the two detailed routes run one
+after the other.
 
 ## Layout of the repository
 
