@@ -34,6 +34,14 @@ if {$design eq "ite_top"} {
 }
 cross_row $row $clock_nets
 
+# SETUP REPAIR
+# Setup is repaired on the placement estimates with ideal clocks before legalization, so that the
+# placed design that the tree stage reads is the one whose slack the placement report gives; the
+# tree and route stages repair again on their own estimates. Cells that the repair leaves over a
+# block are moved off it, as after repair_design.
+repair_timing -setup -repair_tns 100 -setup_margin 0
+cross_row $row $clock_nets
+
 # DETAILED PLACEMENT
 detailed_placement
 optimize_mirroring

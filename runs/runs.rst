@@ -383,3 +383,25 @@ the stage was reached. Records of the runs that decided something are beside thi
      - 0
      - 69,286
      - 10,105
+   * - r33
+     - ite_slice
+     - fd82004 (same netlist from e2fd387)
+     - detailed placement with setup repair (flow of this record's commit); not routed
+     - -17.8
+     - -24.5
+     -
+     -
+     -
+     - 99,856
+     - 14,701
+   * - r33
+     - ite_top
+     - e2fd387
+     - detailed placement with setup repair on the routed slice views of r30; not routed
+     - 0.0 (clk and mesh_clk)
+     - 0
+     -
+     -
+     -
+     - 60,870
+     - 9,288

@@ -18,8 +18,8 @@ is the finish step's own (scripts/stream_gds.py).
 
 ![ite_slice after routing](runs/images/ite_slice_route.png)
 
-The routed slice (run r30, the frozen RTL after its first ECO pass). The placed top of run r11, the trial top with the
-wider channels (r22) and the placed slice are in runs/images as well.
+The routed slice (run r30, the frozen RTL after its first ECO pass). The placed slice and top of run r33 (setup repair at placement) and the trial top with the
+wider channels (r22) are in runs/images as well.
 
 ## RTL freeze
 
@@ -49,8 +49,8 @@ commit. SRAM-path figures rest on typical-only fakeram views and are estimates.
 | bench runs | all pass | 12 of 12 at both levels | bench |
 | coverage | 90% of lines and branches | passes at both levels | CI |
 | mutants | 85% over all modules, 70% in control | slice 26 of 30 (86.7%); top 26 of 30 (86.7%) in the draw over the RTL of e2fd387; control passes at both levels | slice: signoff runs of commit b05f385; top: whole sign-off run of r29 |
-| core clock, placed slice | WNS no worse than -0.056 ns at placement | -100.4 ps, TNS -11.8 ns, 351 endpoints (missed) | r24 |
-| core clock, placed top | WNS no worse than -0.056 ns at placement | +8.1 ps on clk, +82.7 ps on mesh_clk (placement-stage slice views) | r14 |
+| core clock, placed slice | WNS no worse than -0.056 ns at placement | -17.8 ps, TNS -24.5 ps, 3 endpoints (scan outputs), with setup repair at placement; -100.4 ps before that repair (r24) | r33 |
+| core clock, placed top | WNS no worse than -0.056 ns at placement | 0.0 ps on clk and on mesh_clk (routed slice views of r30), with setup repair at placement; r28's placement, read again, -139.9 ps | r33 |
 | core clock, routed slice | 1.111 ns | sign-off after the first ECO pass: setup -39.8 ps (11 endpoints, TNS -135 ps), hold -13.2 ps at FF (303 endpoints) and -6.4 ps at TT (10); -38.9 ps (69 endpoints) and -14.3 ps at FF (255) before it (r24) | r24, r30 |
 | core clock, routed top | 1.111 ns | sign-off after the second ECO pass: setup +1.2 ps at SS, hold +7.6 ps at FF, met in both modes at every corner (r32); -15.5 ps at SS (63 endpoints) after the first pass (r31); -74.7 ps and -26.1 ps at FF (88 endpoints) before the ECO (r28) | r28, r31, r32 |
 | detailed route | no violations | slice 0 (58 min), and 0 after its ECO's whole route from kept guides (1 h 10 min, 41.8 GB); top 0 (1 h 15 min at 8 threads), 0 after the first ECO pass's whole route (1 h 14 min) and 0 after the second's (1 h 23 min, 22.7 GB) | r24, r30, r28, r29, r32 |
@@ -87,9 +87,11 @@ The slice of r30 is the routed slice of r24 after its first ECO pass (the stage 
 e2fd387 by the flow of commit 4f98826, on the routed slice of r24) after the first ECO pass of
 commit f66ddc7 on its detailed route (r29) and the second pass of commit 4f72cb4 on the first's
 routes (r32), finished around the slice of r30. The passes were kept with `HOLD_SLICE` and
-`HOLD_TOP=eco` while the stage changed. A build of this commit from a clean checkout runs the same
-stages, but its first pass repairs setup to 15 ps past zero, which the top's pass of r29 did not,
-so its top can differ from r32 there.
+`HOLD_TOP=eco` while the stage changed. Both levels were placed again with setup repair in the
+placement stage (r33): the slice at -17.8 ps and the top at 0.0 ps, both within 5% of the period;
+those placements have not been routed. A build of this commit from a clean checkout places both
+levels with that repair and routes from there, and its top's first pass repairs setup to 15 ps
+past zero, which the top's pass of r29 did not, so its routed levels can differ from r30 and r32.
 
 Open, in order of weight:
 
@@ -128,7 +130,6 @@ Open, in order of weight:
   timing of both levels (r32 with the slice of r30) reads the slice's setup at -39.8 ps (40
   endpoints) and no hold miss inside the slices at FF, with -0.0 ps across the levels (1
   endpoint). The slice's second pass needs the machine to itself: its route peaked at 41.8 GB.
-  Its placed WNS is -100.4 ps against -56 ps (r24).
 - The ECO routes the whole layout again from the kept guides (70 minutes for the slice, 74 and
   109 for the top's passes). Routing only the nets that it changed, with the other wires kept,
   stopped in the router's third iteration on a pin without an access point (DRT-1231, r29), as
