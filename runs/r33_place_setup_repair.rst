@@ -120,3 +120,15 @@ placed by the flow before this change, and their databases are held (``HOLD_SLIC
 ``HOLD_TOP``); their figures stand as recorded. A build from a clean checkout now places both
 levels with this repair, and its tree, routes and ECO passes start from these placements, so its
 routed figures can differ from r30 and r32. No routed run has been made from these placements.
+
+Routing trial on these placements
+---------------------------------
+
+In the same copy of the build folder, the flow of eabbe08 at 4 threads (flow's own lines):
+
+- slice: after the tree, setup +0.6 ps and hold -10.2 ps (TNS -813.6 ps); after the global route
+  and its repairs, setup -6.6 ps (TNS -130.8 ps) and hold -9.3 ps (TNS -33.3 ps), against
+  -8.6 ps and -10.0 ps for r24. Not routed in detail.
+- top (on the slice views of r30): after the tree, setup -68.2 ps (TNS -264.2 ps) and hold
+  -19.0 ps; the global route then stopped on GRT-0116 with 15 overflows (7 on M4, 7 on M6, 1 on
+  M2) after 50 extra iterations. Not yet read for its cause.

@@ -405,3 +405,14 @@ the stage was reached. Records of the runs that decided something are beside thi
      -
      - 60,870
      - 9,288
+   * - r34
+     - ite_slice
+     - fd82004
+     - second ECO pass on r30's first (stage of 4f72cb4): repair on the extracted routes, whole detailed route from kept guides (1 h 02 min, 41.0 GB); finished (flow's own report); not taken
+     - -36.0
+     - -130.7
+     - -7.4 (FF)
+     - 0
+     - 0
+     -
+     -

@@ -129,7 +129,9 @@ Open, in order of weight:
   A slice tree with less latency, or a new split of the port budget, is the next change. Flat
   timing of both levels (r32 with the slice of r30) reads the slice's setup at -39.8 ps (40
   endpoints) and no hold miss inside the slices at FF, with -0.0 ps across the levels (1
-  endpoint). The slice's second pass needs the machine to itself: its route peaked at 41.8 GB.
+  endpoint). A second ECO pass on the slice (r34, not taken) gained only 3.8 ps (-36.0 ps at the
+  finish): its repair read the nets whose drivers it resized on placement estimates, at least 51 ps
+  short of their routes, so the pass is no fix for this path.
 - The ECO routes the whole layout again from the kept guides (70 minutes for the slice, 74 and
   109 for the top's passes). Routing only the nets that it changed, with the other wires kept,
   stopped in the router's third iteration on a pin without an access point (DRT-1231, r29), as
