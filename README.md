@@ -154,7 +154,7 @@ Open, in order of weight:
   `doc/testbench.rst`). For the top's survivor 13 (slice 3's answer FIFO merging entries on a pop)
   the table says six queued answers are needed; a reading of the FIFO suggests two answers in
   back-to-back cycles may be enough, and the queue depths that the runs reach were not measured.
-- CI took 45 minutes (2,673 s) on a clean clone of 3f0fd88, against an aim of 20, mostly the
+- CI took 37 minutes (2,249 s) on a clean clone of eabbe08, against an aim of 20, mostly the
   top's mutants.
 - Weaknesses seen: make has no lock against two runs in one build folder, and a change to a
   script or setting that both levels read reruns the slice unless HOLD_SLICE is given; detailed
