@@ -1,6 +1,9 @@
 kind = "block"
 kit = "asap7"
-cells = 56000
+# Planned size corrected after trial synthesis of the frozen RTL: about 92,000 logic cells per
+# slice at pending-table depth 12, against a first estimate of 28,000. The setting is twice the
+# planned size, since synthesis settings alone move the count by half.
+cells = 184000
 
 [limits]
 ir_drop_pct = 0.5
@@ -38,3 +41,9 @@ max = 5
 [[goal]]
 figure = "bench_node_hash_cycles"
 max = 8
+
+# OUTLINE
+# The slice outline that 53% utilization gives for about 22,200 um2 of cells, taps and macros.
+[[goal]]
+figure = "die_area_um2"
+max = 44300

@@ -1,6 +1,9 @@
 kind = "block"
 kit = "asap7"
-cells = 34000
+# Planned size corrected after trial synthesis of the frozen RTL: about 47,000 cells in the top,
+# against a first estimate of 17,000. The setting is twice the planned size, since synthesis
+# settings alone move the count by half.
+cells = 94000
 
 [limits]
 ir_drop_pct = 2.0
@@ -96,3 +99,10 @@ min = 2
 [[goal]]
 figure = "bench_max_mesh_latency_cycles"
 max = 2
+
+# OUTLINE
+# Four slices at 53% utilization in a row with channels of at most 12 um, and the top strip above
+# them, in a rectangle about twice as wide as tall.
+[[goal]]
+figure = "die_area_um2"
+max = 270000
