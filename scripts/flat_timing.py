@@ -9,6 +9,7 @@ from pathlib import Path
 
 SLACK = re.compile(r"^FLAT_SLACK corner=(\S+) mode=(\S+) setup_wns=(\S+) setup_tns=(\S+) hold_wns=(\S+) hold_tns=(\S+)$")
 LEVEL = re.compile(r"^FLAT_LEVEL check=(\S+) level=(\S+) failing=(\d+) wns=(\S+)$")
+PORT = re.compile(r"^FLAT_PORT slice=(\S+) group=(\S+) earliest=(\S+)$")
 ERROR = re.compile(r"^(Error|\[ERROR)")
 # Slack must not be negative anywhere (ps)
 SLACK_LIMIT = 0.0
@@ -71,7 +72,8 @@ def session(args, corner, mode, top, slice_, out):
     if len(levels) != 6 or None in levels:
         raise CheckError(f"{corner} {mode}: no failing endpoints by level, see {log}")
     levels = [(corner, mode, *match.groups()) for match in levels]
-    return values, missing, seconds, levels
+    ports = [(corner, mode, *match.groups()) for match in map(PORT.match, lines) if match]
+    return values, missing, seconds, levels, ports
 
 
 def main():
@@ -94,6 +96,7 @@ def main():
     out.mkdir(parents=True, exist_ok=True)
     rows = []
     levels = []
+    ports = []
     failures = []
     try:
         for path in [args.slice_spef, args.sdc, *([args.top_spef] if args.top_spef else [])]:
@@ -103,9 +106,10 @@ def main():
         slice_ = netlist_of(args.slice, out, args.openroad)
         for corner in args.corners:
             for mode in args.modes:
-                values, missing, seconds, by_level = session(args, corner, mode, top, slice_, out)
+                values, missing, seconds, by_level, by_port = session(args, corner, mode, top, slice_, out)
                 rows.append((corner, mode, *values, len(missing), seconds))
                 levels.extend(by_level)
+                ports.extend(by_port)
                 print("{:6s} {:6s} {:10.1f} {:12.1f} {:10.1f} {:12.1f} {:12d} {:8.0f}".format(*rows[-1]), flush=True)
                 if min(values[0], values[2]) < SLACK_LIMIT:
                     failures.append(f"{corner} {mode}: negative slack")
@@ -125,6 +129,18 @@ def main():
                   f"{'corner':6s} {'mode':6s} {'check':6s} {'level':9s} {'failing':>8s} {'WNS':>10s}"])
     for corner, mode, check, level, failing, worst in levels:
         lines.append(f"{corner:6s} {mode:6s} {check:6s} {level:9s} {int(failing):8d} {float(worst):10.1f}")
+    # The slice's minimum input delay on its north ports rests on these arrivals.
+    earliest = {}
+    for corner, mode, slice_name, group, time in ports:
+        key = (corner, mode, group)
+        if key not in earliest or float(time) < earliest[key][0]:
+            earliest[key] = (float(time), slice_name)
+    lines.extend(["", "Earliest data arrival at the slices' north inputs after the slice's mean register clock (ps)", "",
+                  f"{'corner':6s} {'mode':6s} {'port':18s} {'earliest':>9s} {'slice':8s}"])
+    for (corner, mode, group), (time, slice_name) in sorted(earliest.items()):
+        lines.append(f"{corner:6s} {mode:6s} {group:18s} {time:9.1f} {slice_name:8s}")
+    if not earliest:
+        lines.append("none measured (no FF session, or no slice ports found)")
     lines.append("")
     lines.extend(failures)
     lines.append("FLAT TIMING " + ("FAIL" if failures or not rows else "PASS"))

@@ -107,3 +107,56 @@ foreach {check delay} {setup max hold min} {
       [dict get $failing $class] [dict get $worst $class]]
   }
 }
+
+# EARLIEST ARRIVALS AT THE SLICES' NORTH INPUTS
+# The slice's minimum input delay on these ports is taken from here, after each slice's mean
+# register clock, at the fast corner only.
+if {$corner eq "FF"} {
+  set latencies [dict get [::clock_arrival::latencies] clk]
+  set means {}
+  foreach slice $slices {
+    set times [dict values [dict filter $latencies script {pin corners} {string match "$slice/*" [get_full_name $pin]}]]
+    set sum 0.0
+    foreach corners $times {
+      set sum [expr {$sum + [lindex [dict values $corners] 0]}]
+    }
+    dict set means $slice [expr {$sum / [llength $times]}]
+  }
+  foreach slice $slices {
+    set earliest {}
+    foreach pattern {rst_n xi_req_* xi_rsp_* ord_query_* ord_grant_* pad_req_credit pad_rsp_* cfg_* scan_in*} {
+      foreach port_pin [get_pins -quiet $slice/$pattern] {
+        if {[get_property $port_pin direction] ne "input"} {
+          continue
+        }
+        set group [regsub {\[\d+\]$} [get_property $port_pin lib_pin_name] ""]
+        set loads [$port_pin connected_pin_iterator]
+        while {[$loads has_next]} {
+          set load [$loads next]
+          if {![$load is_leaf] || [get_property $load direction] ne "input" || ![string match "$slice/*" [get_full_name $load]]} {
+            continue
+          }
+          set vertex [lindex [$load vertices] 0]
+          foreach edge {rise fall} {
+            set paths [$vertex path_iterator $edge min]
+            while {[$paths has_next]} {
+              set path [$paths next]
+              if {[regexp {\(clock (prop|ideal)\)} [$path tag]]} {
+                continue
+              }
+              set time [expr {[$path arrival] - [dict get $means $slice]}]
+              if {![dict exists $earliest $group] || $time < [dict get $earliest $group]} {
+                dict set earliest $group $time
+              }
+            }
+            $paths finish
+          }
+        }
+        $loads finish
+      }
+    }
+    dict for {group time} $earliest {
+      puts [format "FLAT_PORT slice=%s group=%s earliest=%.1f" $slice $group [expr {1e12 * $time}]]
+    }
+  }
+}
