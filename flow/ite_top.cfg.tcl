@@ -65,8 +65,11 @@ set repeater_cell BUFx6f_ASAP7_75t_L
 
 # PLACEMENT
 # The top's cells fill 3.5% of its core, so the density only sets how tightly the hub's clusters
-# pack. Trials on the 82.62 um strip converged at 0.70 (overflow 0.0997 at iteration 372).
-set place_density 0.70
+# pack. At 0.70 the placer spread the hub in a streak across the strip and ended at 1.55 m of
+# wire; at 0.60 it packed the clusters against the slices' north edge at 0.95 m, with the same
+# slack after the placement repair, and a global route of the placement took 6 minutes against 25
+# (record r37).
+set place_density 0.60
 # Routability-driven placement does not handle the port register regions: it reverted its snapshot
 # round after round (ten rounds, overflow rising from 5,200 to 6,900), so the top is placed for wire
 # length and timing.

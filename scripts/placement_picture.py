@@ -7,6 +7,8 @@ import odb
 
 BACKGROUND = (16, 16, 24)
 CELLS = (90, 160, 230)
+MARKED = (240, 200, 60)
+OVERFLOW = (255, 40, 200)
 MACRO = (190, 225, 150)
 PIN = (230, 60, 60)
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
@@ -31,14 +33,23 @@ def main():
     parser.add_argument("odb_file")
     parser.add_argument("png")
     parser.add_argument("--width", type=int, default=700, help="largest width in pixels")
+    parser.add_argument("--window", type=float, nargs=4, metavar=("X0", "Y0", "X1", "Y1"),
+                        help="draw only this part of the die, in um")
+    parser.add_argument("--mark", help="regular expression of instance names drawn in their own colour")
+    parser.add_argument("--congestion", help="global router congestion report whose boxes are framed")
     args = parser.parse_args()
+    marked = re.compile(args.mark) if args.mark else None
 
     database = odb.dbDatabase.create()
     odb.read_db(database, args.odb_file)
     block = database.getChip().getBlock()
     dbu = block.getDbUnitsPerMicron()
     die = block.getDieArea()
-    microns_per_pixel = max(0.5, (die.xMax() - die.xMin()) / dbu / args.width)
+    finest = 0.5
+    if args.window:
+        die = odb.Rect(*(round(value * dbu) for value in args.window))
+        finest = 0.1
+    microns_per_pixel = max(finest, (die.xMax() - die.xMin()) / dbu / args.width)
     scale = microns_per_pixel * dbu
     width = int((die.xMax() - die.xMin()) / scale) + 1
     height = int((die.yMax() - die.yMin()) / scale) + 1
@@ -47,6 +58,7 @@ def main():
     # Each pixel is shaded by the share of its area that standard cells cover.
     cover = [0.0] * (width * height)
     macros = []
+    highlights = []
     for inst in block.getInsts():
         master = inst.getMaster()
         if PHYSICAL_ONLY.match(master.getName()) or not inst.isPlaced():
@@ -54,6 +66,9 @@ def main():
         box = inst.getBBox()
         if master.isBlock():
             macros.append(box)
+            continue
+        if marked and marked.search(inst.getName()):
+            highlights.append(box)
             continue
         x = int((box.xMin() - die.xMin()) / scale)
         y = int((box.yMin() - die.yMin()) / scale)
@@ -77,6 +92,17 @@ def main():
                     continue
                 offset = ((height - 1 - y) * width + x) * 3
                 pixels[offset:offset + 3] = bytes(colour)
+
+    # MARKED CELLS AND OVERFLOW
+    for box in highlights:
+        paint(box, MARKED)
+    if args.congestion:
+        with open(args.congestion) as report:
+            for line in report:
+                found = re.match(r"\s*bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", line)
+                if found:
+                    corners = [round(float(value) * dbu) for value in found.groups()]
+                    paint(odb.Rect(*corners), OVERFLOW, frame_only=True)
 
     # MACROS AND PINS
     for box in macros:
