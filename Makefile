@@ -64,16 +64,19 @@ $(BUILD)/%/reports/synth_cells.txt: $(BUILD)/%/stamps/synth_report
 	$(PYTHON) scripts/count_cells.py synth $(BUILD)/$*/reports/synth_stat.json $@ --title "$* at synthesis"
 
 # FLOORPLAN
+# Every level's pins come from its pin file, which the hand-off shares.
+pin_step = $(call run,$(1)/logs/2_3_pins,$(OPENROAD_PYTHON) scripts/place_pins.py $(BUILD)/$(1)/2_2_macros.odb \
+	$(BUILD)/$(1)/2_3_pins.odb --pins pins/$(1).pins --report $(BUILD)/$(1)/reports/pins.txt)
+
 $(BUILD)/%/stamps/floorplan: FORCE $(BUILD)/%/1_synth.v
 	$(call stamp,flow/load.tcl flow/floorplan.tcl flow/rows.tcl flow/$*.cfg.tcl scripts/place_macros.py \
-		scripts/place_pins.py scripts/scan.py $(BUILD)/$*/1_synth.v $(BLOCK_LEFS_$*))
+		scripts/place_pins.py scripts/pin_file.py pins/$*.pins scripts/scan.py $(BUILD)/$*/1_synth.v $(BLOCK_LEFS_$*))
 
 $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/stamps/floorplan
 	$(call run,$*/logs/2_1_outline,$(call stage_env,$*) $(OPENROAD_TCL) flow/floorplan.tcl)
 	$(call run,$*/logs/2_2_macros,$(OPENROAD_PYTHON) scripts/place_macros.py \
 		$(BUILD)/$*/2_1_outline.odb $(BUILD)/$*/2_2_macros.odb --report $(BUILD)/$*/reports/macros.txt)
-	$(call run,$*/logs/2_3_pins,$(OPENROAD_PYTHON) scripts/place_pins.py \
-		$(BUILD)/$*/2_2_macros.odb $(BUILD)/$*/2_3_pins.odb --report $(BUILD)/$*/reports/pins.txt)
+	$(call pin_step,$*)
 	$(call run,$*/logs/2_4_rows,$(call stage_env,$*) $(OPENROAD_TCL) flow/rows.tcl)
 	$(call run,$*/logs/2_5_scan_swap,$(OPENROAD_PYTHON) scripts/scan.py swap \
 		$(BUILD)/$*/2_4_rows.odb $@)
@@ -221,10 +224,14 @@ ci-place: $(BUILD)/ite_slice/4_2_stitched.odb
 .PHONY: setup place views-slice views-slice-cts views-slice-final views-top-final ci-place
 setup: $(PLATFORM)/done
 
+# pins-slice and pins-top run the pin step alone on the level's placed macros as they stand.
 define level_targets
-.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) place-$(1)
+.PHONY: synth-$(1) floorplan-$(1) pins-$(1) pdn-$(1) place-$(1)
 synth-$(1): $(BUILD)/$(2)/1_synth.v $(BUILD)/$(2)/reports/synth_cells.txt
 floorplan-$(1): $(BUILD)/$(2)/2_floorplan.odb
+pins-$(1):
+	mkdir -p $(BUILD)/$(2)/logs $(BUILD)/$(2)/reports
+	$(call pin_step,$(2))
 pdn-$(1): $(BUILD)/$(2)/3_pdn.odb
 place-$(1): synth-$(1) $(BUILD)/$(2)/4_place.odb $(BUILD)/$(2)/reports/4_place_timing.txt $(BUILD)/$(2)/4_place.png
 endef

@@ -34,4 +34,4 @@ ci-early: $(CI_PLACED) $(BUILD)/ite_top/1_synth.v
 # FLOORPLAN AND SCAN
 ci-floorplan: $(CI_PLACED)
 	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(CI_PLACED) \
-		--slice-settings flow/ite_slice.cfg.tcl --top-settings flow/ite_top.cfg.tcl
+		--slice-settings flow/ite_slice.cfg.tcl --top-settings flow/ite_top.cfg.tcl --pins pins/ite_slice.pins

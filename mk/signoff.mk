@@ -16,8 +16,9 @@ signoff:
 	exit $$status
 
 # OWN CHECKS
-# What sign-off does not judge: utilization, outline, channels, pins, SLVT share, the withdrawn
-# macro, the clock tree across both levels and the static drop of both levels together.
+# What sign-off does not judge: utilization, outline, channels, pins and their pin files, SLVT
+# share, the withdrawn macro, the clock tree across both levels and the static drop of both levels
+# together.
 clock_tree = $(call backend_env,$(1)) $(PYTHON) scripts/clock_tree.py $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef \
 	--design $(1) --config flow/$(1).cfg.tcl --sdc $(SDC_$(1)) --corners $(CLOCK_TREE_CORNERS) --openroad $(OPENROAD) \
 	--threads $(BACKEND_THREADS) --report $(OWN_OUT)/clock_tree_$(1).txt
@@ -28,6 +29,8 @@ signoff-own:
 	for level in ite_slice ite_top; do \
 		$(OPENROAD_PYTHON) scripts/check_layout.py $(BUILD)/$$level/final.odb --netlist $(BUILD)/$$level/1_synth.v \
 			2>&1 | tee $(OWN_OUT)/layout_$$level.log || status=1; \
+		$(OPENROAD_PYTHON) scripts/check_floorplan.py $(BUILD)/$$level/final.odb --pins pins/$$level.pins --only pin_file \
+			2>&1 | tee $(OWN_OUT)/pin_file_$$level.log || status=1; \
 	done; \
 	$(call clock_tree,ite_slice) 2>&1 | tee $(OWN_OUT)/clock_tree_ite_slice.log || status=1; \
 	$(call clock_tree,ite_top) --block-report $(OWN_OUT)/clock_tree_ite_slice.txt \

@@ -6,6 +6,8 @@ from collections import Counter, defaultdict
 
 import odb
 
+import pin_file
+
 # TARGETS
 # The slice aims at 53% once routed. Placement comes before repair, the clock tree and hold
 # buffers, so it is held to a window around that.
@@ -223,6 +225,39 @@ def check_pins(checks, design, rules):
     checks.record("pins", problems, f"{counts}; groups in order along each edge, {len(names)} buses in bit order within each group")
 
 
+# PIN FILE
+def shape_text(layer, box, dbu):
+    return f"{layer} ({', '.join(f'{value / dbu:.3f}' for value in box)})"
+
+
+def check_pin_file(checks, design, path):
+    """Every signal port has one shape, on the layer and at the box that the level's pin file gives."""
+    try:
+        wanted = pin_file.read(path)
+    except pin_file.PinFileError as error:
+        return checks.record("pin_file", [str(error)], "")
+    die = design.block.getDieArea()
+    die_um = [design.um(value) for value in (die.xMin(), die.yMin(), die.xMax(), die.yMax())]
+    ports = {bterm.getName(): bterm for bterm in design.block.getBTerms() if bterm.getSigType() not in ("POWER", "GROUND")}
+    problems = []
+    for name, edge, layer, centre in wanted:
+        bterm = ports.get(name)
+        if bterm is None:
+            problems.append(f"the pin file gives {name}, which {design.block.getName()} does not have")
+            continue
+        box = tuple(int(round(value * design.dbu)) for value in pin_file.box(die_um, edge, layer, centre))
+        shapes = [(shape.getTechLayer().getName() if shape.getTechLayer() else "no layer",
+                   (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
+                  for bpin in bterm.getBPins() for shape in bpin.getBoxes()]
+        if shapes != [(layer, box)]:
+            found = ", ".join(shape_text(*shape, design.dbu) for shape in shapes) or "no shape"
+            problems.append(f"{name} has {found}, not {shape_text(layer, box, design.dbu)}")
+    given = {name for name, *_ in wanted}
+    for name in sorted(set(ports) - given, key=lambda name: (bus_of(name)[0], bus_of(name)[1] or 0)):
+        problems.append(f"{name} is not in the pin file")
+    checks.record("pin_file", problems, f"{len(wanted)} ports each on the layer and at the box that {path} gives")
+
+
 # MACRO ORIENTATION
 def check_macros(checks, design):
     core = design.block.getCoreArea()
@@ -381,31 +416,53 @@ def check_layers(checks, design, slice_settings, top_settings):
                                       f"{' and '.join(POWER_LAYERS)} for supply straps only, nothing in the slice above {SLICE_LAYER}")
 
 
+SLICE_CHECKS = ("utilization", "keepouts", "pins", "macros", "scan", "layers", "pin_file")
+
+
 def main():
     parser = argparse.ArgumentParser(prog="check_floorplan")
     parser.add_argument("database")
-    parser.add_argument("--slice-settings", required=True)
-    parser.add_argument("--top-settings", required=True)
+    parser.add_argument("--slice-settings")
+    parser.add_argument("--top-settings")
+    parser.add_argument("--pins", help="the level's pin file")
+    parser.add_argument("--only", nargs="+", choices=SLICE_CHECKS, help="checks to run")
     args = parser.parse_args()
 
-    slice_settings = read_settings(args.slice_settings)
-    top_settings = read_settings(args.top_settings)
-    halo = slice_settings.get("macro_halo")
-    if halo is None or not re.fullmatch(r"[\d.]+", halo):
-        sys.exit(f"check_floorplan: {args.slice_settings} gives no macro_halo")
+    # The top takes the pin file check only, the slice every check.
+    selected = args.only or list(SLICE_CHECKS)
+    if "pin_file" in selected and not args.pins:
+        sys.exit("check_floorplan: give the level's pin file with --pins")
+    settings_needed = set(selected) - {"pins", "macros", "scan", "pin_file"}
+    if settings_needed and not (args.slice_settings and args.top_settings):
+        sys.exit(f"check_floorplan: {', '.join(sorted(settings_needed))} need --slice-settings and --top-settings")
 
     design = Database(args.database)
-    if design.block.getName() != "ite_slice":
-        sys.exit(f"check_floorplan: {args.database} holds {design.block.getName()}, not ite_slice")
+    level = design.block.getName()
+    if level != "ite_slice" and selected != ["pin_file"]:
+        sys.exit(f"check_floorplan: {args.database} holds {level}, which takes --only pin_file")
     print(f"check_floorplan: {args.database}")
 
     checks = Checks()
-    check_utilization(checks, design)
-    check_keepouts(checks, design, float(halo))
-    check_pins(checks, design, SLICE_PINS)
-    check_macros(checks, design)
-    check_scan(checks, design)
-    check_layers(checks, design, slice_settings, top_settings)
+    if settings_needed:
+        slice_settings = read_settings(args.slice_settings)
+        top_settings = read_settings(args.top_settings)
+    if "utilization" in selected:
+        check_utilization(checks, design)
+    if "keepouts" in selected:
+        halo = slice_settings.get("macro_halo")
+        if halo is None or not re.fullmatch(r"[\d.]+", halo):
+            sys.exit(f"check_floorplan: {args.slice_settings} gives no macro_halo")
+        check_keepouts(checks, design, float(halo))
+    if "pins" in selected:
+        check_pins(checks, design, SLICE_PINS)
+    if "macros" in selected:
+        check_macros(checks, design)
+    if "scan" in selected:
+        check_scan(checks, design)
+    if "layers" in selected:
+        check_layers(checks, design, slice_settings, top_settings)
+    if "pin_file" in selected:
+        check_pin_file(checks, design, args.pins)
     sys.exit(checks.finish())
 
 

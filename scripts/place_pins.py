@@ -5,21 +5,14 @@ import sys
 
 import odb
 
-# Track grids of the platform (offset, pitch in um), as make_tracks lays them from the die origin.
-TRACKS = {"M4": (0.012, 0.048), "M5": (0.012, 0.048), "M6": (0.016, 0.064)}
-PIN_DEPTH = 0.24
+import pin_file
+
 SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.27
-PIN_WIDTH = {"M4": 0.024, "M5": 0.024, "M6": 0.032}
 
 
 def natural_key(name):
     return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
-
-
-def bus_key(name):
-    match = re.fullmatch(r"(.*)\[(\d+)\]", name)
-    return (match.group(1), int(match.group(2))) if match else (name, 0)
 
 
 class Pins:
@@ -32,53 +25,12 @@ class Pins:
         self.ports = {bterm.getName(): bterm for bterm in block.getBTerms() if bterm.getSigType() not in ("POWER", "GROUND")}
         self.placed = {}
 
-    def select(self, patterns, taken=None):
-        taken = set(self.placed) if taken is None else taken
-        chosen = []
-        for pattern in patterns:
-            group = [name for name in self.ports if re.fullmatch(pattern, bus_key(name)[0]) and name not in taken]
-            group.sort(key=lambda name: (natural_key(bus_key(name)[0]), bus_key(name)[1]))
-            chosen.extend(group)
-            taken.update(group)
-        return chosen
-
-    def track(self, layer, value):
-        offset, pitch = TRACKS[layer]
-        return offset + round((value - offset) / pitch) * pitch
-
     def add(self, name, edge, layer, position):
         if name in self.placed:
             sys.exit(f"place_pins: {name} placed twice")
-        x0, y0, x1, y1 = self.die
-        half = PIN_WIDTH[layer] / 2
-        centre = self.track(layer, position)
-        if edge == "south":
-            box = (centre - half, y0, centre + half, y0 + PIN_DEPTH)
-        elif edge == "north":
-            box = (centre - half, y1 - PIN_DEPTH, centre + half, y1)
-        elif edge == "west":
-            box = (x0, centre - half, x0 + PIN_DEPTH, centre + half)
-        else:
-            box = (x1 - PIN_DEPTH, centre - half, x1, centre + half)
-        self.placed[name] = (edge, layer, box)
-
-    def spread(self, names, edge, layer, low, high):
-        if not names:
-            return
-        step = (high - low) / len(names)
-        if step < TRACKS[layer][1]:
-            sys.exit(f"place_pins: {len(names)} pins do not fit {low:.2f} to {high:.2f} on {layer}")
-        for index, name in enumerate(names):
-            self.add(name, edge, layer, low + (index + 0.5) * step)
-
-    def centred(self, left, middle, right, edge, layer, low, high):
-        # The middle pins stand at the centre of the span, one micron apart, and the left and
-        # right groups fill the two halves beside them.
-        centre = (low + high) / 2
-        half = len(middle) / 2 + 1.0
-        self.spread(left, edge, layer, low, centre - half)
-        self.spread(middle, edge, layer, centre - half + 1.0, centre + half - 1.0)
-        self.spread(right, edge, layer, centre + half, high)
+        if name not in self.ports:
+            sys.exit(f"place_pins: the pin file names {name}, which {self.block.getName()} does not have")
+        self.placed[name] = (edge, layer, pin_file.box(self.die, edge, layer, position))
 
     def commit(self):
         for name, (edge, layer, box) in self.placed.items():
@@ -178,73 +130,23 @@ def guide_port_registers(pins, block, depth):
     return summary
 
 
-def macro_boxes(block, pattern):
-    dbu = block.getDbUnitsPerMicron()
-    boxes = []
-    for inst in block.getInsts():
-        if re.fullmatch(pattern, inst.getMaster().getName()):
-            box = inst.getBBox()
-            boxes.append((inst, [box.xMin() / dbu, box.yMin() / dbu, box.xMax() / dbu, box.yMax() / dbu]))
-    return sorted(boxes, key=lambda item: natural_key(item[0].getName()))
-
-
-def arrange_slice(pins, block):
-    columns = macro_boxes(block, r"fakeram_256x64")
-    low = max(box[2] for _, box in columns if box[0] < pins.die[2] / 2) + 1.0
-    high = min(box[0] for _, box in columns if box[0] > pins.die[2] / 2) - 1.0
-
-    # CHANNEL PORT
-    south = pins.select([r"ch_req_.*", r"ch_rsp_.*"])
-    pins.spread(south, "south", "M5", low, high)
-
-    # TOP PORT
-    # The clock takes the middle of the north edge, with the crossbar and ordering pins to its west
-    # and the pad, configuration, alarm and scan pins to its east.
-    west = pins.select([r"xo_req_.*", r"xo_rsp_.*", r"xi_req_.*", r"xi_rsp_.*", r"ord_.*", r"rst_n", r"slice_id"])
-    middle = pins.select([r"clk"])
-    east = pins.select([r"pad_.*", r"cfg_.*", r"alarm_.*", r"ready_state", r"scan_.*"])
-    pins.centred(west, middle, east, "north", "M5", low, high)
-
-
-def arrange_top(pins, block):
-    slices = macro_boxes(block, r"ite_slice")
-    x0, y0, x1, y1 = pins.die
-    top_strip = max(box[3] for _, box in slices)
+def check_channel_pins(pins, block):
+    # Each channel pin of the top must stand right under its slice's own pin, so that the link runs
+    # straight up through the port strip.
+    slices = sorted((inst for inst in block.getInsts() if inst.getMaster().getName() == "ite_slice"),
+                    key=lambda inst: natural_key(inst.getName()))
     dbu = pins.dbu
-
-    # CHANNEL LINKS
-    # Each channel pin stands under its slice's own pin, so the link runs straight up through the
-    # port strip.
-    for channel, (inst, box) in enumerate(slices):
-        names = pins.select([rf"ch{channel}_req_.*", rf"ch{channel}_rsp_.*"])
-        for name in names:
-            iterm = inst.findITerm(name.replace(f"ch{channel}_", "ch_", 1))
-            if iterm is None:
-                sys.exit(f"place_pins: {inst.getName()} has no pin for {name}")
-            shapes = iterm.getBBox()
-            pins.add(name, "south", "M5", (shapes.xMin() + shapes.xMax()) / 2 / dbu)
-
-    # MESH SEGMENT
-    mesh_low = top_strip + 2.0
-    mesh_high = y1 - 2.0
-    pins.spread(pins.select([r"mesh_in_valid", r"mesh_in_data"]), "west", "M4", mesh_low, mesh_high)
-    pins.spread(pins.select([r"mesh_out_valid", r"mesh_out_data"]), "east", "M4", mesh_low, mesh_high)
-
-    # MESH SCAN PORTS
-    # The mesh chains run along the west and east ends, where their registers stand, and both ends
-    # of each chain come back to its north corner. Their ports stand there, since from the centre
-    # the chain's end drove 444 um of wire and missed its output budget by 50 ps.
-    pins.add("scan_in[36]", "north", "M5", x0 + 4.0)
-    pins.add("scan_out[36]", "north", "M5", x0 + 5.0)
-    pins.add("scan_in[37]", "north", "M5", x1 - 5.0)
-    pins.add("scan_out[37]", "north", "M5", x1 - 4.0)
-
-    # PAD LINK, CLOCKS AND SCAN
-    centre = (x0 + x1) / 2
-    west = pins.select([r"pad_req_.*", r"pad_alarm.*", r"pmu_.*"])
-    middle = pins.select([r"clk", r"rst_n", r"mesh_clk", r"mesh_rst_n"])
-    east = pins.select([r"pad_rsp_.*", r"scan_.*"])
-    pins.centred(west, middle, east, "north", "M5", centre - 100.0, centre + 100.0)
+    for name, (edge, layer, box) in sorted(pins.placed.items()):
+        match = re.fullmatch(r"ch(\d)_(.*)", name)
+        if not match:
+            continue
+        channel = int(match[1])
+        iterm = slices[channel].findITerm(f"ch_{match[2]}") if channel < len(slices) else None
+        if iterm is None:
+            sys.exit(f"place_pins: no slice pin under {name}")
+        shapes = iterm.getBBox()
+        if int(round((box[0] + box[2]) / 2 * dbu)) != (shapes.xMin() + shapes.xMax()) // 2:
+            sys.exit(f"place_pins: {name} does not stand under {slices[channel].getName()}/{iterm.getMTerm().getName()}")
 
 
 def channel_registers(block, channel):
@@ -293,7 +195,7 @@ def channel_registers(block, channel):
 
 def pins_of(block, pattern, direction):
     return [bterm.getName() for bterm in block.getBTerms()
-            if re.fullmatch(pattern, bus_key(bterm.getName())[0]) and bterm.getIoType() == direction]
+            if re.fullmatch(pattern, re.sub(r"\[\d+\]$", "", bterm.getName())) and bterm.getIoType() == direction]
 
 
 def guide_channel_registers(pins, block):
@@ -328,6 +230,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("input")
     parser.add_argument("output")
+    parser.add_argument("--pins", required=True, help="the level's pin file")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
@@ -336,16 +239,18 @@ def main():
     block = database.getChip().getBlock()
     pins = Pins(block)
 
-    if block.getName() == "ite_slice":
-        arrange_slice(pins, block)
-    elif block.getName() == "ite_top":
-        arrange_top(pins, block)
-    else:
-        sys.exit(f"place_pins: no pin arrangement for {block.getName()}")
+    try:
+        wanted = pin_file.read(args.pins)
+    except pin_file.PinFileError as error:
+        sys.exit(f"place_pins: {error}")
+    for name, edge, layer, centre in wanted:
+        pins.add(name, edge, layer, centre)
+    if block.getName() == "ite_top":
+        check_channel_pins(pins, block)
 
     left = sorted(set(pins.ports) - set(pins.placed), key=natural_key)
     if left:
-        sys.exit(f"place_pins: {len(left)} ports have no edge, first {left[:5]}")
+        sys.exit(f"place_pins: {len(left)} ports are not in the pin file, first {left[:5]}")
     pins.commit()
     # On the top the edge strips and the channel regions together made global placement diverge
     # on the 82.62 um strip (it kept a snapshot at an overflow of 0.19, and detailed placement did

@@ -171,6 +171,22 @@ def scan_pins(case, middle, fault):
         case.pin(name, "north", position, "OUTPUT" if name.startswith("scan_out") else "INPUT")
 
 
+# PIN FILE
+# A small slice with its pins where tests/cases/pins/small_slice.pins puts them, each on its M5
+# track, and one with ch_req_op[1] a track east of its place.
+PIN_FILE_PLACES = [("ch_req_valid", "south", 1.980), ("ch_req_op[0]", "south", 3.996), ("ch_req_op[1]", "south", 5.004),
+                   ("ch_req_op[2]", "south", 6.012), ("ch_rsp_valid", "south", 9.036), ("clk", "north", 9.036)]
+
+
+def make_pin_file_slice(platform, folder, moved):
+    case = Case(platform, "ite_slice")
+    case.outline(18.0, 12.0)
+    for name, edge, position in PIN_FILE_PLACES:
+        shift = 0.048 if moved and name == "ch_req_op[1]" else 0.0
+        case.pin(name, edge, position + shift, "OUTPUT" if name == "ch_rsp_valid" else "INPUT")
+    case.write(folder, "pins_moved" if moved else "pins_good")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--platform", required=True)
@@ -183,7 +199,10 @@ def main():
         make_top(args.platform, args.out, bad)
     for fault in SCAN_FAULTS:
         make_top(args.platform, args.out, False, fault)
-    print(f"make_cases: good and bad databases of both levels and {len(SCAN_FAULTS)} tops with a scan fault in {args.out}")
+    for moved in (False, True):
+        make_pin_file_slice(args.platform, args.out, moved)
+    print(f"make_cases: good and bad databases of both levels, {len(SCAN_FAULTS)} tops with a scan fault and two "
+          f"slices for the pin file in {args.out}")
 
 
 if __name__ == "__main__":

@@ -62,6 +62,17 @@ def main():
     unread = openroad + [str(scripts / "check_layout.py"), str(built / "good_slice.odb"), "--netlist", str(built / "missing.v")]
     results.append(expect("withdrawn on a missing netlist", unread, False, "FAIL withdrawn: cannot read"))
 
+    # PIN FILE
+    def pin_file(database, pins=CASES.parent / "pins" / "small_slice.pins"):
+        return openroad + [str(scripts / "check_floorplan.py"), str(built / database), "--pins", str(pins), "--only", "pin_file"]
+    results.append(expect("pin_file on its good case", pin_file("pins_good.odb"), True, ""))
+    results.append(expect("pin_file on a pin a track off its place", pin_file("pins_moved.odb"), False,
+                          "FAIL pin_file: ch_req_op[1] has M5 (5.040"))
+    results.append(expect("pin_file on a line it cannot parse", pin_file("pins_good.odb", CASES.parent / "pins" / "unparsed.pins"),
+                          False, "FAIL pin_file: " + str(CASES.parent / "pins" / "unparsed.pins") + " line 3: 5 columns"))
+    results.append(expect("pin_file without its pin file", pin_file("pins_good.odb", built / "missing.pins"), False,
+                          "FAIL pin_file: cannot read the pin file"))
+
     # COMBINED STATIC DROP
     ir = [sys.executable, str(scripts / "check_ir.py"), str(CASES / "ir_slice.json")]
     results.append(expect("ir_combined on its good case", ir + [str(CASES / "ir_top.json")], True, ""))

@@ -224,6 +224,7 @@ after the other.
 | tb/ | the top-level testbench and the four-state reset check |
 | model/ | the Python reference model and the Murphi models |
 | constraints/ | SDC of both levels, by mode |
+| pins/ | pin order of each level, read by the floorplan stage and the floorplan check |
 | flow/, scripts/ | the Tcl stages, the OpenDB scripts and the own checks |
 | signoff/ | sign-off configurations, the locked limits, the pending list |
 | doc/ | specification, interface, constraints, testbench, review table, rebanking note |
