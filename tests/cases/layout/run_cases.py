@@ -1,4 +1,6 @@
 import argparse
+import os
+import shutil
 import subprocess
 import sys
 from pathlib import Path
@@ -72,6 +74,30 @@ def main():
                           False, "FAIL pin_file: " + str(CASES.parent / "pins" / "unparsed.pins") + " line 3: 5 columns"))
     results.append(expect("pin_file without its pin file", pin_file("pins_good.odb", built / "missing.pins"), False,
                           "FAIL pin_file: cannot read the pin file"))
+
+    # HAND-OFF VIEWS
+    # Each case is a folder of views of one database. A view is good, empty or dated before it.
+    def handoff(case, views, missing=()):
+        folder = out / "handoff" / case
+        shutil.rmtree(folder, ignore_errors=True)
+        (folder / "views" / "ite_slice").mkdir(parents=True)
+        database = folder / "final.odb"
+        database.write_text("database\n")
+        for name, kind in views.items():
+            view = folder / "views" / "ite_slice" / name
+            view.write_text("" if kind == "empty" else "library\n")
+            if kind == "old":
+                os.utime(view, (1, 1))
+        return [sys.executable, str(scripts / "handoff_manifest.py"), str(folder / "views"), "--run", "ite_slice=r0",
+                "--commit", "0", "--manifest", str(folder / "manifest.txt")] + \
+               [argument for name in list(views) + list(missing) for argument in ("--view", f"ite_slice/{name}={database}")]
+    results.append(expect("handoff on its good case", handoff("good", {"a.lib": "good"}), True, ""))
+    results.append(expect("handoff on an empty view", handoff("empty", {"a.lib": "good", "b.lib": "empty"}), False,
+                          "FAIL handoff: ite_slice/b.lib is empty"))
+    results.append(expect("handoff on a view older than its database", handoff("old", {"a.lib": "good", "b.lib": "old"}), False,
+                          "FAIL handoff: ite_slice/b.lib is older than"))
+    results.append(expect("handoff on a missing view", handoff("missing", {"a.lib": "good"}, ["b.lib"]), False,
+                          "FAIL handoff: ite_slice/b.lib is missing"))
 
     # COMBINED STATIC DROP
     ir = [sys.executable, str(scripts / "check_ir.py"), str(CASES / "ir_slice.json")]

@@ -190,6 +190,8 @@ Icarus Verilog, KLayout's Python module and the ASAP7 platform of OpenROAD-flow-
     make eco-top            # the top's ECO on its detailed route (eco-slice for the slice)
     make final-top          # the top to GDS around the routed slice
     make views-top-final    # the routed top's abstract and timing models
+    make handoff HANDOFF_RUN_ite_slice=r30 HANDOFF_RUN_ite_top=r32
+                            # hand-off views of both final databases into build/handoff, and runs/handoff_manifest.txt
     make signoff            # both levels to GDS, both whole sign-off runs, then the own checks (outside CI)
     make model              # the Murphi models (outside CI)
     make bench              # the twelve bench runs
