@@ -229,6 +229,6 @@ after the other.
 | pins/ | pin order of each level, read by the floorplan stage and the floorplan check |
 | flow/, scripts/ | the Tcl stages, the OpenDB scripts and the own checks |
 | signoff/ | sign-off configurations, the locked limits, the pending list |
-| doc/ | specification, interface, constraints, testbench, review table, rebanking note |
+| doc/ | specification, interface, constraints, testbench, review table, rebanking note, integration notes |
 | runs/ | the table of runs, their records and pictures |
 | tests/ | unit test of the hash, generated vectors and the own checks' bad inputs |
