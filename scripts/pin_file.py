@@ -69,6 +69,14 @@ def read(path):
             pins.append((name, edge, layer, start + position * step))
     if not pins:
         raise PinFileError(f"{path} gives no pins")
+
+    # Two pins that snap to one track of an edge would short.
+    tracks = {}
+    for name, edge, layer, centre in pins:
+        track = (edge, layer, round(snap(layer, centre), 4))
+        if track in tracks:
+            raise PinFileError(f"{path}: {tracks[track]} and {name} fall on one {layer} track at {track[2]:.3f} um")
+        tracks[track] = name
     return pins
 
 

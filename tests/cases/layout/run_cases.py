@@ -72,6 +72,8 @@ def main():
                           "FAIL pin_file: ch_req_op[1] has M5 (5.040"))
     results.append(expect("pin_file on a line it cannot parse", pin_file("pins_good.odb", CASES.parent / "pins" / "unparsed.pins"),
                           False, "FAIL pin_file: " + str(CASES.parent / "pins" / "unparsed.pins") + " line 3: 5 columns"))
+    results.append(expect("pin_file on two pins that share a track", pin_file("pins_good.odb", CASES.parent / "pins" / "shared_track.pins"),
+                          False, "ch_req_op[2] and ch_rsp_valid fall on one M5 track"))
     results.append(expect("pin_file without its pin file", pin_file("pins_good.odb", built / "missing.pins"), False,
                           "FAIL pin_file: cannot read the pin file"))
 
