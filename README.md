@@ -190,6 +190,8 @@ Icarus Verilog, KLayout's Python module and the ASAP7 platform of OpenROAD-flow-
     make eco-top            # the top's ECO on its detailed route (eco-slice for the slice)
     make final-top          # the top to GDS around the routed slice
     make views-top-final    # the routed top's abstract and timing models
+    make handoff HANDOFF_RUN_ite_slice=r30 HANDOFF_RUN_ite_top=r32
+                            # hand-off views of both final databases into build/handoff, and runs/handoff_manifest.txt
     make signoff            # both levels to GDS, both whole sign-off runs, then the own checks (outside CI)
     make model              # the Murphi models (outside CI)
     make bench              # the twelve bench runs
@@ -224,8 +226,9 @@ after the other.
 | tb/ | the top-level testbench and the four-state reset check |
 | model/ | the Python reference model and the Murphi models |
 | constraints/ | SDC of both levels, by mode |
+| pins/ | pin order of each level, read by the floorplan stage and the floorplan check |
 | flow/, scripts/ | the Tcl stages, the OpenDB scripts and the own checks |
 | signoff/ | sign-off configurations, the locked limits, the pending list |
-| doc/ | specification, interface, constraints, testbench, review table, rebanking note |
+| doc/ | specification, interface, constraints, testbench, review table, rebanking note, integration notes |
 | runs/ | the table of runs, their records and pictures |
 | tests/ | unit test of the hash, generated vectors and the own checks' bad inputs |
