@@ -22,12 +22,16 @@ CHAINS_ite_top := clk=4,mesh_clk=2
 # First stage of each two-flop synchronizer, by its register name in ite_sync
 FIRST_STAGE := .*sync_meta.*
 
+# Stages up to the detailed route read a block's early views, and the ECO, the finish and the views
+# of a level its routed ones (late_env).
 stage_env = DESIGN=$(1) PLATFORM_DIR=$(PLATFORM) OUT_DIR=$(BUILD)/$(1) BUILD_DIR=$(BUILD) \
 	CONFIG=flow/$(1).cfg.tcl FLOW_DIR=flow SDC_FILE=$(SDC_$(1)) RTL_FILES="$(RTL_FILES)" \
-	BLOCK_VIEWS=$(BLOCK_VIEWS_$(1))
+	BLOCK_VIEWS=$(BLOCK_EARLY_VIEWS_$(1))
 
-# A step's log is kept in the level's logs folder, and its tail is shown when the step fails.
-run = $(2) > $(BUILD)/$(1).log 2>&1 || { tail -40 $(BUILD)/$(1).log; exit 1; }
+# A step's log is kept in the level's logs folder, and its tail is shown when the step fails. Its
+# wall time and peak memory are added to build/stage_times.txt.
+run = /usr/bin/time -a -o $(BUILD)/stage_times.txt -f "$(1) %e s %M kB exit %x" env $(2) > $(BUILD)/$(1).log 2>&1 \
+	|| { tail -40 $(BUILD)/$(1).log; exit 1; }
 
 # CONTENT STAMPS
 # A stage depends on a stamp of its inputs' sha256 sums, and the stamp file is rewritten only when
@@ -70,7 +74,7 @@ pin_step = $(call run,$(1)/logs/2_3_pins,$(OPENROAD_PYTHON) scripts/place_pins.p
 
 $(BUILD)/%/stamps/floorplan: FORCE $(BUILD)/%/1_synth.v
 	$(call stamp,flow/load.tcl flow/floorplan.tcl flow/rows.tcl flow/$*.cfg.tcl scripts/place_macros.py \
-		scripts/place_pins.py scripts/pin_file.py pins/$*.pins scripts/scan.py $(BUILD)/$*/1_synth.v $(BLOCK_LEFS_$*))
+		scripts/place_pins.py scripts/pin_file.py pins/$*.pins scripts/scan.py $(BUILD)/$*/1_synth.v $(BLOCK_EARLY_LEFS_$*))
 
 $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/stamps/floorplan
 	$(call run,$*/logs/2_1_outline,$(call stage_env,$*) $(OPENROAD_TCL) flow/floorplan.tcl)
@@ -91,7 +95,7 @@ $(BUILD)/%/3_pdn.odb: $(BUILD)/%/stamps/pdn
 # PLACEMENT
 $(BUILD)/%/stamps/global_place: FORCE $(BUILD)/%/3_pdn.odb
 	$(call stamp,flow/load.tcl flow/parasitics.tcl flow/global_place.tcl flow/$*.cfg.tcl scripts/scan.py \
-		$(SDC_$*) $(BUILD)/$*/3_pdn.odb $(BLOCK_LIBS_$*),$(SDC_$*) $(CHAINS_$*) $(FIRST_STAGE))
+		$(SDC_$*) $(BUILD)/$*/3_pdn.odb $(BLOCK_EARLY_LIBS_$*),$(SDC_$*) $(CHAINS_$*) $(FIRST_STAGE))
 
 $(BUILD)/%/4_2_stitched.odb: $(BUILD)/%/stamps/global_place
 	$(call run,$*/logs/4_1_global,$(call stage_env,$*) $(OPENROAD_TCL) flow/global_place.tcl)
@@ -101,7 +105,7 @@ $(BUILD)/%/4_2_stitched.odb: $(BUILD)/%/stamps/global_place
 
 $(BUILD)/%/stamps/place: FORCE $(BUILD)/%/4_2_stitched.odb
 	$(call stamp,flow/load.tcl flow/parasitics.tcl flow/detail_place.tcl flow/channels.tcl flow/$*.cfg.tcl $(SDC_$*) \
-		$(BUILD)/$*/4_2_stitched.odb $(BLOCK_LIBS_$*),$(SDC_$*))
+		$(BUILD)/$*/4_2_stitched.odb $(BLOCK_EARLY_LIBS_$*),$(SDC_$*))
 
 $(BUILD)/%/4_place.odb: $(BUILD)/%/stamps/place
 	$(call run,$*/logs/4_3_detail,$(call stage_env,$*) $(OPENROAD_TCL) flow/detail_place.tcl)
@@ -125,8 +129,11 @@ $(BUILD)/%/4_place.png: $(BUILD)/%/stamps/place_reports
 # loaded every model takes the slow corner's clock-to-output. The placement views come from the
 # legalized slice with an ideal clock and serve an early top only. The routed views come from the
 # final slice with its tree propagated and its extracted parasitics, and the top is built and
-# signed off with them. SLICE_VIEW_STAGE = place builds the top on the placement views.
-SLICE_VIEW_STAGE ?= final
+# signed off with them. The top is placed, treed and routed on the views after the slice's tree
+# (SLICE_VIEW_STAGE = cts), so that it is built while the slice routes; their abstract equals the
+# routed one, since pins and obstructions follow from the floorplan. Its ECO, finish and views read
+# the routed views. SLICE_VIEW_STAGE = place or final builds the early stages on those instead.
+SLICE_VIEW_STAGE ?= cts
 SLICE_VIEWS_place := $(BUILD)/ite_slice/views
 SLICE_VIEWS_cts := $(BUILD)/ite_slice/views_cts
 SLICE_VIEWS_final := $(BUILD)/ite_slice/views_final
@@ -134,9 +141,14 @@ SLICE_VIEWS := $(SLICE_VIEWS_$(SLICE_VIEW_STAGE))
 ifeq ($(SLICE_VIEWS),)
 $(error SLICE_VIEW_STAGE must be place, cts or final)
 endif
-BLOCK_VIEWS_ite_top := $(notdir $(SLICE_VIEWS))
-BLOCK_LEFS_ite_top := $(SLICE_VIEWS)/ite_slice.lef
-BLOCK_LIBS_ite_top := $(SLICE_VIEWS)/ite_slice_SS.lib $(SLICE_VIEWS)/ite_slice_FF.lib $(SLICE_VIEWS)/ite_slice_TT.lib
+BLOCK_EARLY_VIEWS_ite_top := $(notdir $(SLICE_VIEWS))
+BLOCK_EARLY_LEFS_ite_top := $(SLICE_VIEWS)/ite_slice.lef
+BLOCK_EARLY_LIBS_ite_top := $(SLICE_VIEWS)/ite_slice_SS.lib $(SLICE_VIEWS)/ite_slice_FF.lib $(SLICE_VIEWS)/ite_slice_TT.lib
+BLOCK_VIEWS_ite_top := $(notdir $(SLICE_VIEWS_final))
+BLOCK_LEFS_ite_top := $(SLICE_VIEWS_final)/ite_slice.lef
+BLOCK_LIBS_ite_top := $(SLICE_VIEWS_final)/ite_slice_SS.lib $(SLICE_VIEWS_final)/ite_slice_FF.lib \
+	$(SLICE_VIEWS_final)/ite_slice_TT.lib
+late_env = $(call stage_env,$(1)) BLOCK_VIEWS=$(BLOCK_VIEWS_$(1))
 VIEW_CORNERS := SS FF TT
 # The slice routes on M1 to M6, so its abstract must close them all to the top.
 SLICE_LAYERS := M1 M2 M3 M4 M5 M6
@@ -200,7 +212,7 @@ $(BUILD)/ite_top/stamps/views_final: FORCE $(BUILD)/ite_top/final.gds
 $(TOP_VIEWS)/ite_top.lef: $(BUILD)/ite_top/stamps/views_final
 	mkdir -p $(@D)
 	for corner in $(VIEW_CORNERS); do \
-		$(call run,ite_top/logs/8_views_$$corner,$(call stage_env,ite_top) STAGE=final CORNER=$$corner \
+		$(call run,ite_top/logs/8_views_$$corner,$(call late_env,ite_top) STAGE=final CORNER=$$corner \
 			VIEWS_DIR=$(@D) $(OPENROAD_TCL) flow/views.tcl); \
 	done
 
@@ -244,7 +256,7 @@ views-top-final: $(TOP_VIEWS)/ite_top.lef
 views-slice-cts: $(SLICE_VIEWS_cts)/ite_slice.lef
 place: place-slice place-top
 
-$(BUILD)/ite_top/stamps/floorplan: $(BLOCK_LEFS_ite_top)
-$(BUILD)/ite_top/stamps/global_place: $(BLOCK_LIBS_ite_top)
+$(BUILD)/ite_top/stamps/floorplan: $(BLOCK_EARLY_LEFS_ite_top)
+$(BUILD)/ite_top/stamps/global_place: $(BLOCK_EARLY_LIBS_ite_top)
 
 -include mk/*.mk

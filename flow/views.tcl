@@ -39,15 +39,17 @@ if {$::env(STAGE) eq "final"} {
 # ABSTRACT AND TIMING MODEL
 # Before routing, a layer that holds no shape yet would stay open in the abstract, and the top
 # would route across the slice on it. A small obstruction on every layer up to the top routing
-# layer, made in this session only, has each of them covered as in the routed abstract.
+# layer, made in this session only, has each of them covered as in the routed abstract. It stands
+# at the core's corner, inside the cells' extent, so that the abstract comes out as the routed one.
 if {$::env(STAGE) ne "final"} {
   set tech [ord::get_db_tech]
   set block [ord::get_db_block]
+  set core [$block getCoreArea]
   set highest [[$tech findLayer $max_routing_layer] getRoutingLevel]
   foreach layer [$tech getLayers] {
     set level [$layer getRoutingLevel]
     if {$level >= 1 && $level <= $highest} {
-      odb::dbObstruction_create $block $layer 0 0 1 1
+      odb::dbObstruction_create $block $layer [$core xMin] [$core yMin] [expr {[$core xMin] + 1}] [expr {[$core yMin] + 1}]
     }
   }
 }

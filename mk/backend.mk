@@ -1,6 +1,7 @@
 BACKEND_THREADS := 4
 OPENROAD_BACKEND := $(OPENROAD) -no_init -no_splash -threads $(BACKEND_THREADS) -exit
 backend_env = $(call stage_env,$(1)) THREADS=$(BACKEND_THREADS)
+late_backend_env = $(call late_env,$(1)) THREADS=$(BACKEND_THREADS)
 
 PLATFORM_TECH_LEF := $(PLATFORM)/lef/asap7_tech_1x_201209.lef
 BLOCK_GDS_ite_top := $(BUILD)/ite_slice/final.gds
@@ -10,7 +11,7 @@ SLEW_CORNERS := SS FF TT
 # CLOCK TREE
 $(BUILD)/%/stamps/cts: FORCE $(BUILD)/%/4_place.odb
 	$(call stamp,flow/cts.tcl flow/clock_buffers.tcl flow/channels.tcl flow/corners.tcl flow/parasitics.tcl flow/$*.cfg.tcl $(SDC_$*) $(BUILD)/$*/4_place.odb \
-		$(BLOCK_LIBS_$*))
+		$(BLOCK_EARLY_LIBS_$*))
 
 $(BUILD)/%/5_cts.odb: $(BUILD)/%/stamps/cts
 	$(call run,$*/logs/5_cts,$(call backend_env,$*) $(OPENROAD_BACKEND) flow/cts.tcl)
@@ -19,7 +20,7 @@ $(BUILD)/%/5_cts.odb: $(BUILD)/%/stamps/cts
 # GLOBAL ROUTE AND REPAIR
 $(BUILD)/%/stamps/global_route: FORCE $(BUILD)/%/5_cts.odb
 	$(call stamp,flow/global_route.tcl flow/channels.tcl flow/corners.tcl flow/parasitics.tcl flow/$*.cfg.tcl $(SDC_$*) $(BUILD)/$*/5_cts.odb \
-		$(BLOCK_LIBS_$*))
+		$(BLOCK_EARLY_LIBS_$*))
 
 $(BUILD)/%/6_1_global.odb: $(BUILD)/%/stamps/global_route
 	$(call run,$*/logs/6_1_global,$(call backend_env,$*) $(OPENROAD_BACKEND) flow/global_route.tcl)
@@ -50,8 +51,8 @@ $(BUILD)/%/stamps/$(1): FORCE $(BUILD)/%/$(2).odb
 	$$(call stamp,$(ECO_SCRIPTS) flow/$$*.cfg.tcl $$(SDC_$$*) $(BUILD)/$$*/$(2).odb $$(BLOCK_LIBS_$$*))
 
 $(BUILD)/%/$(1).odb: $(BUILD)/%/stamps/$(1)
-	$$(call run,$$*/logs/$(1)_extract,$$(call backend_env,$$*) ECO_INPUT=$(2) $(OPENROAD_BACKEND) flow/extract.tcl)
-	$$(call run,$$*/logs/$(1),$$(call backend_env,$$*) ECO_INPUT=$(2) ECO_OUTPUT=$(1) ECO_PREFIX=$(3) $(OPENROAD_BACKEND) flow/eco.tcl)
+	$$(call run,$$*/logs/$(1)_extract,$$(call late_backend_env,$$*) ECO_INPUT=$(2) $(OPENROAD_BACKEND) flow/extract.tcl)
+	$$(call run,$$*/logs/$(1),$$(call late_backend_env,$$*) ECO_INPUT=$(2) ECO_OUTPUT=$(1) ECO_PREFIX=$(3) $(OPENROAD_BACKEND) flow/eco.tcl)
 	sed -n -e '/^eco /p' -e '/DRT-0199/p' $(BUILD)/$$*/logs/$(1).log | tail -9
 endef
 $(eval $(call eco_pass,6_2_eco,6_route,eco))
@@ -64,7 +65,7 @@ $(BUILD)/%/stamps/final: FORCE $(BUILD)/%/$$(ROUTED_STAGE_$$*).odb
 		$(BLOCK_LIBS_$*) $(BLOCK_LEFS_$*) $(BLOCK_GDS_$*))
 
 $(BUILD)/%/final.gds: $(BUILD)/%/stamps/final
-	$(call run,$*/logs/7_finish,$(call backend_env,$*) ROUTED_STAGE=$(ROUTED_STAGE_$*) $(OPENROAD_BACKEND) \
+	$(call run,$*/logs/7_finish,$(call late_backend_env,$*) ROUTED_STAGE=$(ROUTED_STAGE_$*) $(OPENROAD_BACKEND) \
 		flow/finish.tcl)
 	sed -n -e '/^worst slack /p' -e '/^tns /p' $(BUILD)/$*/logs/7_finish.log | tail -4
 	$(call run,$*/logs/7_gds,$(PYTHON) scripts/stream_gds.py $(BUILD)/$*/final.def $@ --design $* \
@@ -81,7 +82,7 @@ $(BUILD)/%/stamps/clock_slew: FORCE $(BUILD)/%/final.gds
 		$(BUILD)/$*/final.odb $(BUILD)/$*/final.spef $(BLOCK_LIBS_$*),$(SLEW_CORNERS) $(SLEW_MODES))
 
 $(BUILD)/%/reports/clock_slew.txt: $(BUILD)/%/stamps/clock_slew
-	$(call run,$*/logs/7_clock_slew,$(call backend_env,$*) $(PYTHON) scripts/clock_slew.py \
+	$(call run,$*/logs/7_clock_slew,$(call late_backend_env,$*) $(PYTHON) scripts/clock_slew.py \
 		$(BUILD)/$*/final.odb $(BUILD)/$*/final.spef --design $* --config flow/$*.cfg.tcl --sdc $(SDC_$*) \
 		--corners $(SLEW_CORNERS) --modes $(SLEW_MODES) --openroad $(OPENROAD) --threads $(BACKEND_THREADS) \
 		--report $@)
@@ -99,18 +100,14 @@ endef
 $(eval $(call backend_targets,slice,ite_slice))
 $(eval $(call backend_targets,top,ite_top))
 
-$(BUILD)/ite_top/stamps/cts: $(BLOCK_LIBS_ite_top)
+$(BUILD)/ite_top/stamps/cts: $(BLOCK_EARLY_LIBS_ite_top)
+$(BUILD)/ite_top/stamps/6_2_eco: $(BLOCK_LIBS_ite_top)
 $(BUILD)/ite_top/stamps/final: $(BLOCK_GDS_ite_top)
 
 # SIGN-OFF
 # A run empties its folder, so each level has its own. The top is judged on the routed slice
 # views, whatever SLICE_VIEW_STAGE says, and after the slice's own run, which its levels check reads.
 SIGNOFF ?= signoff
-ifneq ($(filter signoff signoff-top,$(MAKECMDGOALS)),)
-ifneq ($(SLICE_VIEW_STAGE),final)
-$(error the top is signed off on the routed slice views only, so SLICE_VIEW_STAGE must be final)
-endif
-endif
 
 .PHONY: signoff-slice signoff-top
 signoff-slice: $(BUILD)/ite_slice/final.gds $(BUILD)/ite_slice/reports/clock_slew.txt

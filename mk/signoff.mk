@@ -5,21 +5,22 @@ CLOCK_TREE_CORNERS := SS FF
 .PHONY: signoff signoff-own signoff-cases
 
 # SIGN-OFF
-# Both levels are built to GDS first. Every run and check goes ahead when one before it fails, so
-# that a single pass shows everything, and the target fails at the end.
+# The top is built to GDS while the slice is routed, finished and signed off: one make with two
+# jobs, so that no stage is built twice. The top's run reads the slice's report, and the own checks
+# run beside it. Every run and check goes ahead when one before it fails, so that a single pass
+# shows everything, and the target fails at the end.
 signoff:
 	status=0; \
-	$(MAKE) signoff-slice || status=1; \
-	$(MAKE) signoff-top || status=1; \
+	$(MAKE) -k -j2 signoff-slice final-top || status=1; \
+	$(MAKE) -k -j2 signoff-top own-sim-checks || status=1; \
 	$(MAKE) signoff-own || status=1; \
-	$(MAKE) own-sim-checks || status=1; \
 	exit $$status
 
 # OWN CHECKS
 # What sign-off does not judge: utilization, outline, channels, pins and their pin files, SLVT
 # share, the withdrawn macro, the clock tree across both levels and the static drop of both levels
 # together.
-clock_tree = $(call backend_env,$(1)) $(PYTHON) scripts/clock_tree.py $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef \
+clock_tree = $(call late_backend_env,$(1)) $(PYTHON) scripts/clock_tree.py $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef \
 	--design $(1) --config flow/$(1).cfg.tcl --sdc $(SDC_$(1)) --corners $(CLOCK_TREE_CORNERS) --openroad $(OPENROAD) \
 	--threads $(BACKEND_THREADS) --report $(OWN_OUT)/clock_tree_$(1).txt
 
