@@ -36,11 +36,13 @@ $(BUILD)/%/6_route.odb: $(BUILD)/%/stamps/route
 
 # ECO ON THE ROUTED DATABASE
 # Each pass repairs the last violations of a routed database on its extracted routes and routes
-# the whole layout again from the kept guides (record r29). The slice's finish reads its first
-# pass (record r30). The top's finish reads its second pass, which repairs on the first one's
-# routes and no longer splits clock nets (record r32): with the split, on arrivals read without
-# wires on the new nets, it came out 135 ps apart at FF (record r30).
-ROUTED_STAGE_ite_top ?= 6_3_eco
+# the whole layout again from the kept guides (record r29). Both levels' finishes read their first
+# pass (records r30 and r32): a pass with its whole route takes 70 to 110 minutes, and a second one
+# does not fit the six hours of a clean run. The second pass stays as a target (6_3_eco) and a
+# setting (ROUTED_STAGE_ite_top = 6_3_eco); it repairs on the first one's routes and splits no
+# clock nets, since with the split, on arrivals read without wires on the new nets, the halves came
+# out 135 ps apart at FF (record r30).
+ROUTED_STAGE_ite_top ?= 6_2_eco
 ROUTED_STAGE_ite_slice ?= 6_2_eco
 ECO_SCRIPTS := flow/extract.tcl flow/eco.tcl flow/clock_buffers.tcl flow/channels.tcl flow/corners.tcl flow/parasitics.tcl
 
