@@ -727,12 +727,14 @@ module ite_slice_tag_pipe (
     end else if (decide_ev_hit) begin
       decide_act  = A_WEVICT;
       decide_wait = {3'd0, decide_ev_idx};
+    end else if (p3_kind == K_XI && decide_failed) begin
+      // A node that failed in the walk buffer has no tag, so every crossbar request naming it is
+      // checked against the failed-node register to avoid fetching it again (DR21).
+      decide_act = A_FAIL;
     end else if (p3_kind == K_XI && p3_xtype == X_REBASE) begin
       // A child that is not cached is fetched as a miss when its victim is clean and an entry is
       // free, and otherwise into the walk buffer, which needs neither a way nor a table entry.
-      if (decide_failed) begin
-        decide_act = A_FAIL;
-      end else if (p3_vic_valid && !decide_vic_lost && !decide_vic_dirty && free_ok) begin
+      if (p3_vic_valid && !decide_vic_lost && !decide_vic_dirty && free_ok) begin
         decide_act  = A_ALLOC;
         decide_wait = free_idx;
       end else begin
