@@ -328,7 +328,7 @@ module ite_slice #(
   logic              evict_job_valid;
   logic [2:0]        evict_job_idx;
   logic              evict_job_take;
-  logic [2:0]        buffer_read_idx;
+  logic [7:0][2:0]   buffer_read_idx;
   logic [2:0]        buffer_read_k;
   logic [63:0]       buffer_read_data;
   logic [7:0]        buffer_read_par;

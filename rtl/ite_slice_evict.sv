@@ -68,7 +68,7 @@ module ite_slice_evict (
   output logic              evict_job_valid,
   output logic [2:0]        evict_job_idx,
   input  logic              evict_job_take,
-  input  logic [2:0]        buffer_read_idx,
+  input  logic [7:0][2:0]   buffer_read_idx,  // one copy per byte lane
   input  logic [2:0]        buffer_read_k,
   output logic [63:0]       buffer_read_data,
   output logic [7:0]        buffer_read_par,
@@ -440,9 +440,11 @@ module ite_slice_evict (
   logic [63:0] wb_word;
   logic [7:0]  wb_par;
 
-  assign buffer_read_data = data[buffer_read_idx][buffer_read_k % 7];
-  assign buffer_read_par  = data_par[buffer_read_idx][buffer_read_k % 7];
-  assign buffer_read_ctr  = ctr[buffer_read_idx];
+  for (genvar lane = 0; lane < 8; lane++) begin : g_read_lane
+    assign buffer_read_data[8*lane +: 8] = data[buffer_read_idx[lane]][buffer_read_k % 7][8*lane +: 8];
+    assign buffer_read_par[lane]        = data_par[buffer_read_idx[lane]][buffer_read_k % 7][lane];
+    assign buffer_read_ctr[8*lane +: 8] = ctr[buffer_read_idx[lane]][8*lane +: 8];
+  end
 
   assign wb_word           = (writeback_rd_beat == 3'd7) ? mac[writeback_rd_idx]
                              : data[writeback_rd_idx][writeback_rd_beat % 7];

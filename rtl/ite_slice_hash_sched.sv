@@ -23,7 +23,7 @@ module ite_slice_hash_sched (
   input  logic         evict_job_valid,
   input  logic [2:0]   evict_job_idx,
   output logic         evict_job_take,
-  output logic [2:0]   buffer_read_idx,
+  output logic [7:0][2:0] buffer_read_idx,
   output logic [2:0]   buffer_read_k,
   input  logic [63:0]  buffer_read_data,
   input  logic [7:0]   buffer_read_par,
@@ -132,10 +132,11 @@ module ite_slice_hash_sched (
   end
 
   // READ STAGE
-  logic       rd_valid;
-  logic       rd_evict;
-  logic [4:0] rd_idx;
-  logic [2:0] rd_k;
+  logic            rd_valid;
+  logic            rd_evict;
+  logic [4:0]      rd_idx;
+  logic [2:0]      rd_k;
+  logic [7:0][2:0] rd_buffer;  // buffer index, one copy per byte lane
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -148,12 +149,28 @@ module ite_slice_hash_sched (
   always_ff @(posedge clk) begin
     if (step_go) begin
       rd_evict <= job_evict;
-      rd_idx   <= job_idx;
       rd_k     <= job_k;
     end
   end
 
-  assign buffer_read_idx = rd_idx[2:0];
+  // The buffer index selects among about 2,000 mux inputs in the eviction unit, so it is
+  // registered once per byte lane, apart from the entry index. keep holds all nine registers
+  // apart, because synthesis merges equal registers.
+  (* keep *) always_ff @(posedge clk) begin
+    if (step_go) begin
+      rd_idx <= job_idx;
+    end
+  end
+
+  for (genvar lane = 0; lane < 8; lane++) begin : g_rd_buffer
+    (* keep *) always_ff @(posedge clk) begin
+      if (step_go) begin
+        rd_buffer[lane] <= job_idx[2:0];
+      end
+    end
+  end
+
+  assign buffer_read_idx = rd_buffer;
   assign buffer_read_k   = rd_k;
   assign ctr_read_idx    = rd_idx;
 
