@@ -416,3 +416,14 @@ the stage was reached. Records of the runs that decided something are beside thi
      - 0
      -
      -
+   * - r35
+     - ite_slice
+     - d786023 (DR21 fix, buffer index copies)
+     - detailed placement with setup repair at 4 threads (flow of 844f91d); not routed
+     - -3.0
+     - -4.8
+     -
+     -
+     -
+     - 100,055
+     - 14,732

@@ -28,11 +28,14 @@ needs a reason from a report, a review or a failing test, recorded in the run re
 been made: commit e2fd387 takes out of the top's RTL two registers that only ever load a constant
 (`u_pinned_store.major_carry[0]` and bit 25 of the rebase walk's request node), on which the rtl
 check of the routed top failed (record r26). Synthesis had replaced each by its constant, while
-the RTL's copy starts from a random state in the comparison. The slice's RTL is unchanged. The
-tops of r28 and r29 are of the RTL after that commit. Two more reasons are known and not yet acted on: the
-slice's byte parity check limits its placed timing (r16), and a PREAD that names a level-1 node
-which failed verification in the walk buffer fetches it again, against DR21 (found while writing
-the mutant cases).
+the RTL's copy starts from a random state in the comparison. The
+tops of r28 and r29 are of the RTL after that commit. Two slice changes followed (record r35). A
+PREAD or PUPD that names a node in the failed-node register is answered ERROR (commit 9925562),
+since a level-1 node that failed verification in the walk buffer was fetched again, against DR21
+(found while writing the mutant cases). The hash scheduler registers the eviction buffer index
+once per byte lane (commit d786023), since that select set the routed slice's worst path (r30,
+r34). The routed slice and top (r30, r32) are of the RTL before both. The slice's byte parity
+check, which limited its placed timing in r16, is deep rather than wide and was left as it is (r35).
 
 ## Targets and results
 
@@ -49,7 +52,7 @@ commit. SRAM-path figures rest on typical-only fakeram views and are estimates.
 | bench runs | all pass | 12 of 12 at both levels | bench |
 | coverage | 90% of lines and branches | passes at both levels | CI |
 | mutants | 85% over all modules, 70% in control | slice 26 of 30 (86.7%); top 26 of 30 (86.7%) in the draw over the RTL of e2fd387; control passes at both levels | slice: signoff runs of commit b05f385; top: whole sign-off run of r29 |
-| core clock, placed slice | WNS no worse than -0.056 ns at placement | -17.8 ps, TNS -24.5 ps, 3 endpoints (scan outputs), with setup repair at placement; -100.4 ps before that repair (r24) | r33 |
+| core clock, placed slice | WNS no worse than -0.056 ns at placement | -3.0 ps, TNS -4.8 ps, 3 endpoints, on the RTL of d786023 (r35); -17.8 ps on the frozen RTL with setup repair at placement (r33); -100.4 ps before that repair (r24) | r33, r35 |
 | core clock, placed top | WNS no worse than -0.056 ns at placement | 0.0 ps on clk and on mesh_clk (routed slice views of r30), with setup repair at placement; r28's placement, read again, -139.9 ps | r33 |
 | core clock, routed slice | 1.111 ns | sign-off after the first ECO pass: setup -39.8 ps (11 endpoints, TNS -135 ps), hold -13.2 ps at FF (303 endpoints) and -6.4 ps at TT (10); -38.9 ps (69 endpoints) and -14.3 ps at FF (255) before it (r24) | r24, r30 |
 | core clock, routed top | 1.111 ns | sign-off after the second ECO pass: setup +1.2 ps at SS, hold +7.6 ps at FF, met in both modes at every corner (r32); -15.5 ps at SS (63 endpoints) after the first pass (r31); -74.7 ps and -26.1 ps at FF (88 endpoints) before the ECO (r28) | r28, r31, r32 |
@@ -131,7 +134,9 @@ Open, in order of weight:
   endpoints) and no hold miss inside the slices at FF, with -0.0 ps across the levels (1
   endpoint). A second ECO pass on the slice (r34, not taken) gained only 3.8 ps (-36.0 ps at the
   finish): its repair read the nets whose drivers it resized on placement estimates, at least 51 ps
-  short of their routes, so the pass is no fix for this path.
+  short of their routes, so the pass is no fix for this path. The RTL of d786023 gives each byte
+  lane of that read its own copy of the select; placed with it, the slice reads -3.0 ps and the
+  path +79.1 ps on estimates (r35), and it has not been routed.
 - The ECO routes the whole layout again from the kept guides (70 minutes for the slice, 74 and
   109 for the top's passes). Routing only the nets that it changed, with the other wires kept,
   stopped in the router's third iteration on a pin without an access point (DRT-1231, r29), as
