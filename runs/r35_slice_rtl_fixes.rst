@@ -153,6 +153,9 @@ Bench, mutants, coverage
   26 of 30 (86.7%) over all modules and 17 of 20 (85%) in control. The draw holds one mutant on
   the new copies (the copies' enable inverted, caught by ``test=reset,seed=3``) and none on the
   DR21 decision.
+* ``signoff run signoff/ite_top.toml --only mutants -j 4`` on d786023 (24 min 25 s): PASS, 26 of
+  30 (86.7%) over all modules and 17 of 20 (85%) in control. No mutant of that draw is on the
+  changed lines.
 * ``signoff run signoff/ite_slice.toml --only design,bench,coverage -j 2`` on d786023 (5 min
   35 s): PASS, 1,711 of 1,715 lines (99.8%) and 720 of 723 branches (99.6%). The new DR21 branch
   is reached, by the REBASE of the alarm run's failed walk child, which now takes it.
@@ -162,5 +165,7 @@ What was not checked
 
 * No bench case drives a PREAD or PUPD to a node that failed in the walk buffer, so the DR21
   change has no run that shows it; the twelve runs only show that nothing else moved.
+* The top's coverage, gate-level simulation, the rtl comparison and equivalence were not run on
+  this RTL.
 * The slice was not routed on this RTL, and the routed slice and top (r30, r32) and their sign-off
   runs are of the RTL before both changes.
