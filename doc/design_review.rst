@@ -210,3 +210,99 @@ that a bench run has passed. Model runs and the event sequences of their counter
        register entry for r, whose update is already in the buffer.
      - pipeline model (fix included, no variant run); ``random`` seeds; ``evict``, fill stream
        writes (the bench cannot show that the timing was reached)
+
+Closure review
+--------------
+
+These rows are faults found in the layout, the flow and the bench after both levels had been
+routed and run through sign-off once (the slice of record r30, the top of record r32). A row
+whose last column names no passing run is still open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - DR26
+     - The routed levels of r30 and r32 came from held stages (``HOLD_SLICE``, ``HOLD_TOP``) and
+       scripts that have changed since. No committed state rebuilds them, and a clean checkout
+       places differently (r33).
+     - serious
+     - Every figure of the README is to come from one ``make signoff`` of a clean checkout with no
+       HOLD variable, with each stage's wall time and peak memory in ``build/stage_times.txt``.
+     - open: no such run yet
+   * - DR27
+     - The recorded stage times add up to 10 to 12 hours for a clean ``make signoff``, more than
+       a working session: the top waited for the routed slice, took two ECO passes, and each
+       level's sign-off ran after the other's.
+     - serious
+     - The top is placed, treed and routed on the slice's views after its tree, whose abstract now
+       equals the routed one (no line of difference on the slice of r30); one make with two jobs
+       builds the top while the slice routes; the top's finish reads its first ECO pass. The
+       slice's detailed route still peaks at 34 to 42 GB (26 GB at 40% of its first iteration at
+       4 threads, so the thread count is not the cause), so the two levels' routes cannot yet
+       overlap.
+     - open: r38 (the plan and the route memory probe), no clean run yet
+   * - DR28
+     - The top's clock tree was the builder's defaults with edits: 194 ps of skew at SS on the
+       routed top of r32 (786 of 7,084 ``clk`` pins outside 5% of the period of the mean), two
+       fifth-level nets over the slew limit, slice 3's clock pin 75 ps late, and the pinned
+       store's macros clocked about 160 ps after the registers that feed them (7,188 hold
+       buffers at the tree stage of r33).
+     - serious
+     - A tree designed for the strip (doc/constraints.rst, clock tree).
+     - open
+   * - DR29
+     - The slice's hold at its north inputs missed by -13.2 ps at FF (303 endpoints, r30): the
+       SDC took a minimum input delay of 0, as if every source were a port without delay.
+     - moderate
+     - Minimum input delay of 20 ps, from the earliest arrivals that flat timing of the routed
+       levels gives at FF (21.3 ps and more, 11.4 ps on ``cfg_inject_hash``), which every flat
+       timing run now reports.
+     - r36; open until flat timing of a new pair shows no hold miss across the levels
+   * - DR30
+     - The slice's worst routed path (-39.8 ps, r30) ran from ``u_hash_sched/rd_idx[0]``, which
+       steered 2,297 mux loads, through a BUFx16f on 66 loads that the ECO's repair had added on
+       placement estimates.
+     - moderate
+     - The buffer index is registered once per byte lane (eight kept copies of 89 to 305 loads).
+       The byte parity check is deep, not wide (no net over 7 loads), and stays as it is.
+     - r35 (placed slice -3.0 ps against -17.8 ps); open until routed
+   * - DR31
+     - The slice's static drop was 0.56% against 0.5% (r30), at the tag macros, fed through
+       single vias from their M5 straps to the M6 supply pins.
+     - moderate
+     - open
+     - open
+   * - DR32
+     - ``node_hash_cycles`` measured the write-miss workload's completion rate (16.3), which waits
+       on ordering queries and level-1 ways, and not the hash pipeline's rate that the
+       requirement names.
+     - moderate
+     - open
+     - open
+   * - DR33
+     - A PREAD naming a level-1 node that failed verification in the walk buffer fetched it again,
+       against DR21. DR23's row said its overflow case fails while the README said every run
+       passes.
+     - moderate
+     - Every crossbar request naming the failed node is answered ERROR (r35).
+     - open: the bench case is being written
+   * - DR34
+     - The top's surviving mutant 13 (slice 3's answer FIFO merging entries on a pop) rested on an
+       argument that six queued answers are needed, which a reading of the FIFO doubts.
+     - minor
+     - open
+     - open
+   * - DR35
+     - The top's global route on the placement of r33 stopped on GRT-0116 with 15 overflows on M2,
+       M4 and M6, in one column of cells at the pinned store's south-west corner.
+     - moderate
+     - The tree stage's hold buffers for the pinned store's late macro clocks crowd that corner
+       over a strap column of stacked vias. The macro clocks join the designed tree (DR28), and
+       the top places at a density of 0.60, which halves its wire (0.95 m against 1.55 m).
+     - r37; open until a global route after the tree ends without overflow

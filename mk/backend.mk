@@ -30,8 +30,12 @@ $(BUILD)/%/6_1_global.odb: $(BUILD)/%/stamps/global_route
 $(BUILD)/%/stamps/route: FORCE $(BUILD)/%/6_1_global.odb
 	$(call stamp,flow/route.tcl $(BUILD)/$*/6_1_global.odb)
 
+# The slice's detailed route peaks at 34 to 42 GB (record r38), so no two detailed routes of either
+# level run at once: routes and ECO passes take a lock.
+ROUTE_LOCK = flock $(BUILD)/route.lock env
+
 $(BUILD)/%/6_route.odb: $(BUILD)/%/stamps/route
-	$(call run,$*/logs/6_route,$(call backend_env,$*) $(OPENROAD_BACKEND) flow/route.tcl)
+	$(call run,$*/logs/6_route,$(ROUTE_LOCK) $(call backend_env,$*) $(OPENROAD_BACKEND) flow/route.tcl)
 	sed -n -e '/DRT-0199/p' -e '/DRT-0267/p' $(BUILD)/$*/logs/6_route.log | tail -5
 
 # ECO ON THE ROUTED DATABASE
@@ -54,7 +58,7 @@ $(BUILD)/%/stamps/$(1): FORCE $(BUILD)/%/$(2).odb
 
 $(BUILD)/%/$(1).odb: $(BUILD)/%/stamps/$(1)
 	$$(call run,$$*/logs/$(1)_extract,$$(call late_backend_env,$$*) ECO_INPUT=$(2) $(OPENROAD_BACKEND) flow/extract.tcl)
-	$$(call run,$$*/logs/$(1),$$(call late_backend_env,$$*) ECO_INPUT=$(2) ECO_OUTPUT=$(1) ECO_PREFIX=$(3) $(OPENROAD_BACKEND) flow/eco.tcl)
+	$$(call run,$$*/logs/$(1),$$(ROUTE_LOCK) $$(call late_backend_env,$$*) ECO_INPUT=$(2) ECO_OUTPUT=$(1) ECO_PREFIX=$(3) $(OPENROAD_BACKEND) flow/eco.tcl)
 	sed -n -e '/^eco /p' -e '/DRT-0199/p' $(BUILD)/$$*/logs/$(1).log | tail -9
 endef
 $(eval $(call eco_pass,6_2_eco,6_route,eco))
