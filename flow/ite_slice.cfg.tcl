@@ -30,8 +30,12 @@ set row_min_width 4.0
 # POWER GRID
 set grid_pin_layer M6
 set upper_straps {}
-# The tag macros (1 mW each on 14.6 x 6 um) drew 1.02% of drop through their M4 bars to the core
-# grid's M5 straps 5.4 um apart (record r18); M5 straps 1.08 um apart over them shorten that path.
+# The tag macros (3.55 mW each on 14.6 x 6 um at sign-off, the specification's 1 mW included) drew
+# 1.02% of drop through their M4 bars to the core grid's M5 straps 5.4 um apart (record r18), and
+# 0.56% with M5 straps of their own 1.08 um apart (record r24). The drop analysis feeds a macro's
+# current in at the middle of its bars, so the V4 cuts under the middle straps carry most of it.
+# The straps now stand 0.72 um apart, which takes the drop that scripts/grid_drop.tcl estimates on
+# the placed slice from 0.60% to 0.46%, and leaves 440 of the 700 free M5 tracks over the four.
 set dense_grid_macros {fakeram7_64x28}
 
 # PLACEMENT

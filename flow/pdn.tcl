@@ -44,11 +44,13 @@ if {[llength $sparse_macros]} {
   add_pdn_connect -grid memories -layers {M4 M5}
 }
 # Macros whose current crosses too long a stretch of their M4 bars to the core grid's straps get
-# their own M5 straps 1.08 um apart, joined to the bars below and to the core grid's M6 straps.
+# their own M5 straps 0.72 um apart, joined to the bars below and to the core grid's M6 straps.
+# The straps keep their 0.12 um and the vias are added by the pitch, because on wider straps the
+# via generator draws M4 pads as tall as the bars (96 nm), which the flow's deck flags (M4.W.3).
 if {[llength $dense_grid_macros]} {
   define_pdn_grid -name dense_memories -macro -cells $dense_grid_macros -voltage_domains CORE \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-  add_pdn_stripe -grid dense_memories -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 1.2
+  add_pdn_stripe -grid dense_memories -layer M5 -width 0.12 -spacing 0.072 -pitch 0.72 -offset 0.84
   add_pdn_connect -grid dense_memories -layers {M4 M5}
   add_pdn_connect -grid dense_memories -layers {M5 M6}
 }
