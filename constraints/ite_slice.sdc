@@ -62,19 +62,22 @@ set top_inputs [get_ports {rst_n slice_id* xi_req_* xi_rsp_* ord_query_* ord_gra
 set top_outputs [get_ports {xo_req_* xo_rsp_* ord_evict_* ord_hit* pad_req_valid pad_req_tag* pad_req_addr* pad_req_ctr* alarm_* ready_state}]
 set_input_delay {*}$core_arrival -max $top_delay $top_inputs
 # Every north input comes from a register in the top or in another slice, behind its clock-to-output
-# and the strip wire, so the slice may count on the earliest arrival that the top delivers. In flat
-# timing of both routed levels at FF the earliest arrivals after the slice's mean clock were 21.3 ps
-# (xi_req_*), 30.6 ps (ord_query_*), 40.6 ps (scan_in), 57.9 ps or more on the other request and
-# response groups, and 11.4 ps on cfg_inject_hash (record r36). The slice takes 20 ps, and the top's
-# hold repair pads the few pins under it against the slice's timing view.
-set top_min_delay 20
-set_input_delay {*}$core_arrival -min $top_min_delay $top_inputs
+# and the strip wire, so the slice counts on the earliest arrival that the top delivers, by group.
+# In flat timing of both routed levels at FF the earliest arrivals after the slice's mean clock were
+# 21.3 ps on xi_req_*, 30.6 ps on ord_query_*, 40.6 ps on scan_in, 57.9 ps or more on the response,
+# grant, pad and reset inputs, and 11.4 to 49.0 ps on cfg_* (record r36). At 20 ps throughout, the
+# slice's global routes still missed hold by up to 10.0 ps on xi_rsp_ctr and 9.1 ps on xi_req_node,
+# where the port window leaves no setup for hold buffers. The top's hold repair pads the pins that
+# arrive earlier than these budgets, against the slice's timing view.
+set_input_delay {*}$core_arrival -min 30 [get_ports {xi_req_* ord_query_*}]
+set_input_delay {*}$core_arrival -min 50 [get_ports {rst_n xi_rsp_* ord_grant_* pad_req_credit pad_rsp_*}]
+set_input_delay {*}$core_arrival -min 20 [get_ports {slice_id* cfg_*}]
 set_output_delay {*}$core_arrival -max $top_delay $top_outputs
 set_output_delay {*}$core_arrival -min 0 $top_outputs
 
 # SCAN PORTS
 set_input_delay {*}$core_arrival -max $top_delay [get_ports scan_in*]
-set_input_delay {*}$core_arrival -min $top_min_delay [get_ports scan_in*]
+set_input_delay {*}$core_arrival -min 30 [get_ports scan_in*]
 set_output_delay {*}$core_arrival -max $top_delay [get_ports scan_out*]
 set_output_delay {*}$core_arrival -min 0 [get_ports scan_out*]
 

@@ -260,9 +260,9 @@ whose last column names no passing run is still open.
      - The slice's hold at its north inputs missed by -13.2 ps at FF (303 endpoints, r30): the
        SDC took a minimum input delay of 0, as if every source were a port without delay.
      - moderate
-     - Minimum input delay of 20 ps, from the earliest arrivals that flat timing of the routed
-       levels gives at FF (21.3 ps and more, 11.4 ps on ``cfg_inject_hash``), which every flat
-       timing run now reports.
+     - Minimum input delays by port group (30, 50 and 20 ps), from the earliest arrivals that flat
+       timing of the routed levels gives at FF, which every flat timing run now reports; the top
+       pads the few pins that arrive earlier.
      - r36; open until flat timing of a new pair shows no hold miss across the levels
    * - DR30
      - The slice's worst routed path (-39.8 ps, r30) ran from ``u_hash_sched/rd_idx[0]``, which

@@ -52,13 +52,42 @@ report, so the figures are made again with each ``make flat-timing``.
 Change
 ------
 
-The slice's north inputs and ``scan_in`` take a minimum input delay of 20 ps
-(``constraints/ite_slice.sdc``, TOP PORT). Every group except ``cfg_inject_hash`` arrives later
-than that; the slice's timing view then carries a hold requirement on ``cfg_inject_hash`` that the
-top's hold repair meets with about 9 ps on four pins. Against the -13.2 ps of r30 the slice gains
-20 ps. The minimum output delays stay at 0 and were not derived here. Flat timing of r32 read hold
-across the levels at -0.0 ps in func and -0.3 ps in shift mode; the direction of those paths was
-not read for this record.
+The slice's north inputs take a minimum input delay by group (``constraints/ite_slice.sdc``, TOP
+PORT and SCAN PORTS). A first setting of 20 ps on every group was placed, treed and routed globally
+(commit 07cd666's constraint, on the slice's RTL of d786023, build folder of its own). Hold was met
+after the tree stage (+9.7 ps at FF on placement estimates) but not on the global routes, where the
+repair stopped short (RSZ-0064) with 123 misses, all on north inputs into ``u_top_port``:
+
+.. code-block:: text
+
+   HOLD   44   -10.0 xi_rsp_ctr[*] -> u_top_port/xi_answer_ctr[*]/D
+   HOLD   17    -9.1 xi_req_node[*] -> u_top_port/xin_node[*]/D
+   HOLD   45    -5.1 ord_query_node[*] -> u_top_port/query_node_q[*]/D
+   HOLD    1    -7.5 scan_in[*] -> u_top_port/xo_rsp_ctr[*]/SI
+
+The port window leaves these inputs no setup for hold buffers, so the budget is split by group:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - earliest arrival (FF)
+     - minimum input delay
+   * - ``xi_req_*``, ``ord_query_*``, ``scan_in``
+     - 21.3, 30.6, 40.6 ps
+     - 30 ps
+   * - ``xi_rsp_*``, ``ord_grant_*``, ``pad_req_credit``, ``pad_rsp_*``, ``rst_n``
+     - 57.9 ps or more
+     - 50 ps
+   * - ``cfg_*``, ``slice_id``
+     - 11.4 to 49.0 ps
+     - 20 ps
+
+Where the top delivers less than the budget (``xi_req_node`` up to 8.7 ps short, ``cfg_inject_hash``
+8.6 ps), the slice's timing view carries the requirement and the top's hold repair pads those pins,
+where the top's longer port windows have room. The minimum output delays stay at 0 and were not
+derived here. Flat timing of r32 read hold across the levels at -0.0 ps in func and -0.3 ps in
+shift mode; the direction of those paths was not read for this record.
 
 Not run
 -------
