@@ -5,8 +5,8 @@ Each row is a fault shown on a concrete case against the specification (:doc:`pl
 now in it and the run that covers it. Bench runs are named by their ``+test=`` argument, and a
 directed case by its ``section`` name in the run's log (:doc:`testbench`). A case marked *planned*
 does not exist yet. Where a case failed on the RTL when it was added, the row says so; no row claims
-that a bench run has passed. Model runs and the event sequences of their counterexamples are in
-:doc:`model_results`.
+that a bench run has passed unless it quotes the run's last lines and the commit it ran on. Model
+runs and the event sequences of their counterexamples are in :doc:`model_results`.
 
 .. list-table::
    :header-rows: 1
@@ -188,9 +188,11 @@ that a bench run has passed. Model runs and the event sequences of their counter
      - Walk buffer per slice with its own fetch id and pad tag. A child that is not cached is
        fetched into it, verified under the old counter and written back under the new one by the
        usual eviction path, so a walk never waits for a way or buffer of another slice.
-     - message model; ``overflow``, walk with parent eviction and second overflow (fails: the
-       walk never fetches the child whose leaf set is full of dirty leaves, and the second
-       parent's PUPD is retried until the watchdog)
+     - message model; ``overflow``, walk with parent eviction and second overflow (failed when it
+       was added: the walk never fetched the child whose leaf set is full of dirty leaves, and the
+       second parent's PUPD was retried until the watchdog). On the RTL of commit 844f91d the run
+       ends ``run overflow seed 1: 26201 cycles, 761 answers, 983 fetches, 138 writebacks, 143
+       grants, 104 conflicts, 2 resets`` and ``BENCH PASS``
    * - DR24
      - A miss in L2 claims the level-0 buffer for victim V. A request for V directly behind it
        compares the buffers in L1 in the same cycle, misses the claim, then misses V in the
