@@ -169,7 +169,10 @@ runs and the event sequences of their counterexamples are in :doc:`model_results
        the children waiting on it never finish. Found while writing the specification.
      - moderate
      - Failed-node register per slice. PREAD and PUPD naming the node are answered ERROR.
-     - ``alarm``, corrupted level-1 fill (no second FETCH of the failed node)
+     - ``alarm``, corrupted level-1 fill (no second FETCH of the failed node); ``alarm``, failed
+       level-1 node in the walk buffer (fails on the RTL of commit 844f91d: the PREAD of a level-1
+       node that failed in the walk buffer fetches it again, since the node has no tag and only
+       REBASE reads the failed-node register)
    * - DR22
      - Two level-1 nodes P and R of one slice share a set. P runs a walk and is kept in way 2,
        ways 0 and 1 hold leaves pending on R, so R finds no way. P's walk needs a child whose set

@@ -109,13 +109,15 @@ Runs
      - what it does
    * - ``test=workload``
      - WRITE misses on all four channels, 16 outstanding per channel, FILLs back to back and
-       parents warm. Every miss fills one leaf and evicts a dirty one. Gives ``node_hash_cycles``
-       and the activity for power.
+       parents warm. Every miss fills one leaf and evicts a dirty one. Gives
+       ``workload_cycles_per_node`` and the activity for power. Then, after a core reset, READ
+       misses on all four channels under cached parents with clean victims, which give
+       ``node_hash_cycles``.
    * - ``test=latency``
      - READ and WRITE hits on each channel on a quiet link, a dirty eviction without contention,
        evictions from all slices at once, then on each channel two WRITEs to one cached line in
        consecutive cycles and a READ of it 0 to 3 idle cycles later. Then the four directed cases
-       below, from requests behind a clean write to the level-2 victim order. Gives
+       below, from requests behind a clean write to back-to-back answers. Gives
        ``hit_latency_cycles`` and ``conflict_latency_cycles``.
    * - ``test=reset,seed=3``
      - Core reset in mid-traffic at a random length, in the middle of a FILL and during the hash
@@ -141,10 +143,10 @@ Runs
        after), a corrupted level-1 FILL, a replayed node image after a core reset, node register
        parity, hash unit parity and pinned store parity through the error injection register,
        a child whose FILL is corrupted while a walk fetches it into the walk buffer (source
-       {child's home, 0}, the walk still ends), the walk buffer case below, and a dirty leaf
-       evicted after its level-1 parent
-       was pushed out, whose parent update meets a corrupted refetch of the parent (source
-       {parent's home, 0}), each after its own core reset, then normal traffic.
+       {child's home, 0}, the walk still ends), the two walk buffer cases below, and a dirty leaf
+       evicted after its level-1 parent was pushed out, whose parent update meets a corrupted
+       refetch of the parent (source {parent's home, 0}), each after its own core reset, then
+       normal traffic.
    * - ``test=config``
      - An unaligned tree base, tree base and key index sent after INIT (ignored, no key fetch), an
        unknown register, a pinned node change below a batch size of 255 (no refresh), batch size
@@ -231,7 +233,8 @@ meant to keep, and then the case runs as an ordinary miss; the bench cannot tell
        A child that the walk did not rebase in its own home fails verification under the new
        counter.
 
-The alarm run has one more directed case, in the section ``failed child in the walk buffer``.
+The alarm run has two more directed cases. The first is in the section ``failed child in the walk
+buffer``.
 
 .. list-table::
    :header-rows: 1
@@ -255,7 +258,29 @@ The alarm run has one more directed case, in the section ``failed child in the w
      - No alarm, and READs of children 0 to 2 are answered with their counters, because the reset
        cleared the failed-node register and the walk must rebase child 2.
 
-Four more directed cases run at the end of the latency run.
+The second, in the section ``failed level-1 node in the walk buffer``, is the walk buffer case one
+level up, for DR21.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stimulus
+     - checked
+   * - Level-2 node 0x6A1 of slice 1 stored with minor 63 for level-1 child 33. In slice 2, set 18
+       (the set of child 10) holds dirty leaves in ways 0 and 1 and a dirty level-1 node of
+       another parent in way 2, so the walk can only fetch child 10 into the walk buffer. Child
+       10's stored image is tampered with. Child 33 is made dirty and pushed out, which overflows
+       the level-2 node and starts its walk. Afterwards two READs go to leaves under child 10.
+     - Alarm source {2, 0}, child 33 written back under 0x40, the walk ends. Both READs are
+       answered ERROR and child 10 is not fetched again, since the failed-node register must
+       answer the PREAD.
+
+This case fails on the RTL of commit 844f91d (``level-1 node 20c06a12 that failed in the walk
+buffer fetched again (2 FETCHes, expected 1)``), so ``test=alarm`` is a listed miss there. With the
+RTL change that answers every crossbar request naming the failed node with ERROR, the whole run
+passes (see the table of bad and fixed inputs below).
+
+Five more directed cases run at the end of the latency run.
 
 .. list-table::
    :header-rows: 1
@@ -283,6 +308,14 @@ Four more directed cases run at the end of the latency run.
        fetches may not use. Level-2 nodes A and B of that set are fetched into ways 2 and 3, A is
        read again through a new level-1 child, and a third level-2 node misses in the set.
      - A later read through A sends no second FETCH of A, since pseudo-LRU must replace B.
+   * - back-to-back answers
+     - Two level-1 nodes of slice 3 with counters that share no bit (major 0x155, minors 0x15,
+       and major 0x2AA, minors 0x2A), each the parent of leaves of one channel (0 and 1). Pairs of
+       READ misses under the two parents, 0 to 4 cycles apart in both orders, on quiet links and
+       with FILLs at once, so that slice 3 answers two PREADs in consecutive cycles and both
+       answers are in its answer queue together.
+     - Every leaf verifies and is answered. An answer that takes bits of the other parent's
+       counter fails verification (pad alarm and ERROR).
 
 Figures
 -------
@@ -297,15 +330,118 @@ Figures
        over the probes, printed by every run that probes. A probe that finds another response on
        the link or misses does not count.
    * - ``node_hash_cycles``
-     - Workload run. Over a 3,000-cycle window in steady state, the window length divided by the
-       nodes the slice hashed (FILLs completed plus eviction writebacks on its channel), for the
-       worst slice.
+     - Workload run, READ phase. Each channel keeps 16 READ misses outstanding, every one to a new
+       leaf (sets 0 to 31) under one of eight level-1 parents that were cached first and sit in
+       sets 32 to 63, where no leaf fill can evict them. READs go ahead of waiting FILLs, and a
+       FILL follows its FETCH at once and back to back. The 1,000-cycle window opens once every
+       channel has had 64 answers, so every miss in it evicts a clean leaf and every FILL in it is
+       one node hashed. The figure is the window length divided by the FILLs completed in it, for
+       the worst slice. The bench fails the run if a FILL was due while its link was idle in the
+       window, because the figure would then count the bench's gaps.
+   * - ``workload_cycles_per_node``
+     - Workload run, WRITE phase. Over a 3,000-cycle window in steady state, the window length
+       divided by the nodes the slice hashed (FILLs completed plus eviction writebacks on its
+       channel), for the worst slice. It includes the waits on ordering queries and level-1 ways.
    * - ``conflict_latency_cycles``
      - Latency run. ``pmu_ord_answer`` cycle minus ``pmu_ord_query`` cycle plus one, for an
        eviction without contention.
    * - ``mesh_latency_cycles``
      - Every run. The delay at which ``mesh_out`` matches ``mesh_in``, printed only when no mesh
        check failed and at least 20 words were carried.
+
+Hash rate
+---------
+
+The READ phase of the workload run on the RTL of commit 844f91d gives, per slice:
+
+.. list-table::
+   :header-rows: 1
+
+   * - slice
+     - FILLs in the 1,000-cycle window
+     - cycles per node
+   * - 0
+     - 61
+     - 16.39
+   * - 1
+     - 63
+     - 15.87
+   * - 2
+     - 60
+     - 16.67
+   * - 3
+     - 58
+     - 17.24
+
+So ``node_hash_cycles`` is 17.24 against at most 8, a miss. The bench kept 15 or 16 READs
+outstanding on every channel and never held a FILL in the window. A trace of the run shows why
+the slice does not keep its hash unit busy. Channel 0 carried 61 FILLs and 58 READs in the window,
+so its link was about half busy. Counting a FETCH as outstanding until its FILL's last beat, the
+channels had none outstanding in 468 to 516 of the 1,000 cycles and never more than five, while
+16 READs waited. We read this as the lookup pipeline's stall rule at work. L2 holds in every cycle in which a
+FILL beat or the hash takes a data macro, so the miss lookup, the PREAD that the slice serves and
+the verification completion of one node wait while another node's FILL lands. This reading was
+not tested further.
+
+The check was seen to fail on a bad input. With ``+hash_gap=200`` the bench holds every FILL for
+200 cycles in the middle of the window, and the run ends ``BENCH FAIL 4 errors`` with
+``hash rate window: channel 0 link idle with a FILL due in 198 cycles`` (178, 195 and 184 on
+channels 1 to 3). Its figure rises to 19.61.
+
+Answer queue depths
+-------------------
+
+``make bench-depths`` runs the twelve runs with a monitor bound into each of the crossbar's queues
+(``tb/ite_answer_depth.sv``). The monitor reaches inside the design, so it is not part of the
+bench. It reports the largest occupancy, counted as the queue counts it (a popped head stays in
+entry 0 for one more cycle), and the pops made while a second entry waited behind the head. On the
+RTL of commit 844f91d:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - largest occupancy, answer queues of slices 0 to 3
+     - pops with a second entry, slice 3
+   * - ``test=workload``
+     - 3, 5, 3, 2
+     - 222
+   * - ``test=latency``
+     - 3, 2, 2, 2
+     - 11
+   * - ``test=reset,seed=3``
+     - 3, 4, 4, 3
+     - 180
+   * - ``test=reset,seed=5,...``
+     - 3, 4, 6, 3
+     - 70
+   * - ``test=evict``
+     - 5, 5, 4, 3
+     - 205
+   * - ``test=overflow``
+     - 2, 1, 2, 2
+     - 47
+   * - ``test=alarm``
+     - 2, 4, 4, 2
+     - 46
+   * - ``test=config``
+     - 3, 4, 3, 2
+     - 166
+   * - ``test=random,seed=1``
+     - 3, 5, 4, 3
+     - 159
+   * - ``test=random,seed=2``
+     - 2, 2, 2, 2
+     - 51
+   * - ``test=random,seed=3``
+     - 3, 5, 0, 0
+     - 0
+   * - ``test=random,seed=4``
+     - 2, 3, 3, 4
+     - 516
+
+No queue went past 6, and slice 3's never past 4. The RETRY queues reached at most 3. Every run
+but ``test=random,seed=3`` pops slice 3's queue with a second answer waiting.
 
 Decisions where the specification is silent
 -------------------------------------------

@@ -386,9 +386,13 @@ module ite_top_tb;
   bit      conflict_figure_wanted;
   int      conflict_samples;
 
-  // WORKLOAD FIGURE
+  // WORKLOAD AND HASH RATE FIGURES
+  real     workload_cycles;
+  bit      workload_measured;
   real     node_hash_cycles;
   bit      node_hash_measured;
+  bit      rate_window;
+  int      rate_idle [4];       // cycles with a FILL due and nothing on the link
 
   // ADDRESS HELPERS
   function automatic bit [27:0] data_line(bit [21:0] page, bit [5:0] slot);
@@ -1239,6 +1243,8 @@ module ite_top_tb;
       end
       drive_request(c);
       ch_rsp_ready[c] <= force_ready || chance(rsp_ready_percent);
+      if (rate_window && !drive_valid[c] && fill_queue[c].size() > 0 && fill_queue[c][0].due <= cycle)
+        rate_idle[c]++;
     end
 
     // Encryption engine
@@ -1868,6 +1874,43 @@ module ite_top_tb;
     wait_drained();
   endtask
 
+  // Leaf misses on channels 0 and 1 under two level-1 parents homed in slice 3, sent 0 to 4 cycles
+  // apart, so that slice 3 answers their PREADs in consecutive cycles and both answers wait in its
+  // answer queue together. The parents carry counters with no bit in common, so an answer that takes
+  // bits of its neighbour fails its leaf's verification.
+  task automatic back_to_back_answers();
+    bit [17:0] parent [2];
+    int delay_max = fill_delay_max;
+    parent[0] = {2'd0, 16'h5E03};
+    parent[1] = {2'd1, 16'h5E07};
+    for (int n = 0; n < 2; n++) begin
+      node_t counters = '0;
+      counters[63:0] = (n == 0) ? 64'h0155 : 64'h02AA;
+      for (int s = 0; s < 64; s++) counters[64 + 6 * s +: 6] = (n == 0) ? 6'h15 : 6'h2A;
+      forge_node(1, 24'(parent[n]), counters);
+      for (int s = 0; s < 12; s++) forge_node(0, {parent[n], 6'(s)}, '0);
+    end
+    fill_delay_max = 0;
+    touch({parent[0], 6'd0}, 1'b0);
+    touch({parent[1], 6'd0}, 1'b0);
+    wait_drained(8);
+    for (int gap = 0; gap < 5; gap++) begin
+      for (int first = 0; first < 2; first++) begin
+        int slot = 1 + 2 * gap + first;
+        wait_drained(16);
+        force_ready = 1'b1;
+        tick(2);
+        orders[first].push_back(order(OP_READ, data_line({parent[first][15:0], 6'(slot)}, 6'd1), 64'h0,
+                                      1'b0, 1'b0));
+        orders[1 - first].push_back(order(OP_READ, data_line({parent[1 - first][15:0], 6'(slot)}, 6'd1),
+                                          64'h0, 1'b0, 1'b0, gap));
+        wait_drained(16);
+        force_ready = 1'b0;
+      end
+    end
+    fill_delay_max = delay_max;
+  endtask
+
   // Fills held until every PVT entry that leaves may take is busy and READs wait behind them
   task automatic fill_pressure();
     int fills_before;
@@ -2154,12 +2197,106 @@ module ite_top_tb;
       evictions_start[c] = evictions_done[c];
     end
     traffic(window);
-    node_hash_cycles = 0.0;
+    workload_cycles = 0.0;
     for (int c = 0; c < channel_count; c++) begin
       int nodes = (fills_done[c] - fills_start[c]) + (evictions_done[c] - evictions_start[c]);
       real per_node = (nodes > 0) ? real'(cycle - window_start) / real'(nodes) : 1.0e9;
       $display("slice %0d: %0d fills and %0d writebacks in %0d cycles", c, fills_done[c] - fills_start[c],
                evictions_done[c] - evictions_start[c], cycle - window_start);
+      if (per_node > workload_cycles) workload_cycles = per_node;
+    end
+    workload_measured = 1'b1;
+    wait_drained();
+
+    hash_rate();
+  endtask
+
+  // HASH RATE
+  // Parent of the leaves that channel c reads r-th. Its home changes with r, and its set (32 to 63)
+  // lies outside the leaf sets 0 to 31, so no leaf fill can evict it. It is cached through its leaf
+  // in set r, so that the eight warming reads of a channel never share a set.
+  function automatic bit [17:0] rate_parent(int c, int r);
+    return {2'(c), 8'h2B, 6'(32 + 8 * c + r), 2'(c + r)};
+  endfunction
+
+  // Every channel keeps 16 READ misses outstanding, each to a new leaf in sets 0 to 31 under a cached
+  // parent. READs go ahead of waiting FILLs, so that each slice always has misses queued, and FILLs
+  // follow their FETCHes with no delay. The window opens once every channel has had
+  // 64 answers, so every miss in it evicts a clean leaf, and each FILL in it is one node hashed.
+  task automatic hash_rate();
+    int gap = 0;
+    int window = 1000;
+    int next [4];
+    int fills_start [4];
+    int fewest [4];
+    longint window_start;
+    bit open = 1'b0;
+    bit closed = 1'b0;
+    void'($value$plusargs("hash_gap=%d", gap));
+    fill_first_percent = 0;
+    restart(28'h0800000, 8'h5B, 8'd32);
+
+    // Parents cached
+    for (int r = 0; r < 8; r++)
+      for (int c = 0; c < channel_count; c++) touch({rate_parent(c, r), 6'(r)}, 1'b0);
+    wait_drained(8);
+
+    // Steady READ misses
+    for (int c = 0; c < channel_count; c++) begin
+      next[c] = 0;
+      fewest[c] = 16;
+    end
+    while (!closed) begin
+      bit short = 1'b0;
+      for (int c = 0; c < channel_count; c++) begin
+        while (rw_reserved[c] + orders[c].size() < 16 && next[c] < 8 * 31) begin
+          int r = next[c] / 31;
+          bit [23:0] leaf = {rate_parent(c, r), 6'((r + 1 + next[c] % 31) % 32)};
+          issue(c, 1'b0, data_line(leaf[21:0], 6'(next[c] % 64)));
+          next[c]++;
+        end
+        if (rw_reserved[c] + orders[c].size() < 16) short = 1'b1;
+        if (open && rw_reserved[c] < fewest[c]) fewest[c] = rw_reserved[c];
+      end
+      if (!open) begin
+        bit warm = 1'b1;
+        for (int c = 0; c < channel_count; c++) warm &= (next[c] >= 64 + 16);
+        if (warm) begin
+          open = 1'b1;
+          rate_window = 1'b1;
+          window_start = cycle;
+          for (int c = 0; c < channel_count; c++) begin
+            fills_start[c] = fills_done[c];
+            rate_idle[c] = 0;
+          end
+        end
+      end
+      if (open && short) begin
+        fail("hash rate stream ran out of leaves inside its window");
+        closed = 1'b1;
+      end
+
+      // A deliberate idle gap in the links, to see the figure fail
+      if (open && gap > 0 && cycle - window_start == window / 2) begin
+        fill_hold = 1'b1;
+        tick(gap);
+        fill_hold = 1'b0;
+      end
+      tick();
+      if (open && cycle - window_start >= window) closed = 1'b1;
+    end
+    rate_window = 1'b0;
+
+    node_hash_cycles = 0.0;
+    for (int c = 0; c < channel_count; c++) begin
+      int nodes = fills_done[c] - fills_start[c];
+      real per_node = (nodes > 0) ? real'(cycle - window_start) / real'(nodes) : 1.0e9;
+      $display("slice %0d: %0d nodes hashed in %0d cycles (%0.2f per node), at least %0d READs outstanding", c,
+               nodes, cycle - window_start, per_node, fewest[c]);
+
+      // The figure is the slice's only if the bench never kept a FILL back
+      if (rate_idle[c] > 0)
+        fail($sformatf("hash rate window: channel %0d link idle with a FILL due in %0d cycles", c, rate_idle[c]));
       if (per_node > node_hash_cycles) node_hash_cycles = per_node;
     end
     node_hash_measured = 1'b1;
@@ -2219,6 +2356,9 @@ module ite_top_tb;
 
     section("level-2 victim order");
     inner_victim_order(6'd21);
+
+    section("back-to-back answers");
+    back_to_back_answers();
   endtask
 
   task automatic run_evict();
@@ -2413,6 +2553,62 @@ module ite_top_tb;
     longint start = cycle;
     while (!alarm_seen && cycle - start < limit) tick();
     if (!alarm_seen) fail($sformatf("no pad_alarm for source %b", source));
+  endtask
+
+  // A level-2 walk whose level-1 child T fails verification in the walk buffer of its home. Both leaf
+  // ways of T's set there hold dirty leaves, and way 2 a dirty level-1 node X, so the walk cannot take
+  // a way for T. A later READ through T must be answered ERROR with no new FETCH of T (DR21).
+  task automatic failed_level1_walk();
+    bit [11:0] parent = 12'h6A1;
+    bit [17:0] overflowing = {parent, 6'd33};
+    bit [17:0] tampered = {parent, 6'd10};
+    bit [17:0] blocker = 18'h0C04A;
+    bit [29:0] overflowing_address;
+    bit [29:0] tampered_address;
+    node_t counters = '0;
+    node_t image;
+    int fetches;
+    bit done;
+    restart(28'h0800000, 8'h22, 8'd16);
+    overflowing_address = pad_address_of(cfg_base, 1, 24'(overflowing));
+    tampered_address = pad_address_of(cfg_base, 1, 24'(tampered));
+    counters[64 + 6 * 33 +: 6] = 6'd63;
+    forge_node(2, 24'(parent), counters);
+    forge_node(1, 24'(overflowing), '0);
+
+    // Slice 2, set 18: dirty leaves in ways 0 and 1, then X in way 2, made dirty by a child's writeback
+    touch(leaf_at(2, 16'h7100, 6'd18), 1'b1);
+    touch(leaf_at(2, 16'h7104, 6'd18), 1'b1);
+    wait_drained(8);
+    write_back_leaf({blocker, 6'd7}, 6'd1);
+
+    // T's stored image is tampered with, so its FILL in the walk fails
+    image = memory_read(2, tampered_address[27:0]);
+    image[64 * 3 + 9] = ~image[64 * 3 + 9];
+    memory[tampered_address] = image;
+
+    // The overflowing child's writeback starts the walk of the level-2 node
+    write_back_leaf({overflowing, 6'd5}, 6'd3);
+    alarm_allowed = 1'b1;
+    alarm_expect_src = {3'd2, 2'd0};
+    push_out(1, 24'(overflowing), 4000, done);
+    if (!done) fail("failed level-1 case could not write back the child that overflows its parent");
+    else if (last_writeback_counter[overflowing_address] != 64'h40)
+      fail($sformatf("level-1 node %h written back under counter %h when its parent overflowed, expected 40",
+                     overflowing_address, last_writeback_counter[overflowing_address]));
+    expect_alarm({3'd2, 2'd0}, 20000);
+    wait_drained(24, 30000);
+
+    fetches = fetch_count.exists(tampered_address) ? fetch_count[tampered_address] : 0;
+    if (fetches == 0) fail($sformatf("walk never fetched level-1 node %h", tampered_address));
+    touch({tampered, 6'd20}, 1'b0, 6'd2, 0, 1'b1);
+    wait_drained();
+    touch({tampered, 6'd21}, 1'b0, 6'd2, 0, 1'b1);
+    wait_drained();
+    if (fetch_count[tampered_address] != fetches)
+      fail($sformatf("level-1 node %h that failed in the walk buffer fetched again (%0d FETCHes, expected %0d)",
+                     tampered_address, fetch_count[tampered_address], fetches));
+    alarm_allowed = 1'b0;
   endtask
 
   task automatic run_alarm();
@@ -2623,6 +2819,9 @@ module ite_top_tb;
       for (int s = 0; s < 3; s++) touch({parent, 6'(s)}, 1'b0, 6'(s + 4));
       wait_drained();
     end
+
+    section("failed level-1 node in the walk buffer");
+    failed_level1_walk();
 
     section("dirty child of a failed parent");
     restart(28'h0800000, 8'h1F, 8'd16);
@@ -2935,6 +3134,8 @@ module ite_top_tb;
     conflict_samples = 0;
     hit_probes = 0;
     node_hash_measured = 1'b0;
+    rate_window = 1'b0;
+    workload_measured = 1'b0;
     rebase_seen = 1'b0;
     refresh_requests = 0;
     root_sweeps = 0;
@@ -3029,6 +3230,7 @@ module ite_top_tb;
     end
     if (hit_probes > 0) $display("FIGURE hit_latency_cycles %0d", hit_latency);
     if (conflict_samples > 0) $display("FIGURE conflict_latency_cycles %0d", conflict_latency);
+    if (workload_measured) $display("FIGURE workload_cycles_per_node %0.2f", workload_cycles);
     if (node_hash_measured) $display("FIGURE node_hash_cycles %0.2f", node_hash_cycles);
     $display("run %s seed %0d: %0d cycles, %0d answers, %0d fetches, %0d writebacks, %0d grants, %0d conflicts, %0d resets",
              test_name, seed, cycle, counter_responses,

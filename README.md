@@ -43,10 +43,10 @@ commit. SRAM-path figures rest on typical-only fakeram views and are estimates.
 | target | specification | measured | run |
 |---|---|---|---|
 | hit latency | exactly 5 cycles | 5 | bench, test=latency |
-| hashed node rate | at most 8 cycles per node per slice | 16.3 (missed) | bench, test=workload |
+| hashed node rate | at most 8 cycles per node per slice | 17.24 with READ misses, parents cached and clean victims (missed); 16.30 in the WRITE-miss workload | bench, test=workload |
 | conflict answer | at most 5 cycles | 4 | bench, test=latency |
 | mesh latency | exactly 2 cycles | 2 | bench, every run |
-| bench runs | all pass | 12 of 12 at both levels | bench |
+| bench runs | all pass | 11 of 12: test=alarm fails on its DR21 case until the RTL change that answers a PREAD for a failed node ERROR (12 of 12 with it) | bench |
 | coverage | 90% of lines and branches | passes at both levels | CI |
 | mutants | 85% over all modules, 70% in control | slice 26 of 30 (86.7%); top 26 of 30 (86.7%) in the draw over the RTL of e2fd387; control passes at both levels | slice: signoff runs of commit b05f385; top: whole sign-off run of r29 |
 | core clock, placed slice | WNS no worse than -0.056 ns at placement | -17.8 ps, TNS -24.5 ps, 3 endpoints (scan outputs), with setup repair at placement; -100.4 ps before that repair (r24) | r33 |
@@ -71,7 +71,7 @@ commit. SRAM-path figures rest on typical-only fakeram views and are estimates.
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review table
 (`doc/design_review.rst`), the reference model and the Murphi models (`make model`), the whole RTL
-at full size and its freeze, the bench (all twelve runs pass at both levels) with line and branch
+at full size and its freeze, the bench (eleven of twelve runs pass, test=alarm fails on its DR21 case) with line and branch
 coverage and mutants in CI, the constraints by mode, the flow from synthesis to GDS at both levels
 with an ECO stage on the routed databases of both, both levels routed to GDS on the designed
 floorplan, the top on the routed slice's views (slice r30, top r32), a whole sign-off run of each
@@ -146,10 +146,18 @@ Open, in order of weight:
 - The slice's static drop is 0.56% on each rail against 0.5% (r30), at the tag macros.
 - The slice has 91,690 cells at sign-off against at most 84,000 (r24, r30). The stored state is
   about 16,000 flops. PVT_DEPTH is 12, the low end of the accepted range.
-- The workload reaches 16.3 cycles per hashed node, not 8. With every grant forced (a
-  measurement only) the figure did not move, and with level 1 allowed all four ways it fell to
-  12.3: four level-1 nodes share three ways per set in the workload, with one level-1 eviction
-  buffer.
+- The hash rate is 17.24 cycles per node in the worst slice, not 8, measured with READ misses
+  under cached parents and clean victims, 16 READs outstanding per channel and FILLs at once. The
+  links are about half busy (channel 0 carried 61 FILLs and 58 READs in the 1,000-cycle window),
+  and each channel has no FETCH outstanding in about half of the window's cycles. Our reading is that the lookup pipeline
+  holds in every cycle that a FILL beat or the hash takes a data macro, so the miss lookup, the
+  PREAD served and the verification completion of one node cannot overlap another node's FILL.
+  The WRITE-miss workload reaches 16.30 (`workload_cycles_per_node`). There, with every grant
+  forced (a measurement only), the figure did not move, and with level 1 allowed all four ways
+  it fell to 12.3.
+- `test=alarm` fails on the present RTL: a PREAD that names a level-1 node which failed
+  verification in the walk buffer fetches it again, against DR21. The RTL change that answers
+  every crossbar request naming the failed node ERROR passes all twelve runs.
 - Surviving mutants with an argument of equivalence or of no port rule (listed in
   `doc/testbench.rst`). For the top's survivor 13 (slice 3's answer FIFO merging entries on a pop)
   the table says six queued answers are needed; a reading of the FIFO suggests two answers in
@@ -193,6 +201,7 @@ Icarus Verilog, KLayout's Python module and the ASAP7 platform of OpenROAD-flow-
     make signoff            # both levels to GDS, both whole sign-off runs, then the own checks (outside CI)
     make model              # the Murphi models (outside CI)
     make bench              # the twelve bench runs
+    make bench-depths       # the same runs with the crossbar's queue depths (outside the bench)
 
 The top is built on the routed slice's views by default. `SLICE_VIEW_STAGE=cts` builds it on the
 views of the slice after its clock tree, so that the top can be placed and routed while the slice
