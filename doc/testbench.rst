@@ -276,9 +276,9 @@ level up, for DR21.
        answer the PREAD.
 
 This case fails on the RTL of commit 844f91d (``level-1 node 20c06a12 that failed in the walk
-buffer fetched again (2 FETCHes, expected 1)``), so ``test=alarm`` is a listed miss there. With the
-RTL change that answers every crossbar request naming the failed node with ERROR, the whole run
-passes (see the table of bad and fixed inputs below).
+buffer fetched again (2 FETCHes, expected 1)``), so ``test=alarm`` is a listed miss there. A copy
+of that RTL with the change that checks every crossbar request against the failed-node register,
+and answers it ERROR, passes all twelve runs.
 
 Five more directed cases run at the end of the latency run.
 
@@ -315,7 +315,8 @@ Five more directed cases run at the end of the latency run.
        with FILLs at once, so that slice 3 answers two PREADs in consecutive cycles and both
        answers are in its answer queue together.
      - Every leaf verifies and is answered. An answer that takes bits of the other parent's
-       counter fails verification (pad alarm and ERROR).
+       counter fails verification (pad alarm and ERROR). That both answers share the queue was not
+       seen on this case alone: a copy that merges at entry 0 fails the run before it gets here.
 
 Figures
 -------
@@ -536,8 +537,7 @@ only timing or order that no port rule bounds, and one was not reached.
        or is answered RETRY, and is served later with the same result. No port rule bounds it.
    * - top
      - slice 3's answer FIFO merges entries on a pop
-     - Reached only with six or more answers queued. Two bursts of level-1 answers never filled
-       the queue past five, so no case catches it.
+     - Reached only with more answers queued than the runs give slice 3 (see survivor 13 below).
    * - top
      - slice 0's ``failed_valid`` toggles every cycle
      - Would change the answer to a retried REBASE after a child fails verification in the walk
@@ -567,8 +567,9 @@ passes. The all-modules item is open. Its survivors:
        holds the sent value. A case added to ``test=config`` (the children of both walked pinned
        nodes are read afterwards) fails on a hand-made mutant that sets the bit on the send itself.
    * - 13: slice 3's answer FIFO holds each entry during a pop as well as shifting it
-     - Entries merge on a pop, as with the merging FIFO above. No run catches it; which queue
-       depths the runs reach on slice 3's answers was not measured.
+     - Not reached (see below). The mutant is ``~pop_late`` stuck at 1 in one entry's hold term,
+       so that entry e takes the OR of itself and entry e+1 when the queue shifts. Only entries 3
+       to 7 survive the runs, and slice 3's queue never holds more than 4.
    * - 19: the pad arbiter's mask bit 1 stuck at 0
      - Only the order of pad requests changes. No port rule fixes it.
    * - 20: slice 0's REBASE count loses 2
@@ -587,3 +588,39 @@ fetched 372 times.
 The mutant check run on commit c82d18c with this case added caught 26 of 30 in the all-modules draw
 (86.7%, against 85%) and passes the control draw. Survivors 13, 16, 19 and 20 remain, with the
 findings above.
+
+Survivor 13 was read again. The sign-off report places it at line 47 of
+``rtl/ite_top_response_fifo.sv`` (``'~pop_late' stuck at 1, in the logic of
+u_crossbar.g_answer[3].u_queue.hold``) and does not say which entry of the unrolled loop it
+mutates. A copy of the RTL in the build folder, with one chosen entry e of slice 3's queue merging
+in this way, was run for each e on six runs (latency, evict, workload, random seeds 1 and 4, reset
+seed 5), with the back-to-back answers case in the latency run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - entry
+     - runs that fail
+   * - 0
+     - all six
+   * - 1
+     - evict, random seeds 1 and 4, reset seed 5
+   * - 2
+     - random seed 4
+   * - 3 to 7
+     - none
+
+Entry e merges a waiting answer only when the queue counts at least e + 2 at the pop, and slice 3's
+queue reached 4 in the twelve runs (see Answer queue depths), so the survivor is one of entries 3
+to 7. Two answers in back-to-back cycles reach entry 0 alone. The back-to-back answers case
+therefore does not catch survivor 13, and the mutant check confirms it (below). A copy with every
+entry merging fails eleven of the twelve runs, mostly by hanging.
+
+Two attempts to push slice 3's queue deeper did not get past 4 and 2: misses on all four channels
+at once with half their parents in slice 3, and a level-1 walk whose 64 children are cached leaves
+of slice 3 while channel 0 keeps requester 0 busy. Neither was kept.
+
+The mutant check of the top was run on a copy of this commit with the DR21 change in
+``rtl/ite_slice_tag_pipe.sv`` (the present RTL fails ``test=alarm``, and no mutant counts while a
+run fails). It ended ``PASS mutants 2 of 2 items passed, 2156 s`` at two jobs: 26 of 30 caught over
+all modules (survivors 13, 16, 19 and 20) and 17 of 20 in control (survivors 91, 100 and 101).

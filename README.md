@@ -159,9 +159,11 @@ Open, in order of weight:
   verification in the walk buffer fetches it again, against DR21. The RTL change that answers
   every crossbar request naming the failed node ERROR passes all twelve runs.
 - Surviving mutants with an argument of equivalence or of no port rule (listed in
-  `doc/testbench.rst`). For the top's survivor 13 (slice 3's answer FIFO merging entries on a pop)
-  the table says six queued answers are needed; a reading of the FIFO suggests two answers in
-  back-to-back cycles may be enough, and the queue depths that the runs reach were not measured.
+  `doc/testbench.rst`). The top's survivor 13 (slice 3's answer FIFO merging entries on a pop)
+  sits on one of entries 3 to 7: a copy merging at entry 0, 1 or 2 fails the runs, one merging
+  at entries 3 to 7 passes them, and slice 3's queue never holds more than 4 (`make bench-depths`).
+  Two answers in back-to-back cycles reach entry 0 only, so the new case does not catch it, and
+  the mutant check (on a copy with the DR21 change) still lists it.
 - CI took 37 minutes (2,249 s) on a clean clone of eabbe08, against an aim of 20, mostly the
   top's mutants.
 - Weaknesses seen: make has no lock against two runs in one build folder, and a change to a
