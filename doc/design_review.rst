@@ -5,8 +5,8 @@ Each row is a fault shown on a concrete case against the specification (:doc:`pl
 now in it and the run that covers it. Bench runs are named by their ``+test=`` argument, and a
 directed case by its ``section`` name in the run's log (:doc:`testbench`). A case marked *planned*
 does not exist yet. Where a case failed on the RTL when it was added, the row says so; no row claims
-that a bench run has passed. Model runs and the event sequences of their counterexamples are in
-:doc:`model_results`.
+that a bench run has passed unless it quotes the run's last lines and the commit it ran on. Model
+runs and the event sequences of their counterexamples are in :doc:`model_results`.
 
 .. list-table::
    :header-rows: 1
@@ -169,7 +169,10 @@ that a bench run has passed. Model runs and the event sequences of their counter
        the children waiting on it never finish. Found while writing the specification.
      - moderate
      - Failed-node register per slice. PREAD and PUPD naming the node are answered ERROR.
-     - ``alarm``, corrupted level-1 fill (no second FETCH of the failed node)
+     - ``alarm``, corrupted level-1 fill (no second FETCH of the failed node); ``alarm``, failed
+       level-1 node in the walk buffer (fails on the RTL of commit 844f91d: the PREAD of a level-1
+       node that failed in the walk buffer fetches it again, since the node has no tag and only
+       REBASE reads the failed-node register)
    * - DR22
      - Two level-1 nodes P and R of one slice share a set. P runs a walk and is kept in way 2,
        ways 0 and 1 hold leaves pending on R, so R finds no way. P's walk needs a child whose set
@@ -188,9 +191,11 @@ that a bench run has passed. Model runs and the event sequences of their counter
      - Walk buffer per slice with its own fetch id and pad tag. A child that is not cached is
        fetched into it, verified under the old counter and written back under the new one by the
        usual eviction path, so a walk never waits for a way or buffer of another slice.
-     - message model; ``overflow``, walk with parent eviction and second overflow (fails: the
-       walk never fetches the child whose leaf set is full of dirty leaves, and the second
-       parent's PUPD is retried until the watchdog)
+     - message model; ``overflow``, walk with parent eviction and second overflow (failed when it
+       was added: the walk never fetched the child whose leaf set is full of dirty leaves, and the
+       second parent's PUPD was retried until the watchdog). On the RTL of commit 844f91d the run
+       ends ``run overflow seed 1: 26201 cycles, 761 answers, 983 fetches, 138 writebacks, 143
+       grants, 104 conflicts, 2 resets`` and ``BENCH PASS``
    * - DR24
      - A miss in L2 claims the level-0 buffer for victim V. A request for V directly behind it
        compares the buffers in L1 in the same cycle, misses the claim, then misses V in the
