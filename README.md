@@ -49,7 +49,7 @@ commit. SRAM-path figures rest on typical-only fakeram views and are estimates.
 | hashed node rate | at most 8 cycles per node per slice | 17.24 with READ misses, parents cached and clean victims (missed); 16.30 in the WRITE-miss workload | bench, test=workload |
 | conflict answer | at most 5 cycles | 4 | bench, test=latency |
 | mesh latency | exactly 2 cycles | 2 | bench, every run |
-| bench runs | all pass | 11 of 12: test=alarm fails on its DR21 case until the RTL change that answers a PREAD for a failed node ERROR (12 of 12 with it) | bench |
+| bench runs | all pass | 12 of 12 on the RTL of d786023, with the DR21 case in test=alarm (it failed on the RTL before 9925562) | bench (`make bench`, commit of this README) |
 | coverage | 90% of lines and branches | passes at both levels | CI |
 | mutants | 85% over all modules, 70% in control | slice 26 of 30 (86.7%); top 26 of 30 (86.7%) in the draw over the RTL of e2fd387; control passes at both levels | slice: signoff runs of commit b05f385; top: whole sign-off run of r29; both levels again on d786023, same figures (r35) |
 | core clock, placed slice | WNS no worse than -0.056 ns at placement | -3.0 ps, TNS -4.8 ps, 3 endpoints, on the RTL of d786023 (r35); -17.8 ps on the frozen RTL with setup repair at placement (r33); -100.4 ps before that repair (r24) | r33, r35 |
@@ -74,7 +74,7 @@ commit. SRAM-path figures rest on typical-only fakeram views and are estimates.
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review table
 (`doc/design_review.rst`), the reference model and the Murphi models (`make model`), the whole RTL
-at full size and its freeze, the bench (eleven of twelve runs pass, test=alarm fails on its DR21 case) with line and branch
+at full size and its freeze, the bench (all twelve runs pass) with line and branch
 coverage and mutants in CI, the constraints by mode, the flow from synthesis to GDS at both levels
 with an ECO stage on the routed databases of both, both levels routed to GDS on the designed
 floorplan, the top on the routed slice's views (slice r30, top r32), a whole sign-off run of each
@@ -160,9 +160,6 @@ Open, in order of weight:
   The WRITE-miss workload reaches 16.30 (`workload_cycles_per_node`). There, with every grant
   forced (a measurement only), the figure did not move, and with level 1 allowed all four ways
   it fell to 12.3.
-- `test=alarm` fails on the present RTL: a PREAD that names a level-1 node which failed
-  verification in the walk buffer fetches it again, against DR21. The RTL change that answers
-  every crossbar request naming the failed node ERROR passes all twelve runs.
 - Surviving mutants with an argument of equivalence or of no port rule (listed in
   `doc/testbench.rst`). The top's survivor 13 (slice 3's answer FIFO merging entries on a pop)
   sits on one of entries 3 to 7: a copy merging at entry 0, 1 or 2 fails the runs, one merging
