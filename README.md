@@ -188,7 +188,9 @@ Every open sign-off item stands in `signoff/pending` with its figure and cause.
 The project needs the machine's `signoff` command, which is the sign-off: only its `SIGNOFF PASS`
 counts as signed off. It also needs Yosys with read_slang, OpenROAD with OpenSTA, Verilator,
 Icarus Verilog, KLayout's Python module and the ASAP7 platform of OpenROAD-flow-scripts in
-`$FLOW_HOME`. `make model` needs Rumur (Debian package `rumur`).
+`$FLOW_HOME`, GNU time (Debian package `time`, for each step's wall time and peak memory) and
+`flock` (util-linux, which keeps two detailed routes apart). `make model` needs Rumur (Debian
+package `rumur`).
 
 ## Use
 
@@ -202,21 +204,22 @@ Icarus Verilog, KLayout's Python module and the ASAP7 platform of OpenROAD-flow-
     make views-top-final    # the routed top's abstract and timing models
     make handoff HANDOFF_RUN_ite_slice=r30 HANDOFF_RUN_ite_top=r32
                             # hand-off views of both final databases into build/handoff, and runs/handoff_manifest.txt
-    make signoff            # both levels to GDS, both whole sign-off runs, then the own checks (outside CI)
+    make signoff            # both levels to GDS (the top while the slice routes), both whole sign-off runs, the own checks (outside CI)
     make model              # the Murphi models (outside CI)
     make bench              # the twelve bench runs
     make bench-depths       # the same runs with the crossbar's queue depths (outside the bench)
 
-The top is built on the routed slice's views by default. `SLICE_VIEW_STAGE=cts` builds it on the
-views of the slice after its clock tree, so that the top can be placed and routed while the slice
-routes, and `SLICE_VIEW_STAGE=place` on the placement views. `HOLD_SLICE=1` takes the slice's tree
+The top is placed, treed and routed on the views of the slice after its clock tree by default
+(`SLICE_VIEW_STAGE=cts`), so that it is built while the slice routes; its ECO, finish, views and
+sign-off read the routed slice's views. `SLICE_VIEW_STAGE=final` or `place` builds its early stages
+on those instead. Detailed routes and ECO passes of both levels wait for one another on a lock. `HOLD_SLICE=1` takes the slice's tree
 and final databases as they stand, and `HOLD_SLICE=tree` only its tree, so that a change to a
 script that both levels read does not rebuild the slice; `HOLD_SLICE=route` holds its detailed
 route as well, and `HOLD_SLICE=eco` its first ECO pass too. `HOLD_TOP=route` takes the top's detailed
 route as it stands, so that its ECO and finish can read other slice views than it was routed on,
 and `HOLD_TOP=eco` its first ECO pass as well. Each ECO pass reads a routed database and writes
 another: `6_2_eco` from the detailed route, and `6_3_eco` from `6_2_eco`. The slice's finish reads
-its first pass and the top's its second (`ROUTED_STAGE_ite_slice` and `ROUTED_STAGE_ite_top` name
+its first pass and so does the top's (`ROUTED_STAGE_ite_slice` and `ROUTED_STAGE_ite_top` name
 the stage); a pass splits clock nets only where a level sets `split_clock_nets`, and neither does
 (r30, r32). A pass locks every routed cell and keeps the global
 router in its incremental mode through its edits, so that only the changed nets get new guides;
