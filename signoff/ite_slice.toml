@@ -28,6 +28,27 @@ output_pct = [0.0, 45.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
+# Every north input comes from a register in the top or another slice, so its earliest arrival
+# bounds the minimum input delay: 30 ps on requests, queries and scan, 50 ps on responses, grants,
+# pad and reset, 20 ps on configuration (record r36), a little over each share of the period.
+[[timing.port]]
+name = ["xi_req_*", "ord_query_*", "scan_in*"]
+input_pct = [2.71, 80.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["rst_n", "xi_rsp_*", "ord_grant_*", "pad_req_credit", "pad_rsp_*"]
+input_pct = [4.51, 80.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["slice_id*", "cfg_*"]
+input_pct = [1.81, 80.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
 # Every north-edge port is registered inside the slice, and a slice-to-slice path through the top
 # gets the middle 60% of the cycle.
 [[timing.port]]
