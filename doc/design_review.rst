@@ -278,31 +278,43 @@ whose last column names no passing run is still open.
        The byte parity check is deep, not wide (no net over 7 loads), and stays as it is.
      - r35 (placed slice -3.0 ps against -17.8 ps); open until routed
    * - DR31
-     - The slice's static drop was 0.56% against 0.5% (r30), at the tag macros, fed through
-       single vias from their M5 straps to the M6 supply pins.
+     - The slice's static drop was 0.56% against 0.5% (r30), at the tag macros. Their M5 straps
+       meet the M6 pins through two cuts already; sign-off feeds each macro's current in at the
+       middle of its M4 bars, so the V4 cuts under the two middle straps carry most of it.
      - moderate
-     - open
-     - open
+     - The tag macros' own M5 straps stand 0.72 um apart instead of 1.08 (same width and vias):
+       0.46% on the placed slice by ``scripts/grid_drop.tcl``, which read 0.60% where sign-off
+       read 0.56% on r30. Wider straps were left out, since their vias draw M4 pads that the deck
+       flags (M4.W.3).
+     - open until a routed slice's sign-off reads the drop
    * - DR32
      - ``node_hash_cycles`` measured the write-miss workload's completion rate (16.3), which waits
        on ordering queries and level-1 ways, and not the hash pipeline's rate that the
        requirement names.
      - moderate
-     - open
-     - open
+     - ``workload`` now measures READ misses under cached parents with clean victims, 16 a channel
+       outstanding, over a 1,000-cycle window, and prints the worst slice's cycles per FILL as
+       ``node_hash_cycles``; the write-miss figure is ``workload_cycles_per_node``. The window
+       fails on an idle link (``+hash_gap=200``). The rate is 17.24, a miss that stays listed.
+     - ``workload`` (signoff bench on the RTL of 844f91d: 17.24 and 16.3)
    * - DR33
      - A PREAD naming a level-1 node that failed verification in the walk buffer fetched it again,
        against DR21. DR23's row said its overflow case fails while the README said every run
        passes.
      - moderate
-     - Every crossbar request naming the failed node is answered ERROR (r35).
-     - open: the bench case is being written
+     - Every crossbar request naming the failed node is answered ERROR (r35). DR23's row now says
+       that its case failed when it was added and quotes the passing run.
+     - ``alarm``, failed level-1 node in the walk buffer (failed on the RTL before 9925562: two
+       FETCHes; passes with it); ``overflow``
    * - DR34
      - The top's surviving mutant 13 (slice 3's answer FIFO merging entries on a pop) rested on an
        argument that six queued answers are needed, which a reading of the FIFO doubts.
      - minor
-     - open
-     - open
+     - A case with two answers in back-to-back cycles was added; it reaches only entry 0. Copies
+       merging at one chosen entry show that entries 0 to 2 are caught and 3 to 7 are not, and
+       slice 3's queue never holds more than 4 in any run (``make bench-depths``). The mutant
+       survives.
+     - ``bench-depths``; the top's mutant check on the RTL with the DR21 change (26 of 30)
    * - DR35
      - The top's global route on the placement of r33 stopped on GRT-0116 with 15 overflows on M2,
        M4 and M6, in one column of cells at the pinned store's south-west corner.
