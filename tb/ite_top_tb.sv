@@ -1911,6 +1911,61 @@ module ite_top_tb;
     fill_delay_max = delay_max;
   endtask
 
+  // Distinct leaves of one set of slice c, more than its two leaf ways, read together on channel c.
+  // The specification bounds neither the time to an answer nor the FETCHes per request, so only the
+  // answers are required, within the bench's usual 20,000-cycle wait for them.
+  task automatic set_thrash(int c, bit [5:0] set, int count);
+    int limit = 20000;
+    bit [23:0] leaves [$];
+    int fetches_before [$];
+    int total = 0;
+    int unanswered;
+    longint start;
+    string text = "";
+    restart(28'h0800000, 8'h6E, 8'd16);
+    for (int k = 0; k < count; k++) leaves.push_back(leaf_at(c, 16'(16'h6C00 + 4 * k), set));
+
+    // Parents cached through leaves of other sets
+    foreach (leaves[k]) touch(leaf_at(c, leaves[k][21:6], 6'(set + 1 + k)), 1'b0);
+    wait_drained(8);
+
+    // All READs at once
+    foreach (leaves[k]) begin
+      bit [29:0] address = pad_address_of(cfg_base, 0, leaves[k]);
+      fetches_before.push_back(fetch_count.exists(address) ? fetch_count[address] : 0);
+    end
+    start = cycle;
+    foreach (leaves[k]) touch(leaves[k], 1'b0, 6'(k));
+    do tick(); while ((rw_reserved[c] > 0 || orders[c].size() > 0) && cycle - start < limit);
+    unanswered = rw_reserved[c] + orders[c].size();
+
+    foreach (leaves[k]) begin
+      bit [29:0] address = pad_address_of(cfg_base, 0, leaves[k]);
+      int fetches = (fetch_count.exists(address) ? fetch_count[address] : 0) - fetches_before[k];
+      total += fetches;
+      text = {text, $sformatf(" %0d", fetches)};
+    end
+    $display("leaf-set thrash: %0d READs to set %0d of slice %0d, %0d answered in %0d cycles, %0d leaf FETCHes (per leaf%s)",
+             count, set, c, count - unanswered, cycle - start, total, text);
+    if (unanswered > 0) begin
+      fail($sformatf("leaf-set thrash: %0d of %0d READs to set %0d of slice %0d unanswered after %0d cycles, %0d leaf FETCHes",
+                     unanswered, count, set, c, limit, total));
+      restart(28'h0800000, 8'h6F, 8'd16);
+    end
+  endtask
+
+  // Link partners at full speed, for the thrash case
+  task automatic prompt_partners();
+    force_ready = 1'b1;
+    fill_gap_percent = 0;
+    fill_first_percent = 100;
+    fill_delay_max = 0;
+    pad_ready_percent = 100;
+    pad_delay_min = 3;
+    pad_delay_max = 6;
+    pad_answer_percent = 100;
+  endtask
+
   // Fills held until every PVT entry that leaves may take is busy and READs wait behind them
   task automatic fill_pressure();
     int fills_before;
@@ -2359,6 +2414,12 @@ module ite_top_tb;
 
     section("back-to-back answers");
     back_to_back_answers();
+
+    section("leaf-set thrash");
+    prompt_partners();
+    for (int count = 3; count <= 8; count++) set_thrash(2, 6'(40 + count), count);
+    force_ready = 1'b0;
+    standard_knobs();
   endtask
 
   task automatic run_evict();
