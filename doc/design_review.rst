@@ -311,3 +311,19 @@ whose last column names no passing run is still open.
        over a strap column of stacked vias. The macro clocks join the designed tree (DR28), and
        the top places at a density of 0.60, which halves its wire (0.95 m against 1.55 m).
      - r37; open until a global route after the tree ends without overflow
+   * - DR36
+     - Six to eight READs to distinct leaves of one leaf set of slice 2 are sent at once on channel
+       2, with FILLs, pads and the response link at full speed. No READ is answered in 20,000
+       cycles, and four of the leaves are fetched 361, 359, 180 and 180 times. Each verification
+       makes its way valid, and a younger request of the set, already waiting to replay, reaches
+       the lookup one cycle ahead of the older request that waits on that leaf. It takes the way
+       as a clean victim, so the older request misses and fetches its leaf again into the other
+       way, which has just been verified in turn. Three to five READs are answered.
+     - serious
+     - Open, the RTL is not changed. The specification returns waiting entries to the pipeline
+       oldest first, but does not say what a miss without an eligible way waits for, so it does
+       not order the two requests either. Its pipeline model has one PVT entry and cannot show
+       the case.
+     - ``latency``, leaf-set thrash (fails on the RTL of commit a570609: ``6 of 6 READs to set 46
+       of slice 2 unanswered after 20000 cycles, 1082 leaf FETCHes``, and the same for 7 and 8
+       READs; the run ends ``BENCH FAIL 3 errors``)

@@ -116,8 +116,8 @@ Runs
    * - ``test=latency``
      - READ and WRITE hits on each channel on a quiet link, a dirty eviction without contention,
        evictions from all slices at once, then on each channel two WRITEs to one cached line in
-       consecutive cycles and a READ of it 0 to 3 idle cycles later. Then the four directed cases
-       below, from requests behind a clean write to back-to-back answers. Gives
+       consecutive cycles and a READ of it 0 to 3 idle cycles later. Then the directed cases
+       below, from requests behind a clean write to the leaf-set thrash. Gives
        ``hit_latency_cycles`` and ``conflict_latency_cycles``.
    * - ``test=reset,seed=3``
      - Core reset in mid-traffic at a random length, in the middle of a FILL and during the hash
@@ -280,7 +280,7 @@ buffer fetched again (2 FETCHes, expected 1)``), so ``test=alarm`` is a listed m
 of that RTL with the change that checks every crossbar request against the failed-node register,
 and answers it ERROR, passes all twelve runs.
 
-Five more directed cases run at the end of the latency run.
+Six more directed cases run at the end of the latency run.
 
 .. list-table::
    :header-rows: 1
@@ -317,6 +317,13 @@ Five more directed cases run at the end of the latency run.
      - Every leaf verifies and is answered. An answer that takes bits of the other parent's
        counter fails verification (pad alarm and ERROR). That both answers share the queue was not
        seen on this case alone: a copy that merges at entry 0 fails the run before it gets here.
+   * - leaf-set thrash
+     - For N = 3 to 8, after a core reset, N READs to distinct leaves of set 40 + N of slice 2,
+       sent at once on channel 2 under level-1 parents that were cached first. FILLs follow their
+       FETCHes at once and back to back, the response link is always ready, and pads are taken
+       at once and answered 3 to 6 cycles later.
+     - Every READ is answered within 20,000 cycles. The cycles to the last answer and the FETCHes
+       of each leaf are printed. A group that is not answered is failed and cleared by a core reset.
 
 Figures
 -------
@@ -388,6 +395,111 @@ The check was seen to fail on a bad input. With ``+hash_gap=200`` the bench hold
 200 cycles in the middle of the window, and the run ends ``BENCH FAIL 4 errors`` with
 ``hash rate window: channel 0 link idle with a FILL due in 198 cycles`` (178, 195 and 184 on
 channels 1 to 3). Its figure rises to 19.61.
+
+Leaf-set thrash
+---------------
+
+The specification gives no bound on the time to answer a miss or on the FETCHes that one READ may
+cause. The interface bounds only the hit (Rules for the block). Every READ must still be answered,
+because a request is outstanding until its COUNTER response and the controller keeps at most 16
+(interface, Rules for the controller), and the pipeline model checks that every request is
+eventually answered (Model results, Pipeline model). The case therefore checks only completion.
+The 20,000 cycles are the bench's own limit, the default wait of its helpers for answers.
+
+The latency run (seed 1) on the RTL of commit a570609 gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - READs
+     - answered
+     - cycles to the last answer
+     - leaf FETCHes
+     - per leaf, in the order sent
+   * - 3
+     - 3
+     - 85
+     - 3
+     - 1 1 1
+   * - 4
+     - 4
+     - 93
+     - 4
+     - 1 1 1 1
+   * - 5
+     - 5
+     - 246
+     - 11
+     - 1 3 3 2 2
+   * - 6
+     - 0
+     - none in 20,000
+     - 1,082
+     - 361 359 180 1 180 1
+   * - 7
+     - 0
+     - none in 20,000
+     - 1,082
+     - 361 359 180 2 180 0 0
+   * - 8
+     - 0
+     - none in 20,000
+     - 1,082
+     - 361 359 180 2 180 0 0 0
+
+The run ends ``BENCH FAIL 3 errors``, with ``leaf-set thrash: 6 of 6 READs to set 46 of slice 2
+unanswered after 20000 cycles, 1082 leaf FETCHes`` and the same lines for 7 and 8. Seeds 2 to 7
+give the same figures, except 145 cycles and 6 FETCHes (1 1 2 2) for four READs with seed 2. In
+a trial form of the case that ran 150,000 cycles, six READs were still unanswered after 2,703
+FETCHes of one leaf. With the run's usual partner timing (FILLs up to 12 cycles late, the response
+link ready 85% of the time) and no reset between the groups, every group was answered within 357
+cycles, with at most 3 FETCHes of a leaf. The timing of the partners therefore decides whether
+the cycle breaks, and prompt partners keep it going.
+
+A monitor bound into slice 2's tag pipeline (kept in the build folder, not in the bench) shows
+the cycle with six READs. Leaves 0 to 5 are named in the order sent, and queue entry k holds
+the READ of leaf k. Every line is the update stage (L4).
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - operation
+     - outcome
+   * - 14096
+     - verification completion of leaf 0 (PVT entry 0)
+     - way valid, entry 0's waiter woken
+   * - 14100
+     - READ of leaf 1 (entry 1)
+     - misses and takes leaf 0's way as a clean victim
+   * - 14101
+     - READ of leaf 0 (entry 0)
+     - squashed behind the tag write, back to the queue
+   * - 14104
+     - verification completion of leaf 3 (PVT entry 1)
+     - way valid
+   * - 14106
+     - READ of leaf 0 (entry 0)
+     - misses and takes leaf 3's way
+
+Leaf 1's READ had found no way at cycle 14065, was woken by the completion of leaf 4 two cycles
+later and was still waiting for its replay, which left the queue in the cycle after leaf 0's
+completion. Leaf 0's READ is older but became ready only with that completion, and the queue's
+replay choice, made from a register, sent it one cycle later. The
+same pattern repeats at every completion, so the two leaf ways keep changing hands and no READ
+finds its leaf valid. We read this as a younger request passing an older one whose wait cleared
+later. The plan returns waiting entries oldest first (Request and INIT queues), but it does not
+say what a miss without an eligible way waits for, so it does not order the two either.
+
+The reference model (``model/ite_model.py``) holds the counters only, with no cache, ways or
+timing, so it cannot run this stimulus. For these READs it gives major 0 and minor 0, which the
+bench expects. The pipeline model has one set of two ways, three leaves, one PVT entry and two
+outstanding requests, so at most one leaf is pending and the cycle above, which needs two pending
+leaves and a third request, lies outside it. In that model a miss without a way waits for the PVT
+entry, which the verification frees together with the waiter's entry, and the oldest request whose
+wait is over goes first. This was read and not run with larger sizes, and its liveness property
+(a state with no request in flight can be reached) would not exclude a cycle that some timing
+keeps going.
 
 Answer queue depths
 -------------------

@@ -49,7 +49,7 @@ commit. SRAM-path figures rest on typical-only fakeram views and are estimates.
 | hashed node rate | at most 8 cycles per node per slice | 17.24 with READ misses, parents cached and clean victims (missed); 16.30 in the WRITE-miss workload | bench, test=workload |
 | conflict answer | at most 5 cycles | 4 | bench, test=latency |
 | mesh latency | exactly 2 cycles | 2 | bench, every run |
-| bench runs | all pass | 12 of 12 on the RTL of d786023, with the DR21 case in test=alarm (it failed on the RTL before 9925562) | bench (`make bench`, commit of this README) |
+| bench runs | all pass | 11 of 12 (missed): test=latency fails on its leaf-set thrash case, where six to eight READs to one leaf set of slice 2 get no answer in 20,000 cycles (DR36); 12 of 12 before that case was added | bench (`make bench`, commit of this README) |
 | coverage | 90% of lines and branches | passes at both levels | CI |
 | mutants | 85% over all modules, 70% in control | slice 26 of 30 (86.7%); top 26 of 30 (86.7%) in the draw over the RTL of e2fd387; control passes at both levels | slice: signoff runs of commit b05f385; top: whole sign-off run of r29; both levels again on d786023, same figures (r35) |
 | core clock, placed slice | WNS no worse than -0.056 ns at placement | -3.0 ps, TNS -4.8 ps, 3 endpoints, on the RTL of d786023 (r35); -17.8 ps on the frozen RTL with setup repair at placement (r33); -100.4 ps before that repair (r24) | r33, r35 |
@@ -74,7 +74,7 @@ commit. SRAM-path figures rest on typical-only fakeram views and are estimates.
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review table
 (`doc/design_review.rst`), the reference model and the Murphi models (`make model`), the whole RTL
-at full size and its freeze, the bench (all twelve runs pass) with line and branch
+at full size and its freeze, the bench (eleven of twelve runs pass) with line and branch
 coverage and mutants in CI, the constraints by mode, the flow from synthesis to GDS at both levels
 with an ECO stage on the routed databases of both, both levels routed to GDS on the designed
 floorplan, the top on the routed slice's views (slice r30, top r32), a whole sign-off run of each
@@ -105,6 +105,15 @@ Open, in order of weight:
   list's setup row, which no longer matched a miss. The own combined drop check fails on this pair,
   since the slice's report holds its ir item open and gives it no drop to add; its last figure is
   of r29.
+- A livelock in the slice (DR36). Six, seven or eight READs to distinct leaves of one leaf set,
+  sent at once on one channel while the memory controller and the encryption engine answer
+  promptly, get no answer in 20,000 cycles, and four of the leaves are fetched 361, 359, 180 and
+  180 times. At each verification a younger READ of the set, already waiting to replay, reaches
+  the lookup one cycle ahead of the older READ of the verified leaf and takes its way as a clean
+  victim. Three to five READs are answered in 85 to 246 cycles with up to 3 FETCHes of a leaf,
+  and with the bench's usual delays on the links every group up to eight is answered. The case
+  fails test=latency, so the mutant check cannot count and gate simulation will fail until the
+  RTL is changed.
 - The top's slew (r32): 14 pins over 320 ps at SS, 18 at TT and 23 at FF. Of these, 6 / 10 / 15
   are leaf buffer inputs under two fifth-level tree buffers that are already BUFx24, where the
   wire to their 19 and 26 loads sets the slew, and 8 are the inputs of one signal net in the
