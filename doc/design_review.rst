@@ -323,7 +323,10 @@ whose last column names no passing run is still open.
      - Open, the RTL is not changed. The specification returns waiting entries to the pipeline
        oldest first, but does not say what a miss without an eligible way waits for, so it does
        not order the two requests either. Its pipeline model has one PVT entry and cannot show
-       the case.
+       the case. A copy of the RTL in the build folder that holds the queue's replay for the
+       cycle after each verification completion answers every group with one FETCH per leaf
+       (8 READs in 173 cycles) and passes all twelve runs, with ``node_hash_cycles`` at 17.86
+       against 17.24. It is a probe and not a reviewed change.
      - ``latency``, leaf-set thrash (fails on the RTL of commit a570609: ``6 of 6 READs to set 46
        of slice 2 unanswered after 20000 cycles, 1082 leaf FETCHes``, and the same for 7 and 8
        READs; the run ends ``BENCH FAIL 3 errors``)

@@ -491,6 +491,13 @@ finds its leaf valid. We read this as a younger request passing an older one who
 later. The plan returns waiting entries oldest first (Request and INIT queues), but it does not
 say what a miss without an eligible way waits for, so it does not order the two either.
 
+A copy of the RTL in the build folder, whose request queue holds its replay for the cycle after
+each verification completion, so that the oldest woken request is chosen first, answers every
+group with exactly one FETCH per leaf (three to eight READs in 85 to 173 cycles) and passes all
+twelve runs. Its ``workload_cycles_per_node`` is 15.96 and its ``node_hash_cycles`` 17.86, against
+16.30 and 17.24. The copy confirms the reading above. It was not synthesized or mutated, and it is
+not the change that DR36 asks for.
+
 The reference model (``model/ite_model.py``) holds the counters only, with no cache, ways or
 timing, so it cannot run this stimulus. For these READs it gives major 0 and minor 0, which the
 bench expects. The pipeline model has one set of two ways, three leaves, one PVT entry and two
