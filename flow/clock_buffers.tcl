@@ -61,11 +61,12 @@ proc split_clock_net {cell name} {
 }
 
 # DELAY AHEAD OF TREE BUFFERS
-# The cells' inputs leave their net for a BUFx4 that stands at their centre and is fed from it.
-proc delay_clock_feed {cells name} {
+# The cells' inputs leave their net for a buffer (BUFx4 unless named) that stands at their centre
+# and is fed from it.
+proc delay_clock_feed {cells name {master BUFx4_ASAP7_75t_L}} {
   set inputs [lmap cell $cells {get_pins -of_objects $cell -filter "direction == input"}]
   set feed [get_nets -of_objects [lindex $inputs 0]]
-  set buffer [make_instance $name BUFx4_ASAP7_75t_L]
+  set buffer [make_instance $name $master]
   set net [make_net ${name}_out]
   set points {}
   foreach pin $inputs {

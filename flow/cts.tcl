@@ -43,10 +43,38 @@ foreach macro $memory_macros {
   }
 }
 
+# BLOCK ROW PINS
+# With the slices' clock pins and the registers below the strip on the net, the builder's sink
+# region spanned the block row, its second level split the top's tree over the slices and the
+# registers came 191 ps apart on placement estimates. The tree is built for the strip alone, and
+# these pins leave the net here for branches of their own below.
+source $::env(FLOW_DIR)/channels.tcl
+set row [block_row]
+set block_pins {}
+set row_pins {}
+if {[llength $hard_blocks]} {
+  set strip_y [expr {[dict get $row high] / double($dbu)}]
+  foreach block $hard_blocks {
+    foreach pin [get_pins -quiet -of_objects [get_cells -filter "ref_name == $block"] -filter "is_clock"] {
+      set root [get_nets -of_objects $pin]
+      lappend block_pins $pin [get_full_name $root]
+      disconnect_pin $root $pin
+    }
+  }
+  foreach clock [get_clocks *] {
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+      if {[lindex [location $pin] 1] < $strip_y} {
+        set root [get_nets -of_objects $pin]
+        lappend row_pins $pin [get_full_name $root]
+        disconnect_pin $root $pin
+      }
+    }
+  }
+}
+
 # TREE
 # LVT buffers, like the flops. On the slice they kept every clock pin under 30 ps at SS, against
-# 227 ps for the SRAMs and 320 ps for the cells. A hardened slice stays on the macro tree, where
-# the builder balances its clock pin against the insertion delay in the slice's Liberty view.
+# 227 ps for the SRAMs and 320 ps for the cells.
 clock_tree_synthesis \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
   -root_buf BUFx24_ASAP7_75t_L \
@@ -57,8 +85,8 @@ clock_tree_synthesis \
 # Each SRAM gets a buffer of its own beside its clock pin, fed from the input net of the nearest
 # leaf buffer of its own clock that drives flops with no clock gate between. It is then clocked one
 # buffer down like the flops, and no leaf takes its 25 fF pin.
-set leaves {}
-foreach root [lsort -unique [dict values $memory_pins]] {
+proc leaf_inputs {root} {
+  set found {}
   set nets [list [get_nets $root]]
   while {[llength $nets]} {
     set nets [lassign $nets net]
@@ -75,28 +103,39 @@ foreach root [lsort -unique [dict values $memory_pins]] {
       foreach load [get_pins -quiet -of_objects $output -filter "direction == input"] {
         set sink [get_cells -of_objects $load]
         if {[get_property $load is_register_clock] && ![get_property $sink is_clock_gate]
-            && [get_property $sink ref_name] ni $hard_blocks} {
-          dict lappend leaves $root $pin
+            && [get_property $sink ref_name] ni $::hard_blocks} {
+          lappend found $pin
           break
         }
       }
     }
   }
+  return $found
+}
+
+proc nearest_pin {pins x y} {
+  set nearest {}
+  set best 1e30
+  foreach pin $pins {
+    lassign [location $pin] pin_x pin_y
+    set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $pin
+    }
+  }
+  return [list $nearest $best]
+}
+
+set leaves {}
+foreach root [lsort -unique [concat [dict values $memory_pins] [dict values $row_pins]]] {
+  dict set leaves $root [leaf_inputs $root]
 }
 
 set index 0
 foreach {pin root} $memory_pins {
   lassign [location $pin] x y
-  set nearest {}
-  set best 1e30
-  foreach leaf [dict get $leaves $root] {
-    lassign [location $leaf] leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$distance < $best} {
-      set best $distance
-      set nearest $leaf
-    }
-  }
+  lassign [nearest_pin [dict get $leaves $root] $x $y] nearest best
   set feed [get_nets -of_objects $nearest]
   set buffer [make_instance sram_clock_buffer_$index [get_property [get_cells -of_objects $nearest] ref_name]]
   set net [make_net sram_clock_$index]
@@ -109,12 +148,161 @@ foreach {pin root} $memory_pins {
   incr index
 }
 
+# REPEATED CLOCK ROUTES
+# Estimated wires are the same at SS and FF while cell delays are about 1.7 times longer at SS, so
+# a branch balanced at SS over long wires against the cell-built tree came 50 to 110 ps late at FF.
+# Every branch below therefore runs down the strip and the channels through a repeater at least
+# every 60 um (vertical leg first), which keeps its delay in cells like the tree's.
+set repeater_spacing 60.0
+proc route_stages {from to} {
+  set length [expr {abs([lindex $to 1] - [lindex $from 1]) + abs([lindex $to 0] - [lindex $from 0])}]
+  return [expr {max(1, int(ceil($length / $::repeater_spacing)))}]
+}
+
+proc clock_route {feed from to name master {count 0}} {
+  lassign $from x y
+  lassign $to end_x end_y
+  set length [expr {abs($end_y - $y) + abs($end_x - $x)}]
+  set count [expr {max($count, [route_stages $from $to])}]
+  set step [expr {$length / $count}]
+  for {set index 1} {$index <= $count} {incr index} {
+    set distance [expr {$index * $step}]
+    set vertical [expr {abs($end_y - $y)}]
+    if {$distance <= $vertical} {
+      set point [list $x [expr {$y + ($end_y > $y ? $distance : -$distance)}]]
+    } else {
+      set point [list [expr {$x + ($end_x > $x ? 1 : -1) * ($distance - $vertical)}] $end_y]
+    }
+    set stage [expr {$index == $count ? $name : "${name}_repeater_$index"}]
+    set buffer [make_instance $stage $master]
+    set net [make_net ${stage}_out]
+    connect_pin $feed [get_pins -of_objects $buffer -filter "direction == input"]
+    connect_pin $net [get_pins -of_objects $buffer -filter "direction == output"]
+    place_inst -name $stage -location $point -status PLACED
+    set feed $net
+  }
+  return $feed
+}
+
+# SLICE CLOCK TREE
+# The slice pins stand at the middle of the slices' north edges, 179.28 um apart, and take an H of
+# their own along the foot of the strip: a trunk from the root buffer straight down to a root at
+# the centre of the four, a buffer at the centre of each pair and a leg of 89.6 um to each pin.
+# Every pin sees the same cells and wire, so one delay chain ahead of the root balances all four.
+proc clock_h {pins feed from name y} {
+  set xs [lsort -real [lmap pin $pins {lindex [location $pin] 0}]]
+  set x [expr {([lindex $xs 0] + [lindex $xs end]) / 2.0}]
+  set net [clock_route $feed $from [list $x $y] $name BUFx16f_ASAP7_75t_L]
+  lappend ::clock_h_nodes [list $net $x $y]
+  if {[llength $pins] == 1} {
+    connect_pin $net [lindex $pins 0]
+    return
+  }
+  set pins [lmap point [lsort -real -index 1 [lmap pin $pins {list $pin {*}[location $pin]}]] {lindex $point 0}]
+  set half [expr {[llength $pins] / 2}]
+  clock_h [lrange $pins 0 [expr {$half - 1}]] $net [list $x $y] ${name}_0 $y
+  clock_h [lrange $pins $half end] $net [list $x $y] ${name}_1 $y
+}
+
+set slice_roots {}
+set clock_h_nodes {}
+foreach root [lsort -unique [dict values $block_pins]] {
+  set pins {}
+  foreach {pin pin_root} $block_pins {
+    if {$pin_root eq $root} {
+      lappend pins $pin
+    }
+  }
+  # From the output of the clock's root buffer
+  set first [get_cells -of_objects [lindex [get_pins -of_objects [get_nets $root] -filter "direction == input"] 0]]
+  set output [get_pins -of_objects $first -filter "direction == output"]
+  set name [string map {/ _} $root]_slice_clock
+  set xs [lsort -real [lmap pin $pins {lindex [location $pin] 0}]]
+  set centre [list [expr {([lindex $xs 0] + [lindex $xs end]) / 2.0}] [expr {$strip_y + 3.0}]]
+  set trunk [clock_route [get_nets -of_objects $output] [location $output] $centre ${name}_trunk BUFx16f_ASAP7_75t_L]
+  clock_h $pins $trunk $centre $name [expr {$strip_y + 3.0}]
+  foreach load [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+    if {[string match ${name}_trunk* [get_full_name [get_cells -of_objects $load]]]} {
+      dict set slice_roots $root [list [get_full_name [get_cells -of_objects $load]] $pins]
+    }
+  }
+}
+
+# BRANCHES BELOW THE STRIP
+# The registers of the port strip and of the channels go to the channel nearest them. The nodes of
+# the slices' H stand above the three channels, and each group takes a tap there, fed from the node,
+# with a repeated route down the channel and along the port strip to a leaf buffer for each part of
+# the group (west of the channel, in it and east of it). Every part's route has as many stages as
+# the longest: with one repeater per 60 um alone, the channel's own registers came 100 ps ahead of
+# those below slice 0. The taps are then balanced with the channel repeaters below.
+set row_taps {}
+if {[llength $row_pins]} {
+  set channels [lmap channel [dict get $row channels] {expr {$channel / double($dbu)}}]
+  set groups {}
+  foreach {pin root} $row_pins {
+    set x [lindex [location $pin] 0]
+    set best {}
+    foreach channel $channels {
+      if {$best eq {} || abs($channel - $x) < abs($best - $x)} {
+        set best $channel
+      }
+    }
+    dict lappend groups [list $root $best] $pin
+  }
+  set index 0
+  dict for {key pins} $groups {
+    lassign $key root channel
+    set name row_clock_$index
+    set top [list $channel [expr {$strip_y + 3.0}]]
+    set feed {}
+    set best 1e30
+    foreach node $clock_h_nodes {
+      lassign $node net x y
+      if {abs($x - $channel) < $best} {
+        set best [expr {abs($x - $channel)}]
+        set feed $net
+      }
+    }
+    if {$feed eq {}} {
+      lassign [nearest_pin [dict get $leaves $root] {*}$top] nearest best
+      set feed [get_nets -of_objects $nearest]
+    }
+    set tapped [get_full_name $feed]
+    set buffer [make_instance $name BUFx16f_ASAP7_75t_L]
+    set net [make_net ${name}_out]
+    connect_pin $feed [get_pins -of_objects $buffer -filter "direction == input"]
+    connect_pin $net [get_pins -of_objects $buffer -filter "direction == output"]
+    place_inst -name $name -location $top -status PLACED
+    set parts {}
+    foreach pin $pins {
+      set x [lindex [location $pin] 0]
+      dict lappend parts [expr {$x < $channel - 8 ? "west" : ($x > $channel + 8 ? "east" : "channel")}] $pin
+    }
+    set stages 0
+    set places {}
+    dict for {part loads} $parts {
+      set centre [centre [lmap load $loads {list $load {*}[location $load]}]]
+      dict set places $part $centre
+      set stages [expr {max($stages, [route_stages $top $centre])}]
+    }
+    dict for {part loads} $parts {
+      set leaf [clock_route $net $top [dict get $places $part] ${name}_$part BUFx12f_ASAP7_75t_L $stages]
+      foreach load $loads {
+        connect_pin $leaf $load
+      }
+    }
+    puts $log [format "%s: %d registers below the strip by the channel at x = %.1f um, on %s %.1f um away (%s, %d stages)" \
+      $name [llength $pins] $channel $tapped $best [join [dict keys $parts] ", "] $stages]
+    lappend row_taps $name
+    incr index
+  }
+}
+
 # CLOCK ACROSS THE BLOCK ROW
-source $::env(FLOW_DIR)/channels.tcl
-set row [block_row]
 puts "cts: [move_off_blocks $row blocks] tree cells moved off the slices"
 set clock_repeaters [add_channel_repeaters $row CLOCK BUFx12f_ASAP7_75t_L clock_repeater]
 puts "cts: [llength $clock_repeaters] clock nets across the block row take channel repeaters"
+lappend clock_repeaters {*}$row_taps
 detailed_placement
 
 # PORT BUDGETS ON THE BUILT TREE
@@ -184,6 +372,76 @@ proc across_block {driver pin} {
   return [expr {$y > $low && $y < $high && abs($x - $pin_x) > 20}]
 }
 
+# TREE DELAY AHEAD OF THE REGISTERS
+# Built for the strip alone, the tree reaches the top's registers sooner than the H reaches the
+# slice pins plus the slice's insertion delay. BUFx16f stages go in below the root buffer, ahead of
+# the tree's first level, until the top's mean arrival reaches the slices' registers. The slices
+# and the branches below the strip leave above this delay, which every top register shares.
+proc slice_insertion {block} {
+  set file [open $::env(BUILD_DIR)/$block/$::env(BLOCK_VIEWS)/${block}_SS.lib]
+  regexp {max_clock_tree_path;.*?values\("([-\d.]+)"\)} [read $file] -> insertion
+  close $file
+  return $insertion
+}
+
+proc top_registers {clock} {
+  set registers {}
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] ni [concat $::hard_blocks $::memory_macros]} {
+      lappend registers $pin
+    }
+  }
+  return $registers
+}
+
+dict for {root entry} $slice_roots {
+  lassign $entry name pins
+  set insertion [slice_insertion [get_property [get_cells -of_objects [lindex $pins 0]] ref_name]]
+  set registers [top_registers [get_property [lindex $pins 0] clocks]]
+  set trunk [get_nets -of_objects [input_of [get_cells $name]]]
+  set first {}
+  foreach pin [get_pins -of_objects $trunk -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_full_name $cell] ne $name && [get_full_name $cell] ni $row_taps} {
+      lappend first $cell
+    }
+  }
+  set start [mean_arrival $registers]
+  set count 0
+  while {[mean_arrival $registers] < [mean_arrival $pins] + $insertion && $count < 24} {
+    delay_clock_feed $first [string map {/ _} $root]_tree_delay_$count BUFx16f_ASAP7_75t_L
+    estimate_parasitics -placement
+    incr count
+  }
+  puts $log [format "%s: registers at %.1f ps, %.1f ps after %d delay buffers below the root, slice pins at %.1f ps" \
+    [get_full_name $trunk] $start [mean_arrival $registers] $count [mean_arrival $pins]]
+}
+
+# SLICES AGAINST THEIR INSERTION DELAY
+# Delay buffers go in ahead of the slices' trunk until the mean arrival at the slice pins plus the
+# slice's insertion delay is within 12 ps of 10 ps before the mean arrival at the top's registers
+# (SS, late). The slice's registers spread from 21 ps before their mean to 44 ps after it at SS, and
+# the slices still come about 20 ps later against the top at FF than at SS, so they are aimed early.
+# The insertion is the rising max_clock_tree_path of the slice's view, 3 ps over the mean arrival
+# at the slice's registers.
+dict for {root entry} $slice_roots {
+  lassign $entry name pins
+  set insertion [slice_insertion [get_property [get_cells -of_objects [lindex $pins 0]] ref_name]]
+  set flops [top_registers [get_property [lindex $pins 0] clocks]]
+  set target [expr {[mean_arrival $flops] - $insertion - 10}]
+  set start [mean_arrival $pins]
+  set count 0
+  while {$target - [mean_arrival $pins] > 12 && $count < 24} {
+    insert_clock_buffer [input_of [get_cells $name]] ${name}_delay_$count
+    estimate_parasitics -placement
+    incr count
+  }
+  puts $log [format "%s: %.1f ps insertion, pins at %.1f ps, %.1f ps after %d delay buffers, target %.1f ps" \
+    $name $insertion $start [mean_arrival $pins] $count $target]
+  foreach pin $pins {
+    puts $log [format "  %s at %.1f ps" [get_full_name $pin] [get_property $pin arrival_max_rise]]
+  }
+}
 # REGISTERS ON FAR LEAVES
 # The sink clustering put the mesh's stage-one valid flop, at x = 320 um, on a leaf beside the
 # east edge, 360 um away through two wire buffers, and it came 179 ps after the mean arrival
@@ -364,58 +622,6 @@ foreach clock [get_clocks *] {
   }
 }
 
-# HARDENED BLOCKS AGAINST THEIR INSERTION DELAY
-# The tree builder balances each slice's clock pin against the max_clock_tree_path of its Liberty
-# view only coarsely: on the top the inner slices' flops came out 150 ps ahead of the top's and the
-# outer ones 44 ps. Buffers go in ahead of each pin until its arrival plus that delay is within
-# 15 ps of the mean arrival at the top's flops of the same clock (SS, late).
-foreach block $hard_blocks {
-  set file [open $::env(BUILD_DIR)/$block/$::env(BLOCK_VIEWS)/${block}_SS.lib]
-  regexp {max_clock_tree_path;.*?values\("([-\d.]+)"\).*?values\("([-\d.]+)"\)} [read $file] -> rise fall
-  close $file
-  set insertion [expr {($rise + $fall) / 2.0}]
-  foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $block"] -filter "is_clock"] {
-    set clock [get_property $pin clocks]
-    set flops {}
-    foreach flop [all_registers -clock $clock -edge_triggered -clock_pins] {
-      if {[get_property [get_cells -of_objects $flop] ref_name] ni [concat $hard_blocks $memory_macros]} {
-        lappend flops [get_property $flop arrival_max_rise]
-      }
-    }
-    set target [expr {[tcl::mathop::+ {*}$flops] / [llength $flops]}]
-    set start [get_property $pin arrival_max_rise]
-    set instance [get_full_name [get_cells -of_objects $pin]]
-
-    # A pin that comes late moves up the tree a level at a time, as the port-strip drivers do.
-    set levels 0
-    while {[get_property $pin arrival_max_rise] + $insertion - $target > 15} {
-      set feed [get_nets -of_objects $pin]
-      set upper [buffer_driver $feed]
-      if {$upper eq ""} {
-        break
-      }
-      set upper_feed [get_nets -of_objects [input_of $upper]]
-      disconnect_pin $feed $pin
-      connect_pin $upper_feed $pin
-      if {[llength [get_pins -quiet -of_objects $feed -filter "direction == input"]] == 0} {
-        disconnect_pin $upper_feed [input_of $upper]
-        delete_instance $upper
-        delete_net $feed
-      }
-      estimate_parasitics -placement
-      incr levels
-    }
-    set count 0
-    while {$target - [get_property $pin arrival_max_rise] - $insertion > 15} {
-      set name [string map {/ _} $instance]_clock_delay_$count
-      insert_clock_buffer $pin $name
-      estimate_parasitics -placement
-      incr count
-    }
-    puts $log [format "%s: %.1f ps insertion, pin at %.1f ps, %.1f ps after %d levels up and %d buffers, flops at %.1f ps" \
-      [get_full_name $pin] $insertion $start [get_property $pin arrival_max_rise] $levels $count $target]
-  }
-}
 # LATE PORT REGISTERS
 # A port register's clock has to lie within 5% of the period of the mean (the specification's
 # clock limits for this kit); the scan ports count, and scan enable, held in functional mode,

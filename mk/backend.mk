@@ -16,6 +16,24 @@ $(BUILD)/%/5_cts.odb: $(BUILD)/%/stamps/cts
 	$(call run,$*/logs/5_cts,$(call backend_env,$*) $(OPENROAD_BACKEND) flow/cts.tcl)
 	sed -n -e '/^worst slack /p' -e '/^tns /p' $(BUILD)/$*/logs/5_cts.log | tail -4
 
+# CLOCK TREE AT THE TREE STAGE
+# The own clock tree and clock slew checks on the tree stage's database, on its placement estimates
+# written as a SPEF. The top's slices are judged through the routed slice's clock report of the own
+# checks. Both checks run when one fails, and the target then fails.
+TREE_BLOCK_REPORT_ite_top := --block-report $(BUILD)/signoff/own/clock_tree_ite_slice.txt
+tree_check_args = $(BUILD)/$(1)/5_cts.odb $(BUILD)/$(1)/reports/5_cts_estimate.spef --design $(1) --config flow/$(1).cfg.tcl \
+	--sdc $(SDC_$(1)) --corners SS FF --openroad $(OPENROAD) --threads $(BACKEND_THREADS)
+
+$(BUILD)/%/reports/5_cts_clock_tree.txt: $(BUILD)/%/5_cts.odb flow/estimate_spef.tcl scripts/clock_tree.py scripts/clock_slew.py
+	$(call run,$*/logs/5_cts_spef,$(call backend_env,$*) STAGE=5_cts $(OPENROAD_BACKEND) flow/estimate_spef.tcl)
+	status=0; \
+	$(call backend_env,$*) $(PYTHON) scripts/clock_tree.py $(call tree_check_args,$*) --report $@.new $(TREE_BLOCK_REPORT_$*) \
+		2>&1 | tee $(BUILD)/$*/logs/5_cts_clock_tree.log || status=1; \
+	$(call backend_env,$*) $(PYTHON) scripts/clock_slew.py $(call tree_check_args,$*) --modes func \
+		--report $(BUILD)/$*/reports/5_cts_clock_slew.txt 2>&1 | tee $(BUILD)/$*/logs/5_cts_clock_slew.log || status=1; \
+	exit $$status
+	mv $@.new $@
+
 # GLOBAL ROUTE AND REPAIR
 $(BUILD)/%/stamps/global_route: FORCE $(BUILD)/%/5_cts.odb
 	$(call stamp,flow/global_route.tcl flow/channels.tcl flow/corners.tcl flow/parasitics.tcl flow/$*.cfg.tcl $(SDC_$*) $(BUILD)/$*/5_cts.odb \
@@ -89,8 +107,9 @@ $(BUILD)/%/reports/clock_slew.txt: $(BUILD)/%/stamps/clock_slew
 
 # TARGETS
 define backend_targets
-.PHONY: cts-$(1) global-route-$(1) route-$(1) eco-$(1) final-$(1)
+.PHONY: cts-$(1) cts-clock-tree-$(1) global-route-$(1) route-$(1) eco-$(1) final-$(1)
 cts-$(1): $(BUILD)/$(2)/5_cts.odb
+cts-clock-tree-$(1): $(BUILD)/$(2)/reports/5_cts_clock_tree.txt
 global-route-$(1): $(BUILD)/$(2)/6_1_global.odb
 route-$(1): $(BUILD)/$(2)/6_route.odb
 eco-$(1): $(BUILD)/$(2)/$(ROUTED_STAGE_$(2)).odb
