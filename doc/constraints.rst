@@ -173,3 +173,111 @@ There is no multicycle path and no false path inside one clock. In func and shif
 joins ``clk`` and ``mesh_clk``, so no clock group is declared there. Sign-off's crossing check lists
 the two reset synchronizers for func. Shift only moves the chains, which stay within one clock
 domain, and the check does not search it.
+
+Clock tree
+----------
+
+The top's ``clk`` enters at the middle of the north edge (354.1, 379.2 um) and serves three kinds
+of sink: 7,007 registers and the three SRAMs in the 711 um by 104 um strip above the slices, the
+four slice clock pins on the slices' north edges, and 70 registers below the strip (the port strip
+under the slices and the channel between slices 0 and 1). We build the three parts separately and
+join them at the root buffer, so that the builder never sees a sink region that spans the slices.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - structure
+     - cells
+   * - root
+     - the builder's root buffer at the clock pin
+     - BUFx24
+   * - strip tree
+     - the builder's H-tree over the strip registers alone: 324 clusters (size 10, 50 um), five
+       levels, nine buffers on every path
+     - BUFx4 to BUFx16f, LVT
+   * - common delay
+     - a chain below the root buffer, ahead of the strip tree's first level, until the top's mean
+       arrival reaches the slices' registers (18 stages on the placed top of record r33)
+     - BUFx16f
+   * - slice trunk and H
+     - from the root buffer straight down to the foot of the strip (y = 275.9 um), an H root at
+       x = 355.5 um, pair buffers at 176.2 and 534.8 um and a leg of 89.6 um to each pin
+     - BUFx16f, one at least every 60 um
+   * - branches below the strip
+     - a tap at the H node above each channel (x = 176.3, 355.6 and 534.9 um), a route down the
+       channel and along the port strip to a leaf for each part of the group (west of the channel,
+       in it, east of it), every part with the stage count of the longest
+     - BUFx16f tap, BUFx12f stages
+   * - SRAMs
+     - a buffer beside each clock pin, fed from the nearest leaf's feed
+     - as that leaf
+   * - ``mesh_clk``
+     - the builder's tree, two clusters at each end of the strip
+     - as the strip tree
+
+The slices and the branches leave the trunk above the common delay, so every top register shares
+it. The four slice pins see the same cells and wire, and a single delay chain ahead of the trunk
+(none was needed on r33's placement) balances them together.
+
+Estimated wires have the same delay at SS and FF, while the buffers are about 1.7 times slower at
+SS. A branch balanced at SS over long wires against the cell-built strip tree therefore comes late
+at FF: with unrepeated routes of 90 to 180 um the slices came 50 ps late at FF and the port-strip
+registers 112 ps. Every route we add has a repeater at least every 60 um, which keeps its delay in
+cells like the tree's.
+
+Balance
+~~~~~~~
+
+The clock tree check holds every register, SRAM and slice register, the latter seen through its
+slice's pin, within 5% of the period of the mean arrival at the level's own registers, 55.5 ps on
+``clk`` and 50 ps on ``mesh_clk``. The routed slice of record r30 spreads its own registers from
+20.6 ps before their mean to 44.2 ps after it at SS, and from 23.6 ps before to 33.2 ps after at FF.
+The slice's mean must therefore lie between 34.9 ps before and 11.3 ps after the top's mean at SS,
+and between 31.9 ps before and 22.3 ps after it at FF. The slices come about 20 ps later against
+the top at FF than at SS, so the stage aims them 10 ps early at SS.
+
+The stage balances on placement estimates at SS (late arrivals):
+
+* The common delay grows until the top's mean reaches the slice pins' mean plus the insertion
+  delay. The insertion is the rising ``max_clock_tree_path`` of the slice's SS view (348.9 ps),
+  3 ps over the mean arrival at the slice's registers.
+* Delay buffers go in ahead of the slice trunk while the slices' registers are more than 22 ps
+  early against the top's mean.
+* Each branch tap moves up its route or takes BUFx4 delay buffers until its registers' mean is
+  within 15 ps of the top's mean.
+
+Results
+~~~~~~~
+
+The check runs on the tree stage's database with ``make cts-clock-tree-top``, which writes the
+placement estimates as a SPEF (``estimate_parasitics -placement -spef_file``) and runs the clock
+tree and clock slew checks on it. The slices are judged through the routed slice's clock report
+of the own checks. The figures below rest on placement estimates of the tree stage, before its
+port-register edits and repair, on the placed top of record r33 with the slice views of record r30.
+They are not confirmed on routes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - ``clk`` SS skew, pins outside
+     - ``clk`` FF skew, pins outside
+     - slices from the top's mean, SS / FF
+     - clock pins over 320 ps
+   * - builder's defaults and edits (record r33's trial, after repair)
+     - 191.0 ps, 175
+     - 170.1 ps, 58
+     - -50.7 to -7.2 / -44.6 to -19.7 ps
+     - 1 at SS, 7 at FF
+   * - this structure (probe of commit e5ad886, before repair)
+     - 112.6 ps, 3
+     - 82.5 ps, 0
+     - -14.4 to -9.9 / +9.1 to +13.0 ps
+     - none (highest 195.9 ps at FF)
+
+``mesh_clk`` passes in both (30.0 ps at SS, 26.6 ps at FF). The three pins outside at SS are
+``u_config/packet_data`` registers in the channel between slices 0 and 1, 56.1 to 59.1 ps early.
+They share a branch with the port strip's registers below slice 0, which come 3 to 10 ps late at
+SS, and their part's route is shorter by about 150 um of wire at the same stage count. The four
+slice clock pins have no slew limit in the slice's view, so the slew check counts them as misses.
