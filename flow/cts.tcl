@@ -236,6 +236,7 @@ foreach root [lsort -unique [dict values $block_pins]] {
 # the longest: with one repeater per 60 um alone, the channel's own registers came 100 ps ahead of
 # those below slice 0. The taps are then balanced with the channel repeaters below.
 set row_taps {}
+set row_parts {}
 if {[llength $row_pins]} {
   set channels [lmap channel [dict get $row channels] {expr {$channel / double($dbu)}}]
   set groups {}
@@ -290,6 +291,7 @@ if {[llength $row_pins]} {
       foreach load $loads {
         connect_pin $leaf $load
       }
+      dict set row_parts ${name}_${part}_repeater_1 $loads
     }
     puts $log [format "%s: %d registers below the strip by the channel at x = %.1f um, on %s %.1f um away (%s, %d stages)" \
       $name [llength $pins] $channel $tapped $best [join [dict keys $parts] ", "] $stages]
@@ -620,6 +622,24 @@ foreach clock [get_clocks *] {
         $name [llength $sinks] $start [mean_arrival $sinks] $trims $mean]
     }
   }
+}
+
+# PARTS OF THE BRANCHES
+# A branch is balanced on all its registers, and at the same stage count the part with the shorter
+# route comes early: the channel's own registers between slices 0 and 1 read 56 to 65 ps ahead of
+# the mean while those below slice 0 were up to 10 ps late. A part more than 12 ps ahead of the
+# top's mean takes delay buffers ahead of its route's first stage.
+dict for {first loads} $row_parts {
+  set registers [top_registers [get_property [lindex $loads 0] clocks]]
+  set start [mean_arrival $loads]
+  set count 0
+  while {[mean_arrival $registers] - [mean_arrival $loads] > 12 && $count < 6} {
+    insert_clock_buffer [input_of [get_cells $first]] ${first}_delay_$count
+    estimate_parasitics -placement
+    incr count
+  }
+  puts $log [format "%s: %d registers at %.1f ps, %.1f ps after %d delay buffers, mean %.1f ps" \
+    $first [llength $loads] $start [mean_arrival $loads] $count [mean_arrival $registers]]
 }
 
 # LATE PORT REGISTERS
