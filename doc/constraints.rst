@@ -245,7 +245,8 @@ The stage balances on placement estimates at SS (late arrivals):
 * Delay buffers go in ahead of the slice trunk while the slices' registers are more than 22 ps
   early against the top's mean.
 * Each branch tap moves up its route or takes BUFx4 delay buffers until its registers' mean is
-  within 15 ps of the top's mean.
+  within 15 ps of the top's mean. A part of a branch still more than 12 ps early then takes delay
+  buffers ahead of its own route, since at the same stage count a shorter route comes early.
 
 Results
 ~~~~~~~
@@ -253,9 +254,9 @@ Results
 The check runs on the tree stage's database with ``make cts-clock-tree-top``, which writes the
 placement estimates as a SPEF (``estimate_parasitics -placement -spef_file``) and runs the clock
 tree and clock slew checks on it. The slices are judged through the routed slice's clock report
-of the own checks. The figures below rest on placement estimates of the tree stage, before its
-port-register edits and repair, on the placed top of record r33 with the slice views of record r30.
-They are not confirmed on routes.
+of the own checks. The figures below rest on placement estimates after the whole tree stage, its
+repair included, on the placed top of record r33 with the slice views of record r30. They are not
+confirmed on routes.
 
 .. list-table::
    :header-rows: 1
@@ -265,19 +266,30 @@ They are not confirmed on routes.
      - ``clk`` FF skew, pins outside
      - slices from the top's mean, SS / FF
      - clock pins over 320 ps
-   * - builder's defaults and edits (record r33's trial, after repair)
+   * - builder's defaults and edits (record r33's trial)
      - 191.0 ps, 175
      - 170.1 ps, 58
      - -50.7 to -7.2 / -44.6 to -19.7 ps
      - 1 at SS, 7 at FF
-   * - this structure (probe of commit e5ad886, before repair)
-     - 112.6 ps, 3
+   * - this structure, commit e5ad886
+     - 116.4 ps, 15
+     - 84.5 ps, 0
+     - -21.6 to -17.1 / +3.8 to +7.8 ps
+     - none
+   * - with the parts' delay, commit cafd7d6
+     - 93.7 ps, 0
      - 82.5 ps, 0
-     - -14.4 to -9.9 / +9.1 to +13.0 ps
+     - -21.7 to -17.2 / +3.8 to +7.7 ps
      - none (highest 195.9 ps at FF)
 
-``mesh_clk`` passes in both (30.0 ps at SS, 26.6 ps at FF). The three pins outside at SS are
-``u_config/packet_data`` registers in the channel between slices 0 and 1, 56.1 to 59.1 ps early.
-They share a branch with the port strip's registers below slice 0, which come 3 to 10 ps late at
-SS, and their part's route is shorter by about 150 um of wire at the same stage count. The four
-slice clock pins have no slew limit in the slice's view, so the slew check counts them as misses.
+``mesh_clk`` passes in every run (30.0 ps at SS, 26.6 ps at FF). On commit e5ad886 the 15 pins
+outside at SS were ``u_config/packet_data`` registers in the channel between slices 0 and 1, 55.5
+to 64.9 ps early; two delay buffers ahead of their route brought that part to the mean. The top's
+mean arrival is 733.2 ps at SS and 461.4 ps at FF, of which the common delay gives about 350 ps at
+SS. The latest registers are the rebase walk's, 51.4 ps after the mean at SS and 49.5 ps at FF,
+which leaves little room for the routes.
+
+The four slice clock pins have no slew limit in the slice's view, so the slew check counts them as
+misses (18 ps at SS) and the target fails on them. After the stage's repair on commit cafd7d6,
+setup reads -22.6 ps (TNS -24.7 ps) and hold -6.7 ps, against -68.2 ps and -19.0 ps for r33's
+trial tree, and the repair took 3,136 hold buffers against 7,188.
