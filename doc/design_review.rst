@@ -259,8 +259,14 @@ whose last column names no passing run is still open.
        store's macros clocked about 160 ps after the registers that feed them (7,188 hold
        buffers at the tree stage of r33).
      - serious
-     - A tree designed for the strip (doc/constraints.rst, clock tree).
-     - open
+     - A tree designed for the strip (:doc:`constraints`, clock tree): the builder's tree for the
+       strip's registers only, a common delay below the root, an H of its own to the four slice
+       pins balanced on the view's insertion delay, branches from the H nodes for the registers
+       below the strip, repeaters every 60 um at most. On the r33 placement at the tree stage:
+       skew 93.7 ps at SS and 82.5 ps at FF with no pin outside the window (191.0 and 170.1 ps,
+       175 and 58 outside before), no clock pin over the slew limit, 3,136 hold buffers against
+       7,188.
+     - r41 (tree stage, placement estimates); open until confirmed on routes
    * - DR29
      - The slice's hold at its north inputs missed by -13.2 ps at FF (303 endpoints, r30): the
        SDC took a minimum input delay of 0, as if every source were a port without delay.
