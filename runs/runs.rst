@@ -427,3 +427,36 @@ the stage was reached. Records of the runs that decided something are beside thi
      -
      - 100,055
      - 14,732
+   * - r37
+     - ite_top
+     - e2fd387
+     - detailed placement at density 0.60 (flow of 844f91d, routed slice views of r30), global route of the placement before the tree (6 min 12 s)
+     - +0.3
+     - 0.0
+     -
+     - 0
+     -
+     -
+     -
+   * - r39
+     - ite_slice
+     - d786023
+     - from synthesis in an empty folder (flow of 4d8afe6, no HOLD variable): global route and its repairs; detailed route stopped by the out-of-memory handler in its second iteration
+     - -12.8
+     - -212.4
+     - +0.1 (FF)
+     - 0
+     -
+     - 100,055 (placed)
+     - 14,732 (placed)
+   * - r41
+     - ite_top
+     - e2fd387
+     - tree stage of cafd7d6 on the placement of r33 (routed slice views of r30), placement estimates
+     - -22.6
+     - -24.7
+     - -6.7 (FF)
+     -
+     -
+     -
+     -
