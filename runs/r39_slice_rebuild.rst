@@ -86,4 +86,8 @@ What it shows, and what is open
 - The slice's detailed route needs the machine's memory nearly alone (r38). In a clean
   ``make signoff`` nothing else but the top's stages runs beside it; the lock keeps the top's
   route and ECO away.
-- Routed timing, the drop with the new grid and the sign-off run are not measured.
+- The drop estimate of ``scripts/grid_drop.tcl`` on the global-routed database reads 0.46% on VDD
+  and on VSS (3.19 and 3.21 mV), with the instance powers of r30's sign-off matched by name
+  (102,988 instances, the macros among them) and the specification's macro powers. It read 0.60%
+  on r30's routed slice, where sign-off read 0.56%. Sign-off's own drop is not measured.
+- Routed timing and the sign-off run are not measured.
