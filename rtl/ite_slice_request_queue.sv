@@ -156,6 +156,7 @@ module ite_slice_request_queue (
   logic [3:0]  replay_reg;
   logic        replay_reg_valid;
   logic [3:0]  replay_wait;
+  logic        replay_hold;
 
   always_comb begin
     for (int i = 0; i < 16; i++) begin
@@ -173,8 +174,10 @@ module ite_slice_request_queue (
     if (!rst_n) begin
       replay_reg_valid <= 1'b0;
       replay_wait      <= 4'd0;
+      replay_hold      <= 1'b0;
     end else begin
       replay_reg_valid <= replay_any;
+      replay_hold      <= pvt_done;
       if (replay_take || !replay_valid) begin
         replay_wait <= 4'd0;
       end else if (replay_wait != 4'd8) begin
@@ -187,7 +190,10 @@ module ite_slice_request_queue (
     replay_reg <= replay_next;
   end
 
-  assign replay_valid = replay_reg_valid & is_ready[replay_reg] & ~blocked[replay_reg];
+  // No replay in the cycle after a verification completion. The registered choice was made before
+  // the completion woke its waiters, and a younger entry sent ahead of the oldest woken one would
+  // take the just-verified way as a clean victim, which can repeat at every completion.
+  assign replay_valid = replay_reg_valid & ~replay_hold & is_ready[replay_reg] & ~blocked[replay_reg];
   assign replay_aged  = (replay_wait == 4'd8);
   assign replay_idx   = replay_reg;
   assign {replay_write, replay_tag, replay_addr} = read_entry(write, tag, addr, replay_reg);
