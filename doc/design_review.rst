@@ -332,13 +332,13 @@ whose last column names no passing run is still open.
        as a clean victim, so the older request misses and fetches its leaf again into the other
        way, which has just been verified in turn. Three to five READs are answered.
      - serious
-     - Open, the RTL is not changed. The specification returns waiting entries to the pipeline
-       oldest first, but does not say what a miss without an eligible way waits for, so it does
-       not order the two requests either. Its pipeline model has one PVT entry and cannot show
-       the case. A copy of the RTL in the build folder that holds the queue's replay for the
-       cycle after each verification completion answers every group with one FETCH per leaf
-       (8 READs in 173 cycles) and passes all twelve runs, with ``node_hash_cycles`` at 17.86
-       against 17.24. It is a probe and not a reviewed change.
-     - ``latency``, leaf-set thrash (fails on the RTL of commit a570609: ``6 of 6 READs to set 46
+     - The request queue holds its replay for the cycle after each verification completion
+       (commit 1e16cfe, r40). The replay choice is registered, so in that cycle it was made
+       before the completion woke its waiters. Held for one cycle, the choice sees them, and the
+       oldest woken READ reaches the lookup first and finds its leaf valid. This follows the
+       plan's rule that waiting entries go back oldest first. ``node_hash_cycles`` moves from
+       17.24 to 17.86 and ``workload_cycles_per_node`` from 16.30 to 15.96.
+     - ``latency``, leaf-set thrash (failed on the RTL of commit a570609: ``6 of 6 READs to set 46
        of slice 2 unanswered after 20000 cycles, 1082 leaf FETCHes``, and the same for 7 and 8
-       READs; the run ends ``BENCH FAIL 3 errors``)
+       READs, ``BENCH FAIL 3 errors``). On 1e16cfe, 3 to 8 READs are answered in 85, 93, 125,
+       133, 165 and 173 cycles with exactly one FETCH per leaf, and the run ends ``BENCH PASS``

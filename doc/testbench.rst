@@ -491,12 +491,47 @@ finds its leaf valid. We read this as a younger request passing an older one who
 later. The plan returns waiting entries oldest first (Request and INIT queues), but it does not
 say what a miss without an eligible way waits for, so it does not order the two either.
 
-A copy of the RTL in the build folder, whose request queue holds its replay for the cycle after
-each verification completion, so that the oldest woken request is chosen first, answers every
-group with exactly one FETCH per leaf (three to eight READs in 85 to 173 cycles) and passes all
-twelve runs. Its ``workload_cycles_per_node`` is 15.96 and its ``node_hash_cycles`` 17.86, against
-16.30 and 17.24. The copy confirms the reading above. It was not synthesized or mutated, and it is
-not the change that DR36 asks for.
+The request queue now holds its replay for the cycle after each verification completion
+(commit 1e16cfe, record r40), so that the oldest woken request is chosen first. On that RTL the
+latency run (seed 1) answers every group with exactly one FETCH per leaf:
+
+.. list-table::
+   :header-rows: 1
+
+   * - READs
+     - answered
+     - cycles to the last answer
+     - leaf FETCHes
+   * - 3
+     - 3
+     - 85
+     - 3
+   * - 4
+     - 4
+     - 93
+     - 4
+   * - 5
+     - 5
+     - 125
+     - 5
+   * - 6
+     - 6
+     - 133
+     - 6
+   * - 7
+     - 7
+     - 165
+     - 7
+   * - 8
+     - 8
+     - 173
+     - 8
+
+All twelve runs pass. ``workload_cycles_per_node`` is 15.96 and ``node_hash_cycles`` 17.86,
+against 16.30 and 17.24 before the change. Two narrower forms were tried and are not in the RTL
+(record r40). One made the replay choice see the entries that the completion wakes, and the other
+held the replay only after a completion that woke an entry. Both answered every thrash group, but
+``test=config`` failed its pinned walk case with both.
 
 The reference model (``model/ite_model.py``) holds the counters only, with no cache, ways or
 timing, so it cannot run this stimulus. For these READs it gives major 0 and minor 0, which the
@@ -743,3 +778,11 @@ The mutant check of the top was run on a copy of this commit with the DR21 chang
 ``rtl/ite_slice_tag_pipe.sv`` (the present RTL fails ``test=alarm``, and no mutant counts while a
 run fails). It ended ``PASS mutants 2 of 2 items passed, 2156 s`` at two jobs: 26 of 30 caught over
 all modules (survivors 13, 16, 19 and 20) and 17 of 20 in control (survivors 91, 100 and 101).
+
+With the replay hold of commit 1e16cfe (record r40) the draws changed at both levels. The slice
+caught 27 of 30 over all modules (survivors 22, 28 and 31, read above) and 17 of 20 in control
+(survivors 97, 106 and 107). The top caught 26 of 30 (survivors 13, 16, 19 and 20, as above) and
+16 of 20 in control (survivors 91, 101, 102 and 106). Two of these have not been read. The slice's
+107 holds ``replay_wait != 4'd8`` at 1 in the request queue, so the replay's age counter wraps
+instead of stopping. The top's 106 holds the PUPD request condition of slice 2's eviction unit
+at 0 (``u_evict.pupd_valid``).
