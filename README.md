@@ -34,8 +34,12 @@ PREAD or PUPD that names a node in the failed-node register is answered ERROR (c
 since a level-1 node that failed verification in the walk buffer was fetched again, against DR21
 (found while writing the mutant cases). The hash scheduler registers the eviction buffer index
 once per byte lane (commit d786023), since that select set the routed slice's worst path (r30,
-r34). The routed slice and top (r30, r32) are of the RTL before both. The slice's byte parity
-check, which limited its placed timing in r16, is deep rather than wide and was left as it is (r35).
+r34). A third slice change came from a failing bench case (record r40). The request queue holds
+its replay for the cycle after each verification completion (commit 1e16cfe), since a younger
+READ replayed one cycle ahead of the older READ whose leaf had just been verified took that way,
+and six or more READs to one leaf set were never answered (DR36). The routed slice and top (r30,
+r32) are of the RTL before all three. The slice's byte parity check, which limited its placed
+timing in r16, is deep rather than wide and was left as it is (r35).
 
 ## Targets and results
 
@@ -46,12 +50,12 @@ commit. SRAM-path figures rest on typical-only fakeram views and are estimates.
 | target | specification | measured | run |
 |---|---|---|---|
 | hit latency | exactly 5 cycles | 5 | bench, test=latency |
-| hashed node rate | at most 8 cycles per node per slice | 17.24 with READ misses, parents cached and clean victims (missed); 16.30 in the WRITE-miss workload | bench, test=workload |
+| hashed node rate | at most 8 cycles per node per slice | 17.86 with READ misses, parents cached and clean victims (missed); 15.96 in the WRITE-miss workload; 17.24 and 16.30 before the DR36 change | signoff bench on 1e16cfe (r40), test=workload |
 | conflict answer | at most 5 cycles | 4 | bench, test=latency |
 | mesh latency | exactly 2 cycles | 2 | bench, every run |
-| bench runs | all pass | 11 of 12 (missed): test=latency fails on its leaf-set thrash case, where six to eight READs to one leaf set of slice 2 get no answer in 20,000 cycles (DR36); 12 of 12 before that case was added | bench (`make bench`, commit of this README) |
+| bench runs | all pass | 12 of 12; the leaf-set thrash case answers three to eight READs to one leaf set of slice 2 in 85 to 173 cycles with one FETCH per leaf, where six to eight got no answer in 20,000 cycles before the DR36 change | `make bench` and signoff bench at both levels on 1e16cfe (r40) |
 | coverage | 90% of lines and branches | passes at both levels | CI |
-| mutants | 85% over all modules, 70% in control | slice 26 of 30 (86.7%); top 26 of 30 (86.7%) in the draw over the RTL of e2fd387; control passes at both levels | slice: signoff runs of commit b05f385; top: whole sign-off run of r29; both levels again on d786023, same figures (r35) |
+| mutants | 85% over all modules, 70% in control | slice 27 of 30 (90%), 17 of 20 in control (85%); top 26 of 30 (86.7%), 16 of 20 in control (80%); on d786023 both 26 of 30 and 17 of 20 (r35) | signoff runs on 1e16cfe (r40) |
 | core clock, placed slice | WNS no worse than -0.056 ns at placement | -3.0 ps, TNS -4.8 ps, 3 endpoints, on the RTL of d786023 (r35); -17.8 ps on the frozen RTL with setup repair at placement (r33); -100.4 ps before that repair (r24) | r33, r35 |
 | core clock, placed top | WNS no worse than -0.056 ns at placement | 0.0 ps on clk and on mesh_clk (routed slice views of r30), with setup repair at placement; r28's placement, read again, -139.9 ps | r33 |
 | core clock, routed slice | 1.111 ns | sign-off after the first ECO pass: setup -39.8 ps (11 endpoints, TNS -135 ps), hold -13.2 ps at FF (303 endpoints) and -6.4 ps at TT (10); -38.9 ps (69 endpoints) and -14.3 ps at FF (255) before it (r24) | r24, r30 |
@@ -74,7 +78,7 @@ commit. SRAM-path figures rest on typical-only fakeram views and are estimates.
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review table
 (`doc/design_review.rst`), the reference model and the Murphi models (`make model`), the whole RTL
-at full size and its freeze, the bench (eleven of twelve runs pass) with line and branch
+at full size and its freeze, the bench (all twelve runs pass) with line and branch
 coverage and mutants in CI, the constraints by mode, the flow from synthesis to GDS at both levels
 with an ECO stage on the routed databases of both, both levels routed to GDS on the designed
 floorplan, the top on the routed slice's views (slice r30, top r32), a whole sign-off run of each
@@ -105,15 +109,11 @@ Open, in order of weight:
   list's setup row, which no longer matched a miss. The own combined drop check fails on this pair,
   since the slice's report holds its ir item open and gives it no drop to add; its last figure is
   of r29.
-- A livelock in the slice (DR36). Six, seven or eight READs to distinct leaves of one leaf set,
-  sent at once on one channel while the memory controller and the encryption engine answer
-  promptly, get no answer in 20,000 cycles, and four of the leaves are fetched 361, 359, 180 and
-  180 times. At each verification a younger READ of the set, already waiting to replay, reaches
-  the lookup one cycle ahead of the older READ of the verified leaf and takes its way as a clean
-  victim. Three to five READs are answered in 85 to 246 cycles with up to 3 FETCHes of a leaf,
-  and with the bench's usual delays on the links every group up to eight is answered. The case
-  fails test=latency, so the mutant check cannot count and gate simulation will fail until the
-  RTL is changed.
+- The pinned walk case of test=config failed (`pinned rebase case could not write back level-2
+  node 20c10155 in round 22`, then `no root overflow after 64 changes of one pinned node`) with
+  two narrower forms of the DR36 change that were tried and not kept (r40). Whether the bench's
+  eviction helper gave up or the slice stopped making progress was not examined, so the case's
+  pass on 1e16cfe may depend on the replay's timing.
 - The top's slew (r32): 14 pins over 320 ps at SS, 18 at TT and 23 at FF. Of these, 6 / 10 / 15
   are leaf buffer inputs under two fifth-level tree buffers that are already BUFx24, where the
   wire to their 19 and 26 loads sets the slew, and 8 are the inputs of one signal net in the
@@ -158,13 +158,16 @@ Open, in order of weight:
   whole route from the kept guides can also lay an untouched net anew: u_refresh/u_hash/net39996
   went over the slew limit in the second pass (r32).
 - The slice's static drop is 0.56% on each rail against 0.5% (r30), at the tag macros.
-- The hash rate is 17.24 cycles per node in the worst slice, not 8, measured with READ misses
-  under cached parents and clean victims, 16 READs outstanding per channel and FILLs at once. The
-  links are about half busy (channel 0 carried 61 FILLs and 58 READs in the 1,000-cycle window),
-  and each channel has no FETCH outstanding in about half of the window's cycles. Our reading is that the lookup pipeline
+- The hash rate is 17.86 cycles per node in the worst slice, not 8, measured with READ misses
+  under cached parents and clean victims, 16 READs outstanding per channel and FILLs at once
+  (17.24 before the DR36 change, which holds the queue's replay for a cycle after each
+  verification completion). On the RTL of 844f91d the
+  links were about half busy (channel 0 carried 61 FILLs and 58 READs in the 1,000-cycle window),
+  and each channel had no FETCH outstanding in about half of the window's cycles. Our reading is that the lookup pipeline
   holds in every cycle that a FILL beat or the hash takes a data macro, so the miss lookup, the
   PREAD served and the verification completion of one node cannot overlap another node's FILL.
-  The WRITE-miss workload reaches 16.30 (`workload_cycles_per_node`). There, with every grant
+  The WRITE-miss workload reaches 15.96 (`workload_cycles_per_node`, 16.30 before that change).
+  There, on the RTL before it, with every grant
   forced (a measurement only), the figure did not move, and with level 1 allowed all four ways
   it fell to 12.3.
 - Surviving mutants with an argument of equivalence or of no port rule (listed in
