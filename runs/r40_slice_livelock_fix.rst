@@ -116,8 +116,9 @@ this record's build folder.
 
 The bench and mutant checks failed only on their pending rows, which no longer match a failure
 (``nothing fails under the pending row ite_*:bench: remove the row``). The rows were then removed,
-together with the gate simulation row of the same cause, and the slice's
-``--only design,bench -j 3`` run on the new list ended ``PASS bench 15 of 15 items passed, 139 s``.
+together with the gate simulation row of the same cause. On the new list, ``--only design,bench
+-j 3`` ended ``PASS bench 15 of 15 items passed, 139 s`` for the slice and ``PASS bench 16 of 16
+items passed, 136 s`` for the top. The mutant checks were not run again on the new list.
 The bench figures are those of ``make bench``: ``node_hash_cycles`` 17.86 and
 ``workload_cycles_per_node`` 15.96.
 

@@ -175,7 +175,9 @@ Open, in order of weight:
   sits on one of entries 3 to 7: a copy merging at entry 0, 1 or 2 fails the runs, one merging
   at entries 3 to 7 passes them, and slice 3's queue never holds more than 4 (`make bench-depths`).
   Two answers in back-to-back cycles reach entry 0 only, so the new case does not catch it, and
-  the mutant check (on a copy with the DR21 change) still lists it.
+  the mutant check (on a copy with the DR21 change) still lists it. The draws on 1e16cfe hold two
+  survivors that have not been read, the slice's 107 (the replay's age counter) and the top's 106
+  (slice 2's PUPD request), both in control (r40).
 - CI took 37 minutes (2,249 s) on a clean clone of eabbe08, against an aim of 20, mostly the
   top's mutants.
 - Weaknesses seen: make has no lock against two runs in one build folder, and a change to a
