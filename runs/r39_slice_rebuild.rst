@@ -78,6 +78,14 @@ ended by the out-of-memory handler at 36.5 GB, 30% into its second, while other 
 10 GB (a helper's mutant checks and tree-stage runs). Its out-of-memory score was set high on
 purpose, so that it went first.
 
+The top on these views
+----------------------
+
+The top was then synthesized, floorplanned and placed in the same folder on the slice's
+tree-stage views (``SLICE_VIEW_STAGE=cts``, the default now) at a density of 0.60, in 7 min 33 s
+from synthesis to the placement report. The flow's report reads 0.0 ps on ``clk`` and on
+``mesh_clk`` (SS, func, ideal clocks), with 63,110 instances, 9,328 um2 of cells and 0.1% SLVT.
+
 What it shows, and what is open
 -------------------------------
 

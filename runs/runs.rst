@@ -449,6 +449,17 @@ the stage was reached. Records of the runs that decided something are beside thi
      -
      - 100,055 (placed)
      - 14,732 (placed)
+   * - r39
+     - ite_top
+     - e2fd387
+     - detailed placement at density 0.60 on the slice's tree-stage views of r39 (flow of 4d8afe6)
+     - 0.0
+     - 0.0
+     -
+     -
+     -
+     - 63,110
+     - 9,328
    * - r41
      - ite_top
      - e2fd387
