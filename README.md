@@ -56,19 +56,20 @@ commit. SRAM-path figures rest on typical-only fakeram views and are estimates.
 | bench runs | all pass | 12 of 12; the leaf-set thrash case answers three to eight READs to one leaf set of slice 2 in 85 to 173 cycles with one FETCH per leaf, where six to eight got no answer in 20,000 cycles before the DR36 change | `make bench` and signoff bench at both levels on 1e16cfe (r40) |
 | coverage | 90% of lines and branches | passes at both levels | CI |
 | mutants | 85% over all modules, 70% in control | slice 27 of 30 (90%), 17 of 20 in control (85%); top 26 of 30 (86.7%), 16 of 20 in control (80%); on d786023 both 26 of 30 and 17 of 20 (r35) | signoff runs on 1e16cfe (r40) |
-| core clock, placed slice | WNS no worse than -0.056 ns at placement | -3.0 ps, TNS -4.8 ps, 3 endpoints, on the RTL of d786023 (r35); -17.8 ps on the frozen RTL with setup repair at placement (r33); -100.4 ps before that repair (r24) | r33, r35 |
-| core clock, placed top | WNS no worse than -0.056 ns at placement | 0.0 ps on clk and on mesh_clk (routed slice views of r30), with setup repair at placement; r28's placement, read again, -139.9 ps | r33 |
+| core clock, placed slice | WNS no worse than -0.056 ns at placement | -3.0 ps, TNS -4.8 ps, 3 endpoints, on the RTL of d786023, also when built from synthesis in an empty folder (r35, r39); -17.8 ps on the frozen RTL (r33); -100.4 ps before setup repair at placement (r24) | r33, r35, r39 |
+| core clock, placed top | WNS no worse than -0.056 ns at placement | 0.0 ps on clk and on mesh_clk at density 0.60 on the rebuilt slice's tree-stage views (r39), and at 0.70 on the routed slice views of r30 (r33); r28's placement, read again, -139.9 ps | r33, r39 |
+| core clock, slice on global routes | 1.111 ns | setup -12.8 ps (TNS -212.4 ps), hold met at FF (+0.1 ps), rebuilt from synthesis with the input budgets by group (r39); with 20 ps on every north input, hold -10.0 ps (r36) | r39 |
 | core clock, routed slice | 1.111 ns | sign-off after the first ECO pass: setup -39.8 ps (11 endpoints, TNS -135 ps), hold -13.2 ps at FF (303 endpoints) and -6.4 ps at TT (10); -38.9 ps (69 endpoints) and -14.3 ps at FF (255) before it (r24) | r24, r30 |
 | core clock, routed top | 1.111 ns | sign-off after the second ECO pass: setup +1.2 ps at SS, hold +7.6 ps at FF, met in both modes at every corner (r32); -15.5 ps at SS (63 endpoints) after the first pass (r31); -74.7 ps and -26.1 ps at FF (88 endpoints) before the ECO (r28) | r28, r31, r32 |
 | detailed route | no violations | slice 0 (58 min), and 0 after its ECO's whole route from kept guides (1 h 10 min, 41.8 GB); top 0 (1 h 15 min at 8 threads), 0 after the first ECO pass's whole route (1 h 14 min) and 0 after the second's (1 h 23 min, 22.7 GB) | r24, r30, r28, r29, r32 |
 | whole sign-off runs | SIGNOFF PASS | slice SIGNOFF OPEN on size, ir, slack and goals, 24 checks passed; top SIGNOFF OPEN on electrical, levels and goals, 26 checks passed (slack, drc, lvs, ir, clocks, rtl, gatesim and mutants among them) | r30, r32 |
 | flat timing, both levels | no miss | SS func setup -39.8 ps inside the slices (40 endpoints), -1.5 ps across the levels (3) and in the top (1); FF func hold -0.0 ps across the levels (1), none inside the slices or the top; FF shift hold -0.3 ps across the levels (6) | r32 with the slice of r30 (`make flat-timing`) |
 | scan shift | every chain shifts | slice 8 of 8 (r30, 238 s); top 38 of 38 with the slices' netlists (r32, 1,076 s) | r30, r32 |
-| clock tree across both levels | within 5% of the period of the mean | slice passes (skew 64.9 ps at SS, 56.8 ps at FF); top fails on clk: 786 of 7,084 pins outside 55.5 ps of the mean at SS (skew 194.4 ps), 865 at FF (up to +99.6 ps, the rebase walk and pinned store registers); mesh_clk passes | r30, r32 |
+| clock tree across both levels | within 5% of the period of the mean | top's designed tree at its tree stage, on placement estimates: passes on clk (skew 93.7 ps at SS, 82.5 ps at FF, no pin outside) and mesh_clk, no clock pin over the slew limit, 3,136 hold buffers against 7,188 (r41, not routed); routed: slice passes (skew 64.9 ps at SS, 56.8 ps at FF); top of r32 fails on clk: 786 of 7,084 pins outside 55.5 ps of the mean at SS (skew 194.4 ps), 865 at FF (up to +99.6 ps, the rebase walk and pinned store registers); mesh_clk passes | r30, r32 |
 | size | at most 184,000 cells in the slice and 94,000 in the top (twice the planned sizes measured at trial synthesis); first estimate about 28,000 a slice and 17,000 in the top, 129,000 placed instances in all | slice 91,690 cells at sign-off (r30), 100,055 instances placed on the RTL of d786023 (r35); top 60,870 placed (r33). The first estimate left out the stored state, about 16,000 flops a slice (eviction buffers, walk buffer, node and write-back registers, PVT, request queue) | r30, r33, r35 |
 | SLVT share | at most 35% per level | slice 18.8%, top 2.5% of routed instances | r30, r32 |
 | slice utilization | 53% on the routed slice | 52.4% (16,198 um2 of cells and taps, 5,969 um2 of macros) | r30 |
-| static drop | 0.5% in the slice, 2% at the top, 2.5% for both together | slice 0.56% on each rail (missed); top passes on both rails; both together 1.91% on VDD and 1.63% on VSS (r29; on r30 with r32 the own check reads no slice drop from the open item and fails) | r30, r32, r29 |
+| static drop | 0.5% in the slice, 2% at the top, 2.5% for both together | slice 0.56% on each rail at sign-off (missed, r30), 0.46% estimated by `scripts/grid_drop.tcl` with the denser M5 straps over the tag macros on the rebuilt slice's global routes (r39; the estimate read 0.60% on r30); top passes on both rails; both together 1.91% on VDD and 1.63% on VSS (r29; on r30 with r32 the own check reads no slice drop from the open item and fails) | r30, r32, r29 |
 | channels between slices | at most 12 um | 11.988 um on the routed top | r32 |
 | outline | about twice as wide as tall, at most 270,000 um2 | 711.072 x 379.35 um (1.87 : 1), 269,745 um2, on the routed top | r32 |
 | slice outline | at most 44,300 um2 (53% utilization) | 167.292 x 264.24 um, 44,205 um2 | r16 |
