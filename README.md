@@ -65,11 +65,11 @@ commit. SRAM-path figures rest on typical-only fakeram views and are estimates.
 | whole sign-off runs | SIGNOFF PASS | slice SIGNOFF OPEN on size, ir, slack and goals, 24 checks passed; top SIGNOFF OPEN on electrical, levels and goals, 26 checks passed (slack, drc, lvs, ir, clocks, rtl, gatesim and mutants among them) | r30, r32 |
 | flat timing, both levels | no miss | SS func setup -39.8 ps inside the slices (40 endpoints), -1.5 ps across the levels (3) and in the top (1); FF func hold -0.0 ps across the levels (1), none inside the slices or the top; FF shift hold -0.3 ps across the levels (6) | r32 with the slice of r30 (`make flat-timing`) |
 | scan shift | every chain shifts | slice 8 of 8 (r30, 238 s); top 38 of 38 with the slices' netlists (r32, 1,076 s) | r30, r32 |
-| clock tree across both levels | within 5% of the period of the mean | top's designed tree at its tree stage, on placement estimates: passes on clk (skew 93.7 ps at SS, 82.5 ps at FF, no pin outside) and mesh_clk, no clock pin over the slew limit, 3,136 hold buffers against 7,188 (r41, not routed); routed: slice passes (skew 64.9 ps at SS, 56.8 ps at FF); top of r32 fails on clk: 786 of 7,084 pins outside 55.5 ps of the mean at SS (skew 194.4 ps), 865 at FF (up to +99.6 ps, the rebase walk and pinned store registers); mesh_clk passes | r30, r32 |
+| clock tree across both levels | within 5% of the period of the mean | top's designed tree at its tree stage, on placement estimates: passes on clk (skew 93.7 ps at SS, 82.5 ps at FF, no pin outside) and mesh_clk, no clock pin over the slew limit, 3,136 hold buffers against 7,188 (r41, not routed); routed: slice passes (skew 64.9 ps at SS, 56.8 ps at FF); top of r32 fails on clk: 786 of 7,084 pins outside 55.5 ps of the mean at SS (skew 194.4 ps), 865 at FF (up to +99.6 ps, the rebase walk and pinned store registers); mesh_clk passes | r41, r30, r32 |
 | size | at most 184,000 cells in the slice and 94,000 in the top (twice the planned sizes measured at trial synthesis); first estimate about 28,000 a slice and 17,000 in the top, 129,000 placed instances in all | slice 91,690 cells at sign-off (r30), 100,055 instances placed on the RTL of d786023 (r35); top 60,870 placed (r33). The first estimate left out the stored state, about 16,000 flops a slice (eviction buffers, walk buffer, node and write-back registers, PVT, request queue) | r30, r33, r35 |
 | SLVT share | at most 35% per level | slice 18.8%, top 2.5% of routed instances | r30, r32 |
 | slice utilization | 53% on the routed slice | 52.4% (16,198 um2 of cells and taps, 5,969 um2 of macros) | r30 |
-| static drop | 0.5% in the slice, 2% at the top, 2.5% for both together | slice 0.56% on each rail at sign-off (missed, r30), 0.46% estimated by `scripts/grid_drop.tcl` with the denser M5 straps over the tag macros on the rebuilt slice's global routes (r39; the estimate read 0.60% on r30); top passes on both rails; both together 1.91% on VDD and 1.63% on VSS (r29; on r30 with r32 the own check reads no slice drop from the open item and fails) | r30, r32, r29 |
+| static drop | 0.5% in the slice, 2% at the top, 2.5% for both together | slice 0.56% on each rail at sign-off (missed, r30), 0.46% estimated by `scripts/grid_drop.tcl` with the denser M5 straps over the tag macros on the rebuilt slice's global routes (r39; the estimate read 0.60% on r30); top passes on both rails; both together 1.91% on VDD and 1.63% on VSS (r29; on r30 with r32 the own check reads no slice drop from the open item and fails) | r30, r39, r32, r29 |
 | channels between slices | at most 12 um | 11.988 um on the routed top | r32 |
 | outline | about twice as wide as tall, at most 270,000 um2 | 711.072 x 379.35 um (1.87 : 1), 269,745 um2, on the routed top | r32 |
 | slice outline | at most 44,300 um2 (53% utilization) | 167.292 x 264.24 um, 44,205 um2 | r16 |
