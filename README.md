@@ -77,44 +77,65 @@ commit. SRAM-path figures rest on typical-only fakeram views and are estimates.
 
 ## Status
 
-Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review table
-(`doc/design_review.rst`), the reference model and the Murphi models (`make model`), the whole RTL
-at full size and its freeze, the bench (all twelve runs pass) with line and branch
-coverage and mutants in CI, the constraints by mode, the flow from synthesis to GDS at both levels
-with an ECO stage on the routed databases of both, both levels routed to GDS on the designed
-floorplan, the top on the routed slice's views (slice r30, top r32), a whole sign-off run of each
-level recorded in runs/signoff.csv (slice r30, top r32), the top's setup and hold at every corner
-in both modes (r32), and flat timing and the own checks run on the routed levels
-(`make signoff-own`, `make own-sim-checks`, each seen to fail on its bad input with
-`make signoff-cases` and `make own-sim-checks-bad`; on r32 with the slice of r30 for flat timing,
-layout, the clock tree, the combined drop and scan shift, on r29 for the four-state reset check,
-which reads the RTL). The misses are listed below.
+Nothing is signed off. The last whole sign-off runs of both levels (slice r30, top r32, both
+SIGNOFF OPEN) are of held databases that no committed state rebuilds (DR26). This round changed
+the design, its constraints and the flow at the causes that the closure review named
+(`doc/design_review.rst`, DR26 to DR36) and built the slice again from synthesis in an empty
+folder to its global route (r39); neither level has been routed on this commit.
 
-The slice of r30 is the routed slice of r24 after its first ECO pass (the stage of commit
-5df323f). The top of r32 is the top of record r28 (rebuilt from synthesis on the RTL of commit
-e2fd387 by the flow of commit 4f98826, on the routed slice of r24) after the first ECO pass of
-commit f66ddc7 on its detailed route (r29) and the second pass of commit 4f72cb4 on the first's
-routes (r32), finished around the slice of r30. The passes were kept with `HOLD_SLICE` and
-`HOLD_TOP=eco` while the stage changed. Both levels were placed again with setup repair in the
-placement stage (r33): the slice at -17.8 ps and the top at 0.0 ps, both within 5% of the period;
-those placements have not been routed. A build of this commit from a clean checkout places both
-levels with that repair and routes from there, and its top's first pass repairs setup to 15 ps
-past zero, which the top's pass of r29 did not, so its routed levels can differ from r30 and r32.
+Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review table, the reference
+model and the Murphi models (`make model`), the whole RTL at full size with its recorded changes
+after freeze (r35, r40), the bench (all twelve runs pass, the DR21 and leaf-set thrash cases
+included) with line and branch coverage and mutants in CI, the constraints by mode, the flow from
+synthesis to GDS at both levels with an ECO stage, both levels routed to GDS on the designed
+floorplan (r30, r32), the pin files read by the floorplan stage and the floorplan check, the
+hand-off target (`make handoff`, `doc/integration.rst`), and the own checks, each seen to fail on
+its bad input (`make signoff-cases`, `make own-sim-checks-bad`).
+
+Changed this round, with the run that shows each:
+
+- Slice RTL: the eviction buffer index is registered once per byte lane (2,297 loads on
+  `rd_idx[0]` before, 89 to 305 a copy after, r35); every crossbar request naming the failed node
+  is answered ERROR (DR21, r35); the request queue holds its replay for the cycle after each
+  verification, which ends a livelock of six or more READs to one leaf set (DR36, r40).
+- Slice constraints: the north inputs take minimum input delays by group (30, 50 and 20 ps) from
+  the earliest arrivals that flat timing of the routed levels gives at FF (r36); `make
+  flat-timing` reports those arrivals on every run. Hold is met on the rebuilt slice's global
+  routes (r39).
+- Slice grid: the tag macros' own M5 straps stand 0.72 um apart (DR31), 0.46% estimated.
+- Top clock tree: designed for the strip (r41, `doc/constraints.rst`), passing the clock tree
+  check at SS and FF at the tree stage on placement estimates, with 3,136 hold buffers against
+  7,188 and the stage in 26 minutes against 2 h 37 min.
+- Top placement: density 0.60, which takes the wire after global placement from 1.55 m to 0.95 m
+  (r37).
+- Flow (r38): the top is placed, treed and routed on the slice's tree-stage views, whose abstract
+  equals the routed one; `make signoff` builds the top while the slice routes; detailed routes
+  and ECO passes take one lock; each step's wall time and peak memory go to
+  `build/stage_times.txt`; each level's finish reads its first ECO pass.
+- Bench: `node_hash_cycles` is the hash pipeline's rate (17.86, missed), the write-miss workload
+  prints `workload_cycles_per_node` (15.96); queue depths for the top's mutant 13 (DR32 to DR34).
 
 Open, in order of weight:
 
-- Nothing is signed off. The slice's whole run (r30) ends SIGNOFF OPEN: open on size, ir, slack
-  and goals, 24 checks passed. The top's second whole run (r32) ends SIGNOFF OPEN: open on
-  electrical, levels (the slice's run is OPEN) and goals, 26 checks passed, slack, drc, lvs, ir,
-  clocks, routing, rtl, gatesim and mutants among them; its first run failed only on the pending
-  list's setup row, which no longer matched a miss. The own combined drop check fails on this pair,
-  since the slice's report holds its ir item open and gives it no drop to add; its last figure is
-  of r29.
-- The pinned walk case of test=config failed (`pinned rebase case could not write back level-2
-  node 20c10155 in round 22`, then `no root overflow after 64 changes of one pinned node`) with
-  two narrower forms of the DR36 change that were tried and not kept (r40). Whether the bench's
-  eviction helper gave up or the slice stopped making progress was not examined, so the case's
-  pass on 1e16cfe may depend on the replay's timing.
+- No clean `make signoff` has been run (DR26, DR27). The rebuilt slice's detailed route was
+  ended by the out-of-memory handler at 36.5 GB while other jobs held about 10 GB (r39): the
+  slice's route needs the machine nearly alone, its memory grows with the routed part of the
+  layout and not with the thread count (r38), and the cause is not known. The stage times so far
+  (r38, r39) put a clean run near six hours only if the top's tree stage stays near 26 minutes
+  (r41), the ECO passes keep their whole routes to one a level, and the two levels' detailed
+  routes take turns. The last whole runs are those of r30 (slice, SIGNOFF OPEN on ir, slack and
+  goals, its size row since closed by the corrected limit) and r32 (top, SIGNOFF OPEN on
+  electrical, levels and goals). The own combined drop check fails on that pair, since the
+  slice's report holds its ir item open; its last figure is of r29.
+- The top's global route on the r33 placement overflowed (DR35, r37) where the tree stage's hold
+  buffers for the pinned store's late macro clocks crowd a strap column. The designed tree
+  (r41) clocks those macros with their registers and cuts the hold buffers to 3,136, and the top
+  now places at 0.60; a global route after the new tree is running on the r33 placement and is
+  not in this commit's figures.
+- The fix of DR36 is the trial fix. Two other forms of it made test=config fail ("pinned rebase
+  case could not write back level-2 node"), which was not read, so the pinned walk case may
+  depend on replay timing (r40). Gate simulation, the rtl comparison and equivalence were not
+  run on the new RTL.
 - The top's slew (r32): 14 pins over 320 ps at SS, 18 at TT and 23 at FF. Of these, 6 / 10 / 15
   are leaf buffer inputs under two fifth-level tree buffers that are already BUFx24, where the
   wire to their 19 and 26 loads sets the slew, and 8 are the inputs of one signal net in the
@@ -124,11 +145,11 @@ Open, in order of weight:
   after the route (r30); read on estimates of the new wires, a BUFx4 chain that restores the slow
   corner leaves the fast one 13 to 35 ps early, and setup and hold read -65.7 and -68.0 ps before
   any repair (r32). The split is therefore off, and the tree nets are for the tree stage.
-- The own clock tree check, which holds every register and not only those on port paths to 5%
-  of the period of the mean, fails at the top (r32): 786 of 7,084 clk pins outside 55.5 ps at SS
-  (skew 194.4 ps) and 865 at FF, the latest the rebase walk's and pinned store's registers at
-  +99.6 ps at FF, and slice 3's clock pin 75.2 ps after the level's mean at SS. mesh_clk and the
-  slice pass.
+- The own clock tree check fails on the routed top of r32 (786 of 7,084 clk pins outside 55.5 ps
+  at SS, skew 194.4 ps; slice 3's clock pin 75.2 ps late). The designed tree of r41 passes it at
+  the tree stage on placement estimates; routes have not confirmed it, the rebase walk's registers
+  sit 51.4 ps after the mean against the 55.5 ps window, and `make cts-clock-tree-top` still fails
+  its slew part on the slice clock pins, to which the slice's view gives no slew limit.
 - The slice's timing after its first ECO pass (r30): setup -39.8 ps at SS over 11 endpoints
   (TNS -135 ps, against -754 ps before), through a BUFx16f on 66 loads that the pass's
   repair_design added on placement estimates; hold -13.2 ps at FF over 303 endpoints on the
@@ -139,7 +160,8 @@ Open, in order of weight:
   of the 222 ps that the budget leaves to the slice. On u_top_port/xin_src[2] a hold buffer would
   add about 13 ps at FF and 30 ps at SS against 29.2 ps of setup; a probe found no leaf buffer
   within 25 um that clocks the worst registers early enough, and its repair added no hold buffer.
-  A slice tree with less latency, or a new split of the port budget, is the next change. Flat
+  The budget is now split by port group (r36), and the rebuilt slice meets hold on its global
+  routes (r39); routes and sign-off have not confirmed it. Flat
   timing of both levels (r32 with the slice of r30) reads the slice's setup at -39.8 ps (40
   endpoints) and no hold miss inside the slices at FF, with -0.0 ps across the levels (1
   endpoint). A second ECO pass on the slice (r34, not taken) gained only 3.8 ps (-36.0 ps at the
@@ -158,7 +180,8 @@ Open, in order of weight:
   it counts every net that the edits touch as stale and repair_design stops (EST-0104, r32). A
   whole route from the kept guides can also lay an untouched net anew: u_refresh/u_hash/net39996
   went over the slew limit in the second pass (r32).
-- The slice's static drop is 0.56% on each rail against 0.5% (r30), at the tag macros.
+- The slice's static drop is 0.56% on each rail against 0.5% at sign-off (r30), at the tag
+  macros; with their denser M5 straps the estimate reads 0.46% (r39), not yet a sign-off figure.
 - The hash rate is 17.86 cycles per node in the worst slice, not 8, measured with READ misses
   under cached parents and clean victims, 16 READs outstanding per channel and FILLs at once
   (17.24 before the DR36 change, which holds the queue's replay for a cycle after each
@@ -179,8 +202,8 @@ Open, in order of weight:
   the mutant check (on a copy with the DR21 change) still lists it. The draws on 1e16cfe hold two
   survivors that have not been read, the slice's 107 (the replay's age counter) and the top's 106
   (slice 2's PUPD request), both in control (r40).
-- CI took 37 minutes (2,249 s) on a clean clone of eabbe08, against an aim of 20, mostly the
-  top's mutants.
+- CI took 38 minutes (2,297 s, to its failing early sign-off) on a clean clone of 4d8afe6, against
+  an aim of 20, mostly the top's mutants.
 - Weaknesses seen: make has no lock against two runs in one build folder, and a change to a
   script or setting that both levels read reruns the slice unless HOLD_SLICE is given; detailed
   routes of the slice take up to 41.8 GB, so an ECO's route of the slice cannot share the machine
