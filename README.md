@@ -204,10 +204,10 @@ Open, in order of weight:
   (slice 2's PUPD request), both in control (r40).
 - CI took 38 minutes (2,297 s, to its failing early sign-off) on a clean clone of 4d8afe6, against
   an aim of 20, mostly the top's mutants.
-- Weaknesses seen: make has no lock against two runs in one build folder, and a change to a
+- Weaknesses seen: make has no lock against two runs in one build folder (only detailed routes and ECO passes wait for one another), and a change to a
   script or setting that both levels read reruns the slice unless HOLD_SLICE is given; detailed
   routes of the slice take up to 41.8 GB, so an ECO's route of the slice cannot share the machine
-  with another route (one was ended by the out-of-memory handler, r21); the top's hold repair on
+  with another route (ended by the out-of-memory handler in r21 and r39); the top's hold repair on
   global routes takes over an hour on one thread; a whole sign-off run of the top takes over an
   hour, most of it drc; routability-driven placement is off; the finish step's own drop analysis
   takes the M9 pins as its sources and ignores its bump settings, so its figures are optimistic
