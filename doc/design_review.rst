@@ -328,7 +328,8 @@ whose last column names no passing run is still open.
      - The tree stage's hold buffers for the pinned store's late macro clocks crowd that corner
        over a strap column of stacked vias. The macro clocks join the designed tree (DR28), and
        the top places at a density of 0.60, which halves its wire (0.95 m against 1.55 m).
-     - r37; open until a global route after the tree ends without overflow
+     - r37, r41: the global route after the designed tree, on the same placement of r33, ends
+       with no overflow
    * - DR36
      - Six to eight READs to distinct leaves of one leaf set of slice 2 are sent at once on channel
        2, with FILLs, pads and the response link at full speed. No READ is answered in 20,000

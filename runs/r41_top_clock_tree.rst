@@ -71,10 +71,19 @@ The whole tree stage on the top placed in r33 (the slice's routed views of r30),
 were fixed in cafd7d6; that failure also shows the new target failing on a bad input. The stage
 took 26 minutes, against 2 h 37 min in r33.
 
+Global route
+------------
+
+The global route stage of the same flow (``make HOLD_SLICE=eco BACKEND_THREADS=4
+build/ite_top/6_1_global.odb``) on this tree, on r33's placement at density 0.70, ended with no
+overflow after 32 extra iterations, in 23 min 7 s on 1.99 m of wire, where r33's tree had left 15
+overflows (record r37). Before its repairs it read setup -146.4 ps and hold -48.2 ps on the global
+routes. Its repairs had not ended when this record was written.
+
 Not checked
 -----------
 
-- No route: the figures rest on placement estimates at the tree stage.
+- No detailed route: the clock figures rest on placement estimates at the tree stage.
 - ``make cts-clock-tree-top`` exits 1 because the slice view gives the four slice clock pins no
   slew limit, which the slew check counts as misses at SS and FF (8).
 - The tree-stage check judges the slices through the routed slice's own clock report, which a

@@ -130,8 +130,8 @@ Open, in order of weight:
 - The top's global route on the r33 placement overflowed (DR35, r37) where the tree stage's hold
   buffers for the pinned store's late macro clocks crowd a strap column. The designed tree
   (r41) clocks those macros with their registers and cuts the hold buffers to 3,136, and the top
-  now places at 0.60; a global route after the new tree is running on the r33 placement and is
-  not in this commit's figures.
+  now places at 0.60. On the r33 placement with the designed tree the global route ends with no
+  overflow (r41); its repairs and a route of the 0.60 placement have not been run to the end.
 - The fix of DR36 is the trial fix. Two other forms of it made test=config fail ("pinned rebase
   case could not write back level-2 node"), which was not read, so the pinned walk case may
   depend on replay timing (r40). Gate simulation, the rtl comparison and equivalence were not
