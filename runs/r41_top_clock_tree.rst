@@ -78,7 +78,11 @@ The global route stage of the same flow (``make HOLD_SLICE=eco BACKEND_THREADS=4
 build/ite_top/6_1_global.odb``) on this tree, on r33's placement at density 0.70, ended with no
 overflow after 32 extra iterations, in 23 min 7 s on 1.99 m of wire, where r33's tree had left 15
 overflows (record r37). Before its repairs it read setup -146.4 ps and hold -48.2 ps on the global
-routes. Its repairs had not ended when this record was written.
+routes. Its repairs then left setup at -73.3 ps (TNS -325.1 ps, 30 endpoints, the worst into
+``u_slice0/scan_in[1]`` and the slices' ``xi_rsp_ctr`` inputs, RSZ-0062) and hold at -3.7 ps
+(14 hold buffers, RSZ-0064); the stage took 53 minutes. The slices' pins are clocked about 20 ps
+before the top's mean at SS by design, which takes that much from every path into a slice; the
+paths were not read further.
 
 Not checked
 -----------

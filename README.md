@@ -131,7 +131,8 @@ Open, in order of weight:
   buffers for the pinned store's late macro clocks crowd a strap column. The designed tree
   (r41) clocks those macros with their registers and cuts the hold buffers to 3,136, and the top
   now places at 0.60. On the r33 placement with the designed tree the global route ends with no
-  overflow (r41); its repairs and a route of the 0.60 placement have not been run to the end.
+  overflow (r41), but its repairs leave setup at -73.3 ps on paths into the slices' inputs (30
+  endpoints) and hold at -3.7 ps; a route of the 0.60 placement has not been run.
 - The fix of DR36 is the trial fix. Two other forms of it made test=config fail ("pinned rebase
   case could not write back level-2 node"), which was not read, so the pinned walk case may
   depend on replay timing (r40). Gate simulation, the rtl comparison and equivalence were not
