@@ -471,3 +471,14 @@ the stage was reached. Records of the runs that decided something are beside thi
      -
      -
      -
+   * - r41
+     - ite_top
+     - e2fd387
+     - global route and its repairs after the designed tree (placement of r33, routed slice views of r30), 53 min
+     - -73.3
+     - -325.1
+     - -3.7 (FF)
+     - 0
+     -
+     -
+     -
