@@ -203,8 +203,9 @@ Open, in order of weight:
   the mutant check (on a copy with the DR21 change) still lists it. The draws on 1e16cfe hold two
   survivors that have not been read, the slice's 107 (the replay's age counter) and the top's 106
   (slice 2's PUPD request), both in control (r40).
-- CI took 38 minutes (2,297 s, to its failing early sign-off) on a clean clone of 4d8afe6, against
-  an aim of 20, mostly the top's mutants.
+- CI took 43 minutes (2,565 s, exit 0) on a clean clone of 057cddc with an empty HOME, against an
+  aim of 20, mostly the top's mutants (1,583 s). The commits after 057cddc change only the README,
+  the records and the review table.
 - Weaknesses seen: make has no lock against two runs in one build folder (only detailed routes and ECO passes wait for one another), and a change to a
   script or setting that both levels read reruns the slice unless HOLD_SLICE is given; detailed
   routes of the slice take up to 41.8 GB, so an ECO's route of the slice cannot share the machine
