@@ -75,7 +75,7 @@ trial with 20 ps on every north input left 123 misses down to -10.0 ps (r36). Th
 
 The detailed route reached 34.2 GB at the end of its first iteration (32,623 violations) and was
 ended by the out-of-memory handler at 36.5 GB, 30% into its second, while other jobs held about
-10 GB (a helper's mutant checks and tree-stage runs). Its out-of-memory score was set high on
+10 GB (mutant checks and tree-stage runs of other work). Its out-of-memory score was set high on
 purpose, so that it went first.
 
 The top on these views
