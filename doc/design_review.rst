@@ -251,7 +251,7 @@ whose last column names no passing run is still open.
        slice's detailed route still peaks at 34 to 42 GB (26 GB at 40% of its first iteration at
        4 threads, so the thread count is not the cause), so the two levels' routes cannot yet
        overlap.
-     - open: r38 (the plan and the route memory probe), no clean run yet
+     - open: r38 (the wall-time budget and the route memory probe), no clean run yet
    * - DR28
      - The top's clock tree was the builder's defaults with edits: 194 ps of skew at SS on the
        routed top of r32 (786 of 7,084 ``clk`` pins outside 5% of the period of the mean), two
