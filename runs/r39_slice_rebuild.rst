@@ -86,6 +86,17 @@ tree-stage views (``SLICE_VIEW_STAGE=cts``, the default now) at a density of 0.6
 from synthesis to the placement report. The flow's report reads 0.0 ps on ``clk`` and on
 ``mesh_clk`` (SS, func, ideal clocks), with 63,110 instances, 9,328 um2 of cells and 0.1% SLVT.
 
+Detailed route, second attempt
+------------------------------
+
+Run again with the machine to itself (``make BACKEND_THREADS=8 build/ite_slice/6_route.odb``), the
+detailed route ended with no violation in 61 min 47 s at a peak of 39.0 GB (32,623, 5,131 and
+3,929 violations after its first three iterations). The finish step was then run on the detailed
+route without the ECO pass (``ROUTED_STAGE_ite_slice=6_route``, 2 min 31 s, GDS 21 s). Its own
+report on the extracted routes reads setup -36.2 ps (TNS -66.5 ps) and hold -2.6 ps (TNS -2.6 ps),
+against -38.9 ps and -14.3 ps at FF before the ECO of the routed slice of r24. No sign-off run and
+no path report were made on it; the worst paths were not read.
+
 What it shows, and what is open
 -------------------------------
 

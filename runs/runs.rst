@@ -450,6 +450,17 @@ the stage was reached. Records of the runs that decided something are beside thi
      - 100,055 (placed)
      - 14,732 (placed)
    * - r39
+     - ite_slice
+     - d786023
+     - detailed route (61 min 47 s, 39.0 GB, 8 threads) and finish without the ECO pass, flow's own report on the extracted routes
+     - -36.2
+     - -66.5
+     - -2.6
+     - 0
+     - 0
+     -
+     -
+   * - r39
      - ite_top
      - e2fd387
      - detailed placement at density 0.60 on the slice's tree-stage views of r39 (flow of 4d8afe6)

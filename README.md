@@ -58,6 +58,7 @@ commit. SRAM-path figures rest on typical-only fakeram views and are estimates.
 | mutants | 85% over all modules, 70% in control | slice 27 of 30 (90%), 17 of 20 in control (85%); top 26 of 30 (86.7%), 16 of 20 in control (80%); on d786023 both 26 of 30 and 17 of 20 (r35) | signoff runs on 1e16cfe (r40) |
 | core clock, placed slice | WNS no worse than -0.056 ns at placement | -3.0 ps, TNS -4.8 ps, 3 endpoints, on the RTL of d786023, also when built from synthesis in an empty folder (r35, r39); -17.8 ps on the frozen RTL (r33); -100.4 ps before setup repair at placement (r24) | r33, r35, r39 |
 | core clock, placed top | WNS no worse than -0.056 ns at placement | 0.0 ps on clk and on mesh_clk at density 0.60 on the rebuilt slice's tree-stage views (r39), and at 0.70 on the routed slice views of r30 (r33); r28's placement, read again, -139.9 ps | r33, r39 |
+| core clock, rebuilt slice on routes | 1.111 ns | detailed route without violations and finish without the ECO pass (flow's own report): setup -36.2 ps (TNS -66.5 ps), hold -2.6 ps; no sign-off run | r39 |
 | core clock, slice on global routes | 1.111 ns | setup -12.8 ps (TNS -212.4 ps), hold met at FF (+0.1 ps), rebuilt from synthesis with the input budgets by group (r39); with 20 ps on every north input, hold -10.0 ps (r36) | r39 |
 | core clock, routed slice | 1.111 ns | sign-off after the first ECO pass: setup -39.8 ps (11 endpoints, TNS -135 ps), hold -13.2 ps at FF (303 endpoints) and -6.4 ps at TT (10); -38.9 ps (69 endpoints) and -14.3 ps at FF (255) before it (r24) | r24, r30 |
 | core clock, routed top | 1.111 ns | sign-off after the second ECO pass: setup +1.2 ps at SS, hold +7.6 ps at FF, met in both modes at every corner (r32); -15.5 ps at SS (63 endpoints) after the first pass (r31); -74.7 ps and -26.1 ps at FF (88 endpoints) before the ECO (r28) | r28, r31, r32 |
@@ -81,7 +82,9 @@ Nothing is signed off. The last whole sign-off runs of both levels (slice r30, t
 SIGNOFF OPEN) are of held databases that no committed state rebuilds (DR26). This round changed
 the design, its constraints and the flow at the causes that the closure review named
 (`doc/design_review.rst`, DR26 to DR36) and built the slice again from synthesis in an empty
-folder to its global route (r39); neither level has been routed on this commit.
+folder through its detailed route (r39, setup -36.2 ps and hold -2.6 ps on the finish step's own
+report, without the ECO pass and on the RTL before the DR36 fix); neither level has been signed
+off on this commit.
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review table, the reference
 model and the Murphi models (`make model`), the whole RTL at full size with its recorded changes
