@@ -127,4 +127,23 @@ if {$mode eq "flow"} {
   # reach them made it the worst path of the top (record r15), and repair worked on it in vain.
   set_multicycle_path -setup 9 -from [get_ports scan_en]
   set_multicycle_path -hold 8 -from [get_ports scan_en]
+
+  # The scan inputs reach only the scan input of the first register of each chain, here or in a
+  # slice. Functional mode holds the scan enable low, so no register takes them, and shift mode
+  # times them at the 10 ns shift clock, at least nine cycles of either clock. Timed at one
+  # functional cycle, the chains of slice 0, whose ports stand beside slice 2, missed setup by up to
+  # 73.3 ps on the global routes of the designed tree (record r42), and repair worked on them in
+  # vain. So the flow times them at nine cycles, as the shift mode does, and holds them at the same
+  # edge. The premise is checked on every read: a scan input that reaches any other endpoint
+  # stops the flow.
+  foreach port [get_ports scan_in*] {
+    foreach pin [get_fanout -from $port -endpoints_only -flat] {
+      if {[get_property $pin lib_pin_name] ne "SI"
+          && ![string match "scan_in*" [get_property $pin lib_pin_name]]} {
+        error "ite_top.sdc: [get_full_name $port] reaches [get_full_name $pin], not a scan input"
+      }
+    }
+  }
+  set_multicycle_path -setup 9 -from [get_ports scan_in*]
+  set_multicycle_path -hold 8 -from [get_ports scan_in*]
 }

@@ -353,6 +353,22 @@ foreach clock $eco_clocks {
 }
 puts "eco: $delayed port register delay buffers"
 
+# NOTHING TO REPAIR
+# A pass routes the whole layout again, 60 to 70 minutes on the slice at 39 GB (record r39), so a
+# routed database that meets setup and hold at both corners with no slew or capacitance miss, and
+# that took none of the edits above, is written out as it stands.
+set edits [expr {$gates + $resized_clock + $split_clock + $sharpened + $delayed}]
+set clean [expr {$edits == 0 && [sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0
+  && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0}]
+if {$clean} {
+  puts "eco: nothing to repair, the routed database is written out as it stands"
+  foreach name $locked {
+    [$layout findInst $name] setPlacementStatus PLACED
+  }
+  write_db $out/$output.odb
+  exit 0
+}
+
 # REPAIR
 # Slew and capacitance first, with smaller margins than before routing since these are the
 # extracted wires; then setup, to 15 ps past zero since the first pass's repair read +1.4 ps on

@@ -1,5 +1,12 @@
 BACKEND_THREADS := 4
 OPENROAD_BACKEND := $(OPENROAD) -no_init -no_splash -threads $(BACKEND_THREADS) -exit
+# The detailed routes and ECO passes run one at a time under the route lock, beside one stage of the
+# other level at BACKEND_THREADS, so they take most of the rest of the machine's 15 cores. The slice's
+# route held about 34 GB between iterations at 8 threads and peaked 3.5 GB above that while its
+# workers ran (record r39), so two more threads leave room beside the other level's stage (at most
+# 4 GB) on the machine's 47 GB. The thread count is fixed, so that a route repeats exactly.
+ROUTE_THREADS := 10
+OPENROAD_ROUTE := $(OPENROAD) -no_init -no_splash -threads $(ROUTE_THREADS) -exit
 backend_env = $(call stage_env,$(1)) THREADS=$(BACKEND_THREADS)
 late_backend_env = $(call late_env,$(1)) THREADS=$(BACKEND_THREADS)
 
@@ -46,14 +53,14 @@ $(BUILD)/%/6_1_global.odb: $(BUILD)/%/stamps/global_route
 
 # DETAILED ROUTE
 $(BUILD)/%/stamps/route: FORCE $(BUILD)/%/6_1_global.odb
-	$(call stamp,flow/route.tcl $(BUILD)/$*/6_1_global.odb)
+	$(call stamp,flow/route.tcl $(BUILD)/$*/6_1_global.odb,threads $(ROUTE_THREADS))
 
 # The slice's detailed route peaks at 34 to 42 GB (record r38), so no two detailed routes of either
 # level run at once: routes and ECO passes take a lock.
 ROUTE_LOCK = flock $(BUILD)/route.lock env
 
 $(BUILD)/%/6_route.odb: $(BUILD)/%/stamps/route
-	$(call run,$*/logs/6_route,$(ROUTE_LOCK) $(call backend_env,$*) $(OPENROAD_BACKEND) flow/route.tcl)
+	$(call run,$*/logs/6_route,$(ROUTE_LOCK) $(call backend_env,$*) THREADS=$(ROUTE_THREADS) $(OPENROAD_ROUTE) flow/route.tcl)
 	sed -n -e '/DRT-0199/p' -e '/DRT-0267/p' $(BUILD)/$*/logs/6_route.log | tail -5
 
 # ECO ON THE ROUTED DATABASE
@@ -72,11 +79,11 @@ ECO_SCRIPTS := flow/extract.tcl flow/eco.tcl flow/clock_buffers.tcl flow/channel
 # cells' names.
 define eco_pass
 $(BUILD)/%/stamps/$(1): FORCE $(BUILD)/%/$(2).odb
-	$$(call stamp,$(ECO_SCRIPTS) flow/$$*.cfg.tcl $$(SDC_$$*) $(BUILD)/$$*/$(2).odb $$(BLOCK_LIBS_$$*))
+	$$(call stamp,$(ECO_SCRIPTS) flow/$$*.cfg.tcl $$(SDC_$$*) $(BUILD)/$$*/$(2).odb $$(BLOCK_LIBS_$$*),threads $(ROUTE_THREADS))
 
 $(BUILD)/%/$(1).odb: $(BUILD)/%/stamps/$(1)
 	$$(call run,$$*/logs/$(1)_extract,$$(call late_backend_env,$$*) ECO_INPUT=$(2) $(OPENROAD_BACKEND) flow/extract.tcl)
-	$$(call run,$$*/logs/$(1),$$(ROUTE_LOCK) $$(call late_backend_env,$$*) ECO_INPUT=$(2) ECO_OUTPUT=$(1) ECO_PREFIX=$(3) $(OPENROAD_BACKEND) flow/eco.tcl)
+	$$(call run,$$*/logs/$(1),$$(ROUTE_LOCK) $$(call late_backend_env,$$*) THREADS=$(ROUTE_THREADS) ECO_INPUT=$(2) ECO_OUTPUT=$(1) ECO_PREFIX=$(3) $(OPENROAD_ROUTE) flow/eco.tcl)
 	sed -n -e '/^eco /p' -e '/DRT-0199/p' $(BUILD)/$$*/logs/$(1).log | tail -9
 endef
 $(eval $(call eco_pass,6_2_eco,6_route,eco))

@@ -152,7 +152,8 @@ module ite_slice #(
   logic [2:0]        writeback_idx;
   logic [27:0]       writeback_line;
   logic              writeback_start;
-  logic [2:0]        writeback_rd_idx;
+  logic [7:0][2:0]   writeback_lane_idx;
+  logic [7:0][2:0]   writeback_rd_idx;
   logic [2:0]        writeback_rd_beat;
   logic [63:0]       writeback_rd_data;
   logic              writeback_rd_en;
@@ -415,6 +416,7 @@ module ite_slice #(
     .walk_fill_data     (walk_fill_data),
     .writeback_valid    (writeback_valid),
     .writeback_idx      (writeback_idx),
+    .writeback_lane_idx (writeback_lane_idx),
     .writeback_line     (writeback_line),
     .writeback_start    (writeback_start),
     .writeback_rd_idx   (writeback_rd_idx),
@@ -764,6 +766,7 @@ module ite_slice #(
     .evict_result_par   (evict_result_par),
     .writeback_valid    (writeback_valid),
     .writeback_idx      (writeback_idx),
+    .writeback_lane_idx (writeback_lane_idx),
     .writeback_line     (writeback_line),
     .writeback_start    (writeback_start),
     .writeback_rd_idx   (writeback_rd_idx),

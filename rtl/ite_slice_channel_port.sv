@@ -82,9 +82,10 @@ module ite_slice_channel_port (
   // WRITEBACK from an eviction buffer
   input  logic         writeback_valid,
   input  logic [2:0]   writeback_idx,
+  input  logic [7:0][2:0] writeback_lane_idx,  // writeback_idx, one copy per byte lane
   input  logic [27:0]  writeback_line,
   output logic         writeback_start,
-  output logic [2:0]   writeback_rd_idx,
+  output logic [7:0][2:0] writeback_rd_idx,    // one copy per byte lane
   output logic [2:0]   writeback_rd_beat,
   input  logic [63:0]  writeback_rd_data,
   output logic         writeback_rd_en,
@@ -416,6 +417,7 @@ module ite_slice_channel_port (
   logic [1:0]  cont_src;
   logic [2:0]  cont_beat;
   logic [2:0]  cont_idx;
+  logic [7:0][2:0] cont_lane_idx;  // cont_idx, one copy per byte lane of the writeback read
   logic [5:0]  cont_tag;
   logic [27:0] cont_addr;
   logic [3:0]  other_wait;
@@ -481,7 +483,9 @@ module ite_slice_channel_port (
   assign writeback_start   = sel_evwb;
 
   assign counter_ovf       = direct_slot ? (answer_status == 2'd1) : (queued_status == 2'd1);
-  assign writeback_rd_idx  = cont_active ? cont_idx : writeback_idx;
+  for (genvar lane = 0; lane < 8; lane++) begin : g_wb_rd_lane
+    assign writeback_rd_idx[lane] = cont_active ? cont_lane_idx[lane] : writeback_lane_idx[lane];
+  end
   assign writeback_rd_beat = cont_active ? cont_beat : 3'd0;
   assign writeback_rd_en   = sel_evwb | (cont_go & (cont_src == SRC_EVWB));
 
@@ -547,6 +551,20 @@ module ite_slice_channel_port (
       cont_beat <= 3'd1;
       cont_idx  <= {1'b0, iw_idx};
       cont_addr <= init_line[iw_idx];
+    end
+  end
+
+  // The writeback read index is registered once per byte lane, as its source in the eviction
+  // unit is; each copy loads what cont_idx loads. keep holds them apart.
+  for (genvar lane = 0; lane < 8; lane++) begin : g_cont_lane
+    (* keep *) always_ff @(posedge clk) begin
+      if (!cont_go && !(direct_slot || sel_done)) begin
+        if (sel_evwb) begin
+          cont_lane_idx[lane] <= writeback_lane_idx[lane];
+        end else if (sel_inwb) begin
+          cont_lane_idx[lane] <= {1'b0, iw_idx};
+        end
+      end
     end
   end
 

@@ -81,9 +81,10 @@ module ite_slice_evict (
   // writeback
   output logic              writeback_valid,
   output logic [2:0]        writeback_idx,
+  output logic [7:0][2:0]   writeback_lane_idx,  // writeback_idx, one copy per byte lane
   output logic [27:0]       writeback_line,
   input  logic              writeback_start,
-  input  logic [2:0]        writeback_rd_idx,
+  input  logic [7:0][2:0]   writeback_rd_idx,    // one copy per byte lane
   input  logic [2:0]        writeback_rd_beat,
   input  logic              writeback_rd_en,
   output logic [63:0]       writeback_rd_data,
@@ -409,12 +410,25 @@ module ite_slice_evict (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The read index that follows the pick selects among about 600 mux inputs of the data and MAC
+  // words, and on the routed slice its buffer tree set the worst setup path (record r39), so the
+  // pick is also registered once per byte lane. keep holds the copies apart, because synthesis
+  // merges equal registers.
+  logic [7:0][2:0] wb_pick_lane;
+
+  (* keep *) always_ff @(posedge clk) begin
     wb_pick_idx <= wb_next_idx;
   end
 
+  for (genvar lane = 0; lane < 8; lane++) begin : g_wb_pick_lane
+    (* keep *) always_ff @(posedge clk) begin
+      wb_pick_lane[lane] <= wb_next_idx;
+    end
+  end
+
   assign writeback_valid = wb_pick_valid & valid[wb_pick_idx] & mac_valid[wb_pick_idx] & ~wb_busy[wb_pick_idx];
-  assign writeback_idx   = wb_pick_idx;
+  assign writeback_idx      = wb_pick_idx;
+  assign writeback_lane_idx = wb_pick_lane;
 
   // The leaf buffers share pad tag 24, so only one of them has a pad request out at a time.
   logic [2:0] pad_pick;
@@ -446,10 +460,12 @@ module ite_slice_evict (
     assign buffer_read_ctr[8*lane +: 8] = ctr[buffer_read_idx[lane]][8*lane +: 8];
   end
 
-  assign wb_word           = (writeback_rd_beat == 3'd7) ? mac[writeback_rd_idx]
-                             : data[writeback_rd_idx][writeback_rd_beat % 7];
-  assign wb_par            = (writeback_rd_beat == 3'd7) ? mac_par[writeback_rd_idx]
-                             : data_par[writeback_rd_idx][writeback_rd_beat % 7];
+  for (genvar lane = 0; lane < 8; lane++) begin : g_wb_lane
+    assign wb_word[8*lane +: 8] = (writeback_rd_beat == 3'd7) ? mac[writeback_rd_idx[lane]][8*lane +: 8]
+                                  : data[writeback_rd_idx[lane]][writeback_rd_beat % 7][8*lane +: 8];
+    assign wb_par[lane]         = (writeback_rd_beat == 3'd7) ? mac_par[writeback_rd_idx[lane]][lane]
+                                  : data_par[writeback_rd_idx[lane]][writeback_rd_beat % 7][lane];
+  end
   assign writeback_rd_data = wb_word;
 
   always_ff @(posedge clk) begin
