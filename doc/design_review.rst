@@ -349,3 +349,41 @@ whose last column names no passing run is still open.
        of slice 2 unanswered after 20000 cycles, 1082 leaf FETCHes``, and the same for 7 and 8
        READs, ``BENCH FAIL 3 errors``). On 1e16cfe, 3 to 8 READs are answered in 85, 93, 125,
        133, 165 and 173 cycles with exactly one FETCH per leaf, and the run ends ``BENCH PASS``
+   * - DR37
+     - The rebuilt slice's finish, before any ECO pass, misses setup by 36.2 ps at SS from the
+       eviction unit's registered writeback pick into the byte parity alarm, and by 21.2 ps into
+       the response data. The read index drives the word select of eight buffers through three
+       placement buffers and 377 ps.
+     - moderate
+     - The pick and the channel port's continuation index are registered once per byte lane, as
+       the hash scheduler's read index was (DR26). The lane copies load exactly what the single
+       registers load.
+     - r42: the mapped netlist keeps all 48 copies (2 to 170 loads each); the twelve bench runs
+       pass; the routed result is in the clean run of r42
+   * - DR38
+     - On the designed tree's global routes the top's worst setup paths are the scan inputs of
+       slice 0 into the slice (-73.3 ps), timed at one functional cycle in the flow mode though no
+       sign-off mode times them so.
+     - minor
+     - The flow mode times the scan inputs at nine cycles, as the shift mode's 10 ns clock does,
+       and holds them at the same edge. The SDC stops when a scan input reaches anything but a
+       scan input.
+     - r42: worst setup on the same global routes -35.7 ps (TNS -55.5 ps against -325.1 ps); the
+       premise check stopped on a probe that joined ``scan_in[36]`` to a D pin
+   * - DR39
+     - An ECO pass routes the whole layout again even when the routed database has nothing to
+       repair, and a plain ``make`` routed at 4 threads, so the clean run could not fit six hours.
+     - moderate
+     - A pass that finds setup and hold met at both corners, no slew or capacitance miss and no
+       clock or constant-net edit writes the routed database out unchanged. Routes and ECO
+       passes run at 10 threads under the route lock.
+     - r42: stage times of the clean run
+   * - DR40
+     - A partition's timing views written in one session with several corners loaded can give the
+       fast view the slow corner's delays, which would hide hold misses at the top.
+     - check
+     - Each view is written in a session of its own, and its corner's Liberty is the first read.
+       The fast view of the routed slice of r30, written again in a session that reads only the
+       fast corner's Liberty, is identical to the flow's (21,415 lines, no difference).
+     - r42: probe on the routed slice of r30 (clock-to-output of ``xo_req_valid`` 264.8 ps at FF
+       against 416.0 ps at SS)

@@ -1,0 +1,76 @@
+r42: writeback read index, scan inputs in the flow mode, and a clean run
+=========================================================================
+
+Slice writeback read index
+--------------------------
+
+The rebuilt slice's finish (record r39, without the ECO pass) read setup -36.2 ps at SS from
+``u_evict/wb_pick_idx[2]`` to ``u_evict/alarm_par`` and -21.2 ps to
+``u_channel_port/ch_rsp_data[41]``. The path spends 377 ps in the placement buffers of the read
+index before the first mux gate::
+
+     7   34.4   76.5   60.9  651.5 v u_evict/place13590/Y (BUFx5_ASAP7_75t_L)
+     7   18.7   48.7  115.8  767.3 v u_evict/place13577/Y (BUFx5_ASAP7_75t_L)
+    39   43.8   96.9   60.4  827.7 v u_evict/place13573/Y (BUFx5_ASAP7_75t_L)
+     1    1.7   29.9  139.5  967.2 v u_evict/_30617_/Y (OA211x2_ASAP7_75t_SL)
+
+The index (``cont_idx`` while a writeback is under way, else the registered pick) selects one of
+eight 64-bit words and their parity, which feed both the response data and the parity check. It
+is now registered once per byte lane in the eviction unit and in the channel port, as the
+hash scheduler's read index was in record r35 (commit ce167e0). Synthesis of the new RTL keeps the
+24 pick copies and the 24 continuation copies apart; ``scripts/register_fanout.py`` on the mapped
+netlist counts 2 loads on each of lanes 0 to 6 (the lane's 2:1 select in the channel port) and
+58 to 170 on lane 7, which also takes the writeback line select. The twelve bench runs pass.
+
+Scan inputs in the flow mode
+----------------------------
+
+On the global routes of the designed tree (record r41), the top's worst setup paths ran from
+``scan_in[1]``, ``scan_in[0]`` and other chains of slice 0 into the slice, at up to -73.3 ps. The
+top's scan ports stand at x = 408 to 432 um, beside slice 2, so the chains of slice 0 cross about
+270 um of the strip within the half cycle that the flow mode gives them. No sign-off mode times
+these paths at the functional clock: the functional mode holds the scan enable low, and the shift
+mode runs at 10 ns. The flow mode now times the scan inputs at nine cycles and holds them at the
+same edge, as it already did for the scan enable. The SDC checks its premise on every read in the
+flow mode and stops when a scan input reaches any endpoint other than a scan input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top, global routes of r41, SS
+     - worst setup
+     - TNS
+     - worst hold (FF)
+   * - before (one functional cycle)
+     - -73.3 ps (``scan_in[1]`` into slice 0)
+     - -325.1 ps
+     - -3.7 ps
+   * - after (nine cycles, same database)
+     - -35.7 ps (``u_pinned_store/kind[0]`` to ``u_low.u_macro/wd_in[159]``)
+     - -55.5 ps
+     - -3.7 ps
+
+The check failed on a bad input: with the D pin of ``u_pinned_store/kind[0]`` joined to
+``scan_in[36]`` in a probe session, reading the SDC stopped with ``ite_top.sdc: scan_in[36] reaches
+u_pinned_store/kind[0]$_DFFE_PP_/D, not a scan input``.
+
+The remaining worst path goes through ``u_pinned_store/_5791_``, an AO32x1 on six loads at 371.9 ps
+of slew, over the 320 ps limit after the global-route repair. That was not looked into further.
+
+ECO pass and route threads
+--------------------------
+
+An ECO pass routes the whole layout again, 60 to 70 minutes on the slice. A pass whose routed
+database meets setup and hold at both corners with no slew or capacitance miss, and that makes
+none of its clock or constant-net edits, now writes the database out unchanged. Detailed routes
+and ECO passes run at 10 threads under the route lock (4 before in a plain ``make``; record r39's
+slice route was run by hand at 8).
+
+Timing views by corner
+----------------------
+
+Each of the slice's timing views is written in a session of its own, with its corner's Liberty
+read first, although the flow's common setup also defines both corners. The fast view of the
+routed slice of r30, written again in a session that reads only the fast corner's Liberty, is
+identical to the one that the flow wrote (no line differs). Its clock-to-output on
+``xo_req_valid`` is 264.8 ps, against 416.0 ps in the slow view.
