@@ -381,7 +381,7 @@ whose last column names no passing run is still open.
    * - DR40
      - A partition's timing views written in one session with several corners loaded can give the
        fast view the slow corner's delays, which would hide hold misses at the top.
-     - check
+     - minor
      - Each view is written in a session of its own, and its corner's Liberty is the first read.
        The fast view of the routed slice of r30, written again in a session that reads only the
        fast corner's Liberty, is identical to the flow's (21,415 lines, no difference).

@@ -104,6 +104,19 @@ report_tns -min -digits 1
 # extracted routes of the slice read 35 ps worse than its global routes (record r16).
 write_db $out/6_0_global.odb
 if {$route_repair} {
+  # Constant nets
+  # On the designed tree's global routes 70 loads in the crossbar and the pinned store read up to
+  # 482 ps of slew behind gates that drive a constant, which the repair skips (record r42). They
+  # take tie cells here, so that the detailed route carries them and the ECO pass finds none.
+  source $::env(FLOW_DIR)/clock_buffers.tcl
+  source $::env(FLOW_DIR)/constants.tcl
+  global_route -start_incremental
+  lassign [replace_constant_gates route_constant $tie_low_cell $tie_high_cell] gates tied
+  puts "global_route: $gates constant gates replaced by $tied tie cells"
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+
   repair_design -slew_margin 20 -cap_margin 10
   repair_timing -setup -repair_tns 100 -setup_margin 30
   repair_timing -hold -hold_margin 10

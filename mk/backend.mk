@@ -44,7 +44,7 @@ $(BUILD)/%/reports/5_cts_clock_tree.txt: $(BUILD)/%/5_cts.odb flow/estimate_spef
 
 # GLOBAL ROUTE AND REPAIR
 $(BUILD)/%/stamps/global_route: FORCE $(BUILD)/%/5_cts.odb
-	$(call stamp,flow/global_route.tcl flow/channels.tcl flow/corners.tcl flow/parasitics.tcl flow/$*.cfg.tcl $(SDC_$*) $(BUILD)/$*/5_cts.odb \
+	$(call stamp,flow/global_route.tcl flow/constants.tcl flow/clock_buffers.tcl flow/channels.tcl flow/corners.tcl flow/parasitics.tcl flow/$*.cfg.tcl $(SDC_$*) $(BUILD)/$*/5_cts.odb \
 		$(BLOCK_EARLY_LIBS_$*))
 
 $(BUILD)/%/6_1_global.odb: $(BUILD)/%/stamps/global_route
@@ -73,7 +73,7 @@ $(BUILD)/%/6_route.odb: $(BUILD)/%/stamps/route
 # out 135 ps apart at FF (record r30).
 ROUTED_STAGE_ite_top ?= 6_2_eco
 ROUTED_STAGE_ite_slice ?= 6_2_eco
-ECO_SCRIPTS := flow/extract.tcl flow/eco.tcl flow/clock_buffers.tcl flow/channels.tcl flow/corners.tcl flow/parasitics.tcl
+ECO_SCRIPTS := flow/extract.tcl flow/eco.tcl flow/constants.tcl flow/clock_buffers.tcl flow/channels.tcl flow/corners.tcl flow/parasitics.tcl
 
 # $(1) is the pass's database, $(2) the routed database that it reads, $(3) the prefix of its new
 # cells' names.

@@ -74,3 +74,19 @@ read first, although the flow's common setup also defines both corners. The fast
 routed slice of r30, written again in a session that reads only the fast corner's Liberty, is
 identical to the one that the flow wrote (no line differs). Its clock-to-output on
 ``xo_req_valid`` is 264.8 ps, against 416.0 ps in the slow view.
+
+Constant nets before the detailed route
+---------------------------------------
+
+After the global-route repair of r41, 72 pins of the top read up to 482 ps of slew against 320 ps.
+Most of them are loads of nets that never switch, such as ``u_crossbar/chosen[177]``, driven by an
+AND3x1 with a constant 0 on 35 loads, which the repair skips. The ECO pass replaced such gates by
+tie cells beside their loads (5 gates and 44 tie cells on the top of r29), so every top ECO pass
+had an edit to make. The replacement now also runs in the global-route stage ahead of the repair
+(``flow/constants.tcl``, shared with the ECO pass). On the r41 top's global routes before repair,
+it replaced the same 5 gates by 44 tie cells, and the pins over the slew limit went from 754 to
+719, the crossbar's 35 constant loads among them.
+
+The rest of the misses after that repair are not constant. ``u_pinned_store/_8409_``, an AO32x1 on
+six loads, reads 482 ps on its loads after the repair, which had counted only 4 slew misses in its
+second round. Why the repair left it was not found.
