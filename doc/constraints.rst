@@ -168,8 +168,18 @@ Exceptions
    * - ``set_clock_groups -asynchronous`` between ``clk`` and ``mesh_clk``
      - top, flow only
      - the free ``scan_en`` is the only signal that reaches both domains
+   * - ``set_multicycle_path -setup 9`` and ``-hold 8`` from ``scan_en``
+     - top, flow only
+     - no sign-off mode times it, and it changes only between shift and capture at the 10 ns
+       shift clock
+   * - ``set_multicycle_path -setup 9`` and ``-hold 8`` from ``scan_in*``
+     - top, flow only
+     - the scan inputs reach only the first scan input of each chain, so func never times them and
+       shift times them at 10 ns, nine functional cycles; the SDC stops when a scan input reaches
+       any other endpoint (record r42)
 
-There is no multicycle path and no false path inside one clock. In func and shift no data path
+In func and shift there is no multicycle path and no false path inside one clock. The flow mode's
+two multicycle paths only bring the flow's single mode to what the sign-off modes time. In func and shift no data path
 joins ``clk`` and ``mesh_clk``, so no clock group is declared there. Sign-off's crossing check lists
 the two reset synchronizers for func. Shift only moves the chains, which stay within one clock
 domain, and the check does not search it.
