@@ -90,3 +90,13 @@ it replaced the same 5 gates by 44 tie cells, and the pins over the slew limit w
 The rest of the misses after that repair are not constant. ``u_pinned_store/_8409_``, an AO32x1 on
 six loads, reads 482 ps on its loads after the repair, which had counted only 4 slew misses in its
 second round. Why the repair left it was not found.
+
+Route memory and the allocator
+------------------------------
+
+The slice's route keeps about 32 GB between iterations, when little is being routed, so we tested
+whether glibc's per-thread allocation arenas hold freed memory. The top's detailed route of r41's
+global routes ran with ``MALLOC_ARENA_MAX=2`` at 8 threads in a probe. Its resident memory was
+15.1 GB 23 minutes into the first iteration, against 15.9 GB at the end of the first iteration of
+the top's route of r28 without the setting. The arenas are not the cause, and the probe was stopped
+there. The cause of the route's memory is still not known.
