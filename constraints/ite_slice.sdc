@@ -86,4 +86,12 @@ set_output_delay {*}$core_arrival -min 0 [get_ports scan_out*]
 if {$mode eq "flow"} {
   set_input_delay {*}$core_arrival -max 0 [get_ports scan_en]
   set_input_delay {*}$core_arrival -min 0 [get_ports scan_en]
+
+  # Changes of the scan enable are timed at nine functional cycles, as at the top. Both sign-off
+  # modes hold it constant, and it changes only between shift and capture at the 10 ns shift clock.
+  # At one cycle its tree to 16,029 scan flops, 13 clock gates and the macros' enables read -266 ps
+  # on the slice's global routes before repair (record r42). The timing views leave these two
+  # lines out, so the top's own multicycle path decides.
+  set_multicycle_path -setup 9 -from [get_ports scan_en]
+  set_multicycle_path -hold 8 -from [get_ports scan_en]
 }

@@ -169,7 +169,7 @@ Exceptions
      - top, flow only
      - the free ``scan_en`` is the only signal that reaches both domains
    * - ``set_multicycle_path -setup 9`` and ``-hold 8`` from ``scan_en``
-     - top, flow only
+     - both levels, flow only (left out of the slice's timing views)
      - no sign-off mode times it, and it changes only between shift and capture at the 10 ns
        shift clock
    * - ``set_multicycle_path -setup 9`` and ``-hold 8`` from ``scan_in*``

@@ -5,11 +5,12 @@ file mkdir $views
 
 # CONSTRAINTS WITHOUT DRIVERS
 # write_timing_model would count the port driver into every arc, so the model is written from a copy
-# of the SDC without set_driving_cell.
+# of the SDC without set_driving_cell. The flow mode's multicycle paths from the scan enable stay
+# out as well, so that the model's arcs are one cycle and the top's own multicycle path decides.
 set source [open $::env(SDC_FILE)]
 set copy [open $views/${design}_views.sdc w]
 foreach line [split [read $source] \n] {
-  if {![regexp {^\s*set_driving_cell} $line]} {
+  if {![regexp {^\s*(set_driving_cell|set_multicycle_path)} $line]} {
     puts $copy $line
   }
 }

@@ -100,3 +100,14 @@ global routes ran with ``MALLOC_ARENA_MAX=2`` at 8 threads in a probe. Its resid
 15.1 GB 23 minutes into the first iteration, against 15.9 GB at the end of the first iteration of
 the top's route of r28 without the setting. The arenas are not the cause, and the probe was stopped
 there. The cause of the route's memory is still not known.
+
+Scan enable in the slice's flow mode
+------------------------------------
+
+The clean run's slice read -266.2 ps (TNS -405,663 ps) on its global routes before repair, and its
+tree stage's worst paths run from ``scan_en`` to the SE pins through about 950 ps of buffer tree.
+``scan_en`` reaches 16,029 scan flops, the SE pins of 13 clock gates and the enables of the 12
+macros (a probe on the run's tree-stage database). The flow mode timed it at one functional cycle
+in the slice and at nine at the top. The slice now takes the top's multicycle path, and the
+timing views are written without it, so that the top's own multicycle path decides at its pins.
+This changes the next build's slice, not the run below.
