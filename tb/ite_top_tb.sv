@@ -2077,6 +2077,45 @@ module ite_top_tb;
     wait_drained(8);
   endtask
 
+  // Two dirty leaves of slice 2 fill both leaf ways of a set, and two misses in consecutive cycles
+  // evict them, so the second victim takes the second leaf buffer while the first is still busy.
+  // Their parents are homed in slices 1 and 3. Each leaf must be written back once and then verify
+  // when it is fetched again.
+  task automatic second_leaf_buffer();
+    bit [23:0] leaves [2];
+    bit [29:0] addresses [2];
+    int written [2];
+    int fetched [2];
+    longint start;
+    leaves[0] = leaf_at(2, 16'h6A05, 6'd52);
+    leaves[1] = leaf_at(2, 16'h6A0B, 6'd52);
+    foreach (leaves[k]) begin
+      addresses[k] = pad_address_of(cfg_base, 0, leaves[k]);
+      touch(leaves[k], 1'b1, 6'(k + 1));
+    end
+    wait_drained(24);
+    foreach (leaves[k]) written[k] = writeback_count.exists(addresses[k]) ? writeback_count[addresses[k]] : 0;
+
+    // Both victims leave together
+    start = cycle;
+    touch(leaf_at(2, 16'h6A11, 6'd52), 1'b0);
+    touch(leaf_at(2, 16'h6A15, 6'd52), 1'b0);
+    wait_drained(24, 5000);
+    foreach (leaves[k]) begin
+      if (!writeback_count.exists(addresses[k]) || writeback_count[addresses[k]] != written[k] + 1)
+        fail($sformatf("slice 2 leaf %h not written back once after its eviction", addresses[k]));
+      fetched[k] = fetch_count.exists(addresses[k]) ? fetch_count[addresses[k]] : 0;
+    end
+
+    // Read again under the parents' new counters
+    foreach (leaves[k]) touch(leaves[k], 1'b0, 6'(k + 1));
+    wait_drained(24, 5000);
+    foreach (leaves[k])
+      if (!fetch_count.exists(addresses[k]) || fetch_count[addresses[k]] != fetched[k] + 1)
+        fail($sformatf("slice 2 leaf %h not fetched again after its writeback", addresses[k]));
+    $display("second leaf buffer: %0d cycles from the two misses to the last answer", cycle - start);
+  endtask
+
   // Two leaves alternate through the rows of one set with different counters
   task automatic refilled_rows(int c, bit [5:0] set);
     bit [23:0] first = leaf_at(c, 16'h7100, set);
@@ -2510,6 +2549,9 @@ module ite_top_tb;
 
     section("two buffered leaves");
     two_buffered_leaves();
+
+    section("second leaf buffer");
+    second_leaf_buffer();
 
     section("refilled rows");
     refilled_rows(3, 6'd29);
