@@ -194,6 +194,12 @@ meant to keep, and then the case runs as an ordinary miss; the bench cannot tell
      - Two dirty leaves of slice 0 evicted together. Their level-1 parents in slice 1 were pushed
        out of the one set they share, and that set holds dirty leaves in both leaf ways.
      - Both writebacks arrive, with the usual MAC and counter checks.
+   * - second leaf buffer
+     - Two dirty leaves of slice 2 in set 52, whose level-1 parents are homed in slices 1 and 3,
+       are evicted by two READ misses in consecutive cycles, so the second victim takes the second
+       leaf buffer while the first is still busy. Both leaves are read again afterwards.
+     - Each leaf is written back exactly once under a new counter, and its READ fetches it again
+       and verifies it with no alarm.
    * - refilled rows
      - Two leaves with different counters (minor 2 and minor 1 in slot 0) take turns in the rows
        of one set with other leaves between them.
@@ -782,7 +788,64 @@ all modules (survivors 13, 16, 19 and 20) and 17 of 20 in control (survivors 91,
 With the replay hold of commit 1e16cfe (record r40) the draws changed at both levels. The slice
 caught 27 of 30 over all modules (survivors 22, 28 and 31, read above) and 17 of 20 in control
 (survivors 97, 106 and 107). The top caught 26 of 30 (survivors 13, 16, 19 and 20, as above) and
-16 of 20 in control (survivors 91, 101, 102 and 106). Two of these have not been read. The slice's
-107 holds ``replay_wait != 4'd8`` at 1 in the request queue, so the replay's age counter wraps
-instead of stopping. The top's 106 holds the PUPD request condition of slice 2's eviction unit
-at 0 (``u_evict.pupd_valid``).
+16 of 20 in control (survivors 91, 101, 102 and 106). The CI run on commit 057cddc left the same
+survivors. Three of them had no case aimed at them, and are read below.
+
+Survivors without a case
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each of the three was read against the specification and then applied by hand to a copy of the RTL
+in the build folder. The top's draw mutates its flattened netlist, so its two mutants were applied
+to slice 2 alone. The slice's draw replaces the slice module in the bench, so 107 was applied to
+all four slices. The copies were built with the bench of this commit (102 with the bench before
+the new case) and are not committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - what the specification fixes
+     - finding
+   * - top 106: ``valid[b] && pupd_need[b] && backoff[b] == 3'd0`` stuck at 0 in slice 2's
+       ``u_evict.pupd_valid``
+     - Every dirty victim sends its PUPD and its WRITEBACK and frees its buffer (plan, Dirty
+       eviction and parent update). A request to a node in an eviction buffer waits for the
+       writeback and then fetches the node again (interface, Meeting requests), and the fetched
+       node must verify under the parent's new counter.
+     - The mutated netlist of the CI run shows that the stuck term is the one of buffer 4, the
+       second leaf buffer, and that ``pupd_idx`` still follows the unmutated terms. Buffer 4's
+       update then leaves only when buffer 5 or 6 asks in the same cycle, so on its own the leaf
+       stays in the buffer and is never written back. Buffer 4 is taken only while buffer 0 is
+       busy, and under load a request from buffer 5 or 6 lets it out, so the twelve runs passed
+       with it. The case ``second leaf buffer`` was added for it (Directed cases in the evict
+       run). On the copy, ``test=evict`` ends ``BENCH FAIL 8 errors``, first with ``slice 2 leaf
+       209a82f4 not written back once after its eviction`` and then ``not fetched again after its
+       writeback``, because the READ of the leaf waits on the buffer. With seeds 2 to 6, and with
+       the random start that the mutant check uses, the copy fails the same way. On this RTL the
+       run passes with all six seeds, and the case takes 205 to 219 cycles from the two misses
+       to the last answer.
+   * - slice 107: ``replay_wait != 4'd8`` stuck at 1 in the request queue
+     - The plan (Lookup pipeline) puts the new channel request ahead of waiting queue entries at
+       the pipeline head and gives waiting entries no age. The interface bounds the latency of a
+       hit only when no earlier request is in the slice's pipeline or queue (Rules for the block),
+       and answers to different tags may leave in any order.
+     - The age priority of a replay is the RTL's own addition, and the mutant shortens it to one
+       cycle in sixteen. Neither form breaks a rule that is seen at the ports, so no case was
+       written. With ``+trace`` the copy changes the order of FETCHes and answers in all twelve
+       runs, and all twelve pass. The leaf-set thrash groups give the same answers, cycles and
+       FETCHes as on this RTL. A trial copy with the mutant in slice 0 alone failed
+       ``test=config`` (``pinned rebase case could not write back level-2 node 10c102a9 in round
+       37``) with every request answered, because the eviction helper gives up after its fixed
+       rounds of misses. That is the helper's limit and not a port rule, and it is not the
+       draw's mutant.
+   * - top 102: ``~(fill_head_valid && can_fill)`` stuck at 1 in slice 2's
+       ``u_tag_pipe.arrival_turn``
+     - Only that every lookup compares against the tags as they stand, with the tag write
+       forwarding (plan, Lookup pipeline and Tag write forwarding). The plan sets no rule for the
+       tag macro enables.
+     - In a cycle in which a FILL beat takes the pipeline head, the mutant also reads the tag
+       macros at the set of the waiting request. The FILL then goes through L2 without a
+       compare, and every lookup reads the tags again in its own L1 cycle, so the extra read is
+       never used. We read it as equivalent at the ports. With ``+trace`` the copy prints the same
+       request, response, pad and ordering lines as the real RTL in all twelve runs. This was
+       not proved.
