@@ -31,7 +31,8 @@ flat-timing: $(PLATFORM)/done
 		--corners $(FLAT_CORNERS) --modes $(FLAT_MODES) --platform $(PLATFORM) --sta '$(FLAT_STA)' \
 		--openroad '$(CHECK_OPENROAD)' --seconds $(FLAT_SECONDS) --out $(CHECKS)/flat_timing
 
-# A small ite_top whose paths fail setup at every level, made by a script
+# A small ite_top whose paths fail setup at every level, made by a script, and a stand-in timer
+# whose session log holds a line that the check cannot read
 FLAT_SMALL := $(CHECKS)/flat_timing_bad
 flat-timing-bad: $(PLATFORM)/done
 	$(PYTHON) tests/cases/flat_timing_small.py $(FLAT_SMALL)
@@ -41,6 +42,16 @@ flat-timing-bad: $(PLATFORM)/done
 		echo "flat-timing-bad: the check passed a bad input"; exit 1; \
 	else \
 		echo "flat-timing-bad: the check failed, as it must"; \
+	fi
+	if $(PYTHON) scripts/flat_timing.py --top $(FLAT_SMALL)/ite_top.v --slice $(FLAT_SMALL)/ite_slice.v \
+		--top-spef $(FLAT_SMALL)/ite_top.spef --slice-spef $(FLAT_SMALL)/ite_slice.spef \
+		--sdc tests/cases/flat_timing_small.sdc --corners FF --modes func --platform $(PLATFORM) \
+		--sta '$(PYTHON) tests/cases/flat_timing_unparsed.py' --out $(FLAT_SMALL)/unparsed > $(FLAT_SMALL)/unparsed.log; then \
+		echo "flat-timing-bad: the check passed an unparsed line"; exit 1; \
+	elif ! grep -q "unparsed line" $(FLAT_SMALL)/unparsed.log; then \
+		echo "flat-timing-bad: the check failed, but not on the unparsed line"; exit 1; \
+	else \
+		echo "flat-timing-bad: the check failed on an unparsed line, as it must"; \
 	fi
 
 # SCAN SHIFT

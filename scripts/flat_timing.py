@@ -9,7 +9,9 @@ from pathlib import Path
 
 SLACK = re.compile(r"^FLAT_SLACK corner=(\S+) mode=(\S+) setup_wns=(\S+) setup_tns=(\S+) hold_wns=(\S+) hold_tns=(\S+)$")
 LEVEL = re.compile(r"^FLAT_LEVEL check=(\S+) level=(\S+) failing=(\d+) wns=(\S+)$")
-PORT = re.compile(r"^FLAT_PORT slice=(\S+) group=(\S+) earliest=(\S+)$")
+PORT = re.compile(r"^FLAT_PORT slice=(\S+) group=(\S+) earliest=(-?\d+\.\d+)$")
+OUTPUT = re.compile(r"^FLAT_OUTPUT slice=(\S+) group=(\S+) pins=(\d+) untimed=(\d+) "
+                    r"required=(-?\d+\.\d+|none) wire=(-?\d+\.\d+|none) ps$")
 ERROR = re.compile(r"^(Error|\[ERROR)")
 # Slack must not be negative anywhere (ps)
 SLACK_LIMIT = 0.0
@@ -72,8 +74,20 @@ def session(args, corner, mode, top, slice_, out):
     if len(levels) != 6 or None in levels:
         raise CheckError(f"{corner} {mode}: no failing endpoints by level, see {log}")
     levels = [(corner, mode, *match.groups()) for match in levels]
-    ports = [(corner, mode, *match.groups()) for match in map(PORT.match, lines) if match]
-    return values, missing, seconds, levels, ports
+    ports = []
+    outputs = []
+    for line in lines:
+        if line.startswith("FLAT_PORT"):
+            match = PORT.match(line)
+            ports.append((corner, mode, *match.groups()) if match else None)
+        elif line.startswith("FLAT_OUTPUT"):
+            match = OUTPUT.match(line)
+            outputs.append((corner, mode, *match.groups()) if match else None)
+        else:
+            continue
+        if match is None:
+            raise CheckError(f"{corner} {mode}: unparsed line '{line}', see {log}")
+    return values, missing, seconds, levels, ports, outputs
 
 
 def main():
@@ -97,6 +111,7 @@ def main():
     rows = []
     levels = []
     ports = []
+    outputs = []
     failures = []
     try:
         for path in [args.slice_spef, args.sdc, *([args.top_spef] if args.top_spef else [])]:
@@ -106,15 +121,18 @@ def main():
         slice_ = netlist_of(args.slice, out, args.openroad)
         for corner in args.corners:
             for mode in args.modes:
-                values, missing, seconds, by_level, by_port = session(args, corner, mode, top, slice_, out)
+                values, missing, seconds, by_level, by_port, by_output = session(args, corner, mode, top, slice_, out)
                 rows.append((corner, mode, *values, len(missing), seconds))
                 levels.extend(by_level)
                 ports.extend(by_port)
+                outputs.extend(by_output)
                 print("{:6s} {:6s} {:10.1f} {:12.1f} {:10.1f} {:12.1f} {:12d} {:8.0f}".format(*rows[-1]), flush=True)
                 if min(values[0], values[2]) < SLACK_LIMIT:
                     failures.append(f"{corner} {mode}: negative slack")
                 if missing:
                     failures.append(f"{corner} {mode}: {len(missing)} drivers without parasitics, first {missing[0]}")
+                if corner == "FF" and not by_output:
+                    failures.append(f"{corner} {mode}: no hold requirement read at the slices' outputs")
     except CheckError as error:
         failures.append(str(error))
 
@@ -140,6 +158,26 @@ def main():
     for (corner, mode, group), (time, slice_name) in sorted(earliest.items()):
         lines.append(f"{corner:6s} {mode:6s} {group:18s} {time:9.1f} {slice_name:8s}")
     if not earliest:
+        lines.append("none measured (no FF session, or no slice ports found)")
+    # The slice's minimum output delay on its north ports rests on these requirements.
+    required = {}
+    for corner, mode, slice_name, group, pins, untimed, time, wire in outputs:
+        key = (corner, mode, group)
+        entry = required.setdefault(key, [None, "", 0.0, 0, 0])
+        if time != "none" and (entry[0] is None or float(time) > entry[0]):
+            entry[0:2] = [float(time), slice_name]
+        if wire != "none":
+            entry[2] = max(entry[2], float(wire))
+        entry[3] += int(pins)
+        entry[4] += int(untimed)
+    lines.extend(["", "Earliest arrival at the slices' north outputs that meets hold in the top, after the slice's mean "
+                  "register clock (ps)", "",
+                  f"{'corner':6s} {'mode':6s} {'port':18s} {'required':>9s} {'slice':8s} {'wire':>6s} {'pins':>5s} "
+                  f"{'untimed':>7s}"])
+    for (corner, mode, group), (time, slice_name, wire, pins, untimed) in sorted(required.items()):
+        shown = "none" if time is None else f"{time:.1f}"
+        lines.append(f"{corner:6s} {mode:6s} {group:18s} {shown:>9s} {slice_name:8s} {wire:6.1f} {pins:5d} {untimed:7d}")
+    if not required:
         lines.append("none measured (no FF session, or no slice ports found)")
     lines.append("")
     lines.extend(failures)

@@ -108,9 +108,9 @@ foreach {check delay} {setup max hold min} {
   }
 }
 
-# EARLIEST ARRIVALS AT THE SLICES' NORTH INPUTS
-# The slice's minimum input delay on these ports is taken from here, after each slice's mean
-# register clock, at the fast corner only.
+# SLICE MEAN CLOCKS
+# The slice's port budgets on its north edge are taken from the two sections below, after each
+# slice's mean register clock, at the fast corner only.
 if {$corner eq "FF"} {
   set latencies [dict get [::clock_arrival::latencies] clk]
   set means {}
@@ -122,6 +122,8 @@ if {$corner eq "FF"} {
     }
     dict set means $slice [expr {$sum / [llength $times]}]
   }
+
+  # EARLIEST ARRIVALS AT THE SLICES' NORTH INPUTS
   foreach slice $slices {
     set earliest {}
     foreach pattern {rst_n xi_req_* xi_rsp_* ord_query_* ord_grant_* pad_req_credit pad_rsp_* cfg_* scan_in*} {
@@ -157,6 +159,65 @@ if {$corner eq "FF"} {
     }
     dict for {group time} $earliest {
       puts [format "FLAT_PORT slice=%s group=%s earliest=%.1f" $slice $group [expr {1e12 * $time}]]
+    }
+  }
+
+  # HOLD REQUIREMENT AT THE SLICES' NORTH OUTPUTS
+  # The worst hold path through each output pin sets the earliest arrival there that the top still
+  # accepts, its arrival less its slack. The arrival is read at the pin's driver, the last pin of the
+  # path inside the slice, which comes ahead of the pin by part of the wire to the first pin outside.
+  # That wire is printed as the bound on the error.
+  foreach slice $slices {
+    set mean [expr {1e12 * [dict get $means $slice]}]
+    set pins {}
+    set untimed {}
+    set required {}
+    set wire {}
+    foreach pattern {xo_req_* xo_rsp_* ord_evict_* ord_hit* pad_req_valid pad_req_tag* pad_req_addr* pad_req_ctr* alarm_* ready_state scan_out*} {
+      foreach port_pin [get_pins -quiet $slice/$pattern] {
+        if {[get_property $port_pin direction] ne "output"} {
+          continue
+        }
+        set group [regsub {\[\d+\]$} [get_property $port_pin lib_pin_name] ""]
+        dict incr pins $group
+        dict incr untimed $group 0
+        set ends [find_timing_paths -path_delay min -through $port_pin -group_path_count 1 -endpoint_path_count 1]
+        if {$ends eq ""} {
+          dict incr untimed $group
+          continue
+        }
+        set end [lindex $ends 0]
+        set driver ""
+        set outside ""
+        foreach point [get_property $end points] {
+          if {[string match "$slice/*" [get_full_name [get_property $point pin]]]} {
+            set driver $point
+          } elseif {$driver ne ""} {
+            set outside $point
+            break
+          }
+        }
+        if {$driver eq "" || $outside eq ""} {
+          error "flat timing: the hold path through [get_full_name $port_pin] does not leave the slice"
+        }
+        set time [expr {[get_property $driver arrival] - $mean - [get_property $end slack]}]
+        set delay [expr {[get_property $outside arrival] - [get_property $driver arrival]}]
+        if {![dict exists $required $group] || $time > [dict get $required $group]} {
+          dict set required $group $time
+        }
+        if {![dict exists $wire $group] || $delay > [dict get $wire $group]} {
+          dict set wire $group $delay
+        }
+      }
+    }
+    dict for {group count} $pins {
+      if {[dict exists $required $group]} {
+        set values [format "required=%.1f wire=%.1f" [dict get $required $group] [dict get $wire $group]]
+      } else {
+        set values "required=none wire=none"
+      }
+      puts [format "FLAT_OUTPUT slice=%s group=%s pins=%d untimed=%d %s ps" $slice $group $count \
+        [dict get $untimed $group] $values]
     }
   }
 }
