@@ -73,7 +73,16 @@ set_input_delay {*}$core_arrival -min 30 [get_ports {xi_req_* ord_query_*}]
 set_input_delay {*}$core_arrival -min 50 [get_ports {rst_n xi_rsp_* ord_grant_* pad_req_credit pad_rsp_*}]
 set_input_delay {*}$core_arrival -min 20 [get_ports {slice_id* cfg_*}]
 set_output_delay {*}$core_arrival -max $top_delay $top_outputs
-set_output_delay {*}$core_arrival -min 0 $top_outputs
+# Every north output is captured by a register in the top or in another slice. In flat timing of both
+# routed levels at FF, the earliest arrival at the slice pin that still met hold there, after the
+# slice's mean clock, was at most 5.0 ps on pad_req_*, 3.3 ps on ord_evict_*, -3.1 ps on xo_rsp_*
+# and -12.4 ps or less on the others (record r43). A group's minimum output delay is the negative of
+# its figure plus a 10 ps margin, rounded to 5 ps, and the slice's 8 ps hold uncertainty comes on top.
+# Where the top accepts an output before the mean clock (xo_req_*, ord_hit, alarm_*, ready_state,
+# scan_out) the minimum stays at 0.
+set_output_delay {*}$core_arrival -min -15 [get_ports {ord_evict_* pad_req_valid pad_req_tag* pad_req_addr* pad_req_ctr*}]
+set_output_delay {*}$core_arrival -min -10 [get_ports {xo_rsp_*}]
+set_output_delay {*}$core_arrival -min 0 [get_ports {xo_req_* ord_hit* alarm_* ready_state}]
 
 # SCAN PORTS
 set_input_delay {*}$core_arrival -max $top_delay [get_ports scan_in*]

@@ -38,7 +38,8 @@ SRAM paths are therefore estimates.
 Every input is driven by a BUFx4_ASAP7_75t_R and every output loads 5 fF.
 
 Port budgets count from the mean clock arrival at the registers (``at_mean_arrival``), so a
-budget stays true once the clock tree is built. All minimum delays are 0.
+budget stays true once the clock tree is built. Minimum delays are 0, except on the slice's north
+edge (see Hold at the north edge below).
 
 Top budgets
 -----------
@@ -140,8 +141,87 @@ The budgets follow from the slice-to-slice paths through the top:
   across the strip of port rows need, and the slice keeps 1111 - 500 - 30 = 581 ps for the
   handshake logic behind ``ch_rsp_ready``.
 
-In shift the same shares apply to the 10 ns cycle. The slice repairs hold on its own inputs against
-a minimum delay of 0, so the top sees no hold requirement at a slice pin.
+In shift the same shares apply to the 10 ns cycle.
+
+Hold at the north edge
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every north port of the slice runs from a register in one level to a register in the other, so its
+minimum delay is not a share of the cycle but follows from the flat timing of both routed levels at
+FF. ``make flat-timing`` measures both directions on every run, after each slice's mean register
+clock, and tabulates the worst of the four slices for each port:
+
+* at an input, the earliest data arrival at the first cell inside the slice;
+* at an output, the earliest arrival at the slice pin that still meets hold in the top. For the
+  worst hold path through the pin this is the path's arrival less its slack.
+
+The minimum input delays were set from the first figure (record r36):
+
+.. list-table::
+   :header-rows: 1
+
+   * - inputs
+     - earliest arrival
+     - minimum input delay
+   * - ``xi_req_*``, ``ord_query_*``, ``scan_in``
+     - 21.3, 30.6, 40.6 ps
+     - 30 ps
+   * - ``xi_rsp_*``, ``ord_grant_*``, ``pad_req_credit``, ``pad_rsp_*``, ``rst_n``
+     - 57.9 ps or more
+     - 50 ps
+   * - ``cfg_*``, ``slice_id``
+     - 11.4 to 49.0 ps
+     - 20 ps
+
+Where the top delivers less than its budget (``xi_req_node``, ``cfg_inject_hash``), the slice's
+timing view carries the requirement and the top's hold repair pads those pins.
+
+At an output the requirement sets the minimum output delay with the opposite sign. A minimum output
+delay of -15 ps means that the slice must hold the output at least 15 ps past its mean clock, plus
+its own 8 ps hold uncertainty. We take the largest requirement of each group over the four slices
+and both modes, add 10 ps of margin and round to 5 ps. The figures below are from record r43 (the
+top of record r32 around the slice of record r30). Shift mode reads 0.5 to 0.7 ps above func.
+
+.. list-table::
+   :header-rows: 1
+
+   * - outputs
+     - required arrival (func, shift)
+     - minimum output delay
+   * - ``pad_req_valid``, ``pad_req_tag``, ``pad_req_addr``, ``pad_req_ctr``
+     - -23.6 / -10.5 / 1.4 / 4.3 ps, 5.0 ps in shift
+     - -15 ps
+   * - ``ord_evict_valid``, ``ord_evict_node``
+     - -1.3 / 2.6 ps, 3.3 ps in shift
+     - -15 ps
+   * - ``xo_rsp_*``
+     - -43.3 to -3.8 ps, -3.1 ps in shift
+     - -10 ps
+   * - ``ord_hit``
+     - -13.1 ps, -12.4 ps in shift
+     - 0
+   * - ``xo_req_*``, ``alarm_*``, ``ready_state``
+     - -88.1 to -28.3 ps, -27.7 ps in shift
+     - 0
+   * - ``scan_out``
+     - -85.6 ps, -85.1 ps in shift
+     - 0
+
+The tightest figures belong to slices 1 and 2, whose mean clocks were the earliest of the four at
+FF (439.4 and 445.0 ps against 453.6 and 484.0 ps). A requirement moves one for one with the slice's
+mean clock against the top registers that capture the output. For ``ord_hit`` and the groups below it the top accepts the
+output before the slice's mean clock, by 2.4 ps or more after the margin. Their derived minimum
+would be positive. It would let the outputs come earlier than the slice's registers launch them
+today, for no gain and on the figures of one top that is still changing, so the minimum stays at 0. The signoff configuration allows every minimum output delay up to 0, so it
+needs no change.
+
+The flat netlist has no timing node at a slice pin, so the arrival is read at the pin's driver. In
+the slice's own view the pin follows its driver by 0.6 to 2.4 ps on the worst hold path of each
+group at FF. An Elmore estimate on the slice's parasitics with the 5 fF port load gives at most
+2.7 ps on the north outputs and 21.5 ps on ``scan_out``, inside the margin and the 85 ps that
+``scan_out`` has to spare. The slice of
+record r30, timed alone at FF in func with these bounds, meets them with 33.8 ps or more
+(``pad_req_ctr``).
 
 Exceptions
 ----------
