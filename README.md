@@ -79,12 +79,10 @@ commit. SRAM-path figures rest on typical-only fakeram views and are estimates.
 ## Status
 
 Nothing is signed off. The last whole sign-off runs of both levels (slice r30, top r32, both
-SIGNOFF OPEN) are of held databases that no committed state rebuilds (DR26). This round changed
-the design, its constraints and the flow at the causes that the closure review named
-(`doc/design_review.rst`, DR26 to DR36) and built the slice again from synthesis in an empty
-folder through its detailed route (r39, setup -36.2 ps and hold -2.6 ps on the finish step's own
-report, without the ECO pass and on the RTL before the DR36 fix); neither level has been signed
-off on this commit.
+SIGNOFF OPEN) are of held databases that no committed state rebuilds (DR26). Record r42 started
+a clean `make signoff` of commit ce167e0 in an empty build folder at 21:50. The session ended
+before it finished, and the stages that it reached are in `runs/r42_clean_run.rst` with their
+wall times and peak memory. Neither level has been signed off on this commit.
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review table, the reference
 model and the Murphi models (`make model`), the whole RTL at full size with its recorded changes
@@ -97,6 +95,24 @@ its bad input (`make signoff-cases`, `make own-sim-checks-bad`).
 
 Changed this round, with the run that shows each:
 
+- Slice RTL (r42, DR37): the eviction unit's writeback pick and the channel port's continuation
+  index are registered once per byte lane, since their buffer tree set the rebuilt slice's worst
+  routed path (-36.2 ps, r39). The clean build of r42 met setup (+5.3 ps) and hold (+4.9 ps) on
+  its global routes.
+- Constraints (r42, DR38): the flow mode times the scan inputs (top) and the scan enable (both
+  levels) at nine cycles, as the shift mode's 10 ns clock does, and holds them at the same edge.
+  The top's worst setup on the designed tree's global routes went from -73.3 ps (scan inputs of
+  slice 0) to -35.7 ps, and the slice's scan enable had read -266 ps before repair. The SDC stops
+  when a scan input reaches anything but a scan input, and did so on a probe.
+- Slice constraints (r43): the north outputs take minimum output delays by group (-15 ps on
+  `pad_req_*` and `ord_evict_*`, -10 ps on `xo_rsp_*`, 0 elsewhere) from flat timing of the
+  routed levels at FF, which now reports them on every run (`FLAT_OUTPUT` lines).
+- Flow (r42, DR39): gates that drive a constant give way to tie cells in the global-route stage,
+  ahead of its repair, and no longer only in the ECO pass. An ECO pass with nothing to repair
+  writes the routed database out unchanged. Detailed routes and ECO passes run at 10 threads.
+- Bench (r42): the evict run has a case in which slice 2 evicts a dirty leaf into its second leaf
+  buffer. It fails on a hand-made copy of the top's mutant 106 and passes on the RTL (the mutant
+  draw was not run again).
 - Slice RTL: the eviction buffer index is registered once per byte lane (2,297 loads on
   `rd_idx[0]` before, 89 to 305 a copy after, r35); every crossbar request naming the failed node
   is answered ERROR (DR21, r35); the request queue holds its replay for the cycle after each
@@ -120,22 +136,21 @@ Changed this round, with the run that shows each:
 
 Open, in order of weight:
 
-- No clean `make signoff` has been run (DR26, DR27). The rebuilt slice's detailed route was
-  ended by the out-of-memory handler at 36.5 GB while other jobs held about 10 GB (r39): the
-  slice's route needs the machine nearly alone, its memory grows with the routed part of the
-  layout and not with the thread count (r38), and the cause is not known. The stage times so far
-  (r38, r39) put a clean run near six hours only if the top's tree stage stays near 26 minutes
-  (r41), the ECO passes keep their whole routes to one a level, and the two levels' detailed
-  routes take turns. The last whole runs are those of r30 (slice, SIGNOFF OPEN on ir, slack and
-  goals, its size row since closed by the corrected limit) and r32 (top, SIGNOFF OPEN on
-  electrical, levels and goals). The own combined drop check fails on that pair, since the
-  slice's report holds its ir item open; its last figure is of r29.
+- No clean `make signoff` has finished (DR26, DR27). The one of r42 (commit ce167e0) reached the
+  slice's ECO pass and the top's global route within the session. Its stage times exceed the six
+  hours: the slice's detailed route took 1 h 40 min at 10 threads and 37.8 GB beside the top's
+  tree stage (62 min at 8 threads with the machine to itself in r39), and the top's tree stage
+  52 min (26 in r41). The cores were oversubscribed by the two levels, two probes and a flat
+  timing run. The slice's route still needs nearly the whole machine, so the two levels' routes
+  and ECO passes take turns, and the slice's routed setup came out 47 ps worse than on its global
+  routes (-42.0 ps against +5.3 ps), so its ECO pass, another whole route, was needed.
 - The top's global route on the r33 placement overflowed (DR35, r37) where the tree stage's hold
   buffers for the pinned store's late macro clocks crowd a strap column. The designed tree
   (r41) clocks those macros with their registers and cuts the hold buffers to 3,136, and the top
   now places at 0.60. On the r33 placement with the designed tree the global route ends with no
-  overflow (r41), but its repairs leave setup at -73.3 ps on paths into the slices' inputs (30
-  endpoints) and hold at -3.7 ps; a route of the 0.60 placement has not been run.
+  overflow (r41). With the scan inputs timed as the shift mode times them, its worst setup is
+  -35.7 ps, in the pinned store, where an AO32x1 on six loads still reads 482 ps of slew after
+  the repair (r42).
 - The fix of DR36 is the trial fix. Two other forms of it made test=config fail ("pinned rebase
   case could not write back level-2 node"), which was not read, so the pinned walk case may
   depend on replay timing (r40). Gate simulation, the rtl comparison and equivalence were not
@@ -203,9 +218,11 @@ Open, in order of weight:
   sits on one of entries 3 to 7: a copy merging at entry 0, 1 or 2 fails the runs, one merging
   at entries 3 to 7 passes them, and slice 3's queue never holds more than 4 (`make bench-depths`).
   Two answers in back-to-back cycles reach entry 0 only, so the new case does not catch it, and
-  the mutant check (on a copy with the DR21 change) still lists it. The draws on 1e16cfe hold two
-  survivors that have not been read, the slice's 107 (the replay's age counter) and the top's 106
-  (slice 2's PUPD request), both in control (r40).
+  the mutant check (on a copy with the DR21 change) still lists it. The draws on 1e16cfe left three
+  more in control. The top's 106 (slice 2's PUPD request for its second leaf buffer) is caught
+  on a hand-made copy by the new second-leaf-buffer case. The slice's 107 (the replay's age
+  counter wraps) and the top's 102 (an extra tag read beside a FILL) change the order of events
+  but nothing that the specification fixes at the ports (`doc/testbench.rst`).
 - CI took 43 minutes (2,565 s, exit 0) on a clean clone of 057cddc with an empty HOME, against an
   aim of 20, mostly the top's mutants (1,583 s). The commits after 057cddc change only the README,
   the records and the review table.
@@ -221,7 +238,7 @@ Open, in order of weight:
   scripts/scan_shift.py repeat their OpenROAD runner; the tree stage finds port nets by the port's
   name, and outputs whose net is named otherwise (STA-0361 warnings for some scan_out nets in the
   tree log of r28) are left out of its port registers; the kept hierarchy lets constants cross
-  module boundaries as gates, which the ECO replaces by tie cells only after routing; the hold
+  module boundaries as gates, which the global-route stage now replaces by tie cells; the hold
   repair's summary line in the ECO read 109 buffers where the database gained 580.
 
 Every open sign-off item stands in `signoff/pending` with its figure and cause.
