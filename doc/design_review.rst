@@ -387,3 +387,23 @@ whose last column names no passing run is still open.
        fast corner's Liberty, is identical to the flow's (21,415 lines, no difference).
      - r42: probe on the routed slice of r30 (clock-to-output of ``xo_req_valid`` 264.8 ps at FF
        against 416.0 ps at SS)
+   * - DR41
+     - The slice's north outputs took a minimum output delay of 0 from the mean clock, which no
+       figure supported.
+     - minor
+     - Flat timing of the routed levels now gives, for each output group at FF, the earliest
+       arrival at the slice pin that still meets hold in the top, and the outputs take bounds by
+       group with a 10 ps margin (-15 ps on ``pad_req_*`` and ``ord_evict_*``, -10 ps on
+       ``xo_rsp_*``, 0 where the top gives more).
+     - r43: flat timing of r32 around r30 (``FLAT_OUTPUT`` lines); the routed slice of r30 meets
+       the new bounds alone at FF (smallest slack 33.8 ps); no layout has been built with them
+   * - DR42
+     - The top's mutant 106 (slice 2's parent update request for its second leaf buffer held low)
+       survived every run: a dirty leaf evicted into that buffer is never written back, and no
+       run read that leaf again.
+     - minor
+     - The evict run has a case in which two dirty leaves of slice 2, with parents in slices 1 and
+       3, are evicted in consecutive cycles, and each must be written back once and verify on a
+       later READ.
+     - r42: the case fails on a hand-made copy of the mutant (``BENCH FAIL 8 errors``) and passes
+       on the RTL with six seeds; the mutant draw was not run again
