@@ -111,3 +111,102 @@ macros (a probe on the run's tree-stage database). The flow mode timed it at one
 in the slice and at nine at the top. The slice now takes the top's multicycle path, and the
 timing views are written without it, so that the top's own multicycle path decides at its pins.
 This changes the next build's slice, not the run below.
+
+The clean run
+-------------
+
+``make signoff`` of commit ce167e0 from a clean clone, with an empty build folder and no HOLD
+variable, started at 21:50 UTC. The session had to land before it finished. Wall time and peak
+memory of each stage that ended, from ``build/stage_times.txt`` (the two levels run side by side,
+so times overlap):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - minutes
+     - peak GB
+   * - slice synthesis, floorplan, grid
+     - 3
+     - 1.1
+   * - slice placement (global, stitch, detail)
+     - 9
+     - 1.2
+   * - slice tree stage, then its three tree-stage views
+     - 12, 3
+     - 2.3
+   * - slice global route and repair
+     - 21
+     - 3.8
+   * - slice detailed route, 10 threads
+     - 101
+     - 37.8
+   * - slice ECO pass (repair and whole route)
+     - 97
+     - 41.6
+   * - slice finish, GDS, clock slew, routed views
+     - 25
+     - 3.3
+   * - top synthesis to placement
+     - 10
+     - 1.5
+   * - top tree stage
+     - 52
+     - 2.2
+   * - top global route and repair
+     - 98
+     - 4.4
+
+The top's detailed route had begun, and the slice's sign-off run was under way, when the session
+landed. The cores were oversubscribed for much of the run (the two levels, two probes, a flat
+timing run and CI), which is why the slice's route took 101 minutes against 62 in r39 and the
+top's tree stage 52 against 26 in r41.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slice (flow's own reports)
+     - setup at SS
+     - hold at FF
+   * - tree stage
+     - -13.0 ps (``scan_en``)
+     - +9.0 ps
+   * - global routes, before and after repair
+     - -266.2 ps (``scan_en``), +5.3 ps
+     - -12.4 ps, +4.9 ps
+   * - detailed route (0 violations), as the ECO pass read it
+     - -42.0 ps (``u_tag_pipe/p2_node[24]`` to ``p3_cmp_idx[1]``)
+     - -1.2 ps
+   * - ECO pass on its estimates (649 cells new or changed)
+     - +15.1 ps
+     - +10.0 ps
+   * - finish after the ECO pass's route (0 violations)
+     - -10.2 ps
+     - +4.6 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - top (flow's own reports)
+     - setup at SS
+     - hold at FF
+   * - tree stage after repair
+     - -1.5 ps
+     - -38.0 ps
+   * - global routes, before and after repair (2,118 hold buffers)
+     - -162.6 ps, -51.2 ps
+     - -67.3 ps, -6.8 ps
+
+The routed slice's worst path before the ECO pass runs through x1 gates of the PVT compare at up
+to 184 ps of slew over long wires, about 47 ps worse than on global routes. The slice's clock
+insertion (``max_clock_tree_path``) is 341.3 ps at SS and 234.3 ps at FF in the routed views
+against 326.6 ps and 218.4 ps in the tree-stage views, so a top balanced on the tree-stage views
+clocks the slices about 15 ps later than it aims. The top's -51.2 ps after its global-route repair
+was not read. The slice's picture after the finish is ``runs/images/ite_slice_route_r42.png``.
+
+Not reached
+-----------
+
+The top's detailed route, both levels' sign-off runs, the own checks, the top's ECO pass and its
+finish. The run does not meet the six hours: the slice's route and ECO pass alone took 3 h 18 min
+under the route lock, and the top's global route waited 98 minutes in its hold repair.
