@@ -379,10 +379,19 @@ proc across_block {driver pin} {
 # slice pins plus the slice's insertion delay. BUFx16f stages go in below the root buffer, ahead of
 # the tree's first level, until the top's mean arrival reaches the slices' registers. The slices
 # and the branches below the strip leave above this delay, which every top register shares.
+# Views written after the slice's tree stage time its clock on placement estimates. The routed
+# slice of record r42 read 341.3 ps of insertion at SS and 234.3 ps at FF against 326.6 ps and
+# 218.4 ps in its tree-stage views, so a top balanced on those clocked the slices about 15 ps late
+# against the routed views that its ECO and sign-off read. Read from the tree-stage views, the
+# insertion takes that difference on.
+set ::tree_view_insertion_allowance 15.0
 proc slice_insertion {block} {
   set file [open $::env(BUILD_DIR)/$block/$::env(BLOCK_VIEWS)/${block}_SS.lib]
   regexp {max_clock_tree_path;.*?values\("([-\d.]+)"\)} [read $file] -> insertion
   close $file
+  if {$::env(BLOCK_VIEWS) eq "views_cts"} {
+    set insertion [expr {$insertion + $::tree_view_insertion_allowance}]
+  }
   return $insertion
 }
 
