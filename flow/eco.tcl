@@ -320,6 +320,37 @@ if {$clean} {
   exit 0
 }
 
+# REPAIR WITHOUT A NEW ROUTE
+# A pass that took no edit above tries threshold-voltage swaps first (flow/vt_repair.tcl): drivers
+# of nets over the slew limit to a faster flavour, the resizer's own swap for setup to the same
+# margin as below, and cells on hold misses to a slower flavour where their setup slack leaves
+# 30 ps. The routed parasitics are then read again, since the wires are unchanged, and a result
+# that meets setup and hold at both corners with no slew or capacitance miss is written out with
+# its routes as they stand. Otherwise the swaps stay and the repairs below follow, with a route.
+source $::env(FLOW_DIR)/vt_repair.tcl
+if {$edits == 0} {
+  puts "eco: [vt_repair_slew $slew_limit_ps] drivers to a faster flavour for slew"
+  summary "after slew swaps"
+  vt_repair_setup 15
+  summary "after setup swaps"
+  puts "eco: [vt_repair_hold 10 30] cells to a slower flavour for hold"
+  summary "after hold swaps"
+  foreach corner {SS FF} {
+    read_spef -corner $corner $out/reports/$input.spef
+  }
+  summary "swaps on the routed parasitics"
+  set clean [expr {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0
+    && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0}]
+  if {$clean && [footprints_kept $routed $layout]} {
+    puts "eco: met by threshold-voltage swaps alone, the routes are kept"
+    foreach name $locked {
+      [$layout findInst $name] setPlacementStatus PLACED
+    }
+    write_db $out/$output.odb
+    exit 0
+  }
+}
+
 # REPAIR
 # Slew and capacitance first, with smaller margins than before routing since these are the
 # extracted wires; then setup, to 15 ps past zero since the first pass's repair read +1.4 ps on

@@ -85,6 +85,20 @@ foreach {layer adjustment} $route_adjustments {
   }
 }
 
+# CONSTANT NETS
+# On the designed tree's global routes 70 loads in the crossbar and the pinned store read up to
+# 482 ps of slew behind gates that drive a constant, which the repair skips (record r42). They take
+# tie cells before the global route, so that the routes carry them and the ECO pass finds none.
+# Replaced between an incremental route's start and end, the deleted nets stayed in the
+# estimator's list, and the next estimate stopped the stage on EST-0104 (top of record r44).
+source $::env(FLOW_DIR)/clock_buffers.tcl
+source $::env(FLOW_DIR)/constants.tcl
+if {$route_repair} {
+  lassign [replace_constant_gates route_constant $tie_low_cell $tie_high_cell] gates tied
+  puts "global_route: $gates constant gates replaced by $tied tie cells"
+  detailed_placement
+}
+
 # GLOBAL ROUTE
 # Without -allow_congestion the router stops on any overflow left, so detailed routing starts only
 # from a clean global route.
@@ -104,19 +118,15 @@ report_tns -min -digits 1
 # extracted routes of the slice read 35 ps worse than its global routes (record r16).
 write_db $out/6_0_global.odb
 if {$route_repair} {
-  # Constant nets
-  # On the designed tree's global routes 70 loads in the crossbar and the pinned store read up to
-  # 482 ps of slew behind gates that drive a constant, which the repair skips (record r42). They
-  # take tie cells here, so that the detailed route carries them and the ECO pass finds none.
-  source $::env(FLOW_DIR)/clock_buffers.tcl
-  source $::env(FLOW_DIR)/constants.tcl
-  global_route -start_incremental
-  lassign [replace_constant_gates route_constant $tie_low_cell $tie_high_cell] gates tied
-  puts "global_route: $gates constant gates replaced by $tied tie cells"
-  detailed_placement
-  global_route -end_incremental
-  estimate_parasitics -global_routing
-
+  # Slew target
+  # On the slice of r42, nets estimated over 100 ps of slew on global routes read a median 2 to 4%
+  # and a tenth of them over 14% more once routed, up to 1.31 times, and two nets crossed the
+  # Liberty limit of 320 ps only on their routes (u_pvt/net11772, 60 pins, 297 ps estimated and 332
+  # ps routed; walk_fill_data[44], 253 and 325 ps), which an ECO pass can mend only with new cells
+  # and a whole route. Here the repairs aim at 250 ps less their margin, so that 1.31 times the
+  # estimate stays under the limit. The limit holds in this session only: sign-off and the ECO
+  # pass read the Liberty limit.
+  set_max_transition 250 [current_design]
   repair_design -slew_margin 20 -cap_margin 10
   repair_timing -setup -repair_tns 100 -setup_margin 30
   repair_timing -hold -hold_margin 10
