@@ -407,3 +407,38 @@ whose last column names no passing run is still open.
        later READ.
      - r42: the case fails on a hand-made copy of the mutant (``BENCH FAIL 8 errors``) and passes
        on the RTL with six seeds; the mutant draw was not run again
+   * - DR43
+     - An ECO pass that repairs anything routes the whole layout again: on the slice of r42 the
+       pass took 97 minutes at 41.6 GB for a setup miss of -42.0 ps, a hold miss of -1.2 ps and 22
+       slew misses, as long as the detailed route itself.
+     - serious
+     - The pass first tries threshold-voltage swaps, which keep every footprint and pin, so the
+       routes stand (``flow/vt_repair.tcl``): faster drivers for slew, the resizer's own swap for
+       setup, slower cells on hold paths where their setup slack leaves 30 ps. It reads the routed
+       parasitics again and writes the database out with its routes when setup, hold, slew and
+       capacitance are met; otherwise the cell repairs and the whole route follow as before.
+     - r44: on the routed slice of r42 the swaps took setup from -42.0 ps to +15.1 ps in about
+       30 s and hold from -1.2 ps to +2.9 ps in 5 s (48 cells, the launching scan flops among
+       them), with every footprint kept; 20 slew misses on one net remained, which only new cells
+       mend
+   * - DR44
+     - The top's global-route stage of the clean run r44 stopped on EST-0104 (inconsistent
+       parasitics state) right after replacing 5 constant gates by 44 tie cells: the gates were
+       replaced between an incremental route's start and end, and the deleted nets stayed in the
+       estimator's list. The slice has no such gate, so its stage passed.
+     - serious
+     - The constant gates are replaced before the global route, with a detailed placement, so the
+       route carries the tie cells from its start.
+     - r44: the top's stage, started again on the same tree-stage database, replaced the 5 gates
+       and went on to its global route
+   * - DR45
+     - Two nets of the routed slice of r42 crossed the 320 ps slew limit only once routed
+       (``u_pvt/net11772``, 60 pins, 297 ps estimated on global routes and 332 ps routed;
+       ``walk_fill_data[44]``, 253 and 325 ps). Across all 111,684 nets, those estimated over
+       100 ps read a median 2 to 4% and a tenth of them over 14% more once routed, up to 1.31
+       times.
+     - moderate
+     - The global-route stage's repairs aim at a 250 ps limit, set in that session only, with their
+       20% margin, so that 1.31 times the estimate stays under 320 ps.
+     - r44 (the comparison, by a probe on r42's global and routed databases); the slice of r44 was
+       routed before the change, so its effect is not yet measured

@@ -304,11 +304,55 @@ foreach clock $eco_clocks {
 }
 puts "eco: $delayed port register delay buffers"
 
+# INPUT PORTS WITHOUT A BUFFER
+# Sign-off wants a buffer between each input port and the logic. The scan inputs are joined to their
+# chains after the port buffers are made, and on the routed slice of r44 scan_in[0] still drove the
+# first flop's scan input directly, where the other chains' inputs had taken hold buffers. Such a
+# port gets a BUFx2 at the pin, which takes all of its loads.
+set port_buffered 0
+foreach port [get_ports -filter "direction == input"] {
+  set name [get_full_name $port]
+  if {[llength [get_clocks -quiet $name]]} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects $port]
+  if {$net eq ""} {
+    continue
+  }
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  set bare 0
+  foreach load $loads {
+    set cell [get_cells -of_objects $load]
+    if {![get_property $cell is_buffer] && [get_property $cell ref_name] ni [concat $hard_blocks $memory_macros]} {
+      set bare 1
+    }
+  }
+  if {!$bare} {
+    continue
+  }
+  set buffer_name ${prefix}_port_buffer_$port_buffered
+  set buffer [make_instance $buffer_name BUFx2_ASAP7_75t_R]
+  set buffered [make_net ${buffer_name}_out]
+  foreach load $loads {
+    disconnect_pin $net $load
+    connect_pin $buffered $load
+  }
+  connect_pin $net [get_pins -of_objects $buffer -filter "direction == input"]
+  connect_pin $buffered [get_pins -of_objects $buffer -filter "direction == output"]
+  set box [[$layout findBTerm $name] getBBox]
+  set core [$layout getCoreArea]
+  set x [expr {min(max([$box xCenter], [$core xMin]), [$core xMax] - 1000) / double($dbu)}]
+  set y [expr {min(max([$box yCenter], [$core yMin]), [$core yMax] - 1000) / double($dbu)}]
+  place_inst -name $buffer_name -location [list $x $y] -status PLACED
+  puts "eco: input port $name takes a buffer, $buffer_name"
+  incr port_buffered
+}
+
 # NOTHING TO REPAIR
 # A pass routes the whole layout again, 60 to 70 minutes on the slice at 39 GB (record r39), so a
 # routed database that meets setup and hold at both corners with no slew or capacitance miss, and
 # that took none of the edits above, is written out as it stands.
-set edits [expr {$gates + $resized_clock + $split_clock + $sharpened + $delayed}]
+set edits [expr {$gates + $resized_clock + $split_clock + $sharpened + $delayed + $port_buffered}]
 set clean [expr {$edits == 0 && [sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0
   && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0}]
 if {$clean} {
@@ -320,35 +364,55 @@ if {$clean} {
   exit 0
 }
 
-# REPAIR WITHOUT A NEW ROUTE
-# A pass that took no edit above tries threshold-voltage swaps first (flow/vt_repair.tcl): drivers
-# of nets over the slew limit to a faster flavour, the resizer's own swap for setup to the same
-# margin as below, and cells on hold misses to a slower flavour where their setup slack leaves
-# 30 ps. The routed parasitics are then read again, since the wires are unchanged, and a result
-# that meets setup and hold at both corners with no slew or capacitance miss is written out with
-# its routes as they stand. Otherwise the swaps stay and the repairs below follow, with a route.
+# REPAIR BY THRESHOLD VOLTAGE
+# Every pass tries threshold-voltage swaps first (flow/vt_repair.tcl): drivers of nets over the
+# slew limit to a faster flavour, cells on setup paths to a faster one where their hold slack
+# leaves 5 ps, and cells on hold paths to a slower one where their setup slack leaves 30 ps. The
+# swaps are made by the pass itself, since the resizer's own swap destroys the wires of the nets
+# that it touches: on the slice of r44 its 9 swaps left 28 nets without a wire, which sign-off
+# found open. The routed parasitics are then read again, since the wires are unchanged. A result
+# that took no edit above, met setup and hold at both corners with no slew or capacitance miss,
+# and kept every footprint and every wire, is written out with its routes as they stand. A result
+# that meets them with the edits above only goes on to legalization and the route; otherwise the
+# cell repairs below follow.
 source $::env(FLOW_DIR)/vt_repair.tcl
-if {$edits == 0} {
-  puts "eco: [vt_repair_slew $slew_limit_ps] drivers to a faster flavour for slew"
-  summary "after slew swaps"
-  vt_repair_setup 15
-  summary "after setup swaps"
-  puts "eco: [vt_repair_hold 10 30] cells to a slower flavour for hold"
-  summary "after hold swaps"
-  foreach corner {SS FF} {
-    read_spef -corner $corner $out/reports/$input.spef
-  }
-  summary "swaps on the routed parasitics"
-  set clean [expr {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0
-    && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0}]
-  if {$clean && [footprints_kept $routed $layout]} {
-    puts "eco: met by threshold-voltage swaps alone, the routes are kept"
-    foreach name $locked {
-      [$layout findInst $name] setPlacementStatus PLACED
+proc wired_nets {layout} {
+  set nets {}
+  foreach net [$layout getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      dict set nets [$net getName] 1
     }
-    write_db $out/$output.odb
-    exit 0
   }
+  return $nets
+}
+set wired [wired_nets $layout]
+puts "eco: [vt_repair_slew $slew_limit_ps] drivers to a faster flavour for slew"
+summary "after slew swaps"
+puts "eco: [vt_repair_setup 15 5] cells to a faster flavour for setup"
+summary "after setup swaps"
+# After a swap the estimator takes the swapped cell's nets from their placement, and on the slice
+# of r44 the estimates read setup at -1332.8 ps after the hold swaps, where the routed parasitics
+# read +15.6 ps; so they are read again between the steps.
+foreach corner {SS FF} {
+  read_spef -corner $corner $out/reports/$input.spef
+}
+puts "eco: [vt_repair_hold 10 30] cells to a slower flavour for hold"
+summary "after hold swaps"
+foreach corner {SS FF} {
+  read_spef -corner $corner $out/reports/$input.spef
+}
+summary "swaps on the routed parasitics"
+set lost [expr {[dict size $wired] - [dict size [wired_nets $layout]]}]
+puts "eco: $lost routed nets lost their wires"
+set met [expr {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0
+  && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0}]
+if {$met && $edits == 0 && $lost == 0 && [footprints_kept $routed $layout]} {
+  puts "eco: met by threshold-voltage swaps alone, the routes are kept"
+  foreach name $locked {
+    [$layout findInst $name] setPlacementStatus PLACED
+  }
+  write_db $out/$output.odb
+  exit 0
 }
 
 # REPAIR
@@ -356,12 +420,14 @@ if {$edits == 0} {
 # extracted wires; then setup, to 15 ps past zero since the first pass's repair read +1.4 ps on
 # the estimates of the nets that it changed and the routed result -15.5 ps (record r29); and hold
 # to 10 ps past zero at FF as at the earlier stages.
-repair_design -slew_margin 10 -cap_margin 10
-summary "after repair_design"
-repair_timing -setup -setup_margin 15 -repair_tns 100
-summary "after setup repair"
-repair_timing -hold -hold_margin 10
-summary "after hold repair"
+if {!$met} {
+  repair_design -slew_margin 10 -cap_margin 10
+  summary "after repair_design"
+  repair_timing -setup -setup_margin 15 -repair_tns 100
+  summary "after setup repair"
+  repair_timing -hold -hold_margin 10
+  summary "after hold repair"
+}
 
 # LEGALIZATION
 # A resized cell may no longer fit where it stood (ten overlaps on the top of record r28), so it is
@@ -406,25 +472,92 @@ puts "eco: $changed cells new or changed"
 
 # ROUTE
 # The global router routes only the nets that the edits changed and keeps the guides of all the
-# others. The detailed router then routes the whole layout again from those guides. Routing only
-# the changed nets and keeping the other wires stopped in its second iteration on a pin without
-# an access point (DRT-1231 on u_refresh/u_hash/u_mul/_10287_/A, record r29), as in record r21,
-# while a whole route from new guides undid most of the repairs (record r23).
+# others. Where at most 200 cells are new or changed, the detailed router keeps every other wire
+# and routes only the nets without one: the nets of new, moved or resized cells and of the cells
+# within 2 um of them, whose wires are destroyed so that their pins' access stays open. Routing only
+# the changed nets had stopped on a pin without an access point (DRT-1231 on
+# u_refresh/u_hash/u_mul/_10287_/A, record r29; record r21), on an untouched neighbour, so if that
+# route fails the pass destroys every wire and routes the whole layout again from the guides, as
+# every pass did before (a whole route from new guides undid most of the repairs, record r23).
 global_route -end_incremental -congestion_report_file $out/reports/${output}_congestion.rpt
-set destroyed 0
-foreach net [$layout getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
-    continue
+proc destroy_wires {nets} {
+  set destroyed 0
+  foreach net $nets {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
+  return $destroyed
+}
+set touched {}
+foreach inst [$layout getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {![dict exists $routed $name]} {
+    lappend touched $inst
+  } elseif {[dict get $routed $name] ne $now} {
+    set was [lindex [dict get $routed $name] 0]
+    if {[lrange [dict get $routed $name] 1 2] ne [lrange $now 1 2]
+        || [lindex [vt_base $was] 0] ne [lindex [vt_base [lindex $now 0]] 0]} {
+      lappend touched $inst
+    }
   }
 }
-puts "eco: $destroyed routed nets to route again"
-detailed_route -output_drc $out/reports/${output}_drc.rpt -verbose 1
-if {![design_is_routed -verbose]} {
-  error "eco: nets left unrouted"
+set routed_whole 1
+if {[llength $touched] <= 200} {
+  # Cells within 2 um of a touched cell are found through bins of 5 um.
+  set reach [expr {round(2.0 * $dbu)}]
+  set bin [expr {round(5.0 * $dbu)}]
+  set hot {}
+  foreach inst $touched {
+    set box [$inst getBBox]
+    for {set bx [expr {([$box xMin] - $reach) / $bin}]} {$bx <= ([$box xMax] + $reach) / $bin} {incr bx} {
+      for {set by [expr {([$box yMin] - $reach) / $bin}]} {$by <= ([$box yMax] + $reach) / $bin} {incr by} {
+        dict set hot $bx,$by 1
+      }
+    }
+  }
+  set nets {}
+  foreach inst [$layout getInsts] {
+    set box [$inst getBBox]
+    set near 0
+    for {set bx [expr {[$box xMin] / $bin}]} {!$near && $bx <= [$box xMax] / $bin} {incr bx} {
+      for {set by [expr {[$box yMin] / $bin}]} {$by <= [$box yMax] / $bin} {incr by} {
+        if {[dict exists $hot $bx,$by]} {
+          set near 1
+          break
+        }
+      }
+    }
+    if {!$near} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL"} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  puts "eco: [llength $touched] cells new or changed, [destroy_wires [dict values $nets]] wires destroyed around them"
+  if {[catch {detailed_route -output_drc $out/reports/${output}_drc.rpt -verbose 1} message]} {
+    puts "eco: the route of the changed nets stopped ($message); the whole layout is routed again"
+  } elseif {![design_is_routed -verbose]} {
+    puts "eco: the route of the changed nets left nets unrouted; the whole layout is routed again"
+  } else {
+    set routed_whole 0
+  }
+}
+if {$routed_whole} {
+  puts "eco: [destroy_wires [$layout getNets]] routed nets to route again"
+  detailed_route -output_drc $out/reports/${output}_drc.rpt -verbose 1
+  if {![design_is_routed -verbose]} {
+    error "eco: nets left unrouted"
+  }
 }
 write_db $out/$output.odb

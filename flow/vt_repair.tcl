@@ -86,10 +86,84 @@ proc vt_repair_slew {limit} {
   return $swapped
 }
 
-# SETUP: the resizer's own threshold-voltage move and nothing else.
-proc vt_repair_setup {margin} {
-  repair_timing -setup -setup_margin $margin -repair_tns 100 -sequence vt_swap -skip_pin_swap \
-    -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp
+# SETUP: on each path that misses setup at the slow corner by less than the margin, the cells of
+# its data path go to a faster flavour, one at a time from the start, until the path meets the
+# margin. A swap that takes the hold slack at any pin of the cell under the guard is undone. The
+# resizer's own swap is not used: it destroys the wires of the nets that it touches.
+proc cell_hold_slack {cell} {
+  set worst 1e30
+  foreach pin [get_pins -of_objects $cell] {
+    set slack [get_property $pin slack_min]
+    if {[string is double -strict $slack] && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+proc path_plans {delay margin} {
+  # The paths are read in full before any other query, since a timing update, which a swap or a
+  # pin's clocks can start, invalidates them.
+  set raw {}
+  foreach path [find_timing_paths -path_delay $delay -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max $margin] {
+    set pins {}
+    foreach point [get_property $path points] {
+      lappend pins [get_full_name [get_property $point pin]]
+    }
+    lappend raw [list [get_full_name [get_property $path endpoint]] $pins]
+  }
+  set plans {}
+  foreach entry $raw {
+    lassign $entry endpoint_name pin_names
+    set cells {}
+    foreach pin_name $pin_names {
+      set pin [get_pins -quiet $pin_name]
+      if {$pin eq "" || [get_property $pin direction] ne "output" || [get_property $pin is_hierarchical]} {
+        continue
+      }
+      if {[llength [get_property $pin clocks]]} {
+        continue
+      }
+      lappend cells [get_full_name [get_cells -of_objects $pin]]
+    }
+    set endpoint [get_pins -quiet $endpoint_name]
+    if {$endpoint eq ""} {
+      set endpoint [get_ports $endpoint_name]
+    }
+    lappend plans [list $endpoint $cells]
+  }
+  return $plans
+}
+proc vt_repair_setup {margin guard {rounds 20}} {
+  set swapped 0
+  for {set round 0} {$round < $rounds && [sta::worst_slack_cmd max] < $margin} {incr round} {
+    set progress 0
+    foreach plan [path_plans max $margin] {
+      lassign $plan endpoint cells
+      foreach cell_name $cells {
+        if {[get_property $endpoint slack_max] >= $margin} {
+          break
+        }
+        set cell [get_cells $cell_name]
+        set before [get_property $cell ref_name]
+        set faster [vt_step $before faster]
+        if {$faster eq ""} {
+          continue
+        }
+        vt_swap $cell $faster
+        if {[cell_hold_slack $cell] < $guard} {
+          vt_swap $cell $before
+          continue
+        }
+        incr swapped
+        set progress 1
+      }
+    }
+    if {!$progress} {
+      break
+    }
+  }
+  return $swapped
 }
 
 # HOLD: on each path that misses hold at the fast corner, the cells of its data path (the launching
@@ -112,47 +186,13 @@ proc vt_repair_hold {margin guard {rounds 20}} {
   set swapped 0
   for {set round 0} {$round < $rounds && [sta::worst_slack_cmd min] < $margin} {incr round} {
     set progress 0
-    # The paths are read in full before any other query, since a timing update, which a swap or
-    # a pin's clocks can start, invalidates them.
-    set raw {}
-    foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
-        -slack_max $margin] {
-      set pins {}
-      foreach point [get_property $path points] {
-        lappend pins [get_full_name [get_property $point pin]]
-      }
-      lappend raw [list [get_full_name [get_property $path endpoint]] $pins]
-    }
-    set plans {}
-    foreach entry $raw {
-      lassign $entry endpoint_name pin_names
-      set cells {}
-      foreach pin_name $pin_names {
-        set pin [get_pins -quiet $pin_name]
-        if {$pin eq "" || [get_property $pin direction] ne "output" || [get_property $pin is_hierarchical]} {
-          continue
-        }
-        set cell [get_cells -of_objects $pin]
-        if {[llength [get_property $pin clocks]]} {
-          continue
-        }
-        set cells [linsert $cells 0 [list [get_full_name $cell] $pin_name]]
-      }
-      lappend plans [list $endpoint_name $cells]
-    }
-    foreach plan $plans {
-      lassign $plan endpoint_name cells
-      set endpoint [get_pins -quiet $endpoint_name]
-      if {$endpoint eq ""} {
-        set endpoint [get_ports $endpoint_name]
-      }
-      foreach entry $cells {
-        lassign $entry cell_name pin_name
+    foreach plan [path_plans min $margin] {
+      lassign $plan endpoint cells
+      foreach cell_name [lreverse $cells] {
         if {[get_property $endpoint slack_min] >= $margin} {
           break
         }
         set cell [get_cells $cell_name]
-        set pin [get_pins $pin_name]
         set before [get_property $cell ref_name]
         set slower [vt_step $before slower]
         if {$slower eq "" || [cell_setup_slack $cell] < $guard} {

@@ -192,6 +192,21 @@ def stitch(block, domains, first_stage):
     scan_enable = port_net(block, "scan_en")
     for clock, index, chain in chains:
         source = port_net(block, f"scan_in[{index}]")
+        # The chain's start is fed through a buffer at its port, since sign-off wants one between
+        # each input port and the logic, and the port buffers were made before the chains: on the
+        # routed slice of r44 scan_in[0] drove the first flop's scan input directly.
+        start = odb.dbInst_create(block, block.getDataBase().findMaster(CHAIN_END_BUFFER), f"scan_in_{index}_buffer")
+        for iterm in start.getITerms():
+            if iterm.getSigType() in ("POWER", "GROUND"):
+                iterm.connect(block.findNet("VDD" if iterm.getSigType() == "POWER" else "VSS"))
+        start.findITerm("A").connect(source)
+        source = odb.dbNet_create(block, f"scan_in_{index}_buffered")
+        start.findITerm("Y").connect(source)
+        port_box = block.findBTerm(f"scan_in[{index}]").getBBox()
+        core = block.getCoreArea()
+        start.setLocation(min(max(port_box.xCenter(), core.xMin()), core.xMax() - 1000),
+                          min(max(port_box.yCenter(), core.yMin()), core.yMax() - 1000))
+        start.setPlacementStatus("PLACED")
         for inst in chain:
             inst.findITerm("SI").connect(source)
             inst.findITerm("SE").connect(scan_enable)
