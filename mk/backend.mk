@@ -140,13 +140,16 @@ $(BUILD)/ite_top/stamps/final: $(BLOCK_GDS_ite_top)
 # A run empties its folder, so each level has its own. The top is judged on the routed slice
 # views, whatever SLICE_VIEW_STAGE says, and after the slice's own run, which its levels check reads.
 SIGNOFF ?= signoff
+# Each whole run writes its figures to runs/signoff.csv, which the record check reads, so that the
+# committed table comes from the run that signs the level off.
+SIGNOFF_FLAGS ?= --record
 
 .PHONY: signoff-slice signoff-top
 signoff-slice: $(BUILD)/ite_slice/final.gds $(BUILD)/ite_slice/reports/clock_slew.txt
-	$(SIGNOFF) run signoff/ite_slice.toml --out $(BUILD)/signoff/ite_slice
+	$(SIGNOFF) run signoff/ite_slice.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/ite_slice
 
 signoff-top: $(BUILD)/ite_top/final.gds $(BUILD)/ite_top/reports/clock_slew.txt $(SLICE_VIEWS_final)/ite_slice.lef
-	$(SIGNOFF) run signoff/ite_top.toml --out $(BUILD)/signoff/ite_top
+	$(SIGNOFF) run signoff/ite_top.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/ite_top
 
 
 # HELD TOP
