@@ -315,9 +315,13 @@ foreach port [get_ports -filter "direction == input"] {
   if {[llength [get_clocks -quiet $name]]} {
     continue
   }
-  set net [get_nets -quiet -of_objects $port]
-  if {$net eq ""} {
+  set db_net [[$layout findBTerm $name] getNet]
+  if {$db_net eq "NULL"} {
     continue
+  }
+  set net [get_nets -quiet [$db_net getName]]
+  if {[llength $net] != 1} {
+    error "eco: the net of input port $name is not found by its name [$db_net getName]"
   }
   set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
   set bare 0
