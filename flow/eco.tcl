@@ -435,11 +435,21 @@ if {!$met} {
 
 # LEGALIZATION
 # A resized cell may no longer fit where it stood (ten overlaps on the top of record r28), so it is
-# legalized with the new ones.
+# legalized with the new ones. A cell that only changed its threshold-voltage flavour keeps its
+# footprint and pins, so it stays locked: on the routed slice of r44, 577 hold swaps freed by the
+# master name alone were moved by the legalizer and pushed the route past its 200-cell limit.
+proc resized {routed inst} {
+  set was [lindex [dict get $routed [$inst getName]] 0]
+  set now [[$inst getMaster] getName]
+  if {[vt_base $was] eq "" || [vt_base $now] eq ""} {
+    return [expr {$was ne $now}]
+  }
+  return [expr {[lindex [vt_base $was] 0] ne [lindex [vt_base $now] 0]}]
+}
 set unlocked 0
 foreach name $locked {
   set inst [$layout findInst $name]
-  if {$inst ne "NULL" && [[$inst getMaster] getName] ne [lindex [dict get $routed $name] 0]} {
+  if {$inst ne "NULL" && [resized $routed $inst]} {
     $inst setPlacementStatus PLACED
     incr unlocked
   }
@@ -448,8 +458,7 @@ puts "eco: $unlocked resized cells free to move"
 # Each new or resized cell keeps a site free on either side, for the router's access to its
 # neighbours' pins.
 foreach inst [$layout getInsts] {
-  set name [$inst getName]
-  if {![dict exists $routed $name] || [[$inst getMaster] getName] ne [lindex [dict get $routed $name] 0]} {
+  if {![dict exists $routed [$inst getName]] || [resized $routed $inst]} {
     dpl::set_padding_inst $inst 1 1
   }
 }
@@ -504,12 +513,8 @@ foreach inst [$layout getInsts] {
   set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
   if {![dict exists $routed $name]} {
     lappend touched $inst
-  } elseif {[dict get $routed $name] ne $now} {
-    set was [lindex [dict get $routed $name] 0]
-    if {[lrange [dict get $routed $name] 1 2] ne [lrange $now 1 2]
-        || [lindex [vt_base $was] 0] ne [lindex [vt_base [lindex $now 0]] 0]} {
-      lappend touched $inst
-    }
+  } elseif {[lrange [dict get $routed $name] 1 2] ne [lrange $now 1 2] || [resized $routed $inst]} {
+    lappend touched $inst
   }
 }
 set routed_whole 1

@@ -101,3 +101,54 @@ Two of the probe's own errors were found and fixed before the commit: the hold s
 ``-slack_max`` through a unit conversion that selected all 49,217 endpoints, and it crashed
 (signal 11 in ``sta::Path::vertex``) when it queried a pin's clocks between reading paths, which
 invalidates them; it now reads every path in full first.
+
+Stage times and results
+-----------------------
+
+The logs of this run were not kept (the build folder was on a machine since replaced), so the
+figures below are those read from the logs and ``build/stage_times.txt`` during the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - slice
+     - top
+   * - synthesis
+     - 160 s
+     - 76 s
+   * - placement (global, detailed)
+     - 328 s, 94 s
+     - 304 s, 180 s
+   * - tree stage
+     - 607 s
+     - 1,294 s (before repair -80.6 ps setup, -144.6 ps hold; after +5.8 ps, -21.8 ps; 5,000 hold buffers)
+   * - global route and repairs
+     - 1,151 s (before repair -49.8 ps, -15.6 ps; after +3.5 ps, +9.7 ps; 1,228 hold buffers)
+     - 353 s to EST-0104, then 3,722 s on 91d0023 (before repair -255.7 ps setup, -49.9 ps hold)
+   * - detailed route
+     - 3,505 s, 40.0 GB peak, 0 violations
+     - 3,798 s, 20.8 GB peak, 0 violations
+   * - ECO pass
+     - 355 s (setup -21.0 ps to +15.6 ps, hold +1.0 ps to +7.1 ps on extracted parasitics)
+     - not run
+   * - finish, GDS, views, clock slew
+     - 194 s, 30 s, 73 to 84 s, 478 s
+     - not run
+
+The slice's ECO pass ran the resizer's threshold-voltage move for setup, which swapped 9 cells and
+destroyed the wires of the nets that it touched. The pass kept the routes because its result met
+timing, so 28 nets were left open. The slice's sign-off then read SIGNOFF FAIL:
+
+- routing, lvs and parasitics failed on the 28 open nets, and rtl on 84 registers, which we read
+  as a result of the same opens;
+- electrical failed on its port buffer rule (``scan_in[0]`` drove a scan input directly);
+- record failed on the figures it compares;
+- ir and slack raised nothing but a stale pending row (setup +17.2 ps), on the same open nets;
+- 19 checks passed, among them drc, mutants, gatesim, equiv, bench, clocks, sdc, power, grid,
+  placement and size.
+
+With open nets this is no sign-off of ir or slack, so both items stay pending. The ECO pass now
+makes its own threshold-voltage swaps with ``replace_cell``, which keeps wires, checks that no
+wired net lost its wires, and gives every input port that drives logic a buffer at its pin (DR43). The top's
+ECO pass, finish and sign-off were not run.
