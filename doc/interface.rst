@@ -44,7 +44,7 @@ synchronously.
   the top clears the pinned store and the root. ``chN_req_ready`` rises at most 80 ``clk``
   cycles after the release of ``rst_n`` and all four rise in the same cycle.
 * A ``mesh_rst_n`` release reaches the mesh flops 2 to 3 ``mesh_clk`` cycles after the pin. A mesh
-  word presented from the third cycle after the release onwards is carried.
+  word sampled at the fourth ``mesh_clk`` edge after the pin rises, or later, is carried.
 
 Channel links (N = 0 to 3, south edge)
 --------------------------------------
@@ -184,8 +184,8 @@ Rules for the controller
 * Every FETCH is answered by exactly one FILL of 8 beats with the FETCH's tag and address.
 * WRITEBACKs and FETCHes to one node line are performed in the order in which they leave the
   block, so a FETCH sent after a WRITEBACK returns the written data.
-* INIT is sent for every node line of the tree region after each core reset and before any READ,
-  WRITE or CFG of tree base or key index that follows it.
+* INIT is sent for every node line of the tree region after each core reset, after the CFG of tree
+  base and key index and before any READ or WRITE.
 * The response link is always eventually drained (``chN_rsp_ready`` may be low for any number of
   cycles but not forever).
 
@@ -193,9 +193,9 @@ Rules for the block
 ~~~~~~~~~~~~~~~~~~~
 
 * ``chN_req_ready`` is low only during reset and the tag clear after it, on channel 0 while the top
-  applies a CFG packet (including the hash key fetch), and while at least three INITs taken on
-  that channel have not yet had the last beat of their WRITEBACK transferred (the slice's INIT
-  queue has 4 entries, and ready is registered, so it falls one entry early). None of these waits for a FILL to arrive, so FILL beats can always enter
+  applies a CFG packet (including the hash key fetch), and while the slice's INIT queue (4 entries)
+  holds three or more INITs. An INIT leaves it when the last beat of its WRITEBACK enters the
+  response register. None of these waits for a FILL to arrive, so FILL beats can always enter
   eventually. A READ or WRITE that cannot be served at once waits in the slice's request queue
   (16 entries) and never lowers ``ready``.
 * A READ or WRITE to a cached, verified leaf (a hit) with no earlier request in the slice's
@@ -267,7 +267,8 @@ Counters and overflow
 * A WRITE increments minor[s] of the leaf. When minor[s] is 63, the leaf's major is incremented,
   every minor is cleared and the response has status OVERFLOW: beat 0 carries the new major and
   minor 0, beats 1 to 7 carry the old words 0 to 6 in ``data``. The controller re-encrypts every
-  line of the page under {new major[57:0], 0}.
+  line of the page under {new major[57:0], 0}. Every beat of a COUNTER response carries the same
+  op, tag, address and status.
 * A child's writeback increments its minor in the parent's cached copy. When that minor is 63,
   the parent's major is incremented and its minors are cleared (a rebase). Every other child must
   then be hashed again under {new major, 0} before it is next verified. The rebase is described
@@ -316,8 +317,9 @@ Pad link (north edge)
      - 5
      - out; first alarm's source, [4:2] unit (0 to 3 slice, 4 top), [1:0] cause
 
-The engine answers every request exactly once, in any order and after any delay. A response whose
-id is not pending is dropped. After each core reset every key index selects encryption and hash
+The pad request link follows the valid/ready rules of the channel links. The engine answers every
+request exactly once, in any order and after any delay. A response whose id is not pending is
+dropped. After each core reset every key index selects encryption and hash
 keys that were never used before, and the engine answers the hash key request only with such a
 key. This is a rule for the engine: without it a node recorded before the reset would verify
 again after INIT has cleared the counters.

@@ -200,9 +200,8 @@ The pipeline stalls in three places only, and everything behind a held stage hol
 * L2 holds while any data macro is taken by a FILL beat, the write-back register or the hash.
 * L4 holds a WRITE while the write-back register is full and cannot write in this cycle.
 
-A leaf overflow also holds L4 until its 8-beat answer has left (below). The parity check takes no
-part in that decision, so a WRITE with a parity error that would overflow meanwhile is retried and
-reads its node again.
+A leaf overflow also holds L4 until its 8-beat answer has left (below). A WRITE whose node load
+has a parity error is answered ERROR, also when it would overflow.
 
 Node array schedule
 ~~~~~~~~~~~~~~~~~~~
@@ -361,7 +360,7 @@ because an older request that L2 sends back to the queue is not in the queue unt
 that cycle. A new request is compared with the entries for its leaf from the request port, in the
 cycle of its transfer, so that the choice of the pipeline head in L1 starts from a register.
 
-The INIT queue has 4 entries. ``chN_req_ready`` falls only when it is full. Each INIT takes a pad
+The INIT queue has 4 entries. ``chN_req_ready`` falls when it holds three. Each INIT takes a pad
 (zero parent counter) and sends an 8-beat WRITEBACK of zero words 0 to 6 and the pad as word 7.
 
 Transactions
@@ -600,7 +599,7 @@ Pinned store, root-update log and batch refresh
 
 A pinned node is read as both halves at its row. PREAD and PUPD at port 4 work as in a slice, and a
 minor overflow starts the top's own walk, one at a time, with the same REBASE rules. Every change
-to a pinned node (a PUPD or the start of a walk) appends its index to the root-update log, a ring of
+to a pinned node (each PUPD, and the end of each walk of that node) appends its index to the root-update log, a ring of
 256 entries (bits 5:0 the index, 31:6 zero). When the log count is at least the batch size, the
 refresh drains it. For each entry it increments the root's minor for that node (on overflow the root
 major is incremented, its minors are cleared and all 64 pinned nodes are refreshed), reads the node,
@@ -629,7 +628,9 @@ Integrity alarm
      - operation answered ERROR (crossbar status 2) with undefined data, nothing written
    * - 2, hash parity
      - slice or top hash unit
-     - node treated as failed (slice) or refresh entry dropped (top)
+     - node treated as failed (slice) or refresh entry dropped (top). In a verification the MAC
+       compare fails too, so cause 0 follows; an eviction is written back with the faulty MAC, so
+       the node fails its next verification
 
 A slice pulses ``alarm_valid`` with the cause. The top keeps the first alarm after a core reset (the
 lowest unit number if two arrive together) in ``pad_alarm_src`` and holds ``pad_alarm`` until the
@@ -746,7 +747,7 @@ parameter. ``slice_id`` is a strap, because the four hardened copies are identic
      - out
      - 37
      - north
-     - crossbar request out
+     - crossbar request out; ``xo_req_node`` is the child for PREAD, PUPD and REBASE
    * - ``xo_rsp_valid``, ``_dst[2:0]``, ``_tag[4:0]``, ``_status[1:0]``, ``_ctr[63:0]``
      - out
      - 75
@@ -853,7 +854,8 @@ parameter. ``slice_id`` is a strap, because the four hardened copies are identic
      - served, ``ctr`` valid for PREAD and PUPD
    * - 1 RETRY
      - not served now (node missing, pending or buffered, no PVT entry, log full, walk busy, lost
-       arbitration, head busy). The source tries again at least 4 cycles later
+       arbitration, head busy). The source tries again at least 4 cycles after the RETRY arrives
+       on ``xi_rsp``
    * - 2 ERROR
      - node failed verification or parity. A PREAD source fails its entry and answers its waiters
        ERROR
