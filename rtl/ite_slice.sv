@@ -764,6 +764,7 @@ module ite_slice #(
     .evict_result_idx   (evict_result_idx),
     .evict_result_value (evict_result_value),
     .evict_result_par   (evict_result_par),
+    .hash_par_err       (alarm_buf),
     .writeback_valid    (writeback_valid),
     .writeback_idx      (writeback_idx),
     .writeback_lane_idx (writeback_lane_idx),

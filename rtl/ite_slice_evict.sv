@@ -77,6 +77,7 @@ module ite_slice_evict (
   input  logic [2:0]        evict_result_idx,
   input  logic [63:0]       evict_result_value,
   input  logic [7:0]        evict_result_par,
+  input  logic              hash_par_err,     // a buffer word failed parity at the hash input
 
   // writeback
   output logic              writeback_valid,
@@ -179,6 +180,8 @@ module ite_slice_evict (
   logic [BUFFERS-1:0]       wb_busy;
   logic [BUFFERS-1:0]       leaf_mask;
   logic                     leaf_pad_out;
+  logic [BUFFERS-1:0]       again;          // one ERROR answer or failed check already taken
+  logic                     hash_bad;       // parity error in the words of the running hash job
 
   // walk buffer front end
   logic       checking;            // fetched child still being verified under the old counter
@@ -235,7 +238,7 @@ module ite_slice_evict (
   always_comb begin
     for (int b = 0; b < BUFFERS; b++) begin
       data_enable[b] = copy_valid && copy_target == 3'(b) && b != WALK;
-      mac_enable[b]  = evict_result_valid && evict_result_idx == 3'(b) && !(b == WALK && checking);
+      mac_enable[b]  = evict_result_valid && evict_result_idx == 3'(b) && !(b == WALK && checking) && !hash_bad;
     end
   end
 
@@ -478,18 +481,29 @@ module ite_slice_evict (
 
   // BUFFER STATE
   logic [BUFFERS-1:0] reply;
+  logic [BUFFERS-1:0] retry;
   logic [BUFFERS-1:0] pad_hit;
   logic [BUFFERS-1:0] drop;
+  logic [BUFFERS-1:0] spoiled;
   logic [BUFFERS-1:0] freed;
   logic               walk_result;
   logic               walk_checked;
   logic               walk_match;
   logic               walk_fail;
+  logic               walk_again;
+  logic               walk_give_up;
 
   // The MAC compare of a fetched child is registered before it drives any buffer state, so the
   // check completes one cycle after the hash result. hash_busy stays set until then.
   assign walk_result = evict_result_valid && evict_result_idx == 3'(WALK) && checking;
   assign walk_fail   = (walk_checked && !walk_match) || (reply[WALK] && checking && xi_answer_status == 2'd2);
+
+  // A leaf that fails in the walk buffer is fetched and checked once more under the old counter,
+  // since a fault in one FILL or one parent read must not cost the leaf its rebase. A second
+  // failure, or a failed inner node, goes into the failed-node register. Its next REBASE is then
+  // answered ERROR and the walk can end.
+  assign walk_again   = walk_fail && !again[WALK] && node[WALK][25:24] == 2'd0;
+  assign walk_give_up = walk_fail && !walk_again;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -503,14 +517,35 @@ module ite_slice_evict (
     walk_match <= (evict_result_value ^ fill_mac) == pad[WALK];
   end
 
+  // HASH INPUT PARITY
+  // Every word of an eviction job is checked before the job's result, and jobs run one at a
+  // time, so an error seen since the last result belongs to the next one.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hash_bad <= 1'b0;
+    end else if (evict_result_valid) begin
+      hash_bad <= hash_par_err;
+    end else if (hash_par_err) begin
+      hash_bad <= 1'b1;
+    end
+  end
+
+  // A parent update answered ERROR changed nothing at the parent and is sent once more, because
+  // the fault may lie in the parent's read alone. A second ERROR means that the parent failed
+  // verification. Its home then answers the child's next parent read ERROR, so the buffer is
+  // dropped. A buffer hashed from words that failed parity is dropped after its parent update, so
+  // that neither the corrupted words nor the older image in memory can verify again.
   always_comb begin
     buffer_free = 4'd0;
     for (int b = 0; b < BUFFERS; b++) begin
       reply[b]   = xi_answer_valid && xi_answer_tag == pupd_tag_of(b) && valid[b] && pupd_out[b];
+      retry[b]   = reply[b] && (xi_answer_status == 2'd1 || (xi_answer_status == 2'd2 && !again[b]
+                   && !(b == WALK && checking && !walk_again)));
       pad_hit[b] = pad_return_valid && pad_return_tag == TAG_PUPD + 5'(class_of(b)) && valid[b] && pad_out[b];
-      drop[b]    = reply[b] && xi_answer_status == 2'd2;
-      freed[b]   = (writeback_done && writeback_done_idx == 3'(b)) || drop[b]
-                 || (b == WALK && walk_checked && !walk_match);
+      drop[b]    = reply[b] && xi_answer_status == 2'd2 && again[b] && !(b == WALK && checking);
+      spoiled[b] = evict_result_valid && evict_result_idx == 3'(b) && hash_bad && !(b == WALK && checking);
+      freed[b]   = (writeback_done && writeback_done_idx == 3'(b)) || drop[b] || spoiled[b]
+                 || (b == WALK && walk_give_up);
       buffer_free[class_of(b)] = buffer_free[class_of(b)] | freed[b];
     end
   end
@@ -521,14 +556,14 @@ module ite_slice_evict (
       failed_valid <= 1'b0;
     end else begin
       alarm_mac <= walk_checked & ~walk_match;
-      if (walk_fail) begin
+      if (walk_give_up) begin
         failed_valid <= 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (walk_fail) begin
+    if (walk_give_up) begin
       failed_node <= node[WALK];
     end
   end
@@ -546,6 +581,7 @@ module ite_slice_evict (
       hash_busy  <= '0;
       mac_valid  <= '0;
       wb_busy    <= '0;
+      again      <= '0;
       query_busy <= 1'b0;
       query_ptr  <= 3'd0;
       checking   <= 1'b0;
@@ -581,8 +617,7 @@ module ite_slice_evict (
         fill_count <= {1'b0, walk_fill_beat} + 4'd1;
       end
       for (int b = 0; b < BUFFERS; b++) begin
-        if (backoff[b] != 3'd0 && !(grant_now && query_idx == 3'(b))
-            && !(reply[b] && xi_answer_status == 2'd1)) begin
+        if (backoff[b] != 3'd0 && !(grant_now && query_idx == 3'(b)) && !retry[b]) begin
           backoff[b] <= backoff[b] - 3'd1;
         end
         if (pupd_sent && pupd_idx == 3'(b)) begin
@@ -594,13 +629,16 @@ module ite_slice_evict (
           if (xi_answer_status == 2'd0) begin
             ctr_valid[b] <= 1'b1;
             pad_need[b]  <= 1'b1;
-          end else if (xi_answer_status == 2'd1) begin
+          end else if (retry[b]) begin
             if (b == WALK && checking) begin
               pupd_need[b] <= 1'b1;
             end else begin
               query_need[b] <= 1'b1;
             end
             backoff[b] <= 3'd4;
+          end
+          if (xi_answer_status == 2'd2) begin
+            again[b] <= 1'b1;
           end
         end
         if (buffer_pad_sent && pad_pick == 3'(b)) begin
@@ -641,6 +679,7 @@ module ite_slice_evict (
           hash_busy[b]  <= 1'b0;
           mac_valid[b]  <= 1'b0;
           wb_busy[b]    <= 1'b0;
+          again[b]      <= 1'b0;
         end
       end
 
@@ -654,7 +693,12 @@ module ite_slice_evict (
         pad_valid[WALK]  <= 1'b0;
         query_need[WALK] <= 1'b1;
       end
-      if (walk_fail) begin
+      if (walk_again && walk_checked) begin
+        fetch_need   <= 1'b1;
+        fill_count   <= 4'd0;
+        again[WALK]  <= 1'b1;
+      end
+      if (walk_give_up) begin
         valid[WALK] <= 1'b0;
         checking    <= 1'b0;
         fetch_need  <= 1'b0;
@@ -676,6 +720,7 @@ module ite_slice_evict (
         hash_busy[WALK]  <= 1'b0;
         mac_valid[WALK]  <= 1'b0;
         wb_busy[WALK]    <= 1'b0;
+        again[WALK]      <= 1'b0;
       end
     end
   end

@@ -2714,6 +2714,105 @@ module ite_top_tb;
     alarm_allowed = 1'b0;
   endtask
 
+  // Leaf X of channel 0 is dirty with minor 3 in slot 9, and its level-1 parent is cached in slice 1.
+  // A parity fault on slice 1's next node register load meets X's parent update, which is answered
+  // ERROR. X must still reach memory with its three writes, or be refused, never read back older.
+  task automatic parent_parity_update();
+    bit [23:0] leaf = leaf_at(0, 16'h5A41, 6'd20);
+    bit [15:0] others [4] = '{16'h5A40, 16'h5A42, 16'h5A43, 16'h5A44};
+    bit [29:0] address;
+    restart(28'h0800000, 8'h24, 8'd16);
+    address = pad_address_of(cfg_base, 0, leaf);
+    for (int k = 0; k < 3; k++) touch(leaf, 1'b1, 6'd9);
+    wait_drained(8);
+    alarm_allowed = 1'b1;
+    alarm_expect_src = {3'd1, 2'd1};
+    send_cfg(28'd3, 64'h2);
+    wait_drained(16);
+
+    // Misses in X's set whose parents live in slices 0, 2 and 3, so that X's parent read is the
+    // next node register load in slice 1
+    foreach (others[k]) touch(leaf_at(0, others[k], 6'd20), 1'b0, 6'(k));
+    expect_alarm({3'd1, 2'd1});
+    wait_drained();
+    if (!writeback_count.exists(address))
+      fail($sformatf("leaf %h not written back after its parent update was answered ERROR", address));
+    touch(leaf, 1'b0, 6'd9);
+    touch(leaf, 1'b1, 6'd9);
+    wait_drained();
+    alarm_allowed = 1'b0;
+  endtask
+
+  // Dirty leaf X of channel 2 (minor 2 in slot 1) is the next victim of its set when a parity fault
+  // flips its copy on the node register load of the miss that evicts it. The corrupted copy must not
+  // be written under a valid MAC, and X must not be answered with other counters afterwards.
+  task automatic victim_copy_parity();
+    bit [23:0] leaf = leaf_at(2, 16'h6B10, 6'd33);
+    bit [29:0] address;
+    restart(28'h0800000, 8'h25, 8'd16);
+    address = pad_address_of(cfg_base, 0, leaf);
+    touch(leaf, 1'b1, 6'd1);
+    touch(leaf, 1'b1, 6'd1);
+    wait_drained(8);
+    touch(leaf_at(2, 16'h6B11, 6'd33), 1'b0, 6'd4);
+    wait_drained(8);
+    alarm_allowed = 1'b1;
+    alarm_expect_src = {3'd2, 2'd1};
+    send_cfg(28'd3, 64'h4);
+    wait_drained(16);
+    touch(leaf_at(2, 16'h6B12, 6'd33), 1'b0, 6'd5);
+    expect_alarm({3'd2, 2'd1});
+    wait_drained();
+    if (writeback_count.exists(address))
+      fail($sformatf("leaf %h written back from a copy that failed parity", address));
+    touch(leaf, 1'b0, 6'd1, 0, 1'b1);
+    wait_drained();
+    alarm_allowed = 1'b0;
+  endtask
+
+  // A rebase walk fetches child Y into the walk buffer of slice 0, and Y's first FILL is corrupted
+  // while memory stays good. Y must be fetched again under the old counter, rewritten under the
+  // new one and read back afterwards.
+  task automatic walk_child_refetch();
+    bit [17:0] parent = {2'd0, 16'h3B5E};
+    bit [23:0] leaf = {parent, 6'd7};
+    bit [23:0] child = {parent, 6'd2};
+    bit [29:0] leaf_address;
+    bit [29:0] child_address;
+    node_t counters = '0;
+    bit done;
+    restart(28'h0800000, 8'h26, 8'd16);
+    leaf_address = pad_address_of(cfg_base, 0, leaf);
+    child_address = pad_address_of(cfg_base, 0, child);
+    counters[64 + 6 * 7 +: 6] = 6'd63;
+    forge_node(1, 24'(parent), counters);
+    forge_node(0, leaf, '0);
+    touch(leaf, 1'b1, 6'd2);
+
+    // Both leaf ways of Y's set dirty, so that the walk takes Y into the walk buffer
+    for (int k = 0; k < 2; k++) issue(0, 1'b1, data_line(conflict_page(0, child_address[27:0]), 6'(k)));
+    wait_drained(8);
+    alarm_allowed = 1'b1;
+    alarm_expect_src = {3'd0, 2'd0};
+    corrupt_address = child_address;
+    corrupt_armed = 1'b1;
+    push_out(0, leaf, 3000, done);
+    if (!done) fail("walk refetch case could not evict the leaf whose writeback overflows its parent");
+    else if (last_writeback_counter[leaf_address] != 64'h40)
+      fail($sformatf("leaf %h written back under counter %h when its parent overflowed, expected 40",
+                     leaf_address, last_writeback_counter[leaf_address]));
+    expect_alarm({3'd0, 2'd0}, 20000);
+    wait_drained(24, 30000);
+    if (!last_writeback_counter.exists(child_address) || last_writeback_counter[child_address][63:6] != 58'd1)
+      fail($sformatf("child %h whose FILL failed in the walk buffer not rewritten under major 1 (%0d FETCHes)",
+                     child_address, fetch_count.exists(child_address) ? fetch_count[child_address] : 0));
+    touch(child, 1'b0, 6'd4);
+    touch(child, 1'b1, 6'd4);
+    wait_drained();
+
+    // The alarm stays held to the end of the run, so alarm_allowed stays set
+  endtask
+
   task automatic run_alarm();
     bit [21:0] page;
     restart(28'h0800000, 8'h19, 8'd16);
@@ -2950,6 +3049,13 @@ module ite_top_tb;
     restart(28'h0800000, 8'h1D, 8'd16);
     traffic(600);
     wait_drained();
+
+    section("parent update answered ERROR");
+    parent_parity_update();
+    section("victim copy with a parity error");
+    victim_copy_parity();
+    section("child refetched in the walk buffer");
+    walk_child_refetch();
   endtask
 
   // Two level-2 siblings under one pinned node, each written back through its level-1 child
