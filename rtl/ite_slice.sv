@@ -282,6 +282,8 @@ module ite_slice #(
   logic              walk_busy;
   logic              failed_valid;
   logic [25:0]       failed_node;
+  logic              refetch_walk;
+  logic              leaf_fail_valid;
   logic              walk_claim_early;
   logic              walk_claim_valid;
   logic [25:0]       walk_claim_node;
@@ -547,6 +549,7 @@ module ite_slice #(
     .walk_busy          (walk_busy),
     .failed_valid       (failed_valid),
     .failed_node        (failed_node),
+    .refetch_walk       (refetch_walk),
     .walk_claim_early   (walk_claim_early),
     .walk_claim_valid   (walk_claim_valid),
     .walk_claim_node    (walk_claim_node),
@@ -702,6 +705,9 @@ module ite_slice #(
     .alarm_mac           (alarm_mac)
   );
 
+  // leaf failed verification as a miss
+  assign leaf_fail_valid = resolved_take & ~resolved_ok & (resolved_node[25:24] == 2'd0);
+
   ite_slice_evict u_evict (
     .clk                (clk),
     .rst_n              (rst_q),
@@ -715,6 +721,9 @@ module ite_slice #(
     .walk_busy          (walk_busy),
     .failed_valid       (failed_valid),
     .failed_node        (failed_node),
+    .refetch_walk       (refetch_walk),
+    .leaf_fail_valid    (leaf_fail_valid),
+    .leaf_fail_node     (resolved_node),
     .reserve_early      (reserve_early),
     .reserve_valid      (reserve_valid),
     .reserve_level      (reserve_level),

@@ -14,6 +14,9 @@ module ite_slice_evict (
   output logic              walk_busy,
   output logic              failed_valid,   // a walk child failed verification
   output logic [25:0]       failed_node,
+  output logic              refetch_walk,   // the decide stage holds a leaf that failed as a miss
+  input  logic              leaf_fail_valid,
+  input  logic [25:0]       leaf_fail_node,
   input  logic              reserve_early,  // a lookup in the decide stage has a dirty victim
   input  logic              reserve_valid,
   input  logic [1:0]        reserve_level,
@@ -536,9 +539,14 @@ module ite_slice_evict (
   // dropped. A buffer hashed from words that failed parity is dropped after its parent update, so
   // that neither the corrupted words nor the older image in memory can verify again.
   always_comb begin
+    for (int b = 0; b < BUFFERS; b++) begin
+      reply[b] = xi_answer_valid && xi_answer_tag == pupd_tag_of(b) && valid[b] && pupd_out[b];
+    end
+  end
+
+  always_comb begin
     buffer_free = 4'd0;
     for (int b = 0; b < BUFFERS; b++) begin
-      reply[b]   = xi_answer_valid && xi_answer_tag == pupd_tag_of(b) && valid[b] && pupd_out[b];
       retry[b]   = reply[b] && (xi_answer_status == 2'd1 || (xi_answer_status == 2'd2 && !again[b]
                    && !(b == WALK && checking && !walk_again)));
       pad_hit[b] = pad_return_valid && pad_return_tag == TAG_PUPD + 5'(class_of(b)) && valid[b] && pad_out[b];
@@ -565,6 +573,38 @@ module ite_slice_evict (
   always_ff @(posedge clk) begin
     if (walk_give_up) begin
       failed_node <= node[WALK];
+    end
+  end
+
+  // LEAVES THAT FAILED AS MISSES
+  // A walk would fetch such a leaf into a free way again in every pass, and a leaf that is bad in
+  // memory would keep the walk from ending. The children of one parent that failed are kept, and
+  // their next REBASE takes the walk buffer, which gives up after its second try.
+  logic        suspect_valid;
+  logic [25:0] suspect_parent;
+  logic [63:0] suspect_slots;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      suspect_valid <= 1'b0;
+      refetch_walk  <= 1'b0;
+    end else begin
+      if (leaf_fail_valid) begin
+        suspect_valid <= 1'b1;
+      end
+      refetch_walk <= suspect_valid && compare_node[25:24] == 2'd0 && parent_of(compare_node) == suspect_parent
+                      && suspect_slots[compare_node[5:0]];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (leaf_fail_valid) begin
+      if (suspect_valid && parent_of(leaf_fail_node) == suspect_parent) begin
+        suspect_slots[leaf_fail_node[5:0]] <= 1'b1;
+      end else begin
+        suspect_parent <= parent_of(leaf_fail_node);
+        suspect_slots  <= 64'd1 << leaf_fail_node[5:0];
+      end
     end
   end
 

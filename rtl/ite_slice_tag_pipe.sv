@@ -100,6 +100,7 @@ module ite_slice_tag_pipe (
   input  logic              walk_busy,
   input  logic              failed_valid,
   input  logic [25:0]       failed_node,
+  input  logic              refetch_walk,   // REBASE of a leaf that failed as a miss
   output logic              walk_claim_early,
   output logic              walk_claim_valid,
   output logic [25:0]       walk_claim_node,
@@ -727,10 +728,10 @@ module ite_slice_tag_pipe (
     end else if (decide_ev_hit) begin
       decide_act  = A_WEVICT;
       decide_wait = {3'd0, decide_ev_idx};
-    end else if (p3_kind == K_XI && decide_failed) begin
-      // A node that failed in the walk buffer has no tag, so every crossbar request naming it is
-      // checked against the failed-node register to avoid fetching it again (DR21).
-      decide_act = A_FAIL;
+    end else if (p3_kind == K_XI && (decide_failed || (p3_xtype == X_REBASE && refetch_walk))) begin
+      // A node in the failed-node register is not fetched again (DR21). A leaf that failed as a miss
+      // is fetched again only by the walk buffer, which gives up on it after a second failure.
+      decide_act = decide_failed ? A_FAIL : (decide_walk_free ? A_WALK : A_WANY);
     end else if (p3_kind == K_XI && p3_xtype == X_REBASE) begin
       // A child that is not cached is fetched as a miss when its victim is clean and an entry is
       // free, and otherwise into the walk buffer, which needs neither a way nor a table entry.

@@ -2813,6 +2813,47 @@ module ite_top_tb;
     // The alarm stays held to the end of the run, so alarm_allowed stays set
   endtask
 
+  // A rebase walk of slice 2 meets child Y whose stored image is tampered with, while Y's set has a
+  // free way, so the walk fetches Y as a miss. The walk must still end, which a second overflow in
+  // slice 2 shows, and Y stays refused.
+  task automatic free_way_tampered_child();
+    bit [17:0] parent = {2'd0, 16'h3C5E};
+    bit [17:0] second_parent = {2'd3, 16'h1C8A};
+    bit [23:0] leaf = {parent, 6'd7};
+    bit [23:0] second_leaf = {second_parent, 6'd40};
+    bit [23:0] child = {parent, 6'd2};
+    bit [29:0] second_address;
+    bit [29:0] child_address;
+    node_t image;
+    bit done;
+    restart(28'h0800000, 8'h27, 8'd16);
+    second_address = pad_address_of(cfg_base, 0, second_leaf);
+    child_address = pad_address_of(cfg_base, 0, child);
+    forge_overflow_pair(leaf, second_leaf);
+    touch(leaf, 1'b1, 6'd2);
+    touch(second_leaf, 1'b1, 6'd3);
+    wait_drained(8);
+    image = memory_read(0, child_address[27:0]);
+    image[64 * 2 + 5] = ~image[64 * 2 + 5];
+    memory[child_address] = image;
+    alarm_allowed = 1'b1;
+    alarm_expect_src = {3'd0, 2'd0};
+    push_out(0, leaf, 3000, done);
+    if (!done) fail("free way case could not evict the leaf whose writeback overflows its parent");
+    expect_alarm({3'd0, 2'd0}, 20000);
+    push_out(0, second_leaf, 6000, done);
+    if (!done)
+      fail($sformatf("walk never ended after child %h failed as a miss (second leaf not written back, %0d FETCHes)",
+                     child_address, fetch_count[child_address]));
+    else if (last_writeback_counter[second_address] != 64'h40)
+      fail($sformatf("leaf %h written back under counter %h after the walk, expected 40", second_address,
+                     last_writeback_counter[second_address]));
+    wait_drained(24, 30000);
+    touch(child, 1'b0, 6'd4, 0, 1'b1);
+    wait_drained();
+    alarm_allowed = 1'b0;
+  endtask
+
   task automatic run_alarm();
     bit [21:0] page;
     restart(28'h0800000, 8'h19, 8'd16);
@@ -3054,6 +3095,8 @@ module ite_top_tb;
     parent_parity_update();
     section("victim copy with a parity error");
     victim_copy_parity();
+    section("tampered child in a free way");
+    free_way_tampered_child();
     section("child refetched in the walk buffer");
     walk_child_refetch();
   endtask
