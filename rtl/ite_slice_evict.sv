@@ -533,17 +533,17 @@ module ite_slice_evict (
     end
   end
 
-  // A parent update answered ERROR changed nothing at the parent and is sent once more, because
-  // the fault may lie in the parent's read alone. A second ERROR means that the parent failed
-  // verification. Its home then answers the child's next parent read ERROR, so the buffer is
-  // dropped. A buffer hashed from words that failed parity is dropped after its parent update, so
-  // that neither the corrupted words nor the older image in memory can verify again.
   always_comb begin
     for (int b = 0; b < BUFFERS; b++) begin
       reply[b] = xi_answer_valid && xi_answer_tag == pupd_tag_of(b) && valid[b] && pupd_out[b];
     end
   end
 
+  // A parent update answered ERROR changed nothing at the parent and is sent once more, because
+  // the fault may lie in the parent's read alone. A second ERROR means that the parent failed
+  // verification. Its home then answers the child's next parent read ERROR, so the buffer is
+  // dropped. A buffer hashed from words that failed parity is dropped after its parent update, so
+  // that neither the corrupted words nor the older image in memory can verify again.
   always_comb begin
     buffer_free = 4'd0;
     for (int b = 0; b < BUFFERS; b++) begin
@@ -592,8 +592,8 @@ module ite_slice_evict (
       if (leaf_fail_valid) begin
         suspect_valid <= 1'b1;
       end
-      refetch_walk <= suspect_valid && compare_node[25:24] == 2'd0 && parent_of(compare_node) == suspect_parent
-                      && suspect_slots[compare_node[5:0]];
+      refetch_walk <= suspect_valid && compare_node[25:24] == 2'd0
+                      && parent_of(compare_node) == suspect_parent && suspect_slots[compare_node[5:0]];
     end
   end
 
