@@ -212,6 +212,7 @@ module ite_top_tb;
   bit     judging;
 
   // Traffic knobs, in percent or cycles
+  int fill_delay_min;
   int fill_delay_max;
   int fill_gap_percent;
   int fill_first_percent;
@@ -747,7 +748,7 @@ module ite_top_tb;
     fill.addr = line;
     fill.words = memory_read(c, line);
     fetch_count[{2'(c), line}] = fetch_count.exists({2'(c), line}) ? fetch_count[{2'(c), line}] + 1 : 1;
-    fill.due = cycle + below(fill_delay_max + 1);
+    fill.due = cycle + fill_delay_min + below(fill_delay_max - fill_delay_min + 1);
     if (corrupt_armed && corrupt_address == {2'(c), line}) begin
       fill.words[64 * 2 + 5] = ~fill.words[64 * 2 + 5];
       corrupt_armed = 1'b0;
@@ -2236,6 +2237,7 @@ module ite_top_tb;
 
   // RUNS
   task automatic standard_knobs();
+    fill_delay_min = 0;
     fill_delay_max = 12;
     fill_gap_percent = 10;
     fill_first_percent = 60;
@@ -2461,6 +2463,107 @@ module ite_top_tb;
     standard_knobs();
   endtask
 
+  // CROWDED PARENT SETS
+  // Four READs per channel in four consecutive cycles, all channels together. The leaves of
+  // channel home and all level-1 parents fall in one set of slice home. Every FILL follows its FETCH
+  // by exactly 30 cycles and every pad its request by one, so a parent that is lost before its use
+  // is lost the same way on every round. Each parent serves one READ, so more than two FETCHes of
+  // one parent are counted as refetches without progress.
+  task automatic crowded_parent_set(int home, bit [5:0] set, bit [5:0] upper, int quarters);
+    int limit = 5000;
+    bit [29:0] parents [$];
+    int most = 0;
+    int unanswered = 0;
+    longint start;
+    restart(28'h0800000, 8'h7A, 8'd16);
+    force_ready = 1'b1;
+    fill_gap_percent = 0;
+    fill_first_percent = 100;
+    fill_delay_min = 30;
+    fill_delay_max = 30;
+    pad_delay_min = 1;
+    pad_delay_max = 1;
+    pad_answer_percent = 100;
+    tick(2);
+
+    for (int q = 0; q < quarters; q++) begin
+      for (int c = 0; c < channel_count; c++) begin
+        bit [21:0] page = {2'(q), upper, set, 2'(home), set};
+        parents.push_back(pad_address_of(cfg_base, 1, {2'(c), page} >> 6));
+        issue(c, 1'b0, data_line(page, 6'd0));
+      end
+    end
+    start = cycle;
+    do tick(); while (answers_pending && cycle - start < limit);
+
+    for (int c = 0; c < channel_count; c++) unanswered += rw_reserved[c] + orders[c].size();
+    foreach (parents[k])
+      if (fetch_count.exists(parents[k]) && fetch_count[parents[k]] > most) most = fetch_count[parents[k]];
+    $display("crowded parent set: %0d READs, parents in set %0d of slice %0d, %0d answered in %0d cycles, at most %0d FETCHes of one parent",
+             parents.size(), set, home, parents.size() - unanswered, cycle - start, most);
+    if (unanswered > 0)
+      fail($sformatf("crowded parent set: %0d of %0d READs unanswered after %0d cycles, a parent fetched %0d times",
+                     unanswered, parents.size(), limit, most));
+    else if (most > 2)
+      fail($sformatf("crowded parent set: a level-1 parent fetched %0d times for one READ", most));
+    standard_knobs();
+    force_ready = 1'b0;
+    if (unanswered > 0) restart(28'h0800000, 8'h7B, 8'd16);
+    else wait_drained(8);
+  endtask
+
+  // Leaf X of channel home, its level-1 parent and its level-2 node all in set S of slice home. X is
+  // written twice and then pushed out by 12 READs kept outstanding on channel home to new leaves of
+  // leaf set S, while 6 READs on each other channel keep new level-1 parents of set S missing. The
+  // READ of X, sent after 2000 cycles, waits for X's writeback, so it is answered only once X's
+  // parent update has found its parent cached.
+  task automatic starved_parent_update(int home, bit [5:0] set, int limit);
+    bit [21:0] page_x = {2'd2, set, set, 2'(home), set};
+    bit [27:0] line_x = data_line(page_x, 6'd3);
+    bit [29:0] key_x = {2'(home), line_x};
+    bit [29:0] parent_x;
+    bit [7:0] upper = 8'h40;
+    int answers_before;
+    int fetches_before;
+    longint start;
+    longint asked = -1;
+    bit answered = 1'b0;
+    restart(28'h0800000, 8'h7C, 8'd16);
+    parent_x = pad_address_of(cfg_base, 1, {2'(home), page_x} >> 6);
+    touch({2'(home), page_x}, 1'b1, 6'd3);
+    touch({2'(home), page_x}, 1'b1, 6'd3);
+    wait_drained(8);
+    fetches_before = fetch_count.exists(parent_x) ? fetch_count[parent_x] : 0;
+
+    // Load, and the READ of X after 2000 cycles
+    start = cycle;
+    while (!answered && (asked < 0 || cycle - asked < limit)) begin
+      for (int c = 0; c < channel_count; c++) begin
+        while (rw_reserved[c] + orders[c].size() < ((c == home) ? 12 : 6)) begin
+          bit [21:0] page = (c == home) ? {upper, 6'(upper), 2'(home + 1), set} : {upper, set, 2'(home), 6'(upper)};
+          issue(c, 1'b0, data_line(page, 6'(upper)));
+          upper++;
+        end
+      end
+      if (asked < 0 && cycle - start >= 2000) begin
+        issue(home, 1'b0, line_x);
+        asked = cycle;
+        answers_before = counter_responses;
+      end
+      tick();
+      answered = asked >= 0 && line_answered.exists(key_x) && line_answered[key_x] == 3;
+    end
+
+    $display("starved parent update: READ of X %0s after %0d cycles, %0d other answers meanwhile, X's parent fetched %0d times",
+             answered ? "answered" : "open", cycle - asked, counter_responses - answers_before - int'(answered),
+             (fetch_count.exists(parent_x) ? fetch_count[parent_x] : 0) - fetches_before);
+    if (!answered)
+      fail($sformatf("starved parent update: READ of leaf %h not answered within %0d cycles under load",
+                     key_x, limit));
+    wait_answers();
+    wait_drained(8);
+  endtask
+
   task automatic run_evict();
     bit done;
     bit [21:0] parent_p = 22'h0104 << 6;
@@ -2573,6 +2676,15 @@ module ite_top_tb;
 
     section("level-2 walk");
     level2_walk();
+
+    section("crowded parent set");
+    crowded_parent_set(1, 6'd22, 6'd13, 4);
+    crowded_parent_set(2, 6'd41, 6'd50, 2);
+
+    // X waits about 2,000 to 6,500 cycles for its turn among the other parents of its set, so the
+    // bound leaves room for slower partners.
+    section("starved parent update");
+    starved_parent_update(1, 6'h17, 20000);
   endtask
 
   task automatic run_overflow();
@@ -3352,5 +3464,6 @@ module ite_top_tb;
     $display("BENCH FAIL watchdog at %0t", $realtime);
     $finish;
   end
+
 
 endmodule
