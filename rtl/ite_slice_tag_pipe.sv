@@ -199,6 +199,9 @@ module ite_slice_tag_pipe (
   localparam int T_VALID = 18;
   localparam int T_DIRTY = 19;
   localparam int T_PEND  = 20;
+  // A fetched node is kept from the victim choice until its first hit, so that a miss for another
+  // node of the set cannot take it before the request that fetched it comes back.
+  localparam int T_KEEP  = 26;
 
   function automatic logic [15:0] tag_of(input logic [25:0] node);
     tag_of = (node[25:24] == 2'd0) ? node[21:6] : node[23:8];
@@ -288,6 +291,7 @@ module ite_slice_tag_pipe (
   logic [27:0] p4_tw_entry;
   logic        p4_wb_may;
   logic        p4_copy;
+  logic        p4_unkeep;     // first hit of a kept node
   logic [1:0]  p4_copy_level;
   logic [25:0] p4_copy_node;
 
@@ -480,6 +484,17 @@ module ite_slice_tag_pipe (
     );
   end
 
+  // CROSSBAR TURNS
+  logic [1:0]  turn_other;   // lookup in the compare stage for another node of a held set
+  logic [3:0]  turn_block;
+  logic [31:0] keep_fill;    // by PVT entry, a request comes back for the fill
+
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      turn_block[w] = turn_other[1] | (turn_other[0] & (w != 3));
+    end
+  end
+
   // COMPARE STAGE
   logic              p2_lookup;
   logic [15:0]       p2_tag16;
@@ -525,6 +540,7 @@ module ite_slice_tag_pipe (
   // of the compare starts from a register.
   always_ff @(posedge clk) begin
     p3_direct_entry <= (p2_ok || p2_node[25:24] != 2'd0) ? entry_of(p2_node, 1'b1, 1'b0, ~p2_ok, 5'd0) : 28'd0;
+    p3_direct_entry[T_KEEP] <= p2_ok & keep_fill[p2_pidx];
   end
 
   always_comb begin
@@ -546,9 +562,10 @@ module ite_slice_tag_pipe (
       hit_w[w]   = match[w] & view[w][T_VALID] & ~view[w][T_PEND];
       pend_w[w]  = match[w] & ~view[w][T_VALID] & view[w][T_PEND];
       fail_w[w]  = match[w] & view[w][T_VALID] & view[w][T_PEND];
-      allowed[w] = (w < 2) || (w == 2 && p2_node[25:24] != 2'd0) || (p2_node[25:24] == 2'd2);
+      allowed[w] = ((w < 2) || (w == 2 && p2_node[25:24] != 2'd0) || (p2_node[25:24] == 2'd2))
+                   & ~turn_block[w];
       empty_w[w] = allowed[w] & (view[w][T_VALID] == view[w][T_PEND]);
-      elig[w]    = empty_w[w] | (allowed[w] & view[w][T_VALID] & ~view[w][T_PEND]
+      elig[w]    = empty_w[w] | (allowed[w] & view[w][T_VALID] & ~view[w][T_PEND] & ~view[w][T_KEEP]
                    & (~view[w][T_DIRTY] | (view[w][17:16] >= p2_node[25:24])));
     end
   end
@@ -767,6 +784,7 @@ module ite_slice_tag_pipe (
       decide_tw_entry = entry_of(p3_node, 1'b0, 1'b0, 1'b1, free_idx);
     end else if (decide_lookup && decide_act == A_HIT) begin
       decide_tw_entry[T_DIRTY] = 1'b1;
+      decide_tw_entry[T_KEEP]  = 1'b0;
       if (p3_kind == K_CH) begin
         decide_tw_valid = p3_write & ~decide_base[T_DIRTY];
         decide_wb_may   = p3_write;
@@ -775,6 +793,10 @@ module ite_slice_tag_pipe (
         decide_wb_may   = 1'b1;
       end else if (p3_xtype == X_REBASE) begin
         decide_tw_valid = ~decide_base[T_DIRTY];
+      end
+      if (decide_base[T_KEEP] && !decide_tw_valid) begin
+        decide_tw_valid          = 1'b1;
+        decide_tw_entry[T_DIRTY] = decide_base[T_DIRTY];
       end
     end
   end
@@ -836,6 +858,7 @@ module ite_slice_tag_pipe (
     p4_ok         <= p3_ok;
     p4_row        <= p3_row;
     p4_rd         <= p3_rd;
+    p4_unkeep     <= decide_lookup & (decide_act == A_HIT) & decide_base[T_KEEP];
     p4_act        <= decide_act;
     p4_wait       <= decide_wait;
     p4_tw_valid   <= decide_tw_valid;
@@ -892,7 +915,8 @@ module ite_slice_tag_pipe (
     .child_ctr  (update_child_ctr)
   );
 
-  assign event_now = (p4_valid && p4_kind == K_DONE) || (|buffer_free);
+  // A kept way that becomes a victim again wakes requests that found no way, as a completion does.
+  assign event_now = (p4_valid && p4_kind == K_DONE) || (p4_valid && p4_unkeep) || (|buffer_free);
   assign any_event = event_now;
 
   always_ff @(posedge clk) begin
@@ -992,6 +1016,108 @@ module ite_slice_tag_pipe (
       end
     end else if (xi_old_ok) begin
       xo_answer_status = S_OK;
+    end
+  end
+
+  // turn and keep updates
+  logic       xi_turned;
+  logic       xi_refused;
+  logic       xi_served;
+  logic       xi_class;
+  logic [7:0] xi_id;
+
+  assign xi_turned  = update_xi & (p4_xtype == X_PREAD || p4_xtype == X_PUPD);
+  assign xi_refused = xi_turned & (p4_act == A_WANY) & ~xi_old_ok;
+  assign xi_served  = xi_turned & (xo_answer_status != S_RETRY);
+  assign xi_class   = (p4_xtype == X_PUPD);
+  assign xi_id      = {p4_xsrc, p4_xtag};
+
+  // Each upper level has one turn. A PREAD or PUPD that finds no way takes it when it is free, and
+  // until the holder's node is allocated no crossbar lookup for another node may take a way of the
+  // holder's set that the holder's level could use. The holder keeps the turn until it is answered
+  // OK or ERROR. The next holder is picked from the requests refused meanwhile, the other class
+  // (PREAD or PUPD) first and then round-robin by source and tag, because a turn given to the first
+  // refused request nearly always goes to a PREAD and starves the eviction buffers.
+  for (genvar u = 0; u < 2; u++) begin : g_turn
+    logic        held;
+    logic        fetched;      // holder's node allocated
+    logic [25:0] node;
+    logic [7:0]  id;
+    logic        pupd;
+    logic        next_valid;
+    logic [25:0] next_node;
+    logic [7:0]  next_id;
+    logic        next_pupd;
+    logic [8:0]  next_rank;
+    logic [7:0]  last_pread;   // last holder of each class
+    logic [7:0]  last_pupd;
+    logic        refused;
+    logic [8:0]  rank;
+
+    assign turn_other[u] = held & ~fetched & (p2_kind == K_XI) & (node != p2_node) & (set_of(node) == p2_set);
+
+    assign refused = xi_refused & (p4_node[25:24] == 2'(u + 1));
+    assign rank    = {xi_class == pupd, xi_id - (xi_class ? last_pupd : last_pread) - 8'd1};
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        held       <= 1'b0;
+        fetched    <= 1'b0;
+        node       <= '0;
+        id         <= '0;
+        pupd       <= 1'b0;
+        next_valid <= 1'b0;
+        next_node  <= '0;
+        next_id    <= '0;
+        next_pupd  <= 1'b0;
+        next_rank  <= '0;
+        last_pread <= '0;
+        last_pupd  <= '0;
+      end else if (xi_served && held && xi_id == id) begin
+        held       <= next_valid;
+        fetched    <= 1'b0;
+        node       <= next_node;
+        id         <= next_id;
+        pupd       <= next_pupd;
+        next_valid <= 1'b0;
+        if (next_valid && next_pupd) begin
+          last_pupd <= next_id;
+        end
+        if (next_valid && !next_pupd) begin
+          last_pread <= next_id;
+        end
+      end else if (xi_served && next_valid && xi_id == next_id) begin
+        next_valid <= 1'b0;
+      end else if (refused && !held) begin
+        held    <= 1'b1;
+        fetched <= 1'b0;
+        node    <= p4_node;
+        id      <= xi_id;
+        pupd    <= xi_class;
+        if (xi_class) begin
+          last_pupd <= xi_id;
+        end else begin
+          last_pread <= xi_id;
+        end
+      end else if (refused && xi_id == id) begin
+        fetched <= 1'b0;
+      end else if (refused && (!next_valid || rank < next_rank)) begin
+        next_valid <= 1'b1;
+        next_node  <= p4_node;
+        next_id    <= xi_id;
+        next_pupd  <= xi_class;
+        next_rank  <= rank;
+      end else if (update_xi && p4_act == A_ALLOC && p4_node == node) begin
+        fetched <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      keep_fill <= '0;
+    end else if ((update_ch || update_xi) && p4_act == A_ALLOC) begin
+      keep_fill[p4_wait] <= ~xi_old_ok;
     end
   end
 
