@@ -148,6 +148,11 @@ module ite_slice #(
   logic [4:0]        fetch_idx;
   logic [25:0]       fetch_node;
   logic              fetch_sent;
+  logic              fetch_moved;
+  logic [5:0]        fetch_moved_tag;
+  logic              fetch_freed;
+  logic              fill_end_valid;
+  logic [5:0]        fill_end_tag;
   logic              writeback_valid;
   logic [2:0]        writeback_idx;
   logic [27:0]       writeback_line;
@@ -280,6 +285,10 @@ module ite_slice #(
   logic [2:0]        buffer_busy;
   logic [2:0]        buffer_held;
   logic              walk_busy;
+  logic              walk_held;
+  logic              walk_fill_owed;
+  logic              walk_fill_end;
+  logic [3:0]        buffer_released;
   logic              failed_valid;
   logic [25:0]       failed_node;
   logic              walk_claim_early;
@@ -385,6 +394,8 @@ module ite_slice #(
     .fill_head_row      (fill_head_row),
     .fill_head_data     (fill_head_data),
     .fill_head_pop      (fill_head_pop),
+    .fill_end_valid     (fill_end_valid),
+    .fill_end_tag       (fill_end_tag),
     .init_request_valid (init_request_valid),
     .init_request_idx   (init_request_idx),
     .init_request_line  (init_request_line),
@@ -408,12 +419,16 @@ module ite_slice #(
     .fetch_idx          (fetch_idx),
     .fetch_node         (fetch_node),
     .fetch_sent         (fetch_sent),
+    .fetch_moved        (fetch_moved),
+    .fetch_moved_tag    (fetch_moved_tag),
     .walk_fetch_valid   (walk_fetch_valid),
     .walk_fetch_line    (walk_fetch_line),
     .walk_fetch_sent    (walk_fetch_sent),
     .walk_fill_valid    (walk_fill_valid),
     .walk_fill_beat     (walk_fill_beat),
     .walk_fill_data     (walk_fill_data),
+    .walk_fill_owed     (walk_fill_owed),
+    .walk_fill_end      (walk_fill_end),
     .writeback_valid    (writeback_valid),
     .writeback_idx      (writeback_idx),
     .writeback_lane_idx (writeback_lane_idx),
@@ -458,7 +473,7 @@ module ite_slice #(
     .pvt_done      (pvt_done),
     .pvt_done_idx  (pvt_done_idx),
     .pvt_done_ok   (pvt_done_ok),
-    .buffer_free   (buffer_free),
+    .buffer_free   (buffer_released),
     .any_event     (any_event)
   );
 
@@ -544,13 +559,14 @@ module ite_slice #(
     .buffer_idx         (buffer_idx),
     .buffer_busy        (buffer_busy),
     .buffer_held        (buffer_held),
-    .walk_busy          (walk_busy),
+    .walk_busy          (walk_held),
     .failed_valid       (failed_valid),
     .failed_node        (failed_node),
     .walk_claim_early   (walk_claim_early),
     .walk_claim_valid   (walk_claim_valid),
     .walk_claim_node    (walk_claim_node),
-    .buffer_free        (buffer_free),
+    .buffer_free        (buffer_released),
+    .fetch_freed        (fetch_freed),
     .reserve_early      (reserve_early),
     .reserve_valid      (reserve_valid),
     .reserve_level      (reserve_level),
@@ -659,10 +675,15 @@ module ite_slice #(
     .fill_write_valid    (fill_write_valid),
     .fill_write_idx      (fill_write_idx),
     .fill_write_beat     (fill_write_beat),
+    .fill_end_valid      (fill_end_valid & ~fill_end_tag[5]),
+    .fill_end_idx        (fill_end_tag[4:0]),
     .fetch_valid         (fetch_valid),
     .fetch_idx           (fetch_idx),
     .fetch_node          (fetch_node),
     .fetch_sent          (fetch_sent),
+    .fetch_moved         (fetch_moved & ~fetch_moved_tag[5]),
+    .fetch_moved_idx     (fetch_moved_tag[4:0]),
+    .fetch_freed         (fetch_freed),
     .pread_valid         (pread_valid),
     .pread_idx           (pread_idx),
     .pread_node          (pread_node),
@@ -701,6 +722,11 @@ module ite_slice #(
     .ohit                (pvt_ohit),
     .alarm_mac           (alarm_mac)
   );
+
+  // The walk buffer is not claimed again while the FILL of its last FETCH is owed, and the end of
+  // that FILL wakes the requests that wait on it.
+  assign walk_held       = walk_busy | walk_fill_owed;
+  assign buffer_released = buffer_free | {walk_fill_end & ~walk_busy, 3'd0};
 
   ite_slice_evict u_evict (
     .clk                (clk),

@@ -39,6 +39,8 @@ module ite_slice_channel_port (
   output logic [7:0]   fill_head_row,
   output logic [63:0]  fill_head_data,
   input  logic         fill_head_pop,
+  output logic         fill_end_valid,    // last beat of a FILL, whatever its id
+  output logic [5:0]   fill_end_tag,
 
   // INIT pads
   output logic         init_request_valid,
@@ -70,6 +72,8 @@ module ite_slice_channel_port (
   input  logic [4:0]   fetch_idx,
   input  logic [25:0]  fetch_node,
   output logic         fetch_sent,
+  output logic         fetch_moved,       // a FETCH transferred at the last edge
+  output logic [5:0]   fetch_moved_tag,
 
   // walk buffer FETCH and FILL
   input  logic         walk_fetch_valid,
@@ -78,6 +82,8 @@ module ite_slice_channel_port (
   output logic         walk_fill_valid,
   output logic [2:0]   walk_fill_beat,
   output logic [63:0]  walk_fill_data,
+  output logic         walk_fill_owed,    // walk FETCH sent, its FILL has not ended
+  output logic         walk_fill_end,     // that FILL ended
 
   // WRITEBACK from an eviction buffer
   input  logic         writeback_valid,
@@ -170,6 +176,46 @@ module ite_slice_channel_port (
   assign in_init         = in_valid & (in_op == OP_INIT);
   assign fill_lookup_idx = in_tag[4:0];
 
+  // FETCH IDS ON THE LINK
+  // A FILL is taken only under a fetch id whose FETCH has transferred and whose FILL has not ended.
+  // The walk buffer's id stays taken until then, also when the child fails before its FILL.
+  logic walk_fill_due;
+
+  assign fill_end_valid = in_fill & in_last;
+  assign fill_end_tag   = in_tag;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fetch_moved <= 1'b0;
+    end else begin
+      fetch_moved <= ch_rsp_valid & ch_rsp_ready & (ch_rsp_op == RSP_FETCH);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fetch_moved_tag <= ch_rsp_tag;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      walk_fill_owed <= 1'b0;
+      walk_fill_due  <= 1'b0;
+      walk_fill_end  <= 1'b0;
+    end else begin
+      walk_fill_end <= fill_end_valid & (in_tag == WALK_FETCH) & walk_fill_due;
+      if (walk_fetch_sent) begin
+        walk_fill_owed <= 1'b1;
+      end
+      if (fetch_moved && fetch_moved_tag == WALK_FETCH) begin
+        walk_fill_due <= 1'b1;
+      end
+      if (fill_end_valid && in_tag == WALK_FETCH && walk_fill_due) begin
+        walk_fill_owed <= 1'b0;
+        walk_fill_due  <= 1'b0;
+      end
+    end
+  end
+
   // FILL BEAT COUNT
   logic [2:0] fill_beat;
 
@@ -190,7 +236,7 @@ module ite_slice_channel_port (
   logic             fill_fifo_push;
 
   assign fill_fifo_push  = in_fill & fill_lookup_ok & ~in_tag[5] & ((fill_fifo_count != 3'd4) | fill_head_pop);
-  assign walk_fill_valid = in_fill & (in_tag == WALK_FETCH);
+  assign walk_fill_valid = in_fill & (in_tag == WALK_FETCH) & walk_fill_due;
   assign walk_fill_beat  = fill_beat;
   assign walk_fill_data  = in_data;
   assign fill_head_valid = (fill_fifo_count != 3'd0);

@@ -29,12 +29,17 @@ module ite_slice_pvt #(
   input  logic         fill_write_valid,
   input  logic [4:0]   fill_write_idx,
   input  logic [2:0]   fill_write_beat,
+  input  logic         fill_end_valid,      // last beat of a FILL on the link
+  input  logic [4:0]   fill_end_idx,
 
   // FETCH
   output logic         fetch_valid,
   output logic [4:0]   fetch_idx,
   output logic [25:0]  fetch_node,
   input  logic         fetch_sent,
+  input  logic         fetch_moved,         // FETCH transferred on the response link
+  input  logic [4:0]   fetch_moved_idx,
+  output logic         fetch_freed,         // an id came free with its FILL
 
   // parent read
   output logic         pread_valid,
@@ -102,6 +107,8 @@ module ite_slice_pvt #(
   logic [N-1:0][25:0]  node;
   logic [N-1:0][1:0]   way;
   logic [N-1:0]        fetch_req;
+  logic [N-1:0]        fill_owed;   // FETCH left the table, its FILL has not ended
+  logic [N-1:0]        fill_due;    // FETCH transferred, its FILL has not ended
   logic [N-1:0]        pread_req;
   logic [N-1:0]        pread_out;
   logic [N-1:0][2:0]   backoff;
@@ -201,19 +208,21 @@ module ite_slice_pvt #(
 
   always_comb begin
     for (int e = 0; e < N; e++) begin
-      free_class[e] = !valid[e] && (e < N - 3 || (e < N - 1 && free_level != 2'd0) || free_level == 2'd2);
+      free_class[e] = !valid[e] && !fill_owed[e] && (e < N - 3 || (e < N - 1 && free_level != 2'd0) || free_level == 2'd2);
     end
   end
 
   assign {free_ok, free_idx} = lowest32(widen(free_class));
 
   // FILL ROW
+  // Beats are taken only for a FETCH that has transferred on the link, so a FILL under an id that
+  // is not pending there is dropped.
   logic [N-1:0] fill_open;
   logic [25:0] fill_node;
 
   always_comb begin
     for (int e = 0; e < N; e++) begin
-      fill_open[e] = valid[e] && !fetch_req[e] && fill_count[e] != 4'd8;
+      fill_open[e] = valid[e] && fill_due[e] && fill_count[e] != 4'd8;
     end
   end
 
@@ -365,6 +374,39 @@ module ite_slice_pvt #(
       alarm_mac <= 1'b0;
     end else begin
       alarm_mac <= mac_fail;
+    end
+  end
+
+  // FETCH IDS
+  // An entry that fails before its FILL has ended is released at once but keeps its fetch id, so
+  // the late FILL can never be taken as the data of a later FETCH under the same id.
+  logic [N-1:0] fill_ended;
+
+  always_comb begin
+    for (int e = 0; e < N; e++) begin
+      fill_ended[e] = fill_end_valid && fill_end_idx == e[4:0] && fill_due[e];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_owed   <= '0;
+      fill_due    <= '0;
+      fetch_freed <= 1'b0;
+    end else begin
+      for (int e = 0; e < N; e++) begin
+        if (fetch_sent && fetch_idx == e[4:0]) begin
+          fill_owed[e] <= 1'b1;
+        end
+        if (fetch_moved && fetch_moved_idx == e[4:0]) begin
+          fill_due[e] <= 1'b1;
+        end
+        if (fill_ended[e]) begin
+          fill_owed[e] <= 1'b0;
+          fill_due[e]  <= 1'b0;
+        end
+      end
+      fetch_freed <= |(fill_ended & ~valid);
     end
   end
 

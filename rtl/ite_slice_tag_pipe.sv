@@ -104,6 +104,7 @@ module ite_slice_tag_pipe (
   output logic              walk_claim_valid,
   output logic [25:0]       walk_claim_node,
   input  logic [3:0]        buffer_free,
+  input  logic              fetch_freed,    // a failed entry's late FILL ended
   output logic              reserve_early,
   output logic              reserve_valid,
   output logic [1:0]        reserve_level,
@@ -892,7 +893,7 @@ module ite_slice_tag_pipe (
     .child_ctr  (update_child_ctr)
   );
 
-  assign event_now = (p4_valid && p4_kind == K_DONE) || (|buffer_free);
+  assign event_now = (p4_valid && p4_kind == K_DONE) || (|buffer_free) || fetch_freed;
   assign any_event = event_now;
 
   always_ff @(posedge clk) begin
