@@ -62,6 +62,12 @@ module ite_top_pad_port (
   logic                         link_transfer;
   logic                         response_valid;
   logic [7:0]                   response_id;
+  logic                         response_pending;
+  logic                         sent_valid;
+  logic [7:0]                   sent_id;
+  logic [3:0][31:0]             slice_pending;  // by slice and tag
+  logic                         refresh_pending;
+  logic                         key_pending;
 
   // SLICE QUEUES
   // Two entries per slice match the two credits that a slice starts with. The head entry is the
@@ -177,7 +183,66 @@ module ite_top_pad_port (
     end
   end
 
+  // PENDING IDS
+  // An id is pending from the transfer of its request until its response. The transfer is
+  // registered first, so that pad_req_ready still moves only the link queue and the credits.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      sent_valid <= 1'b0;
+    end else begin
+      sent_valid <= link_transfer;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sent_id <= pad_req_id;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      slice_pending   <= '0;
+      refresh_pending <= 1'b0;
+      key_pending     <= 1'b0;
+    end else begin
+      for (int s = 0; s < 4; s++) begin
+        for (int t = 0; t < 32; t++) begin
+          if (sent_valid && sent_id == {3'(s), 5'(t)}) begin
+            slice_pending[s][t] <= 1'b1;
+          end else if (slice_rsp_valid[s] && response_id[4:0] == 5'(t)) begin
+            slice_pending[s][t] <= 1'b0;
+          end
+        end
+      end
+      if (sent_valid && sent_id == 8'h80) begin
+        refresh_pending <= 1'b1;
+      end else if (refresh_rsp_valid) begin
+        refresh_pending <= 1'b0;
+      end
+      if (sent_valid && sent_id == 8'ha0) begin
+        key_pending <= 1'b1;
+      end else if (key_rsp_valid) begin
+        key_pending <= 1'b0;
+      end
+    end
+  end
+
+  always_comb begin
+    response_pending = 1'b0;
+    for (int s = 0; s < 4; s++) begin
+      if (response_id[7:5] == 3'(s)) begin
+        response_pending = slice_pending[s][response_id[4:0]];
+      end
+    end
+    if (response_id == 8'h80) begin
+      response_pending = refresh_pending;
+    end
+    if (response_id == 8'ha0) begin
+      response_pending = key_pending;
+    end
+  end
+
   // RESPONSE ROUTING
+  // A response whose id is not pending is dropped.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       response_valid <= 1'b0;
@@ -193,12 +258,12 @@ module ite_top_pad_port (
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      slice_rsp_valid[s] = response_valid & (response_id[7:5] == 3'(s));
+      slice_rsp_valid[s] = response_valid & response_pending & (response_id[7:5] == 3'(s));
     end
   end
 
   assign rsp_tag = response_id[4:0];
-  assign refresh_rsp_valid = response_valid & (response_id[7:5] == 3'd4);
-  assign key_rsp_valid = response_valid & (response_id == 8'ha0);
+  assign refresh_rsp_valid = response_valid & response_pending & (response_id == 8'h80);
+  assign key_rsp_valid = response_valid & response_pending & (response_id == 8'ha0);
 
 endmodule
