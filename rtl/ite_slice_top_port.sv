@@ -231,6 +231,7 @@ module ite_slice_top_port (
   // CROSSBAR RESPONSE FIFO
   // Four entries with two write ports (pipeline answer and immediate RETRY). The pipeline
   // takes a crossbar request only while xo_answer_used plus its own requests in flight leaves room.
+  // An immediate RETRY names the request's node in its counter field, as a REBASE answer must.
   logic [3:0][73:0] xo_fifo_data;
   logic [1:0]       xo_fifo_rd;
   logic [1:0]       xo_fifo_wr;
@@ -259,7 +260,7 @@ module ite_slice_top_port (
       xo_fifo_data[xo_fifo_wr] <= {xo_answer_dst, xo_answer_tag, xo_answer_status, xo_answer_ctr};
     end
     if (xi_bounce) begin
-      xo_fifo_data[xo_fifo_wr + {1'b0, xo_answer_push}] <= {xin_src, xin_tag, 2'd1, 64'd0};
+      xo_fifo_data[xo_fifo_wr + {1'b0, xo_answer_push}] <= {xin_src, xin_tag, 2'd1, 38'd0, xin_node};
     end
   end
 
