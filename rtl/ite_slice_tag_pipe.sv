@@ -105,6 +105,7 @@ module ite_slice_tag_pipe (
   output logic              walk_claim_valid,
   output logic [25:0]       walk_claim_node,
   input  logic [3:0]        buffer_free,
+  input  logic              fetch_freed,    // a failed entry's late FILL ended
   output logic              reserve_early,
   output logic              reserve_valid,
   output logic [1:0]        reserve_level,
@@ -917,7 +918,7 @@ module ite_slice_tag_pipe (
   );
 
   // A kept way that becomes a victim again wakes requests that found no way, as a completion does.
-  assign event_now = (p4_valid && p4_kind == K_DONE) || (p4_valid && p4_unkeep) || (|buffer_free);
+  assign event_now = (p4_valid && p4_kind == K_DONE) || (p4_valid && p4_unkeep) || (|buffer_free) || fetch_freed;
   assign any_event = event_now;
 
   always_ff @(posedge clk) begin
