@@ -412,15 +412,18 @@ whose last column names no passing run is still open.
        pass took 97 minutes at 41.6 GB for a setup miss of -42.0 ps, a hold miss of -1.2 ps and 22
        slew misses, as long as the detailed route itself.
      - serious
-     - The pass first tries threshold-voltage swaps, which keep every footprint and pin, so the
-       routes stand (``flow/vt_repair.tcl``): faster drivers for slew, the resizer's own swap for
-       setup, slower cells on hold paths where their setup slack leaves 30 ps. It reads the routed
+     - The pass first makes threshold-voltage swaps of its own with ``replace_cell``, which keeps
+       every footprint, pin and wire (``flow/vt_repair.tcl``): faster drivers for slew, faster
+       cells on setup paths where their hold slack leaves 5 ps, slower cells on hold paths where
+       their setup slack leaves 30 ps. The resizer's own swap is not used, since it destroyed the
+       wires of the nets it touched (28 open nets on the slice of r44). The pass reads the routed
        parasitics again and writes the database out with its routes when setup, hold, slew and
-       capacitance are met; otherwise the cell repairs and the whole route follow as before.
-     - r44: on the routed slice of r42 the swaps took setup from -42.0 ps to +15.1 ps in about
-       30 s and hold from -1.2 ps to +2.9 ps in 5 s (48 cells, the launching scan flops among
-       them), with every footprint kept; 20 slew misses on one net remained, which only new cells
-       mend
+       capacitance are met and no wire was lost. Otherwise the cell repairs follow, swapped cells
+       stay locked, and at most 200 changed cells are routed again with their neighbours' nets.
+     - r44 (probe on the routed slice of r42: setup -42.0 ps to +15.1 ps, hold -1.2 ps to
+       +2.9 ps); r45: on its routed slice 15 setup and 560 hold swaps took setup from -15.9 ps
+       to +16.9 ps and hold from +0.9 ps to +7.0 ps on the extracted parasitics, no wire lost,
+       routes kept, pass 474 s
    * - DR44
      - The top's global-route stage of the clean run r44 stopped on EST-0104 (inconsistent
        parasitics state) right after replacing 5 constant gates by 44 tie cells: the gates were
@@ -440,5 +443,6 @@ whose last column names no passing run is still open.
      - moderate
      - The global-route stage's repairs aim at a 250 ps limit, set in that session only, with their
        20% margin, so that 1.31 times the estimate stays under 320 ps.
-     - r44 (the comparison, by a probe on r42's global and routed databases); the slice of r44 was
-       routed before the change, so its effect is not yet measured
+     - r44 (the comparison, by a probe on r42's global and routed databases); r45: the slice's
+       global-route repair found 478 slew misses against 250 ps and mended them, and the routed
+       slice read none against 320 ps
