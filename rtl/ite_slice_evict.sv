@@ -452,7 +452,9 @@ module ite_slice_evict (
   assign pupd_node        = node[pupd_idx];
   assign buffer_pad_line  = line[pad_pick];
   assign buffer_pad_ctr   = ctr[pad_pick];
-  assign writeback_line   = line[writeback_idx];
+  // The pick register has no reset and can start at 7, which names no buffer. The line is then zero,
+  // since an out-of-range read left to synthesis gave the netlist another value than the RTL.
+  assign writeback_line   = (writeback_idx < 3'(BUFFERS)) ? line[writeback_idx] : 28'd0;
   assign walk_fetch_valid = valid[WALK] & fetch_need & (fetch_wait == 2'd0);
   assign walk_fetch_line  = line[WALK];
 
