@@ -13,6 +13,7 @@ module ite_top_tb;
     bit        timed;
     bit        expect_error;
     bit [3:0]  gap;
+    bit        stray;         // FILL beat under an id with no FETCH out
   } beat_t;
 
   typedef struct packed {
@@ -224,6 +225,12 @@ module ite_top_tb;
   int stray_percent;
   bit force_ready;
   bit fill_hold;
+  bit rsp_hold [4];
+  int rsp_hold_fetch [4];  // fetch id kept at the head of the response link, -1 for none
+  bit pad_hold;
+  bit pad_inject;
+  bit [7:0] pad_inject_id;
+  word_t pad_inject_data;
 
   // RANDOM NUMBERS
   function automatic int unsigned random32();
@@ -579,7 +586,7 @@ module ite_top_tb;
       end
       OP_CFG: if (c == 0) take_cfg(beat);
       OP_FILL: begin
-        if (beat.last) begin
+        if (beat.last && !beat.stray) begin
           fills_done[c]++;
           fetch_busy[c][beat.tag] = 1'b0;
           fetch_outstanding[c]--;
@@ -1026,7 +1033,12 @@ module ite_top_tb;
     bit [7:0] id = 8'(random32());
     word_t data = random64();
     foreach (pad_pending[k]) if (pad_pending[k].due <= cycle) eligible.push_back(k);
-    if (eligible.size() > 0 && chance(pad_answer_percent)) begin
+    if (pad_inject) begin
+      valid = 1'b1;
+      id = pad_inject_id;
+      data = pad_inject_data;
+      pad_inject = 1'b0;
+    end else if (eligible.size() > 0 && chance(pad_answer_percent)) begin
       int k = eligible[below(eligible.size())];
       pad_t entry = pad_pending[k];
       pad_pending.delete(k);
@@ -1049,7 +1061,15 @@ module ite_top_tb;
     pad_rsp_valid <= valid;
     pad_rsp_id <= id;
     pad_rsp_data <= data;
-    pad_req_ready <= force_ready || chance(pad_ready_percent);
+    pad_req_ready <= (force_ready || chance(pad_ready_percent)) && !pad_hold;
+  endfunction
+
+  // Ready is raised only for a beat seen waiting at the head, so a FETCH under the held id never
+  // transfers. The link then moves at most every other cycle.
+  function automatic bit head_unsafe(int c);
+    if (rsp_hold_fetch[c] < 0) return 1'b0;
+    if (ch_rsp_ready[c] || !ch_rsp_valid[c]) return 1'b1;
+    return ch_rsp_op[c] == RSP_FETCH && ch_rsp_tag[c] == 6'(rsp_hold_fetch[c]);
   endfunction
 
   // READY RULES
@@ -1234,7 +1254,7 @@ module ite_top_tb;
       take_orders(c);
       if (drive_valid[c] && ch_req_ready[c]) begin
         take_beat(c, drive_beat[c]);
-        if (drive_beat[c].op == OP_FILL) begin
+        if (drive_beat[c].op == OP_FILL && !drive_beat[c].stray) begin
           fill_beat[c] = drive_beat[c].last ? -1 : fill_beat[c] + 1;
         end
         choose_beat(c);
@@ -1242,7 +1262,7 @@ module ite_top_tb;
         choose_beat(c);
       end
       drive_request(c);
-      ch_rsp_ready[c] <= force_ready || chance(rsp_ready_percent);
+      ch_rsp_ready[c] <= (force_ready || chance(rsp_ready_percent)) && !rsp_hold[c] && !head_unsafe(c);
       if (rate_window && !drive_valid[c] && fill_queue[c].size() > 0 && fill_queue[c][0].due <= cycle)
         rate_idle[c]++;
     end
@@ -3016,6 +3036,162 @@ module ite_top_tb;
     wait_drained();
   endtask
 
+  // PENDING IDS
+  // A pad response under an id whose request still waits in the top must be dropped, and the leaf
+  // must verify with its real pad once the request has transferred.
+  task automatic early_pad_response();
+    bit [17:0] parent = {2'd3, 16'h2E51};
+    bit [7:0] id;
+    longint start;
+    restart(28'h0400000, 8'h5A, 8'd16);
+    touch({parent, 6'd1}, 1'b0, 6'd0);
+    wait_drained(8);
+    pad_hold = 1'b1;
+    touch({parent, 6'd2}, 1'b0, 6'd1);
+    touch({parent, 6'd3}, 1'b0, 6'd2);
+    start = cycle;
+    while (!(pad_req_valid && pad_req_id[7:5] == 3'd3 && pad_req_id[4:0] < 5'd24) && cycle - start < 400) tick();
+    if (!pad_req_valid || pad_req_id[7:5] != 3'd3) begin
+      fail("no pad request of slice 3 waited on the held pad link");
+    end else begin
+      id = pad_req_id;
+      tick(4);
+      pad_inject_id = id;
+      pad_inject_data = random64();
+      pad_inject = 1'b1;
+      tick(30);
+      if (!pad_req_valid || pad_req_id != id)
+        fail($sformatf("pad request %h left the held pad link", id));
+    end
+    pad_hold = 1'b0;
+    wait_drained();
+  endtask
+
+  // Eight FILL beats under an id for which no FETCH has transferred
+  task automatic send_stray_fill(int c, bit [5:0] id);
+    for (int k = 0; k < 8; k++) begin
+      beat_t beat = '0;
+      beat.op = OP_FILL;
+      beat.tag = id;
+      beat.addr = 28'(random32());
+      beat.data = random64();
+      beat.last = (k == 7);
+      beat.stray = 1'b1;
+      req_queue[c].push_back(beat);
+    end
+  endtask
+
+  // FILLs for leaf fetch ids arrive while the FETCHes of six misses still wait behind a held
+  // response link. They must be dropped, and the six leaves verify with their real FILLs.
+  task automatic early_fills();
+    bit [17:0] parent = {2'd2, 16'h1D45};
+    longint start;
+    restart(28'h0400000, 8'h5B, 8'd16);
+    rsp_hold[2] = 1'b1;
+    fill_hold = 1'b1;
+    for (int s = 10; s < 16; s++) touch({parent, 6'(s)}, 1'b0, 6'(s));
+    start = cycle;
+    while (!(ch_rsp_valid[2] && ch_rsp_op[2] == RSP_FETCH) && cycle - start < 200) tick();
+    if (!(ch_rsp_valid[2] && ch_rsp_op[2] == RSP_FETCH)) fail("no FETCH waited on the held ch2 response link");
+    tick(20);
+    for (int id = 0; id < 13; id++) send_stray_fill(2, 6'(id));
+    start = cycle;
+    while (req_queue[2].size() > 0 && cycle - start < 400) tick();
+    if (req_queue[2].size() > 0) fail("stray FILL beats not taken on ch2 within 400 cycles");
+    tick(8);
+    rsp_hold[2] = 1'b0;
+    fill_hold = 1'b0;
+    wait_drained();
+  endtask
+
+  // A walk fetches a child into the walk buffer, and its FETCH is kept at the head of the response
+  // link. A FILL under the walk buffer's id meanwhile must be dropped, and the child verifies with
+  // its real FILL.
+  task automatic early_walk_fill();
+    bit [17:0] parent = {2'd0, 16'h3A5D};
+    bit [23:0] leaf = {parent, 6'd7};
+    bit [29:0] child_address;
+    bit [29:0] leaf_address;
+    node_t counters = '0;
+    longint start;
+    restart(28'h0400000, 8'h5E, 8'd16);
+    leaf_address = pad_address_of(cfg_base, 0, leaf);
+    child_address = pad_address_of(cfg_base, 0, {parent, 6'd2});
+    counters[64 + 6 * 7 +: 6] = 6'd63;
+    forge_node(1, 24'(parent), counters);
+    forge_node(0, leaf, '0);
+    touch(leaf, 1'b1, 6'd2);
+    for (int k = 0; k < 2; k++) issue(0, 1'b1, data_line(conflict_page(0, child_address[27:0]), 6'(k)));
+    wait_drained(8);
+
+    // Answers on the link wait behind the held FETCH, so the leaf is pushed out without waiting for them
+    rsp_hold_fetch[0] = 32;
+    for (int round = 0; round < 3 && !(ch_rsp_valid[0] && ch_rsp_tag[0] == 6'd32); round++) begin
+      for (int k = 0; k < 4; k++) issue(0, 1'b0, data_line(conflict_page(0, leaf_address[27:0]), 6'(below(64))));
+      start = cycle;
+      while (!(ch_rsp_valid[0] && ch_rsp_op[0] == RSP_FETCH && ch_rsp_tag[0] == 6'd32) && cycle - start < 1500) tick();
+    end
+    if (!(ch_rsp_valid[0] && ch_rsp_tag[0] == 6'd32)) begin
+      fail("no walk buffer FETCH within 3000 cycles of the overflow");
+    end else begin
+      fill_hold = 1'b1;
+      start = cycle;
+      while (fill_beat[0] >= 0 && cycle - start < 200) tick();
+      send_stray_fill(0, 6'd32);
+      while (req_queue[0].size() > 0 && cycle - start < 400) tick();
+      if (req_queue[0].size() > 0) fail("stray walk FILL beats not taken on ch0 within 400 cycles");
+      tick(8);
+      if (!(ch_rsp_valid[0] && ch_rsp_tag[0] == 6'd32)) fail("walk buffer FETCH left the held link");
+    end
+    fill_hold = 1'b0;
+    rsp_hold_fetch[0] = -1;
+    wait_drained(24, 30000);
+    touch({parent, 6'd2}, 1'b0, 6'd5);
+    wait_drained();
+  endtask
+
+  // A leaf whose parent failed is answered ERROR while the controller still holds its FILL. The
+  // next miss on the channel, under a cached parent, must not reuse that fetch id, and its WRITE
+  // is answered OK when both FILLs have come, the owed one first.
+  task automatic fetch_id_reuse();
+    bit [17:0] parent = {2'd1, 16'h4B72};
+    bit [17:0] other_parent = {2'd1, 16'h4B75};
+    bit [23:0] held_leaf = {parent, 6'd9};
+    bit [23:0] other_leaf = {other_parent, 6'd20};
+    int fetches_before;
+    longint start;
+    restart(28'h0400000, 8'h5C, 8'd16);
+    touch({other_parent, 6'd21}, 1'b0, 6'd3);
+    wait_drained(8);
+    alarm_allowed = 1'b1;
+    alarm_expect_src = {3'd2, 2'd0};
+    corrupt_address = pad_address_of(cfg_base, 1, 24'(parent));
+    corrupt_armed = 1'b1;
+    touch({parent, 6'd4}, 1'b0, 6'd1, 0, 1'b1);
+    expect_alarm({3'd2, 2'd0});
+    wait_drained();
+
+    fill_hold = 1'b1;
+    touch(held_leaf, 1'b0, 6'd2, 0, 1'b1);
+    start = cycle;
+    while ((rw_reserved[1] > 0 || orders[1].size() > 0) && cycle - start < 600) tick();
+    if (rw_reserved[1] > 0) fail("READ below the failed parent not answered while its FILL was held");
+    if (fill_queue[1].size() != 1) fail($sformatf("%0d ch1 FILLs held, expected 1", fill_queue[1].size()));
+
+    fetches_before = fetches_seen[1];
+    touch(other_leaf, 1'b1, 6'd7);
+    start = cycle;
+    while (fetches_seen[1] == fetches_before && cycle - start < 600) tick();
+    if (fetches_seen[1] == fetches_before) fail("no FETCH for the WRITE's leaf within 600 cycles");
+    tick(10);
+    if (fill_queue[1].size() == 2) fill_queue[1][1].due = cycle + 60;
+    else fail($sformatf("%0d ch1 FILLs held before the release, expected 2", fill_queue[1].size()));
+    fill_hold = 1'b0;
+    wait_drained();
+    restart(28'h0400000, 8'h5D, 8'd16);
+    alarm_allowed = 1'b0;
+  endtask
+
   task automatic run_config();
     bit done;
     bit [23:0] leaf = {2'd0, 22'h1357 << 6 | 22'd44};
@@ -3098,6 +3274,13 @@ module ite_top_tb;
         wait_drained();
       end
     end
+
+    section("pad response and FILLs for ids not pending");
+    early_pad_response();
+    early_fills();
+    early_walk_fill();
+    section("fetch id of a failed leaf");
+    fetch_id_reuse();
   endtask
 
   task automatic run_reset();
@@ -3229,6 +3412,12 @@ module ite_top_tb;
     cfg_key = '0;
     force_ready = 1'b0;
     fill_hold = 1'b0;
+    pad_hold = 1'b0;
+    pad_inject = 1'b0;
+    for (int c = 0; c < 4; c++) begin
+      rsp_hold[c] = 1'b0;
+      rsp_hold_fetch[c] = -1;
+    end
     core_in_reset = 1'b0;
     tag_clear = 1'b0;
     core_resets = 0;
