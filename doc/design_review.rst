@@ -446,3 +446,75 @@ whose last column names no passing run is still open.
      - r44 (the comparison, by a probe on r42's global and routed databases); r45: the slice's
        global-route repair found 478 slew misses against 250 ps and mended them, and the routed
        slice read none against 320 ps
+   * - DR46
+     - After bring-up with fixed latencies (every FILL 30 cycles after its FETCH, every pad 1 cycle
+       after its request), 16 READs on four channels whose 16 level-1 parents all live in set S of
+       one slice were not answered in 30,000 cycles; one parent was fetched 245 times. Under load,
+       the READ of a dirty leaf whose parent, grandparent and leaf share set S of its home was not
+       answered in 58,000 cycles, and its parent was fetched 1,469 times.
+     - serious
+     - A PREAD or PUPD for a missing parent started its fetch only if a way was free when it
+       arrived, and the verified parent was a clean victim for the next PREAD of the set before its
+       child came back. A fill now keeps its way from the victim choice until its first hit (tag
+       bit 26), and each upper level has one turn for a request refused for want of a way, the other
+       class first, so an eviction buffer's PUPD is not starved (plan, Ways and victims).
+     - ``evict``, crowded parent set (16 and 8 READs answered in 1,874 and 808 cycles with one
+       FETCH per parent) and starved parent update (the leaf's READ answered in 2,059 to 6,411
+       cycles over 24 seeds); both failed on the RTL before the change
+   * - DR47
+     - A dirty leaf whose PUPD met a parity fault injected on its parent's load was dropped on the
+       ERROR answer, and its next READ was answered OK with minor 0 from the image in memory. A
+       dirty victim whose copy took a parity fault in the node register was written back with a
+       valid MAC under a new counter, and its next READ was answered OK with major 1.
+     - serious
+     - The first ERROR answer to a PUPD sends the buffer back to its ordering query, since a
+       parity fault leaves the parent unchanged; a second ERROR, from a parent that failed
+       verification, drops it. A parity error at the hash input drops the buffer after its PUPD,
+       with no writeback, so the node's later requests are answered ERROR.
+     - ``alarm``, parent update answered ERROR and victim copy with a parity error; both failed
+       on the RTL before the change. A parent that failed verification through a transient fault
+       and is fetched again after its way is reused verifies again, and a child dropped on its
+       second ERROR then reads its older image (open)
+   * - DR48
+     - A leaf whose FILL was tampered while it sat in the walk buffer went into the failed-node
+       register and its slot was marked done, so it was asked for its pad under the new major
+       while memory held it under the old one, and every later READ was answered ERROR. A
+       tampered child fetched as a miss through a free way was fetched in every pass, and the walk
+       never ended (121 FETCHes).
+     - serious
+     - A leaf that fails in the walk buffer keeps its slot open and is fetched and verified once
+       more under the old counter. A second failure, or a failed level-1 or level-2 child, goes to
+       the failed-node register and its REBASE is answered ERROR, which ends the walk. A leaf that
+       failed as a miss is fetched by its next REBASE through the walk buffer only (plan, Rebase
+       of an inner node).
+     - ``alarm``, child refetched in the walk buffer and tampered child in a free way; both failed
+       on the RTL before the change
+   * - DR49
+     - A leaf below a failed parent was answered ERROR while its FILL was still owed, and the next
+       miss sent its FETCH under the same fetch id and took the late FILL as its own. A pad
+       response or FILL for an id whose request had not yet transferred on its link was taken, and
+       an untampered node failed verification.
+     - serious
+     - A PVT entry and the walk buffer keep their fetch id until the FILL of their FETCH has ended,
+       and take FILL beats only after the FETCH has transferred. The top's pad port keeps a pending
+       bit per id, set when the request transfers and cleared by its response, and drops other
+       responses.
+     - ``config``, pad response and FILLs for ids not pending, and fetch id of a failed leaf; both
+       failed on the RTL before the change. The walk buffer's part has no case of its own
+   * - DR50
+     - A REBASE answered RETRY by a full crossbar input FIFO carried 0 in ``ctr`` instead of the
+       child id (185 to 218 of about 260 to 340 RETRY answers).
+     - minor
+     - The immediate RETRY carries the request's node. No walk reads ``ctr`` of a RETRY, so
+       nothing changes at the ports. The crossbar's own RETRY for lost arbitration still carries
+       0 (plan, Rebase of an inner node).
+     - no case at the ports; a monitor on ``xo_rsp_*`` that was not committed counted 145 of 275
+       RETRY answers with 0 in ``overflow`` before the change and none after
+   * - DR51
+     - The sign-off rtl check of the routed slices of r44 and r45 failed on 84 registers of the
+       channel port (``ch_rsp_addr``, ``cont_addr``, ``skid_addr``): the eviction unit's writeback
+       pick register has no reset and can hold 7, which names none of the 7 buffers, and the
+       out-of-range read was 0 in the check and another buffer's line in the netlist.
+     - moderate
+     - The writeback line reads zero when the pick names no buffer.
+     - r46 (sign-off rtl check of the slice)

@@ -203,6 +203,8 @@ Rules for the block
   transfers, provided that ``chN_rsp_ready`` is high and no other response is on the link.
 * Responses to different tags can leave in any order. Two requests with the same data line are
   answered in the order in which they were taken, and the second sees the first's increment.
+* A fetch id is not sent again until the FILL of its earlier FETCH has arrived. FILL beats under a
+  fetch id whose FETCH has not transferred, or whose FILL has ended, are dropped.
 
 Tree, nodes and addresses
 -------------------------
@@ -318,8 +320,8 @@ Pad link (north edge)
      - out; first alarm's source, [4:2] unit (0 to 3 slice, 4 top), [1:0] cause
 
 The pad request link follows the valid/ready rules of the channel links. The engine answers every
-request exactly once, in any order and after any delay. A response whose id is not pending is
-dropped. After each core reset every key index selects encryption and hash
+request exactly once, in any order and after any delay. An id is pending from the transfer of its
+request on the link until its response. A response whose id is not pending is dropped. After each core reset every key index selects encryption and hash
 keys that were never used before, and the engine answers the hash key request only with such a
 key. This is a rule for the engine: without it a node recorded before the reset would verify
 again after INIT has cleared the counters.
@@ -337,8 +339,9 @@ again after INIT has cleared the counters.
      - byte parity mismatch in a hash unit (prediction against result)
 
 A MAC mismatch also answers every request waiting for that node with status ERROR, and the node
-stays invalid. A parity alarm answers the request that read the node with status ERROR. The
-``data`` and ``minor`` fields of an ERROR response are not defined.
+stays invalid. A parity alarm answers the request that read the node with status ERROR. A dirty
+node whose evicted copy fails parity is not written back, and its later requests are answered
+ERROR. The ``data`` and ``minor`` fields of an ERROR response are not defined.
 
 Configuration
 -------------

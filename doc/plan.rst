@@ -75,7 +75,10 @@ level-2 node that share a home fall into 16 different sets.
    * - 25:21
      - entry
      - PVT entry of the pending node
-   * - 27:26
+   * - 26
+     - keep
+     - node filled and verified, not yet hit since
+   * - 27
      -
      - not used, written as zero
 
@@ -283,7 +286,7 @@ channel and the pad tag.
      - pad and its valid bit
    * - state
      - 4
-     - PREAD due, pad requested, hash started, failed
+     - PREAD due, pad requested, hash started, failed, FILL owed, FETCH transferred
 
 Entries ``PVT_DEPTH``-3 and ``PVT_DEPTH``-2 take only level 1 or 2 nodes, entry ``PVT_DEPTH``-1
 only level 2, and the others any level. A leaf miss can therefore never take the last entries that
@@ -308,11 +311,23 @@ Ways and victims
      - 0, 1, 2, 3
      - level 2
 
-A way is eligible when it is not valid and not pending, or when it is valid, not pending, and either
-clean or dirty with a level of at least K. Pseudo-LRU picks among the eligible ways. If none is
+A way is eligible when it is not valid and not pending, or when it is valid, not pending, not kept,
+and either clean or dirty with a level of at least K. Pseudo-LRU picks among the eligible ways. If none is
 eligible the miss waits. A hit and an allocation both update the pseudo-LRU bits from L3, and a
 lookup in L2 behind a hit in the same set takes that hit's update into the bits it reads. Four pending leaves can no longer fill a set and lock out their own
 parents (DR15), and a fetch never needs the eviction buffer of a lower level than its own (DR14).
+
+A fill sets the keep bit at its completion, unless its request was answered from a walk's old
+counter, and the first hit clears it with a tag write, which wakes requests waiting for a way.
+Without it, with fixed FILL and pad delays, the parents of one crowded set took each other's ways
+before their children's PREADs came back, and no READ was answered (DR46).
+
+Each of levels 1 and 2 has one turn. A PREAD or PUPD that is refused for want of a way takes it
+when it is free. Until the holder's node has a way, no crossbar lookup for another node of that set
+may take a way that the holder's level could use. The holder keeps the turn until it is answered OK
+or ERROR. The next holder is a request refused meanwhile, of the other class (PREAD or PUPD) first
+and then in round-robin order of source and tag, so an eviction buffer's PUPD is not starved by
+PREADs for other parents of its set.
 
 The parent of a running walk is an ordinary victim. Keeping it cached for the whole walk takes
 away the way that its level reserves, and the message model found a deadlock through it (DR22).
@@ -398,10 +413,14 @@ Miss, fill and verification
 #. FILL beats are written into the way. The hash runs over words 0 to 6 and the counter, and
    the result XOR the pad is compared with word 7.
 #. On a match a completion operation enters the pipeline, writes the tag valid and frees the entry.
-   Waiting requests go back to the pipeline. On a mismatch the way is cleared, ``alarm`` is raised with
-   cause 0, waiting requests are answered ERROR and the node id is kept in the failed-node register
-   until the next core reset, so that later PREAD and PUPD naming it as parent are answered ERROR
-   and do not fetch it again (DR21). A READ or WRITE of a failed leaf fetches it again.
+   Waiting requests go back to the pipeline. On a mismatch ``alarm`` is raised with cause 0 and
+   waiting requests are answered ERROR. A failed level-1 or level-2 node stays marked in its way
+   until another fill takes that way, and a node that fails in the walk buffer stays in the
+   slice's one failed-node register until the next such failure. While marked, PREAD and PUPD
+   naming it are answered ERROR and do not fetch it again (DR21). A node that is no longer marked
+   is fetched again when next named, and so is a failed leaf on a READ or WRITE. An entry that
+   fails before its FILL has ended is released at once, but no other miss takes it until that
+   FILL's last beat, so a fetch id is never sent again while its FILL is owed.
 
 Dirty eviction and parent update
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -411,9 +430,14 @@ Dirty eviction and parent update
    turn, so a held eviction never blocks another level's.
 #. On a grant the slice sends PUPD for the buffered node to the parent's home.
 #. The home increments the parent's minor for this child, sets the parent dirty and answers with
-   the new counter. A PUPD answered RETRY sends the buffer back to step 1.
+   the new counter. A PUPD answered RETRY sends the buffer back to step 1. So does the first PUPD
+   answered ERROR, because a parity fault on the parent's load leaves the parent unchanged. A
+   second ERROR means that the parent failed verification, and the buffer is dropped.
 #. The slice requests the pad for the new counter, hashes words 0 to 6 from the buffer and the new
-   counter, and sends WRITEBACK with the new MAC in word 7.
+   counter, and sends WRITEBACK with the new MAC in word 7. A buffer word that fails its parity
+   check at the hash input stops the writeback, and the buffer is dropped. Its PUPD has already
+   moved the parent's counter, so neither the faulty copy nor the image in memory verifies again,
+   and the node's later requests are answered ERROR.
 #. The buffer frees when beat 7 has transferred.
 
 The parent is updated only in its cached copy. If it is not cached, the home fetches and verifies it
@@ -443,6 +467,12 @@ level 1 and 2: index[1:0]). The child's home answers:
    * - pending, or in a buffer
      - none
      - RETRY
+   * - in the failed-node register, or failed in its way
+     - none
+     - ERROR
+   * - not cached, a leaf that failed verification as a miss under this parent
+     - fetch the child into the walk buffer if it is free
+     - RETRY
    * - not cached, a clean or empty way of its level and a free PVT entry
      - fetch the child as a miss with no waiting request
      - RETRY
@@ -453,7 +483,12 @@ level 1 and 2: index[1:0]). The child's home answers:
      - none
      - RETRY
 
-OK marks the slot done. While a slot is not done, PREAD for that child answers the old counter,
+OK and ERROR mark the slot done. A leaf that fails verification in the walk buffer keeps its slot
+open and is fetched and verified once more under the old counter, so a fault in one FILL, pad or
+parent read is recovered. A second failure, or the failure of a level-1 or level-2 child, puts the
+child into the failed-node register. Its next REBASE is answered ERROR, so the walk ends while the
+child stays unreadable. A leaf that failed as a miss is fetched by its next REBASE through the walk
+buffer only, so the same bound applies. While a slot is not done, PREAD for that child answers the old counter,
 because the child in memory is still hashed under it. The home takes that counter from its rebase
 unit, so it answers it also while the parent itself is not cached. A PUPD from a child marks its
 slot done and is served as usual. A PUPD that would overflow the parent again during its walk, or
@@ -468,14 +503,17 @@ overlap, and a walk of 63 uncached leaves takes about 900 cycles.
 
 The walk buffer takes a child that is not cached without using a way, a PVT entry or an eviction
 buffer. It fetches the child under its own fetch id (32) and pad tag (27), reads the old counter
-by PREAD, verifies the child, and then leaves as a dirty eviction: ordering query, PUPD (which marks
+by PREAD, verifies the child, and then leaves as a dirty eviction. It counts as busy until the
+FILL of its FETCH has ended, also when the child failed before it: ordering query, PUPD (which marks
 the slot done and cannot overflow) and WRITEBACK under the new counter. A walk therefore never
 waits for a way in another slice. Without it, a child whose set is full of dirty lines waits for an
 eviction buffer that waits for a second overflow in the walk's own slice, and the message model
 deadlocks (DR23).
 
 A slice's walk keeps up to four REBASE requests in flight under tag 27. Every answer to a REBASE
-carries the child id in ``ctr``, so it marks its own slot. The walk asks each open slot once per
+from the child's home carries the child id in ``ctr``, the immediate RETRY of a full input FIFO
+included, so it marks its own slot. A RETRY of the crossbar for lost arbitration carries 0, and no
+walk reads ``ctr`` of a RETRY. The walk asks each open slot once per
 pass, lowest slot first, and sends at most one request every other cycle. The next pass starts
 when every answer of the pass is back, and at least 4 cycles after the last one, so a slot
 answered RETRY is never asked again sooner.
@@ -622,10 +660,11 @@ Integrity alarm
      - action
    * - 0, MAC mismatch
      - slice verification
-     - way cleared, waiters answered ERROR, node kept in the failed-node register
+     - waiters answered ERROR, node marked failed in its way or in the failed-node register
    * - 1, node data parity
      - slice node register, eviction buffer, top pinned-store read
-     - operation answered ERROR (crossbar status 2) with undefined data, nothing written
+     - operation answered ERROR (crossbar status 2) with undefined data, nothing written. An
+       eviction buffer is not written back and is dropped after its parent update
    * - 2, hash parity
      - slice or top hash unit
      - node treated as failed (slice) or refresh entry dropped (top). In a verification the MAC
@@ -670,8 +709,9 @@ the encryption engine, which are reset by the same pin through their own synchro
 of margin.
 
 The data macros keep their contents through a core reset. Nothing is read from a way whose tag is
-neither valid nor pending, so old data is never used. A
-FILL or pad response that arrives for an id that is not pending is dropped.
+neither valid nor pending, so old data is never used. A FILL or pad response that arrives for an
+id that is not pending is dropped. An id is pending from the transfer of its request on the link
+until its response.
 
 Each reset alone leaves the other domain running. A core reset does not touch the mesh
 pass-through, and a mesh reset does not touch the core. The two can be asserted in any order and
@@ -877,6 +917,8 @@ answers every request it takes.
      - 2 per slice after reset, one returned when the top sends the request on the pad link
    * - pad id
      - the top adds {source[2:0], tag[4:0]} and the key index, responses return by ``id[7:5]``
+       when the id is pending (one bit per slice tag, the refresh and the key fetch, set when the
+       request transfers on the pad link and cleared by its response), others are dropped
    * - hash key
      - ``cfg_hkey_valid`` low from the key index write until H arrives, slice loads on the rise
    * - fetch ids
