@@ -549,6 +549,56 @@ wait is over goes first. This was read and not run with larger sizes, and its li
 (a state with no request in flight can be reached) would not exclude a cycle that some timing
 keeps going.
 
+Cases at the ports after the RTL freeze
+---------------------------------------
+
+Eight directed cases test defects that were found at the ports after the RTL freeze (DR46 to
+DR49). Each failed on the RTL before its mend. For them the controller model can fix every FILL at
+30 cycles after its FETCH (``fill_delay_min``), hold a channel's response link (``rsp_hold``) or
+keep one FETCH at its head (``rsp_hold_fetch``), and send FILL beats under an id with no FETCH out
+(``stray``). The engine model can hold ``pad_req_ready`` low (``pad_hold``) and send one response
+with a chosen id (``pad_inject``). Runs that do not use them keep their stimulus and cycle counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run, section
+     - stimulus
+     - checked
+   * - ``evict``, crowded parent set
+     - Fixed latencies. In four consecutive cycles each channel reads a leaf whose level-1 parent
+       lies in one set of one slice (16 READs, then the same with 8).
+     - Every READ is answered within 5,000 cycles, and no parent is fetched more than a few
+       times.
+   * - ``evict``, starved parent update
+     - A dirty leaf X whose leaf, parent and grandparent share one set of its home, then 12 READs
+       kept outstanding on X's channel and 6 on each other channel to leaves whose parents share
+       that set, then a READ of X.
+     - X's READ is answered within the case's bound, with X's counters.
+   * - ``alarm``, parent update answered ERROR
+     - A leaf written three times, a node parity fault injected on the parent's slice, then
+       evictions that make the leaf's PUPD meet it.
+     - The leaf is written back, and its next READ gives minor 3.
+   * - ``alarm``, victim copy with a parity error
+     - A dirty leaf that is the next victim of its set, a node parity fault on its channel, then a
+       READ that evicts it.
+     - The leaf is not written back from the faulty copy, and its next READ is answered ERROR.
+   * - ``alarm``, tampered child in a free way
+     - A walk whose child is bad in memory and whose set has a free way.
+     - The walk ends, and the other children are written back under the new major.
+   * - ``alarm``, child refetched in the walk buffer
+     - A walk whose child's one FILL is tampered while it sits in the walk buffer, memory good.
+     - The child is rewritten under the new major, and its READ is answered OK.
+   * - ``config``, pad response and FILLs for ids not pending
+     - A pad response for an id whose request waits in the top, FILLs for ids 0 to 12 while a
+       channel's response link is held, and a FILL under the walk buffer's id before its FETCH
+       transfers.
+     - No alarm, and every READ is answered OK.
+   * - ``config``, fetch id of a failed leaf
+     - A failed level-1 node, a READ below it whose FILL is held, then a WRITE of another leaf,
+       then the held FILL and the new one 60 cycles later.
+     - No FETCH reuses an id whose FILL is owed, and the WRITE is answered OK with minor 1.
+
 Answer queue depths
 -------------------
 
