@@ -568,13 +568,13 @@ with a chosen id (``pad_inject``). Runs that do not use them keep their stimulus
    * - ``evict``, crowded parent set
      - Fixed latencies. In four consecutive cycles each channel reads a leaf whose level-1 parent
        lies in one set of one slice (16 READs, then the same with 8).
-     - Every READ is answered within 5,000 cycles, and no parent is fetched more than a few
-       times.
+     - Every READ is answered within 5,000 cycles, and no level-1 parent is fetched more than
+       twice.
    * - ``evict``, starved parent update
      - A dirty leaf X whose leaf, parent and grandparent share one set of its home, then 12 READs
        kept outstanding on X's channel and 6 on each other channel to leaves whose parents share
        that set, then a READ of X.
-     - X's READ is answered within the case's bound, with X's counters.
+     - X's READ is answered within 20,000 cycles, with X's counters.
    * - ``alarm``, parent update answered ERROR
      - A leaf written three times, a node parity fault injected on the parent's slice, then
        evictions that make the leaf's PUPD meet it.
