@@ -493,3 +493,36 @@ the stage was reached. Records of the runs that decided something are beside thi
      -
      -
      -
+   * - r44
+     - ite_slice
+     - 57b1a05
+     - sign-off after the ECO pass, on 28 nets left open by it (SIGNOFF FAIL)
+     - +17.2 (sign-off)
+     - 0
+     -
+     - 0
+     - 0 (detailed route)
+     -
+     -
+   * - r44
+     - ite_top
+     - 57b1a05
+     - detailed route (global route of 91d0023), before its ECO pass
+     -
+     -
+     -
+     - 0
+     - 0 (detailed route)
+     -
+     -
+   * - r45
+     - ite_slice
+     - 15e977b
+     - sign-off after the ECO pass of e932b0a (SIGNOFF FAIL on rtl, pending rows of ir and slack)
+     - +18.1 (sign-off)
+     - 0
+     - +4.4 (FF, sign-off)
+     - 0
+     - 0 (detailed route)
+     -
+     - 16,120.6
