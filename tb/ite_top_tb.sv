@@ -2986,6 +2986,49 @@ module ite_top_tb;
     alarm_allowed = 1'b0;
   endtask
 
+  // Dirty leaf X of channel 1 is pushed out while its level-1 parent P in slice 2 is not cached, and
+  // P's FILL is tampered once while memory stays good. X's parent update is answered ERROR twice and
+  // X is dropped. Other level-1 nodes of P's set then take the way that held P, so a later READ of X
+  // fetches P again. P verifies there, and so would X's older image, so X must be answered ERROR.
+  task automatic dropped_child_of_failed_parent();
+    bit [17:0] parent = {2'd1, 16'h2D36};
+    bit [23:0] leaf = {parent, 6'd21};
+    bit [29:0] leaf_address;
+    bit [29:0] parent_address;
+    int fetches;
+    bit done;
+    restart(28'h0800000, 8'h28, 8'd16);
+    leaf_address = pad_address_of(cfg_base, 0, leaf);
+    parent_address = pad_address_of(cfg_base, 1, 24'(parent));
+    touch(leaf, 1'b1, 6'd8);
+    touch(leaf, 1'b1, 6'd8);
+    touch(leaf, 1'b1, 6'd8);
+    wait_drained(8);
+    evict_inner(1, 24'(parent), done);
+
+    // P's next FILL is tampered, and X's eviction fetches P
+    alarm_allowed = 1'b1;
+    alarm_expect_src = {3'd2, 2'd0};
+    corrupt_address = parent_address;
+    corrupt_armed = 1'b1;
+    fetches = fetch_count.exists(parent_address) ? fetch_count[parent_address] : 0;
+    evict(0, leaf, 1'b0, 4, done);
+    expect_alarm({3'd2, 2'd0});
+    wait_drained();
+    if (fetch_count[parent_address] == fetches)
+      fail($sformatf("eviction of leaf %h never fetched its parent %h", leaf_address, parent_address));
+    if (writeback_count.exists(leaf_address))
+      fail($sformatf("leaf %h written back although its parent %h failed verification", leaf_address,
+                     parent_address));
+
+    // Other level-1 nodes of P's set take the way that held P
+    evict_inner(1, 24'(parent), done);
+    touch(leaf, 1'b0, 6'd8, 0, 1'b1);
+    wait_drained();
+
+    // The alarm stays held to the end of the run, so alarm_allowed stays set
+  endtask
+
   task automatic run_alarm();
     bit [21:0] page;
     restart(28'h0800000, 8'h19, 8'd16);
@@ -3231,6 +3274,8 @@ module ite_top_tb;
     free_way_tampered_child();
     section("child refetched in the walk buffer");
     walk_child_refetch();
+    section("dropped child of a refetched parent");
+    dropped_child_of_failed_parent();
   endtask
 
   // Two level-2 siblings under one pinned node, each written back through its level-1 child
