@@ -292,6 +292,8 @@ module ite_slice #(
   logic              failed_valid;
   logic [25:0]       failed_node;
   logic              refetch_walk;
+  logic              parent_fail_valid;
+  logic [25:0]       parent_fail_node;
   logic              leaf_fail_valid;
   logic              walk_claim_early;
   logic              walk_claim_valid;
@@ -565,6 +567,8 @@ module ite_slice #(
     .failed_valid       (failed_valid),
     .failed_node        (failed_node),
     .refetch_walk       (refetch_walk),
+    .parent_fail_valid  (parent_fail_valid),
+    .parent_fail_node   (parent_fail_node),
     .walk_claim_early   (walk_claim_early),
     .walk_claim_valid   (walk_claim_valid),
     .walk_claim_node    (walk_claim_node),
@@ -750,6 +754,8 @@ module ite_slice #(
     .refetch_walk       (refetch_walk),
     .leaf_fail_valid    (leaf_fail_valid),
     .leaf_fail_node     (resolved_node),
+    .parent_fail_valid  (parent_fail_valid),
+    .parent_fail_node   (parent_fail_node),
     .reserve_early      (reserve_early),
     .reserve_valid      (reserve_valid),
     .reserve_level      (reserve_level),

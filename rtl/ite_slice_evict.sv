@@ -12,11 +12,13 @@ module ite_slice_evict (
   output logic [2:0]        busy,           // every buffer of the level taken
   output logic [2:0]        held,           // some buffer of the level taken
   output logic              walk_busy,
-  output logic              failed_valid,   // a walk child failed verification
+  output logic              failed_valid,   // a walk child or a parent of a refused PUPD failed
   output logic [25:0]       failed_node,
   output logic              refetch_walk,   // the decide stage holds a leaf that failed as a miss
   input  logic              leaf_fail_valid,
   input  logic [25:0]       leaf_fail_node,
+  input  logic              parent_fail_valid,  // a PUPD was refused by a node that failed verification
+  input  logic [25:0]       parent_fail_node,
   input  logic              reserve_early,  // a lookup in the decide stage has a dirty victim
   input  logic              reserve_valid,
   input  logic [1:0]        reserve_level,
@@ -566,15 +568,19 @@ module ite_slice_evict (
       failed_valid <= 1'b0;
     end else begin
       alarm_mac <= walk_checked & ~walk_match;
-      if (walk_give_up) begin
+      if (walk_give_up || parent_fail_valid) begin
         failed_valid <= 1'b1;
       end
     end
   end
 
+  // A walk child that gives up wins, so that its walk ends. The refused child sends its PUPD a second
+  // time, which loads its parent then.
   always_ff @(posedge clk) begin
     if (walk_give_up) begin
       failed_node <= node[WALK];
+    end else if (parent_fail_valid) begin
+      failed_node <= parent_fail_node;
     end
   end
 

@@ -101,6 +101,8 @@ module ite_slice_tag_pipe (
   input  logic              failed_valid,
   input  logic [25:0]       failed_node,
   input  logic              refetch_walk,   // REBASE of a leaf that failed as a miss
+  output logic              parent_fail_valid,  // PUPD refused by a node that failed verification
+  output logic [25:0]       parent_fail_node,
   output logic              walk_claim_early,
   output logic              walk_claim_valid,
   output logic [25:0]       walk_claim_node,
@@ -1020,6 +1022,12 @@ module ite_slice_tag_pipe (
       xo_answer_status = S_OK;
     end
   end
+
+  // A child whose parent update is refused here is dropped with its increments, and its older image
+  // in memory verifies again under the parent's stored counters. The parent therefore goes into the
+  // failed-node register, so that it is not fetched and verified again once its way is reused.
+  assign parent_fail_valid = update_xi & (p4_act == A_FAIL) & (p4_xtype == X_PUPD);
+  assign parent_fail_node  = p4_node;
 
   // turn and keep updates
   logic       xi_turned;
