@@ -464,17 +464,43 @@ module ite_slice_evict (
   logic [63:0] wb_word;
   logic [7:0]  wb_par;
 
+  // Each select is taken one dimension at a time, since Icarus takes no variable select ahead of
+  // another select of a packed array.
   for (genvar lane = 0; lane < 8; lane++) begin : g_read_lane
-    assign buffer_read_data[8*lane +: 8] = data[buffer_read_idx[lane]][buffer_read_k % 7][8*lane +: 8];
-    assign buffer_read_par[lane]        = data_par[buffer_read_idx[lane]][buffer_read_k % 7][lane];
-    assign buffer_read_ctr[8*lane +: 8] = ctr[buffer_read_idx[lane]][8*lane +: 8];
+    always_comb begin
+      logic [6:0][63:0] entry;
+      logic [6:0][7:0]  entry_par;
+      logic [63:0]      word;
+      logic [7:0]       word_par;
+      logic [63:0]      counter;
+      entry     = data[buffer_read_idx[lane]];
+      entry_par = data_par[buffer_read_idx[lane]];
+      word      = entry[buffer_read_k % 7];
+      word_par  = entry_par[buffer_read_k % 7];
+      counter   = ctr[buffer_read_idx[lane]];
+      buffer_read_data[8*lane +: 8] = word[8*lane +: 8];
+      buffer_read_par[lane]        = word_par[lane];
+      buffer_read_ctr[8*lane +: 8] = counter[8*lane +: 8];
+    end
   end
 
   for (genvar lane = 0; lane < 8; lane++) begin : g_wb_lane
-    assign wb_word[8*lane +: 8] = (writeback_rd_beat == 3'd7) ? mac[writeback_rd_idx[lane]][8*lane +: 8]
-                                  : data[writeback_rd_idx[lane]][writeback_rd_beat % 7][8*lane +: 8];
-    assign wb_par[lane]         = (writeback_rd_beat == 3'd7) ? mac_par[writeback_rd_idx[lane]][lane]
-                                  : data_par[writeback_rd_idx[lane]][writeback_rd_beat % 7][lane];
+    always_comb begin
+      logic [6:0][63:0] entry;
+      logic [6:0][7:0]  entry_par;
+      logic [63:0]      word;
+      logic [7:0]       word_par;
+      entry     = data[writeback_rd_idx[lane]];
+      entry_par = data_par[writeback_rd_idx[lane]];
+      word      = entry[writeback_rd_beat % 7];
+      word_par  = entry_par[writeback_rd_beat % 7];
+      if (writeback_rd_beat == 3'd7) begin
+        word     = mac[writeback_rd_idx[lane]];
+        word_par = mac_par[writeback_rd_idx[lane]];
+      end
+      wb_word[8*lane +: 8] = word[8*lane +: 8];
+      wb_par[lane]         = word_par[lane];
+    end
   end
   assign writeback_rd_data = wb_word;
 

@@ -65,7 +65,7 @@ module ite_top_pad_port (
   logic                         response_pending;
   logic                         sent_valid;
   logic [7:0]                   sent_id;
-  logic [3:0][31:0]             slice_pending;  // by slice and tag
+  logic [127:0]                 slice_pending;  // by {slice, tag}
   logic                         refresh_pending;
   logic                         key_pending;
 
@@ -207,9 +207,9 @@ module ite_top_pad_port (
       for (int s = 0; s < 4; s++) begin
         for (int t = 0; t < 32; t++) begin
           if (sent_valid && sent_id == {3'(s), 5'(t)}) begin
-            slice_pending[s][t] <= 1'b1;
+            slice_pending[32*s + t] <= 1'b1;
           end else if (slice_rsp_valid[s] && response_id[4:0] == 5'(t)) begin
-            slice_pending[s][t] <= 1'b0;
+            slice_pending[32*s + t] <= 1'b0;
           end
         end
       end
@@ -230,7 +230,7 @@ module ite_top_pad_port (
     response_pending = 1'b0;
     for (int s = 0; s < 4; s++) begin
       if (response_id[7:5] == 3'(s)) begin
-        response_pending = slice_pending[s][response_id[4:0]];
+        response_pending = slice_pending[{response_id[6:5], response_id[4:0]}];
       end
     end
     if (response_id == 8'h80) begin
