@@ -469,12 +469,15 @@ whose last column names no passing run is still open.
      - serious
      - The first ERROR answer to a PUPD sends the buffer back to its ordering query, since a
        parity fault leaves the parent unchanged; a second ERROR, from a parent that failed
-       verification, drops it. A parity error at the hash input drops the buffer after its PUPD,
-       with no writeback, so the node's later requests are answered ERROR.
-     - ``alarm``, parent update answered ERROR and victim copy with a parity error; both failed
-       on the RTL before the change. A parent that failed verification through a transient fault
-       and is fetched again after its way is reused verifies again, and a child dropped on its
-       second ERROR then reads its older image (open)
+       verification, drops it. The home of a parent that refuses a PUPD because it failed
+       verification loads it into its failed-node register, so it is not fetched and verified
+       again when its way is reused, and the dropped child's older image cannot verify under it.
+       A parity error at the hash input drops the buffer after its PUPD, with no writeback, so the
+       node's later requests are answered ERROR.
+     - ``alarm``, parent update answered ERROR, victim copy with a parity error, and dropped child
+       of a refetched parent (the READ of the dropped leaf was answered OK from its older image on
+       the RTL of 4519d34); each failed on the RTL before its change. The register holds one node,
+       so a later failure in the same slice frees the parent again (open)
    * - DR48
      - A leaf whose FILL was tampered while it sat in the walk buffer went into the failed-node
        register and its slot was marked done, so it was asked for its pad under the new major

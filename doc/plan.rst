@@ -416,7 +416,8 @@ Miss, fill and verification
    Waiting requests go back to the pipeline. On a mismatch ``alarm`` is raised with cause 0 and
    waiting requests are answered ERROR. A failed level-1 or level-2 node stays marked in its way
    until another fill takes that way, and a node that fails in the walk buffer stays in the
-   slice's one failed-node register until the next such failure. While marked, PREAD and PUPD
+   slice's one failed-node register until the next such failure. So does a node that refuses a
+   PUPD because it failed verification. While marked, PREAD and PUPD
    naming it are answered ERROR and do not fetch it again (DR21). A node that is no longer marked
    is fetched again when next named, and so is a failed leaf on a READ or WRITE. An entry that
    fails before its FILL has ended is released at once, but no other miss takes it until that
@@ -432,7 +433,9 @@ Dirty eviction and parent update
 #. The home increments the parent's minor for this child, sets the parent dirty and answers with
    the new counter. A PUPD answered RETRY sends the buffer back to step 1. So does the first PUPD
    answered ERROR, because a parity fault on the parent's load leaves the parent unchanged. A
-   second ERROR means that the parent failed verification, and the buffer is dropped.
+   second ERROR means that the parent failed verification, and the buffer is dropped. The
+   parent's home then keeps the parent in its failed-node register, so the child's next PREAD is
+   answered ERROR also after the parent's way has been reused.
 #. The slice requests the pad for the new counter, hashes words 0 to 6 from the buffer and the new
    counter, and sends WRITEBACK with the new MAC in word 7. A buffer word that fails its parity
    check at the hash input stops the writeback, and the buffer is dropped. Its PUPD has already

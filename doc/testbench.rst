@@ -552,7 +552,7 @@ keeps going.
 Cases at the ports after the RTL freeze
 ---------------------------------------
 
-Eight directed cases test defects that were found at the ports after the RTL freeze (DR46 to
+Nine directed cases test defects that were found at the ports after the RTL freeze (DR46 to
 DR49). Each failed on the RTL before its mend. For them the controller model can fix every FILL at
 30 cycles after its FETCH (``fill_delay_min``), hold a channel's response link (``rsp_hold``) or
 keep one FETCH at its head (``rsp_hold_fetch``), and send FILL beats under an id with no FETCH out
@@ -589,6 +589,11 @@ with a chosen id (``pad_inject``). Runs that do not use them keep their stimulus
    * - ``alarm``, child refetched in the walk buffer
      - A walk whose child's one FILL is tampered while it sits in the walk buffer, memory good.
      - The child is rewritten under the new major, and its READ is answered OK.
+   * - ``alarm``, dropped child of a refetched parent
+     - A leaf written three times, whose level-1 parent in another slice fails verification on one
+       tampered FILL (memory good). The leaf's PUPD is refused twice and the leaf is dropped. Other
+       level-1 fills then take the parent's way, and the leaf is read.
+     - The leaf is not written back, and its READ is answered ERROR.
    * - ``config``, pad response and FILLs for ids not pending
      - A pad response for an id whose request waits in the top, FILLs for ids 0 to 12 while a
        channel's response link is held, and a FILL under the walk buffer's id before its FETCH

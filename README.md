@@ -134,11 +134,11 @@ Open, in order of weight:
 
 - The top has not been laid out on the present RTL, and neither level of it has been signed off.
   The slice of r45 is of the RTL before the mends.
-- DR47 is mended for a parity fault on the parent's load, not for a parent that failed
-  verification through a transient fault (a tampered FILL or a hash fault, memory good): the
-  child is dropped on the second ERROR, the parent's failure mark lasts only until another fill
-  takes its way, and if the parent then verifies, the child's older image verifies too, so a
-  READ of it can be answered OK with older counters.
+- DR47: a child dropped on its parent's second ERROR is answered ERROR afterwards because the
+  parent's home keeps the parent in its failed-node register. The register holds one node, so a
+  later failure in the same slice frees the parent, which can then verify again after a transient
+  fault, and the child's older image with it. Two parity faults in a row on the parent's load also
+  drop a child whose parent is good.
 - DR50: the crossbar's own RETRY for lost arbitration still carries 0 for a REBASE. No walk reads
   `ctr` of a RETRY, and the plan says so.
 - DR49: the walk buffer's fetch id has no case of its own at the ports.
