@@ -48,7 +48,10 @@ child tried twice and a failed leaf sent through the walk buffer (38f6788), fetc
 their FILL ends with FILL beats taken only after the FETCH has transferred (4195b80), pad responses
 for ids not pending dropped in the top (909b370), and the child id on the immediate RETRY of a
 REBASE (020a0fc), which changes nothing at the ports. The sign-off rtl check of the slices of r44 and r45 gave a seventh (0e7f589,
-DR51). The slice and top of r46 are of the RTL after all of them.
+DR51). A further bench case gave an eighth: the home of a parent that refuses a PUPD after failing
+verification keeps it in its failed-node register (fbe275f, DR47). The four-state reset check,
+which had not compiled under Icarus since d786023, gave a ninth that changes no function
+(d293a98). The slice and top of r46 are of commit 0e7f589, before the last two.
 
 ## Targets and results
 
@@ -92,8 +95,8 @@ RTL (DR46 to DR50), all but one with a bench case that failed before its mend, a
 failure on the routed slices of r44 and r45 is mended (DR51). The slice of the RTL before these
 mends was built clean through sign-off on the present flow (r45): its timing and drop now
 pass, and it failed only on that rtl check and on two pending rows with nothing left to excuse.
-Run r46 builds both levels of the present RTL (commit 0e7f589) with `make signoff` in an empty
-build folder; its record is `runs/r46_clean_run.rst`.
+Run r46 builds both levels of commit 0e7f589 (all the mends but the last two, fbe275f and d293a98)
+with `make signoff` in an empty build folder; its record is `runs/r46_clean_run.rst`.
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review table, the reference
 model and the Murphi models (`make model`), the whole RTL at full size with its recorded changes
