@@ -2584,6 +2584,61 @@ module ite_top_tb;
     wait_drained(8);
   endtask
 
+  // Sixteen dirty leaves, leaf set k on channel k % 4, each with its own level-1 parent in set S of
+  // slice home, are pushed out together by two READs per leaf set, while four READs on channel 3 ask
+  // for new parents of set S. The refused PUPDs and PREADs share the level-1 turn, which goes to the
+  // other class first, so the READs take turns between the PUPDs instead of waiting behind a chain
+  // of them.
+  task automatic updates_and_reads(int home, bit [5:0] set, int bound);
+    longint issued [bit [29:0]];
+    longint latency [$];
+    longint start;
+    restart(28'h0800000, 8'h7E, 8'd16);
+    force_ready = 1'b1;
+    fill_gap_percent = 0;
+    fill_first_percent = 100;
+    fill_delay_min = 30;
+    fill_delay_max = 30;
+    pad_delay_min = 1;
+    pad_delay_max = 1;
+    pad_answer_percent = 100;
+
+    // Dirty leaves
+    for (int k = 0; k < 16; k++)
+      issue(k % 4, 1'b1, data_line({8'(8'h10 + k), set, 2'(home), 6'(k)}, 6'd1));
+    wait_drained(8);
+
+    // Push-out and READs
+    start = cycle;
+    for (int round = 0; round < 2; round++)
+      for (int k = 0; k < 16; k++)
+        issue(k % 4, 1'b0, data_line({8'(8'hF0 + round), set ^ 6'h08, 2'(home), 6'(k)}, 6'd2));
+    for (int j = 0; j < 4; j++) begin
+      bit [27:0] line = data_line({8'(8'h60 + j), set, 2'(home), 6'(40 + j)}, 6'd3);
+      issue(3, 1'b0, line);
+      issued[{2'd3, line}] = cycle;
+    end
+    while (issued.size() > 0 && cycle - start < 20000) begin
+      bit [29:0] answered [$];
+      tick();
+      foreach (issued[key]) if (line_answered.exists(key)) answered.push_back(key);
+      foreach (answered[k]) begin
+        latency.push_back(cycle - issued[answered[k]]);
+        issued.delete(answered[k]);
+      end
+    end
+
+    $display("updates and reads: READs answered after %p cycles, %0d open", latency, issued.size());
+    if (issued.size() > 0)
+      fail($sformatf("updates and reads: %0d of 4 READs unanswered after 20000 cycles", issued.size()));
+    else if (latency[3] > bound)
+      fail($sformatf("updates and reads: last READ answered after %0d cycles, bound %0d", latency[3], bound));
+    standard_knobs();
+    force_ready = 1'b0;
+    wait_answers();
+    wait_drained(8);
+  endtask
+
   task automatic run_evict();
     bit done;
     bit [21:0] parent_p = 22'h0104 << 6;
@@ -2705,6 +2760,11 @@ module ite_top_tb;
     // bound leaves room for slower partners.
     section("starved parent update");
     starved_parent_update(1, 6'h17, 20000);
+
+    // The last READ is answered after 2,329 cycles. PREADs without a turn, or a PUPD holder taken for
+    // a PREAD so that PUPDs follow each other, push it past 2,570.
+    section("updates and reads");
+    updates_and_reads(1, 6'd22, 2450);
   endtask
 
   task automatic run_overflow();
