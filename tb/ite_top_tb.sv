@@ -2628,7 +2628,9 @@ module ite_top_tb;
       end
     end
 
-    $display("updates and reads: READs answered after %p cycles, %0d open", latency, issued.size());
+    $display("updates and reads: READs answered after %0d %0d %0d %0d cycles, %0d open", latency.size() > 0 ? latency[0] : -1,
+             latency.size() > 1 ? latency[1] : -1, latency.size() > 2 ? latency[2] : -1,
+             latency.size() > 3 ? latency[3] : -1, issued.size());
     if (issued.size() > 0)
       fail($sformatf("updates and reads: %0d of 4 READs unanswered after 20000 cycles", issued.size()));
     else if (latency[3] > bound)
@@ -2761,8 +2763,8 @@ module ite_top_tb;
     section("starved parent update");
     starved_parent_update(1, 6'h17, 20000);
 
-    // The last READ is answered after 2,329 cycles. PREADs without a turn, or a PUPD holder taken for
-    // a PREAD so that PUPDs follow each other, push it past 2,570.
+    // The last READ is answered after 2,329 cycles with any seed. If PREADs could not hold the turn,
+    // or PUPD holders followed one another, it would come after 2,570 cycles or later.
     section("updates and reads");
     updates_and_reads(1, 6'd22, 2450);
   endtask
