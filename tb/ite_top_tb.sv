@@ -3498,6 +3498,47 @@ module ite_top_tb;
     alarm_allowed = 1'b0;
   endtask
 
+  // PAD LINK ROUND-ROBIN
+  // Slice 2's pad requests fill the held link queue, and slices 0 and 1 then fill their own queues
+  // in the top. Once the link moves, the round-robin after slice 2 must take slice 0 and then
+  // slice 1, before any slice's queue can refill.
+  task automatic pad_round_robin();
+    bit [17:0] parent [3];
+    int sources [$];
+    string order = "";
+    longint start;
+    parent[0] = {2'd0, 16'h5C3A};
+    parent[1] = {2'd1, 16'h5C3B};
+    parent[2] = {2'd2, 16'h5C3C};
+    prompt_partners();
+    for (int c = 0; c < 3; c++) touch({parent[c], 6'd0}, 1'b0);
+    wait_drained(8);
+
+    pad_hold = 1'b1;
+    for (int s = 1; s <= 3; s++) touch({parent[2], 6'(s)}, 1'b0, 6'(s));
+    tick(100);
+    for (int c = 0; c < 2; c++)
+      for (int s = 1; s <= 3; s++) touch({parent[c], 6'(s)}, 1'b0, 6'(s));
+    tick(200);
+    pad_hold = 1'b0;
+
+    start = cycle;
+    while (sources.size() < 6 && cycle - start < 200) begin
+      tick();
+      if (pad_req_valid && pad_req_ready) sources.push_back(int'(pad_req_id[7:5]));
+    end
+    foreach (sources[k]) order = {order, $sformatf(" %0d", sources[k])};
+    if (sources.size() < 6)
+      fail($sformatf("%0d pad requests within 200 cycles after the held link (sources%s)", sources.size(), order));
+    else if (sources[0] != 2 || sources[1] != 2)
+      fail($sformatf("held pad link did not start with slice 2 (sources%s)", order));
+    else if (sources[2] != 0 || sources[3] != 1)
+      fail($sformatf("pad link round-robin after slice 2 did not take slice 0 and then slice 1 (sources%s)", order));
+    standard_knobs();
+    force_ready = 1'b0;
+    wait_drained();
+  endtask
+
   task automatic run_config();
     bit done;
     bit [23:0] leaf = {2'd0, 22'h1357 << 6 | 22'd44};
@@ -3587,6 +3628,8 @@ module ite_top_tb;
     early_walk_fill();
     section("fetch id of a failed leaf");
     fetch_id_reuse();
+    section("pad link round-robin");
+    pad_round_robin();
   endtask
 
   task automatic run_reset();
