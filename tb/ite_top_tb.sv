@@ -3539,6 +3539,44 @@ module ite_top_tb;
     wait_drained();
   endtask
 
+  // FILL HASH RATE
+  // Twenty-four ch1 leaves under four cached parents, with the link partners at full speed. The
+  // slice's hash rate figure allows 17.86 cycles per node, so the last answer must follow the first
+  // FETCH within 24 x 18 cycles plus the latency of one miss.
+  task automatic fill_hash_rate();
+    bit [17:0] parent [4];
+    longint start;
+    longint first = -1;
+    longint last = -1;
+    int answers = 0;
+    prompt_partners();
+    for (int p = 0; p < 4; p++) begin
+      parent[p] = {2'd1, 16'(16'h7A40 + 4 * p)};
+      touch({parent[p], 6'd0}, 1'b0);
+    end
+    wait_drained(8);
+
+    for (int k = 1; k <= 6; k++)
+      for (int p = 0; p < 4; p++) touch({parent[p], 6'(8 * p + k)}, 1'b0, 6'(k));
+    start = cycle;
+    while (answers < 24 && cycle - start < 2000) begin
+      tick();
+      if (first < 0 && ch_rsp_valid[1] && ch_rsp_ready[1] && ch_rsp_op[1] == RSP_FETCH) first = cycle;
+      if (ch_rsp_valid[1] && ch_rsp_ready[1] && ch_rsp_op[1] == RSP_COUNTER) begin
+        last = cycle;
+        answers++;
+      end
+    end
+    if (answers < 24)
+      fail($sformatf("%0d of 24 streamed leaves answered within 2000 cycles", answers));
+    else if (last - first > 24 * 18 + 40)
+      fail($sformatf("24 streamed leaves answered %0d cycles after the first FETCH, expected at most %0d",
+                     last - first, 24 * 18 + 40));
+    standard_knobs();
+    force_ready = 1'b0;
+    wait_drained();
+  endtask
+
   task automatic run_config();
     bit done;
     bit [23:0] leaf = {2'd0, 22'h1357 << 6 | 22'd44};
@@ -3630,6 +3668,8 @@ module ite_top_tb;
     fetch_id_reuse();
     section("pad link round-robin");
     pad_round_robin();
+    section("fill hash rate");
+    fill_hash_rate();
   endtask
 
   task automatic run_reset();
