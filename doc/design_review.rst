@@ -460,7 +460,8 @@ whose last column names no passing run is still open.
        class first, so an eviction buffer's PUPD is not starved (plan, Ways and victims).
      - ``evict``, crowded parent set (16 and 8 READs answered in 1,874 and 808 cycles with one
        FETCH per parent) and starved parent update (the leaf's READ answered in 2,059 to 6,411
-       cycles over 24 seeds); both failed on the RTL before the change
+       cycles over 24 seeds); both failed on the RTL before the change. Updates and reads checks
+       that PREADs and PUPDs take the turn in alternation
    * - DR47
      - A dirty leaf whose PUPD met a parity fault injected on its parent's load was dropped on the
        ERROR answer, and its next READ was answered OK with minor 0 from the image in memory. A

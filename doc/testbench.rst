@@ -553,7 +553,9 @@ Cases at the ports after the RTL freeze
 ---------------------------------------
 
 Nine directed cases test defects that were found at the ports after the RTL freeze (DR46 to
-DR49). Each failed on the RTL before its mend. For them the controller model can fix every FILL at
+DR49), and each failed on the RTL before its mend. Three more were added for mutants that had
+survived the bench (updates and reads, pad link round-robin, fill hash rate), and each was seen to
+fail on a hand-made copy of the RTL with its mutant. For them the controller model can fix every FILL at
 30 cycles after its FETCH (``fill_delay_min``), hold a channel's response link (``rsp_hold``) or
 keep one FETCH at its head (``rsp_hold_fetch``), and send FILL beats under an id with no FETCH out
 (``stray``). The engine model can hold ``pad_req_ready`` low (``pad_hold``) and send one response
@@ -575,6 +577,13 @@ with a chosen id (``pad_inject``). Runs that do not use them keep their stimulus
        kept outstanding on X's channel and 6 on each other channel to leaves whose parents share
        that set, then a READ of X.
      - X's READ is answered within 20,000 cycles, with X's counters.
+   * - ``evict``, updates and reads
+     - Fixed latencies. 16 dirty leaves whose level-1 parents lie in one set of slice 1 are pushed
+       out together, so that 16 PUPDs find their parents missing, while channel 3 reads four
+       leaves under new parents of that set.
+     - The last of the four READs is answered within 2,450 cycles (2,329 on the present RTL).
+       The bound is set between the present RTL and the two mutants of the turn order that it
+       catches (2,571 and 2,987 cycles), since the specification gives no bound here.
    * - ``alarm``, parent update answered ERROR
      - A leaf written three times, a node parity fault injected on the parent's slice, then
        evictions that make the leaf's PUPD meet it.
@@ -603,6 +612,17 @@ with a chosen id (``pad_inject``). Runs that do not use them keep their stimulus
      - A failed level-1 node, a READ below it whose FILL is held, then a WRITE of another leaf,
        then the held FILL and the new one 60 cycles later.
      - No FETCH reuses an id whose FILL is owed, and the WRITE is answered OK with minor 1.
+   * - ``config``, pad link round-robin
+     - The pad link is held while slice 2 fills the link queue and slices 0 and 1 fill their own
+       queues in the top, then released.
+     - The first six pad requests come from slices 2, 2, 0, then 1, as the round-robin over the
+       source queues gives.
+   * - ``config``, fill hash rate
+     - 24 leaf misses on channel 1 under four cached parents, with the link partners at full
+       speed.
+     - The last answer comes within 24 x 18 + 40 = 472 cycles of the first FETCH, from the
+       slice's measured hash rate (17.86 cycles per node) and one miss latency; the present RTL
+       takes 362.
 
 Answer queue depths
 -------------------

@@ -526,3 +526,14 @@ the stage was reached. Records of the runs that decided something are beside thi
      - 0 (detailed route)
      -
      - 16,120.6
+   * - r46
+     - ite_slice
+     - 0e7f589
+     - global route and its repairs (detailed route ended by the out-of-memory handler)
+     - -1.6
+     -
+     - -17.7 (FF)
+     - 0
+     -
+     -
+     -

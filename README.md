@@ -62,10 +62,10 @@ commit. SRAM-path figures rest on typical-only fakeram views and are estimates.
 | target | specification | measured | run |
 |---|---|---|---|
 | hit latency | exactly 5 cycles | 5 | bench, test=latency |
-| hashed node rate | at most 8 cycles per node per slice | 17.86 with READ misses, parents cached and clean victims (missed); 14.78 in the WRITE-miss workload (15.96 before DR46) | `make bench` on 63e5858, test=workload |
+| hashed node rate | at most 8 cycles per node per slice | 17.86 with READ misses, parents cached and clean victims (missed); 14.78 in the WRITE-miss workload (15.96 before DR46) | `make bench` on a508f65, test=workload |
 | conflict answer | at most 5 cycles | 4 | bench, test=latency |
 | mesh latency | exactly 2 cycles | 2 | bench, every run |
-| bench runs | all pass | 12 of 12, with the eight directed cases of DR46 to DR49, each of which failed on the RTL before its mend; all runs together about 20 s | `make bench` on 63e5858 |
+| bench runs | all pass | 12 of 12, with the nine directed cases of DR46 to DR49, each of which failed on the RTL before its mend, and three cases for survivors of the mutant check; all runs together about 26 s | `make bench` on a508f65 |
 | coverage | 90% of lines and branches | passes at both levels | CI |
 | mutants | 85% over all modules, 70% in control | slice 27 of 30 (90%), 17 of 20 in control (85%); top 26 of 30 (86.7%), 16 of 20 in control (80%); on d786023 both 26 of 30 and 17 of 20 (r35) | signoff runs on 1e16cfe (r40) |
 | core clock, placed slice | WNS no worse than -0.056 ns at placement | -3.0 ps, TNS -4.8 ps, 3 endpoints, on the RTL of d786023, also when built from synthesis in an empty folder (r35, r39); -17.8 ps on the frozen RTL (r33); -100.4 ps before setup repair at placement (r24) | r33, r35, r39 |
