@@ -95,8 +95,12 @@ RTL (DR46 to DR50), all but one with a bench case that failed before its mend, a
 failure on the routed slices of r44 and r45 is mended (DR51). The slice of the RTL before these
 mends was built clean through sign-off on the present flow (r45): its timing and drop now
 pass, and it failed only on that rtl check and on two pending rows with nothing left to excuse.
-Run r46 builds both levels of commit 0e7f589 (all the mends but the last two, fbe275f and d293a98)
-with `make signoff` in an empty build folder; its record is `runs/r46_clean_run.rst`.
+Run r46, a clean `make signoff` of commit 0e7f589 (all the mends but fbe275f and d293a98), reached
+the slice's detailed route and the top's global route (`runs/r46_clean_run.rst`). The slice's
+route was ended by the out-of-memory handler while the top's mutant check ran beside it, and was
+not run again, so that the mutant check and CI could finish within the session. On its global
+routes the mended slice read setup -1.6 ps and hold -17.7 ps at FF, on scan shifts between
+eviction buffers whose gated clocks stand 66 ps apart.
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review table, the reference
 model and the Murphi models (`make model`), the whole RTL at full size with its recorded changes
@@ -135,8 +139,12 @@ Changed this round, with the run or case that shows each:
 
 Open, in order of weight:
 
-- The top has not been laid out on the present RTL, and neither level of it has been signed off.
-  The slice of r45 is of the RTL before the mends.
+- Neither level of the present RTL has been routed or signed off. The slice of r45 is of the RTL
+  before the mends; the slice of r46 (the mends but the last two) stopped after its global route
+  with hold -17.7 ps at FF on scan shifts between eviction buffers, which its ECO pass has not
+  been tried on.
+- A whole run takes the machine to itself: the slice's detailed route peaks near 40 GB and the
+  top's mutant check took 17.7 GB in one proof, so the two cannot run side by side (r46).
 - DR47: a child dropped on its parent's second ERROR is answered ERROR afterwards because the
   parent's home keeps the parent in its failed-node register. The register holds one node, so a
   later failure in the same slice frees the parent, which can then verify again after a transient
