@@ -28,7 +28,8 @@ and d293a98 (selects that Icarus accepts) are not in it. The flow is that of r45
    * - global route and repairs
      - 1,349 s; before repair -45.1 ps and -30.0 ps, after -1.6 ps and -17.7 ps, 1,473 hold
        buffers, no overflow
-     - see below
+     - 3,703 s; before repair -256.8 ps and -60.9 ps, after -6.2 ps and -5.5 ps, 12 hold
+       buffers, no overflow
    * - detailed route
      - ended by the kernel's out-of-memory handler after 478 s at 21.0 GB (exit 137)
      -
@@ -56,5 +57,6 @@ with RSZ-0064 (unable to repair all hold checks within margin). Setup misses by 
 at +11.8 ps and +9.5 ps. These misses were not carried through routing, so whether the ECO pass's
 threshold-voltage swaps cover them is not known.
 
-Not reached: the slice's detailed route, ECO pass, finish and sign-off, and the top after its
-global route.
+The top's global route ended at 02:24, and the run was then stopped before the top's detailed
+route, which would have needed about 20 GB beside CI. Not reached: the slice's detailed route,
+ECO pass, finish and sign-off, and the top after its global route.

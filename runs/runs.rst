@@ -537,3 +537,14 @@ the stage was reached. Records of the runs that decided something are beside thi
      -
      -
      -
+   * - r46
+     - ite_top
+     - 0e7f589
+     - global route and its repairs on the slice's tree-stage views, 62 min
+     - -6.2
+     -
+     - -5.5 (FF)
+     - 0
+     -
+     -
+     -

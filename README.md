@@ -96,7 +96,8 @@ failure on the routed slices of r44 and r45 is mended (DR51). The slice of the R
 mends was built clean through sign-off on the present flow (r45): its timing and drop now
 pass, and it failed only on that rtl check and on two pending rows with nothing left to excuse.
 Run r46, a clean `make signoff` of commit 0e7f589 (all the mends but fbe275f and d293a98), reached
-the slice's detailed route and the top's global route (`runs/r46_clean_run.rst`). The slice's
+the slice's detailed route and the end of the top's global route (-6.2 ps setup, -5.5 ps hold, no
+overflow; `runs/r46_clean_run.rst`). The slice's
 route was ended by the out-of-memory handler while the top's mutant check ran beside it, and was
 not run again, so that the mutant check and CI could finish within the session. On its global
 routes the mended slice read setup -1.6 ps and hold -17.7 ps at FF, on scan shifts between
