@@ -67,7 +67,7 @@ commit. SRAM-path figures rest on typical-only fakeram views and are estimates.
 | mesh latency | exactly 2 cycles | 2 | bench, every run |
 | bench runs | all pass | 12 of 12, with the nine directed cases of DR46 to DR49, each of which failed on the RTL before its mend, and three cases for survivors of the mutant check; all runs together about 26 s | `make bench` on a508f65 |
 | coverage | 90% of lines and branches | passes at both levels | CI |
-| mutants | 85% over all modules, 70% in control | slice 27 of 30 (90%), 17 of 20 in control (85%); top 26 of 30 (86.7%), 16 of 20 in control (80%); on d786023 both 26 of 30 and 17 of 20 (r35) | signoff runs on 1e16cfe (r40) |
+| mutants | 85% over all modules, 70% in control | slice 28 of 30 (93.3%), 17 of 20 in control (85%); top 26 of 30 (86.7%, at the bar), 16 of 20 in control (80%) | CI run of `make ci` on a clean clone of a508f65 |
 | core clock, placed slice | WNS no worse than -0.056 ns at placement | -3.0 ps, TNS -4.8 ps, 3 endpoints, on the RTL of d786023, also when built from synthesis in an empty folder (r35, r39); -17.8 ps on the frozen RTL (r33); -100.4 ps before setup repair at placement (r24) | r33, r35, r39 |
 | core clock, placed top | WNS no worse than -0.056 ns at placement | 0.0 ps on clk and on mesh_clk at density 0.60 on the rebuilt slice's tree-stage views (r39), and at 0.70 on the routed slice views of r30 (r33); r28's placement, read again, -139.9 ps | r33, r39 |
 | core clock, rebuilt slice on routes | 1.111 ns | detailed route without violations and finish without the ECO pass (flow's own report): setup -36.2 ps (TNS -66.5 ps), hold -2.6 ps; no sign-off run | r39 |
@@ -180,16 +180,14 @@ Open, in order of weight:
   There, on the RTL before it, with every grant
   forced (a measurement only), the figure did not move, and with level 1 allowed all four ways
   it fell to 12.3.
-- Surviving mutants with an argument of equivalence or of no port rule (listed in
-  `doc/testbench.rst`). The top's survivor 13 (slice 3's answer FIFO merging entries on a pop)
-  sits on one of entries 3 to 7: a copy merging at entry 0, 1 or 2 fails the runs, one merging
-  at entries 3 to 7 passes them, and slice 3's queue never holds more than 4 (`make bench-depths`).
-  Two answers in back-to-back cycles reach entry 0 only, so the new case does not catch it, and
-  the mutant check (on a copy with the DR21 change) still lists it. The draws on 1e16cfe left three
-  more in control. The top's 106 (slice 2's PUPD request for its second leaf buffer) is caught
-  on a hand-made copy by the new second-leaf-buffer case. The slice's 107 (the replay's age
-  counter wraps) and the top's 102 (an extra tag read beside a FILL) change the order of events
-  but nothing that the specification fixes at the ports (`doc/testbench.rst`).
+- Mutants (CI on a508f65): the top catches 26 of 30, exactly the bar. Its survivors are 8 (slice
+  1's PVT marks no entry busy while hashed), 13 (slice 3's answer FIFO merging entries on a pop,
+  which sits on entries 3 to 7 that the runs never fill, `make bench-depths`), 16 (a bit of the
+  top walk's REBASE index stuck at 1) and 20 (a bit of a slice walk's in-flight count stuck at 0).
+  Hand-made copies of 8, 16 and 20 fail the present runs, so these mutants differ from the
+  copies; we did not find how. The slice's survivors are 23 and 31 in the tag pipe's decide
+  stage. The fill hash rate and updates and reads cases use bounds tuned between the present RTL
+  and their mutants, so a change of latency can trip them (`doc/testbench.rst`).
 - Weaknesses seen: make has no lock against two runs in one build folder (only detailed routes and ECO passes wait for one another), and a change to a
   script or setting that both levels read reruns the slice unless HOLD_SLICE is given; detailed
   routes of the slice take up to 41.8 GB, so an ECO's route of the slice cannot share the machine
