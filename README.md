@@ -169,7 +169,7 @@ Open, in order of weight:
   sit 51.4 ps after the mean against the 55.5 ps window, and `make cts-clock-tree-top` still fails
   its slew part on the slice clock pins, to which the slice's view gives no slew limit.
 - CI took 48 minutes (exit 0) on a clean clone of a508f65 with an empty HOME, against an aim of 20,
-  mostly the top's mutants (1,945 s). The commits after a508f65 change only the README and
+  mostly the top's mutants (1,945 s). The commits after a508f65 change only documents and
   records.
 - The hash rate is 17.86 cycles per node in the worst slice, not 8, measured with READ misses
   under cached parents and clean victims, 16 READs outstanding per channel and FILLs at once
