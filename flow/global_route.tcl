@@ -141,6 +141,25 @@ if {$route_repair} {
   }
   detailed_placement
   global_route -end_incremental -congestion_report_file $out/reports/6_congestion_repair.rpt
+
+  # HOLD AFTER THE REPAIR'S ROUTES
+  # The hold repair times its new nets on placement estimates. On the slice of r46 it ended at
+  # +7.5 ps at FF, and once its 1,473 buffers were legalized and their nets routed, the scan shifts
+  # between eviction buffers (gated clocks 66 ps apart) read -17.7 ps. Up to two more rounds repair
+  # hold on the routed repair, each routed again, while any hold miss is left.
+  for {set round 1} {$round <= 2} {incr round} {
+    estimate_parasitics -global_routing
+    set hold [sta::worst_slack_cmd min]
+    puts [format "global_route: hold %s ps before round %d" [sta::format_time $hold 1] $round]
+    if {$hold >= 0} {
+      break
+    }
+    global_route -start_incremental
+    repair_timing -hold -hold_margin 10
+    puts "global_route: [move_off_blocks $row blocks] repair cells moved off the slices"
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $out/reports/6_congestion_repair.rpt
+  }
 }
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
