@@ -228,6 +228,7 @@ module ite_top_tb;
   bit fill_hold;
   bit rsp_hold [4];
   int rsp_hold_fetch [4];  // fetch id kept at the head of the response link, -1 for none
+  int fill_keep_fetch [4]; // fetch id whose FILLs are kept back, -1 for none
   bit pad_hold;
   bit pad_inject;
   bit [7:0] pad_inject_id;
@@ -278,6 +279,7 @@ module ite_top_tb;
   beat_t   orders [4][$];
   beat_t   req_queue [4][$];
   fill_t   fill_queue [4][$];
+  fill_t   fill_kept [4][$];
   bit      drive_valid [4];
   beat_t   drive_beat [4];
   int      fill_beat [4];
@@ -454,6 +456,7 @@ module ite_top_tb;
       orders[c].delete();
       req_queue[c].delete();
       fill_queue[c].delete();
+      fill_kept[c].delete();
       init_lines[c].delete();
       drive_valid[c] = 1'b0;
       fill_beat[c] = -1;
@@ -760,7 +763,8 @@ module ite_top_tb;
       fill.words[64 * 2 + 5] = ~fill.words[64 * 2 + 5];
       corrupt_armed = 1'b0;
     end
-    fill_queue[c].push_back(fill);
+    if (fill_keep_fetch[c] == int'(tag)) fill_kept[c].push_back(fill);
+    else fill_queue[c].push_back(fill);
     fetch_busy[c][tag] = 1'b1;
     fetch_outstanding[c]++;
   endfunction
@@ -3091,6 +3095,114 @@ module ite_top_tb;
     // The alarm stays held to the end of the run, so alarm_allowed stays set
   endtask
 
+  // Kept FILLs join the back of their channel's queue, due at once.
+  function automatic void release_kept(int c);
+    while (fill_kept[c].size() > 0) begin
+      fill_t fill = fill_kept[c].pop_front();
+      fill.due = cycle;
+      fill_queue[c].push_back(fill);
+    end
+  endfunction
+
+  // A walk in slice 1 meets children 0, 1 and 2 of channel 0 in sets that hold only dirty leaves, so
+  // each of them takes the walk buffer in turn. Child 0's FILL is kept back until the other children
+  // have been fetched as misses, and child 1's FILL while node parity faults in slice 1 fail its
+  // parent reads. No FETCH under the walk buffer's id may leave while that FILL is owed, and child 2
+  // must be rewritten under the new major. Child 1 stays unreadable.
+  task automatic walk_fill_owed();
+    bit [17:0] parent = {2'd0, 16'h3D71};
+    bit [23:0] leaf = {parent, 6'd7};
+    bit [29:0] leaf_address;
+    bit [29:0] child_address [3];
+    node_t counters = '0;
+    int missing;
+    longint start;
+    longint fetched;
+    bit reused;
+    bit done;
+    restart(28'h0800000, 8'h2A, 8'd16);
+    leaf_address = pad_address_of(cfg_base, 0, leaf);
+    for (int s = 0; s < 3; s++) child_address[s] = pad_address_of(cfg_base, 0, {parent, 6'(s)});
+    counters[64 + 6 * 7 +: 6] = 6'd63;
+    forge_node(1, 24'(parent), counters);
+    forge_node(0, leaf, '0);
+    touch(leaf, 1'b1, 6'd2);
+    for (int s = 0; s < 3; s++)
+      for (int k = 0; k < 2; k++) issue(0, 1'b1, data_line(conflict_page(0, child_address[s][27:0]), 6'(k)));
+    wait_drained(8);
+
+    // Walk started, child 0 in the walk buffer without its FILL
+    alarm_allowed = 1'b1;
+    alarm_expect_src = {3'd1, 2'd1};
+    fill_keep_fetch[0] = 32;
+    push_out(0, leaf, 3000, done);
+    if (!done) fail("owed walk FILL case could not evict the leaf whose writeback overflows its parent");
+    else if (last_writeback_counter[leaf_address] != 64'h40)
+      fail($sformatf("leaf %h written back under counter %h when its parent overflowed, expected 40",
+                     leaf_address, last_writeback_counter[leaf_address]));
+
+    // Parent reads of the other children
+    start = cycle;
+    do begin
+      tick();
+      missing = 0;
+      for (int s = 3; s < 64; s++)
+        if (s != 7 && !pad_address_seen.exists(pad_address_of(cfg_base, 0, {parent, 6'(s)}))) missing++;
+    end while (missing > 0 && cycle - start < 3000);
+    if (missing > 0) fail($sformatf("%0d children of the walk not fetched within 3000 cycles", missing));
+    if (fill_kept[0].size() != 1 || fill_kept[0][0].addr != child_address[0][27:0])
+      fail($sformatf("%0d FILLs kept for the walk buffer, expected the one of child %h", fill_kept[0].size(),
+                     child_address[0]));
+
+    // Child 0 leaves, and its parent update is the last node load in slice 1 before the faults
+    release_kept(0);
+    start = cycle;
+    while (!(last_pad_counter.exists(child_address[0]) && last_pad_counter[child_address[0]][63:6] == 58'd1) &&
+           cycle - start < 1000) tick();
+    if (cycle - start >= 1000)
+      fail($sformatf("no pad request for child %h under the new major", child_address[0]));
+
+    // Faults in slice 1 until child 1 has held the walk buffer for 150 cycles. A fault is armed every
+    // few cycles, because a leaf gives up only when its second parent read is answered ERROR too,
+    // and that read follows the first answer by a few cycles. A fault still armed at the end meets
+    // child 2's first parent read, which the walk buffer then sends again.
+    start = cycle;
+    fetched = -1;
+    reused = 1'b0;
+    while ((fetched < 0 || cycle - fetched < 250) && cycle - start < 1500) begin
+      if ((fetched < 0 || cycle - fetched < 150) && orders[0].size() == 0 && req_queue[0].size() == 0)
+        send_cfg(28'd3, 64'h2);
+      tick();
+      if (fetched < 0 && fill_kept[0].size() > 0) fetched = cycle;
+      if (fill_kept[0].size() > 1 && !reused) begin
+        fail($sformatf("walk buffer FETCH of %h under id 32 while the FILL of %h was owed",
+                       {2'd0, fill_kept[0][1].addr}, {2'd0, fill_kept[0][0].addr}));
+        reused = 1'b1;
+      end
+    end
+    if (fetched < 0) fail("no walk buffer FETCH after child 0 left");
+    else if (fill_kept[0][0].addr != child_address[1][27:0])
+      fail($sformatf("walk buffer took %h after child 0, expected child %h", {2'd0, fill_kept[0][0].addr},
+                     child_address[1]));
+    fill_keep_fetch[0] = -1;
+    release_kept(0);
+    wait_drained(24, 30000);
+
+    // Children 0 and 2 under the new major, child 1 refused
+    for (int s = 0; s < 3; s += 2) begin
+      bit [29:0] address = child_address[s];
+      if (!last_writeback_counter.exists(address) || last_writeback_counter[address][63:6] != 58'd1)
+        fail($sformatf("child %h not rewritten under major 1 after the walk", address));
+    end
+    touch({parent, 6'd1}, 1'b0, 6'd4, 0, 1'b1);
+    touch({parent, 6'd0}, 1'b0, 6'd5);
+    touch({parent, 6'd2}, 1'b0, 6'd6);
+    touch({parent, 6'd40}, 1'b0, 6'd7);
+    wait_drained();
+
+    // The alarm stays held to the end of the run, so alarm_allowed stays set
+  endtask
+
   task automatic run_alarm();
     bit [21:0] page;
     restart(28'h0800000, 8'h19, 8'd16);
@@ -3338,6 +3450,8 @@ module ite_top_tb;
     walk_child_refetch();
     section("dropped child of a refetched parent");
     dropped_child_of_failed_parent();
+    section("walk buffer FILL owed after a failed parent read");
+    walk_fill_owed();
   endtask
 
   // Two level-2 siblings under one pinned node, each written back through its level-1 child
@@ -3868,6 +3982,7 @@ module ite_top_tb;
     for (int c = 0; c < 4; c++) begin
       rsp_hold[c] = 1'b0;
       rsp_hold_fetch[c] = -1;
+      fill_keep_fetch[c] = -1;
     end
     core_in_reset = 1'b0;
     tag_clear = 1'b0;
