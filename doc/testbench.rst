@@ -552,12 +552,13 @@ keeps going.
 Cases at the ports after the RTL freeze
 ---------------------------------------
 
-Nine directed cases test defects that were found at the ports after the RTL freeze (DR46 to
+Ten directed cases test defects that were found at the ports after the RTL freeze (DR46 to
 DR49), and each failed on the RTL before its mend. Three more were added for mutants that had
 survived the bench (updates and reads, pad link round-robin, fill hash rate), and each was seen to
 fail on a hand-made copy of the RTL with its mutant. For them the controller model can fix every FILL at
 30 cycles after its FETCH (``fill_delay_min``), hold a channel's response link (``rsp_hold``) or
-keep one FETCH at its head (``rsp_hold_fetch``), and send FILL beats under an id with no FETCH out
+keep one FETCH at its head (``rsp_hold_fetch``), keep back the FILLs of one fetch id until the case
+sends them (``fill_keep_fetch``), and send FILL beats under an id with no FETCH out
 (``stray``). The engine model can hold ``pad_req_ready`` low (``pad_hold``) and send one response
 with a chosen id (``pad_inject``). Runs that do not use them keep their stimulus and cycle counts.
 
@@ -603,6 +604,14 @@ with a chosen id (``pad_inject``). Runs that do not use them keep their stimulus
        tampered FILL (memory good). The leaf's PUPD is refused twice and the leaf is dropped. Other
        level-1 fills then take the parent's way, and the leaf is read.
      - The leaf is not written back, and its READ is answered ERROR.
+   * - ``alarm``, walk buffer FILL owed after a failed parent read
+     - A walk in slice 1 whose children 0, 1 and 2 on channel 0 lie in sets of dirty leaves, so
+       that each takes the walk buffer in turn. Child 0's FILL is kept back until the other
+       children have been fetched, then child 1's FILL while node parity faults are injected in
+       slice 1.
+     - No second FETCH under id 32 while child 1's FILL is owed (250 cycles). After that FILL,
+       children 0 and 2 are written back under major 1 and read OK, and child 1's READ is
+       answered ERROR.
    * - ``config``, pad response and FILLs for ids not pending
      - A pad response for an id whose request waits in the top, FILLs for ids 0 to 12 while a
        channel's response link is held, and a FILL under the walk buffer's id before its FETCH
@@ -623,6 +632,20 @@ with a chosen id (``pad_inject``). Runs that do not use them keep their stimulus
      - The last answer comes within 24 x 18 + 40 = 472 cycles of the first FETCH, from the
        slice's measured hash rate (17.86 cycles per node) and one miss latency; the present RTL
        takes 362.
+
+The owed walk FILL case covers the walk buffer's part of DR49. Child 1 must fail before its FILL,
+and a leaf in the walk buffer gives up only when its second parent read is answered ERROR as well,
+a few cycles after the first. We therefore arm a node parity fault in slice 1 every few cycles,
+from child 0's pad request under the new major until child 1 has held the walk buffer for 150
+cycles. That pad request follows child 0's PUPD, the last node load in slice 1 that the walk
+needs, so the faults meet only child 1's parent reads. On the RTL of 15e977b, the parent of the
+mend, the walk buffer sent child 2's FETCH under id 32 24 cycles after child 1's and took child
+1's late FILL as child 2's data, so child 2 was not written back under major 1 and its READ was
+answered ERROR. The alarm run stops at its eighth error in earlier sections there, so the case was
+run alone from a copy of the bench. A copy of the present RTL with ``walk_held`` and
+``buffer_released`` set back to ``walk_busy`` and ``buffer_free`` fails the alarm run in this case
+only, and passes ``config``, ``evict`` and ``overflow``. The case adds about 2,000 cycles to the
+alarm run.
 
 Answer queue depths
 -------------------
@@ -727,8 +750,9 @@ What the bench does not check
 * ``scan_out``, and the scan chains in shift mode. ``scan_en`` is held low while ``scan_in``
   toggles. A shift followed by a core reset would show nothing at the ports, because every tag is
   cleared after the reset, so DR8's macro enables in shift are left to a scan simulation.
-* Which fetch id a walk uses for a child that is not cached. A walk-buffer fetch and an ordinary
-  miss look alike on the link.
+* Which fetch id a walk uses for a child that is not cached, apart from the owed walk FILL case,
+  which expects id 32 for children whose sets hold only dirty leaves. Elsewhere a walk-buffer fetch
+  and an ordinary miss look alike on the link.
 * Whether the inner-node eviction cases reach their intended way: the bench evicts a level-1 or
   level-2 node by fetching other nodes of its level into its set.
 * The rebase walk's order and the walk's writebacks beyond the MAC and counter rules.
