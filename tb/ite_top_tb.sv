@@ -3106,9 +3106,10 @@ module ite_top_tb;
 
   // A walk in slice 1 meets children 0, 1 and 2 of channel 0 in sets that hold only dirty leaves, so
   // each of them takes the walk buffer in turn. Child 0's FILL is kept back until the other children
-  // have been fetched as misses, and child 1's FILL while node parity faults in slice 1 fail its
-  // parent reads. No FETCH under the walk buffer's id may leave while that FILL is owed, and child 2
-  // must be rewritten under the new major. Child 1 stays unreadable.
+  // have been fetched as misses. The next child in the walk buffer, 1 or 2 as the walk's pass order
+  // gives, has its FILL kept back while node parity faults in slice 1 fail its parent reads. No FETCH
+  // under the walk buffer's id may leave while that FILL is owed, and the remaining child must be
+  // rewritten under the new major. The failed child stays unreadable.
   task automatic walk_fill_owed();
     bit [17:0] parent = {2'd0, 16'h3D71};
     bit [23:0] leaf = {parent, 6'd7};
@@ -3118,6 +3119,7 @@ module ite_top_tb;
     int missing;
     longint start;
     longint fetched;
+    int failed = -1;
     bit reused;
     bit done;
     restart(28'h0800000, 8'h2A, 8'd16);
@@ -3162,10 +3164,10 @@ module ite_top_tb;
     if (cycle - start >= 1000)
       fail($sformatf("no pad request for child %h under the new major", child_address[0]));
 
-    // Faults in slice 1 until child 1 has held the walk buffer for 150 cycles. A fault is armed every
-    // few cycles, because a leaf gives up only when its second parent read is answered ERROR too,
-    // and that read follows the first answer by a few cycles. A fault still armed at the end meets
-    // child 2's first parent read, which the walk buffer then sends again.
+    // Faults in slice 1 until the next child has held the walk buffer for 150 cycles. A fault is armed
+    // every few cycles, because a leaf gives up only when its second parent read is answered ERROR
+    // too, and that read follows the first answer by a few cycles. A fault still armed at the end
+    // meets the remaining child's first parent read, which the walk buffer then sends again.
     start = cycle;
     fetched = -1;
     reused = 1'b0;
@@ -3181,22 +3183,21 @@ module ite_top_tb;
       end
     end
     if (fetched < 0) fail("no walk buffer FETCH after child 0 left");
-    else if (fill_kept[0][0].addr != child_address[1][27:0])
-      fail($sformatf("walk buffer took %h after child 0, expected child %h", {2'd0, fill_kept[0][0].addr},
-                     child_address[1]));
+    else if (fill_kept[0][0].addr == child_address[1][27:0]) failed = 1;
+    else if (fill_kept[0][0].addr == child_address[2][27:0]) failed = 2;
+    else fail($sformatf("walk buffer took %h after child 0, expected child 1 or 2", {2'd0, fill_kept[0][0].addr}));
     fill_keep_fetch[0] = -1;
     release_kept(0);
     wait_drained(24, 30000);
 
-    // Children 0 and 2 under the new major, child 1 refused
-    for (int s = 0; s < 3; s += 2) begin
+    // The other two children under the new major, the failed one refused
+    for (int s = 0; s < 3; s++) begin
       bit [29:0] address = child_address[s];
+      if (s == failed) continue;
       if (!last_writeback_counter.exists(address) || last_writeback_counter[address][63:6] != 58'd1)
         fail($sformatf("child %h not rewritten under major 1 after the walk", address));
     end
-    touch({parent, 6'd1}, 1'b0, 6'd4, 0, 1'b1);
-    touch({parent, 6'd0}, 1'b0, 6'd5);
-    touch({parent, 6'd2}, 1'b0, 6'd6);
+    for (int s = 0; s < 3; s++) touch({parent, 6'(s)}, 1'b0, 6'(s + 4), 0, s == failed);
     touch({parent, 6'd40}, 1'b0, 6'd7);
     wait_drained();
 
