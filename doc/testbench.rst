@@ -607,10 +607,10 @@ with a chosen id (``pad_inject``). Runs that do not use them keep their stimulus
    * - ``alarm``, walk buffer FILL owed after a failed parent read
      - A walk in slice 1 whose children 0, 1 and 2 on channel 0 lie in sets of dirty leaves, so
        that each takes the walk buffer in turn. Child 0's FILL is kept back until the other
-       children have been fetched, then child 1's FILL while node parity faults are injected in
-       slice 1.
-     - No second FETCH under id 32 while child 1's FILL is owed (250 cycles). After that FILL,
-       children 0 and 2 are written back under major 1 and read OK, and child 1's READ is
+       children have been fetched, then the FILL of the next child in the walk buffer while node
+       parity faults are injected in slice 1.
+     - No second FETCH under id 32 while that FILL is owed (250 cycles). After it, the other two
+       children are written back under major 1 and read OK, and the failed child's READ is
        answered ERROR.
    * - ``config``, pad response and FILLs for ids not pending
      - A pad response for an id whose request waits in the top, FILLs for ids 0 to 12 while a
@@ -633,19 +633,23 @@ with a chosen id (``pad_inject``). Runs that do not use them keep their stimulus
        slice's measured hash rate (17.86 cycles per node) and one miss latency; the present RTL
        takes 362.
 
-The owed walk FILL case covers the walk buffer's part of DR49. Child 1 must fail before its FILL,
-and a leaf in the walk buffer gives up only when its second parent read is answered ERROR as well,
-a few cycles after the first. We therefore arm a node parity fault in slice 1 every few cycles,
-from child 0's pad request under the new major until child 1 has held the walk buffer for 150
-cycles. That pad request follows child 0's PUPD, the last node load in slice 1 that the walk
-needs, so the faults meet only child 1's parent reads. On the RTL of 15e977b, the parent of the
-mend, the walk buffer sent child 2's FETCH under id 32 24 cycles after child 1's and took child
-1's late FILL as child 2's data, so child 2 was not written back under major 1 and its READ was
-answered ERROR. The alarm run stops at its eighth error in earlier sections there, so the case was
-run alone from a copy of the bench. A copy of the present RTL with ``walk_held`` and
-``buffer_released`` set back to ``walk_busy`` and ``buffer_free`` fails the alarm run in this case
-only, and passes ``config``, ``evict`` and ``overflow``. The case adds about 2,000 cycles to the
-alarm run.
+The owed walk FILL case covers the walk buffer's part of DR49. The second child in the walk buffer
+must fail before its FILL, and a leaf in the walk buffer gives up only when its second parent read
+is answered ERROR as well, a few cycles after the first. We therefore arm a node parity fault in
+slice 1 every few cycles, from child 0's pad request under the new major until the next child has
+held the walk buffer for 150 cycles. That pad request follows child 0's PUPD, the last node load in
+slice 1 that the walk needs, so the faults meet only the next child's parent reads. Which of
+children 1 and 2 comes next depends on where the walk's pass stands when child 0 leaves, so the
+case accepts either. In the alarm run it is child 1, and run alone with seeds 1 to 40 it was child
+2 three times.
+
+On the RTL of 15e977b, the parent of the mend, the walk buffer sent child 2's FETCH under id 32
+only 24 cycles after child 1's and took child 1's late FILL as child 2's data, so child 2 was not
+written back under major 1 and its READ was answered ERROR. The alarm run stops at its eighth error
+in earlier sections there, so the case was run alone from a copy of the bench. A copy of the
+present RTL with ``walk_held`` and ``buffer_released`` set back to ``walk_busy`` and
+``buffer_free`` fails the alarm run in this case only, and passes ``config``, ``evict`` and
+``overflow``. The case adds about 2,000 cycles to the alarm run.
 
 Answer queue depths
 -------------------
