@@ -649,7 +649,8 @@ written back under major 1 and its READ was answered ERROR. The alarm run stops 
 in earlier sections there, so the case was run alone from a copy of the bench. A copy of the
 present RTL with ``walk_held`` and ``buffer_released`` set back to ``walk_busy`` and
 ``buffer_free`` fails the alarm run in this case only, and passes ``config``, ``evict`` and
-``overflow``. The case adds about 2,000 cycles to the alarm run.
+``overflow``. Run alone with seeds 1 to 40, both copies failed the case with every seed. The case
+adds about 2,000 cycles to the alarm run.
 
 Answer queue depths
 -------------------
