@@ -503,8 +503,10 @@ whose last column names no passing run is still open.
        and take FILL beats only after the FETCH has transferred. The top's pad port keeps a pending
        bit per id, set when the request transfers and cleared by its response, and drops other
        responses.
-     - ``config``, pad response and FILLs for ids not pending, and fetch id of a failed leaf; both
-       failed on the RTL before the change. The walk buffer's part has no case of its own
+     - ``config``, pad response and FILLs for ids not pending, and fetch id of a failed leaf;
+       ``alarm``, walk buffer FILL owed after a failed parent read. Each failed on the RTL before
+       the change (15e977b), the last run alone there. The last also fails on the present RTL with
+       the walk buffer's part of the change taken out
    * - DR50
      - A REBASE answered RETRY by a full crossbar input FIFO carried 0 in ``ctr`` instead of the
        child id (185 to 218 of about 260 to 340 RETRY answers).

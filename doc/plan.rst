@@ -482,7 +482,7 @@ level 1 and 2: index[1:0]). The child's home answers:
    * - not cached, otherwise, walk buffer free
      - fetch the child into the walk buffer
      - RETRY
-   * - not cached, walk buffer busy
+   * - not cached, walk buffer busy or its FILL still owed
      - none
      - RETRY
 
