@@ -2419,6 +2419,104 @@ module ite_top_tb;
     wait_drained();
   endtask
 
+  // PVT ENTRY REUSE
+  // Three channel-1 misses under parents that are not cached hold PVT entries 0 to 2 of slice 1, so
+  // a fourth miss under a cached parent is verified alone in entry 3. Once its FILL is in, a stream of
+  // misses follows with its FILLs held back, and the miss that takes entry 3 after its release must be
+  // verified on its own FILL. The stream starts 2 to 4 cycles after that FILL, one offset per round.
+  task automatic pvt_entry_reuse();
+    restart(28'h0800000, 8'h5C, 8'd16);
+    for (int round = 0; round < 3; round++) begin
+      bit [17:0] parent [4];
+      int fills_before;
+      longint start;
+      prompt_partners();
+      for (int p = 0; p < 4; p++) begin
+        parent[p] = {2'd1, 16'(16'h7B40 + 16'h0100 * round + 4 * p)};
+        touch({parent[p], 6'(48 + p)}, 1'b0);
+      end
+      wait_drained(8);
+
+      // Entries 0 to 2 wait for their parents, entry 3 does not
+      fills_before = fills_done[1];
+      for (int k = 0; k < 3; k++)
+        touch({2'd1, 16'(16'h9000 + 16'h0400 * round + 16'h0040 * k), 6'(40 + k)}, 1'b0);
+      touch({parent[0], 6'd1}, 1'b0);
+      start = cycle;
+      while (fills_done[1] < fills_before + 4 && cycle - start < 2000) tick();
+      if (fills_done[1] < fills_before + 4) fail("PVT entry reuse: four FILLs not done within 2000 cycles");
+
+      // Stream of misses
+      fill_delay_min = 40;
+      fill_delay_max = 40;
+      tick(2 + round);
+      for (int k = 0; k < 12; k++) touch({parent[k % 4], 6'(2 + k)}, 1'b0, 6'(k));
+      wait_drained(16);
+      standard_knobs();
+      force_ready = 1'b0;
+    end
+  endtask
+
+  // SLICE 0 WALKS IN A ROW
+  // A level-1 parent homed in slice 0 overflows, and three more of slice 0, each with one child at
+  // minor 63, see their overflowing PUPDs refused until its walk ends. One of them then starts the next
+  // walk at once, and every child of that parent is read while its walk runs. A REBASE answer of the
+  // first walk that still arrives must not mark a slot of the second, or the child's READ fails under
+  // the new counter.
+  task automatic walks_in_a_row();
+    bit [17:0] parent = {2'd1, 16'h2C44};
+    bit [23:0] leaf = {parent, 6'd13};
+    bit [17:0] next_parent [3];
+    bit [23:0] next_leaf [3];
+    bit [29:0] next_address [3];
+    node_t counters;
+    bit done;
+    bit started = 1'b0;
+    restart(28'h0800000, 8'hC5, 8'd16);
+    next_parent[0] = {2'd0, 16'h2C88};
+    next_parent[1] = {2'd2, 16'h2CC8};
+    next_parent[2] = {2'd3, 16'h2D08};
+
+    // Parents with minor 63 for one child each, children dirty
+    counters = '0;
+    counters[64 + 6 * 13 +: 6] = 6'd63;
+    forge_node(1, 24'(parent), counters);
+    forge_node(0, leaf, '0);
+    for (int k = 0; k < 3; k++) begin
+      next_leaf[k] = {next_parent[k], 6'(40 + k)};
+      next_address[k] = pad_address_of(cfg_base, 0, next_leaf[k]);
+      counters = '0;
+      counters[64 + 6 * (40 + k) +: 6] = 6'd63;
+      forge_node(1, 24'(next_parent[k]), counters);
+      forge_node(0, next_leaf[k], '0);
+      touch(next_leaf[k], 1'b1, 6'(k));
+    end
+    touch(leaf, 1'b1, 6'd3);
+    wait_drained(8);
+
+    // First walk, then the other children pushed out while it runs
+    push_out(0, leaf, 3000, done);
+    if (!done) fail("walks in a row: first leaf not written back");
+    for (int round = 0; round < 20 && !started; round++) begin
+      for (int k = 0; k < 3; k++) begin
+        int c = int'(next_leaf[k][23:22]);
+        for (int j = 0; j < 2; j++) issue(c, 1'b0, data_line(conflict_page(c, next_address[k][27:0]), 6'(j)));
+      end
+      for (int t = 0; t < 150 && !started; t++) begin
+        tick();
+        foreach (next_address[k]) if (writeback_count.exists(next_address[k])) started = 1'b1;
+      end
+    end
+    if (!started) fail("walks in a row: no overflowing child written back after the first walk");
+
+    // Every child of the parent whose walk started
+    foreach (next_address[k])
+      if (writeback_count.exists(next_address[k]))
+        for (int s = 0; s < 64; s++) touch({next_parent[k], 6'(s)}, 1'b0, 6'(s));
+    wait_answers();
+    restart(28'h0800000, 8'hC6, 8'd16);
+  endtask
+
   task automatic run_latency();
     bit done;
     bit [23:0] target;
@@ -2481,6 +2579,12 @@ module ite_top_tb;
     for (int count = 3; count <= 8; count++) set_thrash(2, 6'(40 + count), count);
     force_ready = 1'b0;
     standard_knobs();
+
+    section("PVT entry reuse");
+    pvt_entry_reuse();
+
+    section("slice 0 walks in a row");
+    walks_in_a_row();
   endtask
 
   // CROWDED PARENT SETS
