@@ -624,6 +624,94 @@ with a chosen id (``pad_inject``). Runs that do not use them keep their stimulus
        slice's measured hash rate (17.86 cycles per node) and one miss latency; the present RTL
        takes 362.
 
+Survivors of the CI run on commit a508f65
+-----------------------------------------
+
+The CI run on a clean clone of commit a508f65 left four survivors of the top's draw over all modules
+(8, 13, 16 and 20) and two of the slice's (23 and 31). The draw mutates cells of the Yosys netlist,
+so each survivor was read in the run's mutated netlist and not in the RTL. The two new cases were
+checked against that netlist, built again with this bench in the build folder and selected with
+``+signoff_mutant=N`` (150 selects none).
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change in the netlist
+     - finding
+   * - top 8
+     - ``hash_busy`` of PVT entry 3 in slice 1 is not set when the entry's hash job is taken
+     - Caught by the PVT entry reuse case.
+   * - top 13
+     - entry 4 of slice 3's answer queue takes the OR of itself and entry 5 on every pop
+     - Not reached. Slice 3's queue must count 6 at a pop.
+   * - top 16
+     - bit 8 of the rebase walk's ``req_index`` is set in every cycle without a send
+     - Equivalent at the ports.
+   * - top 20
+     - bit 1 of the next value of slice 0's REBASE count is 0
+     - Caught by the slice 0 walks in a row case.
+   * - slice 23
+     - ``decide_ahead_walk`` ignores ``p4_act``
+     - Changes only when a miss is served. No port rule bounds it.
+   * - slice 31
+     - bit 2 of ``p3_kind`` is 0 in the ``K_XI`` compare of ``decide_lookup``
+     - Equivalent at the ports.
+
+Both cases run at the end of ``test=latency``. On the mutated netlist, each fails its run with its
+own mutant (seed 1) and passes without one.
+
+PVT entry reuse
+   With mutant 8, a hash job stays on offer after it is taken, so entry 3 is hashed a second time
+   when it is the lowest entry ready at the end of its own job. The second result comes at least 8
+   cycles after the first. It does harm only when the entry is freed and taken by another miss in
+   between, because that miss then takes the late result as the hash of its own FILL. In the case,
+   three channel-1 misses under parents that are not cached hold entries 0 to 2 of slice 1, and a
+   miss under a cached parent takes entry 3. Once its FILL is in, 12 misses follow, whose FILLs are
+   held for 40 cycles. Their lookups hold back the hash reads, and one of them takes entry 3 when it
+   is freed. Three rounds start the stream 2, 3 and 4 cycles after the FILL. Every READ must be
+   answered OK with no alarm. The mutant raises the alarm (source {1, 0}) and answers one READ of
+   every round ERROR. The case takes 1,791 cycles.
+
+Slice 0 walks in a row
+   With mutant 20, the REBASE count takes only the values 0 and 1. A walk then keeps more than four
+   REBASEs in flight, drops answers that come while the count is 0 and asks those slots again in a
+   later pass, and it can end while REBASEs are still out. A late OK answer of the first walk then
+   marks a slot of the next walk in the same slice as done, and that child keeps its old counter in
+   memory. In the case, a level-1 parent homed in slice 0 overflows, and three more level-1 parents
+   of slice 0 (children on channels 0, 2 and 3) each have a dirty child at minor 63. Those children
+   are pushed out during the first walk, so their PUPDs are answered RETRY until it ends, and the
+   first one after the end starts the second walk. Every child of that parent is then read during
+   its walk, and a core reset ends the walks still waiting. The case takes about 2,650 cycles. The
+   mutant fails it in seed 1 with the alarm (source {0, 0}) and ERROR for a child of the second
+   parent. Whether a late answer meets the second walk depends on the timing, so the case relies on
+   the partners' timing of the run. With the latency run's seeds 1 to 5 the mutant was caught in
+   four.
+
+Mutant 13 changes a queued answer only when a pop finds entries 4 and 5 filled. A requester takes at
+most one answer per cycle, but it only gets answers to its own requests, and a slice sends a PREAD
+at most every other cycle. A queue therefore grows only while answers for several requesters meet at
+the heads of several queues. Three directed attempts (16 READ misses per channel under parents of
+slice 3, the same with the parents spread over all slices, and misses that evict dirty leaves whose
+parents are in slice 3), and random traffic whose level-1 and level-2 nodes are all homed in slice
+3, reached at most 4 at a pop. None was kept.
+
+Mutant 16 is equivalent because ``req_index`` is read only through the crossbar's source-4 fields,
+which reach a destination only with a grant to source 4, and a grant needs ``req_valid``. That flag
+is the registered send, so in every cycle in which it is high the index was loaded from the send at
+the edge before, where the two netlists agree.
+
+Mutant 31 is equivalent because the compare differs only for ``p3_kind`` 6. ``p3_kind`` is loaded in
+every cycle from ``p2_kind`` and that from ``head_kind``, which is always one of the codes 0 to 4,
+so the code 6 is gone from the second clock edge after power-up, inside the first core reset.
+
+Mutant 23 lets a lookup that misses directly behind a crossbar request for the same node wait on the
+walk buffer when that request did not claim it. A channel request goes back to its queue entry and
+is replayed once the walk buffer is free (at once if it is idle), and a crossbar request is answered
+RETRY and asked again. Hits are decided ahead of this term, so the hit latency is unchanged. The
+answers, counters and FETCHes stay the same, and only the time of the later request changes, which
+no port rule bounds.
+
 Answer queue depths
 -------------------
 
