@@ -2432,7 +2432,7 @@ module ite_top_tb;
       longint start;
       prompt_partners();
       for (int p = 0; p < 4; p++) begin
-        parent[p] = {2'd1, 16'(16'h7B40 + 16'h0100 * round + 4 * p)};
+        parent[p] = {2'd1, 16'('h7B40 + 'h100 * round + 4 * p)};
         touch({parent[p], 6'(48 + p)}, 1'b0);
       end
       wait_drained(8);
@@ -2440,7 +2440,7 @@ module ite_top_tb;
       // Entries 0 to 2 wait for their parents, entry 3 does not
       fills_before = fills_done[1];
       for (int k = 0; k < 3; k++)
-        touch({2'd1, 16'(16'h9000 + 16'h0400 * round + 16'h0040 * k), 6'(40 + k)}, 1'b0);
+        touch({2'd1, 16'('h9000 + 'h400 * round + 'h40 * k), 6'(40 + k)}, 1'b0);
       touch({parent[0], 6'd1}, 1'b0);
       start = cycle;
       while (fills_done[1] < fills_before + 4 && cycle - start < 2000) tick();
