@@ -548,3 +548,25 @@ the stage was reached. Records of the runs that decided something are beside thi
      -
      -
      -
+   * - r47
+     - ite_slice
+     - ea292bb
+     - ECO pass, finish and views; sign-off ended with the machine after lvs
+     - +15.1
+     -
+     - +9.1 (FF)
+     - 0
+     - 0 (detailed route)
+     -
+     -
+   * - r47
+     - ite_top
+     - ea292bb
+     - hold repair on global routes, ended with the machine
+     - -54.0
+     -
+     -
+     -
+     -
+     -
+     -
