@@ -62,12 +62,12 @@ commit. SRAM-path figures rest on typical-only fakeram views and are estimates.
 | target | specification | measured | run |
 |---|---|---|---|
 | hit latency | exactly 5 cycles | 5 | bench, test=latency |
-| hashed node rate | at most 8 cycles per node per slice | 17.86 with READ misses, parents cached and clean victims (missed); 14.78 in the WRITE-miss workload (15.96 before DR46) | `make bench` on a508f65, test=workload |
+| hashed node rate | at most 8 cycles per node per slice | 17.86 with READ misses, parents cached and clean victims (missed); 14.78 in the WRITE-miss workload (15.96 before DR46) | `make bench` on 64a4a62, test=workload |
 | conflict answer | at most 5 cycles | 4 | bench, test=latency |
 | mesh latency | exactly 2 cycles | 2 | bench, every run |
-| bench runs | all pass | 12 of 12, with the nine directed cases of DR46 to DR49, each of which failed on the RTL before its mend, and three cases for survivors of the mutant check; all runs together about 26 s | `make bench` on a508f65 |
+| bench runs | all pass | 12 of 12, with the ten directed cases of DR46 to DR49, each of which failed on the RTL before its mend, and five cases for survivors of the mutant check; the bench check passes 15 of 15 items in the slice and 16 of 16 in the top | `make bench` on 64a4a62; CI run on a clean clone of a95997c |
 | coverage | 90% of lines and branches | passes at both levels | CI |
-| mutants | 85% over all modules, 70% in control | slice 28 of 30 (93.3%), 17 of 20 in control (85%); top 26 of 30 (86.7%, at the bar), 16 of 20 in control (80%) | CI run of `make ci` on a clean clone of a508f65 |
+| mutants | 85% over all modules, 70% in control | slice 28 of 30 (93.3%), 17 of 20 in control (85%); top 28 of 30 (93.3%), 17 of 20 in control (85%), with the cases for top 8 and 20 (top 26 of 30 on a508f65) | CI run of `.ci/run` on a clean clone of a95997c with an empty HOME (40 min, exit 0) |
 | core clock, placed slice | WNS no worse than -0.056 ns at placement | -3.0 ps, TNS -4.8 ps, 3 endpoints, on the RTL of d786023, also when built from synthesis in an empty folder (r35, r39); -17.8 ps on the frozen RTL (r33); -100.4 ps before setup repair at placement (r24) | r33, r35, r39 |
 | core clock, placed top | WNS no worse than -0.056 ns at placement | 0.0 ps on clk and on mesh_clk at density 0.60 on the rebuilt slice's tree-stage views (r39), and at 0.70 on the routed slice views of r30 (r33); r28's placement, read again, -139.9 ps | r33, r39 |
 | core clock, rebuilt slice on routes | 1.111 ns | detailed route without violations and finish without the ECO pass (flow's own report): setup -36.2 ps (TNS -66.5 ps), hold -2.6 ps; no sign-off run | r39 |
@@ -89,6 +89,15 @@ commit. SRAM-path figures rest on typical-only fakeram views and are estimates.
 | 256x128 macro | in no netlist | absent (check_layout.py) | r13 |
 
 ## Status
+
+Run r48, a clean `make signoff` of a95997c (the present RTL and flow), routed the slice with no
+violations (3,289 s, 40.8 GB), met timing after the ECO pass by threshold-voltage swaps alone
+(setup +14.5 ps at SS, hold +9.1 ps at FF at sign-off) and gave SIGNOFF FAIL only on the rtl
+check: 84 channel-port registers differ from the RTL as in r44 and r45, so the DR51 mend did not
+remove that cause (pending row ite_slice:rtl). Drop 0.459%, DRC 0, LVS, corners, slack and
+electrical passed; goals open. The top of r48 was routed (0 violations) and its ECO pass
+rerouted it (hold -32.1 ps after the pass's repair); the run was stopped in the top's finish
+step, so the top has no sign-off of the present RTL (`runs/r48_clean_run.rst`).
 
 Nothing is signed off. Seven defects found at the ports after the RTL freeze are mended in the
 RTL (DR46 to DR50), all but one with a bench case that failed before its mend, and the rtl check's
@@ -168,9 +177,8 @@ Open, in order of weight:
   the tree stage on placement estimates; routes have not confirmed it, the rebase walk's registers
   sit 51.4 ps after the mean against the 55.5 ps window, and `make cts-clock-tree-top` still fails
   its slew part on the slice clock pins, to which the slice's view gives no slew limit.
-- CI took 48 minutes (exit 0) on a clean clone of a508f65 with an empty HOME, against an aim of 20,
-  mostly the top's mutants (1,945 s). The commits after a508f65 change only documents and
-  records.
+- CI took 40 minutes (exit 0) on a clean clone of a95997c with an empty HOME, against an aim of 20,
+  mostly the top's mutants (1,602 s), while the clean run r48 placed both levels beside it.
 - The hash rate is 17.86 cycles per node in the worst slice, not 8, measured with READ misses
   under cached parents and clean victims, 16 READs outstanding per channel and FILLs at once
   (17.24 before the DR36 change, which holds the queue's replay for a cycle after each
@@ -183,14 +191,16 @@ Open, in order of weight:
   There, on the RTL before it, with every grant
   forced (a measurement only), the figure did not move, and with level 1 allowed all four ways
   it fell to 12.3.
-- Mutants (CI on a508f65): the top catches 26 of 30, exactly the bar. Its survivors are 8 (slice
-  1's PVT marks no entry busy while hashed), 13 (slice 3's answer FIFO merging entries on a pop,
-  which sits on entries 3 to 7 that the runs never fill, `make bench-depths`), 16 (a bit of the
-  top walk's REBASE index stuck at 1) and 20 (a bit of a slice walk's in-flight count stuck at 0).
-  Hand-made copies of 8, 16 and 20 fail the present runs, so these mutants differ from the
-  copies; we did not find how. The slice's survivors are 23 and 31 in the tag pipe's decide
-  stage. The fill hash rate and updates and reads cases use bounds tuned between the present RTL
-  and their mutants, so a change of latency can trip them (`doc/testbench.rst`).
+- Mutants (CI on a95997c): the top catches 28 of 30 and the slice 28 of 30. The top's survivors
+  are 13 (entry 4 of slice 3's answer queue holds on a pop, so it takes the OR of itself and entry
+  5, which sits on entries the runs never fill, `make bench-depths`) and 16 (a bit of the top walk's
+  REBASE index stuck at 1, equivalent at the ports by our reading). The slice's survivors are 23
+  (the decide stage's walk look-ahead ignores the stage-4 action, which changes only when a miss is
+  served) and 31 (a bit of the stage-3 kind in one compare, equivalent at the ports by our reading).
+  Neither equivalence has been proved formally. The cases for top 8 and 20 kill them on this draw;
+  the walks-in-a-row case catches 20 in 4 of 5 seeds, because it rests on a late answer meeting the
+  next walk. The fill hash rate and updates and reads cases use bounds tuned between the present
+  RTL and their mutants, so a change of latency can trip them (`doc/testbench.rst`).
 - Weaknesses seen: make has no lock against two runs in one build folder (only detailed routes and ECO passes wait for one another), and a change to a
   script or setting that both levels read reruns the slice unless HOLD_SLICE is given; detailed
   routes of the slice take up to 41.8 GB, so an ECO's route of the slice cannot share the machine
