@@ -612,6 +612,18 @@ with a chosen id (``pad_inject``). Runs that do not use them keep their stimulus
      - No second FETCH under id 32 while that FILL is owed (250 cycles). After it, the other two
        children are written back under major 1 and read OK, and the failed child's READ is
        answered ERROR.
+   * - ``alarm``, parity faults on a good parent's loads
+     - Leaf X of channel 2 written three times, its level-1 parent cached in slice 1. Four READs
+       evict X, and from the same cycle 60 CFG packets arm node parity faults in slice 1, each
+       sent once the one before is applied. Then two READs of one leaf of channel 1 and a READ of
+       X.
+     - X is written back, and its READ gives minor 3 or ERROR. The two READs of channel 1 may be
+       answered ERROR, because one fault can still be armed.
+   * - ``alarm``, dropped child after a later failure in its parent's slice
+     - Dirty leaves X and Y of channel 1 whose level-1 parents P and Q are homed in slice 2 and
+       not cached. One FILL of P fails under X's eviction, then one of Q under Y's (memory good).
+       Other level-1 fills then take P's way, and X and Y are read.
+     - Both READs are answered ERROR.
    * - ``config``, pad response and FILLs for ids not pending
      - A pad response for an id whose request waits in the top, FILLs for ids 0 to 12 while a
        channel's response link is held, and a FILL under the walk buffer's id before its FETCH

@@ -31,6 +31,7 @@ module ite_top_tb;
     bit [5:0]  minor;
     node_t     old;
     bit        expect_error;
+    bit        error_ok;      // ERROR or the model's counters
     bit        probe;
     bit        timed;
     longint    accepted;
@@ -386,6 +387,7 @@ module ite_top_tb;
   bit [4:0] alarm_expect_src;
   bit      alarm_seen;
   bit [4:0] alarm_seen_src;
+  bit      error_tolerated;   // requests taken meanwhile may be answered ERROR
 
   // ORDERING MONITOR
   bit      query_open [4];
@@ -533,6 +535,7 @@ module ite_top_tb;
     entry.write = (beat.op == OP_WRITE);
     entry.old = state;
     entry.expect_error = beat.expect_error;
+    entry.error_ok = error_tolerated;
     entry.probe = beat.probe;
     entry.timed = beat.timed;
     entry.accepted = cycle;
@@ -708,6 +711,12 @@ module ite_top_tb;
     if (entry.line_order != answered)
       fail($sformatf("ch%0d COUNTER tag %0d for line %h out of arrival order", c, tag, entry.addr));
     line_answered[line_key] = answered + 1;
+    if (entry.error_ok && status == STATUS_ERROR) begin
+      error_responses++;
+      if (!last) fail($sformatf("ch%0d ERROR response tag %0d without last", c, tag));
+      complete_request(c, tag);
+      return;
+    end
     if (entry.expect_error || status == STATUS_ERROR) begin
       error_responses++;
       if (!entry.expect_error)
@@ -3308,6 +3317,94 @@ module ite_top_tb;
     // The alarm stays held to the end of the run, so alarm_allowed stays set
   endtask
 
+  // Dirty leaf X of channel 2 (minor 3 in slot 9) is evicted while a stream of node parity faults
+  // in slice 1 meets the loads of its level-1 parent there. The parent itself stays good, so X must
+  // reach memory with its writes and never be read back older.
+  task automatic repeated_parent_parity();
+    bit [23:0] leaf = leaf_at(2, 16'h6C45, 6'd27);
+    bit [15:0] others [4] = '{16'h6C82, 16'h6C86, 16'h6C8A, 16'h6C8E};
+    bit [23:0] other_leaf = leaf_at(1, 16'h4E91, 6'd12);
+    bit [29:0] address;
+    int faults = 0;
+    restart(28'h0800000, 8'h2B, 8'd16);
+    address = pad_address_of(cfg_base, 0, leaf);
+    for (int k = 0; k < 3; k++) touch(leaf, 1'b1, 6'd9);
+    wait_drained(8);
+    alarm_allowed = 1'b1;
+    alarm_expect_src = {3'd1, 2'd1};
+
+    // Misses in X's set whose parents and grandparents live in slice 2, with one fault at a time
+    // armed in slice 1
+    foreach (others[k]) touch(leaf_at(2, others[k], 6'd27), 1'b0, 6'(k));
+    while (faults < 60) begin
+      if (orders[0].size() == 0 && req_queue[0].size() == 0 && !drive_valid[0] && !cfg_busy) begin
+        send_cfg(28'd3, 64'h2);
+        faults++;
+      end
+      tick();
+    end
+    expect_alarm({3'd1, 2'd1});
+    wait_drained();
+
+    // A fault still armed goes to one of these
+    error_tolerated = 1'b1;
+    touch(other_leaf, 1'b0, 6'd3);
+    wait_drained();
+    touch(other_leaf, 1'b0, 6'd4);
+    wait_drained();
+    touch(leaf, 1'b0, 6'd9);
+    wait_drained();
+    error_tolerated = 1'b0;
+    if (!writeback_count.exists(address))
+      fail($sformatf("leaf %h not written back after parity faults on its parent's loads", address));
+    alarm_allowed = 1'b0;
+  endtask
+
+  // Dirty leaves X and Y of channel 1 are pushed out while their level-1 parents P and Q, both homed
+  // in slice 2, are not cached, and one FILL each of P and then Q is tampered (memory stays good).
+  // Q's failure comes after P's in the same slice. Other level-1 nodes of P's set then take the way
+  // that held P, so a READ of X fetches P again, and P verifies. X must still be refused.
+  task automatic dropped_child_after_later_failure();
+    bit [17:0] parent = {2'd1, 16'h2E3A};
+    bit [17:0] second_parent = {2'd1, 16'h2F52};
+    bit [23:0] leaf = {parent, 6'd21};
+    bit [23:0] second_leaf = {second_parent, 6'd40};
+    bit [29:0] parent_address;
+    bit [29:0] second_address;
+    bit done;
+    restart(28'h0800000, 8'h2C, 8'd16);
+    parent_address = pad_address_of(cfg_base, 1, 24'(parent));
+    second_address = pad_address_of(cfg_base, 1, 24'(second_parent));
+    for (int k = 0; k < 3; k++) touch(leaf, 1'b1, 6'd8);
+    touch(second_leaf, 1'b1, 6'd2);
+    touch(second_leaf, 1'b1, 6'd2);
+    wait_drained(8);
+    evict_inner(1, 24'(parent), done);
+    evict_inner(1, 24'(second_parent), done);
+
+    // P fails under X's eviction, then Q under Y's
+    alarm_allowed = 1'b1;
+    alarm_expect_src = {3'd2, 2'd0};
+    corrupt_address = parent_address;
+    corrupt_armed = 1'b1;
+    evict(0, leaf, 1'b0, 4, done);
+    expect_alarm({3'd2, 2'd0});
+    wait_drained();
+    corrupt_address = second_address;
+    corrupt_armed = 1'b1;
+    evict(0, second_leaf, 1'b0, 4, done);
+    wait_drained();
+    if (corrupt_armed) fail($sformatf("level-1 node %h never fetched after its child was evicted", second_address));
+
+    // P's way reused, then X read
+    evict_inner(1, 24'(parent), done);
+    touch(leaf, 1'b0, 6'd8, 0, 1'b1);
+    touch(second_leaf, 1'b0, 6'd2, 0, 1'b1);
+    wait_drained();
+
+    // The alarm stays held to the end of the run, so alarm_allowed stays set
+  endtask
+
   task automatic run_alarm();
     bit [21:0] page;
     restart(28'h0800000, 8'h19, 8'd16);
@@ -3557,6 +3654,10 @@ module ite_top_tb;
     dropped_child_of_failed_parent();
     section("walk buffer FILL owed after a failed parent read");
     walk_fill_owed();
+    section("parity faults on a good parent's loads");
+    repeated_parent_parity();
+    section("dropped child after a later failure in its parent's slice");
+    dropped_child_after_later_failure();
   endtask
 
   // Two level-2 siblings under one pinned node, each written back through its level-1 child
