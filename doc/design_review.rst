@@ -478,7 +478,7 @@ whose last column names no passing run is still open.
      - ``alarm``, parent update answered ERROR, victim copy with a parity error, and dropped child
        of a refetched parent (the READ of the dropped leaf was answered OK from its older image on
        the RTL of 4519d34); each failed on the RTL before its change. The register holds one node,
-       so a later failure in the same slice frees the parent again (open)
+       so a later failure in the same slice freed the parent again (closed by DR53)
    * - DR48
      - A leaf whose FILL was tampered while it sat in the walk buffer went into the failed-node
        register and its slot was marked done, so it was asked for its pad under the new major
@@ -524,3 +524,18 @@ whose last column names no passing run is still open.
      - moderate
      - The writeback line reads zero when the pick names no buffer.
      - r46 (sign-off rtl check of the slice)
+   * - DR53
+     - A dirty leaf whose level-1 parent was cached and good met node parity faults on two loads
+       of the parent in a row and was dropped on the second ERROR answer, and its READ was
+       answered OK with minor 0. A leaf dropped under a parent that had failed on one tampered
+       FILL was answered OK with minor 0 once another parent of the same slice had failed and
+       taken the failed-node register, and the first parent's way had been reused.
+     - serious
+     - A slice answers a PUPD whose parent's load meets a parity fault RETRY, because the parent
+       in the macro is unchanged, so ERROR comes only from a parent that failed verification or
+       from the top's pinned-store parity. A buffer answered ERROR twice is written back with
+       word 7 zero instead of being dropped. That image verifies under no counter, so the node's
+       later requests are answered ERROR whatever its parent does later (plan, Dirty eviction and
+       parent update).
+     - ``alarm``, parity faults on a good parent's loads, and dropped child after a later failure
+       in its parent's slice; both failed on the RTL before the change

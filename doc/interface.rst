@@ -341,7 +341,9 @@ again after INIT has cleared the counters.
 A MAC mismatch also answers every request waiting for that node with status ERROR, and the node
 stays invalid. A parity alarm answers the request that read the node with status ERROR. A dirty
 node whose evicted copy fails parity is not written back, and its later requests are answered
-ERROR. The ``data`` and ``minor`` fields of an ERROR response are not defined.
+ERROR. A dirty node whose parent failed verification is written back with word 7 zero, which
+verifies under no counter, and its later requests are answered ERROR. The ``data`` and ``minor``
+fields of an ERROR response are not defined.
 
 Configuration
 -------------

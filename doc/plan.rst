@@ -431,11 +431,14 @@ Dirty eviction and parent update
    turn, so a held eviction never blocks another level's.
 #. On a grant the slice sends PUPD for the buffered node to the parent's home.
 #. The home increments the parent's minor for this child, sets the parent dirty and answers with
-   the new counter. A PUPD answered RETRY sends the buffer back to step 1. So does the first PUPD
-   answered ERROR, because a parity fault on the parent's load leaves the parent unchanged. A
-   second ERROR means that the parent failed verification, and the buffer is dropped. The
-   parent's home then keeps the parent in its failed-node register, so the child's next PREAD is
-   answered ERROR also after the parent's way has been reused.
+   the new counter. A PUPD answered RETRY sends the buffer back to step 1. A slice also answers
+   RETRY when the parent's load meets a parity fault, because parity is made at the macro output
+   and the parent in the macro is unchanged. ERROR comes from a slice only for a parent that
+   failed verification, which the home then keeps in its failed-node register, and from the top
+   for a parity fault in its pinned copy. The first ERROR sends the buffer back to step 1. After a
+   second one the buffer is written back at once with words 0 to 6 and word 7 zero, and frees
+   after beat 7. That image verifies under no counter, so the node's later requests are answered
+   ERROR, also after its parent has left the failed-node register and verified again.
 #. The slice requests the pad for the new counter, hashes words 0 to 6 from the buffer and the new
    counter, and sends WRITEBACK with the new MAC in word 7. A buffer word that fails its parity
    check at the hash input stops the writeback, and the buffer is dropped. Its PUPD has already
@@ -666,8 +669,9 @@ Integrity alarm
      - waiters answered ERROR, node marked failed in its way or in the failed-node register
    * - 1, node data parity
      - slice node register, eviction buffer, top pinned-store read
-     - operation answered ERROR (crossbar status 2) with undefined data, nothing written. An
-       eviction buffer is not written back and is dropped after its parent update
+     - operation answered ERROR (crossbar status 2) with undefined data, nothing written. A PUPD
+       in a slice is answered RETRY instead and sent again. An eviction buffer is not written back
+       and is dropped after its parent update
    * - 2, hash parity
      - slice or top hash unit
      - node treated as failed (slice) or refresh entry dropped (top). In a verification the MAC

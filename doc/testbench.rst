@@ -65,7 +65,9 @@ start state is never judged.
   for the node's pad address, and the counter is larger than the one of the node's previous
   writeback or INIT, so no counter value is used twice. A leaf's words equal one of the states the
   reference gave it between its last answered write and its last taken write. An inner node's
-  counter for each child is at least the counter of that child's last writeback.
+  counter for each child is at least the counter of that child's last writeback. A writeback with
+  word 7 zero is the image of a node whose parent refused its update. It is stored without these
+  checks and is allowed only while an alarm is expected.
 * Pad link. Every request carries the configured key index and a free id. A slice only asks for
   pads of nodes homed in its own channel, under a counter no older than the node's last writeback.
   The root refresh (source 4) names only pinned nodes in use, under the root's counter for the node:
@@ -601,9 +603,9 @@ with a chosen id (``pad_inject``). Runs that do not use them keep their stimulus
      - The child is rewritten under the new major, and its READ is answered OK.
    * - ``alarm``, dropped child of a refetched parent
      - A leaf written three times, whose level-1 parent in another slice fails verification on one
-       tampered FILL (memory good). The leaf's PUPD is refused twice and the leaf is dropped. Other
-       level-1 fills then take the parent's way, and the leaf is read.
-     - The leaf is not written back, and its READ is answered ERROR.
+       tampered FILL (memory good). The leaf's PUPD is refused twice. Other level-1 fills then
+       take the parent's way, and the leaf is read.
+     - The leaf is written back only with word 7 zero, and its READ is answered ERROR.
    * - ``alarm``, walk buffer FILL owed after a failed parent read
      - A walk in slice 1 whose children 0, 1 and 2 on channel 0 lie in sets of dirty leaves, so
        that each takes the walk buffer in turn. Child 0's FILL is kept back until the other

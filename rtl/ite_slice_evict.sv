@@ -238,12 +238,14 @@ module ite_slice_evict (
   logic [7:0]         mac_par [BUFFERS];
   logic [BUFFERS-1:0] data_enable;
   logic [BUFFERS-1:0] mac_enable;
+  logic [BUFFERS-1:0] refused;            // parent update refused twice
   logic [63:0]        fill_mac;            // word 7 of the fetched child
 
   always_comb begin
     for (int b = 0; b < BUFFERS; b++) begin
       data_enable[b] = copy_valid && copy_target == 3'(b) && b != WALK;
-      mac_enable[b]  = evict_result_valid && evict_result_idx == 3'(b) && !(b == WALK && checking) && !hash_bad;
+      mac_enable[b]  = (evict_result_valid && evict_result_idx == 3'(b) && !(b == WALK && checking) && !hash_bad)
+                       || refused[b];
     end
   end
 
@@ -283,8 +285,8 @@ module ite_slice_evict (
     );
 
     always_ff @(posedge mac_clk) begin
-      mac_word     <= evict_result_value ^ pad[g];
-      mac_word_par <= evict_result_par ^ parity8(pad[g]);
+      mac_word     <= refused[g] ? 64'd0 : evict_result_value ^ pad[g];
+      mac_word_par <= refused[g] ? 8'd0 : evict_result_par ^ parity8(pad[g]);
     end
 
     assign mac[g]     = mac_word;
@@ -516,7 +518,6 @@ module ite_slice_evict (
   logic [BUFFERS-1:0] reply;
   logic [BUFFERS-1:0] retry;
   logic [BUFFERS-1:0] pad_hit;
-  logic [BUFFERS-1:0] drop;
   logic [BUFFERS-1:0] spoiled;
   logic [BUFFERS-1:0] freed;
   logic               walk_result;
@@ -569,21 +570,21 @@ module ite_slice_evict (
     end
   end
 
-  // A parent update answered ERROR changed nothing at the parent and is sent once more, because
-  // the fault may lie in the parent's read alone. A second ERROR means that the parent failed
-  // verification. Its home then answers the child's next parent read ERROR, so the buffer is
-  // dropped. A buffer hashed from words that failed parity is dropped after its parent update, so
-  // that neither the corrupted words nor the older image in memory can verify again.
+  // A slice answers a parent update ERROR only for a parent that failed verification, and the top
+  // for a parity fault in its pinned copy, so the update is sent once more. A buffer answered ERROR
+  // twice is written back with word 7 zero, which verifies under no counter. Dropping it would leave
+  // the older image in memory, which verifies again once the parent leaves the failed-node register.
+  // A buffer hashed from words that failed parity is dropped after its parent update, so that
+  // neither the corrupted words nor the older image can verify again.
   always_comb begin
     buffer_free = 4'd0;
     for (int b = 0; b < BUFFERS; b++) begin
       retry[b]   = reply[b] && (xi_answer_status == 2'd1 || (xi_answer_status == 2'd2 && !again[b]
                    && !(b == WALK && checking && !walk_again)));
       pad_hit[b] = pad_return_valid && pad_return_tag == TAG_PUPD + 5'(class_of(b)) && valid[b] && pad_out[b];
-      drop[b]    = reply[b] && xi_answer_status == 2'd2 && again[b] && !(b == WALK && checking);
+      refused[b] = reply[b] && xi_answer_status == 2'd2 && again[b] && !(b == WALK && checking);
       spoiled[b] = evict_result_valid && evict_result_idx == 3'(b) && hash_bad && !(b == WALK && checking);
-      freed[b]   = (writeback_done && writeback_done_idx == 3'(b)) || drop[b] || spoiled[b]
-                 || (b == WALK && walk_give_up);
+      freed[b]   = (writeback_done && writeback_done_idx == 3'(b)) || spoiled[b] || (b == WALK && walk_give_up);
       buffer_free[class_of(b)] = buffer_free[class_of(b)] | freed[b];
     end
   end
@@ -713,6 +714,9 @@ module ite_slice_evict (
           end
           if (xi_answer_status == 2'd2) begin
             again[b] <= 1'b1;
+          end
+          if (refused[b]) begin
+            mac_valid[b] <= 1'b1;
           end
         end
         if (buffer_pad_sent && pad_pick == 3'(b)) begin

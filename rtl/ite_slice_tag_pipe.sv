@@ -1006,14 +1006,17 @@ module ite_slice_tag_pipe (
   assign xo_answer_ctr = (p4_xtype == X_REBASE) ? {38'd0, p4_node} :
                          (update_hit | xi_old_ok) ? update_child_ctr : 64'd0;
 
+  // A parity error on a PUPD's load is answered RETRY. Parity is made at the macro output, so the
+  // parent in the macro is good and unchanged, and the child must not take the answer for a failed
+  // parent.
   always_comb begin
     xo_answer_status = S_RETRY;
     if (update_fail) begin
       xo_answer_status = S_ERROR;
     end else if (update_hit) begin
-      if (update_par_err && p4_xtype != X_REBASE) begin
+      if (update_par_err && p4_xtype == X_PREAD) begin
         xo_answer_status = S_ERROR;
-      end else if (p4_xtype == X_PUPD && xi_pupd_retry) begin
+      end else if (p4_xtype == X_PUPD && (xi_pupd_retry || update_par_err)) begin
         xo_answer_status = S_RETRY;
       end else begin
         xo_answer_status = S_OK;
@@ -1023,9 +1026,8 @@ module ite_slice_tag_pipe (
     end
   end
 
-  // A child whose parent update is refused here is dropped with its increments, and its older image
-  // in memory verifies again under the parent's stored counters. The parent therefore goes into the
-  // failed-node register, so that it is not fetched and verified again once its way is reused.
+  // A parent that refuses a PUPD goes into the failed-node register, so that its children's reads
+  // are refused without a new fetch also once its way is reused.
   assign parent_fail_valid = update_xi & (p4_act == A_FAIL) & (p4_xtype == X_PUPD);
   assign parent_fail_node  = p4_node;
 

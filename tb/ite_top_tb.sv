@@ -344,6 +344,7 @@ module ite_top_tb;
   word_t   last_pad_counter [bit [29:0]];
   word_t   last_writeback_counter [bit [29:0]];
   int      writeback_count [bit [29:0]];
+  int      refused_count [bit [29:0]];
   bit      touched_leaf [bit [23:0]];
   bit      touched_level1 [bit [23:0]];
   bit      touched_level2 [bit [23:0]];
@@ -492,6 +493,7 @@ module ite_top_tb;
     last_pad_counter.delete();
     last_writeback_counter.delete();
     writeback_count.delete();
+    refused_count.delete();
     touched_leaf.delete();
     touched_level1.delete();
     touched_level2.delete();
@@ -836,6 +838,14 @@ module ite_top_tb;
     // Eviction image
     if (!relevant(level, index))
       fail($sformatf("ch%0d WRITEBACK line %h (level %0d) unrelated to any request", c, line, level));
+
+    // Image of a node whose parent refused its update, which must never verify
+    if (word_of(words, 7) == '0) begin
+      if (!alarm_allowed) fail($sformatf("ch%0d WRITEBACK %h with word 7 zero and no alarm", c, address));
+      memory[address] = words;
+      refused_count[address] = refused_count.exists(address) ? refused_count[address] + 1 : 1;
+      return;
+    end
     if (!last_pad_counter.exists(address)) begin
       fail($sformatf("ch%0d WRITEBACK %h without any pad request for it", c, address));
       return;

@@ -51,7 +51,9 @@ REBASE (020a0fc), which changes nothing at the ports. The sign-off rtl check of 
 DR51). A further bench case gave an eighth: the home of a parent that refuses a PUPD after failing
 verification keeps it in its failed-node register (fbe275f, DR47). The four-state reset check,
 which had not compiled under Icarus since d786023, gave a ninth that changes no function
-(d293a98). The slice and top of r46 are of commit 0e7f589, before the last two.
+(d293a98). Two more cases gave a tenth (DR53): a slice answers a PUPD RETRY when the parent's load
+meets a parity fault, and a buffer whose PUPD is refused twice is written back with word 7 zero
+rather than dropped. The slice and top of r46 are of commit 0e7f589, before the last three.
 
 ## Targets and results
 
@@ -132,6 +134,9 @@ Changed this round, with the run or case that shows each:
   not written back from a copy with a parity error; a leaf that fails in the walk buffer is
   fetched once more, and a leaf that failed as a miss goes through the walk buffer (``alarm``,
   four sections).
+- Slice RTL (DR53): a PUPD whose parent's load meets a parity fault is answered RETRY, and a
+  buffer refused twice is written back with word 7 zero, so a dirty node that loses its parent
+  update is answered ERROR afterwards and never OK with older counters (``alarm``, two sections).
 - Slice and top RTL (DR49, DR50): fetch ids are held until their FILL ends, FILL beats and pad
   responses for ids not pending on their link are dropped (``config``, two sections), and the
   immediate RETRY of a REBASE carries the child id.
@@ -155,11 +160,9 @@ Open, in order of weight:
   been tried on.
 - A whole run takes the machine to itself: the slice's detailed route peaks near 40 GB and the
   top's mutant check took 17.7 GB in one proof, so the two cannot run side by side (r46).
-- DR47: a child dropped on its parent's second ERROR is answered ERROR afterwards because the
-  parent's home keeps the parent in its failed-node register. The register holds one node, so a
-  later failure in the same slice frees the parent, which can then verify again after a transient
-  fault, and the child's older image with it. Two parity faults in a row on the parent's load also
-  drop a child whose parent is good.
+- DR53: a level-2 node whose PUPD meets two pinned-store parity faults in a row is refused like
+  the child of a failed parent, so its subtree is answered ERROR from then on, although the
+  pinned parent is good.
 - DR50: the crossbar's own RETRY for lost arbitration still carries 0 for a REBASE. No walk reads
   `ctr` of a RETRY, and the plan says so.
 - DR49: the walk buffer's fetch id has no case of its own at the ports.
