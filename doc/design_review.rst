@@ -539,3 +539,16 @@ whose last column names no passing run is still open.
        parent update).
      - ``alarm``, parity faults on a good parent's loads, and dropped child after a later failure
        in its parent's slice; both failed on the RTL before the change
+   * - DR55
+     - The sign-off rtl check of the routed slice of r48 failed on the same 84 channel-port
+       registers as in DR51, after that change. A run of the check on the slice's power-grid
+       database of r50 lists the FETCH staging flag ``fetch_stage_whole`` as a register of the RTL
+       with no partner in the netlist, because synthesis merged it into bit 5 of the staged fetch
+       id, which loads the same values. Our reading is that the unpaired flag starts free in the
+       comparison, so the staged line, the next beat's address and the three address registers
+       behind it differ. That database has no tie cells yet, and the same run found 16,384
+       registers differing, so it does not show the 84 on their own.
+     - moderate
+     - The flag is read from bit 5 of the staged fetch id, since the walk buffer's id is the only
+       one with that bit set. Nothing changes at the ports.
+     - the bench runs, unchanged; the rtl check of the next routed slice decides it

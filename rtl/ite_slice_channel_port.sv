@@ -419,7 +419,7 @@ module ite_slice_channel_port (
   // line is already complete.
   logic        fetch_stage_valid;
   logic [5:0]  fetch_stage_tag;
-  logic        fetch_stage_whole;
+  logic        fetch_stage_whole;  // the walk buffer's line, whose tag alone has bit 5 set
   logic [14:0] fetch_stage_low;
   logic [13:0] fetch_stage_high;
   logic        fetch_stage_send;
@@ -441,19 +441,18 @@ module ite_slice_channel_port (
   always_ff @(posedge clk) begin
     if (walk_fetch_sent) begin
       fetch_stage_tag   <= WALK_FETCH;
-      fetch_stage_whole <= 1'b1;
       fetch_stage_low   <= {1'b0, walk_fetch_line[13:0]};
       fetch_stage_high  <= walk_fetch_line[27:14];
     end else if (fetch_sent) begin
       fetch_stage_tag   <= {1'b0, fetch_idx};
-      fetch_stage_whole <= 1'b0;
       fetch_stage_low   <= line_low(fetch_node, tree_base);
       fetch_stage_high  <= 14'(offset_of(fetch_node) >> 14);
     end
   end
 
-  assign fetch_stage_line = fetch_stage_whole ? {fetch_stage_high, fetch_stage_low[13:0]}
-                            : {line_high(fetch_stage_high, tree_base, fetch_stage_low[14]), fetch_stage_low[13:0]};
+  assign fetch_stage_whole = fetch_stage_tag[5];
+  assign fetch_stage_line  = fetch_stage_whole ? {fetch_stage_high, fetch_stage_low[13:0]}
+                             : {line_high(fetch_stage_high, tree_base, fetch_stage_low[14]), fetch_stage_low[13:0]};
 
   // RESPONSE ARBITER
   // The arbiter hands a beat to the output stage whenever its skid register is empty, which is a
