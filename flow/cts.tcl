@@ -641,6 +641,32 @@ foreach clock [get_clocks *] {
 dict for {first loads} $row_parts {
   set registers [top_registers [get_property [lindex $loads 0] clocks]]
   set start [mean_arrival $loads]
+  # The branch's delay buffers set its mean, which the largest part dominates, and on the top of
+  # record r49 a part of two channel-gate registers came 90 ps after the mean at SS, so the gate
+  # read -155 ps of hold from its channel inputs. A late part takes its feed from ahead of the
+  # branch buffer and then from ahead of each delay buffer in turn, never above the branch's tap.
+  set skipped 0
+  while {[mean_arrival $loads] - [mean_arrival $registers] > 12} {
+    set feed [get_nets -of_objects [input_of [get_cells $first]]]
+    set upper [buffer_driver $feed]
+    if {$upper eq "" || ![regexp {^row_clock_[0-9]+$|_clock_(re)?trim_[0-9]+$} [get_full_name $upper]]} {
+      break
+    }
+    set upper_feed [get_nets -of_objects [input_of $upper]]
+    set above [buffer_driver $upper_feed]
+    if {$above eq "" || ![regexp {_clock_(re)?trim_[0-9]+$} [get_full_name $above]]} {
+      break
+    }
+    disconnect_pin $feed [input_of [get_cells $first]]
+    connect_pin $upper_feed [input_of [get_cells $first]]
+    estimate_parasitics -placement
+    incr skipped
+  }
+  if {$skipped} {
+    puts $log [format "%s: %d registers at %.1f ps, %.1f ps fed %d buffers further up, mean %.1f ps" \
+      $first [llength $loads] $start [mean_arrival $loads] $skipped [mean_arrival $registers]]
+    set start [mean_arrival $loads]
+  }
   set count 0
   while {[mean_arrival $registers] - [mean_arrival $loads] > 12 && $count < 6} {
     insert_clock_buffer [input_of [get_cells $first]] ${first}_delay_$count

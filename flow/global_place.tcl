@@ -142,6 +142,27 @@ if {$design eq "ite_top"} {
   puts "global_place: [llength $held_cells] mesh cells held at the edges"
 }
 
+# SYNCHRONIZERS
+# The wire from a synchronizer's first stage to its second, through the mapper's inverter, takes no
+# repair buffer, since a buffer there eats the first stage's settling time. The repair inside
+# timing-driven placement put one on the top's core reset synchronizer (record r50).
+set held_nets 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![regexp {sync_meta} [$inst getName]] || [$inst findITerm QN] eq "NULL"} {
+    continue
+  }
+  set meta_net [[$inst findITerm QN] getNet]
+  $meta_net setDoNotTouch 1
+  incr held_nets
+  foreach iterm [$meta_net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "A"} {
+      [[[$iterm getInst] findITerm Y] getNet] setDoNotTouch 1
+      incr held_nets
+    }
+  }
+}
+puts "global_place: $held_nets synchronizer nets held"
+
 # GLOBAL PLACEMENT
 set placement_options [list -timing_driven -density $place_density]
 if {$place_routability} {

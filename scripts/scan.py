@@ -208,7 +208,12 @@ def stitch(block, domains, first_stage):
                           min(max(port_box.yCenter(), core.yMin()), core.yMax() - 1000))
         start.setPlacementStatus("PLACED")
         for inst in chain:
+            # A synchronizer's inner net is held from repair buffers, and odb refuses a new pin on
+            # a held net, so the hold is lifted for the second stage's scan input alone.
+            held = source.isDoNotTouch()
+            source.setDoNotTouch(False)
             inst.findITerm("SI").connect(source)
+            source.setDoNotTouch(held)
             inst.findITerm("SE").connect(scan_enable)
             source = inst.findITerm("QN").getNet()
             if source is None:
