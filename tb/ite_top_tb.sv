@@ -404,6 +404,8 @@ module ite_top_tb;
   bit      workload_measured;
   real     node_hash_cycles;
   bit      node_hash_measured;
+  real     read_miss_cycles;
+  bit      read_miss_measured;
   bit      rate_window;
   int      rate_idle [4];       // cycles with a FILL due and nothing on the link
 
@@ -2348,6 +2350,7 @@ module ite_top_tb;
     wait_drained();
 
     hash_rate();
+    read_miss_draws();
   endtask
 
   // HASH RATE
@@ -2440,6 +2443,106 @@ module ite_top_tb;
     end
     node_hash_measured = 1'b1;
     wait_drained();
+  endtask
+
+  // READ MISS RATE
+  // Channel c reads the 186 leaves under three level-1 parents homed in slice c + 1 (set 16c + 15),
+  // whose level-2 parents share set 62 of slice c. Leaf sets 62 and 16(c - 1) + 15 are left out, so
+  // no leaf takes a parent's way, and three leaves share each other leaf set of two ways, so every
+  // READ misses and evicts a clean leaf. Successive READs go to different leaf sets.
+  function automatic bit [21:0] read_miss_page(int c, int k);
+    int parent = (k % 186) / 62;
+    int index = k % 62;
+    int set = 0;
+    for (int s = 0; s < 64; s++) begin
+      if (s == 62 || s == 16 * ((c + 3) % 4) + 15) continue;
+      if (index == 0) begin
+        set = s;
+        break;
+      end
+      index--;
+    end
+    return {2'(parent), 6'd62, 6'(16 * c + 15), 2'(c + 1), 6'(set)};
+  endfunction
+
+  task automatic read_miss_rate(bit [27:0] base, bit [7:0] key, output real worst);
+    int window = 20000;
+    int next [4];
+    int fills_start [4];
+    int evictions_start [4];
+    longint window_start;
+    bit open = 1'b0;
+    fill_delay_min = 1;
+    fill_delay_max = 1;
+    fill_gap_percent = 0;
+    fill_first_percent = 100;
+    rsp_ready_percent = 100;
+    pad_ready_percent = 100;
+    pad_delay_min = 1;
+    pad_delay_max = 1;
+    pad_answer_percent = 100;
+    restart(base, key, 8'd32);
+
+    // Two passes, then the window
+    for (int c = 0; c < channel_count; c++) next[c] = 0;
+    while (!open || cycle - window_start < window) begin
+      for (int c = 0; c < channel_count; c++) begin
+        while (rw_reserved[c] + orders[c].size() < 16) begin
+          issue(c, 1'b0, data_line(read_miss_page(c, next[c]), 6'(next[c] % 64)));
+          next[c]++;
+        end
+      end
+      if (!open) begin
+        bit warm = 1'b1;
+        for (int c = 0; c < channel_count; c++) warm &= (next[c] >= 2 * 186);
+        if (warm) begin
+          open = 1'b1;
+          rate_window = 1'b1;
+          window_start = cycle;
+          for (int c = 0; c < channel_count; c++) begin
+            fills_start[c] = fills_done[c];
+            evictions_start[c] = evictions_done[c];
+            rate_idle[c] = 0;
+          end
+        end
+      end
+      tick();
+    end
+    rate_window = 1'b0;
+
+    worst = 0.0;
+    for (int c = 0; c < channel_count; c++) begin
+      int nodes = (fills_done[c] - fills_start[c]) + (evictions_done[c] - evictions_start[c]);
+      real per_node = (nodes > 0) ? real'(cycle - window_start) / real'(nodes) : 1.0e9;
+      $display("slice %0d: %0d fills and %0d writebacks of READ misses in %0d cycles (%0.2f per node)", c,
+               fills_done[c] - fills_start[c], evictions_done[c] - evictions_start[c], cycle - window_start,
+               per_node);
+      if (rate_idle[c] > 0)
+        fail($sformatf("READ miss window: channel %0d link idle with a FILL due in %0d cycles", c, rate_idle[c]));
+      if (per_node > worst) worst = per_node;
+    end
+    standard_knobs();
+    wait_drained();
+  endtask
+
+  // Four draws of tree base and key, each held to the figure of 17.86 cycles per node
+  task automatic read_miss_draws();
+    read_miss_cycles = 0.0;
+    for (int draw = 0; draw < 4; draw++) begin
+      bit [27:0] base;
+      bit [7:0] key;
+      real worst;
+      base = 28'(random32() % (32'h1000_0000 - TREE_END));
+      key = 8'(random32());
+      read_miss_rate(base, key, worst);
+      $display("READ miss draw %0d (base %h, key %h): %0.2f cycles per node in the worst slice", draw, base, key,
+               worst);
+      if (worst > 17.86)
+        fail($sformatf("READ misses of draw %0d take %0.2f cycles per node in the worst slice, over 17.86", draw,
+                       worst));
+      if (worst > read_miss_cycles) read_miss_cycles = worst;
+    end
+    read_miss_measured = 1'b1;
   endtask
 
   // PVT ENTRY REUSE
@@ -4208,6 +4311,7 @@ module ite_top_tb;
     conflict_samples = 0;
     hit_probes = 0;
     node_hash_measured = 1'b0;
+    read_miss_measured = 1'b0;
     rate_window = 1'b0;
     workload_measured = 1'b0;
     rebase_seen = 1'b0;
@@ -4306,6 +4410,7 @@ module ite_top_tb;
     if (conflict_samples > 0) $display("FIGURE conflict_latency_cycles %0d", conflict_latency);
     if (workload_measured) $display("FIGURE workload_cycles_per_node %0.2f", workload_cycles);
     if (node_hash_measured) $display("FIGURE node_hash_cycles %0.2f", node_hash_cycles);
+    if (read_miss_measured) $display("FIGURE read_miss_cycles_per_node %0.2f", read_miss_cycles);
     $display("run %s seed %0d: %0d cycles, %0d answers, %0d fetches, %0d writebacks, %0d grants, %0d conflicts, %0d resets",
              test_name, seed, cycle, counter_responses,
              fetches_seen[0] + fetches_seen[1] + fetches_seen[2] + fetches_seen[3],
