@@ -455,6 +455,40 @@ module ite_slice_tag_pipe (
   logic              update_hit;
   logic              update_is_parent;
 
+  // The first hit of a kept way that writes no tag of its own clears the keep bit through one of
+  // these slots, which write the tag in a cycle when no lookup reads the macros, so that the hit
+  // does not take a lookup's slot. Lookups see the bit cleared from the cycle after the hit. With
+  // both slots taken the hit writes the tag itself.
+  localparam int UNKEEP_SLOTS = 2;
+
+  logic [UNKEEP_SLOTS-1:0]        unkeep_valid;
+  logic [UNKEEP_SLOTS-1:0][5:0]   unkeep_set;
+  logic [UNKEEP_SLOTS-1:0][1:0]   unkeep_way;
+  logic [UNKEEP_SLOTS-1:0][27:0]  unkeep_entry;
+  logic [UNKEEP_SLOTS-1:0]        unkeep_drain;
+  logic                           unkeep_write;
+  logic [5:0]                     unkeep_write_set;
+  logic [1:0]                     unkeep_write_way;
+  logic [27:0]                    unkeep_write_entry;
+
+  always_comb begin
+    unkeep_drain       = '0;
+    unkeep_write       = 1'b0;
+    unkeep_write_set   = unkeep_set[0];
+    unkeep_write_way   = unkeep_way[0];
+    unkeep_write_entry = unkeep_entry[0];
+    for (int k = UNKEEP_SLOTS - 1; k >= 0; k--) begin
+      if (unkeep_valid[k] && !(p4_valid && p4_tw_valid && p4_tw_way == unkeep_way[k])) begin
+        unkeep_drain       = '0;
+        unkeep_drain[k]    = ~clearing & ~tag_read;
+        unkeep_write       = ~clearing & ~tag_read;
+        unkeep_write_set   = unkeep_set[k];
+        unkeep_write_way   = unkeep_way[k];
+        unkeep_write_entry = unkeep_entry[k];
+      end
+    end
+  end
+
   always_comb begin
     for (int w = 0; w < 4; w++) begin
       tag_ce[w]    = 1'b0;
@@ -470,6 +504,11 @@ module ite_slice_tag_pipe (
         tag_we[w]          = 1'b1;
         tag_addr[w]        = p4_tw_set;
         tag_wdata[w]       = p4_tw_entry;
+      end else if (unkeep_write && unkeep_write_way == w[1:0]) begin
+        tag_ce[w]    = 1'b1;
+        tag_we[w]    = 1'b1;
+        tag_addr[w]  = unkeep_write_set;
+        tag_wdata[w] = unkeep_write_entry;
       end else if (tag_read) begin
         tag_ce[w] = 1'b1;
       end
@@ -550,6 +589,11 @@ module ite_slice_tag_pipe (
   always_comb begin
     for (int w = 0; w < 4; w++) begin
       view[w] = tag_rdata[w];
+      for (int k = 0; k < UNKEEP_SLOTS; k++) begin
+        if (unkeep_valid[k] && unkeep_set[k] == p2_set && unkeep_way[k] == w[1:0]) begin
+          view[w][T_KEEP] = 1'b0;
+        end
+      end
       if (p2_same4 && p4_tw_valid && p4_tw_way == w[1:0]) begin
         view[w] = p4_tw_entry;
       end
@@ -692,6 +736,11 @@ module ite_slice_tag_pipe (
   logic [27:0] decide_tw_entry;
   logic        decide_wb_may;
   logic        decide_lookup;
+  logic        decide_kept;      // first hit of a kept way not yet cleared
+  logic        decide_unkeep;
+  logic        unkeep_same;
+  logic        unkeep_take;
+  logic [UNKEEP_SLOTS-1:0] unkeep_free;
 
   assign decide_lookup      = p3_valid & (p3_kind == K_CH || p3_kind == K_XI);
   assign compare_node       = p2_node;
@@ -706,6 +755,19 @@ module ite_slice_tag_pipe (
                            & ~(p4_tw_entry[T_VALID] && !p4_tw_entry[T_PEND] && p4_tw_entry[17:0] == p3_hit_entry[17:0]);
   assign decide_pend_stale = decide_same & (p4_tw_way == p3_pend_way);
   assign decide_vic_lost   = decide_same & (p4_tw_way == p3_vic_way);
+  assign decide_kept       = decide_base[T_KEEP] & ~unkeep_same;
+
+  always_comb begin
+    unkeep_same = 1'b0;
+    unkeep_free = '0;
+    for (int k = UNKEEP_SLOTS - 1; k >= 0; k--) begin
+      unkeep_same |= unkeep_valid[k] & (unkeep_set[k] == p3_set) & (unkeep_way[k] == p3_hit_way);
+      if (!unkeep_valid[k]) begin
+        unkeep_free    = '0;
+        unkeep_free[k] = 1'b1;
+      end
+    end
+  end
   assign decide_vic_dirty  = p3_vic_entry[T_VALID] & p3_vic_entry[T_DIRTY];
   assign decide_vic_level  = p3_vic_entry[17:16];
   assign decide_vic_node   = node_of(p3_vic_entry, p3_set, slice_id);
@@ -778,6 +840,7 @@ module ite_slice_tag_pipe (
     decide_tw_way   = p3_hit_way;
     decide_tw_entry = decide_base;
     decide_wb_may   = 1'b0;
+    decide_unkeep   = 1'b0;
     if (p3_valid && p3_kind == K_DONE) begin
       decide_tw_valid = 1'b1;
       decide_tw_way   = p3_way;
@@ -798,9 +861,35 @@ module ite_slice_tag_pipe (
       end else if (p3_xtype == X_REBASE) begin
         decide_tw_valid = ~decide_base[T_DIRTY];
       end
-      if (decide_base[T_KEEP] && !decide_tw_valid) begin
-        decide_tw_valid          = 1'b1;
+      if (decide_kept && !decide_tw_valid) begin
+        decide_unkeep            = 1'b1;
+        decide_tw_valid          = ~|unkeep_free;
         decide_tw_entry[T_DIRTY] = decide_base[T_DIRTY];
+      end
+    end
+  end
+
+  // KEEP CLEAR SLOTS
+  // A tag write of the update stage to a slot's way and set supersedes the slot.
+  assign unkeep_take = decide_lookup & (decide_act == A_HIT) & decide_unkeep & (|unkeep_free);
+
+  for (genvar k = 0; k < UNKEEP_SLOTS; k++) begin : g_unkeep
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        unkeep_valid[k] <= 1'b0;
+      end else if (unkeep_take && unkeep_free[k]) begin
+        unkeep_valid[k] <= 1'b1;
+      end else if (unkeep_drain[k]
+                   || (p4_valid && p4_tw_valid && p4_tw_way == unkeep_way[k] && p4_tw_set == unkeep_set[k])) begin
+        unkeep_valid[k] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (unkeep_take && unkeep_free[k]) begin
+        unkeep_set[k]   <= p3_set;
+        unkeep_way[k]   <= p3_hit_way;
+        unkeep_entry[k] <= decide_tw_entry;
       end
     end
   end
@@ -862,7 +951,7 @@ module ite_slice_tag_pipe (
     p4_ok         <= p3_ok;
     p4_row        <= p3_row;
     p4_rd         <= p3_rd;
-    p4_unkeep     <= decide_lookup & (decide_act == A_HIT) & decide_base[T_KEEP];
+    p4_unkeep     <= decide_lookup & (decide_act == A_HIT) & decide_kept;
     p4_act        <= decide_act;
     p4_wait       <= decide_wait;
     p4_tw_valid   <= decide_tw_valid;

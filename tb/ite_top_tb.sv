@@ -2466,7 +2466,7 @@ module ite_top_tb;
   endfunction
 
   task automatic read_miss_rate(bit [27:0] base, bit [7:0] key, output real worst);
-    int window = 20000;
+    longint window = 20000;
     int next [4];
     int fills_start [4];
     int evictions_start [4];
