@@ -2525,15 +2525,20 @@ module ite_top_tb;
     wait_drained();
   endtask
 
-  // Four draws of tree base and key, each held to the figure of 17.86 cycles per node
+  // Four draws of tree base and key, each held to the figure of 17.86 cycles per node. The draws
+  // come from their own generator on the run's seed, so that every RTL is measured on the same ones.
   task automatic read_miss_draws();
+    bit [63:0] draw_state = 64'hD1B54A32D192ED03 ^ 64'(seed);
     read_miss_cycles = 0.0;
     for (int draw = 0; draw < 4; draw++) begin
       bit [27:0] base;
       bit [7:0] key;
       real worst;
-      base = 28'(random32() % (32'h1000_0000 - TREE_END));
-      key = 8'(random32());
+      draw_state ^= draw_state << 13;
+      draw_state ^= draw_state >> 7;
+      draw_state ^= draw_state << 17;
+      base = 28'(draw_state[31:0] % (32'h1000_0000 - TREE_END));
+      key = draw_state[47:40];
       read_miss_rate(base, key, worst);
       $display("READ miss draw %0d (base %h, key %h): %0.2f cycles per node in the worst slice", draw, base, key,
                worst);
