@@ -539,3 +539,26 @@ whose last column names no passing run is still open.
        parent update).
      - ``alarm``, parity faults on a good parent's loads, and dropped child after a later failure
        in its parent's slice; both failed on the RTL before the change
+   * - DR54
+     - With 16 READs outstanding per channel, each a miss under cached parents with a clean victim
+       (186 leaves a channel, every FILL and pad one cycle after its request), the worst slice
+       took 18.23 cycles per hashed node over a 20,000-cycle window on the RTL of 208662d, in
+       each of four draws of tree base and key, against the 17.86 of the README's targets. The
+       RTL before DR46 gives 17.67 on the same draws. Every fetched node's first hit wrote its
+       tag only to clear the keep bit, and that write held the pipeline head for a cycle, so
+       each READ miss took one lookup slot more.
+     - moderate
+     - A first hit that writes no tag of its own places the clear in one of two clear slots. A
+       slot writes the tag in a cycle when no lookup reads the tag macros, lookups see the bit
+       cleared from the cycle after the hit, and a tag write of the update stage to the slot's
+       set and way supersedes it. With both slots taken the hit writes the tag as before (plan,
+       Ways and victims). A trial with one slot, not committed, gave 17.86.
+     - ``workload``, READ miss rate (fails above 17.86 in any draw). On 208662d it read 18.23
+       and failed in all four draws, and on 78044e6 it reads 17.68 in each (``FIGURE
+       read_miss_cycles_per_node 17.68``). ``workload_cycles_per_node`` went from 14.78 to
+       14.22 and ``node_hash_cycles`` from 17.86 to 17.54. ``evict``, crowded parent set, 16
+       and 8 READs answered in 1,420 and 824 cycles with one FETCH per parent, and starved
+       parent update, the leaf's READ answered in 1,588 to 5,918 cycles over 24 seeds, both on
+       78044e6. A copy of that RTL with the keep bit never set fails both (9 of 16 READs
+       unanswered with a parent fetched 28 times, and the READ open after 20,000 cycles).
+       ``make bench`` on 0a12d9e: each of the twelve runs ends ``BENCH PASS``

@@ -318,9 +318,16 @@ lookup in L2 behind a hit in the same set takes that hit's update into the bits 
 parents (DR15), and a fetch never needs the eviction buffer of a lower level than its own (DR14).
 
 A fill sets the keep bit at its completion, unless its request was answered from a walk's old
-counter, and the first hit clears it with a tag write, which wakes requests waiting for a way.
-Without it, with fixed FILL and pad delays, the parents of one crowded set took each other's ways
-before their children's PREADs came back, and no READ was answered (DR46).
+counter, and the first hit clears it, which wakes requests waiting for a way. Without the bit,
+with fixed FILL and pad delays, the parents of one crowded set took each other's ways before
+their children's PREADs came back, and no READ was answered (DR46).
+
+A hit that writes its tag anyway (a WRITE to a clean leaf, a PUPD, a REBASE of a clean node)
+clears the bit in that write. Any other first hit places the clear in one of two clear slots, and
+a slot writes the tag in a cycle when no lookup reads the tag macros. From the cycle after the
+hit, lookups see the bit cleared in the slot's set and way. A tag write of the update stage to
+that set and way supersedes the slot. With both slots taken, the hit writes the tag itself and
+holds the pipeline head for a cycle, which every first hit did before (DR54).
 
 Each of levels 1 and 2 has one turn. A PREAD or PUPD that is refused for want of a way takes it
 when it is free. Until the holder's node has a way, no crossbar lookup for another node of that set

@@ -114,7 +114,8 @@ Runs
        parents warm. Every miss fills one leaf and evicts a dirty one. Gives
        ``workload_cycles_per_node`` and the activity for power. Then, after a core reset, READ
        misses on all four channels under cached parents with clean victims, which give
-       ``node_hash_cycles``.
+       ``node_hash_cycles``. Last, four draws of the READ miss rate case below, each after its own
+       core reset, which give ``read_miss_cycles_per_node``.
    * - ``test=latency``
      - READ and WRITE hits on each channel on a quiet link, a dirty eviction without contention,
        evictions from all slices at once, then on each channel two WRITEs to one cached line in
@@ -354,6 +355,10 @@ Figures
        one node hashed. The figure is the window length divided by the FILLs completed in it, for
        the worst slice. The bench fails the run if a FILL was due while its link was idle in the
        window, because the figure would then count the bench's gaps.
+   * - ``read_miss_cycles_per_node``
+     - Workload run, READ miss rate case. The window length divided by the nodes hashed in it
+       (FILLs completed plus eviction writebacks on the slice's channel), for the worst slice and
+       the worst of the four draws. Every draw above 17.86 fails the run.
    * - ``workload_cycles_per_node``
      - Workload run, WRITE phase. Over a 3,000-cycle window in steady state, the window length
        divided by the nodes the slice hashed (FILLs completed plus eviction writebacks on its
@@ -403,6 +408,59 @@ The check was seen to fail on a bad input. With ``+hash_gap=200`` the bench hold
 200 cycles in the middle of the window, and the run ends ``BENCH FAIL 4 errors`` with
 ``hash rate window: channel 0 link idle with a FILL due in 198 cycles`` (178, 195 and 184 on
 channels 1 to 3). Its figure rises to 19.61.
+
+READ miss rate
+--------------
+
+The case holds the slice to the README's hash rate of 17.86 cycles per node with READ misses, so
+that a change which costs READ-miss throughput fails the bench. Each channel keeps 16 READs
+outstanding and cycles over 186 leaves. These are the leaves under three level-1 parents homed in
+slice c + 1 in set 16c + 15, whose level-2 parents share set 62 of slice c. Leaf sets 62 and
+16(c - 1) + 15 are left out, so no leaf takes a parent's way and the parents stay cached. The
+three leaves of each remaining set share its two leaf ways, so every READ misses and evicts a
+clean leaf. Every FILL follows its FETCH by one cycle and every pad its request by one, and the
+response and pad links are always ready.
+
+The 20,000-cycle window opens once every channel has sent two passes over its leaves (372 READs).
+The figure counts FILLs and eviction WRITEBACKs, and with clean victims there are no WRITEBACKs.
+As in the READ phase, a FILL due while its link is idle fails the run. Tree base and key are drawn
+four times from a generator of their own on the run's seed, so that the same draws are used on
+any RTL. The case takes about 109,000 of the run's 119,000 cycles, and the whole run about 9
+seconds.
+
+On every RTL measured the four draws gave the same figure, because neither base nor key enters
+the sets or the timing at these fixed delays. Per slice:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - slice 0
+     - slice 1
+     - slice 2
+     - slice 3
+     - figure
+   * - 208662d (keep bit cleared by a tag write)
+     - 17.83
+     - 18.23
+     - 18.07
+     - 17.87
+     - 18.23, fails
+   * - 78044e6 (clear slots, DR54)
+     - 17.67
+     - 17.68
+     - 17.64
+     - 17.61
+     - 17.68
+   * - parent of bd5d88e (before DR46)
+     - 17.67
+     - 17.54
+     - 17.62
+     - 17.48
+     - 17.67
+
+Each row is the workload run (seed 1) of the bench of commit 0a12d9e on that RTL. The bench of
+4282708, whose draws came from the run's main generator, gave the first row's figures as well.
 
 Leaf-set thrash
 ---------------
