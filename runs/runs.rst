@@ -570,3 +570,69 @@ the stage was reached. Records of the runs that decided something are beside thi
      -
      -
      -
+   * - r48
+     - ite_slice
+     - a95997c
+     - ECO pass, finish and sign-off (SIGNOFF FAIL on rtl alone)
+     - +14.5
+     -
+     - +9.1 (FF)
+     - 0
+     - 0
+     - 116,089
+     - 16,461
+   * - r48
+     - ite_top
+     - a95997c
+     - ECO pass; stopped in the finish step
+     - +4.1
+     -
+     - -32.1 (FF)
+     - 0
+     - 0 (detailed route)
+     -
+     -
+   * - r49
+     - ite_top
+     - 5eb64df
+     - tree stage and its repairs
+     -
+     -
+     - -52.1 (FF)
+     -
+     -
+     -
+     -
+   * - r50
+     - ite_slice
+     - 208662d
+     - tree stage and its repairs
+     - +0.2
+     -
+     - +9.7 (FF)
+     -
+     -
+     -
+     -
+   * - r50
+     - ite_slice
+     - 2d69503
+     - global route and its repairs
+     - +3.2
+     -
+     - +2.1 (FF)
+     - 0
+     -
+     -
+     -
+   * - r50
+     - ite_top
+     - 208662d, flow of 0884a93
+     - global route and its repairs (tree stage +11.6 / +9.7 ps)
+     - -39.1
+     - -1,075
+     - +1.4 (FF)
+     - 0
+     -
+     -
+     -
