@@ -574,4 +574,5 @@ whose last column names no passing run is still open.
      - moderate
      - The flag is read from bit 5 of the staged fetch id, since the walk buffer's id is the only
        one with that bit set. Nothing changes at the ports.
-     - the bench runs, unchanged; the rtl check of the next routed slice decides it
+     - the bench runs, unchanged. The rtl check of the slice of r50 after global route, which
+       has this change, still finds the 84 registers, so the cause is not yet found
