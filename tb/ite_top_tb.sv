@@ -2896,6 +2896,115 @@ module ite_top_tb;
     updates_and_reads(1, 6'd22, 2450);
   endtask
 
+  // Leaf X, its level-1 parent Q and its level-2 node Z all live in slice 2. The images of Q and Z
+  // hold minor 63 for X and for Q, as 63 writebacks of each would leave them. Both leaf ways of every
+  // other set of channel 2 hold dirty leaves, so that X's writeback starts Q's walk and each child
+  // takes the walk buffer. Once the walk buffer has fetched its third child, READs on the other
+  // channels push Q out of its set, and Q's parent update would overflow Z while Q's own walk runs.
+  // The READ of X that follows must still be answered, and Q must be written back.
+  function automatic int walk_children_fetched(bit [17:0] parent, bit [5:0] skip);
+    int count = 0;
+    for (int s = 0; s < slot_count; s++) begin
+      bit [29:0] address = pad_address_of(cfg_base, 0, {parent, 6'(s)});
+      if (6'(s) != skip && fetch_count.exists(address)) count++;
+    end
+    return count;
+  endfunction
+
+  task automatic buffered_walk_parent(int limit);
+    bit [21:0] page = {8'h5A, 6'd37, 2'd2, 6'd21};
+    bit [23:0] leaf = {2'd2, page};
+    bit [17:0] parent = leaf[23:6];
+    bit [11:0] grandparent = leaf[23:12];
+    bit [29:0] leaf_address;
+    bit [29:0] parent_address;
+    bit [29:0] key_x;
+    node_t counters;
+    int answered_before;
+    int parent_writebacks;
+    longint start;
+    longint asked;
+    bit answered;
+    bit done;
+    restart(28'h0800000, 8'h3C, 8'd16);
+    force_ready = 1'b1;
+    fill_gap_percent = 0;
+    fill_first_percent = 100;
+    fill_delay_min = 1;
+    fill_delay_max = 6;
+    pad_delay_min = 1;
+    pad_delay_max = 6;
+    pad_answer_percent = 100;
+    leaf_address = pad_address_of(cfg_base, 0, leaf);
+    parent_address = pad_address_of(cfg_base, 1, 24'(parent));
+    key_x = {2'd2, data_line(page, 6'd1)};
+
+    // Z and Q one writeback short of overflow
+    counters = '0;
+    counters[64 + 6 * int'(parent[5:0]) +: 6] = 6'd63;
+    forge_node(2, 24'(grandparent), counters);
+    counters = '0;
+    counters[64 + 6 * int'(leaf[5:0]) +: 6] = 6'd63;
+    forge_node(1, 24'(parent), counters);
+    forge_node(0, leaf, '0);
+
+    // Dirty leaves in both leaf ways of every other set
+    for (int s = 0; s < slot_count; s++) begin
+      if (6'(s) == page[5:0]) continue;
+      issue(2, 1'b1, data_line({16'h7001, 6'(s)}, 6'd0));
+      issue(2, 1'b1, data_line({16'h7005, 6'(s)}, 6'd0));
+    end
+    wait_drained(8);
+
+    // X's writeback overflows Q
+    touch(leaf, 1'b1, 6'd1);
+    wait_drained(8);
+    push_out(0, leaf, 3000, done);
+    if (!done) fail("buffered walk parent case could not evict the leaf whose writeback overflows its parent");
+    else if (last_writeback_counter[leaf_address] != 64'h40)
+      fail($sformatf("leaf %h written back under counter %h when its parent overflowed, expected 40",
+                     leaf_address, last_writeback_counter[leaf_address]));
+
+    // Q pushed out during its walk, then the READ of X
+    start = cycle;
+    while (walk_children_fetched(parent, page[5:0]) < 3 && cycle - start < 5000) tick();
+    if (cycle - start >= 5000) fail("buffered walk parent case: the walk fetched fewer than 3 children");
+    parent_writebacks = writeback_count.exists(parent_address) ? writeback_count[parent_address] : 0;
+    for (int c = 0; c < channel_count; c++)
+      if (c != 2) issue(c, 1'b0, data_line({8'(8'hC0 + c), 6'd37, 2'd2, 6'(c)}, 6'd4));
+    tick(300);
+    answered_before = line_answered.exists(key_x) ? line_answered[key_x] : 0;
+    issue(2, 1'b0, data_line(page, 6'd1));
+    asked = cycle;
+    do begin
+      tick();
+      answered = line_answered.exists(key_x) && line_answered[key_x] > answered_before;
+    end while (!answered && cycle - asked < longint'(limit));
+
+    $display("buffered walk parent: READ of X %0s after %0d cycles, %0d children fetched, Q written back %0d times",
+             answered ? "answered" : "open", cycle - asked, walk_children_fetched(parent, page[5:0]),
+             (writeback_count.exists(parent_address) ? writeback_count[parent_address] : 0) - parent_writebacks);
+    if (!answered) begin
+      fail($sformatf("buffered walk parent: READ of leaf %h not answered within %0d cycles", key_x, limit));
+      standard_knobs();
+      force_ready = 1'b0;
+      restart(28'h0800000, 8'h3D, 8'd16);
+      return;
+    end
+    wait_drained(24, 30000);
+    if (!writeback_count.exists(parent_address) || writeback_count[parent_address] <= parent_writebacks)
+      fail($sformatf("level-1 node %h not written back after its walk", parent_address));
+    else if (last_writeback_counter[parent_address] != 64'h40)
+      fail($sformatf("level-1 node %h written back under counter %h when its parent overflowed, expected 40",
+                     parent_address, last_writeback_counter[parent_address]));
+
+    // Children of Q under its new major
+    for (int s = 0; s < slot_count; s += 9) touch({parent, 6'(s)}, s % 2 == 1, 6'd2);
+    wait_drained();
+    standard_knobs();
+    force_ready = 1'b0;
+  endtask
+
   task automatic run_overflow();
     bit done;
     bit [23:0] leaf = {2'd2, 22'h0517 << 6 | 22'd21};
@@ -2971,6 +3080,9 @@ module ite_top_tb;
     for (int s = 0; s < 64; s += 5) issue(2, 1'b0, data_line({leaf[21:6], 6'(s)}, 6'd1));
     for (int s = 1; s < 64; s += 9) issue(2, 1'b0, data_line({neighbour[21:6], 6'(s)}, 6'd1));
     wait_drained();
+
+    section("buffered walk parent");
+    buffered_walk_parent(20000);
   endtask
 
   task automatic expect_alarm(bit [4:0] source, int limit = 2000);
