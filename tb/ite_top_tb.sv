@@ -2899,9 +2899,10 @@ module ite_top_tb;
   // Leaf X, its level-1 parent Q and its level-2 node Z all live in slice 2. The images of Q and Z
   // hold minor 63 for X and for Q, as 63 writebacks of each would leave them. Both leaf ways of every
   // other set of channel 2 hold dirty leaves, so that X's writeback starts Q's walk and each child
-  // takes the walk buffer. Once the walk buffer has fetched its third child, READs on the other
-  // channels push Q out of its set, and Q's parent update would overflow Z while Q's own walk runs.
-  // The READ of X that follows must still be answered, and Q must be written back.
+  // takes the walk buffer. READs on the other channels then push Q out of its set during the walk,
+  // and Q's parent update would overflow Z while Q's own walk runs.
+  bit [21:0] walk_page = {8'h5A, 6'd37, 2'd2, 6'd21};
+
   function automatic int walk_children_fetched(bit [17:0] parent, bit [5:0] skip);
     int count = 0;
     for (int s = 0; s < slot_count; s++) begin
@@ -2911,22 +2912,12 @@ module ite_top_tb;
     return count;
   endfunction
 
-  task automatic buffered_walk_parent(int limit);
-    bit [21:0] page = {8'h5A, 6'd37, 2'd2, 6'd21};
-    bit [23:0] leaf = {2'd2, page};
-    bit [17:0] parent = leaf[23:6];
-    bit [11:0] grandparent = leaf[23:12];
+  task automatic start_full_set_walk(bit [7:0] key);
+    bit [23:0] leaf = {2'd2, walk_page};
     bit [29:0] leaf_address;
-    bit [29:0] parent_address;
-    bit [29:0] key_x;
     node_t counters;
-    int answered_before;
-    int parent_writebacks;
-    longint start;
-    longint asked;
-    bit answered;
     bit done;
-    restart(28'h0800000, 8'h3C, 8'd16);
+    restart(28'h0800000, key, 8'd16);
     force_ready = 1'b1;
     fill_gap_percent = 0;
     fill_first_percent = 100;
@@ -2936,21 +2927,19 @@ module ite_top_tb;
     pad_delay_max = 6;
     pad_answer_percent = 100;
     leaf_address = pad_address_of(cfg_base, 0, leaf);
-    parent_address = pad_address_of(cfg_base, 1, 24'(parent));
-    key_x = {2'd2, data_line(page, 6'd1)};
 
     // Z and Q one writeback short of overflow
     counters = '0;
-    counters[64 + 6 * int'(parent[5:0]) +: 6] = 6'd63;
-    forge_node(2, 24'(grandparent), counters);
+    counters[64 + 6 * int'(walk_page[11:6]) +: 6] = 6'd63;
+    forge_node(2, 24'(leaf[23:12]), counters);
     counters = '0;
-    counters[64 + 6 * int'(leaf[5:0]) +: 6] = 6'd63;
-    forge_node(1, 24'(parent), counters);
+    counters[64 + 6 * int'(walk_page[5:0]) +: 6] = 6'd63;
+    forge_node(1, 24'(leaf[23:6]), counters);
     forge_node(0, leaf, '0);
 
     // Dirty leaves in both leaf ways of every other set
     for (int s = 0; s < slot_count; s++) begin
-      if (6'(s) == page[5:0]) continue;
+      if (6'(s) == walk_page[5:0]) continue;
       issue(2, 1'b1, data_line({16'h7001, 6'(s)}, 6'd0));
       issue(2, 1'b1, data_line({16'h7005, 6'(s)}, 6'd0));
     end
@@ -2964,17 +2953,42 @@ module ite_top_tb;
     else if (last_writeback_counter[leaf_address] != 64'h40)
       fail($sformatf("leaf %h written back under counter %h when its parent overflowed, expected 40",
                      leaf_address, last_writeback_counter[leaf_address]));
+  endtask
+
+  // Three READs on the other channels under new level-1 parents of Q's set in slice 2
+  task automatic push_out_walk_parent();
+    for (int c = 0; c < channel_count; c++)
+      if (c != 2) issue(c, 1'b0, data_line({8'(8'hC0 + c), walk_page[13:8], 2'd2, 6'(c)}, 6'd4));
+  endtask
+
+  function automatic int writebacks_of(bit [29:0] address);
+    return writeback_count.exists(address) ? writeback_count[address] : 0;
+  endfunction
+
+  // Once the walk buffer has fetched its third child, Q is pushed out, and 300 cycles later X is
+  // read. Its parent read finds Q in its buffer, so the READ is answered only after the walk ends.
+  task automatic buffered_walk_parent(int limit);
+    bit [17:0] parent = {2'd2, walk_page[21:6]};
+    bit [29:0] parent_address;
+    bit [29:0] key_x;
+    int answered_before;
+    int parent_writebacks;
+    longint start;
+    longint asked;
+    bit answered;
+    start_full_set_walk(8'h3C);
+    parent_address = pad_address_of(cfg_base, 1, 24'(parent));
+    key_x = {2'd2, data_line(walk_page, 6'd1)};
 
     // Q pushed out during its walk, then the READ of X
     start = cycle;
-    while (walk_children_fetched(parent, page[5:0]) < 3 && cycle - start < 5000) tick();
+    while (walk_children_fetched(parent, walk_page[5:0]) < 3 && cycle - start < 5000) tick();
     if (cycle - start >= 5000) fail("buffered walk parent case: the walk fetched fewer than 3 children");
-    parent_writebacks = writeback_count.exists(parent_address) ? writeback_count[parent_address] : 0;
-    for (int c = 0; c < channel_count; c++)
-      if (c != 2) issue(c, 1'b0, data_line({8'(8'hC0 + c), 6'd37, 2'd2, 6'(c)}, 6'd4));
+    parent_writebacks = writebacks_of(parent_address);
+    push_out_walk_parent();
     tick(300);
     answered_before = line_answered.exists(key_x) ? line_answered[key_x] : 0;
-    issue(2, 1'b0, data_line(page, 6'd1));
+    issue(2, 1'b0, data_line(walk_page, 6'd1));
     asked = cycle;
     do begin
       tick();
@@ -2982,8 +2996,8 @@ module ite_top_tb;
     end while (!answered && cycle - asked < longint'(limit));
 
     $display("buffered walk parent: READ of X %0s after %0d cycles, %0d children fetched, Q written back %0d times",
-             answered ? "answered" : "open", cycle - asked, walk_children_fetched(parent, page[5:0]),
-             (writeback_count.exists(parent_address) ? writeback_count[parent_address] : 0) - parent_writebacks);
+             answered ? "answered" : "open", cycle - asked, walk_children_fetched(parent, walk_page[5:0]),
+             writebacks_of(parent_address) - parent_writebacks);
     if (!answered) begin
       fail($sformatf("buffered walk parent: READ of leaf %h not answered within %0d cycles", key_x, limit));
       standard_knobs();
@@ -2992,7 +3006,7 @@ module ite_top_tb;
       return;
     end
     wait_drained(24, 30000);
-    if (!writeback_count.exists(parent_address) || writeback_count[parent_address] <= parent_writebacks)
+    if (writebacks_of(parent_address) <= parent_writebacks)
       fail($sformatf("level-1 node %h not written back after its walk", parent_address));
     else if (last_writeback_counter[parent_address] != 64'h40)
       fail($sformatf("level-1 node %h written back under counter %h when its parent overflowed, expected 40",
@@ -3000,6 +3014,66 @@ module ite_top_tb;
 
     // Children of Q under its new major
     for (int s = 0; s < slot_count; s += 9) touch({parent, 6'(s)}, s % 2 == 1, 6'd2);
+    wait_drained();
+    standard_knobs();
+    force_ready = 1'b0;
+  endtask
+
+  // The walk buffer's first FILL is kept back, so that every other child stays open. Q is pushed
+  // out, and child U of a full set is read, written and pushed out into a leaf buffer, whose ordering
+  // query then conflicts with Q's buffer. Once the FILL is sent, the walk must still end and U must
+  // be written back under the new major.
+  task automatic buffered_walk_parent_child(int limit);
+    bit [17:0] parent = {2'd2, walk_page[21:6]};
+    bit [23:0] child = {parent, 6'd40};
+    bit [29:0] parent_address;
+    bit [29:0] child_address;
+    int parent_writebacks;
+    int child_writebacks;
+    longint start;
+    bit written;
+    fill_keep_fetch[2] = 32;
+    start_full_set_walk(8'h3E);
+    parent_address = pad_address_of(cfg_base, 1, 24'(parent));
+    child_address = pad_address_of(cfg_base, 0, child);
+    parent_writebacks = writebacks_of(parent_address);
+    child_writebacks = writebacks_of(child_address);
+
+    // Q and then U pushed out while the walk buffer waits for its FILL
+    start = cycle;
+    while (fill_kept[2].size() == 0 && cycle - start < 3000) tick();
+    if (fill_kept[2].size() == 0) fail("buffered walk parent case: no walk buffer FETCH");
+    push_out_walk_parent();
+    tick(300);
+    touch(child, 1'b0, 6'd0);
+    touch(child, 1'b1, 6'd1);
+    issue(2, 1'b0, data_line({16'h7009, 6'd40}, 6'd2));
+    issue(2, 1'b0, data_line({16'h700D, 6'd40}, 6'd3));
+    tick(300);
+    fill_keep_fetch[2] = -1;
+    release_kept(2);
+
+    start = cycle;
+    do begin
+      tick();
+      written = writebacks_of(child_address) > child_writebacks;
+    end while (!written && cycle - start < longint'(limit));
+    $display("buffered walk parent, evicted child: U %0s after %0d cycles, Q written back %0d times",
+             written ? "written back" : "not written back", cycle - start,
+             writebacks_of(parent_address) - parent_writebacks);
+    if (!written) begin
+      fail($sformatf("buffered walk parent: leaf %h not written back within %0d cycles", child_address, limit));
+      standard_knobs();
+      force_ready = 1'b0;
+      restart(28'h0800000, 8'h3F, 8'd16);
+      return;
+    end
+    if (last_writeback_counter[child_address][63:6] != 58'd1)
+      fail($sformatf("leaf %h written back under counter %h during the walk, expected major 1", child_address,
+                     last_writeback_counter[child_address]));
+    wait_drained(24, 30000);
+    touch(child, 1'b0, 6'd1);
+    for (int s = 0; s < slot_count; s += 11) touch({parent, 6'(s)}, 1'b0, 6'd5);
     wait_drained();
     standard_knobs();
     force_ready = 1'b0;
@@ -3083,6 +3157,9 @@ module ite_top_tb;
 
     section("buffered walk parent");
     buffered_walk_parent(20000);
+
+    section("buffered walk parent, evicted child");
+    buffered_walk_parent_child(20000);
   endtask
 
   task automatic expect_alarm(bit [4:0] source, int limit = 2000);
@@ -3235,7 +3312,7 @@ module ite_top_tb;
       fail($sformatf("leaf %h written back under counter %h when its parent overflowed, expected 40",
                      leaf_address, last_writeback_counter[leaf_address]));
     expect_alarm({3'd0, 2'd0}, 20000);
-    wait_drained(24, 30000);
+    wait_drained(64, 30000);
     if (!last_writeback_counter.exists(child_address) || last_writeback_counter[child_address][63:6] != 58'd1)
       fail($sformatf("child %h whose FILL failed in the walk buffer not rewritten under major 1 (%0d FETCHes)",
                      child_address, fetch_count.exists(child_address) ? fetch_count[child_address] : 0));
@@ -3356,7 +3433,6 @@ module ite_top_tb;
     longint fetched;
     int failed = -1;
     bit reused;
-    bit done;
     restart(28'h0800000, 8'h2A, 8'd16);
     leaf_address = pad_address_of(cfg_base, 0, leaf);
     for (int s = 0; s < 3; s++) child_address[s] = pad_address_of(cfg_base, 0, {parent, 6'(s)});
@@ -3368,12 +3444,19 @@ module ite_top_tb;
       for (int k = 0; k < 2; k++) issue(0, 1'b1, data_line(conflict_page(0, child_address[s][27:0]), 6'(k)));
     wait_drained(8);
 
-    // Walk started, child 0 in the walk buffer without its FILL
+    // Walk started, child 0 in the walk buffer without its FILL. FILLs are held until then, so that
+    // no FILL beat takes slice 0's pipeline head while the walk's first pass asks for children 0 to 2.
+    // Two READs in the leaf's set evict it, and their parents live in slice 2.
     alarm_allowed = 1'b1;
     alarm_expect_src = {3'd1, 2'd1};
     fill_keep_fetch[0] = 32;
-    push_out(0, leaf, 3000, done);
-    if (!done) fail("owed walk FILL case could not evict the leaf whose writeback overflows its parent");
+    fill_hold = 1'b1;
+    for (int k = 0; k < 2; k++) touch({2'd0, 16'(16'h4E02 + 4 * k), 6'd7}, 1'b0);
+    start = cycle;
+    while (!(writeback_count.exists(leaf_address) && fill_kept[0].size() > 0) && cycle - start < 3000) tick();
+    fill_hold = 1'b0;
+    if (!writeback_count.exists(leaf_address))
+      fail("owed walk FILL case could not evict the leaf whose writeback overflows its parent");
     else if (last_writeback_counter[leaf_address] != 64'h40)
       fail($sformatf("leaf %h written back under counter %h when its parent overflowed, expected 40",
                      leaf_address, last_writeback_counter[leaf_address]));
@@ -3423,7 +3506,10 @@ module ite_top_tb;
     else fail($sformatf("walk buffer took %h after child 0, expected child 1 or 2", {2'd0, fill_kept[0][0].addr}));
     fill_keep_fetch[0] = -1;
     release_kept(0);
-    wait_drained(24, 30000);
+
+    // A verified walk buffer child shows at the ports again only with the pad request for its new
+    // counter, some 30 cycles after its last FILL beat, so the links are given longer to go quiet.
+    wait_drained(64, 30000);
 
     // The other two children under the new major, the failed one refused
     for (int s = 0; s < 3; s++) begin
