@@ -282,6 +282,7 @@ module ite_slice #(
   logic [4:0]        release_idx;
   logic              buffer_hit;
   logic [1:0]        buffer_idx;
+  logic              buffer_open;
   logic [2:0]        buffer_busy;
   logic [2:0]        buffer_held;
   logic              walk_busy;
@@ -561,6 +562,7 @@ module ite_slice #(
     .release_idx        (release_idx),
     .buffer_hit         (buffer_hit),
     .buffer_idx         (buffer_idx),
+    .buffer_open        (buffer_open),
     .buffer_busy        (buffer_busy),
     .buffer_held        (buffer_held),
     .walk_busy          (walk_held),
@@ -746,6 +748,7 @@ module ite_slice #(
     .compare_node       (compare_node),
     .compare_hit        (buffer_hit),
     .compare_idx        (buffer_idx),
+    .compare_open       (buffer_open),
     .busy               (buffer_busy),
     .held               (buffer_held),
     .walk_busy          (walk_busy),

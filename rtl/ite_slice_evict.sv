@@ -9,6 +9,7 @@ module ite_slice_evict (
   input  logic [25:0]       compare_node,
   output logic              compare_hit,
   output logic [1:0]        compare_idx,    // level of the buffer, 3 for the walk buffer
+  output logic              compare_open,   // eviction buffer whose parent update is not yet sent
   output logic [2:0]        busy,           // every buffer of the level taken
   output logic [2:0]        held,           // some buffer of the level taken
   output logic              walk_busy,
@@ -316,12 +317,14 @@ module ite_slice_evict (
 
   // COMPARE
   always_comb begin
-    compare_hit = 1'b0;
-    compare_idx = 2'd0;
+    compare_hit  = 1'b0;
+    compare_idx  = 2'd0;
+    compare_open = 1'b0;
     for (int b = 0; b < BUFFERS; b++) begin
       if (valid[b] && node[b] == compare_node) begin
-        compare_hit = 1'b1;
-        compare_idx = class_of(b);
+        compare_hit  = 1'b1;
+        compare_idx  = class_of(b);
+        compare_open = (b != WALK) && !pupd_out[b] && !ctr_valid[b] && !mac_valid[b];
       end
     end
   end
@@ -705,7 +708,7 @@ module ite_slice_evict (
             ctr_valid[b] <= 1'b1;
             pad_need[b]  <= 1'b1;
           end else if (retry[b]) begin
-            if (b == WALK && checking) begin
+            if (b == WALK) begin
               pupd_need[b] <= 1'b1;
             end else begin
               query_need[b] <= 1'b1;
@@ -761,15 +764,17 @@ module ite_slice_evict (
         end
       end
 
-      // A verified child leaves as a dirty eviction, through the ordering query and its PUPD.
+      // A verified child sends its PUPD without an ordering query, since the PUPD moves only its own
+      // slot and cannot overflow. The query could wait on the walk parent's buffer, which waits for
+      // this walk to end.
       if (walk_checked) begin
         hash_busy[WALK] <= 1'b0;
       end
       if (walk_checked && walk_match) begin
-        checking         <= 1'b0;
-        ctr_valid[WALK]  <= 1'b0;
-        pad_valid[WALK]  <= 1'b0;
-        query_need[WALK] <= 1'b1;
+        checking        <= 1'b0;
+        ctr_valid[WALK] <= 1'b0;
+        pad_valid[WALK] <= 1'b0;
+        pupd_need[WALK] <= 1'b1;
       end
       if (walk_again && walk_checked) begin
         fetch_need   <= 1'b1;

@@ -95,6 +95,7 @@ module ite_slice_tag_pipe (
   // eviction buffers
   input  logic              buffer_hit,
   input  logic [1:0]        buffer_idx,
+  input  logic              buffer_open,
   input  logic [2:0]        buffer_busy,    // every buffer of the level taken
   input  logic [2:0]        buffer_held,    // some buffer of the level taken
   input  logic              walk_busy,
@@ -284,6 +285,7 @@ module ite_slice_tag_pipe (
   logic [4:0]  p3_cmp_idx;
   logic        p3_ev_hit;
   logic [1:0]  p3_ev_idx;
+  logic        p3_ev_open;
 
   // stage 4 decision
   logic [2:0]  p4_act;
@@ -296,6 +298,7 @@ module ite_slice_tag_pipe (
   logic        p4_wb_may;
   logic        p4_copy;
   logic        p4_unkeep;     // first hit of a kept node
+  logic        p4_ev_open;
   logic [1:0]  p4_copy_level;
   logic [25:0] p4_copy_node;
 
@@ -673,6 +676,7 @@ module ite_slice_tag_pipe (
     p3_cmp_idx   <= compare_idx;
     p3_ev_hit    <= buffer_hit;
     p3_ev_idx    <= buffer_idx;
+    p3_ev_open   <= buffer_open;
   end
 
   // DECIDE STAGE
@@ -716,6 +720,7 @@ module ite_slice_tag_pipe (
   logic        decide_cmp_hit;
   logic [4:0]  decide_cmp_idx;
   logic        decide_ev_hit;
+  logic        decide_ev_open;
   logic [1:0]  decide_ev_idx;
   logic        decide_ahead_alloc;
   logic        decide_ahead_copy;
@@ -730,6 +735,7 @@ module ite_slice_tag_pipe (
   assign decide_ahead_walk  = p4_valid & (p4_act == A_WALK) & (p4_kind == K_XI) & (p4_node == p3_node);
   assign decide_ev_hit      = p3_ev_hit | decide_ahead_copy | decide_ahead_walk;
   assign decide_ev_idx      = decide_ahead_copy ? p4_copy_level : (decide_ahead_walk ? 2'd3 : p3_ev_idx);
+  assign decide_ev_open     = decide_ahead_copy | (p3_ev_open & ~decide_ahead_walk);
   assign decide_walk_free   = ~walk_busy & ~(p4_valid && p4_act == A_WALK && p4_kind == K_XI);
   assign decide_failed      = failed_valid & (failed_node == p3_node);
 
@@ -863,6 +869,7 @@ module ite_slice_tag_pipe (
     p4_row        <= p3_row;
     p4_rd         <= p3_rd;
     p4_unkeep     <= decide_lookup & (decide_act == A_HIT) & decide_base[T_KEEP];
+    p4_ev_open    <= decide_ev_open;
     p4_act        <= decide_act;
     p4_wait       <= decide_wait;
     p4_tw_valid   <= decide_tw_valid;
@@ -989,6 +996,8 @@ module ite_slice_tag_pipe (
   logic       xi_pupd_retry;
   logic       xi_pupd_ok;
   logic       xi_old_ok;
+  logic       xi_pupd_open;
+  logic       xi_rebase_open;
 
   assign xi_pupd_retry = update_overflow & rebase_active;
   assign xi_pupd_ok    = update_xi & update_hit & (p4_xtype == X_PUPD) & ~update_par_err & ~xi_pupd_retry;
@@ -997,6 +1006,17 @@ module ite_slice_tag_pipe (
   // not be cached for it.
   assign xi_old_ok = update_xi & update_use_old & (p4_act != A_FAIL);
 
+  // A PUPD for an open slot of a walk parent that is not cached is answered {new major, 0} from the
+  // rebase unit and leaves the parent alone, since that minor has been 0 in every copy of the parent
+  // since the overflow. The parent can sit in its buffer behind an overflow that this walk holds off.
+  assign xi_pupd_open = update_xi & (p4_xtype == X_PUPD) & update_is_parent & ~rebase_slot_done
+                      & ~update_hit & (p4_act != A_FAIL);
+
+  // A REBASE whose child waits in an eviction buffer that has not sent its PUPD is answered OK, since
+  // that PUPD reaches the parent during the walk. The ordering logic can hold such a buffer behind the
+  // walk parent's own buffer.
+  assign xi_rebase_open = update_xi & (p4_xtype == X_REBASE) & (p4_act == A_WEVICT) & p4_ev_open;
+
   assign xo_answer_push = update_xi;
   assign xo_answer_dst  = p4_xsrc;
   assign xo_answer_tag  = p4_xtag;
@@ -1004,6 +1024,7 @@ module ite_slice_tag_pipe (
   // The counter is read only with status OK, so it does not wait for the parity check.
   // A REBASE answer carries its child's id, so that the walk marks its own slot.
   assign xo_answer_ctr = (p4_xtype == X_REBASE) ? {38'd0, p4_node} :
+                         xi_pupd_open ? {rebase_old_major + 58'd1, 6'd0} :
                          (update_hit | xi_old_ok) ? update_child_ctr : 64'd0;
 
   // A parity error on a PUPD's load is answered RETRY. Parity is made at the macro output, so the
@@ -1021,7 +1042,7 @@ module ite_slice_tag_pipe (
       end else begin
         xo_answer_status = S_OK;
       end
-    end else if (xi_old_ok) begin
+    end else if (xi_old_ok || xi_pupd_open || xi_rebase_open) begin
       xo_answer_status = S_OK;
     end
   end
@@ -1039,7 +1060,7 @@ module ite_slice_tag_pipe (
   logic [7:0] xi_id;
 
   assign xi_turned  = update_xi & (p4_xtype == X_PREAD || p4_xtype == X_PUPD);
-  assign xi_refused = xi_turned & (p4_act == A_WANY) & ~xi_old_ok;
+  assign xi_refused = xi_turned & (p4_act == A_WANY) & ~xi_old_ok & ~xi_pupd_open;
   assign xi_served  = xi_turned & (xo_answer_status != S_RETRY);
   assign xi_class   = (p4_xtype == X_PUPD);
   assign xi_id      = {p4_xsrc, p4_xtag};
@@ -1129,7 +1150,7 @@ module ite_slice_tag_pipe (
     if (!rst_n) begin
       keep_fill <= '0;
     end else if ((update_ch || update_xi) && p4_act == A_ALLOC) begin
-      keep_fill[p4_wait] <= ~xi_old_ok;
+      keep_fill[p4_wait] <= ~xi_old_ok & ~xi_pupd_open;
     end
   end
 
@@ -1143,7 +1164,7 @@ module ite_slice_tag_pipe (
   assign rebase_start_node  = p4_node;
   assign rebase_start_words = eff_words;
   assign rebase_start_slot  = p4_slot;
-  assign rebase_mark        = xi_pupd_ok & update_is_parent;
+  assign rebase_mark        = (xi_pupd_ok & update_is_parent) | xi_pupd_open;
   assign rebase_mark_slot   = p4_slot;
 
   assign copy_valid = p4_valid & p4_copy;
