@@ -524,6 +524,32 @@ whose last column names no passing run is still open.
      - moderate
      - The writeback line reads zero when the pick names no buffer.
      - r46 (sign-off rtl check of the slice)
+   * - DR52
+     - Leaf X, its level-1 parent Q and its level-2 parent Z live in one slice, and Z's minor for Q
+       and Q's minor for X stand at 63. Both leaf ways of every other set of X's channel hold dirty
+       leaves. X's writeback overflows Q, and Q's walk sends every child through the walk buffer.
+       READs on the other channels then push Q into the level-1 buffer, and Q's PUPD, which would
+       overflow Z, is answered RETRY while the walk runs. The walk buffer's ordering query for Q
+       conflicts with Q's buffer and with X's pending READ, whose PREAD of Q is answered RETRY, so
+       the walk never ends, Q is never written back and X's READ is never answered. A dirty child
+       pushed into a leaf buffer while Q is buffered closes the same loop through its own ordering
+       query, since the walk's REBASE of it is answered RETRY.
+     - serious
+     - A PUPD for an open slot of a walk parent that is not cached is answered {new major, 0} from
+       the rebase unit and leaves the parent unchanged, since that minor has been 0 in every copy
+       of the parent since the overflow. The walk buffer sends its PUPD without an ordering query,
+       since it moves only its own slot and cannot overflow. A REBASE whose child waits in an
+       eviction buffer that has not sent its PUPD is answered OK, since that PUPD reaches the
+       parent during the walk (plan, Rebase of an inner node). The same rules serve a level-2
+       walk parent in the level-2 buffer, which no case covers. A parent that failed verification
+       still answers ERROR. The message model was not changed or run with these rules.
+     - ``overflow``, buffered walk parent, and buffered walk parent, evicted child. Both failed on
+       the RTL before the change (commits dee79ad and 1207a5b: ``READ of leaf 25a96541 not
+       answered within 20000 cycles`` and ``leaf 2096a5a8 not written back within 20000 cycles``,
+       ``BENCH FAIL 2 errors``). On 3eb09a5 the READ is answered after 5,242 cycles and the child
+       written back after 5,466, and all twelve runs end ``BENCH PASS``. Copies of 3eb09a5
+       without the first or the second rule fail both parts, and a copy without the third rule
+       fails the second part
    * - DR53
      - A dirty leaf whose level-1 parent was cached and good met node parity faults on two loads
        of the parent in a row and was dropped on the second ERROR answer, and its READ was

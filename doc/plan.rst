@@ -347,7 +347,8 @@ dirty waits until a buffer of the victim's level is free, then takes its PVT ent
 PUPD, REBASE and ordering queries compare with all six eviction buffers and the walk buffer. The lookup compare is made in L2, not in L1,
 so that it sees a victim claimed by the operation directly ahead. A request that names a buffered
 node waits, or is answered RETRY on the crossbar, until the buffer's writeback has been sent
-(DR3).
+(DR3). A REBASE of a child whose buffer has not sent its PUPD, and a PUPD for an open slot of a
+buffered walk parent, are answered at once (Rebase of an inner node).
 
 Because a fetch of level K evicts dirty lines only of level K or above, the level-2 buffer always
 drains (its parent is pinned), a level-2 fetch then always finds a victim, so the level-1 buffer
@@ -427,6 +428,7 @@ Dirty eviction and parent update
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 #. The victim's buffer asks the ordering logic for its parent (one query, ``ord_evict_valid``).
+   The walk buffer leaves out this step (Rebase of an inner node).
 #. On a conflict the slice asks again at least 4 cycles later, for the next buffer that waits, in
    turn, so a held eviction never blocks another level's.
 #. On a grant the slice sends PUPD for the buffered node to the parent's home.
@@ -470,9 +472,12 @@ level 1 and 2: index[1:0]). The child's home answers:
    * - cached and valid
      - set dirty
      - OK
-   * - pending, or in a buffer
+   * - pending, in the walk buffer, or in an eviction buffer that has sent its PUPD
      - none
      - RETRY
+   * - in an eviction buffer that has not sent its PUPD
+     - none
+     - OK
    * - in the failed-node register, or failed in its way
      - none
      - ERROR
@@ -500,6 +505,22 @@ unit, so it answers it also while the parent itself is not cached. A PUPD from a
 slot done and is served as usual. A PUPD that would overflow the parent again during its walk, or
 another parent of the same slice during a walk, is answered RETRY.
 
+The parent of a running walk can be pushed out into its eviction buffer, and its own PUPD can then
+be refused, because it would overflow the grandparent during a walk in the grandparent's home. The
+buffer then waits for the walk, so the walk must never wait for the parent (DR52). We use three
+rules for this:
+
+* A PUPD for a slot that is not done, while the parent is not cached (in its buffer, pending or
+  missing), is answered {new major, 0} from the rebase unit. It marks the slot done and leaves the
+  parent unchanged. The parent's minor for that slot has been 0 in every copy since the overflow,
+  so the child's new counter matches whichever copy of the parent is read next.
+* The walk buffer sends its PUPD without an ordering query (below).
+* A REBASE whose child waits in an eviction buffer that has not sent its PUPD is answered OK. That
+  PUPD reaches the parent during the walk, so the child gets a counter under the new major, while
+  its ordering query may be held by the parent's buffer until the walk ends.
+
+A parent that failed verification still answers ERROR to a PUPD, as it does to a PREAD.
+
 A child fetched as a miss is verified under the old counter like any other fill, and the next
 REBASE for it finds it cached and sets it dirty. The fetch takes a way only when the way's node
 can leave without an eviction buffer, so it adds no wait on another slice's buffers. All 63
@@ -509,12 +530,14 @@ overlap, and a walk of 63 uncached leaves takes about 900 cycles.
 
 The walk buffer takes a child that is not cached without using a way, a PVT entry or an eviction
 buffer. It fetches the child under its own fetch id (32) and pad tag (27), reads the old counter
-by PREAD, verifies the child, and then leaves as a dirty eviction. It counts as busy until the
-FILL of its FETCH has ended, also when the child failed before it: ordering query, PUPD (which marks
-the slot done and cannot overflow) and WRITEBACK under the new counter. A walk therefore never
-waits for a way in another slice. Without it, a child whose set is full of dirty lines waits for an
+by PREAD, verifies the child, and then leaves as a dirty eviction through its PUPD (which marks
+the slot done and cannot overflow) and WRITEBACK under the new counter. It counts as busy until the
+FILL of its FETCH has ended, also when the child failed before it. A walk therefore never waits
+for a way in another slice. Without it, a child whose set is full of dirty lines waits for an
 eviction buffer that waits for a second overflow in the walk's own slice, and the message model
-deadlocks (DR23).
+deadlocks (DR23). The walk buffer sends no ordering query, because its PUPD changes only its own
+slot, whose one copy it holds, and a query would conflict with a buffered walk parent and with the
+reads that wait for that buffer (DR52).
 
 A slice's walk keeps up to four REBASE requests in flight under tag 27. Every answer to a REBASE
 from the child's home carries the child id in ``ctr``, the immediate RETRY of a full input FIFO
@@ -883,13 +906,15 @@ parameter. ``slice_id`` is a strap, because the four hardened copies are identic
    * - 1
      - PUPD
      - as PREAD
-     - parent cached and valid, no second overflow during a walk
+     - parent cached and valid, no second overflow during a walk, or, while the parent is not
+       cached, the child's slot not done in a walk of that parent ({new major, 0} from the rebase
+       unit)
      - new counter after the increment
    * - 2
      - REBASE
      - child's home
-     - child cached and valid (set dirty). A child that is not cached is fetched as a miss or into
-       the walk buffer and answered RETRY
+     - child cached and valid (set dirty), or in an eviction buffer that has not sent its PUPD. A
+       child that is not cached is fetched as a miss or into the walk buffer and answered RETRY
      - done, ``ctr`` holds the child id (also with RETRY and ERROR from the child's home)
 
 .. list-table:: Crossbar status

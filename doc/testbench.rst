@@ -139,7 +139,7 @@ Runs
        level-1 nodes of the walk parent's set are read, both leaf ways of the set of one of the
        walk's children are made dirty, and the second leaf is written back, which would overflow
        the second parent during the first one's walk. The k-th writeback of each leaf must use
-       counter k, also for k = 64.
+       counter k, also for k = 64. Then the two buffered walk parent cases below.
    * - ``test=alarm``
      - A corrupted leaf FILL (source {slice, 0}, ERROR for the waiting READs, a clean refetch
        after), a corrupted level-1 FILL, a replayed node image after a core reset, node register
@@ -608,7 +608,8 @@ with a chosen id (``pad_inject``). Runs that do not use them keep their stimulus
      - The leaf is written back only with word 7 zero, and its READ is answered ERROR.
    * - ``alarm``, walk buffer FILL owed after a failed parent read
      - A walk in slice 1 whose children 0, 1 and 2 on channel 0 lie in sets of dirty leaves, so
-       that each takes the walk buffer in turn. Child 0's FILL is kept back until the other
+       that each takes the walk buffer in turn. All FILLs are held from the READs that start the
+       walk until child 0's walk buffer FETCH. Child 0's FILL is kept back until the other
        children have been fetched, then the FILL of the next child in the walk buffer while node
        parity faults are injected in slice 1.
      - No second FETCH under id 32 while that FILL is owed (250 cycles). After it, the other two
@@ -657,6 +658,19 @@ children 1 and 2 comes next depends on where the walk's pass stands when child 0
 case accepts either. In the alarm run it is child 1, and run alone with seeds 1 to 40 it was child
 2 three times.
 
+The case first evicted the overflowing leaf with the eviction helper, whose FILLs could reach slice
+0 while the walk's first pass asked for children 0 to 2. Slice 0 then answered those REBASEs RETRY,
+since a FILL beat took its pipeline head, and another child took the walk buffer first. The alarm
+run failed in this way with seeds 3, 9, 14 and 15 on the RTL of 208662d, and with seed 1 once the
+DR52 change had moved the timing of the earlier walks. The leaf is now evicted by two READs in its
+set while every FILL is held, until the walk buffer's FETCH of child 0 is seen. With that, the
+alarm run passed with seeds 1 to 16 both on the RTL of 208662d and on 3eb09a5, and child 1 was the
+next child with every seed on 3eb09a5. Since DR52 the walk buffer sends no ordering query, so a
+verified child shows at the ports only with its pad request, about 30 cycles after its last FILL
+beat. This case and the child refetched in the walk buffer therefore wait for 64 quiet cycles,
+not 24, before they look for the children's writebacks. With 24, the alarm run failed on 3eb09a5
+with seeds 2 to 6, 8 and 9, each time a few cycles before the writeback came.
+
 On the RTL of 15e977b, the parent of the mend, the walk buffer sent child 2's FETCH under id 32
 only 24 cycles after child 1's and took child 1's late FILL as child 2's data, so child 2 was not
 written back under major 1 and its READ was answered ERROR. The alarm run stops at its eighth error
@@ -664,7 +678,81 @@ in earlier sections there, so the case was run alone from a copy of the bench. A
 present RTL with ``walk_held`` and ``buffer_released`` set back to ``walk_busy`` and
 ``buffer_free`` fails the alarm run in this case only, and passes ``config``, ``evict`` and
 ``overflow``. Run alone with seeds 1 to 40, both copies failed the case with every seed. The case
-adds about 2,000 cycles to the alarm run.
+adds about 2,000 cycles to the alarm run. The same copy of 3eb09a5 fails the alarm run with seeds
+1 to 8, first with ``ch0 FETCH id 32 already outstanding`` in this case.
+
+Buffered walk parent
+--------------------
+
+Two cases at the end of the overflow run follow DR52. Both use fixed latencies (FILL 1 to 6 cycles
+after its FETCH, pad 1 to 6 cycles after its request, response links always ready) and start from
+a core reset. Leaf X of channel 2 (page 0x16A595, leaf set 21), its level-1
+parent Q and its level-2 parent Z all live in slice 2. Q is stored with minor 63 for X and Z with
+minor 63 for Q, which stands for 63 writebacks of each. Then two new leaves are written in every
+other leaf set of channel 2, so that both leaf ways of each set hold dirty leaves, and X is written
+and pushed out. X's writeback under counter 0x40 starts Q's walk, and every child must take the
+walk buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - section
+     - stimulus
+     - checked
+   * - buffered walk parent
+     - Once the walk buffer has fetched its third child, one READ on each other channel of a leaf
+       whose level-1 parent lies in Q's set of slice 2, which pushes Q into the level-1 buffer.
+       300 cycles later a READ of slot 1 of X.
+     - The READ of X is answered within 20,000 cycles with X's counters, Q is written back under
+       0x40, and READs and WRITEs of every ninth child of Q verify afterwards.
+   * - buffered walk parent, evicted child
+     - The first FILL of the walk buffer is kept back, so that every other child stays open. Q is
+       pushed out as above, then child U (leaf set 40) is read and written, and two more READs in U's
+       set push U into a leaf buffer. 300 cycles later the kept FILL is sent.
+     - U is written back within 20,000 cycles under major 1, and U and every eleventh child of Q
+       verify afterwards.
+
+On the RTL of 208662d with the bench of 1207a5b the overflow run ends ``BENCH FAIL 2 errors``:
+
+.. code-block:: text
+
+   buffered walk parent: READ of X open after 20000 cycles, 3 children fetched, Q written back 0 times
+   CHECK FAIL cycle 45070 (50117.840 ns): buffered walk parent: READ of leaf 25a96541 not answered within 20000 cycles
+   buffered walk parent, evicted child: U not written back after 20000 cycles, Q written back 0 times
+   CHECK FAIL cycle 68488 (76158.656 ns): buffered walk parent: leaf 2096a5a8 not written back within 20000 cycles
+
+The first case alone failed in the same way on commit dee79ad, where it was added, and a core
+reset ends each failed case. Q's PUPD to Z is answered RETRY because Q's own walk runs in slice 2.
+The walk buffer's ordering query for Q conflicts with Q's buffer and with X's PVT entry, whose
+PREAD of Q is answered RETRY while Q is buffered, so the walk stops after three children. In the
+second case U's ordering query conflicts with Q's buffer in the same way, and the walk's REBASE
+of U is answered RETRY while U is buffered.
+
+On commit 3eb09a5 the run ends ``BENCH PASS``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - before (dee79ad, 1207a5b)
+     - after (3eb09a5)
+   * - buffered walk parent
+     - READ of X open after 20,000 cycles, 3 children fetched, Q not written back
+     - READ of X answered after 5,242 cycles, 63 children fetched, Q written back once
+   * - buffered walk parent, evicted child
+     - U not written back after 20,000 cycles
+     - U written back 5,466 cycles after the kept FILL was sent
+   * - overflow run
+     - ``BENCH FAIL 2 errors``, 68,697 cycles
+     - ``BENCH PASS``, 39,411 cycles
+
+Seeds 1 to 4 give the same outcome on both RTLs, with the READ of X answered after 5,125 to 5,301
+cycles and U written back after 5,425 to 5,596 on 3eb09a5. Copies of 3eb09a5 without the PUPD answer from the rebase unit, or with the
+walk buffer's ordering query put back, fail both cases. A copy without the OK answer to a REBASE of
+a child in an eviction buffer fails only the second. The second case rests on U being pushed out
+between two REBASEs of U, about 130 cycles apart, since a REBASE that finds U cached sets it dirty
+and closes its slot. The bench cannot see which happened, so only those copies show that the case
+reaches the loop.
 
 Survivors of the CI run on commit a508f65
 -----------------------------------------

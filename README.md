@@ -53,7 +53,9 @@ verification keeps it in its failed-node register (fbe275f, DR47). The four-stat
 which had not compiled under Icarus since d786023, gave a ninth that changes no function
 (d293a98). Two more cases gave a tenth (DR53): a slice answers a PUPD RETRY when the parent's load
 meets a parity fault, and a buffer whose PUPD is refused twice is written back with word 7 zero
-rather than dropped. The slice and top of r46 are of commit 0e7f589, before the last three.
+rather than dropped. A further case gave an eleventh (DR52): a walk no longer waits on its
+parent's eviction buffer when the parent's own update would overflow during the walk (commit
+3eb09a5). The slice and top of r46 are of commit 0e7f589, before the last four.
 
 ## Targets and results
 
@@ -137,6 +139,11 @@ Changed this round, with the run or case that shows each:
 - Slice RTL (DR53): a PUPD whose parent's load meets a parity fault is answered RETRY, and a
   buffer refused twice is written back with word 7 zero, so a dirty node that loses its parent
   update is answered ERROR afterwards and never OK with older counters (``alarm``, two sections).
+- Slice RTL (DR52): a PUPD for an open slot of a walk parent that is not cached is answered
+  {new major, 0} from the rebase unit, the walk buffer sends its PUPD without an ordering query, and
+  a REBASE of a child whose eviction buffer has not sent its PUPD is answered OK. The walk parent
+  pushed out while its own update would overflow its parent in the same slice no longer stops the
+  walk (``overflow``, two buffered walk parent cases, which failed before it).
 - Slice and top RTL (DR49, DR50): fetch ids are held until their FILL ends, FILL beats and pad
   responses for ids not pending on their link are dropped (``config``, two sections), and the
   immediate RETRY of a REBASE carries the child id.
