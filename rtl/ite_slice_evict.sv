@@ -194,8 +194,11 @@ module ite_slice_evict (
   logic [1:0] fetch_wait;          // the line follows the node two cycles later
   logic [3:0] fill_count;
 
-  logic [14:0] line_part [BUFFERS];
-  logic [27:0] line [BUFFERS];           // follows node two cycles later
+  // line is packed to keep synthesis from inferring a memory. As a memory, its read port took in
+  // the writeback pick register, and the copy that memory mapping split out again was merged with a
+  // per-lane copy, so the netlist selected the line by another register than the RTL.
+  logic [14:0]              line_part [BUFFERS];
+  logic [BUFFERS-1:0][27:0] line;        // follows node two cycles later
 
   always_comb begin
     for (int b = 0; b < BUFFERS; b++) begin
