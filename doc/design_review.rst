@@ -590,15 +590,17 @@ whose last column names no passing run is still open.
        ``make bench`` on 0a12d9e: each of the twelve runs ends ``BENCH PASS``
    * - DR55
      - The sign-off rtl check of the routed slice of r48 failed on the same 84 channel-port
-       registers as in DR51, after that change. A run of the check on the slice's power-grid
-       database of r50 lists the FETCH staging flag ``fetch_stage_whole`` as a register of the RTL
-       with no partner in the netlist, because synthesis merged it into bit 5 of the staged fetch
-       id, which loads the same values. Our reading is that the unpaired flag starts free in the
-       comparison, so the staged line, the next beat's address and the three address registers
-       behind it differ. That database has no tie cells yet, and the same run found 16,384
-       registers differing, so it does not show the 84 on their own.
+       registers as in DR51 (``ch_rsp_addr``, ``cont_addr``, ``skid_addr``), after that change,
+       and so did the slice of r50 after global route. Synthesis inferred the eviction unit's
+       line array as a memory, whose read port took in the writeback pick register as its
+       address register, and the copy that memory mapping split out again was merged with
+       ``wb_pick_lane[7]``, so the netlist selected the writeback line by another register than
+       the RTL. The FETCH staging flag, which synthesis merges into bit 5 of the staged fetch id,
+       was taken for the cause first and is read from that bit now, which changed nothing in the
+       check.
      - moderate
-     - The flag is read from bit 5 of the staged fetch id, since the walk buffer's id is the only
-       one with that bit set. Nothing changes at the ports.
-     - the bench runs, unchanged. The rtl check of the slice of r50 after global route, which
-       has this change, still finds the 84 registers, so the cause is not yet found
+     - The line array is packed, so that it is not inferred as a memory and the line is selected
+       by the pick register itself. Nothing changes at the ports.
+     - the bench runs, unchanged. The rtl check, run alone against the netlist of r50's slice,
+       passes with the packed array in the RTL and fails without it. No routed slice of this RTL
+       has been checked

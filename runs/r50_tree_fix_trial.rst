@@ -73,6 +73,7 @@ kept outside the repository, still finds the 84 channel-port registers of r48 (`
 registers' next states differ``, 449 s), so DR55 did not remove the cause. Four registers of the
 netlist had no partner in the RTL (``u_pvt.fetch_node[22]``, ``[23]``, ``u_pvt.table_pad_node[22]``,
 ``[23]``). On the power-grid database, before tie cells, the same check found 16,384 registers
-differing and is of no use there.
+differing and is of no use there. Run again against the same netlist with the eviction unit's line
+array packed in the RTL (DR55), the check passed (``PASS rtl 7 of 7 items passed, 517 s``).
 
 Not run: detailed routes, ECO passes, finish and sign-off of either level.
