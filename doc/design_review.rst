@@ -571,8 +571,28 @@ whose last column names no passing run is still open.
        comparison, so the staged line, the next beat's address and the three address registers
        behind it differ. That database has no tie cells yet, and the same run found 16,384
        registers differing, so it does not show the 84 on their own.
+
+       The cause is in the eviction unit. ``line`` was an unpacked array, which synthesis infers
+       as a memory. The read port behind ``writeback_line`` took in the pick register
+       ``wb_pick_idx`` as its address register, memory mapping split that register out again
+       without its ``keep``, and the copy was merged with ``wb_pick_lane[7]``, which loads the same
+       index. The netlist of 2d69503 therefore selects ``writeback_line`` by ``wb_pick_lane[7]``
+       and checks the range with ``wb_pick_idx``, where the RTL uses ``wb_pick_idx`` for both. Our
+       reading is that the check pairs each of the two registers and compares them as independent
+       values, so the three address registers fed by the line differ while the outputs agree.
      - moderate
      - The flag is read from bit 5 of the staged fetch id, since the walk buffer's id is the only
        one with that bit set. Nothing changes at the ports.
+
+       ``line`` is a packed array, so it is not inferred as a memory, and the synthesized
+       ``writeback_line`` is selected by ``wb_pick_idx`` alone (4313955). Nothing changes at the
+       ports, and the slice's cell area at synthesis goes from 19,910.3 to 19,894.5 um2.
      - the bench runs, unchanged. The rtl check of the slice of r50 after global route, which
-       has this change, still finds the 84 registers, so the cause is not yet found
+       has this change, still finds the 84 registers (``84 of 20401 registers' next states differ
+       from the RTL``, 488 s, RTL of 2d69503). Against that netlist, a copy of the RTL that selects
+       the line by ``wb_pick_lane[7]``, not committed, passes (``20371 of 20401 registers' next
+       states proved equal to the RTL``). The slice of 4313955, synthesized again and placed, with
+       the global-route stage's constant-gate step run on the placed database (it replaced no
+       gate), passes the check with the same count in 580 s. In both passing runs 30 compare
+       points rest on 20,000 random cycles. No routed slice of 4313955 has been checked yet.
+       ``make bench`` on 4313955: each of the twelve runs ends ``BENCH PASS``
