@@ -591,16 +591,25 @@ whose last column names no passing run is still open.
    * - DR55
      - The sign-off rtl check of the routed slice of r48 failed on the same 84 channel-port
        registers as in DR51 (``ch_rsp_addr``, ``cont_addr``, ``skid_addr``), after that change,
-       and so did the slice of r50 after global route. Synthesis inferred the eviction unit's
-       line array as a memory, whose read port took in the writeback pick register as its
-       address register, and the copy that memory mapping split out again was merged with
-       ``wb_pick_lane[7]``, so the netlist selected the writeback line by another register than
-       the RTL. The FETCH staging flag, which synthesis merges into bit 5 of the staged fetch id,
-       was taken for the cause first and is read from that bit now, which changed nothing in the
-       check.
+       and so did the slice of r50 after global route (``84 of 20401 registers' next states
+       differ from the RTL``, 488 s, RTL of 2d69503). ``line`` in the eviction unit was an
+       unpacked array, which synthesis infers as a memory. The read port behind
+       ``writeback_line`` took in the pick register ``wb_pick_idx`` as its address register,
+       memory mapping split that register out again without its ``keep``, and the copy was
+       merged with ``wb_pick_lane[7]``, which loads the same index. The netlist therefore selects
+       the line by ``wb_pick_lane[7]`` and checks the range with ``wb_pick_idx``, where the RTL
+       uses ``wb_pick_idx`` for both. Our reading is that the check compares the two registers as
+       independent values, so the three address registers fed by the line differ while the
+       outputs agree. The FETCH staging flag, which synthesis merges into bit 5 of the staged
+       fetch id, was taken for the cause first and is read from that bit now, which changed
+       nothing in the check.
      - moderate
-     - The line array is packed, so that it is not inferred as a memory and the line is selected
-       by the pick register itself. Nothing changes at the ports.
-     - the bench runs, unchanged. The rtl check, run alone against the netlist of r50's slice,
-       passes with the packed array in the RTL and fails without it. No routed slice of this RTL
-       has been checked
+     - ``line`` is a packed array, so it is not inferred as a memory, and the synthesized
+       ``writeback_line`` is selected by ``wb_pick_idx`` alone (4313955). Nothing changes at the
+       ports, and the slice's cell area at synthesis goes from 19,910.3 to 19,894.5 um2.
+     - the bench runs, unchanged. Against the netlist of r50, a copy of the RTL that selects the
+       line by ``wb_pick_lane[7]``, not committed, passes the check (``20371 of 20401 registers'
+       next states proved equal to the RTL``). The slice of 4313955, synthesized again and
+       placed, with the global-route stage's constant-gate step run on the placed database (it
+       replaced no gate), passes with the same count in 580 s. In both passing runs 30 compare
+       points rest on 20,000 random cycles. No routed slice of 4313955 has been checked
