@@ -130,8 +130,9 @@ Open, in order of weight:
   walk parent in the level-2 buffer. The Murphi models have not been updated with the walk rules of
   DR52 or run on them. The fill hash rate, updates and reads cases use bounds set between the
   present RTL and their mutants, so a change of latency can trip them (`doc/testbench.rst`).
-- CI takes about 40 minutes against an aim of 20, mostly the top's mutant check, whose proofs
-  take up to 22 GB, so it cannot run beside the slice's detailed route.
+- CI took 50 minutes (exit 0) on a clean clone of ee486fc with an empty HOME, beside a slice
+  placement, against an aim of 20, mostly the top's mutant check (2,044 s), whose proofs take up to
+  22 GB, so it cannot run beside the slice's detailed route.
 - Weaknesses seen in the flow: make has no lock against two runs in one build folder (only
   detailed routes and ECO passes wait for one another), and a change to a script that both levels
   read reruns the slice unless `HOLD_SLICE` is given. The top's hold repairs run on one thread,
