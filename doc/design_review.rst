@@ -612,4 +612,5 @@ whose last column names no passing run is still open.
        next states proved equal to the RTL``). The slice of 4313955, synthesized again and
        placed, with the global-route stage's constant-gate step run on the placed database (it
        replaced no gate), passes with the same count in 580 s. In both passing runs 30 compare
-       points rest on 20,000 random cycles. No routed slice of 4313955 has been checked
+       points rest on 20,000 random cycles. The slice of ee486fc after global route (r51) passes
+       too, in 578 s. No routed slice of it has been checked

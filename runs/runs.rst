@@ -636,3 +636,14 @@ the stage was reached. Records of the runs that decided something are beside thi
      -
      -
      -
+   * - r51
+     - ite_slice
+     - ee486fc
+     - global route and its repairs; rtl check passed
+     - -0.1
+     - -0.1
+     - +8.6 (FF)
+     - 0
+     -
+     -
+     -

@@ -45,8 +45,9 @@ path figures rest on typical-only fakeram views and are estimates.
 | bench runs | all pass | 12 of 12 | `make bench`; CI |
 | coverage | 90% of lines and branches | passes at both levels | CI |
 | mutants | 85% over all modules, 70% in control | slice 26 of 30 (86.7%), 16 of 20 in control (80%); top 27 of 30 (90%), 16 of 20 in control (80%) | CI run of `.ci/run` on a clean clone of ee486fc (the RTL and bench of this commit) |
-| core clock, placed slice | WNS no worse than -0.056 ns at placement | +0.65 ps after the placement repair, -106.0 ps before it; the tree stage +0.2 ps setup, +9.7 ps hold at FF | r50 |
+| core clock, placed slice | WNS no worse than -0.056 ns at placement | +0.3 ps after the placement repair, -160.7 ps before it; the tree stage 0.0 ps setup and +9.7 ps hold at FF | r51 |
 | core clock, placed top | WNS no worse than -0.056 ns at placement | 0.0 ps on clk and mesh_clk on the slice's tree-stage views | r39 |
+| core clock, slice on global routes | 1.111 ns | setup -0.1 ps (TNS -0.1 ps), hold +8.6 ps at FF after the stage's repairs, no overflow | r51 |
 | core clock, routed slice | 1.111 ns | setup +14.5 ps at SS, hold +9.1 ps at FF at sign-off, in both modes at every corner, after the ECO pass's threshold-voltage swaps | r48 |
 | core clock, routed top | 1.111 ns | the top of r48 was routed (0 violations) and left hold -32.1 ps after its ECO pass's repair, with no sign-off; the last signed-off top (r32, older RTL) read setup +1.2 ps at SS and hold +7.6 ps at FF | r48, r32 |
 | detailed route | no violations | slice 0 (3,289 s, 40.8 GB), top 0 (3,485 s, 21.3 GB) | r48 |
@@ -90,15 +91,15 @@ Closed:
 
 Open, in order of weight:
 
-- The layout of the present RTL. The slice of r50 (RTL of 2d69503, before DR52 and the packed line
-  array) met setup +3.2 ps and hold +2.1 ps on global routes. The top of r50, on older slice views,
+- The layout of the present RTL. The slice of this RTL (r51) reads setup -0.1 ps and hold +8.6 ps
+  at FF on global routes, after the stage's repairs. The top of r50, on older slice views,
   stood at -39.1 ps of setup and +1.4 ps of hold at the end of its global-route stage, and its worst
   path was not read. No level of the present RTL has been routed in detail.
 - The slice's rtl check (pending row `ite_slice:rtl`): 84 channel-port registers differed in r48
   and r50. The eviction unit's line array was inferred as a memory whose read port took in the
   writeback pick register, and synthesis then selected the line by a merged per-lane copy. The
-  array is now packed (DR55). The check, run alone, passes on a placed slice of this RTL, but no
-  routed slice of it has been checked.
+  array is now packed (DR55). The check, run alone, passes on the slice of this RTL after global
+  route (r51), but no routed slice of it has been checked.
 - The hash rate misses its target of 8 cycles per node in the worst slice: 17.54 cycles per node
   with READ misses, 17.68 in the longer READ-miss case and 14.22 in the WRITE-miss workload. Our
   reading is that the lookup pipeline holds in every cycle that a FILL beat or the hash takes a data
