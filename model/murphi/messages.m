@@ -1,9 +1,11 @@
 -- SIZES
--- Node 0 is pinned in the top. Nodes 1 and 2 are level 1, both homed in slice 0, so that two
--- parents of one slice can overflow together. Nodes 3 to 6 are leaves, children of 1 (3, 4) and
--- of 2 (5, 6). Leaves 3 to 5 are homed in slice 1 and leaf 6 in slice 0. A slice has one set of
--- two ways: leaves may use way 0, level 1 ways 0 and 1. Minors of level-1 nodes are one bit wide,
--- so the second writeback of a child overflows.
+-- Node 0 is level 2, homed in slice 0 and held there for the whole run. It takes no way and is
+-- never evicted, because its parent is pinned and its eviction always drains. Nodes 1 and 2 are
+-- level 1, both homed in slice 0, so that two parents of one slice can overflow together. Nodes
+-- 3 to 6 are leaves, children of 1 (3, 4) and of 2 (5, 6). Leaves 3 to 5 are homed in slice 1
+-- and leaf 6 in slice 0. A slice has one set of two ways: leaves may use way 0, level 1 ways 0
+-- and 1. Minors of level-1 nodes are one bit wide, so the second writeback of a child overflows.
+-- Node 0 takes four writebacks of a child, which keeps its overflows rare.
 
 const
   SLICES: 2;
@@ -12,13 +14,14 @@ const
   NODES: 7;
   MAX_MAJOR: 3;
   MAX_MINOR: 1;
-  PINNED_MINOR: 15;
-  WRITES: 3;           -- WRITE requests in one run
+  TOP_MINOR: 3;        -- largest minor of node 0
+  WRITES: 2;           -- WRITE requests in one run
   OUTSTANDING: 1;      -- READ and WRITE requests in flight at once
   WALK_BUFFER: true;   -- false gives the rule set without the walk buffer
   PIN_REBASE_PARENT: false; -- true keeps a parent cached for its whole walk
   REBASE_FETCH: true;  -- a REBASE may fetch an absent child into a clean way
   OLD_PREAD: true;     -- the old counter of a slot not done is served without the walk parent
+  WALK_RULES: true;    -- false drops the rules for a walk parent that is not cached
 
 type
   slice_t: 0..SLICES-1;
@@ -29,7 +32,7 @@ type
   slot_t: 0..1;
   buffer_t: 0..2;      -- 0 and 1 eviction buffers by level, 2 walk buffer
   major_t: 0..MAX_MAJOR;
-  minor_t: 0..PINNED_MINOR;
+  minor_t: 0..TOP_MINOR;
   budget_t: 0..WRITES;
 
   counter_t: record
@@ -80,7 +83,6 @@ var
   memory: array [node_t] of content_t;        -- node image in memory
   memory_counter: array [node_t] of counter_t; -- counter the image is hashed under
   last_writeback: array [node_t] of counter_t;
-  pinned: content_t;
   requests: array [node_t] of request_t;
   writes_left: budget_t;
 
@@ -150,10 +152,29 @@ begin
   return walks[h].busy & walks[h].parent = n;
 end;
 
+function minor_limit(p: node_t): minor_t;
+begin
+  if p = 0 then return TOP_MINOR; endif;
+  return MAX_MINOR;
+end;
+
+function held(n: node_t): boolean;
+begin
+  return n = 0 | in_way(n, WAY_VALID);
+end;
+
+-- A walk buffer in PREAD holds no copy yet.
+function buffer_copy(n: node_t): boolean;
+begin
+  return exists b: buffer_t do
+    buffers[home(n)][b].state != BUF_FREE & buffers[home(n)][b].state != BUF_PREAD &
+    buffers[home(n)][b].node = n end;
+end;
+
 -- COUNTER A PARENT GIVES A CHILD
 function parent_content(p: node_t): content_t;
 begin
-  if in_way(p, WAY_VALID) | in_buffer(p) then return cached[p]; endif;
+  if held(p) | buffer_copy(p) then return cached[p]; endif;
   return memory[p];
 end;
 
@@ -161,11 +182,6 @@ function given_counter(n: node_t): counter_t;
 var p: node_t; c: content_t; result: counter_t;
 begin
   p := parent(n);
-  if p = 0 then
-    result.major := pinned.major;
-    result.minor := pinned.minor[slot(n)];
-    return result;
-  endif;
   if rebase_parent(home(p), p) & !walks[home(p)].done[slot(n)] then
     result.major := walks[home(p)].old.major;
     result.minor := walks[home(p)].old.minor[slot(n)];
@@ -188,27 +204,27 @@ end;
 -- A child of a running walk whose slot is not done yet
 function walk_child(n: node_t): boolean;
 begin
-  if n = 0 | level(n) = 2 then return false; endif;
+  if n = 0 then return false; endif;
   return rebase_parent(home(parent(n)), parent(n)) & !walks[home(parent(n))].done[slot(n)];
 end;
 
 -- SERVICE CONDITIONS AT A HOME
 function parent_ready(n: node_t): boolean;
 begin
-  return parent(n) = 0 | in_way(parent(n), WAY_VALID) | (OLD_PREAD & walk_child(n));
+  return held(parent(n)) | (OLD_PREAD & walk_child(n));
 end;
 
 function pupd_served(n: node_t): boolean;
 var p: node_t; h: slice_t;
 begin
   p := parent(n);
-  if p = 0 then return true; endif;
-  if !in_way(p, WAY_VALID) then return false; endif;
+  if WALK_RULES & walk_child(n) then return true; endif;
+  if !held(p) then return false; endif;
   h := home(p);
   if rebase_parent(h, p) then
-    return !walks[h].done[slot(n)] | cached[p].minor[slot(n)] < MAX_MINOR;
+    return !walks[h].done[slot(n)] | cached[p].minor[slot(n)] < minor_limit(p);
   endif;
-  return cached[p].minor[slot(n)] < MAX_MINOR | !walks[h].busy;
+  return cached[p].minor[slot(n)] < minor_limit(p) | !walks[h].busy;
 end;
 
 -- A node is wanted at its home when something waits on it there.
@@ -224,7 +240,7 @@ begin
        parent(buffers[s][b].node) = n end end then
     return true;
   endif;
-  if !WALK_BUFFER & level(n) < 2 & n != 0 then
+  if !WALK_BUFFER & n != 0 then
     if rebase_parent(home(parent(n)), parent(n)) & !walks[home(parent(n))].done[slot(n)] then
       return true;
     endif;
@@ -288,18 +304,21 @@ var p: node_t; h: slice_t; s: slot_t;
 begin
   p := parent(n);
   s := slot(n);
-  if p = 0 then
-    assert pinned.minor[s] < PINNED_MINOR "pinned minor range too small for this run";
-    pinned.minor[s] := pinned.minor[s] + 1;
-    answer.major := pinned.major;
-    answer.minor := pinned.minor[s];
+  h := home(p);
+  if rebase_parent(h, p) & !held(p) then
+    -- The open slot's minor is 0 in every copy of the parent since the overflow, so the rebase
+    -- unit answers without the parent.
+    assert WALK_RULES & !walks[h].done[s] "PUPD served without its parent";
+    cover "PUPD answered from the rebase unit" true;
+    walks[h].done[s] := true;
+    answer.major := walks[h].old.major + 1;
+    answer.minor := 0;
     return;
   endif;
-  h := home(p);
   if rebase_parent(h, p) then
     walks[h].done[s] := true;
     cached[p].minor[s] := cached[p].minor[s] + 1;
-  elsif cached[p].minor[s] < MAX_MINOR then
+  elsif cached[p].minor[s] < minor_limit(p) then
     cached[p].minor[s] := cached[p].minor[s] + 1;
   else
     assert cached[p].major < MAX_MAJOR "major range too small for this run";
@@ -371,15 +390,18 @@ begin
     last_writeback[n].minor := 0;
     requests[n] := REQ_NONE;
   end;
-  -- Leaves 3 and 5 start one writeback from an overflow of their parents.
+  -- Leaves 3 and 5 start one writeback from an overflow of their parents, node 1 one from an
+  -- overflow of node 0.
+  memory[0].minor[0] := TOP_MINOR;
+  cached[0] := memory[0];
+  memory_counter[1].minor := TOP_MINOR;
+  last_writeback[1].minor := TOP_MINOR;
   memory[1].minor[0] := 1;
   memory_counter[3].minor := 1;
   last_writeback[3].minor := 1;
   memory[2].minor[0] := 1;
   memory_counter[5].minor := 1;
   last_writeback[5].minor := 1;
-  pinned.major := 0;
-  for t: slot_t do pinned.minor[t] := 0; end;
   writes_left := WRITES;
 end;
 
@@ -514,20 +536,32 @@ ruleset s: slice_t; b: buffer_t do
     undefine cached[n];
   end;
 
+  -- The walk buffer's PUPD changes only its own slot, so it needs no ordering query.
   rule "walk buffer pread answered, fill verified"
     b = 2 & buffers[s][b].state = BUF_PREAD & parent_ready(buffers[s][b].node)
   ==>
   begin
     verify(buffers[s][b].node, given_counter(buffers[s][b].node));
-    buffers[s][b].state := BUF_READY;
+    if WALK_RULES then
+      buffers[s][b].state := BUF_PUPD;
+    else
+      buffers[s][b].state := BUF_READY;
+    endif;
   end;
 end;
 
 -- REBASE WALK
+-- A child that waits for its ordering query will send its PUPD to the walk parent later.
+function buffer_ok(n: node_t): boolean;
+begin
+  return WALK_RULES & exists b: buffer_t do
+    b != 2 & buffers[home(n)][b].state = BUF_READY & buffers[home(n)][b].node = n end;
+end;
+
 ruleset s: slice_t; t: slot_t do
   rule "rebase served"
     walks[s].busy & !walks[s].done[t] &
-    (in_way(child(walks[s].parent, t), WAY_VALID) |
+    (in_way(child(walks[s].parent, t), WAY_VALID) | buffer_ok(child(walks[s].parent, t)) |
      (WALK_BUFFER & absent(child(walks[s].parent, t)) &
       buffers[home(child(walks[s].parent, t))][2].state = BUF_FREE))
   ==>
@@ -535,7 +569,10 @@ ruleset s: slice_t; t: slot_t do
   begin
     c := child(walks[s].parent, t);
     h := home(c);
-    if in_way(c, WAY_VALID) then
+    if buffer_ok(c) then
+      cover "REBASE answered OK to a waiting eviction buffer" true;
+      walks[s].done[t] := true;
+    elsif in_way(c, WAY_VALID) then
       for w: way_t do
         if ways[h][w].state = WAY_VALID & ways[h][w].node = c then
           ways[h][w].dirty := true;
@@ -588,6 +625,10 @@ invariant "memory matches the counter its parent gives"
   end;
 
 -- DEADLOCK AND LIVELOCK
+cover "walk parent buffered with a PUPD that would overflow node 0"
+  walks[0].busy & buffers[0][1].state != BUF_FREE & buffers[0][1].node = walks[0].parent &
+  cached[0].minor[slot(walks[0].parent)] = TOP_MINOR;
+
 liveness "traffic drains"
   (forall n: node_t do requests[n] = REQ_NONE end) &
   (forall s: slice_t do
