@@ -629,6 +629,9 @@ cover "walk parent buffered with a PUPD that would overflow node 0"
   walks[0].busy & buffers[0][1].state != BUF_FREE & buffers[0][1].node = walks[0].parent &
   cached[0].minor[slot(walks[0].parent)] = TOP_MINOR;
 
+cover "walk of node 0"
+  walks[0].busy & walks[0].parent = 0;
+
 liveness "traffic drains"
   (forall n: node_t do requests[n] = REQ_NONE end) &
   (forall s: slice_t do
