@@ -542,7 +542,9 @@ whose last column names no passing run is still open.
        eviction buffer that has not sent its PUPD is answered OK, since that PUPD reaches the
        parent during the walk (plan, Rebase of an inner node). The same rules serve a level-2
        walk parent in the level-2 buffer, which no case covers. A parent that failed verification
-       still answers ERROR. The message model was not changed or run with these rules.
+       still answers ERROR. The message model of 869ce2c passes with these rules (590,210
+       states) and deadlocks without them or without any one of them (model results, Message
+       model). It leaves out the level-2 buffer.
      - ``overflow``, buffered walk parent, and buffered walk parent, evicted child. Both failed on
        the RTL before the change (commits dee79ad and 1207a5b: ``READ of leaf 25a96541 not
        answered within 20000 cycles`` and ``leaf 2096a5a8 not written back within 20000 cycles``,

@@ -9,20 +9,27 @@ leads to it, so that it can be written as a bench test. Node names are the model
 Message model
 -------------
 
-``model/murphi/messages.m`` models two slices and the top at the smallest size at which their
-requests collide:
+``model/murphi/messages.m`` models two slices at the smallest size at which their requests
+collide:
 
-* a pinned node (0) in the top, two level-1 nodes (1, 2) both homed in slice 0, and four leaves:
-  3 and 4 under node 1, 5 and 6 under node 2, with 3 to 5 homed in slice 1 and 6 in slice 0.
+* a level-2 node (0) held in slice 0, two level-1 nodes (1, 2) both homed in slice 0, and four
+  leaves: 3 and 4 under node 1, 5 and 6 under node 2, with 3 to 5 homed in slice 1 and 6 in slice
+  0. Node 0 takes no way and is never evicted, because its parent is pinned and its eviction
+  always drains (DR14).
 * one set per slice with two ways (leaves use way 0, level 1 ways 0 and 1), two PVT entries
-  (entry 1 for level 1 only), one eviction buffer per level and the walk buffer.
+  (entry 1 for level 1 only), one eviction buffer for each of levels 0 and 1, and the walk buffer.
 * one-bit minors in level-1 nodes, so the second writeback of a child overflows and starts a
-  walk. Leaves 3 and 5 start one writeback away from an overflow.
+  walk. Node 0's minors run to 3. Leaves 3 and 5 start one writeback away from an overflow of
+  their parents, and node 1 one writeback away from an overflow of node 0.
 * a REBASE for a child that is not cached either fetches it as a miss into a way whose node is
   clean or empty (``REBASE_FETCH``) or takes the walk buffer, and the parent read of a child whose
   slot is not done in a walk is served from the walk's old counters while the parent is not
   cached (``OLD_PREAD``).
-* three WRITE requests in a run, one READ or WRITE outstanding at a time, READ only for leaves
+* the three rules for a walk parent that is not cached (``WALK_RULES``, plan, Rebase of an inner
+  node). A PUPD for an open slot is answered {new major, 0} from the rebase unit and leaves the
+  parent unchanged, the walk buffer sends its PUPD without an ordering query, and a REBASE of a
+  child whose eviction buffer waits for its ordering query is answered OK.
+* two WRITE requests in a run, one READ or WRITE outstanding at a time, READ only for leaves
   that are not cached.
 
 It checks one copy of every node, a writeback counter that is always newer than the node's last
@@ -30,14 +37,67 @@ one, no false alarm (a fetched node always verifies against what memory holds), 
 always matches the counter its parent gives for every node that is not dirty in a cache or held
 in a buffer. Deadlock is checked by rumur's stuttering detection and by a liveness property
 (from every state, a state without requests, PVT entries, buffers or walks can be reached).
+Four cover properties fail the run unless it reaches a walk parent in the level-1 buffer whose
+PUPD would overflow node 0 during the walk, a PUPD answered from the rebase unit, a REBASE
+answered OK to a waiting eviction buffer, and a walk of node 0.
 
-The model leaves out the walk of a pinned node (the top uses the same rules), the root and its
-refresh, pads, the hash, parity, INIT, configuration and resets. A crossbar request waits at its
+The model leaves out the walk of a pinned node (the top uses the same rules), the eviction of a
+level-2 node, so the first rule is reached only for a level-1 parent, the root and its refresh,
+pads, the hash, parity, INIT, configuration and resets. A crossbar request waits at its
 destination until it can be served, which stands for any number of RETRY answers, and the
 ordering query, compare and grant are one step. Pseudo-LRU is free: any eligible way can be the
-victim.
+victim, and a walk may take the walk buffer for a child even where the RTL would fetch it as a
+miss, which stands for a set whose leaf ways all hold dirty leaves.
 
-.. list-table:: Runs
+Three WRITEs a run, as in the earlier model, take 5,797,509 states and more than the 300 s of
+``make model``, because rumur's liveness pass runs on one thread. That run is made by hand on a
+copy with ``WRITES`` set to 3. The runs below were made on the model of commit 869ce2c with
+``nice -n 15`` on 4 threads, with the machine at a load of about 12. A run marked as a copy
+differs from 869ce2c only in the constant or line named. The three-WRITE run was made on
+6fd6a82, which lacks only the cover of node 0's walk. The number of states explored before a
+counterexample depends on the thread timing, and so does which of the two DR52 forms below is
+reported.
+
+.. list-table:: Runs of 869ce2c
+   :header-rows: 1
+
+   * - rules
+     - result
+     - states
+     - time
+   * - as specified (``make model``)
+     - no error, every cover hit
+     - 590,210
+     - 48 s (liveness included)
+   * - as specified, three WRITEs (copy of 6fd6a82)
+     - no error, every cover hit
+     - 5,797,509
+     - 515 s (liveness included)
+   * - walk rules left out (``WALK_RULES`` false)
+     - deadlock, walk buffer form (leaf buffer form on 6fd6a82, 19,250 states)
+     - 4,834
+     - under 1 s
+   * - first rule left out (copy)
+     - deadlock, walk buffer PUPD waits for node 1
+     - 21,610
+     - 1 s
+   * - second rule left out (copy)
+     - deadlock, walk buffer form
+     - 5,125
+     - under 1 s
+   * - third rule left out (copy)
+     - deadlock, leaf buffer form
+     - 17,436
+     - under 1 s
+   * - walk buffer left out (``WALK_BUFFER`` false)
+     - deadlock
+     - 12,778
+     - 1 s
+
+The earlier model (commit b422a0f) had node 0 pinned in the top, so a level-1 PUPD was always
+served, and three WRITEs a run. It could not reach DR52. Its runs:
+
+.. list-table:: Runs of b422a0f
    :header-rows: 1
 
    * - rules
@@ -47,21 +107,63 @@ victim.
    * - as specified
      - no error
      - 2,636,697
-     - 281 s (liveness included)
+     - 281 s (liveness included), 239 s again on d9ec920
    * - walk buffer left out (``WALK_BUFFER`` false)
      - deadlock
      - 26,577
      - 1 s
-   * - parent kept cached during its walk (first version of the model, other leaf homes, no
+   * - parent kept cached (first version of the model, other leaf homes, no
        limit on outstanding requests)
      - deadlock
      - 63,222
      - 2 s
 
+Walk parent waits on its walk (DR52)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``WALK_RULES`` false the model deadlocks in two ways. The form through a leaf buffer (run
+on 6fd6a82):
+
+#. READ leaf 5. Slice 1 fetches leaf 5 into way 0 and slice 0 fetches node 2 into way 0. Both
+   verify.
+#. WRITE leaf 3. Slice 1 replaces leaf 5 (clean) and slice 0 fetches node 1 into way 1. Leaf 3
+   verifies and becomes dirty.
+#. WRITE leaf 4. Slice 1 moves leaf 3 into its level-0 buffer and fetches leaf 4, which becomes
+   dirty.
+#. READ leaf 6. Slice 0 fetches leaf 6 into way 0 in place of node 2 (clean). Leaf 3's PUPD
+   overflows node 1, so node 1's walk starts in slice 0 with slot 1 (leaf 4) open, and leaf 3
+   gets {1, 0}.
+#. Slice 0 fetches node 2 again into way 1 for leaf 6's parent read and moves node 1, dirty since
+   the overflow, into the level-1 buffer. Node 1's PUPD would overflow node 0 while node 1's
+   walk runs in the same slice, so it is refused. Leaf 3 is written back.
+#. READ leaf 3. Slice 1 moves dirty leaf 4 into its level-0 buffer and fetches leaf 3, whose
+   parent read waits for node 1 (slot 0 is done, so no old counter applies).
+#. Leaf 4's ordering query conflicts with node 1's buffer, and the walk's REBASE of leaf 4 gets
+   RETRY because leaf 4 is buffered. Nothing moves.
+
+The form through the walk buffer (copy of 6fd6a82 without the second rule, and the same last
+steps in the run of 869ce2c):
+
+#. WRITE leaf 3. Slice 1 fetches leaf 3, slice 0 fetches node 1. Leaf 3 becomes dirty.
+#. READ leaf 5. Slice 1 moves leaf 3 into its level-0 buffer and fetches leaf 5. Leaf 3's PUPD
+   overflows node 1 and node 1's walk starts.
+#. Slice 0 fetches node 2 for leaf 5's parent read and moves node 1 into the level-1 buffer. Node
+   1's PUPD would overflow node 0 and is refused. Leaf 3 is written back.
+#. READ leaf 4. The walk fetches leaf 4 into slice 1's walk buffer, which verifies it under the
+   old counter.
+#. The walk buffer's ordering query for node 1 conflicts with node 1's buffer, and READ leaf 4
+   waits for the walk buffer. Nothing moves.
+
+The first rule lets the walk buffer's PUPD and leaf 4's PUPD reach the rebase unit while node 1
+is buffered, the second removes the walk buffer's query, and the third answers the REBASE of a
+buffered leaf 4 at once. Without the first rule the walk buffer's PUPD waits for node 1 to be
+cached again, and without the third the leaf-buffer form returns. With all three the walk ends, node 1's PUPD overflows node 0, and node 0's walk runs in
+turn.
+
 Walk parent kept cached (DR22)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Homes in that run: nodes 1, 2 and leaf 3 in slice 0, leaves 4 to 6 in slice 1. Leaf 5 starts
+This and the next sequence come from the earlier model. Homes in that run: nodes 1, 2 and leaf 3 in slice 0, leaves 4 to 6 in slice 1. Leaf 5 starts
 with minor 1 in node 2.
 
 #. WRITE leaf 3, WRITE leaf 5 and READ leaf 4 are taken.
@@ -168,6 +270,8 @@ Decisions taken while writing the models
 ----------------------------------------
 
 * The parent of a walk is not pinned in its way (DR22).
+* A walk never waits for its own parent, which may wait for the walk in its eviction buffer
+  (DR52). The rules were made in the RTL first and then added to the message model.
 * A child that a walk needs and that is not cached goes into the walk buffer (DR23).
 * The buffer compare and the order compare of a lookup are made in L2 (DR24).
 * An operation waiting in L2 takes each tag write into its copy, so a stall in L2 does not make

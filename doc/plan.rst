@@ -1264,10 +1264,10 @@ in :doc:`model_results`.
      - states
      - time (4 threads)
    * - message
-     - two slices and the top, pinned node, two level-1 nodes, four leaves, two ways, two PVT
-       entries, buffers per level and walk buffer, one-bit minors
-     - 2,636,697
-     - 281 s
+     - two slices, a level-2 node held in slice 0, two level-1 nodes, four leaves, two ways, two
+       PVT entries, buffers of levels 0 and 1 and walk buffer, one-bit minors in level 1
+     - 590,210
+     - 48 s (869ce2c)
    * - pipeline
      - one slice cycle by cycle, two ways, three leaves, tag and data macros, write-back and
        written registers, tag write register, PVT entry, buffer, request queue
@@ -1280,12 +1280,14 @@ What the models changed in this specification:
   fetch a child through a full set of another slice (DR23). The walk parent is now an ordinary
   victim and the walk buffer was added. The model also lets a REBASE fetch a child as a miss into
   a clean way, and serves a walk's old counter while the parent is not cached.
+* The message model deadlocks without the three rules for a walk parent that is not cached, and
+  without any one of them (DR52).
 * The pipeline model loses an update with the write-back register alone (DR19) and without tag
   write forwarding (DR17).
 * Writing the pipeline model fixed the place of the buffer and order compares (L2, DR24), the
   tag copy of a waiting L2 operation, and the FETCH and FILL order around the write-back register
   (DR25).
 
-The models do not cover the walk of a pinned node, the refresh, pads, parity, INIT, configuration,
-resets, the leaf overflow stall or pseudo-LRU. Those are left to the bench runs in
+The models do not cover the walk of a pinned node, the eviction of a level-2 node, the refresh,
+pads, parity, INIT, configuration, resets, the leaf overflow stall or pseudo-LRU. Those are left to the bench runs in
 :doc:`design_review`.
