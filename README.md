@@ -129,8 +129,9 @@ Open, in order of weight:
 - Bench weaknesses: `test=config` fails with seeds 3 and 5 ("could not evict the level-1 parent"),
   before and after DR52, so one of its cases depends on the seed's timing. No case puts a level-2
   walk parent in the level-2 buffer, and the message model leaves out that buffer too. The message
-  model has the walk rules of DR52 and passes with them (869ce2c, `doc/model_results.rst`). The fill hash rate, updates and reads cases use bounds set between the
-  present RTL and their mutants, so a change of latency can trip them (`doc/testbench.rst`).
+  model has the walk rules of DR52 and passes with them (869ce2c, `doc/model_results.rst`). The
+  fill hash rate, updates and reads cases use bounds set between the present RTL and their
+  mutants, so a change of latency can trip them (`doc/testbench.rst`).
 - CI took 50 minutes (exit 0) on a clean clone of ee486fc with an empty HOME, beside a slice
   placement, against an aim of 20, mostly the top's mutant check (2,044 s), whose proofs take up to
   22 GB, so it cannot run beside the slice's detailed route.
