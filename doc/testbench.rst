@@ -613,8 +613,9 @@ Cases at the ports after the RTL freeze
 ---------------------------------------
 
 Ten directed cases test defects that were found at the ports after the RTL freeze (DR46 to
-DR49), and each failed on the RTL before its mend. Three more were added for mutants that had
-survived the bench (updates and reads, pad link round-robin, fill hash rate), and each was seen to
+DR49), and each failed on the RTL before its mend. Four more were added for mutants that had
+survived the bench (updates and reads, pad link round-robin, fill hash rate, keep-bit clears in
+partner sets), and each was seen to
 fail on a hand-made copy of the RTL with its mutant. For them the controller model can fix every FILL at
 30 cycles after its FETCH (``fill_delay_min``), hold a channel's response link (``rsp_hold``) or
 keep one FETCH at its head (``rsp_hold_fetch``), keep back the FILLs of one fetch id until the case
@@ -645,6 +646,15 @@ with a chosen id (``pad_inject``). Runs that do not use them keep their stimulus
      - The last of the four READs is answered within 2,450 cycles (2,329 on the present RTL).
        The bound is set between the present RTL and the two mutants of the turn order that it
        catches (2,571 and 2,987 cycles), since the specification gives no bound here.
+   * - ``evict``, keep-bit clears in partner sets
+     - Channel 3 reads two new leaves at a time in sets 16 to 31 and in the set 32 above each,
+       behind a stream of 144 hits to sets 2 to 7, in two rounds for both leaf ways. New requests
+       go ahead of waiting ones, so the four first hits follow one another when the stream ends.
+       Two newer leaves are then read in each of sets 48 to 63, and the earlier leaves of those
+       sets again.
+     - Each earlier leaf of sets 48 to 63 is fetched again. A copy of the RTL with bit 5 of the set
+       left out of the clear slots' compare (survivor 2 of the CI run on ee486fc) keeps every
+       upper leaf kept after its first hit: 32 leaves stay cached and 16 READs are never answered.
    * - ``alarm``, parent update answered ERROR
      - A leaf written three times, a node parity fault injected on the parent's slice, then
        evictions that make the leaf's PUPD meet it.

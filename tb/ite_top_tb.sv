@@ -2876,6 +2876,56 @@ module ite_top_tb;
     wait_drained(8);
   endtask
 
+  // Two pairs of READ misses of channel c at a time, each one in a lower set and one 32 sets up,
+  // complete behind a stream of hits to other sets. New requests come ahead of waiting ones, so the
+  // four first hits follow one another once the stream ends, and each upper leaf's first hit meets
+  // a keep-bit clear slot of its lower partner. Two newer leaves per upper set must
+  // then displace both earlier ones. Every parent lives in slice 1.
+  task automatic kept_clear_sets(int c);
+    bit [15:0] early [2] = '{16'h4A41, 16'h4A45};
+    bit [15:0] late [2] = '{16'h4A49, 16'h4A4D};
+    bit [15:0] hot [2] = '{16'h4A51, 16'h4A55};
+    int fetches [bit [29:0]];
+    int stayed = 0;
+    prompt_partners();
+    for (int t = 0; t < 2; t++) begin
+      touch(leaf_at(c, early[t], 6'd0), 1'b0);
+      touch(leaf_at(c, late[t], 6'd1), 1'b0);
+      for (int s = 2; s < 8; s++) touch(leaf_at(c, hot[t], 6'(s)), 1'b0);
+    end
+    wait_drained(16);
+
+    for (int t = 0; t < 2; t++)
+      for (int s = 16; s < 32; s += 2) begin
+        for (int pair = 0; pair < 2; pair++) begin
+          touch(leaf_at(c, early[t], 6'(s + pair)), 1'b0);
+          touch(leaf_at(c, early[t], 6'(s + pair + 32)), 1'b0);
+        end
+        for (int round = 0; round < 24; round++)
+          for (int h = 2; h < 8; h++) touch(leaf_at(c, hot[round % 2], 6'(h)), 1'b0, 6'(round + 1));
+        wait_drained(16);
+      end
+
+    for (int t = 0; t < 2; t++)
+      for (int s = 48; s < 64; s++) touch(leaf_at(c, late[t], 6'(s)), 1'b0, 6'd1);
+    wait_drained(16);
+
+    for (int t = 0; t < 2; t++)
+      for (int s = 48; s < 64; s++) begin
+        bit [29:0] address = pad_address_of(cfg_base, 0, leaf_at(c, early[t], 6'(s)));
+        fetches[address] = fetch_count.exists(address) ? fetch_count[address] : 0;
+        touch(leaf_at(c, early[t], 6'(s)), 1'b0, 6'd2);
+      end
+    wait_drained(16);
+    foreach (fetches[address])
+      if (!fetch_count.exists(address) || fetch_count[address] == fetches[address]) stayed++;
+    if (stayed > 0)
+      fail($sformatf("%0d leaves of channel %0d stayed cached after two newer leaves of their set", stayed, c));
+    standard_knobs();
+    force_ready = 1'b0;
+    wait_drained();
+  endtask
+
   task automatic run_evict();
     bit done;
     bit [21:0] parent_p = 22'h0104 << 6;
@@ -3002,6 +3052,9 @@ module ite_top_tb;
     // or PUPD holders followed one another, it would come after 2,570 cycles or later.
     section("updates and reads");
     updates_and_reads(1, 6'd22, 2450);
+
+    section("keep-bit clears in partner sets");
+    kept_clear_sets(3);
   endtask
 
   // Leaf X, its level-1 parent Q and its level-2 node Z all live in slice 2. The images of Q and Z
