@@ -650,11 +650,14 @@ with a chosen id (``pad_inject``). Runs that do not use them keep their stimulus
      - Channel 3 reads two new leaves at a time in sets 16 to 31 and in the set 32 above each,
        behind a stream of 144 hits to sets 2 to 7, in two rounds for both leaf ways. New requests
        go ahead of waiting ones, so the four first hits follow one another when the stream ends.
-       Two newer leaves are then read in each of sets 48 to 63, and the earlier leaves of those
-       sets again.
-     - Each earlier leaf of sets 48 to 63 is fetched again. A copy of the RTL with bit 5 of the set
-       left out of the clear slots' compare (survivor 2 of the CI run on ee486fc) keeps every
-       upper leaf kept after its first hit: 32 leaves stay cached and 16 READs are never answered.
+       Every other group starts with an upper leaf, so that a lower leaf's clear also takes the
+       second slot. Two newer leaves are then read in each of sets 48 to 63, and the earlier
+       leaves of those sets again.
+     - Each earlier leaf of sets 48 to 63 is fetched again. Survivor 2 of the CI run on ee486fc
+       leaves bit 5 of the set out of one slot's compare. Hand-made copies of the RTL with it in
+       slot 0 or in slot 1 fail the case (8 and 7 leaves stay cached, and READs are never
+       answered). The first form of the case, without the reversed groups, caught only the copy
+       with slot 0, and the CI run of 7970136 kept the survivor.
    * - ``alarm``, parent update answered ERROR
      - A leaf written three times, a node parity fault injected on the parent's slice, then
        evictions that make the leaf's PUPD meet it.

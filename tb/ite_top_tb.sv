@@ -2878,8 +2878,9 @@ module ite_top_tb;
 
   // Two pairs of READ misses of channel c at a time, each one in a lower set and one 32 sets up,
   // complete behind a stream of hits to other sets. New requests come ahead of waiting ones, so the
-  // four first hits follow one another once the stream ends, and each upper leaf's first hit meets
-  // a keep-bit clear slot of its lower partner. Two newer leaves per upper set must
+  // four first hits follow one another once the stream ends, and an upper leaf's first hit meets a
+  // keep-bit clear slot of its lower partner. Every other group starts with an upper leaf, so that
+  // the partner's clear takes the second slot. Two newer leaves per upper set must
   // then displace both earlier ones. Every parent lives in slice 1.
   task automatic kept_clear_sets(int c);
     bit [15:0] early [2] = '{16'h4A41, 16'h4A45};
@@ -2897,9 +2898,16 @@ module ite_top_tb;
 
     for (int t = 0; t < 2; t++)
       for (int s = 16; s < 32; s += 2) begin
-        for (int pair = 0; pair < 2; pair++) begin
-          touch(leaf_at(c, early[t], 6'(s + pair)), 1'b0);
-          touch(leaf_at(c, early[t], 6'(s + pair + 32)), 1'b0);
+        if (s % 4 == 0) begin
+          for (int pair = 0; pair < 2; pair++) begin
+            touch(leaf_at(c, early[t], 6'(s + pair)), 1'b0);
+            touch(leaf_at(c, early[t], 6'(s + pair + 32)), 1'b0);
+          end
+        end else begin
+          touch(leaf_at(c, early[t], 6'(s + 32)), 1'b0);
+          touch(leaf_at(c, early[t], 6'(s + 1)), 1'b0);
+          touch(leaf_at(c, early[t], 6'(s + 33)), 1'b0);
+          touch(leaf_at(c, early[t], 6'(s)), 1'b0);
         end
         for (int round = 0; round < 24; round++)
           for (int h = 2; h < 8; h++) touch(leaf_at(c, hot[round % 2], 6'(h)), 1'b0, 6'(round + 1));
