@@ -615,4 +615,5 @@ whose last column names no passing run is still open.
        placed, with the global-route stage's constant-gate step run on the placed database (it
        replaced no gate), passes with the same count in 580 s. In both passing runs 30 compare
        points rest on 20,000 random cycles. The slice of ee486fc after global route (r51) passes
-       too, in 578 s. No routed slice of it has been checked
+       too, in 578 s, and so does the routed slice of r52 in its whole sign-off run (1,598 s, 30 of
+       62,141 compare points on 20,000 random cycles)

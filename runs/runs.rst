@@ -647,3 +647,25 @@ the stage was reached. Records of the runs that decided something are beside thi
      -
      -
      -
+   * - r52
+     - ite_slice
+     - ee486fc (commit d9ec920)
+     - sign-off (routed, ECO by swaps alone)
+     - +19.9
+     - 0
+     - +4.0 (FF)
+     - 0
+     - 0
+     -
+     - 16,660
+   * - r52
+     - ite_top
+     - ee486fc (commit d9ec920)
+     - detailed route; ECO pass stopped in its whole route
+     - +9.2 (ECO repair, before its route)
+     -
+     - -21.7 (FF, as routed); -18.5 after the ECO repair
+     - 0
+     - 1
+     -
+     -

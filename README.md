@@ -17,8 +17,8 @@ of the north edge. The picture is the finish step's own (`scripts/stream_gds.py`
 
 ![ite_slice after routing](runs/images/ite_slice_route.png)
 
-The routed slice of run r30 (the frozen RTL after its first ECO pass). Pictures of other runs are
-in `runs/images`.
+The routed slice of run r52, of the present RTL, after its ECO pass and finish. Pictures of other
+runs are in `runs/images`.
 
 ## Changes after RTL freeze
 
@@ -31,10 +31,11 @@ Two only make the RTL pair with the netlist in the sign-off rtl check (DR51, DR5
 
 ## Targets and results
 
-Nothing is signed off. Bench figures come from `make bench` on this commit. Layout figures come from
-the runs named in the last column (the table and records in `runs/`), and no layout is of the
-present RTL: the latest routed slice and top (r48) are of commit a95997c, before DR52 to DR55. SRAM-
-path figures rest on typical-only fakeram views and are estimates.
+Nothing is signed off with SIGNOFF PASS. Bench figures come from `make bench` on this commit.
+Layout figures come from the runs named in the last column (the table and records in `runs/`).
+The slice of r52 is of the present RTL (ee486fc, unchanged since), the top of r52 was stopped in
+its ECO pass, and the last finished top (r32) is of an older RTL. SRAM-path figures rest on
+typical-only fakeram views and are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -44,21 +45,21 @@ path figures rest on typical-only fakeram views and are estimates.
 | mesh latency | exactly 2 cycles | 2 | bench, every run |
 | bench runs | all pass | 12 of 12 | `make bench`; CI |
 | coverage | 90% of lines and branches | passes at both levels | CI |
-| mutants | 85% over all modules, 70% in control | slice 26 of 30 (86.7%), 16 of 20 in control (80%); top 27 of 30 (90%), 16 of 20 in control (80%) | CI run of `.ci/run` on a clean clone of ee486fc (the RTL and bench of this commit) |
-| core clock, placed slice | WNS no worse than -0.056 ns at placement | +0.3 ps after the placement repair, -160.7 ps before it; the tree stage 0.0 ps setup and +9.7 ps hold at FF | r51 |
+| mutants | 85% over all modules, 70% in control | slice 27 of 30 (90%), 16 of 20 in control (80%); top 27 of 30 (90%), 16 of 20 in control (80%) | sign-off run of r52 (slice) and CI run on a clean clone of 7d3a4a4 (both levels, the same counts) |
+| core clock, placed slice | WNS no worse than -0.056 ns at placement | +0.3 ps after the placement repair, -160.7 ps before it; the tree stage 0.0 ps setup and +9.7 ps hold at FF | r52 (as r51) |
 | core clock, placed top | WNS no worse than -0.056 ns at placement | 0.0 ps on clk and mesh_clk on the slice's tree-stage views | r39 |
-| core clock, slice on global routes | 1.111 ns | setup -0.1 ps (TNS -0.1 ps), hold +8.6 ps at FF after the stage's repairs, no overflow | r51 |
-| core clock, routed slice | 1.111 ns | setup +14.5 ps at SS, hold +9.1 ps at FF at sign-off, in both modes at every corner, after the ECO pass's threshold-voltage swaps | r48 |
-| core clock, routed top | 1.111 ns | the top of r48 was routed (0 violations) and left hold -32.1 ps after its ECO pass's repair, with no sign-off; the last signed-off top (r32, older RTL) read setup +1.2 ps at SS and hold +7.6 ps at FF | r48, r32 |
-| detailed route | no violations | slice 0 (3,289 s, 40.8 GB), top 0 (3,485 s, 21.3 GB) | r48 |
-| whole sign-off runs | SIGNOFF PASS | slice SIGNOFF FAIL on rtl alone (84 channel-port registers, DR55), goals open; top not run on the RTL of r48 (r32: SIGNOFF OPEN on electrical, levels and goals) | r48, r32 |
+| core clock, slice on global routes | 1.111 ns | setup -0.1 ps (TNS -0.1 ps), hold +8.6 ps at FF after the stage's repairs, no overflow | r52 (as r51) |
+| core clock, routed slice | 1.111 ns | setup +19.9 ps at SS, hold +4.0 ps at FF at sign-off, in both modes at every corner, after the ECO pass's threshold-voltage swaps (70 for setup, 580 for hold), routes kept | r52 |
+| core clock, routed top | 1.111 ns | the top of r52 read hold -21.7 ps at FF as routed (crossbar registers into slice 2's inputs) and -18.5 ps after its ECO pass's repair, setup +9.2 ps; the pass was stopped in its whole route, with no sign-off. The last signed-off top (r32, older RTL) read setup +1.2 ps at SS and hold +7.6 ps at FF | r52, r32 |
+| detailed route | no violations | slice 0 (3,695 s, 40.6 GB); top 1 short on M6 over slice 0's obstruction (3,819 s, 21.1 GB), left to the ECO pass's route, which was stopped | r52 |
+| whole sign-off runs | SIGNOFF PASS | slice SIGNOFF FAIL on ir alone (VDD drop 0.522% against 0.5%, at an SRAM clock buffer), goals open, every other check passed; top not run on the present RTL (r32, older RTL: SIGNOFF OPEN on electrical, levels and goals) | r52, r32 |
 | flat timing, both levels | no miss | SS func setup -39.8 ps inside the slices (40 endpoints), -1.5 ps across the levels; FF hold -0.3 ps across the levels in shift | r32 with the slice of r30 |
 | scan shift | every chain shifts | slice 8 of 8; top 38 of 38 with the slices' netlists | r30, r32 |
 | clock tree across both levels | within 5% of the period of the mean | slice passes (skew 64.9 ps at SS, 56.8 ps at FF); top fails on clk, 786 of 7,084 pins outside 55.5 ps of the mean at SS | r30, r32 |
 | size | at most 184,000 cells in the slice and 94,000 in the top | slice 116,089 placed cells (r48); top 60,870 placed (r33) | r48, r33 |
 | SLVT share | at most 35% per level | slice 18.8%, top 2.5% of routed instances | r30, r32 |
 | slice utilization | 53% on the routed slice | 53.3% (16,461 um2 of cells) | r48 |
-| static drop | 0.5% in the slice, 2% at the top, 2.5% for both together | slice 0.459% (r48); top passes on both rails (r32); both together 1.91% on VDD and 1.63% on VSS (r29) | r48, r32, r29 |
+| static drop | 0.5% in the slice, 2% at the top, 2.5% for both together | slice 0.522% on VDD (3.65 mV at `sram_clock_buffer_3`), missed (r52; r48 read 0.459%); top passes on both rails (r32); both together 1.91% on VDD and 1.63% on VSS (r29) | r52, r48, r32, r29 |
 | channels between slices | at most 12 um | 11.988 um | r32 |
 | outline | about twice as wide as tall, at most 270,000 um2 | 711.072 x 379.35 um (1.87 : 1), 269,745 um2 | r32 |
 | slice outline | at most 44,300 um2 | 167.292 x 264.24 um, 44,205 um2 | r16 |
@@ -66,11 +67,13 @@ path figures rest on typical-only fakeram views and are estimates.
 
 ## Status
 
-Nothing is signed off, and neither level of the present RTL has been routed. The next step is one
-`make signoff` of this commit in an empty build folder. On the flow of this commit the slice
-reaches its tree stage in about 17 minutes and the top its tree stage 26 minutes later (r50), and
-the slice's detailed route then takes about 55 minutes and 41 GB, the top's about an hour and 21 GB,
-one after the other (r48).
+Nothing is signed off with SIGNOFF PASS. In r52 (`make signoff` of d9ec920 in an empty build
+folder, `runs/r52_clean_run.rst`) the slice of the present RTL was routed, repaired by swaps alone
+and judged in a whole sign-off run: `SIGNOFF FAIL` on the drop alone (VDD 0.522% against 0.5%), with goals open and every other check passed, rtl included. The top of that run was routed (one short left)
+and stopped in its ECO pass's whole route, so that the slice's sign-off and CI could run alone
+before the end of the session. On this flow the two levels reach the top's ECO pass in about
+three hours and a half, the slice's detailed route taking about an hour and 41 GB and the top's
+about an hour and 21 GB, one after the other.
 
 Closed:
 
@@ -83,23 +86,23 @@ Closed:
   keeps the routes when threshold-voltage swaps meet timing, the pin files, the hand-off target
   (`make handoff`, `doc/integration.rst`) and the own checks, each seen to fail on its bad input
   (`make signoff-cases`, `make own-sim-checks-bad`).
-- The routed slice of r48 (RTL of a95997c) passed every sign-off check but rtl and goals: timing
-  in both modes at every corner, drop, DRC, LVS, antennas and electrical.
+- The routed slice of r52 (the present RTL) passed every sign-off check but ir and goals: rtl,
+  gatesim, timing in both modes at every corner, DRC, LVS, electrical, power and the mutants.
 - The top's tree stage: late parts of the row branches now take their feed from ahead of the
   branch's delay buffers, and the tree stage of r50 met setup (+11.6 ps) and hold (+9.7 ps at
   FF), where r49 left -52.1 ps at a channel gate.
 
 Open, in order of weight:
 
-- The layout of the present RTL. The slice of this RTL (r51) reads setup -0.1 ps and hold +8.6 ps
-  at FF on global routes, after the stage's repairs. The top of r50, on older slice views,
-  stood at -39.1 ps of setup and +1.4 ps of hold at the end of its global-route stage, and its worst
-  path was not read. No level of the present RTL has been routed in detail.
-- The slice's rtl check (pending row `ite_slice:rtl`): 84 channel-port registers differed in r48
-  and r50. The eviction unit's line array was inferred as a memory whose read port took in the
-  writeback pick register, and synthesis then selected the line by a merged per-lane copy. The
-  array is now packed (DR55). The check, run alone, passes on the slice of this RTL after global
-  route (r51), but no routed slice of it has been checked.
+- The slice's static drop (pending row `ite_slice:ir`): 0.522% on VDD against 0.5% in r52, at
+  one of the SRAM clock buffers beside the tag macros on the west edge. Why it reads more than
+  r48's 0.459% was not read.
+- The top of the present RTL. In r52 it read hold -21.7 ps at FF as routed, on crossbar registers
+  that drive slice 2's crossbar inputs, and the ECO pass's repair left -18.5 ps at
+  `u_slice2/ch_req_op[0]` with `RSZ-0064`, whose cause was not read. Its setup met after the repair
+  (+9.2 ps). The pass was stopped in its whole route, so the top has no finish, views or sign-off
+  of this RTL, and the own checks that need it (scan shift, flat timing, the clock tree and drop
+  across both levels, the hand-off) were not run.
 - The hash rate misses its target of 8 cycles per node in the worst slice: 17.54 cycles per node
   with READ misses, 17.68 in the longer READ-miss case and 14.22 in the WRITE-miss workload. Our
   reading is that the lookup pipeline holds in every cycle that a FILL beat or the hash takes a data
@@ -115,26 +118,32 @@ Open, in order of weight:
   answered ERROR from then on, although the pinned parent is good (DR53). A node refused under a
   parent that failed on one tampered FILL stays unreadable until the next INIT. The crossbar's own
   RETRY for lost arbitration carries 0 for a REBASE, which no walk reads (DR50).
-- Mutants (CI on ee486fc): the slice's survivors are 2 (a set bit in the keep-bit clear slots'
-  compare), 24 (the walk look-ahead's action compare stuck at 1), 32 (a bit of the stage-3 kind in
-  the crossbar-request compare), 30 (a crossbar turn's next PUPD stuck at 0), and 97, 103, 106 and
-  107 in control; the top's are 13 (an entry of slice 3's answer queue that holds on a pop, reached
-  only with more answers queued than the runs give), 16 (a bit of the top walk's REBASE index,
+- Mutants: the slice's survivors in the sign-off run of r52 are 24 (the walk look-ahead's action
+  compare stuck at 1), 32 (a bit of the stage-3 kind in the crossbar-request compare), 30 (a
+  crossbar turn's next PUPD stuck at 0), and 97, 103, 106 and 107 in control. Survivor 2 of the
+  CI run on ee486fc (a set bit left out of one keep-bit clear slot's compare) is caught by the
+  partner-set case of `test=evict`. The top's survivors (CI on 7d3a4a4) are 13 (an entry of slice
+  3's answer queue that holds on a pop, reached only with more answers queued than the runs
+  give), 16 (a bit of the top walk's REBASE index,
   equivalent at the ports by our reading), 20 (a bit of a slice walk's REBASE count), and 91, 94,
   100 and 102 in control. The slice's 24 and 32 match the descriptions of survivors 23 and 31 of the
-  earlier draw, read in the testbench notes; 2 and 30 have no case aimed at them yet. The
-  equivalence of 16 has not been proved formally.
+  earlier draw, read in the testbench notes. 30 has no case aimed at it yet: it lets PUPD holders
+  of the level-1 turn follow one another, which the updates and reads case was meant to catch.
+  The equivalence of 16 has not been proved formally.
 - The four draws of tree base and key in the READ-miss rate case give the same figure at fixed
   FILL and pad delays, so the case measures one traffic pattern, not four.
-- Bench weaknesses: `test=config` fails with seeds 3 and 5 ("could not evict the level-1 parent"),
-  before and after DR52, so one of its cases depends on the seed's timing. No case puts a level-2
+- Bench weaknesses: `test=config` fails with seeds 3 and 5 ("could not evict the level-1 parent",
+  then the level-2 parent, no pinned change and no refresh, 4 errors with seed 3 on this commit),
+  before and after DR52. Its case evicts the parents with leaf traffic, which reaches only leaf
+  ways 0 and 1, so by our reading the seed decides whether the parent sits in a way that leaves
+  can take; this was not confirmed in the run. No case puts a level-2
   walk parent in the level-2 buffer, and the message model leaves out that buffer too. The message
   model has the walk rules of DR52 and passes with them (869ce2c, `doc/model_results.rst`). The
   fill hash rate, updates and reads cases use bounds set between the present RTL and their
   mutants, so a change of latency can trip them (`doc/testbench.rst`).
-- CI took 50 minutes (exit 0) on a clean clone of ee486fc with an empty HOME, beside a slice
-  placement, against an aim of 20, mostly the top's mutant check (2,044 s), whose proofs take up to
-  22 GB, so it cannot run beside the slice's detailed route.
+- CI took 42 minutes (exit 0) on a clean clone of 7d3a4a4 with an empty HOME, alone on the
+  machine, against an aim of 20, mostly the top's mutant check (1,737 s), whose proofs take up to
+  22 GB. Beside a sign-off run or a detailed route it runs the machine out of memory (r52).
 - Weaknesses seen in the flow: make has no lock against two runs in one build folder (only
   detailed routes and ECO passes wait for one another), and a change to a script that both levels
   read reruns the slice unless `HOLD_SLICE` is given. The top's hold repairs run on one thread,
