@@ -194,8 +194,15 @@ Every READ and WRITE takes a request queue entry when it transfers and keeps it 
 It goes straight into L1 when the pipeline head is free, and otherwise waits in its entry, so
 ``ready`` never waits for the pipeline. At the pipeline head the order is: verification
 completions, then the crossbar input register, then the new channel request, then waiting queue
-entries (oldest first), then the INIT queue. A crossbar request that does not get the head in the
-cycle after it arrives is answered RETRY.
+entries (oldest first), then the INIT queue. A crossbar request waits for the head in a two-entry
+input FIFO, and one that arrives with both entries taken is answered RETRY at once. The FIFO's first
+request takes the head when nothing ahead of it in that order does and at most two crossbar answers
+are queued or owed, the RETRY of that cycle included, so that channel requests go first while
+answers pile up. A request that has waited 7 cycles takes the head regardless, since with a request
+arriving in every cycle the immediate RETRYs keep that count up for good. The four-entry answer
+FIFO needs no room check: it is popped in every cycle that holds an entry, so requests in the input
+FIFO, in the pipeline (at most three) and answers queued add up to at most six, and a cycle that
+writes both an answer and a RETRY starts with at most three answers queued.
 
 The pipeline stalls in three places only, and everything behind a held stage holds:
 
@@ -332,7 +339,9 @@ holds the pipeline head for a cycle, which every first hit did before (DR54).
 Each of levels 1 and 2 has one turn. A PREAD or PUPD that is refused for want of a way takes it
 when it is free. Until the holder's node has a way, no crossbar lookup for another node of that set
 may take a way that the holder's level could use. The holder keeps the turn until it is answered OK
-or ERROR. The next holder is a request refused meanwhile, of the other class (PREAD or PUPD) first
+or ERROR. Its source sends it again after every RETRY, and the crossbar passes a request that lost
+its round-robin within a bounded time (Crossbar), so the holder comes back to its home slice, takes
+the first way of the set that its level may use, and the turn ends with its answer. The next holder is a request refused meanwhile, of the other class (PREAD or PUPD) first
 and then in round-robin order of source and tag, so an eviction buffer's PUPD is not starved by
 PREADs for other parents of its set.
 
@@ -591,7 +600,8 @@ Top
      - contents
    * - crossbar
      - 4 slice ports and the pinned-store port, one request register and an 8-entry response FIFO per
-       destination, round-robin per destination, take register per requesting slice
+       destination, round-robin per destination with a record of lost requests and a pointer over
+       it, take register per requesting slice
    * - ordering logic
      - one ordering register per slice, answer OR per slice
    * - pinned store
@@ -621,7 +631,17 @@ Crossbar
 
 A request goes from the source slice's ``xo_req`` register to the destination's request register in
 the top and on to the destination's ``xi_req`` register, 2 cycles without contention. A request that
-loses the round-robin is answered RETRY by the top. A source keeps at most 8 requests outstanding,
+loses the round-robin is answered RETRY by the top and recorded at its destination by source and tag.
+A pointer at each destination steps through the 160 source and tag pairs, one every 8 cycles. It
+marks a record on its first visit and stops at a marked one, and that request then wins the next
+time it is sent while the destination can take a request, whatever the round-robin says. The
+pointer moves on once it has won, or after 256 cycles in which it was not sent. A win clears the
+record and its mark. The round-robin alone is fair to sources, not to their requests, so a request
+repeated at a fixed distance after each RETRY could lose for good, while a request that the
+round-robin serves within a pass of the pointer is never favored. A request that its source sends
+again within 256 cycles of each RETRY reaches its destination within two passes of the pointer,
+each at most 1,280 cycles plus 256 for each request recorded at that destination (at most 40,
+since each source keeps 8 outstanding), plus the time that the destination is busy. A source keeps at most 8 requests outstanding,
 and each destination has an 8-entry response FIFO in the top, so no response is ever refused.
 An answer goes from the destination's ``xo_rsp`` register into its FIFO in the top and on to the
 requester's ``xi_rsp`` register one cycle after the requester's round-robin takes it, 3 cycles

@@ -309,6 +309,8 @@ module ite_slice_tag_pipe (
   logic        can_fill;
   logic [1:0]  xi_inflight;
   logic        xi_ok;
+  logic        xi_aged;
+  logic [2:0]  xi_wait;
   logic        int_valid;
   logic        int_aged;
   logic [3:0]  int_wait;
@@ -332,7 +334,12 @@ module ite_slice_tag_pipe (
 
   assign xi_inflight = {1'b0, p2_valid && p2_kind == K_XI} + {1'b0, p3_valid && p3_kind == K_XI}
                        + {1'b0, p4_valid && p4_kind == K_XI};
-  assign xi_ok       = ({1'b0, xo_answer_used} + {2'b00, xi_inflight}) <= 4'd2;
+
+  // The head paces crossbar requests by the answers queued and owed, which lets channel requests
+  // ahead when answers pile up. With a request arriving in every cycle the immediate RETRYs keep
+  // that count up for good, so a request that has waited 7 cycles goes anyway.
+  assign xi_aged     = (xi_wait == 3'd7);
+  assign xi_ok       = (({1'b0, xo_answer_used} + {2'b00, xi_inflight}) <= 4'd2) | xi_aged;
 
   assign int_valid = resolved_valid & ~clearing;
   assign int_aged  = (int_wait == 4'd8);
@@ -369,6 +376,14 @@ module ite_slice_tag_pipe (
   assign direct_take   = sel_dir;
   assign replay_take   = sel_rep;
   assign resolved_take = sel_int & resolved_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || sel_xi || !xi_head_valid) begin
+      xi_wait <= 3'd0;
+    end else if (!xi_aged) begin
+      xi_wait <= xi_wait + 3'd1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

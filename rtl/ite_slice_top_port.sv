@@ -229,8 +229,10 @@ module ite_slice_top_port (
   end
 
   // CROSSBAR RESPONSE FIFO
-  // Four entries with two write ports (pipeline answer and immediate RETRY). The pipeline
-  // takes a crossbar request only while xo_answer_used plus its own requests in flight leaves room.
+  // Four entries with two write ports (pipeline answer and immediate RETRY), popped in every cycle
+  // that holds an entry. Requests in the input FIFO and the pipeline (at most three) and answers
+  // here add up to at most six, since they grow only in a cycle that pops nothing, so a cycle with
+  // both writes starts with at most three entries and the FIFO never overflows.
   // An immediate RETRY names the request's node in its counter field, as a REBASE answer must.
   logic [3:0][73:0] xo_fifo_data;
   logic [1:0]       xo_fifo_rd;

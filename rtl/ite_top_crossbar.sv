@@ -97,23 +97,96 @@ module ite_top_crossbar (
     open[4] = ~pinned_req_valid | pinned_req_taken;
   end
 
+  // A request that loses is recorded at its destination by source and tag. A pointer walks the
+  // records of each destination, one every 8 cycles. It marks a record on its first visit and stops
+  // at a marked one, which then wins the next time it is sent while the destination is open. The
+  // round-robin alone lets a source's winning cycles fall on its other requests, so a request
+  // repeated at a fixed distance could lose for good. The pointer moves on once its request wins,
+  // or after 256 cycles in which it was not sent. A request that the round-robin serves within a
+  // pass of the pointer is never favored, so the round-robin's order holds in normal traffic.
+  logic [2:0] point_step;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      point_step <= 3'd0;
+    end else begin
+      point_step <= point_step + 3'd1;
+    end
+  end
+
   for (genvar d = 0; d < 5; d++) begin : g_destination
-    logic [4:0] winner;
+    logic [4:0]       rotated;        // round-robin choice
+    logic [4:0]       winner;
+    logic [4:0][31:0] recorded;       // lost requests by source and tag
+    logic [4:0][31:0] marked;         // recorded ones that the pointer has passed once
+    logic [2:0]       point_source;
+    logic [4:0]       point_tag;
+    logic [7:0]       point_wait;
+    logic             pointed;
+    logic [4:0]       favored;        // the request under the pointer, sent in this cycle
+
+    assign pointed = recorded[point_source][point_tag] & marked[point_source][point_tag];
+
+    for (genvar s = 0; s < 5; s++) begin : g_favored
+      assign favored[s] = pointed & request[d][s] & (point_source == 3'(s)) & (source_tag[s] == point_tag);
+    end
 
     ite_top_arbiter #(.N(5)) u_arbiter (
       .clk     (clk),
       .reset_n (reset_n),
       .request (request[d]),
-      .advance (open[d]),
-      .grant   (winner)
+      .advance (open[d] & (favored == '0)),
+      .grant   (rotated)
     );
 
+    assign winner = (favored != '0) ? favored : rotated;
     assign grant[d] = winner & {5{open[d]}};
 
     always_comb begin
       chosen[d] = '0;
       for (int s = 0; s < 5; s++) begin
         chosen[d] = chosen[d] | ({36{winner[s]}} & fields[s]);
+      end
+    end
+
+    // RECORDS AND POINTER
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        recorded <= '0;
+        marked <= '0;
+        point_source <= 3'd0;
+        point_tag <= 5'd0;
+        point_wait <= 8'd0;
+      end else begin
+        if (recorded[point_source][point_tag] && point_step == 3'd7) begin
+          marked[point_source][point_tag] <= 1'b1;
+        end
+
+        for (int s = 0; s < 5; s++) begin
+          if (request[d][s]) begin
+            recorded[s][source_tag[s]] <= ~grant[d][s];
+            if (grant[d][s]) begin
+              marked[s][source_tag[s]] <= 1'b0;
+            end
+          end
+        end
+
+        if (pointed && point_wait == 8'd255 && favored == '0) begin
+          recorded[point_source][point_tag] <= 1'b0;
+          marked[point_source][point_tag] <= 1'b0;
+        end
+
+        if ((!pointed && point_step == 3'd7) || (favored & grant[d]) != '0 || point_wait == 8'd255) begin
+          point_wait <= 8'd0;
+          point_tag <= point_tag + 5'd1;
+          if (point_tag == 5'd31) begin
+            point_source <= (point_source == 3'd4) ? 3'd0 : point_source + 3'd1;
+          end
+        end else if (favored != '0) begin
+          point_wait <= 8'd0;
+        end else begin
+          point_wait <= point_wait + 8'd1;
+        end
       end
     end
   end
