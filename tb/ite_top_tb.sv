@@ -210,6 +210,7 @@ module ite_top_tb;
   bit     trace;
   longint cycle;
   longint watchdog_cycles;
+  real    watchdog_ns;
   longint last_activity;
   bit     judging;
 
@@ -4535,6 +4536,123 @@ module ite_top_tb;
     force_ready = 1'b0;
   endtask
 
+  // STARVED LEVEL TURN
+  // A new leaf of channel traffic whose level-1 parent is homed in slice 0 and falls in the given set
+  function automatic bit [21:0] turn_page(bit [5:0] set);
+    return {8'(random32()), set, 2'd0, 6'(random32())};
+  endfunction
+
+  // Every channel keeps backlog requests issued until the count is reached, each to a random slot of
+  // a new leaf. The link carries at most 16 of them per channel, the rest wait in the controller.
+  // With split set, every other request goes to a parent of the second set. Every request must be
+  // answered within the bound, counted from its transfer.
+  task automatic turn_load(string name, int requests, int backlog, int write_percent, bit [5:0] first_set,
+                           bit [5:0] second_set, bit split, int bound, output bit late);
+    int issued = 0;
+    int answers_before = counter_responses;
+    longint start = cycle;
+    longint worst = 0;
+    late = 1'b0;
+    while (!late && (issued < requests || answers_pending)) begin
+      for (int c = 0; c < channel_count; c++)
+        while (issued < requests && rw_reserved[c] + orders[c].size() < backlog) begin
+          bit [5:0] set = (split && issued % 2 == 1) ? second_set : first_set;
+          issue(c, chance(write_percent), data_line(turn_page(set), 6'(random32())));
+          issued++;
+        end
+      tick();
+
+      // Oldest request on the links
+      for (int c = 0; c < channel_count && !late; c++)
+        for (int t = 0; t < slot_count && !late; t++) begin
+          longint age;
+          if (!tag_sent[c][t]) continue;
+          age = cycle - expect_table[c][t].accepted;
+          if (age > worst) worst = age;
+          if (age > bound) begin
+            string op = expect_table[c][t].write ? "WRITE" : "READ";
+            late = 1'b1;
+            fail($sformatf("turn case %s: ch%0d %s tag %0d line %h taken at cycle %0d not answered within %0d cycles",
+                           name, c, op, t, expect_table[c][t].addr, expect_table[c][t].accepted, bound));
+          end
+        end
+    end
+    $display("turn case %s: %0d of %0d requests issued, %0d answered in %0d cycles, longest wait %0d cycles",
+             name, issued, requests, counter_responses - answers_before, cycle - start, worst);
+  endtask
+
+  // Link partners of the turn cases. Pads come 1 to 30 cycles after their request, and every response
+  // link is ready in 90% of cycles.
+  task automatic turn_partners(int fill_min, int fill_max);
+    force_ready = 1'b0;
+    fill_delay_min = fill_min;
+    fill_delay_max = fill_max;
+    fill_gap_percent = 0;
+    fill_first_percent = 100;
+    interleave_percent = 0;
+    rsp_ready_percent = 90;
+    pad_ready_percent = 100;
+    pad_delay_min = 1;
+    pad_delay_max = 30;
+    pad_answer_percent = 100;
+    stray_percent = 0;
+  endtask
+
+  // Each case draws from its own stream, so that case B does not depend on how case A ended.
+  function automatic void turn_stream(int unsigned part);
+    rng_state = mix64(64'h9E3779B97F4A7C15 ^ (64'(seed) << 17) ^ 64'(seed) ^ (64'(part) << 48));
+    if (rng_state == 0) rng_state = 64'h1;
+  endfunction
+
+  // Case A is READs only, with every level-1 parent in one set S of slice 0. Case B adds WRITEs, whose
+  // victims send PUPDs to those parents, and may split the parents over two sets. A block that leaves
+  // a refused request's level turn with a holder that never gets back to its home starves the set,
+  // and the case ends at the first request older than the bound. Every case starts with a core reset,
+  // which also clears a stuck block.
+  task automatic run_turn();
+    int bound = 200000;
+    bit late;
+    bit [5:0] set;
+    bit [5:0] second_set;
+    bit split;
+    int profile;
+    void'($value$plusargs("turn_bound=%d", bound));
+    watchdog_cycles = 1200000;
+    watchdog_ns = 1.4e6;
+
+    section("turn case A");
+    turn_stream(1);
+    set = 6'(random32());
+    $display("turn case A: level-1 parents in set %0d of slice 0, bound %0d cycles", set, bound);
+    turn_partners(20, 40);
+    restart(28'h0800000, 8'(random32()), 8'd1);
+    turn_load("A", 1200, 24, 0, set, set, 1'b0, bound, late);
+    if (!late) wait_drained();
+
+    section("turn case B");
+    turn_stream(2);
+    set = 6'(random32());
+    second_set = set ^ 6'(1 + below(63));
+    split = chance(50);
+    profile = int'(below(3));
+    case (profile)
+      0: turn_partners(1, 5);
+      1: turn_partners(20, 60);
+      default: turn_partners(100, 400);
+    endcase
+    if (split)
+      $display("turn case B: level-1 parents in sets %0d and %0d of slice 0, FILLs %0d to %0d cycles, bound %0d cycles",
+               set, second_set, fill_delay_min, fill_delay_max, bound);
+    else
+      $display("turn case B: level-1 parents in set %0d of slice 0, FILLs %0d to %0d cycles, bound %0d cycles",
+               set, fill_delay_min, fill_delay_max, bound);
+    restart(28'h0800000, 8'(random32()), 8'd1);
+    turn_load("B", 1500, 30, 30, set, second_set, split, bound, late);
+    if (late) restart(28'h0800000, 8'(random32()), 8'd1);
+    else wait_drained();
+    standard_knobs();
+  endtask
+
   // MAIN
   initial begin
     test_name = "random";
@@ -4553,6 +4671,7 @@ module ite_top_tb;
     report_wanted = 1'b0;
     cycle = 0;
     watchdog_cycles = 200000;
+    watchdog_ns = 200000.0;
     last_activity = 0;
     judging = 1'b0;
     epoch = 0;
@@ -4642,6 +4761,7 @@ module ite_top_tb;
       "config": run_config();
       "reset": run_reset();
       "random": run_random();
+      "turn": run_turn();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();
@@ -4688,7 +4808,7 @@ module ite_top_tb;
 
   // Watchdog in time, for a stopped core clock
   initial begin
-    #(200us);
+    do #(10us); while ($realtime < watchdog_ns);
     $display("BENCH FAIL watchdog at %0t", $realtime);
     $finish;
   end
