@@ -83,7 +83,9 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3",
-      "+test=random +seed=4"
+      "+test=random +seed=4",
+      "+test=turn +seed=2",
+      "+test=turn +seed=11"
     ]
   },
   "spec": "doc/plan.rst",

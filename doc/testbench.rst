@@ -168,6 +168,10 @@ Runs
        entries), reserved ops, random delays and stalls on every link, then 66 WRITEs to one line
        per channel (at least one OVERFLOW each) under the same stalls, and hit probes at the end.
        The seed selects the address pool and the stall profile.
+   * - ``test=turn,seed=N``
+     - Two cases that crowd one level-1 set of slice 0 from all four channels, each after its own
+       core reset with batch size 1 (see Starved level turn). The seed draws the sets, the FILL
+       delays of the second case and the traffic.
 
 Directed cases in the evict run
 -------------------------------
@@ -824,6 +828,111 @@ a child in an eviction buffer fails only the second. The second case rests on U 
 between two REBASEs of U, about 130 cycles apart, since a REBASE that finds U cached sets it dirty
 and closes its slot. The bench cannot see which happened, so only those copies show that the case
 reaches the loop.
+
+Starved level turn
+------------------
+
+Each of levels 1 and 2 in a slice has one turn for a PREAD or PUPD refused for want of a way, and
+while it is held no other crossbar lookup of that set may take a way of the holder's level. The two
+cases of ``test=turn`` load one level-1 set of slice 0 from every slice, so that refused requests
+from all of them meet at that turn and the crossbar round-robin decides when the holder's repeats
+reach slice 0. Every request goes to a random slot of a new leaf on a page p with p[13:8] = S,
+p[7:6] = 0 and the other bits random. The tree base (0x0800000) has its low six bits zero, so the
+leaf's level-1 parent is homed in slice 0 and falls in set S. Pads come 1 to 30 cycles after their
+request, and every response link is ready in 90% of cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - stimulus
+   * - A
+     - 1,200 READs, with 24 issued per channel at any time. FILLs come 20 to 40 cycles after their
+       FETCH.
+   * - B
+     - 1,500 requests, 30% of them WRITEs, with 30 issued per channel. The parents lie in one set,
+       or alternate between two sets in half the draws. FILLs come 1 to 5, 20 to 60 or 100 to 400
+       cycles after their FETCH, one range per draw.
+
+The controller still keeps at most 16 requests outstanding on a link, so the rest wait in its
+queue. Every answer is checked against the reference as in the other runs. The specification gives
+no latency bound here, so a case fails when a request is not answered within 200,000 cycles of its
+transfer, and it ends at that request. Each case draws from its own random stream, so case B does
+not depend on how case A ended.
+
+On the RTL of commit 4eff532 we ran seeds 1 to 12. The cases that pass waited at most 81,892
+cycles for one answer (seed 1, case B), and case A at most 20,015 (seed 8).
+
+.. list-table::
+   :header-rows: 1
+
+   * - seed
+     - case A
+     - case B draw
+     - case B
+   * - 1
+     - pass
+     - sets 58 and 10, FILLs 100 to 400
+     - pass
+   * - 2
+     - pass
+     - sets 15 and 32, FILLs 20 to 60
+     - ch0 WRITE tag 0 taken at cycle 108,384
+   * - 3
+     - pass
+     - set 27, FILLs 20 to 60
+     - pass
+   * - 4
+     - pass
+     - set 1, FILLs 20 to 60
+     - ch0 READ tag 18 taken at cycle 92,011
+   * - 5
+     - ch1 READ tag 45 taken at cycle 296
+     - set 19, FILLs 100 to 400
+     - ch0 READ tag 4 taken at cycle 425,321
+   * - 6
+     - pass
+     - set 0, FILLs 20 to 60
+     - ch2 READ tag 15 taken at cycle 88,176
+   * - 7
+     - ch3 READ tag 28 taken at cycle 298
+     - sets 29 and 57, FILLs 100 to 400
+     - pass
+   * - 8
+     - pass
+     - set 4, FILLs 1 to 5
+     - ch0 WRITE tag 50 taken at cycle 94,580
+   * - 9
+     - pass
+     - sets 59 and 34, FILLs 1 to 5
+     - pass
+   * - 10
+     - pass
+     - set 43, FILLs 1 to 5
+     - pass
+   * - 11
+     - ch1 READ tag 10 taken at cycle 302
+     - set 1, FILLs 20 to 60
+     - ch1 READ tag 16 taken at cycle 200,505
+   * - 12
+     - pass
+     - set 33, FILLs 100 to 400
+     - ch3 READ tag 5 taken at cycle 251,936
+
+A failing cell names the first request that was not answered, by the bench's cycle count. Case A
+fails in 3 of 12 draws, each time on one of the first READs after the bring-up, and case B in 7 of
+12. The bench lists seeds 2 and 11, which together fail both cases and case B in both layouts, and
+take 40 s and 52 s on the present RTL. Seed 11 ends:
+
+.. code-block:: text
+
+   CHECK FAIL cycle 200303 (222736.936 ns): turn case A: ch1 READ tag 10 line 66388a6 taken at cycle 302 not answered within 200000 cycles
+   CHECK FAIL cycle 400506 (445362.672 ns): turn case B: ch1 READ tag 16 line 2004a22 taken at cycle 200505 not answered within 200000 cycles
+   BENCH FAIL 2 errors
+
+The cases were written before the mend of the turn, so their wall time on a mended RTL is not
+known. On the present RTL a passing case B with FILLs of 100 to 400 cycles takes about 400,000
+cycles.
 
 Survivors of the CI run on commit a508f65
 -----------------------------------------

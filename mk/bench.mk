@@ -20,7 +20,9 @@ BENCH_RUNS := \
 	test=random,seed=1 \
 	test=random,seed=2 \
 	test=random,seed=3 \
-	test=random,seed=4
+	test=random,seed=4 \
+	test=turn,seed=2 \
+	test=turn,seed=11
 
 .PHONY: bench bench-depths bench-vectors
 
