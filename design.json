@@ -65,6 +65,7 @@
     "top": "ite_top_tb",
     "files": [
       "tb/ite_bench_pkg.sv",
+      "tb/ite_slice_alone.sv",
       "tb/ite_top_tb.sv"
     ],
     "inc": [],
@@ -83,7 +84,10 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3",
-      "+test=random +seed=4"
+      "+test=random +seed=4",
+      "+test=xinput +seed=1",
+      "+test=xinput +seed=2",
+      "+test=xinput +seed=3"
     ]
   },
   "spec": "doc/plan.rst",

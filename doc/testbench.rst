@@ -168,6 +168,89 @@ Runs
        entries), reserved ops, random delays and stalls on every link, then 66 WRITEs to one line
        per channel (at least one OVERFLOW each) under the same stalls, and hit probes at the end.
        The seed selects the address pool and the stall profile.
+   * - ``test=xinput,seed=N``
+     - One ``ite_slice`` with ``PVT_DEPTH`` 24 alone (``ite_slice_alone``), while the block stays in
+       reset. The slice's crossbar input takes one request per cycle under steady load from three
+       other sources, below. The seed selects the slice, tree base, key, parent pages, leaves and
+       partner timing.
+
+Crossbar input under steady load
+--------------------------------
+
+The case drives the ports of one slice and models everything around it as the block bench does at
+the block's ports: a memory controller with sparse memory (FILL 2 to 12 cycles after its FETCH, the
+response link ready 90% of the time), the encryption engine (credit 1 to 3 cycles after a pad
+request, pad 2 to 10 cycles after the credit) and the ordering logic, with the other slices
+answering no query as a conflict. Bring-up is a reset, tree base and H on the configuration
+inputs, and one INIT on each of four node lines, whose WRITEBACKs must equal the INIT image.
+
+We pick four parent pages whose level-1 nodes are homed in the slice for every channel. For each,
+two leaves of each other channel send PREAD (80%) or, after an ordering query that is not a
+conflict, PUPD for their own slot, each under its own source and tag. That is 8 requests per
+source and 24 in all. A request is sent again 4 cycles after its RETRY arrives and the next one 1
+or 2 cycles after an answer. The top takes every request into a queue of up to six and passes one
+per cycle into ``xi_req``. A request that finds the queue full is answered RETRY by the top. The
+slice's own channel keeps 16 READs and WRITEs (half each) outstanding on three leaf pages under
+each parent page and four other pages.
+
+The slice's own crossbar requests to itself join the same queue. Requests to another slice are
+answered OK from a counter model of that slice's parents, or RETRY one time in five, and requests
+to the pinned store are answered OK from the same model. The model runs a rebase walk when one of
+its parents overflows and sends REBASE for the children homed in the slice.
+
+Checked:
+
+* Every COUNTER answer gives major 0 and the line's write count as minor. Every answer to a PREAD
+  or PUPD of the other sources gives the counter of its slot, which only that leaf's PUPDs move.
+* FETCH and WRITEBACK name node lines of levels 0 to 2. A WRITEBACK carries the MAC under the
+  counter of the last pad request for its line. Pad requests are for nodes homed in the slice and
+  never exceed the two credits.
+* Every crossbar answer names a request that the slice took and still owes, no slice request names
+  the wrong destination, and the slice keeps at most 8 requests outstanding.
+* Every READ and WRITE, every request of the other sources and every own crossbar request is
+  answered (OK for the other sources) within 20,000 cycles of its transfer or first send. Traffic
+  runs for 8,000 cycles, then the case waits for the drain.
+
+The log gives the served requests and the RETRY counts of both the slice and the top.
+
+On the present RTL each of the three runs ends ``BENCH FAIL 2 errors`` after about 20,220 cycles
+and 3 seconds. The slice answers every request of the other sources RETRY from the first, and no
+READ or WRITE is answered after the first few cycles of traffic:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - slice
+     - first unanswered request (cycle)
+     - oldest unanswered WRITE (cycle)
+     - served, RETRY by the slice
+   * - ``test=xinput,seed=1``
+     - 3
+     - PREAD of leaf 0b979ed, source 2 (213)
+     - tag 0, line 5503d03 (215)
+     - 0, 14,882
+   * - ``test=xinput,seed=2``
+     - 2
+     - PREAD of leaf 0f36fb4, source 3 (220)
+     - tag 0, line 2876dce (222)
+     - 0, 15,836
+   * - ``test=xinput,seed=3``
+     - 1
+     - PREAD of leaf 0cb1f73, source 3 (214)
+     - tag 2, line c219206 (220)
+     - 0, 15,579
+
+Cycles are counted from the start of the case, and traffic starts at about cycle 212. Seeds 4 to 12
+fail in the same way.
+
+The top of the present RTL takes no request for a slice that owes 8 answers, a limit that the
+specification does not give. With that limit added to the model (``+xin_owed=8``), seeds 1 to 4
+pass, with about 1,950 requests of the other sources served and 34 WRITEBACKs in seed 1. With a
+limit of 9, 10, 12 or 16, seeds 1 to 3 fail as above. The passing form shows that the model's answer
+paths (own PREADs to itself and to other slices, eviction queries, WRITEBACK MACs) work on the
+present RTL. No walk of the model ran in any run, so that path is untested. With
+``+xin_sources=0`` (own traffic only) seeds 1 to 4 pass.
 
 Directed cases in the evict run
 -------------------------------

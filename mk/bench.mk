@@ -1,6 +1,6 @@
 BENCH_BUILD := build/bench
 BENCH_TOP := ite_top_tb
-BENCH_SOURCES := tb/ite_bench_pkg.sv tb/ite_top_tb.sv
+BENCH_SOURCES := tb/ite_bench_pkg.sv tb/ite_slice_alone.sv tb/ite_top_tb.sv
 BENCH_DESIGN := $(wildcard rtl/*.sv) $(wildcard sim/*.sv)
 BENCH_VECTORS := $(addprefix tests/cases/bench_,gf_mul.txt horner.txt pad.txt hash_key.txt init.txt counters.txt)
 BENCH_PERIOD_NS := 1.111
@@ -20,7 +20,10 @@ BENCH_RUNS := \
 	test=random,seed=1 \
 	test=random,seed=2 \
 	test=random,seed=3 \
-	test=random,seed=4
+	test=random,seed=4 \
+	test=xinput,seed=1 \
+	test=xinput,seed=2 \
+	test=xinput,seed=3
 
 .PHONY: bench bench-depths bench-vectors
 

@@ -198,6 +198,19 @@ module ite_top_tb;
     .scan_out(scan_out)
   );
 
+  // SLICE ALONE
+  logic xinput_run = 1'b0;
+  logic xinput_finished;
+  int   xinput_errors;
+
+  ite_slice_alone u_slice_alone (
+    .clk(clk),
+    .run(xinput_run),
+    .seed(seed),
+    .finished(xinput_finished),
+    .errors(xinput_errors)
+  );
+
   // RUN CONTROL
   // Loop bounds held in variables, so that the simulator keeps one copy of each loop body.
   int     channel_count = 4;
@@ -4535,6 +4548,17 @@ module ite_top_tb;
     force_ready = 1'b0;
   endtask
 
+  // The block stays in reset while one slice runs alone with its partners modelled
+  task automatic run_xinput();
+    watchdog_cycles = 100000;
+    xinput_run = 1'b1;
+    do @(posedge clk); while (!xinput_finished);
+    $display("run %s seed %0d: %0d cycles", test_name, seed, cycle);
+    if (errors == 0 && xinput_errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d errors", errors + xinput_errors);
+    $finish;
+  endtask
+
   // MAIN
   initial begin
     test_name = "random";
@@ -4630,6 +4654,7 @@ module ite_top_tb;
     mesh_rst_n = 1'b1;
     mesh_force_valid = 8;
     repeat (10) @(negedge clk);
+    if (test_name == "xinput") run_xinput();
     rst_n = 1'b1;
     wait_core_ready();
 
