@@ -65,6 +65,7 @@
     "top": "ite_top_tb",
     "files": [
       "tb/ite_bench_pkg.sv",
+      "tb/ite_slice_alone.sv",
       "tb/ite_top_tb.sv"
     ],
     "inc": [],
@@ -85,7 +86,10 @@
       "+test=random +seed=3",
       "+test=random +seed=4",
       "+test=turn +seed=2",
-      "+test=turn +seed=11"
+      "+test=turn +seed=11",
+      "+test=xinput +seed=1",
+      "+test=xinput +seed=2",
+      "+test=xinput +seed=3"
     ]
   },
   "spec": "doc/plan.rst",
