@@ -636,12 +636,15 @@ A pointer at each destination steps through the 160 source and tag pairs, one ev
 marks a record on its first visit and stops at a marked one, and that request then wins the next
 time it is sent while the destination can take a request, whatever the round-robin says. The
 pointer moves on once it has won, or after 256 cycles in which it was not sent. A win clears the
-record and its mark. The round-robin alone is fair to sources, not to their requests, so a request
+record and its mark. While the pointer stops, a slice takes other requests only up to seven
+answers owed or queued, and the pinned store takes none, so that a destination which other sources
+keep full does not turn the favored request away whenever it comes. The round-robin alone is fair to sources, not to their requests, so a request
 repeated at a fixed distance after each RETRY could lose for good, while a request that the
 round-robin serves within a pass of the pointer is never favored. A request that its source sends
 again within 256 cycles of each RETRY reaches its destination within two passes of the pointer,
 each at most 1,280 cycles plus 256 for each request recorded at that destination (at most 40,
-since each source keeps 8 outstanding), plus the time that the destination is busy. A source keeps at most 8 requests outstanding,
+since each source keeps 8 outstanding), plus the time that the destination takes to drain to seven
+answers. A source keeps at most 8 requests outstanding,
 and each destination has an 8-entry response FIFO in the top, so no response is ever refused.
 An answer goes from the destination's ``xo_rsp`` register into its FIFO in the top and on to the
 requester's ``xi_rsp`` register one cycle after the requester's round-robin takes it, 3 cycles

@@ -22,6 +22,7 @@ if {[llength [$layout getRegions]]} {
 set log [open $out/reports/5_cts_clocks.txt w]
 
 source $::env(FLOW_DIR)/clock_buffers.tcl
+source $::env(FLOW_DIR)/hold_delays.tcl
 
 # CLOCK ENTRY
 foreach clock [get_clocks *] {
@@ -867,6 +868,10 @@ if {$design eq "ite_top"} {
 } else {
   repair_design -slew_margin 20 -cap_margin 10
 }
+
+# The wire buffers of repair_design left the top of record r53 at -20.8 ps of hold on one endpoint.
+estimate_parasitics -placement
+puts "[delay_hold_endpoints cts] delay buffers ahead of endpoints that the hold repair left"
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

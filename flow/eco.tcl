@@ -66,6 +66,7 @@ foreach {layer adjustment} $route_adjustments {
 global_route -start_incremental
 
 source $::env(FLOW_DIR)/clock_buffers.tcl
+source $::env(FLOW_DIR)/hold_delays.tcl
 
 source $::env(FLOW_DIR)/constants.tcl
 lassign [replace_constant_gates $prefix $tie_low_cell $tie_high_cell] gates tied
@@ -431,6 +432,12 @@ if {!$met} {
   summary "after setup repair"
   repair_timing -hold -hold_margin 10
   summary "after hold repair"
+
+  # LEFTOVER HOLD MISSES
+  # repair_timing -hold gave up on a few endpoints with RSZ-0064 on the routed top of record r52
+  # (-18.5 ps at u_slice2/ch_req_op[0]).
+  puts "eco: [delay_hold_endpoints $prefix] delay buffers ahead of endpoints that the hold repair left"
+  summary "after leftover hold delays"
 }
 
 # LEGALIZATION

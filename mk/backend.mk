@@ -17,7 +17,7 @@ SLEW_CORNERS := SS FF TT
 
 # CLOCK TREE
 $(BUILD)/%/stamps/cts: FORCE $(BUILD)/%/4_place.odb
-	$(call stamp,flow/cts.tcl flow/clock_buffers.tcl flow/channels.tcl flow/corners.tcl flow/parasitics.tcl flow/$*.cfg.tcl $(SDC_$*) $(BUILD)/$*/4_place.odb \
+	$(call stamp,flow/cts.tcl flow/clock_buffers.tcl flow/hold_delays.tcl flow/channels.tcl flow/corners.tcl flow/parasitics.tcl flow/$*.cfg.tcl $(SDC_$*) $(BUILD)/$*/4_place.odb \
 		$(BLOCK_EARLY_LIBS_$*))
 
 $(BUILD)/%/5_cts.odb: $(BUILD)/%/stamps/cts
@@ -73,7 +73,7 @@ $(BUILD)/%/6_route.odb: $(BUILD)/%/stamps/route
 # out 135 ps apart at FF (record r30).
 ROUTED_STAGE_ite_top ?= 6_2_eco
 ROUTED_STAGE_ite_slice ?= 6_2_eco
-ECO_SCRIPTS := flow/extract.tcl flow/eco.tcl flow/vt_repair.tcl flow/constants.tcl flow/clock_buffers.tcl flow/channels.tcl flow/corners.tcl flow/parasitics.tcl
+ECO_SCRIPTS := flow/extract.tcl flow/eco.tcl flow/hold_delays.tcl flow/vt_repair.tcl flow/constants.tcl flow/clock_buffers.tcl flow/channels.tcl flow/corners.tcl flow/parasitics.tcl
 
 # $(1) is the pass's database, $(2) the routed database that it reads, $(3) the prefix of its new
 # cells' names.

@@ -131,16 +131,27 @@ module ite_top_crossbar (
       assign favored[s] = pointed & request[d][s] & (point_source == 3'(s)) & (source_tag[s] == point_tag);
     end
 
+    // While the pointer stops, the last answer slot of a slice is kept for its request, and the
+    // pinned store takes no other, since a destination that other sources keep full would turn it
+    // away whenever it comes.
+    logic open_other;
+
+    if (d < 4) begin : g_slice_room
+      assign open_other = pointed ? (reserved[d] < 4'd7) : open[d];
+    end else begin : g_store_room
+      assign open_other = open[d] & ~pointed;
+    end
+
     ite_top_arbiter #(.N(5)) u_arbiter (
       .clk     (clk),
       .reset_n (reset_n),
       .request (request[d]),
-      .advance (open[d] & (favored == '0)),
+      .advance (open_other & (favored == '0)),
       .grant   (rotated)
     );
 
     assign winner = (favored != '0) ? favored : rotated;
-    assign grant[d] = winner & {5{open[d]}};
+    assign grant[d] = (favored != '0) ? (favored & {5{open[d]}}) : (rotated & {5{open_other}});
 
     always_comb begin
       chosen[d] = '0;
