@@ -515,8 +515,12 @@ four times from a generator of their own on the run's seed, so that the same dra
 any RTL. The case takes about 109,000 of the run's 119,000 cycles, and the whole run about 9
 seconds.
 
-On every RTL measured the four draws gave the same figure, because neither base nor key enters
-the sets or the timing at these fixed delays. Per slice:
+The bench's draws give one figure on every RTL measured, 17.68 in each of the 28 draws of seeds 1
+to 7 on 4eff532 and on e87bb07, so the run holds one traffic pattern rather than four. The figure
+still depends on the draw: on the RTL of ee486fc, the same case at the block's ports with 20 draws
+of tree base, key and the traffic before the window read 17.50 to 17.78 cycles per node in the
+worst slice (run outside this bench and not repeated here). The figure of record is therefore
+the worst seen over draws, 17.5 to 17.8. Per slice, for the bench's draws:
 
 .. list-table::
    :header-rows: 1

@@ -40,7 +40,7 @@ typical-only fakeram views and are estimates.
 | target | specification | measured | run |
 |---|---|---|---|
 | hit latency | exactly 5 cycles | 5 | bench, test=latency |
-| hashed node rate | at most 8 cycles per node per slice | 17.54 with READ misses under cached parents and clean victims (`node_hash_cycles`), 17.68 in the longer READ-miss case over four draws (`read_miss_cycles_per_node`), 14.22 in the WRITE-miss workload (`workload_cycles_per_node`); all three miss the target | bench, test=workload |
+| hashed node rate | at most 8 cycles per node per slice | 17.54 with READ misses under cached parents and clean victims (`node_hash_cycles`), 17.68 in the longer READ-miss case on the bench's draws and 17.5 to 17.8 over draws of tree base, key and the traffic before the window (`read_miss_cycles_per_node`), 14.22 in the WRITE-miss workload (`workload_cycles_per_node`); all three miss the target | bench, test=workload |
 | conflict answer | at most 5 cycles | 4 | bench, test=latency |
 | mesh latency | exactly 2 cycles | 2 | bench, every run |
 | bench runs | all pass | 12 of 12 | `make bench`; CI |
@@ -104,7 +104,8 @@ Open, in order of weight:
   of this RTL, and the own checks that need it (scan shift, flat timing, the clock tree and drop
   across both levels, the hand-off) were not run.
 - The hash rate misses its target of 8 cycles per node in the worst slice: 17.54 cycles per node
-  with READ misses, 17.68 in the longer READ-miss case and 14.22 in the WRITE-miss workload. Our
+  with READ misses, 17.5 to 17.8 over draws in the longer READ-miss case (17.68 on the bench's
+  draws) and 14.22 in the WRITE-miss workload. Our
   reading is that the lookup pipeline holds in every cycle that a FILL beat or the hash takes a data
   macro. Since `goals` fails, neither level can give SIGNOFF PASS (pending rows `ite_*:goals` and
   `ite_top:levels`).
@@ -130,8 +131,6 @@ Open, in order of weight:
   earlier draw, read in the testbench notes. 30 has no case aimed at it yet: it lets PUPD holders
   of the level-1 turn follow one another, which the updates and reads case was meant to catch.
   The equivalence of 16 has not been proved formally.
-- The four draws of tree base and key in the READ-miss rate case give the same figure at fixed
-  FILL and pad delays, so the case measures one traffic pattern, not four.
 - Bench weaknesses: `test=config` fails with seeds 3 and 5 ("could not evict the level-1 parent",
   then the level-2 parent, no pinned change and no refresh, 4 errors with seed 3 on this commit),
   before and after DR52. Its case evicts the parents with leaf traffic, which reaches only leaf
