@@ -617,3 +617,46 @@ whose last column names no passing run is still open.
        points rest on 20,000 random cycles. The slice of ee486fc after global route (r51) passes
        too, in 578 s, and so does the routed slice of r52 in its whole sign-off run (1,598 s, 30 of
        62,141 compare points on 20,000 random cycles)
+   * - DR56
+     - With READs (and in a second form 30% WRITEs) from all four channels to new leaves whose
+       level-1 parents share one set of slice 0, FILLs 20 to 400 cycles after their FETCH, a
+       request was not answered within 200,000 cycles on the RTL of 4eff532. Slice 0's level-1 turn
+       was held by a PREAD or a leaf eviction buffer's PUPD whose repeats never reached slice 0
+       again. The crossbar's round-robin rotates among sources, so a source that wins only in the
+       cycle after another source's win sends whichever request it has then, and a request repeated
+       at a fixed distance after its RETRY lost every time. With that fixed, a holder's PUPD still
+       lost for good in one draw: the other sources kept slice 0 at eight answers owed, and the
+       holder found it full at every repeat.
+     - serious
+     - The crossbar records each request that loses at its destination. A pointer over the records
+       marks each on its first visit and stops at a marked one, which then wins when it is next
+       sent. While it stops, the slice takes other requests only up to seven answers owed, and the
+       pinned store takes none (plan, Crossbar). The turn ends with the holder's answer, which now
+       comes within a bounded time (plan, Ways and victims).
+     - ``turn`` (cases A and B, seeds 2 and 11). On 4eff532 seed 2 fails case B and seed 11 both
+       cases, and over seeds 1 to 12 case A fails 3 times and case B 7 times. With the pointer
+       alone (not committed) seed 11 failed case B as above, and a pointer that favoured every
+       record on its first visit made ``evict``'s updates and reads case miss its bound (2,540
+       cycles against 2,450). On e87bb07 the 17 bench runs end ``BENCH PASS``, seed 11 answers
+       all 1,200 and 1,500 requests with the longest wait 55,941 and 56,716 cycles, and
+       ``workload``, ``latency`` and ``evict`` give the figures of 4eff532 (14.22, 17.54, 17.68,
+       5 and 4 cycles)
+   * - DR57
+     - A slice alone, with ``PVT_DEPTH`` 24, its crossbar input fed one request a cycle by three
+       other sources with 8 outstanding each and its channel busy, answered every crossbar
+       request RETRY from the first cycles on, and no READ was answered (RTL of 4eff532). The
+       input FIFO's head waited while the answers queued and owed, this cycle's immediate RETRY
+       included, exceeded two. With a request arriving in every cycle, each RETRY written replaced
+       the one popped, so the count never fell and the two waiting requests were never taken.
+       The top of 4eff532 sends no request to a slice that owes 8 answers, which kept the block
+       clear of this in every bench run, but the specification gives no such limit.
+     - serious
+     - The FIFO's head also takes the pipeline head after it has waited 7 cycles, whatever the
+       count says. The count only paces crossbar requests against channel requests: the answer
+       FIFO cannot overflow, since requests waiting, in the pipeline and answers queued add up to
+       at most six (plan, Lookup pipeline).
+     - ``xinput`` (seeds 1 to 3). Each fails on 4eff532 (``BENCH FAIL 2 errors``, no request of
+       the other sources served) and passes on e87bb07. A head that took the pipeline whenever
+       it could, without the count (not committed, and not run on this case), slowed the
+       READ-miss rate case from 17.68 to 17.94 cycles per node and ``node_hash_cycles`` from 17.54
+       to 17.86, so the count stays as a pace

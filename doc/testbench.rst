@@ -217,7 +217,7 @@ Checked:
 
 The log gives the served requests and the RETRY counts of both the slice and the top.
 
-On the present RTL each of the three runs ends ``BENCH FAIL 2 errors`` after about 20,220 cycles
+On the RTL of 4eff532 each of the three runs ends ``BENCH FAIL 2 errors`` after about 20,220 cycles
 and 3 seconds. The slice answers every request of the other sources RETRY from the first, and no
 READ or WRITE is answered after the first few cycles of traffic:
 
@@ -248,13 +248,18 @@ READ or WRITE is answered after the first few cycles of traffic:
 Cycles are counted from the start of the case, and traffic starts at about cycle 212. Seeds 4 to 12
 fail in the same way.
 
-The top of the present RTL takes no request for a slice that owes 8 answers, a limit that the
+The top of 4eff532 takes no request for a slice that owes 8 answers, a limit that the
 specification does not give. With that limit added to the model (``+xin_owed=8``), seeds 1 to 4
 pass, with about 1,950 requests of the other sources served and 34 WRITEBACKs in seed 1. With a
 limit of 9, 10, 12 or 16, seeds 1 to 3 fail as above. The passing form shows that the model's answer
-paths (own PREADs to itself and to other slices, eviction queries, WRITEBACK MACs) work on the
-present RTL. No walk of the model ran in any run, so that path is untested. With
+paths (own PREADs to itself and to other slices, eviction queries, WRITEBACK MACs) work on the RTL
+of 4eff532. No walk of the model ran in any run, so that path is untested. With
 ``+xin_sources=0`` (own traffic only) seeds 1 to 4 pass.
+
+On the RTL of e87bb07 (the input FIFO's head goes after 7 cycles of waiting, DR57) seeds 1 to 8
+pass without the limit, each in 1 to 2 seconds. In seed 1 the other sources' 11,461 sends were
+served 717 times and answered RETRY 10,744 times (6,642 of them by the slice), the longest wait of a served request was 5,419 cycles, and the
+channel's 2,055 READs and WRITEs were all answered.
 
 Directed cases in the evict run
 -------------------------------
@@ -734,9 +739,10 @@ with a chosen id (``pad_inject``). Runs that do not use them keep their stimulus
      - Fixed latencies. 16 dirty leaves whose level-1 parents lie in one set of slice 1 are pushed
        out together, so that 16 PUPDs find their parents missing, while channel 3 reads four
        leaves under new parents of that set.
-     - The last of the four READs is answered within 2,450 cycles (2,329 on the present RTL).
-       The bound is set between the present RTL and the two mutants of the turn order that it
-       catches (2,571 and 2,987 cycles), since the specification gives no bound here.
+     - The last of the four READs is answered within 2,450 cycles (2,329 on 4eff532 and 1,926
+       on e87bb07). The bound is set between the RTL of 4eff532 and the two mutants of the turn
+       order that it catches (2,571 and 2,987 cycles), since the specification gives no bound
+       here.
    * - ``evict``, keep-bit clears in partner sets
      - Channel 3 reads two new leaves at a time in sets 16 to 31 and in the set 32 above each,
        behind a stream of 144 hits to sets 2 to 7, in two rounds for both leaf ways. New requests
@@ -1017,9 +1023,10 @@ take 40 s and 52 s on the present RTL. Seed 11 ends:
    CHECK FAIL cycle 400506 (445362.672 ns): turn case B: ch1 READ tag 16 line 2004a22 taken at cycle 200505 not answered within 200000 cycles
    BENCH FAIL 2 errors
 
-The cases were written before the mend of the turn, so their wall time on a mended RTL is not
-known. On the present RTL a passing case B with FILLs of 100 to 400 cycles takes about 400,000
-cycles.
+On the RTL of e87bb07 (the crossbar's record of lost requests, DR56) both cases pass with every
+seed from 1 to 12. The longest wait for one answer was 55,941 cycles in case A (seed 11) and
+121,389 in case B (seed 4, two sets, FILLs 100 to 400), where that case took 719,000 cycles and the
+run 153 s. The listed seeds take 42 s (seed 2) and 91 s (seed 11).
 
 Survivors of the CI run on commit a508f65
 -----------------------------------------
