@@ -132,7 +132,8 @@ Runs
      - Two evictions to one parent, a parent and its child evicted together, crossed victims whose
        parents are being verified, and requests to a node in the eviction buffer at several delays.
        Then the directed cases below, each marked in the log by a ``section`` line, and rebase
-       walks of a level-1 and a level-2 node.
+       walks of a level-1 and a level-2 node. Last, draw 11 of the starved level turn and draw 1 of
+       the crossbar input under steady load, since the bench holds at most twelve runs.
    * - ``test=overflow``
      - One line written 70 times (OVERFLOW and the old counters). Then two leaves, under two
        level-1 nodes of slice 3, are each written back 63 times, and the first leaf's 64th
@@ -169,17 +170,22 @@ Runs
        per channel (at least one OVERFLOW each) under the same stalls, and hit probes at the end.
        The seed selects the address pool and the stall profile.
    * - ``test=turn,seed=N``
-     - Two cases that crowd one level-1 set of slice 0 from all four channels, each after its own
-       core reset with batch size 1 (see Starved level turn). The seed draws the sets, the FILL
-       delays of the second case and the traffic.
+     - Not in the listed runs. Two cases that crowd one level-1 set of slice 0 from all four
+       channels, each after its own core reset with batch size 1 (see Starved level turn). The
+       seed draws the sets, the FILL delays of the second case and the traffic.
    * - ``test=xinput,seed=N``
-     - One ``ite_slice`` with ``PVT_DEPTH`` 24 alone (``ite_slice_alone``), while the block stays in
-       reset. The slice's crossbar input takes one request per cycle under steady load from three
+     - Not in the listed runs. One ``ite_slice`` alone (``ite_slice_alone``), while the block
+       stays in reset. The slice's crossbar input takes one request per cycle under steady load from three
        other sources, below. The seed selects the slice, tree base, key, parent pages, leaves and
        partner timing.
 
 Crossbar input under steady load
 --------------------------------
+
+The bench runs draw 1 of this case at the end of the evict run, with the slice's default
+``PVT_DEPTH`` of 12, since the sign-off's mutant check builds the slice without its parameters. The
+results below were taken with ``PVT_DEPTH`` 24 on the RTL of 4eff532. With 12 on that RTL, draws 1
+and 2 fail in the same way (``+test=xinput``).
 
 The case drives the ports of one slice and models everything around it as the block bench does at
 the block's ports: a memory controller with sparse memory (FILL 2 to 12 cycles after its FETCH, the
@@ -1014,8 +1020,8 @@ cycles for one answer (seed 1, case B), and case A at most 20,015 (seed 8).
 
 A failing cell names the first request that was not answered, by the bench's cycle count. Case A
 fails in 3 of 12 draws, each time on one of the first READs after the bring-up, and case B in 7 of
-12. The bench lists seeds 2 and 11, which together fail both cases and case B in both layouts, and
-take 40 s and 52 s on the present RTL. Seed 11 ends:
+12. The evict run ends with draw 11, which fails both cases on 4eff532 (52 s). With
+``+test=turn +seed=11`` it ends:
 
 .. code-block:: text
 
@@ -1026,7 +1032,9 @@ take 40 s and 52 s on the present RTL. Seed 11 ends:
 On the RTL of e87bb07 (the crossbar's record of lost requests, DR56) both cases pass with every
 seed from 1 to 12. The longest wait for one answer was 55,941 cycles in case A (seed 11) and
 121,389 in case B (seed 4, two sets, FILLs 100 to 400), where that case took 719,000 cycles and the
-run 153 s. The listed seeds take 42 s (seed 2) and 91 s (seed 11).
+run 153 s. At the end of the evict run, draw 11 waited at most 31,250 cycles in case A and 59,614
+in case B, and the whole run took 94 s. On 4eff532 the same run fails both cases and the crossbar
+input case (``BENCH FAIL 4 errors``, 80 s).
 
 Survivors of the CI run on commit a508f65
 -----------------------------------------

@@ -20,12 +20,7 @@ BENCH_RUNS := \
 	test=random,seed=1 \
 	test=random,seed=2 \
 	test=random,seed=3 \
-	test=random,seed=4 \
-	test=turn,seed=2 \
-	test=turn,seed=11 \
-	test=xinput,seed=1 \
-	test=xinput,seed=2 \
-	test=xinput,seed=3
+	test=random,seed=4
 
 .PHONY: bench bench-depths bench-vectors
 

@@ -126,7 +126,7 @@ module ite_slice_alone (
   // top does without a register. The other slices are modelled without conflicts.
   assign ord_grant_ok = !ord_hit[slice_id];
 
-  ite_slice #(.PVT_DEPTH(24)) u_slice (
+  ite_slice u_slice (
     .clk(clk),
     .rst_n(rst_n),
     .slice_id(slice_id),
@@ -1217,6 +1217,9 @@ module ite_slice_alone (
     void'($value$plusargs("xin_owed=%d", owed_limit));
 
 
+    // Out of reset and idle until its case starts, like the block's slices
+    repeat (10) @(posedge clk);
+    rst_n <= 1'b1;
     wait (run);
     choose_draw();
 

@@ -3077,6 +3077,11 @@ module ite_top_tb;
 
     section("keep-bit clears in partner sets");
     kept_clear_sets(3);
+
+    // The two starvation cases run here, since the bench holds twelve runs. Draw 11 of the turn
+    // cases failed both of them on the RTL of 4eff532.
+    turn_cases(11);
+    xinput_case();
   endtask
 
   // Leaf X, its level-1 parent Q and its level-2 node Z all live in slice 2. The images of Q and Z
@@ -4612,8 +4617,8 @@ module ite_top_tb;
   endtask
 
   // Each case draws from its own stream, so that case B does not depend on how case A ended.
-  function automatic void turn_stream(int unsigned part);
-    rng_state = mix64(64'h9E3779B97F4A7C15 ^ (64'(seed) << 17) ^ 64'(seed) ^ (64'(part) << 48));
+  function automatic void turn_stream(int unsigned draw, int unsigned part);
+    rng_state = mix64(64'h9E3779B97F4A7C15 ^ (64'(draw) << 17) ^ 64'(draw) ^ (64'(part) << 48));
     if (rng_state == 0) rng_state = 64'h1;
   endfunction
 
@@ -4623,6 +4628,10 @@ module ite_top_tb;
   // and the case ends at the first request older than the bound. Every case starts with a core reset,
   // which also clears a stuck block.
   task automatic run_turn();
+    turn_cases(seed);
+  endtask
+
+  task automatic turn_cases(int unsigned draw);
     int bound = 200000;
     bit late;
     bit [5:0] set;
@@ -4630,11 +4639,11 @@ module ite_top_tb;
     bit split;
     int profile;
     void'($value$plusargs("turn_bound=%d", bound));
-    watchdog_cycles = 1200000;
-    watchdog_ns = 1.4e6;
+    watchdog_cycles = cycle + 1200000;
+    watchdog_ns = $realtime + 1.4e6;
 
     section("turn case A");
-    turn_stream(1);
+    turn_stream(draw, 1);
     set = 6'(random32());
     $display("turn case A: level-1 parents in set %0d of slice 0, bound %0d cycles", set, bound);
     turn_partners(20, 40);
@@ -4643,7 +4652,7 @@ module ite_top_tb;
     if (!late) wait_drained();
 
     section("turn case B");
-    turn_stream(2);
+    turn_stream(draw, 2);
     set = 6'(random32());
     second_set = set ^ 6'(1 + below(63));
     split = chance(50);
@@ -4668,13 +4677,21 @@ module ite_top_tb;
 
   // The block stays in reset while one slice runs alone with its partners modelled
   task automatic run_xinput();
-    watchdog_cycles = 100000;
+    xinput_case();
+    $display("run %s seed %0d: %0d cycles", test_name, seed, cycle);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  endtask
+
+  task automatic xinput_case();
+    section("crossbar input under steady load");
+    watchdog_cycles = cycle + 100000;
+    watchdog_ns = $realtime + 200000.0;
     xinput_run = 1'b1;
     do @(posedge clk); while (!xinput_finished);
-    $display("run %s seed %0d: %0d cycles", test_name, seed, cycle);
-    if (errors == 0 && xinput_errors == 0) $display("BENCH PASS");
-    else $display("BENCH FAIL %0d errors", errors + xinput_errors);
-    $finish;
+    xinput_run = 1'b0;
+    errors += xinput_errors;
   endtask
 
   // MAIN
