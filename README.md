@@ -26,7 +26,9 @@ The RTL was frozen at commit fd82004. Each later change has a failing bench case
 report as its reason, given in its commit message, and the review table in `doc/design_review.rst`
 describes the defects and their cases from DR36 on. Most of them mend defects found at the block's
 ports: crossbar requests and walks that livelocked or deadlocked, WRITEs lost with a dropped dirty
-node, fetch ids sent again while their FILL was owed, and failed children that stayed unreadable.
+node, fetch ids sent again while their FILL was owed, failed children that stayed unreadable, a
+level turn whose holder the crossbar kept out (DR56) and a slice's crossbar input that steady
+arrivals locked (DR57).
 Two only make the RTL pair with the netlist in the sign-off rtl check (DR51, DR55).
 
 ## Targets and results
@@ -45,7 +47,7 @@ typical-only fakeram views and are estimates.
 | mesh latency | exactly 2 cycles | 2 | bench, every run |
 | bench runs | all pass | 12 of 12 | `make bench`; CI |
 | coverage | 90% of lines and branches | passes at both levels | CI |
-| mutants | 85% over all modules, 70% in control | slice 27 of 30 (90%), 16 of 20 in control (80%); top 27 of 30 (90%), 16 of 20 in control (80%) | sign-off run of r52 (slice) and CI run on a clean clone of 7d3a4a4 (both levels, the same counts) |
+| mutants | 85% over all modules, 70% in control | slice 27 of 30 (90%), 17 of 20 in control (85%); top 27 of 30 (90%), 15 of 20 in control (75%) | CI run on a clean clone of b4b8bae |
 | core clock, placed slice | WNS no worse than -0.056 ns at placement | +0.3 ps after the placement repair, -160.7 ps before it; the tree stage 0.0 ps setup and +9.7 ps hold at FF | r52 (as r51) |
 | core clock, placed top | WNS no worse than -0.056 ns at placement | 0.0 ps on clk and mesh_clk on the slice's tree-stage views | r39 |
 | core clock, slice on global routes | 1.111 ns | setup -0.1 ps (TNS -0.1 ps), hold +8.6 ps at FF after the stage's repairs, no overflow | r52 (as r51) |
@@ -81,7 +83,8 @@ Closed:
   and the Murphi models (`make model`).
 - The whole RTL at full size, with each change after freeze tied to its failing case or report.
 - The bench: twelve runs, all passing, with a directed case for each defect found at the ports
-  that failed on the RTL before its mend; line and branch coverage and mutants in CI.
+  that failed on the RTL before its mend (the turn and crossbar-input cases at the end of
+  `test=evict`); line and branch coverage and mutants in CI.
 - The constraints by mode, the flow from synthesis to GDS at both levels with an ECO stage that
   keeps the routes when threshold-voltage swaps meet timing, the pin files, the hand-off target
   (`make handoff`, `doc/integration.rst`) and the own checks, each seen to fail on its bad input
@@ -119,18 +122,20 @@ Open, in order of weight:
   answered ERROR from then on, although the pinned parent is good (DR53). A node refused under a
   parent that failed on one tampered FILL stays unreadable until the next INIT. The crossbar's own
   RETRY for lost arbitration carries 0 for a REBASE, which no walk reads (DR50).
-- Mutants: the slice's survivors in the sign-off run of r52 are 24 (the walk look-ahead's action
-  compare stuck at 1), 32 (a bit of the stage-3 kind in the crossbar-request compare), 30 (a
-  crossbar turn's next PUPD stuck at 0), and 97, 103, 106 and 107 in control. Survivor 2 of the
-  CI run on ee486fc (a set bit left out of one keep-bit clear slot's compare) is caught by the
-  partner-set case of `test=evict`. The top's survivors (CI on 7d3a4a4) are 13 (an entry of slice
-  3's answer queue that holds on a pop, reached only with more answers queued than the runs
-  give), 16 (a bit of the top walk's REBASE index,
-  equivalent at the ports by our reading), 20 (a bit of a slice walk's REBASE count), and 91, 94,
-  100 and 102 in control. The slice's 24 and 32 match the descriptions of survivors 23 and 31 of the
-  earlier draw, read in the testbench notes. 30 has no case aimed at it yet: it lets PUPD holders
-  of the level-1 turn follow one another, which the updates and reads case was meant to catch.
-  The equivalence of 16 has not been proved formally.
+- Mutants (CI on b4b8bae): the slice's survivors are 24 (the walk look-ahead's action compare
+  stuck at 1), 30 (the level-1 turn's next PUPD flag stuck at 0), 32 (a bit of the stage-3 kind in
+  the crossbar-request compare), and 103, 106 and 107 in control. The top's are 13 (an entry of
+  slice 3's answer queue that holds on a pop, reached only with more answers queued than the runs
+  give), 16 (a bit of the top walk's REBASE index, equivalent at the ports by our reading, not
+  proved), 20 (a bit of a slice walk's REBASE count), and 91, 94 (destination 0's round-robin
+  advance inverted), 95, 101 (slice 1's level-2 turn never taken) and 103 in control. 95 holds
+  bit 1 of slice 0's count of cycles that a crossbar request waits for the head at 0, so no request
+  goes on age.
+  In the block the top never lets a slice owe more than 8 answers, and the slice-alone case locked
+  only above that, so we read 95 as equivalent at the top's ports; the slice's own draw mutates the
+  slice that runs alone as well. 30, 94 and 101 have no case aimed at them yet, and 30 lets PUPD
+  holders of the level-1 turn follow one another, which the updates and reads case was meant to
+  catch.
 - Bench weaknesses: `test=config` fails with seeds 3 and 5 ("could not evict the level-1 parent",
   then the level-2 parent, no pinned change and no refresh, 4 errors with seed 3 on this commit),
   before and after DR52. Its case evicts the parents with leaf traffic, which reaches only leaf
@@ -140,9 +145,11 @@ Open, in order of weight:
   model has the walk rules of DR52 and passes with them (869ce2c, `doc/model_results.rst`). The
   fill hash rate, updates and reads cases use bounds set between the present RTL and their
   mutants, so a change of latency can trip them (`doc/testbench.rst`).
-- CI took 42 minutes (exit 0) on a clean clone of 7d3a4a4 with an empty HOME, alone on the
-  machine, against an aim of 20, mostly the top's mutant check (1,737 s), whose proofs take up to
-  22 GB. Beside a sign-off run or a detailed route it runs the machine out of memory (r52).
+- CI took 71 minutes (exit 0) on a clean clone of b4b8bae with an empty HOME, with the layout's
+  placement, tree and global-route stages running beside it, against an aim of 20. Most of it is
+  the two levels' mutant checks (2,048 s and 2,663 s), whose proofs take up to 22 GB, and the
+  bench, whose evict run now takes about 95 s. Beside a sign-off run or a detailed route CI runs
+  the machine out of memory (r52), so CI takes the build's route lock when run by hand.
 - Weaknesses seen in the flow: make has no lock against two runs in one build folder (only
   detailed routes and ECO passes wait for one another), and a change to a script that both levels
   read reruns the slice unless `HOLD_SLICE` is given. The top's hold repairs run on one thread,
