@@ -669,3 +669,25 @@ the stage was reached. Records of the runs that decided something are beside thi
      - 1
      -
      -
+   * - r53
+     - ite_slice
+     - e87bb07
+     - global route; stopped in the detailed route
+     - +3.4
+     - 0
+     - +9.1 (FF)
+     - 0
+     -
+     -
+     -
+   * - r53
+     - ite_top
+     - e87bb07
+     - tree stage; stopped in the global-route repairs
+     - -3.5 (tree stage); -330.9 on the global routes before repair
+     - -3.5
+     - +9.4 (FF, tree stage)
+     - 0
+     -
+     -
+     -

@@ -17,7 +17,8 @@ of the north edge. The picture is the finish step's own (`scripts/stream_gds.py`
 
 ![ite_slice after routing](runs/images/ite_slice_route.png)
 
-The routed slice of run r52, of the present RTL, after its ECO pass and finish. Pictures of other
+The routed slice of run r52, of the RTL of ee486fc (before the mends of e87bb07), after its ECO
+pass and finish. Pictures of other
 runs are in `runs/images`.
 
 ## Changes after RTL freeze
@@ -35,9 +36,10 @@ Two only make the RTL pair with the netlist in the sign-off rtl check (DR51, DR5
 
 Nothing is signed off with SIGNOFF PASS. Bench figures come from `make bench` on this commit.
 Layout figures come from the runs named in the last column (the table and records in `runs/`).
-The slice of r52 is of the present RTL (ee486fc, unchanged since), the top of r52 was stopped in
-its ECO pass, and the last finished top (r32) is of an older RTL. SRAM-path figures rest on
-typical-only fakeram views and are estimates.
+The routed slice of r52 is of the RTL of ee486fc, before the crossbar and slice-input mends of
+e87bb07, the top of r52 was stopped in its ECO pass, and the last finished top (r32) is of an older
+RTL. Run r53, of the present RTL, reached the global routes (slice) and the tree stage (top).
+SRAM-path figures rest on typical-only fakeram views and are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -48,13 +50,13 @@ typical-only fakeram views and are estimates.
 | bench runs | all pass | 12 of 12 | `make bench`; CI |
 | coverage | 90% of lines and branches | passes at both levels | CI |
 | mutants | 85% over all modules, 70% in control | slice 27 of 30 (90%), 17 of 20 in control (85%); top 27 of 30 (90%), 15 of 20 in control (75%) | CI run on a clean clone of b4b8bae |
-| core clock, placed slice | WNS no worse than -0.056 ns at placement | +0.3 ps after the placement repair, -160.7 ps before it; the tree stage 0.0 ps setup and +9.7 ps hold at FF | r52 (as r51) |
-| core clock, placed top | WNS no worse than -0.056 ns at placement | 0.0 ps on clk and mesh_clk on the slice's tree-stage views | r39 |
-| core clock, slice on global routes | 1.111 ns | setup -0.1 ps (TNS -0.1 ps), hold +8.6 ps at FF after the stage's repairs, no overflow | r52 (as r51) |
+| core clock, placed slice | WNS no worse than -0.056 ns at placement | +0.7 ps after the placement repair, -173.7 ps before it; the tree stage +0.3 ps setup and +9.7 ps hold at FF | r53 |
+| core clock, placed top | WNS no worse than -0.056 ns at placement | +0.2 ps after the placement repair, -340.4 ps before it (the crossbar's request path); the tree stage -3.5 ps setup (one endpoint) and +9.4 ps hold, on the slice's tree-stage views | r53 |
+| core clock, slice on global routes | 1.111 ns | setup +3.4 ps, hold +9.1 ps at FF after the stage's repairs (-79.5 / -21.9 ps before), no overflow | r53 |
 | core clock, routed slice | 1.111 ns | setup +19.9 ps at SS, hold +4.0 ps at FF at sign-off, in both modes at every corner, after the ECO pass's threshold-voltage swaps (70 for setup, 580 for hold), routes kept | r52 |
 | core clock, routed top | 1.111 ns | the top of r52 read hold -21.7 ps at FF as routed (crossbar registers into slice 2's inputs) and -18.5 ps after its ECO pass's repair, setup +9.2 ps; the pass was stopped in its whole route, with no sign-off. The last signed-off top (r32, older RTL) read setup +1.2 ps at SS and hold +7.6 ps at FF | r52, r32 |
 | detailed route | no violations | slice 0 (3,695 s, 40.6 GB); top 1 short on M6 over slice 0's obstruction (3,819 s, 21.1 GB), left to the ECO pass's route, which was stopped | r52 |
-| whole sign-off runs | SIGNOFF PASS | slice SIGNOFF FAIL on ir alone (VDD drop 0.522% against 0.5%, at an SRAM clock buffer), goals open, every other check passed; top not run on the present RTL (r32, older RTL: SIGNOFF OPEN on electrical, levels and goals) | r52, r32 |
+| whole sign-off runs | SIGNOFF PASS | slice of ee486fc SIGNOFF FAIL on ir alone (VDD drop 0.522% against 0.5%, at an SRAM clock buffer), goals open, every other check passed; neither level run on the present RTL (r32, older RTL top: SIGNOFF OPEN on electrical, levels and goals) | r52, r32 |
 | flat timing, both levels | no miss | SS func setup -39.8 ps inside the slices (40 endpoints), -1.5 ps across the levels; FF hold -0.3 ps across the levels in shift | r32 with the slice of r30 |
 | scan shift | every chain shifts | slice 8 of 8; top 38 of 38 with the slices' netlists | r30, r32 |
 | clock tree across both levels | within 5% of the period of the mean | slice passes (skew 64.9 ps at SS, 56.8 ps at FF); top fails on clk, 786 of 7,084 pins outside 55.5 ps of the mean at SS | r30, r32 |
@@ -69,13 +71,18 @@ typical-only fakeram views and are estimates.
 
 ## Status
 
-Nothing is signed off with SIGNOFF PASS. In r52 (`make signoff` of d9ec920 in an empty build
-folder, `runs/r52_clean_run.rst`) the slice of the present RTL was routed, repaired by swaps alone
-and judged in a whole sign-off run: `SIGNOFF FAIL` on the drop alone (VDD 0.522% against 0.5%), with goals open and every other check passed, rtl included. The top of that run was routed (one short left)
-and stopped in its ECO pass's whole route, so that the slice's sign-off and CI could run alone
-before the end of the session. On this flow the two levels reach the top's ECO pass in about
-three hours and a half, the slice's detailed route taking about an hour and 41 GB and the top's
-about an hour and 21 GB, one after the other.
+Nothing is signed off with SIGNOFF PASS. The RTL of e87bb07 mends a level turn whose holder the
+crossbar kept out (DR56) and a slice's crossbar input that steady arrivals locked (DR57). Its bench
+passes all twelve runs, and CI passed on b4b8bae. Its layout run r53 (`runs/r53_clean_run.rst`)
+placed and treed both levels and routed the slice globally (+3.4 / +9.1 ps, no overflow). The run
+was stopped at the end of the session in the slice's detailed route (5,734 violations left after
+its first optimization iteration) and in the top's global-route setup repair, which started at
+-336.2 ps on the crossbar's request path. So no level of the present RTL has a routed database or a
+sign-off run yet. The last slice judged as a whole (r52, RTL of ee486fc) gave `SIGNOFF FAIL` on the
+drop alone, with goals open and every other check passed, and the last finished top (r32) is of an
+older RTL. On this flow the two levels reach the top's ECO pass in about three hours and a half
+when nothing runs beside them, the slice's detailed route taking an hour or more and up to 41 GB
+and the top's about an hour and 21 GB, one after the other.
 
 Closed:
 
@@ -89,7 +96,7 @@ Closed:
   keeps the routes when threshold-voltage swaps meet timing, the pin files, the hand-off target
   (`make handoff`, `doc/integration.rst`) and the own checks, each seen to fail on its bad input
   (`make signoff-cases`, `make own-sim-checks-bad`).
-- The routed slice of r52 (the present RTL) passed every sign-off check but ir and goals: rtl,
+- The routed slice of r52 (RTL of ee486fc) passed every sign-off check but ir and goals: rtl,
   gatesim, timing in both modes at every corner, DRC, LVS, electrical, power and the mutants.
 - The top's tree stage: late parts of the row branches now take their feed from ahead of the
   branch's delay buffers, and the tree stage of r50 met setup (+11.6 ps) and hold (+9.7 ps at
@@ -97,15 +104,24 @@ Closed:
 
 Open, in order of weight:
 
+- The layout of the present RTL (e87bb07). r53 stopped in the slice's detailed route and the
+  top's global-route repairs, so neither level has a routed database, finish, views or sign-off
+  run of it, and the own checks that need them (scan shift, flat timing, the clock tree and drop
+  across both levels, the hand-off) were not run. On the top's global routes of r53 the crossbar's
+  request path read -336 ps before repair (`u_crossbar/slice_req_node[81]`), against a worst of
+  -250.3 ps before repair in r52: the new record and pointer logic lies on it, and the records are written from
+  the slices' request pins in the same cycle. Writing the records a cycle late, from registered
+  copies, is the next change we would try; it is not made.
+- The top's hold on its routed slice inputs. In r52 it read -21.7 ps at FF as routed, on crossbar
+  registers that drive slice 2's crossbar inputs, and the ECO pass's repair left -18.5 ps at
+  `u_slice2/ch_req_op[0]` with `RSZ-0064`. The ECO pass now puts a delay buffer ahead of each
+  endpoint that its repair leaves, where setup allows (`flow/hold_delays.tcl`); on the top's tree
+  stage of the previous RTL that took 86 endpoints from -20.8 ps to 0.0 ps, but it has not run on
+  a routed top.
 - The slice's static drop (pending row `ite_slice:ir`): 0.522% on VDD against 0.5% in r52, at
-  one of the SRAM clock buffers beside the tag macros on the west edge. Why it reads more than
-  r48's 0.459% was not read.
-- The top of the present RTL. In r52 it read hold -21.7 ps at FF as routed, on crossbar registers
-  that drive slice 2's crossbar inputs, and the ECO pass's repair left -18.5 ps at
-  `u_slice2/ch_req_op[0]` with `RSZ-0064`, whose cause was not read. Its setup met after the repair
-  (+9.2 ps). The pass was stopped in its whole route, so the top has no finish, views or sign-off
-  of this RTL, and the own checks that need it (scan shift, flat timing, the clock tree and drop
-  across both levels, the hand-off) were not run.
+  `sram_clock_buffer_3`, beside the north-east corner of the west column's fourth node-array
+  macro. Why it reads more than r48's 0.459% was not read; the reports of r52 were lost with the
+  machine.
 - The hash rate misses its target of 8 cycles per node in the worst slice: 17.54 cycles per node
   with READ misses, 17.5 to 17.8 over draws in the longer READ-miss case (17.68 on the bench's
   draws) and 14.22 in the WRITE-miss workload. Our
@@ -143,13 +159,16 @@ Open, in order of weight:
   can take; this was not confirmed in the run. No case puts a level-2
   walk parent in the level-2 buffer, and the message model leaves out that buffer too. The message
   model has the walk rules of DR52 and passes with them (869ce2c, `doc/model_results.rst`). The
-  fill hash rate, updates and reads cases use bounds set between the present RTL and their
+  fill hash rate, updates and reads cases use bounds set between an earlier RTL and their
   mutants, so a change of latency can trip them (`doc/testbench.rst`).
 - CI took 71 minutes (exit 0) on a clean clone of b4b8bae with an empty HOME, with the layout's
   placement, tree and global-route stages running beside it, against an aim of 20. Most of it is
   the two levels' mutant checks (2,048 s and 2,663 s), whose proofs take up to 22 GB, and the
   bench, whose evict run now takes about 95 s. Beside a sign-off run or a detailed route CI runs
   the machine out of memory (r52), so CI takes the build's route lock when run by hand.
+- The slice-alone driver (`tb/ite_slice_alone.sv`) repeats the bench's random generator and some
+  of its controller and engine models instead of sharing them through the bench package (the
+  duplicates tool lists 13 runs of six or more lines shared with `tb/ite_top_tb.sv`).
 - Weaknesses seen in the flow: make has no lock against two runs in one build folder (only
   detailed routes and ECO passes wait for one another), and a change to a script that both levels
   read reruns the slice unless `HOLD_SLICE` is given. The top's hold repairs run on one thread,
