@@ -29,8 +29,9 @@ lock until it ended (02:03), so the slice's detailed route started then.
      - 2,516 s (beside CI), before repair -79.5 / -21.9 ps, after +3.4 / +9.1 ps, no overflow
      - no overflow; before repair -330.9 / -70.6 ps (TNS -360,064.7 / -18,645.6 ps), worst at
        ``u_crossbar/slice_req_node[81]``; repair_design added 1,765 buffers in 1,009 nets; the
-       setup repair started at -336.2 ps and had printed no iteration after 30 minutes when the
-       run was stopped
+       setup repair took the crossbar's request path from -336.2 to -233.4 ps and gave up, and
+       the hold repair had started at -70.6 ps (``u_slice3/ord_query_node[85]``) when the run was
+       stopped
    * - detailed route
      - stopped in the 2nd optimization iteration: 34,504 violations after the first pass and
        5,734 after the 1st optimization iteration, 90 minutes from 02:03, up to 39.3 GB
@@ -60,7 +61,7 @@ The slice's drop was not worked on: the database and reports of r52 were lost wi
 a probe with OpenROAD's own solver, whose feed points differ from the sign-off's, put its worst
 point elsewhere (2.63% at (145.4, 162.8) um), so it says nothing about sign-off's point.
 
-The run was stopped at 03:40 so that the work could land within the session. The slice's detailed
+The run was stopped at 03:38 so that the work could land within the session. The slice's detailed
 route ran beside the top's global-route stage, with 2 to 3 GB of the machine's memory left, so we
 set the top stage's OOM score to the highest, to have it ended first if memory ran out. Neither
 ran out.
@@ -70,7 +71,8 @@ The top's crossbar
 
 The crossbar's request path is the top's worst on both the placed and the globally routed top:
 -340.4 ps before the placement repair and -336.2 ps on the global routes, at the registers that
-carry a request to a slice. In r52 the worst path read -250.3 ps before the global-route repair.
+carry a request to a slice. The global-route stage's setup repair left it at -233.4 ps, so the top
+of this RTL misses setup by far on its global routes. In r52 the worst path read -250.3 ps before the global-route repair.
 The record and pointer logic of DR56 lies on that path: the favoured request's tag compare and the
 winner's mux ahead of the request registers, and the record writes, which decode each source's
 tag from the slices' request pins in the same cycle. We did not read the path in full before the

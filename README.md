@@ -76,8 +76,8 @@ crossbar kept out (DR56) and a slice's crossbar input that steady arrivals locke
 passes all twelve runs, and CI passed on b4b8bae. Its layout run r53 (`runs/r53_clean_run.rst`)
 placed and treed both levels and routed the slice globally (+3.4 / +9.1 ps, no overflow). The run
 was stopped at the end of the session in the slice's detailed route (5,734 violations left after
-its first optimization iteration) and in the top's global-route setup repair, which started at
--336.2 ps on the crossbar's request path. So no level of the present RTL has a routed database or a
+its first optimization iteration) and in the top's global-route hold repair, after the setup
+repair had left the crossbar's request path at -233.4 ps (-336.2 ps before it). So no level of the present RTL has a routed database or a
 sign-off run yet. The last slice judged as a whole (r52, RTL of ee486fc) gave `SIGNOFF FAIL` on the
 drop alone, with goals open and every other check passed, and the last finished top (r32) is of an
 older RTL. On this flow the two levels reach the top's ECO pass in about three hours and a half
@@ -108,8 +108,8 @@ Open, in order of weight:
   top's global-route repairs, so neither level has a routed database, finish, views or sign-off
   run of it, and the own checks that need them (scan shift, flat timing, the clock tree and drop
   across both levels, the hand-off) were not run. On the top's global routes of r53 the crossbar's
-  request path read -336 ps before repair (`u_crossbar/slice_req_node[81]`), against a worst of
-  -250.3 ps before repair in r52: the new record and pointer logic lies on it, and the records are written from
+  request path read -336.2 ps before repair and -233.4 ps after it
+  (`u_crossbar/slice_req_node[81]`), against a worst of -250.3 ps before repair in r52: the new record and pointer logic lies on it, and the records are written from
   the slices' request pins in the same cycle. Writing the records a cycle late, from registered
   copies, is the next change we would try; it is not made.
 - The top's hold on its routed slice inputs. In r52 it read -21.7 ps at FF as routed, on crossbar
