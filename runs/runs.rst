@@ -683,10 +683,10 @@ the stage was reached. Records of the runs that decided something are beside thi
    * - r53
      - ite_top
      - e87bb07
-     - tree stage; stopped in the global-route repairs
-     - -3.5 (tree stage); -330.9 on the global routes before repair
-     - -3.5
-     - +9.4 (FF, tree stage)
+     - global route; stopped in its hold repair
+     - -233.4 after the global-route setup repair (-330.9 before it; -3.5 at the tree stage)
+     - -221,075.6 (after the setup repair)
+     - -70.6 before the hold repair (+9.4 at FF at the tree stage)
      - 0
      -
      -
