@@ -77,8 +77,8 @@ passes all twelve runs, and CI passed on b4b8bae. Its layout run r53 (`runs/r53_
 placed and treed both levels and routed the slice globally (+3.4 / +9.1 ps, no overflow). The run
 was stopped at the end of the session in the slice's detailed route (5,734 violations left after
 its first optimization iteration) and in the top's global-route hold repair, after the setup
-repair had left the crossbar's request path at -233.4 ps (-336.2 ps before it). So no level of the present RTL has a routed database or a
-sign-off run yet. The last slice judged as a whole (r52, RTL of ee486fc) gave `SIGNOFF FAIL` on the
+repair had left the crossbar's request path at -233.4 ps (-336.2 ps before it). So no level of
+the present RTL has a routed database or a sign-off run yet. The last slice judged as a whole (r52, RTL of ee486fc) gave `SIGNOFF FAIL` on the
 drop alone, with goals open and every other check passed, and the last finished top (r32) is of an
 older RTL. On this flow the two levels reach the top's ECO pass in about three hours and a half
 when nothing runs beside them, the slice's detailed route taking an hour or more and up to 41 GB
@@ -165,7 +165,8 @@ Open, in order of weight:
   placement, tree and global-route stages running beside it, against an aim of 20. Most of it is
   the two levels' mutant checks (2,048 s and 2,663 s), whose proofs take up to 22 GB, and the
   bench, whose evict run now takes about 95 s. Beside a sign-off run or a detailed route CI runs
-  the machine out of memory (r52), so CI takes the build's route lock when run by hand.
+  the machine out of memory (r52), so in r53 it ran before the slice's detailed route, which
+  waited for it.
 - The slice-alone driver (`tb/ite_slice_alone.sv`) repeats the bench's random generator and some
   of its controller and engine models instead of sharing them through the bench package (the
   duplicates tool lists 13 runs of six or more lines shared with `tb/ite_top_tb.sv`).
