@@ -844,6 +844,119 @@ foreach clock [get_clocks *] {
   }
   puts $log [format "%s: mean arrival %.1f ps after the port registers' buffers" [get_name $clock] [mean_arrival $registers]]
 }
+
+# REGISTERS FAR FROM THEIR CLOCK DRIVERS
+# A register more than far_clock_distance um from the driver of its clock net ends an unrepeated
+# clock wire. Its pin's slew grows with the wire, and since an estimated wire has the same delay at
+# SS and FF while cells are about 1.7 times slower at SS, a pin balanced at SS on such a wire comes
+# late at FF. Such a register leaves its net for a route of its own with a repeater at least every
+# 60 um, the last one beside it. The route starts at a buffer beside the driver of the net that
+# feeds it, so that this net, which clocks other registers, gains a pin and no wire. It is fed from
+# the net of the register's clock path, up to the root and never across a block, whose driver lies
+# nearest the register. While the register is over 15 ps after the mean arrival of its clock's
+# registers at SS, the route is built again from the next net up the path; while it is over 15 ps
+# before it, delay buffers go in ahead of the route. The distance is the level's setting
+# (flow/LEVEL.cfg.tcl); a level without it builds no such routes.
+proc clock_path_nets {net} {
+  set nets {}
+  while {[set cell [buffer_driver $net]] ne ""} {
+    lappend nets $net
+    set net [get_nets -of_objects [input_of $cell]]
+  }
+  return $nets
+}
+proc driver_distance {net pin} {
+  lassign [location [get_pins -of_objects [buffer_driver $net] -filter "direction == output"]] x y
+  lassign [location $pin] pin_x pin_y
+  return [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+}
+# The route: a buffer beside the feed's driver, then repeaters to the register. It returns the
+# route's buffers, first to last.
+proc far_route {feed pin name} {
+  set from [location [get_pins -of_objects [buffer_driver $feed] -filter "direction == output"]]
+  set buffer [make_instance ${name}_tap BUFx4_ASAP7_75t_L]
+  set tap [make_net ${name}_tap_out]
+  connect_pin $feed [input_of $buffer]
+  connect_pin $tap [get_pins -of_objects $buffer -filter "direction == output"]
+  place_inst -name ${name}_tap -location $from -status PLACED
+  connect_pin [clock_route $tap $from [location $pin] $name BUFx4_ASAP7_75t_L] $pin
+  set stages [route_stages $from [location $pin]]
+  set route [list ${name}_tap]
+  for {set index 1} {$index < $stages} {incr index} {
+    lappend route ${name}_repeater_$index
+  }
+  lappend route $name
+  estimate_parasitics -placement
+  return $route
+}
+proc remove_far_route {route pin} {
+  disconnect_pin [get_nets -of_objects $pin] $pin
+  foreach name $route {
+    set out [get_nets -of_objects [get_pins -of_objects [get_cells $name] -filter "direction == output"]]
+    disconnect_pin [get_nets -of_objects [input_of [get_cells $name]]] [input_of [get_cells $name]]
+    delete_instance [get_cells $name]
+    delete_net $out
+  }
+}
+proc corner_text {pin clock} {
+  sta::worst_slack_cmd max
+  set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  return [join [lmap {corner time} [dict get $rising $clock] {format "%s %.1f" $corner [sta::time_sta_ui $time]}] ", "]
+}
+if {[info exists far_clock_distance]} {
+  set far_routes 0
+  foreach clock [get_clocks *] {
+    set registers [top_registers $clock]
+    set mean [mean_arrival $registers]
+    foreach pin $registers {
+      set net [get_nets -of_objects $pin]
+      if {[buffer_driver $net] eq "" || [driver_distance $net $pin] <= $far_clock_distance} {
+        continue
+      }
+      set start [get_property $pin arrival_max_rise]
+      set start_text [corner_text $pin [get_name $clock]]
+      set distance [driver_distance $net $pin]
+      set feeds {}
+      foreach feed [clock_path_nets $net] {
+        if {[across_block [buffer_driver $feed] $pin]} {
+          break
+        }
+        lappend feeds $feed
+      }
+      set level 0
+      set best 1e30
+      for {set index 0} {$index < [llength $feeds]} {incr index} {
+        set length [driver_distance [lindex $feeds $index] $pin]
+        if {$length < $best} {
+          set best $length
+          set level $index
+        }
+      }
+      set name far_clock_$far_routes
+      disconnect_pin $net $pin
+      set route [far_route [lindex $feeds $level] $pin ${name}_$level]
+      remove_empty_buffers $net
+      while {[get_property $pin arrival_max_rise] - $mean > 15 && $level + 1 < [llength $feeds]} {
+        remove_far_route $route $pin
+        remove_empty_buffers [lindex $feeds $level]
+        incr level
+        set route [far_route [lindex $feeds $level] $pin ${name}_$level]
+      }
+      set first [lindex $route 0]
+      set delays 0
+      while {$mean - [get_property $pin arrival_max_rise] > 15 && $delays < 24} {
+        insert_clock_buffer [input_of [get_cells $first]] ${name}_delay_$delays
+        estimate_parasitics -placement
+        incr delays
+      }
+      puts $log [format "%s: %.1f um from its clock driver at %.1f ps (%s), now on a route of %d buffers fed %.1f um away, %d levels up the clock path, with %d delay buffers at %.1f ps (%s), mean %.1f ps" \
+        [get_full_name $pin] $distance $start $start_text [llength $route] [driver_distance [lindex $feeds $level] $pin] $level $delays \
+        [get_property $pin arrival_max_rise] [corner_text $pin [get_name $clock]] $mean]
+      incr far_routes
+    }
+  }
+  puts $log "$far_routes registers far from their clock drivers on routes of their own"
+}
 detailed_placement
 estimate_parasitics -placement
 close $log

@@ -81,6 +81,12 @@ set max_routing_layer M7
 # On the global routes of record r11 setup read 300 ps worse than after the tree, so the tree
 # stage repairs with a margin.
 set cts_setup_margin 50
+# The mesh clock's registers stand at the west and east edges, so its tree has no leaf near the
+# mesh's reset synchronizer and stage-one valid flop in the middle, and the builder hangs them on
+# east and west leaves through 140 to 245 um of unrepeated wire; a channel gate's register at the
+# foot of the channel between slices 0 and 1 ends 217 um of the channel's branch. Registers that
+# far from their clock driver get repeated routes of their own (flow/cts.tcl).
+set far_clock_distance 100.0
 
 # ROUTING
 set route_repair 1

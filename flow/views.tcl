@@ -58,3 +58,49 @@ if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
 }
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
+
+# PIN SLEW LIMITS
+# write_timing_model gives the pins no slew limit, so a level above could not judge the slew at
+# them. Each input pin takes the limit of the pin that sta's slew check names on its net inside
+# the block, the one with the least slack (on this kit every standard cell input allows 320 ps),
+# and a pin whose net reaches no cell takes none.
+set limits {}
+foreach port [get_ports -filter "direction == input"] {
+  set net [get_nets -quiet [get_full_name $port]]
+  if {$net eq "" || ![llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+    continue
+  }
+  sta::redirect_string_begin
+  sta::report_slew_checks $net 1 0 1 [sta::scenes] max
+  set text [sta::redirect_string_end]
+  if {![regexp {\nmax slew\s+([0-9.]+)\n} $text -> limit]} {
+    error "views: no slew limit read on the net of input [get_full_name $port]: $text"
+  }
+  dict set limits [get_full_name $port] $limit
+}
+set file [open $views/${design}_$corner.lib]
+set library [read $file]
+close $file
+set written {}
+set count 0
+foreach line [split $library \n] {
+  lappend written $line
+  if {[regexp {^(\s*)pin\("([^"]+)"\) \{$} $line -> indent name]} {
+    set pin $name
+  } elseif {[info exists pin] && [regexp {^(\s*)direction : input;$} $line -> indent]} {
+    if {[dict exists $limits $pin]} {
+      lappend written "${indent}max_transition : [dict get $limits $pin];"
+      incr count
+    }
+    unset pin
+  } elseif {[regexp {^\s*direction : } $line]} {
+    unset -nocomplain pin
+  }
+}
+if {$count != [dict size $limits]} {
+  error "views: [dict size $limits] input pins have a slew limit, but $count were found in the model"
+}
+set file [open $views/${design}_$corner.lib w]
+puts -nonewline $file [join $written \n]
+close $file
+puts "views: slew limits on $count input pins"

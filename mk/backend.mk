@@ -108,16 +108,22 @@ $(BUILD)/%/final.gds: $(BUILD)/%/stamps/final
 	tail -2 $(BUILD)/$*/logs/7_gds.log
 
 # CLOCK SLEW
+# The check writes its report whether it passes or fails, and the target is a mark made only when it
+# passes. A failing check so keeps its report, runs again at the next make and fails it, and holds
+# up no sign-off run: the levels' runs read the final databases, not this report, and make
+# signoff's own checks read the report again at the end (mk/signoff.mk).
 $(BUILD)/%/stamps/clock_slew: FORCE $(BUILD)/%/final.gds
 	$(call stamp,scripts/clock_slew.py scripts/clock_slew.tcl flow/load.tcl flow/$*.cfg.tcl $(SDC_$*) \
 		$(BUILD)/$*/final.odb $(BUILD)/$*/final.spef $(BLOCK_LIBS_$*),$(SLEW_CORNERS) $(SLEW_MODES))
 
-$(BUILD)/%/reports/clock_slew.txt: $(BUILD)/%/stamps/clock_slew
+$(BUILD)/%/reports/clock_slew.pass: $(BUILD)/%/stamps/clock_slew
+	rm -f $@ $(BUILD)/$*/reports/clock_slew.txt
 	$(call run,$*/logs/7_clock_slew,$(call late_backend_env,$*) $(PYTHON) scripts/clock_slew.py \
 		$(BUILD)/$*/final.odb $(BUILD)/$*/final.spef --design $* --config flow/$*.cfg.tcl --sdc $(SDC_$*) \
 		--corners $(SLEW_CORNERS) --modes $(SLEW_MODES) --openroad $(OPENROAD) --threads $(BACKEND_THREADS) \
-		--report $@)
+		--report $(BUILD)/$*/reports/clock_slew.txt)
 	cat $(BUILD)/$*/logs/7_clock_slew.log
+	touch $@
 
 # TARGETS
 define backend_targets
@@ -127,7 +133,7 @@ cts-clock-tree-$(1): $(BUILD)/$(2)/reports/5_cts_clock_tree.txt
 global-route-$(1): $(BUILD)/$(2)/6_1_global.odb
 route-$(1): $(BUILD)/$(2)/6_route.odb
 eco-$(1): $(BUILD)/$(2)/$(ROUTED_STAGE_$(2)).odb
-final-$(1): $(BUILD)/$(2)/final.gds $(BUILD)/$(2)/reports/clock_slew.txt
+final-$(1): $(BUILD)/$(2)/final.gds $(BUILD)/$(2)/reports/clock_slew.pass
 endef
 $(eval $(call backend_targets,slice,ite_slice))
 $(eval $(call backend_targets,top,ite_top))
@@ -145,10 +151,10 @@ SIGNOFF ?= signoff
 SIGNOFF_FLAGS ?= --record
 
 .PHONY: signoff-slice signoff-top
-signoff-slice: $(BUILD)/ite_slice/final.gds $(BUILD)/ite_slice/reports/clock_slew.txt
+signoff-slice: $(BUILD)/ite_slice/final.gds
 	$(SIGNOFF) run signoff/ite_slice.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/ite_slice
 
-signoff-top: $(BUILD)/ite_top/final.gds $(BUILD)/ite_top/reports/clock_slew.txt $(SLICE_VIEWS_final)/ite_slice.lef
+signoff-top: $(BUILD)/ite_top/final.gds $(SLICE_VIEWS_final)/ite_slice.lef
 	$(SIGNOFF) run signoff/ite_top.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/ite_top
 
 

@@ -6,13 +6,16 @@ CLOCK_TREE_CORNERS := SS FF
 
 # SIGN-OFF
 # The top is built to GDS while the slice is routed, finished and signed off: one make with two
-# jobs, so that no stage is built twice. The top's run reads the slice's report, and the own checks
-# run beside it. Every run and check goes ahead when one before it fails, so that a single pass
-# shows everything, and the target fails at the end.
+# jobs, so that no stage is built twice. The top's run reads the slice's report, and the own checks,
+# the clock slew of both levels among them, run beside it. Every run and check goes ahead when one
+# before it fails, so that a single pass shows everything, and the target fails at the end.
+.PHONY: clock-slew
+clock-slew: $(BUILD)/ite_slice/reports/clock_slew.pass $(BUILD)/ite_top/reports/clock_slew.pass
+
 signoff:
 	status=0; \
-	$(MAKE) -k -j2 signoff-slice final-top || status=1; \
-	$(MAKE) -k -j2 signoff-top own-sim-checks || status=1; \
+	$(MAKE) -k -j2 signoff-slice $(BUILD)/ite_top/final.gds || status=1; \
+	$(MAKE) -k -j2 signoff-top own-sim-checks clock-slew || status=1; \
 	$(MAKE) signoff-own || status=1; \
 	exit $$status
 
