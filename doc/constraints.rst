@@ -305,6 +305,9 @@ join them at the root buffer, so that the builder never sees a sink region that 
    * - ``mesh_clk``
      - the builder's tree, two clusters at each end of the strip
      - as the strip tree
+   * - registers over 100 um from their clock driver (top only)
+     - a route of their own from a BUFx4 beside the driver of the nearest net up their clock path
+     - BUFx4 stages at most 60 um apart
 
 The slices and the branches leave the trunk above the common delay, so every top register shares
 it. The four slice pins see the same cells and wire, and a single delay chain ahead of the trunk
@@ -337,6 +340,14 @@ The stage balances on placement estimates at SS (late arrivals):
 * Each branch tap moves up its route or takes BUFx4 delay buffers until its registers' mean is
   within 15 ps of the top's mean. A part of a branch still more than 12 ps early then takes delay
   buffers ahead of its own route, since at the same stage count a shorter route comes early.
+* Last, at the top, each register more than 100 um from the driver of its clock net leaves it for
+  a route of its own (``far_clock_distance`` in ``flow/ite_top.cfg.tcl``). The route starts at a
+  BUFx4 beside the driver of the net on the register's clock path that lies nearest, has a BUFx4
+  at least every 60 um and its last one beside the register. While the register is more than 15 ps
+  late against the mean it is built again from the next net up the path, and while it is more
+  than 15 ps early it takes BUFx4 delay buffers ahead of its first buffer. The mesh clock's
+  registers stand at the west and east edges, so its tree has no leaf near the reset synchronizer
+  and the stage-one valid flop in the middle of the top; the builder hangs them on edge leaves.
 
 Results
 ~~~~~~~
@@ -371,15 +382,30 @@ confirmed on routes.
      - 82.5 ps, 0
      - -21.7 to -17.2 / +3.8 to +7.7 ps
      - none (highest 195.9 ps at FF)
+   * - RTL of e87bb07, flow of f64ddc3 (record r54)
+     - 111.2 ps, 1
+     - 108.3 ps, 1
+     - not judged (no routed slice's clock report)
+     - 2 (394.0 ps at SS), and the 4 slice clock pins, which had no limit
+   * - the same database after the far-register routes of 99c4672 alone (record r54)
+     - 79.4 ps, 0
+     - 64.8 ps, 0
+     - not judged
+     - none (highest 157.2 ps at FF)
 
-``mesh_clk`` passes in every run (30.0 ps at SS, 26.6 ps at FF). On commit e5ad886 the 15 pins
+``mesh_clk`` passed in the runs on r33's placement (30.0 ps at SS, 26.6 ps at FF). On the tree
+stage of record r54 its 580 registers spread 165.3 ps at SS and 140.4 ps at FF: the reset
+synchronizer's first stage read +151.7 ps from the mean at SS and +126.2 ps at FF, its second
+stage +116.5 ps and +94.3 ps. After the far-register routes they spread 34.8 ps and 66.2 ps, all
+inside the 50 ps window. On commit e5ad886 the 15 pins
 outside at SS were ``u_config/packet_data`` registers in the channel between slices 0 and 1, 55.5
 to 64.9 ps early; two delay buffers ahead of their route brought that part to the mean. The top's
 mean arrival is 733.2 ps at SS and 461.4 ps at FF, of which the common delay gives about 350 ps at
 SS. The latest registers are the rebase walk's, 51.4 ps after the mean at SS and 49.5 ps at FF,
 which leaves little room for the routes.
 
-The four slice clock pins have no slew limit in the slice's view, so the slew check counts them as
-misses (18 ps at SS) and the target fails on them. After the stage's repair on commit cafd7d6,
+The slice's views give every input pin the slew limit of the cells that its net reaches inside
+the slice (320 ps), so the slew check judges the four slice clock pins too. After the stage's
+repair on commit cafd7d6,
 setup reads -22.6 ps (TNS -24.7 ps) and hold -6.7 ps, against -68.2 ps and -19.0 ps for r33's
 trial tree, and the repair took 3,136 hold buffers against 7,188.

@@ -46,6 +46,8 @@ is missing, empty or older than the final database of its level.
 
 Each Liberty model is written in a session of its own corner from the routed database and its
 extraction, with the clocks propagated through the built tree, and its header states the corner.
+Each input pin carries a ``max_transition``, the limit that sta's slew check reads on the pin's
+net inside the block (320 ps at every pin on this kit), since ``write_timing_model`` writes none.
 The models come from the flow variant of the constraints, which times the paths of both modes at
 the functional clocks, without the port drivers. The slice's models are the ones the top was
 built and signed off on (identical below the header). The kit has one set of extraction rules,

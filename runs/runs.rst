@@ -691,3 +691,25 @@ the stage was reached. Records of the runs that decided something are beside thi
      -
      -
      -
+   * - r54
+     - ite_slice
+     - e87bb07
+     - finished (GDS), after its ECO pass's swaps
+     - +15.1 (the flow's own; -3.2 as routed)
+     - 0
+     - +0.5 (FF)
+     - 0
+     - 0 violations
+     -
+     -
+   * - r54
+     - ite_top
+     - e87bb07
+     - tree stage (flow of f64ddc3)
+     - -3.9 (-57.4 before the stage's repair)
+     - -3.9
+     - +9.5 (FF)
+     -
+     -
+     -
+     -

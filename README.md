@@ -17,9 +17,8 @@ of the north edge. The picture is the finish step's own (`scripts/stream_gds.py`
 
 ![ite_slice after routing](runs/images/ite_slice_route.png)
 
-The routed slice of run r52, of the RTL of ee486fc (before the mends of e87bb07), after its ECO
-pass and finish. Pictures of other
-runs are in `runs/images`.
+The routed slice of run r54, of the present RTL (e87bb07), after its ECO pass and finish.
+Pictures of other runs are in `runs/images`.
 
 ## Changes after RTL freeze
 
@@ -36,9 +35,9 @@ Two only make the RTL pair with the netlist in the sign-off rtl check (DR51, DR5
 
 Nothing is signed off with SIGNOFF PASS. Bench figures come from `make bench` on this commit.
 Layout figures come from the runs named in the last column (the table and records in `runs/`).
-The routed slice of r52 is of the RTL of ee486fc, before the crossbar and slice-input mends of
-e87bb07, the top of r52 was stopped in its ECO pass, and the last finished top (r32) is of an older
-RTL. Run r53, of the present RTL, reached the global routes (slice) and the tree stage (top).
+Run r54 routed and finished the slice of the present RTL (e87bb07) and built the top's tree stage;
+the routed slice of r52 is of the RTL of ee486fc, the top of r52 was stopped in its ECO pass, and
+the last finished top (r32) is of an older RTL.
 SRAM-path figures rest on typical-only fakeram views and are estimates.
 
 | target | specification | measured | run |
@@ -53,17 +52,18 @@ SRAM-path figures rest on typical-only fakeram views and are estimates.
 | core clock, placed slice | WNS no worse than -0.056 ns at placement | +0.7 ps after the placement repair, -173.7 ps before it; the tree stage +0.3 ps setup and +9.7 ps hold at FF | r53 |
 | core clock, placed top | WNS no worse than -0.056 ns at placement | +0.2 ps after the placement repair, -340.4 ps before it (the crossbar's request path); the tree stage -3.5 ps setup (one endpoint) and +9.4 ps hold, on the slice's tree-stage views | r53 |
 | core clock, slice on global routes | 1.111 ns | setup +3.4 ps, hold +9.1 ps at FF after the stage's repairs (-79.5 / -21.9 ps before), no overflow | r53 |
-| core clock, routed slice | 1.111 ns | setup +19.9 ps at SS, hold +4.0 ps at FF at sign-off, in both modes at every corner, after the ECO pass's threshold-voltage swaps (70 for setup, 580 for hold), routes kept | r52 |
+| core clock, routed slice | 1.111 ns | present RTL: setup +15.1 ps, hold +0.5 ps at FF, the flow's own figures after the ECO pass's threshold-voltage swaps, routes kept (r54; its sign-off timing not run). RTL of ee486fc: setup +19.9 ps at SS, hold +4.0 ps at FF at sign-off, in both modes at every corner (r52) | r54, r52 |
 | core clock, routed top | 1.111 ns | the top of r52 read hold -21.7 ps at FF as routed (crossbar registers into slice 2's inputs) and -18.5 ps after its ECO pass's repair, setup +9.2 ps; the pass was stopped in its whole route, with no sign-off. The last signed-off top (r32, older RTL) read setup +1.2 ps at SS and hold +7.6 ps at FF | r52, r32 |
-| detailed route | no violations | slice 0 (3,695 s, 40.6 GB); top 1 short on M6 over slice 0's obstruction (3,819 s, 21.1 GB), left to the ECO pass's route, which was stopped | r52 |
-| whole sign-off runs | SIGNOFF PASS | slice of ee486fc SIGNOFF FAIL on ir alone (VDD drop 0.522% against 0.5%, at an SRAM clock buffer), goals open, every other check passed; neither level run on the present RTL (r32, older RTL top: SIGNOFF OPEN on electrical, levels and goals) | r52, r32 |
+| detailed route | no violations | slice of the present RTL 0 (7,393 s, 39.8 GB, r54); top 1 short on M6 over slice 0's obstruction (3,819 s, 21.1 GB), left to the ECO pass's route, which was stopped (r52) | r54, r52 |
+| whole sign-off runs | SIGNOFF PASS | neither level run as a whole on the present RTL; its slice's drop alone passes (r54). Slice of ee486fc SIGNOFF FAIL on ir alone (0.522%), goals open, every other check passed (r52); r32, older RTL top: SIGNOFF OPEN on electrical, levels and goals | r54, r52, r32 |
 | flat timing, both levels | no miss | SS func setup -39.8 ps inside the slices (40 endpoints), -1.5 ps across the levels; FF hold -0.3 ps across the levels in shift | r32 with the slice of r30 |
 | scan shift | every chain shifts | slice 8 of 8; top 38 of 38 with the slices' netlists | r30, r32 |
-| clock tree across both levels | within 5% of the period of the mean | slice passes (skew 64.9 ps at SS, 56.8 ps at FF); top fails on clk, 786 of 7,084 pins outside 55.5 ps of the mean at SS | r30, r32 |
+| clock tree across both levels | within 5% of the period of the mean | slice passes (skew 64.9 ps at SS, 56.8 ps at FF; r30); top fails on clk, 786 of 7,084 pins outside 55.5 ps of the mean at SS (r32). Tree stage of the present RTL on placement estimates, slices not judged: 1 clk pin and 2 mesh_clk pins outside at SS and FF (the mesh synchronizer +151.7 ps at SS) on the flow of f64ddc3, none with the far-register routes of 99c4672 (r54) | r30, r32, r54 |
+| clock slew | every clock pin within its limit | slice of the present RTL passes (19,707 pins, highest 159.4 of 320 ps; r54). Top's tree stage on the flow of f64ddc3: 36 pins fail (2 over 320 ps and the 4 slice pins without a limit, in 3 corners and 2 modes); with the far-register routes none over (r54) | r54 |
 | size | at most 184,000 cells in the slice and 94,000 in the top | slice 116,089 placed cells (r48); top 60,870 placed (r33) | r48, r33 |
 | SLVT share | at most 35% per level | slice 18.8%, top 2.5% of routed instances | r30, r32 |
 | slice utilization | 53% on the routed slice | 53.3% (16,461 um2 of cells) | r48 |
-| static drop | 0.5% in the slice, 2% at the top, 2.5% for both together | slice 0.522% on VDD (3.65 mV at `sram_clock_buffer_3`), missed (r52; r48 read 0.459%); top passes on both rails (r32); both together 1.91% on VDD and 1.63% on VSS (r29) | r52, r48, r32, r29 |
+| static drop | 0.5% in the slice, 2% at the top, 2.5% for both together | slice of the present RTL 0.424% on VDD (2.96 mV) and 0.426% on VSS (2.98 mV), both at the tag macro `u_tag_pipe/g_tag[0].u_tag.u_macro`, passes (r54; r52 read 0.522% on the RTL of ee486fc); top passes on both rails (r32); both together 1.91% on VDD and 1.63% on VSS (r29) | r54, r32, r29 |
 | channels between slices | at most 12 um | 11.988 um | r32 |
 | outline | about twice as wide as tall, at most 270,000 um2 | 711.072 x 379.35 um (1.87 : 1), 269,745 um2 | r32 |
 | slice outline | at most 44,300 um2 | 167.292 x 264.24 um, 44,205 um2 | r16 |
@@ -73,16 +73,21 @@ SRAM-path figures rest on typical-only fakeram views and are estimates.
 
 Nothing is signed off with SIGNOFF PASS. The RTL of e87bb07 mends a level turn whose holder the
 crossbar kept out (DR56) and a slice's crossbar input that steady arrivals locked (DR57). Its bench
-passes all twelve runs, and CI passed on b4b8bae. Its layout run r53 (`runs/r53_clean_run.rst`)
-placed and treed both levels and routed the slice globally (+3.4 / +9.1 ps, no overflow). The run
-was stopped at the end of the session in the slice's detailed route (5,734 violations left after
-its first optimization iteration) and in the top's global-route hold repair, after the setup
-repair had left the crossbar's request path at -233.4 ps (-336.2 ps before it). So no level of
-the present RTL has a routed database or a sign-off run yet. The last slice judged as a whole (r52, RTL of ee486fc) gave `SIGNOFF FAIL` on the
-drop alone, with goals open and every other check passed, and the last finished top (r32) is of an
-older RTL. On this flow the two levels reach the top's ECO pass in about three hours and a half
-when nothing runs beside them, the slice's detailed route taking an hour or more and up to 41 GB
-and the top's about an hour and 21 GB, one after the other.
+passes all twelve runs. Run r54 (`runs/r54_clock_checks.rst`) routed and finished the slice of
+this RTL (0 violations, setup +15.1 ps and hold +0.5 ps in the flow's own report, its clock slew
+check passing) and built the top's tree stage; the top has no routed database of this RTL, and
+neither level has a whole sign-off run of it. The slice's drop of this run passes
+(VDD 0.424%, VSS 0.426%, at most 0.5%), so its pending row is gone.
+
+On the flow of f64ddc3 the top's own clock slew check failed on 36 clock pins and its clock tree
+check on the mesh clock's reset synchronizer, after routing on other machines and on r54's tree
+stage alike, and the failing slew check stopped `make signoff` before the top's sign-off run.
+Commit 99c4672 gives registers more than 100 um from their clock driver repeated routes of their
+own (the mesh synchronizer, the mesh's stage-one valid flop, a channel gate's register) and the
+slice's views a slew limit on each input pin, and `make signoff` now runs both levels' sign-off
+runs whatever the clock slew checks give. Run on r54's tree-stage database, the new routes leave
+every pin of both clocks inside the window at SS and FF and no clock pin over its limit; they have
+not run on a routed top.
 
 Closed:
 
@@ -104,10 +109,14 @@ Closed:
 
 Open, in order of weight:
 
-- The layout of the present RTL (e87bb07). r53 stopped in the slice's detailed route and the
-  top's global-route repairs, so neither level has a routed database, finish, views or sign-off
-  run of it, and the own checks that need them (scan shift, flat timing, the clock tree and drop
-  across both levels, the hand-off) were not run. On the top's global routes of r53 the crossbar's
+- The layout of the present RTL (e87bb07). r54 routed and finished the slice, but the top has no
+  routed database, finish or views, neither level has a whole sign-off run, and the own checks
+  that need them (scan shift, flat timing, the clock tree and drop across both levels, the
+  hand-off) were not run. The top's clock checks on a routed top: on the flow of f64ddc3 its clock
+  slew check failed on 36 clock pins and its clock tree check on the mesh synchronizer's first
+  stage (+95.5 ps at FF, in runs on other machines whose reports are not kept here; +151.7 ps at SS
+  and +126.2 ps at FF on r54's tree stage). The far-register routes and view limits of 99c4672
+  clear both on r54's tree-stage database; whether they hold after routing is not known. On the top's global routes of r53 the crossbar's
   request path read -336.2 ps before repair and -233.4 ps after it
   (`u_crossbar/slice_req_node[81]`), against a worst of -250.3 ps before repair in r52: the new record and pointer logic lies on it, and the records are written from
   the slices' request pins in the same cycle. Writing the records a cycle late, from registered
@@ -118,21 +127,17 @@ Open, in order of weight:
   endpoint that its repair leaves, where setup allows (`flow/hold_delays.tcl`); on the top's tree
   stage of the previous RTL that took 86 endpoints from -20.8 ps to 0.0 ps, but it has not run on
   a routed top.
-- The slice's static drop (pending row `ite_slice:ir`): 0.522% on VDD against 0.5% in r52, at
-  `sram_clock_buffer_3`, beside the north-east corner of the west column's fourth node-array
-  macro. Why it reads more than r48's 0.459% was not read; the reports of r52 were lost with the
-  machine.
 - The hash rate misses its target of 8 cycles per node in the worst slice: 17.54 cycles per node
   with READ misses, 17.5 to 17.8 over draws in the longer READ-miss case (17.68 on the bench's
   draws) and 14.22 in the WRITE-miss workload. Our
   reading is that the lookup pipeline holds in every cycle that a FILL beat or the hash takes a data
   macro. Since `goals` fails, neither level can give SIGNOFF PASS (pending rows `ite_*:goals` and
   `ite_top:levels`).
-- The top's slew (r32): 14 pins over 320 ps at SS, 18 at TT and 23 at FF, on two fifth-level
-  clock buffers already at BUFx24 and on one signal net of the refresh's hash unit (pending row
-  `ite_top:electrical`). The own clock tree check failed on the routed top of r32 (786 of 7,084
-  clk pins outside 55.5 ps of the mean at SS). Neither has been read on a top with the present
-  tree stage.
+- The top's slew at sign-off (r32): 14 pins over 320 ps at SS, 18 at TT and 23 at FF, on two
+  fifth-level clock buffers already at BUFx24 and on one signal net of the refresh's hash unit
+  (pending row `ite_top:electrical`). The own clock tree check failed on the routed top of r32 (786
+  of 7,084 clk pins outside 55.5 ps of the mean at SS). Neither has been read on a routed top with
+  the present tree stage.
 - Known limits of the mends: a level-2 node whose PUPD meets pinned-store parity faults twice in
   a row is written back with word 7 zero like the child of a failed parent, so its subtree is
   answered ERROR from then on, although the pinned parent is good (DR53). A node refused under a
@@ -178,7 +183,9 @@ Open, in order of weight:
   ignores its bump settings, so its figures are optimistic (r22). `scripts/flat_timing.py` and
   `scripts/scan_shift.py` repeat their OpenROAD runner. The tree stage finds port nets by the
   port's name, and outputs whose net is named otherwise are left out of its port registers
-  (STA-0361 warnings for some `scan_out` and response nets). The hold repair's summary line in the
+  (STA-0361 warnings for some `scan_out` and response nets). The far-register routes are balanced
+  at SS only, as the rest of the tree stage is; FF is seen only through the clock tree check. The
+  top's tree stage took 4,071 s in r54, most of it in its timing repair. The hold repair's summary line in the
   ECO read 109 buffers where the database gained 580.
 
 Every open sign-off item stands in `signoff/pending` with its figure and cause.
@@ -196,15 +203,16 @@ package `rumur`).
 
     make ci                 # the test command: lock, design, bench, coverage and mutant checks, slice placement, early sign-off, floorplan check
     make place              # both levels through placement
-    make final-slice        # the slice to GDS
+    make final-slice        # the slice to GDS, then its clock slew check
     make views-slice-final  # the routed slice's abstract and timing models, one corner a session
     make global-route-top   # the top through global route and the repairs on it
     make eco-top            # the top's ECO on its detailed route (eco-slice for the slice)
-    make final-top          # the top to GDS around the routed slice
+    make final-top          # the top to GDS around the routed slice, then its clock slew check
+    make clock-slew         # the clock slew check of both final databases (report kept when it fails)
     make views-top-final    # the routed top's abstract and timing models
     make handoff HANDOFF_RUN_ite_slice=r30 HANDOFF_RUN_ite_top=r32
                             # hand-off views of both final databases into build/handoff, and runs/handoff_manifest.txt
-    make signoff            # both levels to GDS (the top while the slice routes), both whole sign-off runs, the own checks (outside CI)
+    make signoff            # both levels to GDS (the top while the slice routes), both whole sign-off runs, the own checks with both clock slew checks (outside CI)
     make model              # the Murphi models (outside CI)
     make bench              # the twelve bench runs
     make bench-depths       # the same runs with the crossbar's queue depths (outside the bench)
