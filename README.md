@@ -79,15 +79,14 @@ check passing) and built the top's tree stage; the top has no routed database of
 neither level has a whole sign-off run of it. The slice's drop of this run passes
 (VDD 0.424%, VSS 0.426%, at most 0.5%), so its pending row is gone.
 
-On the flow of f64ddc3 the top's own clock slew check failed on 36 clock pins and its clock tree
-check on the mesh clock's reset synchronizer, after routing on other machines and on r54's tree
-stage alike, and the failing slew check stopped `make signoff` before the top's sign-off run.
-Commit 99c4672 gives registers more than 100 um from their clock driver repeated routes of their
-own (the mesh synchronizer, the mesh's stage-one valid flop, a channel gate's register) and the
-slice's views a slew limit on each input pin, and `make signoff` now runs both levels' sign-off
-runs whatever the clock slew checks give. Run on r54's tree-stage database, the new routes leave
-every pin of both clocks inside the window at SS and FF and no clock pin over its limit; they have
-not run on a routed top.
+The top's own clock checks fail on r54's tree stage (flow of f64ddc3): the clock slew check on 36
+clock pins, the clock tree check on the mesh clock's reset synchronizer, as after routing in runs
+of f64ddc3 on other machines. The tree stage of 99c4672 gives each register more than 100 um from
+its clock driver a repeated route of its own, and the slice's views carry a slew limit on each
+input pin. Run on r54's tree-stage database, the routes leave every pin of both clocks inside the
+window at SS and FF and no clock pin over its limit; they have not run on a routed top. `make
+signoff` runs both levels' sign-off runs whatever the clock slew checks give, and a failing slew
+check keeps its report.
 
 Closed:
 
