@@ -938,9 +938,12 @@ if {[info exists far_clock_distance]} {
       remove_empty_buffers $net
       while {[get_property $pin arrival_max_rise] - $mean > 15 && $level + 1 < [llength $feeds]} {
         remove_far_route $route $pin
-        remove_empty_buffers [lindex $feeds $level]
+        set left [lindex $feeds $level]
         incr level
         set route [far_route [lindex $feeds $level] $pin ${name}_$level]
+        # Only now that the next net up feeds the route may the buffers left without loads below it
+        # go, or a chain of single-load nets would be taken out up to the next feed.
+        remove_empty_buffers $left
       }
       set first [lindex $route 0]
       set delays 0
