@@ -4,7 +4,8 @@ r54: the slice of the present RTL routed and finished, the top's tree stage and 
 ``make -k -j2 final-slice cts-top`` of commit f64ddc3 (the RTL of e87bb07) in an empty build
 folder on a new machine, started at 01:04 UTC, nothing else running. Then, on commit 99c4672,
 ``make HOLD_SLICE=tree cts-top`` (the slice's tree of this run held, its views written again),
-the slice's drop alone (``signoff run signoff/ite_slice.toml --only ir``) and CI beside it.
+the slice's drop alone (``signoff run signoff/ite_slice.toml --only ir``) and CI beside it; then
+the same make on 443d96f.
 
 The slice
 ---------
@@ -127,9 +128,19 @@ committed form builds the route again from the new feed's driver at each climb.
 The slice's views, written again by the new ``flow/views.tcl`` from the slice's tree, give all 502
 input pins ``max_transition : 320.00``.
 
-The top's whole flow on 99c4672 (``make HOLD_SLICE=tree cts-top``) ran again from synthesis,
-since its settings file changed, on the slice's new tree-stage views; its tree stage started at
-05:15 and had not ended when this record was written.
+The top's flow on 99c4672 (``make HOLD_SLICE=tree cts-top``) ran again from synthesis, since its
+settings file changed, on the slice's new tree-stage views (placement 362 s and 570 s). Its tree
+stage stopped after 2,992 s in the new section::
+
+    Error: cts.tcl, 959 TypeError in method 'sta_to_db_pin', argument 1 of type 'Pin *'
+
+The section's log had reached ``u_config/inject_hash``. When a route was built again from the
+next net up, the buffers left without loads below were removed before the new route took its feed,
+so a chain of single-load nets was removed up to and past that feed, and the next build read a
+deleted net. Commit 443d96f removes them once the new route is fed; run alone on r54's tree-stage
+database it gives the same five routes as above. The tree stage of 443d96f on the re-placed top was
+started at 06:18 and had not ended when this record was written, so the section has not yet run
+as part of a whole tree stage.
 
 The slice's drop
 ----------------

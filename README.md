@@ -84,7 +84,9 @@ clock pins, the clock tree check on the mesh clock's reset synchronizer, as afte
 of f64ddc3 on other machines. The tree stage of 99c4672 gives each register more than 100 um from
 its clock driver a repeated route of its own, and the slice's views carry a slew limit on each
 input pin. Run on r54's tree-stage database, the routes leave every pin of both clocks inside the
-window at SS and FF and no clock pin over its limit; they have not run on a routed top. `make
+window at SS and FF and no clock pin over its limit. They have not run on a routed top, nor yet in
+a whole tree stage: the top's tree stage of 99c4672 stopped in them (a route that climbed lost its
+next feed), which 443d96f mends. `make
 signoff` runs both levels' sign-off runs whatever the clock slew checks give, and a failing slew
 check keeps its report.
 
@@ -115,7 +117,8 @@ Open, in order of weight:
   slew check failed on 36 clock pins and its clock tree check on the mesh synchronizer's first
   stage (+95.5 ps at FF, in runs on other machines whose reports are not kept here; +151.7 ps at SS
   and +126.2 ps at FF on r54's tree stage). The far-register routes and view limits of 99c4672
-  clear both on r54's tree-stage database; whether they hold after routing is not known. On the top's global routes of r53 the crossbar's
+  clear both on r54's tree-stage database; whether they hold in a whole tree stage (the mended
+  form of 443d96f) and after routing is not known. On the top's global routes of r53 the crossbar's
   request path read -336.2 ps before repair and -233.4 ps after it
   (`u_crossbar/slice_req_node[81]`), against a worst of -250.3 ps before repair in r52: the new record and pointer logic lies on it, and the records are written from
   the slices' request pins in the same cycle. Writing the records a cycle late, from registered
