@@ -168,8 +168,9 @@ Open, in order of weight:
   model has the walk rules of DR52 and passes with them (869ce2c, `doc/model_results.rst`). The
   fill hash rate, updates and reads cases use bounds set between an earlier RTL and their
   mutants, so a change of latency can trip them (`doc/testbench.rst`).
-- CI took 71 minutes (exit 0) on a clean clone of b4b8bae with an empty HOME, with the layout's
-  placement, tree and global-route stages running beside it, against an aim of 20. Most of it is
+- CI took 55 minutes (exit 0) on a clean clone of 99c4672 with an empty HOME, beside the top's
+  tree stage and the slice's drop run (r54), against an aim of 20; later commits change the tree
+  stage (`flow/cts.tcl`, which CI does not run) and documents only. Most of it is
   the two levels' mutant checks (2,048 s and 2,663 s), whose proofs take up to 22 GB, and the
   bench, whose evict run now takes about 95 s. Beside a sign-off run or a detailed route CI runs
   the machine out of memory (r52), so in r53 it ran before the slice's detailed route, which
