@@ -171,7 +171,7 @@ Open, in order of weight:
 - CI took 55 minutes (exit 0) on a clean clone of 99c4672 with an empty HOME, beside the top's
   tree stage and the slice's drop run (r54), against an aim of 20; later commits change the tree
   stage (`flow/cts.tcl`, which CI does not run) and documents only. Most of it is
-  the two levels' mutant checks (2,048 s and 2,663 s), whose proofs take up to 22 GB, and the
+  the two levels' mutant checks (1,593 s and 2,280 s in that run), whose proofs take up to 22 GB, and the
   bench, whose evict run now takes about 95 s. Beside a sign-off run or a detailed route CI runs
   the machine out of memory (r52), so in r53 it ran before the slice's detailed route, which
   waited for it.
